@@ -1,0 +1,399 @@
+==============
+psel interface
+==============
+
+psel has two clock domains. Everything of the engine runs on ``clk``
+(800 MHz), and the register ring node runs on ``ring_clk`` (200 MHz,
+asynchronous to ``clk``). Each domain has its own active-low reset input.
+This document gives what a neighbour sees at the ports, and is the basis
+of the testbench.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - engine reset, active low
+   * - ``page_data``
+     - in
+     - 128
+     - ``clk``
+     - page beat, byte ``n`` of the beat in bits ``8n+7:8n``
+   * - ``page_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat is offered
+   * - ``page_last``
+     - in
+     - 1
+     - ``clk``
+     - the beat is the page's last (beat 255)
+   * - ``page_ready``
+     - out
+     - 1
+     - ``clk``
+     - the engine takes the beat
+   * - ``tok_data``
+     - out
+     - 32
+     - ``clk``
+     - token
+   * - ``tok_valid``
+     - out
+     - 1
+     - ``clk``
+     - a token is offered
+   * - ``tok_last``
+     - out
+     - 1
+     - ``clk``
+     - the token is the page's last
+   * - ``tok_ready``
+     - in
+     - 1
+     - ``clk``
+     - the entropy coder takes the token
+   * - ``hist_data``
+     - out
+     - 64
+     - ``clk``
+     - four 16-bit counts
+   * - ``hist_valid``
+     - out
+     - 1
+     - ``clk``
+     - a histogram beat is offered
+   * - ``hist_last``
+     - out
+     - 1
+     - ``clk``
+     - the beat is the page's last (beat 79)
+   * - ``hist_ready``
+     - in
+     - 1
+     - ``clk``
+     - the entropy coder takes the beat
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 5.0 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring node reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - a ring word arrives
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``ring_clk``
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - a ring word leaves
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ``ring_clk``
+     - ring word
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 in the RTL
+
+Streams
+=======
+
+All three streams use valid and ready. A transfer happens at a rising
+edge of ``clk`` where both are high. Once ``valid`` is high it stays high,
+with the data unchanged, until the transfer, unless the engine is reset.
+``valid`` never depends on ``ready`` in the same cycle.
+
+Page stream
+-----------
+
+A page is 256 beats. Beat ``k`` carries page bytes ``16k`` to ``16k+15``.
+The engine takes one page at a time: ``page_ready`` is high while a page
+is loading and low from the page's last beat until the page's histogram
+has left (its ``hist_last`` transfer).
+
+Framing is checked on every beat.
+
+- A page whose ``page_last`` comes on beat 255 is accepted.
+- A ``page_last`` on an earlier beat ends the page, which is dropped. The
+  next beat starts a new page.
+- A beat 255 without ``page_last`` is taken, the page is dropped, and
+  every beat up to and including the next ``page_last`` is taken and
+  dropped. The beat after it starts a new page.
+
+A dropped page gives no tokens and no histogram, and counts once in
+``FRAME_ERRORS``. The first beat after a reset of ``rst_n`` starts a page.
+So when a reset cuts a page short and the page buffer sends the rest of
+it, that rest ends with an early ``page_last`` and is dropped.
+
+Token stream
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - first token of a page
+   * - 30
+     - match
+   * - 29:25
+     - distance code (0 for a literal)
+   * - 24:20
+     - length symbol minus 256 (0 for a literal)
+   * - 19:8
+     - D, the distance (0 for a literal)
+   * - 7:0
+     - L, the byte of a literal, or the length minus 3
+
+Bits 19:0 are the D/L command of "A High-Performance FPGA-Based
+Implementation of the LZSS Compression Algorithm", section III, with a
+12-bit D. ``tok_last`` marks the page's last token. For example the
+literal ``a`` as the page's first token is ``0x80000061``, and a match of
+length 4 at distance 100 is ``0x5A206401`` (code 13, symbol 258).
+
+The first token of page ``N+1`` is offered only after the ``hist_last``
+transfer of page ``N``. The entropy coder must drop a page that has no
+``tok_last`` before the next first token, and must drop a held page and
+any part of its histogram when a first token arrives before that page's
+``hist_last``. Both happen only after a reset of ``rst_n``.
+
+Histogram stream
+----------------
+
+80 beats a page, after the page's last token. Beat ``w`` carries the
+counts of indices ``4w`` to ``4w+3`` of the histogram index space (0 to
+287 the literal/length symbols, ``288 + code`` the distance codes), index
+``4w+j`` in bits ``16j+15:16j``. Symbol 256 (end of block) is always 1.
+``hist_last`` is high on beat 79.
+
+Register ring
+=============
+
+The ring carries 32-bit words, one a ``ring_clk`` cycle, with no
+backpressure. ``ring_in_valid`` low is an idle slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - request
+     - response
+   * - 31
+     - 1
+     - 0
+   * - 30
+     - write
+     - error
+   * - 29:26
+     - hop count
+     - 0
+   * - 25:24
+     - 0
+     - 0
+   * - 23:16
+     - register address
+     - register address
+   * - 15:0
+     - write data
+     - read data (the written data for a write, 0 with an error)
+
+A word sampled at ``ring_clk`` edge ``k`` leaves on ``ring_out`` from edge
+``k+1`` to edge ``k+2``.
+
+- A response, or a request with a hop count other than 0, is forwarded.
+  A request's hop count is decremented by 1, and other bits are unchanged.
+- A request with hop count 0 is for this engine. It is taken off the
+  ring, and its slot leaves idle unless a response goes into it.
+- A response of this engine goes into the first idle slot once it is
+  ready, that slot included.
+
+The ring master must keep at most one request outstanding on the whole
+ring, so that a slot is always free for the response. If a second request
+for this engine arrives while one is pending, it is answered at once in
+its own slot with an error, and the pending one is not affected.
+
+Registers
+---------
+
+Registers are 16 bits on ``clk``. An access to another address, or a
+write to a read-only register, is answered with an error and changes
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5E15
+     - block identifier
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 a page is in the engine, bit 1 loading, bits 4:2 the segment
+       being parsed
+   * - 0x02
+     - ``PAGES``
+     - RW
+     - 0
+     - pages completed (each ``hist_last`` transfer), wraps
+   * - 0x03
+     - ``FRAME_ERRORS``
+     - RW
+     - 0
+     - pages dropped by the framing check, wraps
+   * - 0x04
+     - ``PAGE_CYCLES``
+     - RO
+     - 0
+     - cycles of the last completed page, as ``page_cycles`` is defined
+       below, saturating at 0xFFFF
+   * - 0x05
+     - ``PAGE_TOKENS``
+     - RO
+     - 0
+     - tokens of the last completed page
+   * - 0x06
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+
+A ring write to ``PAGES`` or ``FRAME_ERRORS`` in the cycle in which the
+engine counts up leaves the written value plus one.
+
+``page_cycles`` counts the ``clk`` cycles from a page's first beat
+transfer (or the previous page's ``hist_last`` transfer, if later) to its
+own ``hist_last`` transfer, both edges counted once.
+
+Resets
+======
+
+Both resets are asynchronous at the pins. Each is synchronized, in
+assertion and release, by a two-flop synchronizer into every domain that
+uses it, so every register sees a synchronous reset and every port
+changes only at its clock's edges. A reset must stay low for at least
+20 ns (four ``ring_clk`` periods) with both clocks running. The bridge
+between the domains is correct only with that width, because each half
+must see the other's reset.
+
+``rst_n`` alone
+---------------
+
+The engine drops the page in flight. ``page_ready``, ``tok_valid`` and
+``hist_valid`` are low from the second ``clk`` edge that samples
+``rst_n`` low, and no transfer completes on any of the three streams
+while the engine is in reset. All engine registers and the register map
+return to their reset values. The ring node goes on forwarding words, and
+answers a request for this engine with an error while the engine is in
+reset. A request that was taken before the reset and not yet answered
+is answered exactly once, with an error. A write caught so may or may
+not have been done, but the registers are reset in any case.
+
+``ring_rst_n`` alone
+--------------------
+
+The ring node forwards nothing, ``ring_out_valid`` is low, and words
+arriving are dropped. A request that was pending is dropped without a
+response. The engine goes on with the page in flight, and the register
+values are kept.
+
+First transfer after a reset
+----------------------------
+
+Edge 1 is the first rising edge of the named clock that samples the reset
+high (with ``rst_n`` or ``ring_rst_n`` meeting the synchronizer's setup).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - port
+     - first edge that takes a transfer
+   * - ``rst_n``
+     - page stream
+     - ``clk`` edge 4 (``page_ready`` is high from edge 3)
+   * - ``rst_n``
+     - ring request for this engine, executed
+     - ``ring_clk`` edge 3; requests sampled at edge 2 or earlier get an
+       error
+   * - ``ring_rst_n``
+     - ring input, forwarded or taken
+     - ``ring_clk`` edge 3; words sampled earlier are dropped
+
+Contention
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two neighbouring positions hash to one head-table bucket
+     - position ``p+1`` reads the bucket with ``p`` already written as
+       its newest entry
+   * - two counts in a row fall in one histogram word
+     - both count: the second read takes the first one's result by
+       forwarding
+   * - cost pass A of ``s+1`` writes ``u_choice`` while trace B of ``s``
+     - the write goes first and the trace's read waits one cycle; the
+       two never touch the same half, and no word is read and written in
+       one cycle
+   * - ring write to a counter in the cycle the engine counts it
+     - the written value plus one
+   * - page histogram read-out against the next page's counts
+     - never meet: the next page loads only after ``hist_last``
+   * - ring request while one is pending
+     - answered with an error at once, the pending one continues
+   * - ring request while ``rst_n`` is low, or before ``ring_clk`` edge 3
+       after its release
+     - answered with an error
+   * - ring request while ``ring_rst_n`` is low
+     - dropped with the rest of the ring's words

@@ -149,7 +149,9 @@ Page stream
 A page is 256 beats. Beat ``k`` carries page bytes ``16k`` to ``16k+15``.
 The engine takes one page at a time: ``page_ready`` is high while a page
 is loading and low from the page's last beat until the page's histogram
-has left (its ``hist_last`` transfer).
+has left. With the ``hist_last`` transfer at edge ``E``, ``page_ready`` is
+low at edges ``E+1`` and ``E+2`` and high from edge ``E+3``, so the next
+page's first beat can be taken at ``E+3``.
 
 Framing is checked on every beat.
 
@@ -342,7 +344,7 @@ not have been done, but the registers are reset in any case.
 
 The ring node forwards nothing, ``ring_out_valid`` is low, and words
 arriving are dropped. A request that was pending is dropped without a
-response. The engine goes on with the page in flight, and the register
+response, and a write caught so may or may not have been done. The engine goes on with the page in flight, and the register
 values are kept.
 
 First transfer after a reset

@@ -1,0 +1,47 @@
+# Sign-off configuration of psel; the limits are the specification's
+include = "signoff/psel.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/psel/1_synth/psel.v"
+def = "build/psel/8_place/psel.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psel_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/psel_scan_shift.sdc"]
+
+# Macro models: the kit ships none for fakeram7_* and the wrong ports for the register files
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -214,6 +214,27 @@ def page_far(rng):
             return out
 
 
+def page_dual(rng):
+    # Groups of three cut copies of one random block, each group shorter
+    # than the one before, so that both head entries of a copy's first
+    # position reach its length at two distance codes. Every match length
+    # from 32 down to 3 then chooses between the candidates.
+    out = bytearray()
+    while True:
+        block = rng.bytes(40)
+        out.extend(block)
+        out.extend(block)
+        for length in range(32, 2, -1):
+            for _ in range(3):
+                out.extend(block[:length])
+                junk = rng.byte()
+                while junk == block[length]:
+                    junk = rng.byte()
+                out.append(junk)
+                if len(out) >= PAGE:
+                    return out[:PAGE]
+
+
 def token_positions(segment):
     position = SEGMENT * segment.index
     for word in segment.tokens:
@@ -278,6 +299,19 @@ def expect_far(result):
     return distance == PAGE - 3 and length == 3 and {22, 23} <= codes
 
 
+def expect_dual(result):
+    # lengths at which a chosen match had both candidates in reach, at two codes
+    lengths = set()
+    for segment in result.segments:
+        for position, distance, length in token_positions(segment):
+            if distance is None:
+                continue
+            _, first, second = segment.records[position - SEGMENT * segment.index]
+            if first[0] >= length and second[0] >= length and first[2] != second[2]:
+                lengths.add(length)
+    return len(lengths) >= 20
+
+
 CASES = [
     ("text", 0x7465787431, page_text, expect_text),
     ("runs", 0x72756E7332, page_runs, expect_runs),
@@ -287,6 +321,7 @@ CASES = [
     ("mixed", 0x6D69786535, page_mixed, expect_mixed),
     ("cand1", 0x63616E6436, page_candidate1, expect_candidate1),
     ("far", 0x6661727237, page_far, expect_far),
+    ("dual", 0x6475616C38, page_dual, expect_dual),
 ]
 
 

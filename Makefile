@@ -1,0 +1,124 @@
+# psel implementation flow. Stages are rerun when the content of their inputs changes.
+
+BLOCK ?= psel
+KIT ?= asap7
+THREADS ?= 4
+BUILD ?= build
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+OUT := $(BUILD)/$(BLOCK)
+TECH_DIR := $(BUILD)/tech/$(KIT)
+STAMPS := $(OUT)/stamps
+BLOCK_DIR := flow/$(BLOCK)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# RTL sources and include folders from design.json, unless given on the command line
+DESIGN_JSON := design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+
+CONSTRAINTS := $(wildcard constraints/$(BLOCK)_*.sdc)
+BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
+TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/margins.tcl
+LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES)
+
+.PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
+        check-floorplan-bad summary clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; cat $(1) | sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Technology set-up from the installed kit
+$(STAMPS)/tech.sum: FORCE
+	$(call stamp,flow/common/tech_setup.tcl flow/kits/$(KIT).tcl tools/tools.mk,$(FLOW_HOME) $(TOOL_VERSIONS))
+
+$(TECH_DIR)/tech.tcl: $(STAMPS)/tech.sum
+	@mkdir -p $(TECH_DIR)
+	KIT=$(KIT) FLOW_DIR=flow TECH_DIR=$(TECH_DIR) $(ROUTER_RUN) flow/common/tech_setup.tcl > $(TECH_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(TECH_DIR)/log.txt; exit 1; }
+
+$(filter-out $(TECH_DIR)/tech.tcl,$(TECH_FILES)): $(TECH_DIR)/tech.tcl
+tech: $(TECH_DIR)/tech.tcl
+
+# Synthesis
+SYNTH_DIR := $(OUT)/1_synth
+NETLIST := $(SYNTH_DIR)/$(BLOCK).v
+
+$(STAMPS)/synth.sum: $(TECH_FILES) FORCE
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL sources ($(DESIGN_JSON) lists none; give RTL_FILES=...)"; exit 1; }
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES),$(RTL_FILES) $(RTL_INCLUDES) $(THREADS) $(TOOL_VERSIONS))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	    $(SYNTH_RUN) > $(SYNTH_DIR)/log.txt 2>&1 || { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
+	@cat $(SYNTH_DIR)/flavours.txt
+
+synth: $(NETLIST)
+
+# Layout stages: name, folder, script, input database, further inputs
+LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST)
+
+define layout_stage
+$(STAMPS)/$(1).sum: $(4) $(TECH_FILES) FORCE
+	$$(call stamp,$(4) flow/common/$(3).tcl $(LOAD_FILES) $(5) flow/common/picture.tcl tools/tools.mk,$(THREADS) $(TOOL_VERSIONS))
+
+$(OUT)/$(2)/$(BLOCK).odb: $(STAMPS)/$(1).sum
+	rm -rf $(OUT)/$(2) && mkdir -p $(OUT)/$(2)
+	$(LAYOUT_ENV) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
+	    $(ROUTER_RUN) flow/common/$(3).tcl > $(OUT)/$(2)/log.txt 2>&1 \
+	    || { tail -20 $(OUT)/$(2)/log.txt; rm -f $(OUT)/$(2)/$(BLOCK).odb; exit 1; }
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/$(2)/$(BLOCK).def \
+	    PICTURE=$(OUT)/$(2)/$(BLOCK).png $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(OUT)/$(2)/picture.log 2>&1 \
+	    || { tail -5 $(OUT)/$(2)/picture.log; rm -f $(OUT)/$(2)/$(BLOCK).odb; exit 1; }
+
+$(1): $(OUT)/$(2)/$(BLOCK).odb
+endef
+
+$(eval $(call layout_stage,floorplan,2_floorplan,floorplan,$(NETLIST),flow/common/ports.tcl flow/common/scan.tcl $(BLOCK_DIR)/floorplan.tcl))
+$(eval $(call layout_stage,taps,3_taps,taps,$(OUT)/2_floorplan/$(BLOCK).odb,))
+$(eval $(call layout_stage,pdn,4_pdn,pdn,$(OUT)/3_taps/$(BLOCK).odb,))
+$(eval $(call layout_stage,scan,5_scan,scan_swap,$(OUT)/4_pdn/$(BLOCK).odb,flow/common/scan.tcl flow/common/ports.tcl))
+$(eval $(call layout_stage,global-place,6_global_place,global_place,$(OUT)/5_scan/$(BLOCK).odb,))
+$(eval $(call layout_stage,stitch,7_stitch,scan_stitch,$(OUT)/6_global_place/$(BLOCK).odb,flow/common/scan.tcl flow/common/ports.tcl))
+$(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(BLOCK).odb,flow/common/ports.tcl flow/common/scan.tcl))
+
+PLACED_DEF := $(OUT)/8_place/$(BLOCK).def
+
+# Floorplan and scan targets on the placed design
+CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow
+
+check-floorplan: $(OUT)/8_place/$(BLOCK).odb
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on the placed design when the settings put the ring ports on the wrong edges
+check-floorplan-bad: $(OUT)/8_place/$(BLOCK).odb
+	@if $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(OUT)/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
+	@grep -q "^FAIL ring_clk on the west edge, expected east" $(OUT)/check_floorplan_bad.log \
+	    || { echo "check-floorplan-bad: the check failed, but not on the ring pins"; tail -5 $(OUT)/check_floorplan_bad.log; exit 1; }
+	@echo "check-floorplan-bad: failed on the ring pins, as it must"
+
+summary: $(OUT)/8_place/$(BLOCK).odb
+	@cat $(OUT)/8_place/reports/timing.txt $(OUT)/8_place/reports/utilization.txt $(OUT)/8_place/reports/flavours.txt
+
+ci-flow: place summary check-floorplan check-floorplan-bad
+
+# Landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+clean-flow:
+	rm -rf $(OUT) $(TECH_DIR)

@@ -1,0 +1,36 @@
+# Common start of every layout step: kit, block settings, libraries, design and constraints
+
+set_thread_count $::env(THREADS)
+source $::env(TECH_DIR)/tech.tcl
+source $::env(TECH_DIR)/cells.tcl
+source $::env(TECH_DIR)/margins.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir/reports
+
+# Libraries at the setup corner
+foreach flavour $block(flavours) {
+    foreach file $tech(libs,$flavour,$block(setup_corner)) { read_liberty $file }
+}
+foreach macro $block(macros) { read_liberty $tech(macro_lib_dir)/$macro.lib }
+
+# Design
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_lef $tech(tech_lef)
+    foreach flavour $block(flavours) { read_lef $tech(cell_lef,$flavour) }
+    foreach macro $block(macros) { read_lef $tech(macro_dir)/$macro.lef }
+    read_verilog $::env(NETLIST)
+    link_design $block(top)
+}
+
+source $::env(FLOW_DIR)/common/checks.tcl
+read_constraints $block(sdc,func)
+source $::env(TECH_DIR)/rc.tcl
+set_dont_use $tech(dont_use)
+foreach flavour $block(flavours) {
+    if {$flavour ni $block(buffer_flavours)} { set_dont_use [concat $tech(buffers,$flavour) $tech(inverters,$flavour)] }
+}
+set design [ord::get_db_block]
+if {[llength [$design getTrackGrids]]} { set_routing_layers -signal [join $block(signal_layers) -] }

@@ -1,0 +1,54 @@
+# Supply grid
+
+source $::env(FLOW_DIR)/common/load.tcl
+
+lassign $tech(supply) power ground
+add_global_connection -net $power -pin_pattern "^${power}$" -power
+add_global_connection -net $ground -pin_pattern "^${ground}$" -ground
+global_connect
+set_voltage_domain -name Core -power $power -ground $ground
+
+# Rails and the top straps, whose shapes are the block's supply pins. The M8 straps come in a
+# second pass, because the grid builder takes a rail under a parallel strap layer for an
+# unconnected channel and stops.
+lassign $block(supply_layers) lower_mesh upper_mesh
+define_pdn_grid -name core -voltage_domains Core -pins $upper_mesh
+add_pdn_stripe -grid core -layer M1 -width $block(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $block(rail_width) -followpins
+set strap $block(strap,$upper_mesh)
+add_pdn_stripe -grid core -layer $upper_mesh -width [dict get $strap width] -pitch [dict get $strap pitch] \
+    -offset [expr {[dict get $strap pitch] / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+# Vias above M6 get a wider cut pitch, because the generated arrays break the cut spacing rules there
+add_pdn_connect -grid core -layers "M2 $upper_mesh" -cut_pitch 0.114
+
+# Memories: local straps across their M4 supply pins, up to the top straps
+define_pdn_grid -name memories -macro -cells [join $block(macros) |] -voltage_domains Core -halo $block(halo)
+foreach layer {M5 M6} {
+    set strap $block(strap,$layer)
+    add_pdn_stripe -grid memories -layer $layer -width [dict get $strap width] -pitch [dict get $strap pitch] \
+        -offset [expr {[dict get $strap pitch] / 4}]
+}
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers "M6 $upper_mesh" -cut_pitch 0.114
+pdngen
+
+# Lower mesh across the top straps
+pdngen -reset
+define_pdn_grid -name mesh -voltage_domains Core -pins $upper_mesh
+set strap $block(strap,$lower_mesh)
+add_pdn_stripe -grid mesh -layer $lower_mesh -width [dict get $strap width] -pitch [dict get $strap pitch] \
+    -offset [expr {[dict get $strap pitch] / 4}] -extend_to_boundary
+set strap $block(strap,$upper_mesh)
+add_pdn_stripe -grid mesh -layer $upper_mesh -width [dict get $strap width] -pitch [dict get $strap pitch] \
+    -offset [expr {[dict get $strap pitch] / 4}] -extend_to_boundary
+add_pdn_connect -grid mesh -layers "$lower_mesh $upper_mesh" -cut_pitch 0.114
+pdngen
+
+# Flow checks
+check_macros $tech(manufacturing_grid)
+check_supplies $tech(supply)
+
+source $::env(FLOW_DIR)/common/save.tcl
+finish_checks $stage_dir

@@ -1,0 +1,34 @@
+# Placement with design and timing repair at the setup corner
+
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+
+set synchronizers [synchronizer_stages [flip_flops] $block(async_inputs)]
+
+estimate_parasitics -placement
+repair_design
+strip_adopt $block(strip_ports) $synchronizers
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $tech(margin,place,setup)
+strip_adopt $block(strip_ports) $synchronizers
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set report [open $stage_dir/reports/timing.txt w]
+puts $report "setup corner $block(setup_corner), margin $tech(margin,place,setup) ps"
+puts $report "worst slack [format %.1f [sta::worst_slack -max]] ps"
+puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $stage_dir/reports/paths.txt
+
+# Flow checks
+check_constraints
+check_macros $tech(manufacturing_grid)
+check_supplies $tech(supply)
+check_flavour_share $stage_dir/reports/flavours.txt
+
+source $::env(FLOW_DIR)/common/save.tcl
+finish_checks $stage_dir

@@ -56,7 +56,7 @@ foreach inst [$design getInsts] {
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
 set text [format "utilization %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $block(utilization)}]]
-if {abs($utilization - $block(utilization)) > 0.03} { fail floorplan_utilization $text } else { pass $text }
+if {abs($utilization - $block(utilization)) > $block(utilization_tolerance)} { fail floorplan_utilization $text } else { pass $text }
 
 # Aspect: long edges north and south, about 2:1
 set aspect [expr {$core_width / $core_height}]

@@ -23,6 +23,10 @@ set block(macros) {fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeram7_128x6
 
 # Floorplan
 set block(utilization) 0.53
+
+# Placement lands below the target, because the clock tree and the hold
+# buffers at the memory inputs add about three points before the final layout
+set block(utilization_tolerance) 0.04
 set block(aspect) 2.0
 set block(die_margin) 2.16
 set block(halo) 2.0

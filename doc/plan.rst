@@ -324,6 +324,19 @@ write that it waits for and any wait for choice words after long matches.
 Its prefetch buffer holds five choice words (40 positions), enough for a
 jump of 32 from any position of the first word.
 
+Size
+====
+
+The plan assumed about 50,000 placed cells. The first synthesis of the
+full RTL with ``MAX_MATCH`` at 32, the largest value the architects
+accept, gave 26,150 cells and 3,756 um2, and placement gave about 29,900
+cells besides 3,080 taps (``runs/01_trial_place.rst``). ``MAX_MATCH``
+stays at 32, and the planned size is corrected to about 30,000 placed
+cells before the clock tree and hold buffers. The cost pass is smaller
+than estimated because it picks the cheaper candidate for each length
+before the add, so it needs 30 arrival adders rather than 60, and lengths
+that share a length symbol share one price register.
+
 Floorplan and clocking
 ======================
 

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Landing checks; the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+LOG=build/ci
+mkdir -p "$LOG"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" > "$LOG/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $LOG/$name.log:"
+        tail -15 "$LOG/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# signoff exits 0 on PARTIAL and OPEN, and 1 on FAIL
+step tools make tools-check
+step model python3 tests/model_selftest.py
+step cases python3 tests/cases/gen_cases.py --check
+step function signoff run signoff/psel.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j "$THREADS"
+step flow make ci-flow THREADS=4
+step equivalence make eqcheck THREADS="$THREADS"
+step early signoff run signoff/psel.toml --early build/psel/8_place/psel.def --out build/signoff/ci-early -j "$THREADS"
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -29,7 +29,9 @@ read_sdc -read_dir /opt/signoff $block(sdc,func)
 
 # The fast flavour is held to its share of the cells by pricing its leakage above the default (0.04)
 set_layout_estimate -figures {leak_price 0.12}
-synthesize
+
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out/stages
 report_results
 stat > $out/stat.txt
 report_estimate > $out/estimate.txt

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Bad inputs for the project's checks, each made from a good file by one small edit."""
+
+import argparse
+import re
+import sys
+
+
+def reset_removed(source, output):
+    # Token port: the last flag loses its reset, so tok_last is unknown until the first token
+    text = open(source).read()
+    old = ("    if (rst) begin\n"
+           "      main_last <= 1'b0;\n"
+           "    end else if (main_free & skid_valid) begin\n")
+    new = "    if (main_free & skid_valid) begin\n"
+    if text.count(old) != 1:
+        sys.exit(f"bad_inputs: the reset of main_last is not found once in {source}")
+    open(output, "w").write(text.replace(old, new))
+    print(f"bad_inputs: {output}: reset of main_last removed")
+
+
+def instances(text, cell_pattern):
+    return list(re.finditer(r"^\s*(" + cell_pattern + r")\s+(\S+)\s*\((.*?)\);", text, re.S | re.M))
+
+
+def gate_changed(source, output, port):
+    # The gate that drives an output port takes the opposite two-input function, same size and pins
+    text = open(source).read()
+    swaps = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2"}
+    driver = None
+    for match in instances(text, r"\w+_ASAP7_75t_[A-Z]+"):
+        if re.search(r"\.Y\s*\(\s*" + re.escape(port) + r"\s*\)", match.group(3)):
+            driver = match
+            break
+    if driver is None:
+        sys.exit(f"bad_inputs: no cell drives {port} in {source}")
+    cell = driver.group(1)
+    function = re.match(r"[A-Z]+\d", cell)
+    if not function or function.group(0) not in swaps:
+        sys.exit(f"bad_inputs: {port} is driven by {cell}, which has no swap")
+    swapped = swaps[function.group(0)] + cell[function.end():]
+    text = text[: driver.start(1)] + swapped + text[driver.end(1):]
+    open(output, "w").write(text)
+    print(f"bad_inputs: {output}: {driver.group(2)}, the driver of {port}, changed from {cell} to {swapped}")
+
+
+def chain_cut(source, output, chain_in):
+    # Walk one chain from its scan input, through buffers, for a hundred flops,
+    # then tie the scan input of the last one low
+    text = open(source).read()
+    readers = {}
+    for match in instances(text, r"\w+_ASAP7_75t_[A-Z]+"):
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)))
+        for pin, net in pins.items():
+            readers.setdefault(net, []).append((match, pin, pins))
+    net = chain_in
+    flops = 0
+    target = None
+    for step in range(10000):
+        following = None
+        for match, pin, pins in readers.get(net, []):
+            if pin == "SI" and match.group(1).startswith("SDF"):
+                following = pins["QN"]
+                flops += 1
+                target = (match, pins)
+                break
+        for match, pin, pins in readers.get(net, []) if following is None else []:
+            if pin == "A" and match.group(1).startswith("BUF"):
+                following = pins["Y"]
+                break
+        if following is None or flops == 100:
+            break
+        net = following
+    if flops < 100:
+        sys.exit(f"bad_inputs: the chain from {chain_in} holds only {flops} flops")
+    match, pins = target
+    body = re.sub(r"\.SI\s*\(\s*" + re.escape(pins["SI"]) + r"\s*\)", ".SI(1'b0)", match.group(3), count=1)
+    text = text[: match.start(3)] + body + text[match.end(3):]
+    open(output, "w").write(text)
+    print(f"bad_inputs: {output}: scan input of {match.group(2)} tied low, chain from {chain_in} cut at flop 100")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["reset", "gate", "chain"])
+    parser.add_argument("source")
+    parser.add_argument("output")
+    parser.add_argument("--chain-in", default="scan_in[3]")
+    parser.add_argument("--port", default="hist_valid")
+    args = parser.parse_args()
+    if args.kind == "reset":
+        reset_removed(args.source, args.output)
+    elif args.kind == "gate":
+        gate_changed(args.source, args.output, args.port)
+    else:
+        chain_cut(args.source, args.output, args.chain_in)
+
+
+if __name__ == "__main__":
+    main()

@@ -32,7 +32,8 @@ step model python3 tests/model_selftest.py
 step cases python3 tests/cases/gen_cases.py --check
 step function signoff run signoff/psel.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j "$THREADS"
 step flow make ci-flow THREADS=4
-step equivalence make eqcheck THREADS="$THREADS"
+step checks make checks THREADS=4
+step checks-bad make checks-bad THREADS=4
 step early signoff run signoff/psel.toml --early build/psel/8_place/psel.def --out build/signoff/ci-early -j "$THREADS"
 
 if [ "$failed" -ne 0 ]; then

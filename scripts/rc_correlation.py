@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+"""Pre-route layer R and C against extraction on the routed nets of a block."""
+
+import argparse
+import re
+import sys
+
+LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+LIMIT_PCT = 5.0
+SHARE = 0.90
+MIN_NETS = 30
+MIN_SPAN = 3.0
+
+
+class InputError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Layer RC as the flow gives it to set_layer_rc, in the Liberty units of ASAP7 (kohm and fF per um).
+# A later file overrides an earlier one, as when Tcl sources both.
+def read_rc(paths):
+    rc = {}
+    vias = {}
+    for path in paths:
+        read_rc_file(path, rc, vias)
+    for layer in LAYERS:
+        if layer not in rc or len(rc[layer]) != 2:
+            raise InputError(f"{' '.join(paths)}: no resistance and capacitance for {layer}")
+    for level in range(1, len(LAYERS) + 1):
+        if f"V{level}" not in vias:
+            raise InputError(f"{' '.join(paths)}: no resistance for V{level}")
+    return rc, vias
+
+
+def read_rc_file(path, rc, vias):
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "set_wire_rc":
+                continue
+            if words[0] != "set_layer_rc":
+                raise InputError(f"{path}:{number}: unexpected command {words[0]}")
+            options = dict(zip(words[1::2], words[2::2]))
+            if len(words) % 2 == 0 or not set(options) <= {"-layer", "-via", "-resistance", "-capacitance"}:
+                raise InputError(f"{path}:{number}: cannot read {line.strip()}")
+            if "-via" in options:
+                try:
+                    vias[options["-via"]] = float(options["-resistance"])
+                except (KeyError, ValueError):
+                    raise InputError(f"{path}:{number}: cannot read {line.strip()}")
+                continue
+            if "-layer" not in options:
+                raise InputError(f"{path}:{number}: no -layer")
+            try:
+                values = {key: float(options["-" + key]) for key in ("resistance", "capacitance") if "-" + key in options}
+            except ValueError:
+                raise InputError(f"{path}:{number}: cannot read a number in {line.strip()}")
+            rc.setdefault(options["-layer"], {}).update(values)
+
+
+# Cut layer of a via: VIA23 and via2_3_... stand on V2
+def via_cut(name):
+    match = re.match(r"^(?:VIA(\d)\d|via(\d)_\d)", name)
+    return f"V{match.group(1) or match.group(2)}" if match else None
+
+
+# Routed wiring: centreline length per layer and via count of each signal net
+def read_def(path):
+    nets = {}
+    units = None
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("NETS "):
+                break
+        else:
+            raise InputError(f"{path}: no NETS section")
+        if not units:
+            raise InputError(f"{path}: no UNITS DISTANCE MICRONS")
+        text = []
+        for line in file:
+            if line.startswith("END NETS"):
+                break
+            text.append(line)
+        else:
+            raise InputError(f"{path}: NETS section not closed")
+    for number, statement in enumerate("".join(text).split(";")):
+        statement = statement.strip()
+        if not statement:
+            continue
+        if not statement.startswith("- "):
+            raise InputError(f"{path}: net statement {number} does not start with '-'")
+        name = plain(statement.split()[1])
+        net = {"length": {}, "vias": {}, "special": False, "signal": True}
+        if re.search(r"\+ USE (POWER|GROUND|CLOCK)", statement):
+            net["signal"] = False
+        if "+ NONDEFAULTRULE" in statement:
+            net["special"] = True
+        wiring = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) |\bNEW ", statement)[1:]
+        for part in wiring:
+            part = re.split(r"\s\+\s", part)[0]
+            tokens = part.replace("(", " ( ").replace(")", " ) ").split()
+            layer = tokens[0]
+            rest = tokens[1:]
+            points = []
+            index = 0
+            while index < len(rest):
+                token = rest[index]
+                if token == "(":
+                    close = rest.index(")", index)
+                    values = rest[index + 1:close]
+                    if len(values) not in (2, 3):
+                        raise InputError(f"{path}: net {name}: bad point {' '.join(values)}")
+                    x, y = values[0], values[1]
+                    last = points[-1] if points else None
+                    x = last[0] if x == "*" and last else x
+                    y = last[1] if y == "*" and last else y
+                    try:
+                        points.append((float(x), float(y)))
+                    except ValueError:
+                        raise InputError(f"{path}: net {name}: bad point {' '.join(values)}")
+                    index = close + 1
+                elif token == "RECT":
+                    # router patches are a few nm of metal with no length of their own
+                    index += 7
+                elif token == "MASK":
+                    index += 2
+                elif token in ("VIRTUAL", "TAPER"):
+                    index += 1
+                elif token.startswith(("VIA", "via")):
+                    cut = via_cut(token)
+                    if cut is None:
+                        raise InputError(f"{path}: net {name}: via {token} on no known cut layer")
+                    net["vias"][cut] = net["vias"].get(cut, 0) + 1
+                    index += 1
+                else:
+                    raise InputError(f"{path}: net {name}: cannot read '{token}'")
+            length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:])) / units
+            net["length"][layer] = net["length"].get(layer, 0.0) + length
+        nets[name] = net
+    if not nets:
+        raise InputError(f"{path}: no nets")
+    return nets
+
+
+# Extracted nets: wire capacitance (total of the D_NET) and the sum of the resistors
+def read_spef(path):
+    nets = {}
+    names = {}
+    cap_scale = res_scale = None
+    cap_units = {"FF": 1.0, "PF": 1e3}
+    res_units = {"OHM": 1.0, "KOHM": 1e3}
+    current = None
+    section = None
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words or words[0].startswith("//"):
+                continue
+            head = words[0]
+            if head == "*C_UNIT":
+                if words[2].upper() not in cap_units:
+                    raise InputError(f"{path}:{number}: unknown unit {words[2]}")
+                cap_scale = float(words[1]) * cap_units[words[2].upper()]
+            elif head == "*R_UNIT":
+                if words[2].upper() not in res_units:
+                    raise InputError(f"{path}:{number}: unknown unit {words[2]}")
+                res_scale = float(words[1]) * res_units[words[2].upper()]
+            elif head == "*NAME_MAP":
+                section = "map"
+            elif section == "map" and head.startswith("*") and head[1:].isdigit():
+                names[head] = plain(words[1])
+            elif head == "*D_NET":
+                if current is not None:
+                    raise InputError(f"{path}:{number}: *D_NET before the *END of the net before")
+                name = names.get(words[1], plain(words[1]))
+                current = {"name": name, "total": float(words[2]), "cap": 0.0, "res": 0.0}
+                nets[name] = current
+                section = None
+            elif head == "*CONN":
+                section = "conn"
+            elif head == "*CAP":
+                section = "cap"
+            elif head == "*RES":
+                section = "res"
+            elif head == "*END":
+                # coupling capacitors are listed under both nets, so the net's capacitors add up to its total
+                if current is not None and abs(current["cap"] - current["total"]) > 1e-3 * current["total"] + 1e-9:
+                    raise InputError(f"{path}:{number}: the capacitors of {current['name']} do not add up to its total")
+                current = None
+                section = None
+            elif current is not None and section == "conn":
+                if head not in ("*I", "*P"):
+                    raise InputError(f"{path}:{number}: cannot read {line.strip()}")
+            elif current is not None and section in ("cap", "res"):
+                if not head.isdigit() or len(words) not in (3, 4):
+                    raise InputError(f"{path}:{number}: cannot read {line.strip()}")
+                try:
+                    current[section] += float(words[-1])
+                except ValueError:
+                    raise InputError(f"{path}:{number}: cannot read {line.strip()}")
+    if current is not None:
+        raise InputError(f"{path}: the last net has no *END")
+    if cap_scale is None or res_scale is None:
+        raise InputError(f"{path}: no *C_UNIT or *R_UNIT")
+    if not nets:
+        raise InputError(f"{path}: no *D_NET")
+    for net in nets.values():
+        net["total"] *= cap_scale
+        net["cap"] *= cap_scale
+        net["res"] *= res_scale
+    return nets
+
+
+# Least-squares line through (x, y): slope and intercept
+def fit(xs, ys):
+    count = len(xs)
+    mean_x = sum(xs) / count
+    mean_y = sum(ys) / count
+    sxx = sum((x - mean_x) ** 2 for x in xs)
+    if sxx == 0:
+        raise InputError("no spread in length")
+    slope = sum((x - mean_x) * (y - mean_y) for x, y in zip(xs, ys)) / sxx
+    return slope, mean_y - slope * mean_x
+
+
+def solve(matrix, vector):
+    size = len(vector)
+    rows = [list(matrix[i]) + [vector[i]] for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda i: abs(rows[i][column]))
+        if abs(rows[pivot][column]) < 1e-12:
+            raise InputError("the fit over all nets is singular")
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for i in range(size):
+            if i != column:
+                factor = rows[i][column] / rows[column][column]
+                rows[i] = [a - factor * b for a, b in zip(rows[i], rows[column])]
+    return [rows[i][size] / rows[i][i] for i in range(size)]
+
+
+# Cross-check over every routed signal net: C and R against the length on each layer at once
+def fit_all(rc, via_resistance, wiring, extracted):
+    size = len(LAYERS) + 1
+    totals = {"c_est": 0.0, "c_ext": 0.0, "r_est": 0.0, "r_ext": 0.0}
+    normal = [[0.0] * size for _ in range(size)]
+    right_c = [0.0] * size
+    right_r = [0.0] * size
+    for name, net in wiring.items():
+        if not net["signal"] or net["special"] or name not in extracted or not net["length"]:
+            continue
+        row = [net["length"].get(layer, 0.0) for layer in LAYERS] + [1.0]
+        cap = extracted[name]["total"]
+        resistance = extracted[name]["res"] - sum(count * via_resistance[cut] * 1e3 for cut, count in net["vias"].items())
+        totals["c_est"] += sum(length * rc[layer]["capacitance"] for layer, length in net["length"].items() if layer in rc)
+        totals["r_est"] += sum(length * rc[layer]["resistance"] * 1e3 for layer, length in net["length"].items() if layer in rc)
+        totals["c_ext"] += cap
+        totals["r_ext"] += resistance
+        for i in range(size):
+            right_c[i] += row[i] * cap
+            right_r[i] += row[i] * resistance
+            for j in range(size):
+                normal[i][j] += row[i] * row[j]
+    return dict(zip(LAYERS, solve(normal, right_c))), dict(zip(LAYERS, solve(normal, right_r))), totals
+
+
+def correlate(rc, via_resistance, wiring, extracted):
+    rows = []
+    missing = [name for name, net in wiring.items() if net["signal"] and net["length"] and name not in extracted]
+    for layer in LAYERS:
+        lengths, caps, resistances = [], [], []
+        for name, net in wiring.items():
+            if not net["signal"] or net["special"] or name not in extracted:
+                continue
+            total = sum(net["length"].values())
+            main = net["length"].get(layer, 0.0)
+            if total <= 0 or main < SHARE * total:
+                continue
+            unknown = set(net["length"]) - set(rc)
+            if unknown:
+                raise InputError(f"net {name} has wire on {', '.join(sorted(unknown))}, which the rc file leaves out")
+
+            # the minor layers and the vias are taken off at the flow's own values
+            other_c = sum(length * rc[other]["capacitance"] for other, length in net["length"].items() if other != layer)
+            other_r = sum(length * rc[other]["resistance"] * 1e3 for other, length in net["length"].items() if other != layer)
+            cut_r = sum(count * via_resistance[cut] * 1e3 for cut, count in net["vias"].items())
+            lengths.append(main)
+            caps.append(extracted[name]["total"] - other_c)
+            resistances.append(extracted[name]["res"] - other_r - cut_r)
+
+        row = {"layer": layer, "nets": len(lengths), "c_est": rc[layer]["capacitance"], "r_est": rc[layer]["resistance"] * 1e3}
+        if len(lengths) < MIN_NETS:
+            row["reason"] = f"{len(lengths)} nets, fewer than {MIN_NETS}"
+        elif max(lengths) < MIN_SPAN * min(lengths):
+            row["reason"] = f"lengths span {min(lengths):.2f} to {max(lengths):.2f} um, less than {MIN_SPAN:g} times"
+        else:
+            row["span"] = (min(lengths), max(lengths))
+            row["c_ext"] = sum(caps) / sum(lengths)
+            row["r_ext"] = sum(resistances) / sum(lengths)
+            row["c_slope"], _ = fit(lengths, caps)
+            row["r_slope"], _ = fit(lengths, resistances)
+            row["c_err"] = 100.0 * (row["c_est"] - row["c_ext"]) / row["c_ext"]
+            row["r_err"] = 100.0 * (row["r_est"] - row["r_ext"]) / row["r_ext"]
+            misses = [f"{kind} error {error:+.1f}%" for kind, error in (("C", row["c_err"]), ("R", row["r_err"])) if abs(error) > LIMIT_PCT]
+            if misses:
+                row["reason"] = ", ".join(misses) + f", over {LIMIT_PCT:g}%"
+        rows.append(row)
+    return rows, missing
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rc", action="append", help="layer RC script; repeat to override (default build/tech/asap7/rc.tcl)")
+    parser.add_argument("--def", dest="def_file", default="build/psel/11_route/psel.def")
+    parser.add_argument("--spef", default="build/signoff/records/parasitics/SS.spef")
+    arguments = parser.parse_args()
+
+    arguments.rc = arguments.rc or ["build/tech/asap7/rc.tcl"]
+    try:
+        rc, via_resistance = read_rc(arguments.rc)
+        wiring = read_def(arguments.def_file)
+        extracted = read_spef(arguments.spef)
+        rows, missing = correlate(rc, via_resistance, wiring, extracted)
+        all_c, all_r, totals = fit_all(rc, via_resistance, wiring, extracted)
+    except (InputError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL cannot check: {error}")
+        return 1
+
+    print(f"rc    {' '.join(arguments.rc)}")
+    print(f"def   {arguments.def_file}")
+    print(f"spef  {arguments.spef}")
+    print(f"Nets with {SHARE:.0%} of their wire on one layer; limit {LIMIT_PCT:g}%")
+    print(f"{'layer':6} {'nets':>5} {'length um':>11} {'C est':>7} {'C ext':>7} {'error':>7} {'C fit':>7} {'C all':>7} "
+          f"{'R est':>7} {'R ext':>7} {'error':>7} {'R fit':>7} {'R all':>7}  verdict")
+    failed = False
+    for row in rows:
+        verdict = "PASS" if "reason" not in row else "FAIL " + row["reason"]
+        failed |= "reason" in row
+        if "c_ext" in row:
+            span = f"{row['span'][0]:.1f}-{row['span'][1]:.1f}"
+            print(f"{row['layer']:6} {row['nets']:5d} {span:>11} {row['c_est']:7.4f} {row['c_ext']:7.4f} {row['c_err']:+6.1f}% "
+                  f"{row['c_slope']:7.4f} {all_c[row['layer']]:7.4f} {row['r_est']:7.2f} {row['r_ext']:7.2f} {row['r_err']:+6.1f}% "
+                  f"{row['r_slope']:7.2f} {all_r[row['layer']]:7.2f}  {verdict}")
+        else:
+            print(f"{row['layer']:6} {row['nets']:5d} {'':>11} {row['c_est']:7.4f} {'':>7} {'':>7} {'':>7} {all_c[row['layer']]:7.4f} "
+                  f"{row['r_est']:7.2f} {'':>7} {'':>7} {'':>7} {all_r[row['layer']]:7.2f}  {verdict}")
+    print("C in fF/um, R in ohm/um; ext is the selected nets' total over their length, fit their slope,")
+    print("all a joint fit over every routed signal net (fit and all are not judged)")
+    print(f"every routed signal net: estimate over extraction {totals['c_est'] / totals['c_ext']:.3f} for C, "
+          f"{totals['r_est'] / totals['r_ext']:.3f} for R without vias (not judged)")
+    if missing:
+        failed = True
+        print(f"FAIL {len(missing)} routed signal nets have no parasitics in the SPEF (first: {missing[0]})")
+    print("FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -26,7 +26,7 @@ TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TE
 LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES)
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
-        check-floorplan-bad summary clean-flow FORCE
+        check-floorplan-bad summary clean-flow cts groute route gds FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -95,6 +95,30 @@ $(eval $(call layout_stage,stitch,7_stitch,scan_stitch,$(OUT)/6_global_place/$(B
 $(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(BLOCK).odb,flow/common/ports.tcl flow/common/scan.tcl))
 
 PLACED_DEF := $(OUT)/8_place/$(BLOCK).def
+
+# Clock tree, routing and GDS
+CLOCK_FILES := flow/common/ports.tcl flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/reports.tcl \
+    flow/common/propagate.tcl flow/common/port_buffers.tcl $(BLOCK_DIR)/clock.tcl
+$(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(BLOCK).odb,$(CLOCK_FILES)))
+$(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(BLOCK).odb,$(CLOCK_FILES)))
+$(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(BLOCK).odb,$(CLOCK_FILES)))
+
+ROUTED_DEF := $(OUT)/11_route/$(BLOCK).def
+
+# GDS: the routed DEF merged with the cells' layouts in KLayout
+GDS_DIR := $(OUT)/12_gds
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(STAMPS)/gds.sum: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES) FORCE
+	$(call stamp,$(ROUTED_DEF) flow/common/gds.tcl flow/common/gds.py $(BLOCK_SETUP) $(TECH_FILES),)
+
+$(GDS_DIR)/$(BLOCK).gds: $(STAMPS)/gds.sum
+	rm -rf $(GDS_DIR) && mkdir -p $(GDS_DIR)
+	FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(GDS_DIR) ROUTED_DEF=$(ROUTED_DEF) PYTHON=$(PYTHON) \
+	    tclsh flow/common/gds.tcl > $(GDS_DIR)/log.txt 2>&1 || { tail -20 $(GDS_DIR)/log.txt; rm -f $(GDS_DIR)/$(BLOCK).gds; exit 1; }
+	@tail -1 $(GDS_DIR)/log.txt
+
+gds: $(GDS_DIR)/$(BLOCK).gds
 
 # Floorplan and scan targets on the placed design
 CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow

@@ -8,11 +8,19 @@ source $::env(BLOCK_DIR)/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 
-# Libraries at the setup corner
-foreach flavour $block(flavours) {
-    foreach file $tech(libs,$flavour,$block(setup_corner)) { read_liberty $file }
+# Libraries at the setup corner; steps that repair hold (hold_timing) add the hold corners
+set corners [list $block(setup_corner)]
+if {[info exists hold_timing] && $hold_timing} {
+    foreach corner $block(hold_corners) { if {$corner ni $corners} { lappend corners $corner } }
 }
-foreach macro $block(macros) { read_liberty $tech(macro_lib_dir)/$macro.lib }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour $block(flavours) {
+        foreach file $tech(libs,$flavour,$corner) { read_liberty {*}$scope $file }
+    }
+    foreach macro $block(macros) { read_liberty {*}$scope $tech(macro_lib_dir)/$macro.lib }
+}
 
 # Design
 if {[info exists ::env(INPUT_DB)]} {

@@ -17,6 +17,7 @@ set block(modes) {func scan_shift}
 set block(sdc,func) constraints/psel_func.sdc
 set block(sdc,scan_shift) constraints/psel_scan_shift.sdc
 set block(setup_corner) SS
+set block(hold_corners) {SS FF}
 
 # Memories, as LEF masters
 set block(macros) {fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64}

@@ -1,0 +1,181 @@
+# Memory clock pins around the tree build, and clock arrival reports
+
+proc sta_pin {iterm} {
+    get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc memory_clock_pins {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            set pin [sta_pin $iterm]
+            if {[llength $pin] && [sta::is_clock [lindex $pin 0]]} { lappend found $iterm }
+        }
+    }
+    return $found
+}
+
+# Port behind a net, through buffers alone; empty behind an inverter, a gate or a flop
+proc buffered_port {net buffers} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni $buffers} { return "" }
+        set net [[lindex [signal_pins $driver INPUT] 0] getNet]
+    }
+    return ""
+}
+
+# Memory clock pins that come straight from a clock port come off their net: {iterm port}
+proc detach_memory_clocks {} {
+    set all_buffers {}
+    foreach flavour $::block(flavours) { lappend all_buffers {*}$::tech(buffers,$flavour) }
+    set detached {}
+    foreach iterm [memory_clock_pins] {
+        set port [buffered_port [$iterm getNet] $all_buffers]
+        if {$port eq ""} {
+            puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is gated and stays on its net"
+            continue
+        }
+        lappend detached [list $iterm $port]
+        $iterm disconnect
+    }
+    return $detached
+}
+
+# Each memory gets a buffer of its own beside its clock pins, on the net above the leaf buffer
+# that stands nearest, so that it sees about the latency of the registers. Hanging the pins on a
+# leaf net itself made that leaf's registers up to 40 ps late. Leaves count only where they
+# reach the port through buffers alone, so no memory lands behind a clock gate.
+proc attach_memory_clocks {detached tree_buffers} {
+    set all_buffers $tree_buffers
+    foreach flavour $::block(flavours) { lappend all_buffers {*}$::tech(buffers,$flavour) }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set leaves {}
+    set seen {}
+    foreach inst [flip_flops] {
+        set net [[$inst findITerm $::tech(pin,clock)] getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set port [buffered_port $net $all_buffers]
+        if {$port eq ""} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni $all_buffers} continue
+        lassign [location $driver] x y
+        dict lappend leaves $port [list $driver $x $y]
+    }
+    set by_memory {}
+    foreach entry $detached {
+        lassign $entry iterm port
+        dict lappend by_memory [[$iterm getInst] getName] $entry
+    }
+    set attached {}
+    dict for {name entries} $by_memory {
+        lassign [lindex $entries 0] iterm port
+        set memory [$iterm getInst]
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set best ""
+        foreach leaf [expr {[dict exists $leaves $port] ? [dict get $leaves $port] : {}}] {
+            lassign $leaf driver x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $driver; set best_distance $distance }
+        }
+        if {$best eq ""} { error "clock: no leaf buffer of $port for $name" }
+        set parent [[lindex [signal_pins $best INPUT] 0] getNet]
+        set pins {}
+        foreach entry $entries {
+            set pin_iterm [lindex $entry 0]
+            $pin_iterm connect $parent
+            lappend pins [sta_pin $pin_iterm]
+        }
+        # Just outside the pin face, clear of the halo
+        set box [$memory getBBox]
+        set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+        set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+        set x [expr {($edge + $side * ($::block(halo) + 1.0) * $dbu) / $dbu}]
+        set y [expr {double($pin_y) / $dbu}]
+        insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $pins -location [list $x $y] \
+            -buffer_name clkbuf_memory -net_name clknet_memory]
+        foreach entry $entries {
+            set pin_iterm [lindex $entry 0]
+            lappend attached [list $name/[[$pin_iterm getMTerm] getName] [$parent getName] [[$best getMaster] getName]]
+        }
+    }
+    return $attached
+}
+
+# Early and late arrival of the rising clock edge at a pin, in ps
+proc clock_arrival {pin corner clock} {
+    sta::with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    set head "([get_name $clock] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} { return {} }
+    list $early $late
+}
+
+# Spread of the clock arrival over a set of pins, per clock and corner
+proc arrival_spread {label pins corner} {
+    set lines {}
+    foreach clock [all_clocks] {
+        set values {}
+        foreach pin $pins {
+            set found [clock_arrival $pin $corner $clock]
+            if {[llength $found]} { lappend values [expr {([lindex $found 0] + [lindex $found 1]) / 2}] }
+        }
+        if {![llength $values]} continue
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend lines [format "%-6s %-9s %-22s %5d pins  latency %6.1f to %6.1f, mean %6.1f, spread %5.1f" \
+            $corner [get_name $clock] $label [llength $values] $low $high $mean [expr {$high - $low}]]
+    }
+    return $lines
+}
+
+# Latency of the registers on port paths and of the memories, skew, and hold into the memories
+proc report_clock_arrivals {file attached} {
+    set port_registers {}
+    set synchronizers [synchronizer_stages [flip_flops] $::block(async_inputs)]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        foreach inst [dict get [port_cells $bterm $synchronizers] registers] {
+            set pin [get_pins -quiet "[$inst getName]/$::tech(pin,clock)"]
+            if {[llength $pin] && $pin ni $port_registers} { lappend port_registers $pin }
+        }
+    }
+    set memory_pins [lmap iterm [memory_clock_pins] { sta_pin $iterm }]
+    set report [open $file w]
+    set main_scenes [lmap entry $::timing_scenes { expr {[lindex $entry 0] eq $::main_mode ? [lindex $entry 2] : [continue]} }]
+    foreach corner $main_scenes {
+        foreach line [arrival_spread "port registers" $port_registers $corner] { puts $report $line }
+        foreach line [arrival_spread memories $memory_pins $corner] { puts $report $line }
+    }
+    puts $report ""
+    foreach entry $attached {
+        puts $report [format "memory clock %s: own %s on %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+    }
+    puts $report ""
+    foreach corner $main_scenes {
+        puts $report "Corner $corner"
+        foreach command [list "report_clock_latency -corner $corner -digits 1" "report_clock_skew -corner $corner -digits 1" \
+                "report_clock_skew -hold -corner $corner -digits 1"] {
+            sta::with_output_to_variable text { {*}$command }
+            puts $report $text
+        }
+        # Hold into the memories
+        set inputs [get_pins -quiet -of_objects [get_cells -quiet [lmap iterm [memory_clock_pins] { [$iterm getInst] getName }]] -filter "direction == input"]
+        sta::with_output_to_variable text { report_checks -path_delay min -corner $corner -to $inputs -group_path_count 10 -format end }
+        puts $report $text
+    }
+    close $report
+}

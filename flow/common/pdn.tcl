@@ -19,8 +19,9 @@ set strap $block(strap,$upper_mesh)
 add_pdn_stripe -grid core -layer $upper_mesh -width [dict get $strap width] -pitch [dict get $strap pitch] \
     -offset [expr {[dict get $strap pitch] / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-# Vias above M6 get a wider cut pitch, because the generated arrays break the cut spacing rules there
-add_pdn_connect -grid core -layers "M2 $upper_mesh" -cut_pitch 0.114
+# Vias above M6 get a wider cut pitch, because the generated arrays break the cut spacing rules
+# there. Six columns keep the M7 landing pads under the 640 nm width limit of M7.
+add_pdn_connect -grid core -layers "M2 $upper_mesh" -cut_pitch 0.114 -max_columns 6
 
 # Memories: local straps across their M4 supply pins, up to the top straps
 define_pdn_grid -name memories -macro -cells [join $block(macros) |] -voltage_domains Core -halo $block(halo)
@@ -31,7 +32,9 @@ foreach layer {M5 M6} {
 }
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch 0.078
-add_pdn_connect -grid memories -layers "M6 $upper_mesh" -cut_pitch 0.114
+# The wide M6 straps take a wide-cut via rule, whose cuts need a pitch of 0.34 across the strap
+# to keep 45 nm of V6 spacing.
+add_pdn_connect -grid memories -layers "M6 $upper_mesh" -cut_pitch {0.34 0.114} -max_columns 6
 pdngen
 
 # Lower mesh across the top straps

@@ -189,19 +189,17 @@ foreach flavour $kit(flavours) {
 }
 close $file
 
-# Layer RC: the platform's values, read at run time, and the extraction rules' resistance for
-# routing layers that the platform leaves without one (the supply layers above the signal stack).
+# Layer RC: the platform's values, read at run time, with each routing layer's resistance taken
+# from the extraction rules. The platform's resistances ran 15 to 53% above extraction on M2 to M4,
+# while the rules' minimum-width values matched it within 4%.
 set rc_lines {}
-set rc_layers {}
 interp create rc_reader
 foreach command {set_layer_rc set_wire_rc} {
     interp alias rc_reader $command {} record_rc $command
 }
 proc record_rc {command args} {
-    global rc_lines rc_layers
+    global rc_lines
     lappend rc_lines [concat $command $args]
-    set at [lsearch $args -layer]
-    if {$at >= 0} { lappend rc_layers [lindex $args $at+1] }
 }
 rc_reader eval [list source $kit(rc_script)]
 interp delete rc_reader
@@ -212,7 +210,6 @@ close $rules
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set name [$layer getName]
-    if {$name in $rc_layers} continue
     set level [$layer getRoutingLevel]
     if {![regexp "Metal $level RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)" $text -> resistance]} {
         error "tech: no resistance for $name in $kit(rc_rules)"

@@ -1,0 +1,129 @@
+# Checks beside the flow (see tools/checks.rst). Kept apart from tools.mk, whose content is
+# hashed into every stage of the flow.
+
+# Checks beside the flow: tools, equivalence, four-state reset, scan shift and flavour share.
+# Each has a -bad target that must see its check fail on a bad input.
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+TOOLS_USED := $(SYNTH_TOOL) $(ROUTER_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad signoff klayout verilator python3 tclsh
+
+# The stage whose layout the checks read: the placed one in CI, the routed one at sign-off
+CHECK_STAGE ?= 8_place
+CHECK_DIR = $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_NETLIST = $(CHECK_DIR)/$(BLOCK).v
+CHECK_PLACED = $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(BLOCK).odb
+CHECK_SETTINGS_ENV = TECH_DIR=$(BUILD)/tech/$(KIT) BLOCK_DIR=flow/$(BLOCK)
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+KIT_CLOCK_GATE_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS = $(wildcard models/*.v)
+
+.PHONY: tools-check tools-check-bad eqcheck eqcheck-bad xcheck xcheck-bad scan-sim scan-sim-bad \
+        scan-sim-cut vt-share vt-share-bad checks checks-bad
+
+tools-check:
+	@missing=""; for tool in $(TOOLS_USED); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "tools-check: FAIL not on PATH:$$missing"; exit 1; fi; \
+	echo "tools-check: PASS $(words $(TOOLS_USED)) of $(words $(TOOLS_USED)) tools on PATH"
+
+tools-check-bad:
+	@if $(MAKE) --no-print-directory tools-check TOOLS_USED="$(TOOLS_USED) psel-absent-tool" > $(BUILD)/tools_check_bad.log 2>&1; then \
+	    echo "tools-check-bad: the check passed with a tool missing"; exit 1; fi
+	@grep -q "^tools-check: FAIL not on PATH: psel-absent-tool$$" $(BUILD)/tools_check_bad.log \
+	    || { echo "tools-check-bad: the check failed, but did not name the missing tool"; cat $(BUILD)/tools_check_bad.log; exit 1; }
+	@echo "tools-check-bad: $$(grep '^tools-check: FAIL' $(BUILD)/tools_check_bad.log), as it must"
+
+# Netlist of the placed DEF, for equivalence and the scan simulation
+$(CHECK_NETLIST): $(CHECK_PLACED)
+	@mkdir -p $(@D)
+	$(CHECK_SETTINGS_ENV) NETLIST_DEF=$(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(BLOCK).def NETLIST_OUT=$@ \
+	    $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/write_netlist.log; rm -f $@; exit 1; }
+
+# Equivalence of the placed netlist with the RTL, guided by the synthesis stages
+EQUIV_RUN = $(CHECK_SETTINGS_ENV) RTL_FILES="$(RTL_FILES)" STAGES=$(BUILD)/$(BLOCK)/1_synth/stages \
+    THREADS=$(THREADS) EQUIV_BUDGET_S=600 bash tools/eqcheck.sh
+
+eqcheck: $(CHECK_NETLIST)
+	@$(EQUIV_RUN) $(CHECK_NETLIST) $(CHECK_DIR)/eqcheck
+
+eqcheck-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bad
+	@python3 scripts/bad_inputs.py gate $(CHECK_NETLIST) $(CHECK_DIR)/bad/$(BLOCK)_gate.v
+	@if $(EQUIV_RUN) $(CHECK_DIR)/bad/$(BLOCK)_gate.v $(CHECK_DIR)/eqcheck_bad > $(CHECK_DIR)/eqcheck_bad.log 2>&1; then \
+	    echo "eqcheck-bad: the check passed a netlist with a changed gate"; exit 1; fi
+	@grep -q "^eqcheck: FAIL exit 1 " $(CHECK_DIR)/eqcheck_bad.log \
+	    || { echo "eqcheck-bad: the check failed, but without a difference"; tail -3 $(CHECK_DIR)/eqcheck_bad.log; exit 1; }
+	@echo "eqcheck-bad: $$(grep '^eqcheck: FAIL' $(CHECK_DIR)/eqcheck_bad.log), as it must"
+
+# Four-state simulation of the RTL from an unknown start
+XCHECK_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) tb/psel_xcheck_tb.sv
+XCHECK_RUN = $(SIM_TOOL) sim --top psel_xcheck_tb --seed 1
+
+xcheck:
+	@mkdir -p $(CHECK_DIR)
+	@$(XCHECK_RUN) $(XCHECK_SOURCES) > $(CHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+	line=$$(grep -E '^XCHECK (PASS|FAIL)' $(CHECK_DIR)/xcheck.log | tail -1); \
+	if [ $$status -ne 0 ] || [ "$${line#XCHECK PASS}" = "$$line" ]; then \
+	    echo "xcheck: FAIL exit $$status: $${line:-no result line}"; grep '^XCHECK unknown' $(CHECK_DIR)/xcheck.log | head -5; exit 1; fi; \
+	echo "xcheck: $${line#XCHECK }"
+
+# The token port's last flag without its reset
+xcheck-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@python3 scripts/bad_inputs.py reset rtl/psel_tokout.v $(CHECK_DIR)/bad/psel_tokout.v
+	@if $(MAKE) --no-print-directory xcheck CHECK_DIR=$(CHECK_DIR)/bad \
+	    RTL_FILES="$(filter-out rtl/psel_tokout.v,$(RTL_FILES)) $(CHECK_DIR)/bad/psel_tokout.v" > $(CHECK_DIR)/xcheck_bad.log 2>&1; then \
+	    echo "xcheck-bad: the check passed without the reset of tok_last"; exit 1; fi
+	@grep -q "^XCHECK unknown tok_last" $(CHECK_DIR)/xcheck_bad.log \
+	    || { echo "xcheck-bad: the check failed, but not on tok_last"; tail -3 $(CHECK_DIR)/xcheck_bad.log; exit 1; }
+	@echo "xcheck-bad: $$(grep '^xcheck: FAIL' $(CHECK_DIR)/xcheck_bad.log), as it must"
+
+# Scan shift through every chain of the placed netlist. The kit has models of the RVT cells
+# alone, and the flavours differ only in speed, so the simulation copy takes RVT names.
+SCAN_REPORT = $(BUILD)/$(BLOCK)/7_stitch/reports/scan.txt
+SCAN_RUN = $(SIM_TOOL) sim -nospecify --top psel_scan_tb --seed 1
+
+define scan_sim
+	@mkdir -p $(CHECK_DIR)/scan
+	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(CHECK_DIR)/scan/$(2).v
+	@lengths=$$(awk '/^chain [0-9]+:/ { sub(":", "", $$2); printf "+length%s=%s ", $$2, $$3 }' $(SCAN_REPORT)); \
+	test -n "$$lengths" || { echo "scan-sim: FAIL no chain lengths in $(SCAN_REPORT)"; exit 1; }; \
+	flops=$$(grep -cE '^\s*SDF\w+_ASAP7' $(CHECK_DIR)/scan/$(2).v); \
+	$(SCAN_RUN) $(CHECK_DIR)/scan/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) tb/psel_scan_tb.sv $$lengths +scan_flops=$$flops \
+	    > $(CHECK_DIR)/scan/$(2).log 2>&1; status=$$?; \
+	line=$$(grep -E '^SCAN (PASS|FAIL)' $(CHECK_DIR)/scan/$(2).log | tail -1); \
+	if [ $$status -ne 0 ] || [ "$${line#SCAN PASS}" = "$$line" ]; then \
+	    echo "scan-sim: FAIL exit $$status: $${line:-no result line}"; grep '^SCAN FAIL chain' $(CHECK_DIR)/scan/$(2).log; exit 1; fi; \
+	echo "scan-sim: $${line#SCAN }"
+endef
+
+scan-sim: $(CHECK_NETLIST)
+	$(call scan_sim,$(CHECK_NETLIST),good)
+
+scan-sim-cut: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bad
+	@python3 scripts/bad_inputs.py chain $(CHECK_NETLIST) $(CHECK_DIR)/bad/$(BLOCK)_chain_cut.v
+	$(call scan_sim,$(CHECK_DIR)/bad/$(BLOCK)_chain_cut.v,chain_cut)
+
+scan-sim-bad:
+	@if $(MAKE) --no-print-directory scan-sim-cut > $(CHECK_DIR)/scan_sim_bad.log 2>&1; then \
+	    echo "scan-sim-bad: the check passed a cut chain"; exit 1; fi
+	@grep -q "^SCAN FAIL chain 3 " $(CHECK_DIR)/scan_sim_bad.log \
+	    || { echo "scan-sim-bad: the check failed, but not on chain 3"; tail -3 $(CHECK_DIR)/scan_sim_bad.log; exit 1; }
+	@echo "scan-sim-bad: $$(grep '^SCAN FAIL chain 3 ' $(CHECK_DIR)/scan_sim_bad.log), as it must"
+
+# Share of the fast flavour on the placed DEF, against the limit of the block settings
+VT_LIMIT = $(shell sed -n 's/^set block(fast_share_max) *//p' flow/$(BLOCK)/setup.tcl)
+
+vt-share: $(CHECK_PLACED)
+	@python3 scripts/vt_share.py $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(BLOCK).def --limit "$(VT_LIMIT)"
+
+vt-share-bad:
+	@if python3 scripts/vt_share.py tests/cases/vt_share_bad/psel_slvt.def --limit "$(VT_LIMIT)" > $(BUILD)/vt_share_bad.log 2>&1; then \
+	    echo "vt-share-bad: the check passed a design over the limit"; exit 1; fi
+	@grep -q "^vt-share: FAIL SL cells 3 of 8 " $(BUILD)/vt_share_bad.log \
+	    || { echo "vt-share-bad: the check failed for another reason"; cat $(BUILD)/vt_share_bad.log; exit 1; }
+	@echo "vt-share-bad: $$(cat $(BUILD)/vt_share_bad.log), as it must"
+
+checks: tools-check vt-share xcheck scan-sim eqcheck
+checks-bad: tools-check-bad vt-share-bad xcheck-bad scan-sim-bad eqcheck-bad

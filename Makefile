@@ -7,6 +7,7 @@ BUILD ?= build
 OPENROAD ?= openroad
 
 include tools/tools.mk
+include tools/checks.mk
 
 OUT := $(BUILD)/$(BLOCK)
 TECH_DIR := $(BUILD)/tech/$(KIT)
@@ -26,7 +27,8 @@ TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TE
 LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES)
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
-        check-floorplan-bad summary clean-flow cts groute route gds FORCE
+        check-floorplan-bad summary clean-flow cts groute route gds FORCE \
+        rc-correlation rc-correlation-bad margin-record margin-record-bad check-final signoff
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -139,6 +141,55 @@ summary: $(OUT)/8_place/$(BLOCK).odb
 	@cat $(OUT)/8_place/reports/timing.txt $(OUT)/8_place/reports/utilization.txt $(OUT)/8_place/reports/flavours.txt
 
 ci-flow: place summary check-floorplan check-floorplan-bad
+
+# Correlation and margin records, read from the signing run's extraction and slack
+SIGNING ?= $(BUILD)/signoff/$(BLOCK)
+STAGE_TIMING := --place $(OUT)/8_place/reports/timing.txt --cts $(OUT)/9_cts/reports/timing.txt \
+    --grt $(OUT)/10_groute/reports/timing.txt
+
+rc-correlation:
+	python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(ROUTED_DEF) --spef $(SIGNING)/parasitics/SS.spef
+
+# M6 capacitance raised by a fifth must fail
+rc-correlation-bad:
+	@mkdir -p $(BUILD)/records
+	@if python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(ROUTED_DEF) \
+	    --spef $(SIGNING)/parasitics/SS.spef > $(BUILD)/records/rc_correlation_bad.log 2>&1; then \
+	    echo "rc-correlation-bad: the check passed a bad rc file"; exit 1; fi
+	@grep -q "^M6 .* FAIL C error" $(BUILD)/records/rc_correlation_bad.log \
+	    || { echo "rc-correlation-bad: failed, but not on the M6 capacitance"; exit 1; }
+	@echo "rc-correlation-bad: failed on the M6 capacitance, as it must"
+
+margin-record:
+	python3 scripts/margin_record.py $(SIGNING)/report.json --routed-def $(ROUTED_DEF) --margins $(TECH_DIR)/margins.tcl \
+	    $(STAGE_TIMING)
+
+# A signing run with -0.2 ns of setup slack must fail every stage
+margin-record-bad:
+	@mkdir -p $(BUILD)/records
+	@if python3 scripts/margin_record.py tests/cases/margin_bad/report.json --margins $(TECH_DIR)/margins.tcl \
+	    $(STAGE_TIMING) > $(BUILD)/records/margin_record_bad.log 2>&1; then \
+	    echo "margin-record-bad: the check passed a bad signing run"; exit 1; fi
+	@grep -q "^placement .* FAIL optimistic" $(BUILD)/records/margin_record_bad.log \
+	    || { echo "margin-record-bad: failed, but not on placement"; exit 1; }
+	@echo "margin-record-bad: failed on placement, as it must"
+
+# Floorplan targets on the final layout
+check-final:
+	$(CHECK_ENV) CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks on
+# the routed design. Every part runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_SCRIPTS := checks checks-bad check-final rc-correlation rc-correlation-bad margin-record margin-record-bad
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$target CHECK_STAGE=11_route || { status=1; echo "signoff: $$target FAILED"; }; \
+	done; \
+	exit $$status
 
 # Landing checks, as CI runs them
 ci:

@@ -181,11 +181,12 @@ check-final:
 # The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks on
 # the routed design. Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := checks checks-bad check-final rc-correlation rc-correlation-bad margin-record margin-record-bad
 
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=11_route || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; \

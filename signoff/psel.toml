@@ -57,3 +57,35 @@ input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q", "u_rst_sync_ring.stage1_q"]
+modes = ["func"]
+reason = "the engine reset pin, synchronized in assertion and release into clk and into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1_q", "u_ring_rst_sync_clk.stage1_q"]
+modes = ["func"]
+reason = "the ring reset pin, synchronized in assertion and release into ring_clk and into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle", "u_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the register bridge, one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
+to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "request held stable by the ring half while pending, loaded on clk after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_error", "u_regs.rsp_data"]
+to = ["u_ring.response_error", "u_ring.response_data"]
+reason = "response held stable by the clk half until the next request, loaded on ring_clk after the synchronized acknowledge toggle changes"

@@ -33,8 +33,8 @@ foreach layer {M5 M6} {
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch 0.078
 # The wide M6 straps take a wide-cut via rule, whose cuts need a pitch of 0.34 across the strap
-# to keep 45 nm of V6 spacing.
-add_pdn_connect -grid memories -layers "M6 $upper_mesh" -cut_pitch {0.34 0.114} -max_columns 6
+# to keep 45 nm of V6 spacing. At that pitch two columns keep the M7 pads under 640 nm.
+add_pdn_connect -grid memories -layers "M6 $upper_mesh" -cut_pitch {0.34 0.114} -max_columns 2
 pdngen
 
 # Lower mesh across the top straps

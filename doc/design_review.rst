@@ -43,15 +43,16 @@ from the second.
      - Either reset resets both halves of the bridge, each brought across
        by its own reset synchronizer. The node answers with an error until
        both halves are idle.
-     - bench ring runs with each reset alone after odd and even numbers of
-       accesses and in mid-access
+     - bench ``ring`` run, with each reset alone after odd and even numbers
+       of accesses and in mid-access
    * - R4
      - Both histogram memories were cleared only by their readers, so after
        power-up or a mid-page reset the first page's counts are wrong.
      - high
      - Both are cleared while every page loads.
-     - four-state simulation from an unknown start; bench reset in
-       mid-page followed by a full page
+     - four-state simulation from an unknown start (``make xcheck``);
+       bench ``resets`` run, with a reset in mid-page and during trace A
+       followed by full pages
    * - R5
      - A reset during trace B leaves the entropy coder with part of a page
        and no ``tok_last``.
@@ -65,8 +66,9 @@ from the second.
      - medium
      - Every clock gate's enable is forced on while its domain is in
        reset.
-     - four-state simulation with no control output unknown after reset;
-       mutants on the gate enables
+     - four-state simulation with no control output unknown after reset
+       (``make xcheck``, seen to fail with one reset removed); the
+       sign-off mutant draws
    * - R7
      - A reset just before an edge leaves a registered ``page_ready`` high
        for that edge, so a beat goes into logic in reset. After a ring
@@ -83,7 +85,7 @@ from the second.
      - medium
      - The strip is about 10 um deep, halos 2 um, the windows may stand
        as facing pairs, and the floorplan derives the core height.
-     - floorplan and utilization check in CI
+     - floorplan and utilization check in CI (``make check-floorplan``)
    * - R9
      - A strip that excludes every other cell keeps out the port, clock and
        hold buffers and taps that the ports need.

@@ -27,3 +27,12 @@ typical-only views are estimates.
      - not routed
      - not run
      - 15,156 (cells, taps, macros)
+   * - `02 <02_first_signoff.rst>`_
+     - 34bb0ab
+     - routed, GDS, whole sign-off
+     - +183.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 56 (M7.W.2)
+     - 15,333 (cells, taps, macros)

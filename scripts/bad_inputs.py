@@ -27,13 +27,21 @@ def gate_changed(source, output, port):
     # The gate that drives an output port takes the opposite two-input function, same size and pins
     text = open(source).read()
     swaps = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2"}
-    driver = None
-    for match in instances(text, r"\w+_ASAP7_75t_[A-Z]+"):
-        if re.search(r"\.Y\s*\(\s*" + re.escape(port) + r"\s*\)", match.group(3)):
-            driver = match
+    cells = instances(text, r"\w+_ASAP7_75t_[A-Z]+")
+
+    # Back from the port through the port and repair buffers to the first logic gate
+    net = port
+    for step in range(20):
+        driver = None
+        for match in cells:
+            if re.search(r"\.Y\s*\(\s*" + re.escape(net) + r"\s*\)", match.group(3)):
+                driver = match
+                break
+        if driver is None:
+            sys.exit(f"bad_inputs: no cell drives {net} in {source}")
+        if not driver.group(1).startswith("BUF"):
             break
-    if driver is None:
-        sys.exit(f"bad_inputs: no cell drives {port} in {source}")
+        net = re.search(r"\.A\s*\(\s*([^()]*?)\s*\)", driver.group(3)).group(1)
     cell = driver.group(1)
     function = re.match(r"[A-Z]+\d", cell)
     if not function or function.group(0) not in swaps:

@@ -36,3 +36,12 @@ typical-only views are estimates.
      - 0
      - 56 (M7.W.2)
      - 15,333 (cells, taps, macros)
+   * - `03 <03_signoff_pass.rst>`_
+     - c517d08
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +198.7
+     - 0
+     - +14.6
+     - 0
+     - 0 beyond stock
+     - 15,329 (cells, taps, macros)

@@ -233,3 +233,33 @@ What is not checked
 - There is one routed run. Its layout was still changing while the clock
   tree and routing steps were being finished, so the figures hold for the
   DEF named above only.
+
+Run 03: resistance from the extraction rules
+============================================
+
+After the first record, the technology set-up took every routing layer's
+resistance from the kit's extraction rules instead of the platform's
+set-up (commit 34bb0ab). ``make signoff`` on commit c517d08 (run 03)
+repeated the comparison on the signing layout:
+
+.. code-block:: text
+
+   layer   nets   length um   C est   C ext   error   R est   R ext   error  verdict
+   M2      1800    0.1-83.5  0.1845  0.1308  +41.1%   29.71   30.44   -2.4%  FAIL C error +41.1%, over 5%
+   M3      2720    0.1-42.7  0.1540  0.1379  +11.6%   31.29   31.94   -2.1%  FAIL C error +11.6%, over 5%
+   M4       778    1.0-70.2  0.1894  0.1642  +15.4%   18.04   18.28   -1.3%  FAIL C error +15.4%, over 5%
+   M5       223    3.9-79.7  0.1716  0.1298  +32.2%   18.99   19.15   -0.8%  FAIL C error +32.2%, over 5%
+   M6        39  22.5-102.1  0.1761  0.1543  +14.2%   11.88   12.01   -1.1%  FAIL C error +14.2%, over 5%
+   M7        18              0.1470                   12.51                  FAIL 18 nets, fewer than 30
+
+Every layer's resistance now lies within 2.4% of extraction. The
+capacitance is still the platform's and lies 11.6 to 41.1% above
+extraction on the single-layer nets, so the correlation target is not
+met and stays in ``signoff/pending``. Note that the extracted
+capacitance per um depends on the neighbours. The single-layer nets, most
+of them short and lightly coupled, read lower than the joint fit over all
+routed signal nets that the script also prints (0.145 to 0.193 fF/um on
+M2 to M6). Taking C from the rules at
+a stated neighbour density is the next step in the flow library, and it
+must be judged on this record before it lands. M7 carries too few nets to
+judge.

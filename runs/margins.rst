@@ -104,3 +104,19 @@ What is not checked
   clock tree and routing steps were being finished. Its slack on paths
   through the memories rests on their typical-only timing views, so it is
   an estimate.
+
+Run 03
+======
+
+``make signoff`` on commit c517d08 (run 03) repeated the record against
+the signing run, which gave SIGNOFF PASS with +198.7 ps of setup:
+
+.. code-block:: text
+
+   stage         margin ps  stage WNS  signing WNS   gap ps  verdict
+   placement            30      145.6        198.7    -53.1  PASS
+   clock tree           20      174.1        198.7    -24.6  PASS
+   global route         10      189.1        198.7     -9.6  PASS
+
+Every stage was pessimistic against the routed, extracted slack, so each
+margin covers its gap.

@@ -30,7 +30,7 @@ step() {
 step tools make tools-check
 step model python3 tests/model_selftest.py
 step cases python3 tests/cases/gen_cases.py --check
-step function signoff run signoff/psel.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j "$THREADS"
+step function signoff run signoff/psel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
 step flow make ci-flow THREADS=4
 step checks make checks THREADS=4
 step checks-bad make checks-bad THREADS=4

@@ -28,7 +28,7 @@ LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
         check-floorplan-bad summary clean-flow cts groute route gds FORCE \
-        rc-correlation rc-correlation-bad margin-record margin-record-bad check-final signoff
+        rc-correlation rc-correlation-bad margin-record margin-record-bad check-final signoff views
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -122,6 +122,24 @@ $(GDS_DIR)/$(BLOCK).gds: $(STAMPS)/gds.sum
 
 gds: $(GDS_DIR)/$(BLOCK).gds
 
+# Hand-off views: abstract, netlist and SDC, and the parasitics and timing model of each corner,
+# each corner in a session of its own so that no view takes another corner's delays
+VIEWS_DIR := $(OUT)/13_views
+VIEW_CORNERS := SS TT FF
+
+$(STAMPS)/views.sum: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES) FORCE
+	$(call stamp,$(OUT)/11_route/$(BLOCK).odb flow/common/views.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_CORNERS))
+
+$(VIEWS_DIR)/$(BLOCK).lef: $(STAMPS)/views.sum
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	    FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) STAGE_DIR=$(VIEWS_DIR) \
+	    INPUT_DB=$(OUT)/11_route/$(BLOCK).odb VIEW_CORNER=$$corner $(ROUTER_RUN) flow/common/views.tcl \
+	    > $(VIEWS_DIR)/log_$$corner.txt 2>&1 || { tail -20 $(VIEWS_DIR)/log_$$corner.txt; rm -f $@; exit 1; }; \
+	done
+
+views: $(VIEWS_DIR)/$(BLOCK).lef
+
 # Floorplan and scan targets on the placed design
 CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow
 
@@ -184,7 +202,7 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := checks checks-bad check-final rc-correlation rc-correlation-bad margin-record margin-record-bad
 
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \

@@ -96,3 +96,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_page_cycles"
 max = 17500
+
+# Outline at 53% utilization, about 2:1: 15,329 um2 of cells, taps and macros
+# in the routed block at RTL freeze give a core of 28,923 um2 (240.5 x 120.3 um),
+# and the die adds a 2.16 um margin on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 30500

@@ -17,7 +17,7 @@ KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 KIT_CLOCK_GATE_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(wildcard models/*.v)
 
-.PHONY: tools-check tools-check-bad eqcheck eqcheck-bad xcheck xcheck-bad scan-sim scan-sim-bad \
+.PHONY: tools-check tools-check-bad equivalence equivalence-bad xcheck xcheck-bad scan-sim scan-sim-bad \
         scan-sim-cut vt-share vt-share-bad checks checks-bad
 
 tools-check:
@@ -43,17 +43,17 @@ $(CHECK_NETLIST): $(CHECK_PLACED)
 EQUIV_RUN = $(CHECK_SETTINGS_ENV) RTL_FILES="$(RTL_FILES)" STAGES=$(BUILD)/$(BLOCK)/1_synth/stages \
     THREADS=$(THREADS) EQUIV_BUDGET_S=600 bash tools/eqcheck.sh
 
-eqcheck: $(CHECK_NETLIST)
+equivalence: $(CHECK_NETLIST)
 	@$(EQUIV_RUN) $(CHECK_NETLIST) $(CHECK_DIR)/eqcheck
 
-eqcheck-bad: $(CHECK_NETLIST)
+equivalence-bad: $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)/bad
 	@python3 scripts/bad_inputs.py gate $(CHECK_NETLIST) $(CHECK_DIR)/bad/$(BLOCK)_gate.v
 	@if $(EQUIV_RUN) $(CHECK_DIR)/bad/$(BLOCK)_gate.v $(CHECK_DIR)/eqcheck_bad > $(CHECK_DIR)/eqcheck_bad.log 2>&1; then \
-	    echo "eqcheck-bad: the check passed a netlist with a changed gate"; exit 1; fi
+	    echo "equivalence-bad: the check passed a netlist with a changed gate"; exit 1; fi
 	@grep -q "^eqcheck: FAIL exit 1 " $(CHECK_DIR)/eqcheck_bad.log \
-	    || { echo "eqcheck-bad: the check failed, but without a difference"; tail -3 $(CHECK_DIR)/eqcheck_bad.log; exit 1; }
-	@echo "eqcheck-bad: $$(grep '^eqcheck: FAIL' $(CHECK_DIR)/eqcheck_bad.log), as it must"
+	    || { echo "equivalence-bad: the check failed, but without a difference"; tail -3 $(CHECK_DIR)/eqcheck_bad.log; exit 1; }
+	@echo "equivalence-bad: $$(grep '^eqcheck: FAIL' $(CHECK_DIR)/eqcheck_bad.log), as it must"
 
 # Four-state simulation of the RTL from an unknown start
 XCHECK_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) tb/psel_xcheck_tb.sv
@@ -125,5 +125,5 @@ vt-share-bad:
 	    || { echo "vt-share-bad: the check failed for another reason"; cat $(BUILD)/vt_share_bad.log; exit 1; }
 	@echo "vt-share-bad: $$(cat $(BUILD)/vt_share_bad.log), as it must"
 
-checks: tools-check vt-share xcheck scan-sim eqcheck
-checks-bad: tools-check-bad vt-share-bad xcheck-bad scan-sim-bad eqcheck-bad
+checks: tools-check vt-share xcheck scan-sim equivalence
+checks-bad: tools-check-bad vt-share-bad xcheck-bad scan-sim-bad equivalence-bad

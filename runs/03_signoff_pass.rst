@@ -23,8 +23,8 @@ The sign-off command gave its verdict on every check:
 the equivalence, four-state, scan-shift, SLVT-share, floorplan and margin
 checks passed, and each bad-input target failed as it must once the
 equivalence check's bad input was taught to pass through the port buffer
-that now drives ``hist_valid`` (rerun alone, ``make eqcheck-bad
-CHECK_STAGE=11_route``: NOT-EQUIVALENT in 66 s). The correlation check
+that now drives ``hist_valid`` (the equivalence bad-input target rerun alone on
+``CHECK_STAGE=11_route``: NOT-EQUIVALENT in 66 s). The correlation check
 failed on every layer's capacitance (``runs/correlation.rst``).
 
 .. list-table::

@@ -189,24 +189,54 @@ foreach flavour $kit(flavours) {
 }
 close $file
 
-# Layer RC: the platform's values, read at run time, with each routing layer's resistance taken
-# from the extraction rules. The platform's resistances ran 15 to 53% above extraction on M2 to M4,
-# while the rules' minimum-width values matched it within 4%.
-set rc_lines {}
-interp create rc_reader
-foreach command {set_layer_rc set_wire_rc} {
-    interp alias rc_reader $command {} record_rc $command
-}
-proc record_rc {command args} {
-    global rc_lines
-    lappend rc_lines [concat $command $args]
-}
-rc_reader eval [list source $kit(rc_script)]
-interp delete rc_reader
-
+# Layer RC from the extraction rules. Capacitance is read for one neighbour configuration, the
+# same for every block: a neighbour one free track away on each side, over the routing layer
+# below and under the one above, because a layer that routes without overflow is about half full.
 set rules [open $kit(rc_rules)]
 set text [read $rules]
 close $rules
+
+proc rules_table {text header} {
+    set rows {}
+    set start [string first "\n$header\n" $text]
+    if {$start < 0} { return $rows }
+    set end [string first "END DIST" $text $start]
+    set lines [split [string trim [string range $text $start [expr {$end - 1}]]] \n]
+    if {![regexp {^DIST count (\d+) width} [lindex $lines 1] -> count]} { error "tech: no DIST line under $header" }
+    foreach line [lrange $lines 2 end] { lappend rows [lrange $line 0 3] }
+    if {[llength $rows] != $count} { error "tech: $header has [llength $rows] rows, not $count" }
+    return $rows
+}
+
+# Coupling plus fringe at a spacing, linear between the rows, the last row beyond them
+proc side_capacitance {rows spacing} {
+    lassign [lindex $rows 0] last_distance coupling fringe
+    set last_value [expr {$coupling + $fringe}]
+    if {$spacing <= $last_distance} { return $last_value }
+    foreach row [lrange $rows 1 end] {
+        lassign $row distance coupling fringe
+        set value [expr {$coupling + $fringe}]
+        if {$spacing <= $distance} {
+            return [expr {$last_value + ($value - $last_value) * ($spacing - $last_distance) / ($distance - $last_distance)}]
+        }
+        set last_distance $distance
+        set last_value $value
+    }
+    return $last_value
+}
+
+# The rules hold ohm and fF per nm of wire
+set units [$tech getDbUnitsPerMicron]
+set cap_scale [expr {1e-12 / [sta::unit_scale capacitance]}]
+set res_scale [expr {1e3 / [sta::unit_scale resistance]}]
+set top_level 0
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+    set layer_name([$layer getRoutingLevel]) [$layer getName]
+}
+set layer_name([expr {$top_level + 1}]) none
+set rc_lines {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set name [$layer getName]
@@ -214,18 +244,193 @@ foreach layer [$tech getLayers] {
     if {![regexp "Metal $level RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)" $text -> resistance]} {
         error "tech: no resistance for $name in $kit(rc_rules)"
     }
-    if {$resistance == 0} continue
-    lappend rc_lines "set_layer_rc -layer $name -resistance $resistance"
+    if {$resistance == 0} {
+        puts "tech: $name has no resistance in the rules and gets no RC"
+        continue
+    }
+    set below [expr {$level - 1}]
+    set above [expr {$level + 1}]
+    set rows [rules_table $text "Metal $level OVER $below UNDER $above"]
+    set context "over [expr {$below ? $layer_name($below) : "substrate"}], under $layer_name($above)"
+    if {![llength $rows] && $level == $top_level} {
+        set rows [rules_table $text "Metal $level OVER $below"]
+        set context "over $layer_name($below)"
+    }
+    if {![llength $rows] && $level == 1} {
+        set rows [rules_table $text "Metal $level UNDER $above"]
+    }
+    if {![llength $rows]} { error "tech: no capacitance table for $name ($context) in $kit(rc_rules)" }
+    set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
+    set pitch [expr {$pitch / double($units)}]
+    set width [expr {[$layer getWidth] / double($units)}]
+    set spacing [expr {2 * $pitch - $width}]
+    set capacitance [expr {2 * [side_capacitance $rows $spacing] * $cap_scale}]
+    set layer_r($name) [expr {$resistance * $res_scale}]
+    set layer_c($name) $capacitance
+    lappend rc_lines [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g" $name $layer_r($name) $capacitance]
+    puts [format "tech: %s pitch %.3f width %.3f spacing %.3f %s: R %.4g C %.4g per um" \
+        $name $pitch $width $spacing $context $layer_r($name) $capacitance]
 }
+
+# Wires without a layer: the mean of the lowest two layers that the platform allows for each kind
+set config [open $kit(platform_config)]
+set platform_text [read $config]
+close $config
+foreach {kind variable} {signal MIN_ROUTING_LAYER clock MIN_CLK_ROUTING_LAYER} {
+    if {![regexp "export\\s+$variable\\s*\\??=\\s*(\\S+)" $platform_text -> lowest]} {
+        error "tech: no $variable in $kit(platform_config)"
+    }
+    set first [$tech findLayer $lowest]
+    if {$first eq "NULL"} { error "tech: $variable $lowest is no layer" }
+    set pair {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] - [$first getRoutingLevel] in {0 1}} {
+            lappend pair [$layer getName]
+        }
+    }
+    lassign $pair lower upper
+    lappend rc_lines [format "set_wire_rc -%s -resistance %.6g -capacitance %.6g" $kind \
+        [expr {($layer_r($lower) + $layer_r($upper)) / 2}] [expr {($layer_c($lower) + $layer_c($upper)) / 2}]]
+}
+
+# Via resistance: the platform's set-up, read at run time
+interp create rc_reader
+interp alias rc_reader set_wire_rc {} list
+interp alias rc_reader set_layer_rc {} record_via
+proc record_via {args} {
+    global rc_lines
+    if {[lsearch -exact $args -via] >= 0} { lappend rc_lines [concat set_layer_rc $args] }
+}
+rc_reader eval [list source $kit(rc_script)]
+interp delete rc_reader
+
 set file [open $out/rc.tcl w]
 puts $file [join $rc_lines \n]
 close $file
 
-# Stage margins
+# Stage margins: what each stage's estimate leaves out, on a model path of the kit's reference
+# gate and clock buffer, each driving four copies of itself and as much wire again. The formula
+# and its reasons are in flow/README.rst.
+set model(margin_stages) 10
+set model(hold_stages) 4
+set model(clock_stages) 4
+set model(rc_error) 0.05
+set model(detour) 0.15
+
+# A cell's group in the Liberty, the library's time unit in ps, and the library
+proc liberty_text {files cell} {
+    foreach path $files {
+        set channel [open $path rb]
+        if {[string match *.gz $path]} { zlib push gunzip $channel }
+        set text [read $channel]
+        close $channel
+        set start [string first "cell ($cell)" $text]
+        if {$start < 0} continue
+        if {![regexp {time_unit : "1(ps|ns)"} $text -> unit]} { error "tech: no time unit in $path" }
+        set end [string first "\n  cell (" $text [expr {$start + 1}]]
+        return [list [string range $text $start [expr {$end < 0 ? "end" : $end}]] [expr {$unit eq "ns" ? 1000.0 : 1.0}] $text]
+    }
+    error "tech: no cell $cell in [join $files {, }]"
+}
+
+proc liberty_numbers {text} { regexp -all -inline {[-+0-9.eE]+} $text }
+
+# Input capacitance and the tables of a buffer's or inverter's single arc
+proc liberty_cell {files cell} {
+    lassign [liberty_text $files $cell] text arc(time_ps) library
+    if {![regexp {pin \(A\)\s*\{[^\}]*?\scapacitance : ([\d.]+);} $text -> input_cap]} {
+        error "tech: no input capacitance for $cell"
+    }
+    set arc(input_cap) $input_cap
+    foreach table {cell_rise cell_fall rise_transition fall_transition} {
+        set pattern [string map [list TABLE $table] {TABLE \(\S+\) \{\s*index_1 \(([^)]*)\);\s*index_2 \(([^)]*)\);\s*values \(([^)]*)\)}]
+        if {![regexp $pattern $text -> index_1 index_2 values]} {
+            error "tech: no $table table for $cell"
+        }
+        regexp "$table \\((\\S+)\\)" $text -> template
+        set pattern [string map [list TEMPLATE $template] {lu_table_template \(TEMPLATE\) \{\s*variable_1 : (\w+);\s*variable_2 : (\w+);}]
+        if {![regexp $pattern $library -> first second]
+            || $first ne "input_net_transition" || $second ne "total_output_net_capacitance"} {
+            error "tech: $table of $cell is not indexed by input slew and load"
+        }
+        set arc($table) [list [liberty_numbers $index_1] [liberty_numbers $index_2] [liberty_numbers $values]]
+    }
+    return [array get arc]
+}
+
+# Bilinear lookup in slew and load, linear beyond the table's edges
+proc table_value {table slew load} {
+    lassign $table slews loads values
+    set columns [llength $loads]
+    foreach {axis value} [list $slews $slew $loads $load] variable {slew_at load_at} {
+        set at [expr {[llength $axis] - 2}]
+        for {set i 0} {$i < [llength $axis] - 1} {incr i} {
+            if {$value <= [lindex $axis [expr {$i + 1}]]} { set at $i; break }
+        }
+        set $variable $at
+    }
+    set s0 [lindex $slews $slew_at]
+    set s1 [lindex $slews [expr {$slew_at + 1}]]
+    set l0 [lindex $loads $load_at]
+    set l1 [lindex $loads [expr {$load_at + 1}]]
+    set fs [expr {($slew - $s0) / ($s1 - $s0)}]
+    set fl [expr {($load - $l0) / ($l1 - $l0)}]
+    set v00 [lindex $values [expr {$slew_at * $columns + $load_at}]]
+    set v01 [lindex $values [expr {$slew_at * $columns + $load_at + 1}]]
+    set v10 [lindex $values [expr {($slew_at + 1) * $columns + $load_at}]]
+    set v11 [lindex $values [expr {($slew_at + 1) * $columns + $load_at + 1}]]
+    expr {(1 - $fs) * ((1 - $fl) * $v00 + $fl * $v01) + $fs * ((1 - $fl) * $v10 + $fl * $v11)}
+}
+
+# Delay of a cell driving a load, with its input slew that of the same cell at the same load
+proc stage_delay {cell_arc load} {
+    array set arc $cell_arc
+    set slew [lindex $arc(rise_transition) 0 0]
+    for {set i 0} {$i < 5} {incr i} {
+        set slew [expr {max([table_value $arc(rise_transition) $slew $load], [table_value $arc(fall_transition) $slew $load])}]
+    }
+    expr {max([table_value $arc(cell_rise) $slew $load], [table_value $arc(cell_fall) $slew $load]) * $arc(time_ps)}
+}
+
+# Reference cells at the slow and fast corners
+set flavour $kit(reference_flavour)
+set clock_buffers $found(clock_buffers,$flavour)
+set figures(clock_buffer) [lindex $clock_buffers [expr {[llength $clock_buffers] / 2}]]
+set figures(gate) [get_name [lindex [get_lib_cells $kit(reference_gate)_*_$kit(suffix,$flavour)] 0]]
+foreach {corner role} {slow slow fast fast} {
+    set corner_name ""
+    foreach candidate $kit(corners) { if {$kit(role,$candidate) eq $role} { set corner_name $candidate } }
+    set files [kit_libs $flavour $corner_name]
+    foreach kind {gate clock_buffer} {
+        set arc [liberty_cell $files $figures($kind)]
+        set pins [expr {4 * [dict get $arc input_cap]}]
+        set delay [stage_delay $arc $pins]
+        set wire [expr {[stage_delay $arc [expr {2 * $pins}]] - $delay}]
+        set figures($kind,$corner) $delay
+        set figures($kind,wire,$corner) $wire
+        puts [format "tech: %s at %s: %.2f ps driving four of itself, %.2f ps more with as much wire again" \
+            $figures($kind) $corner_name $figures($kind,$corner) $figures($kind,wire,$corner)]
+    }
+}
+
+# Setup and hold margins
+set path_wire [expr {$model(margin_stages) * $figures(gate,wire,slow)}]
+set margin(grt,setup) [expr {$model(rc_error) * $path_wire}]
+set margin(cts,setup) [expr {$margin(grt,setup) + $model(detour) * $path_wire}]
+set margin(place,setup) [expr {$margin(cts,setup) + $figures(clock_buffer,slow)}]
+set clock_wire [expr {$model(clock_stages) * $figures(clock_buffer,wire,fast)}]
+set hold_wire [expr {$model(hold_stages) * $figures(gate,wire,fast)}]
+set margin(grt,hold) [expr {$model(rc_error) * ($clock_wire + $hold_wire)}]
+set margin(cts,hold) [expr {$margin(grt,hold) + $model(detour) * $clock_wire}]
+set margin(place,hold) 0
+
+# Whole ps, rounded up
 set file [open $out/margins.tcl w]
 foreach stage {place cts grt} {
     foreach check {setup hold} {
-        puts $file "set tech(margin,$stage,$check) $kit(margin,$stage,$check)"
+        set value [expr {int(ceil($margin($stage,$check) - 1e-9))}]
+        puts $file "set tech(margin,$stage,$check) $value"
+        puts [format "tech: %s %s margin %.2f ps, %d ps written" $stage $check $margin($stage,$check) $value]
     }
 }
 close $file

@@ -69,11 +69,7 @@ proc kit_flop_edge {name} {
     string index $rest 0
 }
 
-# Stage margins in ps, against the routed and extracted slack of the signing run. These are
-# starting values for the kit and are replaced by the correlation records of each block.
-set kit(margin,place,setup) 30
-set kit(margin,place,hold) 0
-set kit(margin,cts,setup) 20
-set kit(margin,cts,hold) 10
-set kit(margin,grt,setup) 10
-set kit(margin,grt,hold) 10
+# Cells whose slow and fast corner delays set the stage margins: the middle flavour's smallest
+# inverter, and its clock buffers
+set kit(reference_flavour) RVT
+set kit(reference_gate) INVx1

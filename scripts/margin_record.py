@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stage setup margins against the routed, extracted slack of the signing run."""
+"""Stage setup and hold margins against the routed, extracted slack of the signing run."""
 
 import argparse
 import hashlib
@@ -31,30 +31,40 @@ def read_margins(path):
     return margins
 
 
-# Worst setup slack of a stage report, and the setup margin that the stage was built with
+# Worst setup and hold slack of a stage report, and the margins that the stage was built with.
+# Placement times setup alone and has no hold figures.
 def read_stage(path):
-    margin = None
-    slacks = []
+    margins = {}
+    slacks = {"setup": [], "hold": []}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             text = line.strip()
-            match = re.fullmatch(r"setup corner \S+, margin (-?[\d.]+) ps", text) \
-                or re.fullmatch(r"setup margin (-?[\d.]+) ps, hold margin -?[\d.]+ ps", text)
+            match = re.fullmatch(r"setup corner \S+, margin (-?[\d.]+) ps", text)
             if match:
-                margin = float(match.group(1))
+                margins["setup"] = float(match.group(1))
                 continue
-            match = re.fullmatch(r"worst slack (-?[\d.]+) ps", text) \
-                or re.fullmatch(r"\S+\s+\S+\s+setup\s+(-?[\d.]+) ps \(TNS\s+-?[\d.]+\), hold\s+-?[\d.]+ ps \(TNS\s+-?[\d.]+\)", text)
+            match = re.fullmatch(r"setup margin (-?[\d.]+) ps, hold margin (-?[\d.]+) ps", text)
             if match:
-                slacks.append(float(match.group(1)))
+                margins["setup"], margins["hold"] = float(match.group(1)), float(match.group(2))
+                continue
+            match = re.fullmatch(r"worst slack (-?[\d.]+) ps", text)
+            if match:
+                slacks["setup"].append(float(match.group(1)))
+                continue
+            match = re.fullmatch(r"\S+\s+\S+\s+setup\s+(-?[\d.]+) ps \(TNS\s+-?[\d.]+\), hold\s+(-?[\d.]+) ps \(TNS\s+-?[\d.]+\)", text)
+            if match:
+                slacks["setup"].append(float(match.group(1)))
+                slacks["hold"].append(float(match.group(2)))
                 continue
             if not re.fullmatch(r"total negative slack -?[\d.]+ ps|[a-z][a-z ]*\s+\d+|(router violations \d+, )?antenna violations \d+|", text):
                 raise InputError(f"{path}:{number}: cannot read {text}")
-    if margin is None:
+    if "setup" not in margins:
         raise InputError(f"{path}: no setup margin line")
-    if not slacks:
+    if not slacks["setup"]:
         raise InputError(f"{path}: no setup slack line")
-    return min(slacks), margin
+    if bool(slacks["hold"]) != ("hold" in margins):
+        raise InputError(f"{path}: hold slack without a hold margin, or the other way round")
+    return {check: (min(values), margins[check]) for check, values in slacks.items() if values}
 
 
 def digest(path):
@@ -78,10 +88,12 @@ def main():
         margins = read_margins(arguments.margins)
         with open(arguments.report) as file:
             report = json.load(file)
-        signing = report.get("figures", {}).get("setup_slack_ns")
-        if not isinstance(signing, (int, float)):
-            raise InputError(f"{arguments.report}: no setup_slack_ns figure")
-        signing *= 1e3
+        signing = {}
+        for check in ("setup", "hold"):
+            value = report.get("figures", {}).get(f"{check}_slack_ns")
+            if not isinstance(value, (int, float)):
+                raise InputError(f"{arguments.report}: no {check}_slack_ns figure")
+            signing[check] = value * 1e3
         stages = {key: read_stage(getattr(arguments, key)) for key, _, _ in STAGES}
         routed = None
         if arguments.routed_def:
@@ -96,24 +108,37 @@ def main():
     print(f"signing run  {arguments.report} ({report.get('verdict', 'no verdict')})")
     if routed:
         print(f"routed DEF   {arguments.routed_def} sha256 {routed[:16]}")
-    print(f"{'stage':13} {'margin ps':>9} {'stage WNS':>10} {'signing WNS':>12} {'gap ps':>8}  verdict")
+    print(f"{'stage':13} {'check':5} {'margin ps':>9} {'kit ps':>6} {'stage WNS':>10} {'signing WNS':>12} {'gap ps':>8}  verdict")
     failed = False
     for key, name, _ in STAGES:
-        wns, built_margin = stages[key]
-        margin = margins.get((key, "setup"))
-        gap = wns - signing
-        if margin is None:
-            verdict = f"FAIL no setup margin for {key} in {arguments.margins}"
-        elif built_margin != margin:
-            verdict = f"FAIL the stage was built with a {built_margin:g} ps margin"
-        elif margin >= gap:
-            verdict = "PASS"
-        else:
-            verdict = f"FAIL optimistic by {gap - margin:.1f} ps beyond its margin"
-        failed |= verdict != "PASS"
-        shown = "-" if margin is None else f"{margin:g}"
-        print(f"{name:13} {shown:>9} {wns:10.1f} {signing:12.1f} {gap:8.1f}  {verdict}")
-    print("gap = stage WNS - signing WNS; a stage passes when its margin covers the gap")
+        for check in ("setup", "hold"):
+            kit = margins.get((key, check))
+            if check not in stages[key]:
+                # placement repairs setup alone, every later stage must show hold
+                verdict = "not judged, the stage does not time hold" if key == "place" else "FAIL no hold figures"
+                failed |= verdict.startswith("FAIL")
+                print(f"{name:13} {check:5} {'-':>9} {'-' if kit is None else f'{kit:g}':>6} {'-':>10} {'-':>12} {'-':>8}  {verdict}")
+                continue
+            wns, built = stages[key][check]
+            # A positive gap is optimism on setup and slack lost by routing on hold
+            gap = wns - signing[check]
+            if kit is None:
+                verdict = f"FAIL no {check} margin for {key} in {arguments.margins}"
+            elif check == "setup" and built != kit:
+                verdict = f"FAIL the stage was built with a {built:g} ps margin"
+            elif check == "hold" and built < kit:
+                verdict = f"FAIL the stage was built with {built:g} ps, below the kit's {kit:g} ps"
+            elif built >= gap:
+                verdict = "PASS"
+            else:
+                verdict = f"FAIL optimistic by {gap - built:.1f} ps beyond its margin"
+            if verdict == "PASS" and check == "hold" and kit < gap:
+                verdict = f"PASS (the kit's {kit:g} ps alone would not cover it)"
+            failed |= not verdict.startswith("PASS")
+            print(f"{name:13} {check:5} {built:9g} {'-' if kit is None else f'{kit:g}':>6} {wns:10.1f} {signing[check]:12.1f} "
+                  f"{gap:8.1f}  {verdict}")
+    print("gap = stage WNS - signing WNS; a stage passes when the margin it was built with covers the gap.")
+    print("Setup is built with the kit's margin, hold with the block's, which must not be below the kit's.")
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 

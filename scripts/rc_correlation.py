@@ -7,9 +7,9 @@ import sys
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 LIMIT_PCT = 5.0
-SHARE = 0.90
 MIN_NETS = 30
-MIN_SPAN = 3.0
+MAX_ERROR_PCT = 1.0
+SHARE = 0.90
 
 
 class InputError(Exception):
@@ -219,25 +219,13 @@ def read_spef(path):
     return nets
 
 
-# Least-squares line through (x, y): slope and intercept
-def fit(xs, ys):
-    count = len(xs)
-    mean_x = sum(xs) / count
-    mean_y = sum(ys) / count
-    sxx = sum((x - mean_x) ** 2 for x in xs)
-    if sxx == 0:
-        raise InputError("no spread in length")
-    slope = sum((x - mean_x) * (y - mean_y) for x, y in zip(xs, ys)) / sxx
-    return slope, mean_y - slope * mean_x
-
-
 def solve(matrix, vector):
     size = len(vector)
     rows = [list(matrix[i]) + [vector[i]] for i in range(size)]
     for column in range(size):
         pivot = max(range(column, size), key=lambda i: abs(rows[i][column]))
         if abs(rows[pivot][column]) < 1e-12:
-            raise InputError("the fit over all nets is singular")
+            raise InputError("the split over the layers is singular")
         rows[column], rows[pivot] = rows[pivot], rows[column]
         for i in range(size):
             if i != column:
@@ -246,74 +234,117 @@ def solve(matrix, vector):
     return [rows[i][size] / rows[i][i] for i in range(size)]
 
 
-# Cross-check over every routed signal net: C and R against the length on each layer at once
-def fit_all(rc, via_resistance, wiring, extracted):
-    size = len(LAYERS) + 1
-    totals = {"c_est": 0.0, "c_ext": 0.0, "r_est": 0.0, "r_ext": 0.0}
-    normal = [[0.0] * size for _ in range(size)]
-    right_c = [0.0] * size
-    right_r = [0.0] * size
+# Routed signal nets with parasitics: wire length per layer, extracted C, and extracted R less the vias
+def measured_nets(rc, via_resistance, wiring, extracted):
+    nets = []
     for name, net in wiring.items():
-        if not net["signal"] or net["special"] or name not in extracted or not net["length"]:
+        if not net["signal"] or net["special"] or name not in extracted:
             continue
-        row = [net["length"].get(layer, 0.0) for layer in LAYERS] + [1.0]
-        cap = extracted[name]["total"]
-        resistance = extracted[name]["res"] - sum(count * via_resistance[cut] * 1e3 for cut, count in net["vias"].items())
-        totals["c_est"] += sum(length * rc[layer]["capacitance"] for layer, length in net["length"].items() if layer in rc)
-        totals["r_est"] += sum(length * rc[layer]["resistance"] * 1e3 for layer, length in net["length"].items() if layer in rc)
-        totals["c_ext"] += cap
-        totals["r_ext"] += resistance
+        lengths = {layer: length for layer, length in net["length"].items() if length > 0}
+        if not lengths:
+            continue
+        unknown = set(lengths) - set(rc)
+        if unknown:
+            raise InputError(f"net {name} has wire on {', '.join(sorted(unknown))}, which the rc file leaves out")
+        cut_r = sum(count * via_resistance.get(cut, 0.0) * 1e3 for cut, count in net["vias"].items())
+        missing_cuts = set(net["vias"]) - set(via_resistance)
+        if missing_cuts:
+            raise InputError(f"net {name} has vias on {', '.join(sorted(missing_cuts))}, which the rc file leaves out")
+        nets.append({"name": name, "lengths": lengths, "cap": extracted[name]["total"], "res": extracted[name]["res"] - cut_r})
+    if not nets:
+        raise InputError("no routed signal net has parasitics")
+    return nets
+
+
+# Split of the extracted totals over the layers: weighted least squares of each net's total on its
+# length per layer, each net weighted by one over its length. The split reproduces the summed
+# extraction of all nets exactly, and for nets on one layer it is their total over their length.
+def split(nets, layers, key):
+    size = len(layers)
+    normal = [[0.0] * size for _ in range(size)]
+    right = [0.0] * size
+    for net in nets:
+        row = [net["lengths"].get(layer, 0.0) for layer in layers]
+        weight = 1.0 / sum(row)
         for i in range(size):
-            right_c[i] += row[i] * cap
-            right_r[i] += row[i] * resistance
+            right[i] += weight * row[i] * net[key]
             for j in range(size):
-                normal[i][j] += row[i] * row[j]
-    return dict(zip(LAYERS, solve(normal, right_c))), dict(zip(LAYERS, solve(normal, right_r))), totals
+                normal[i][j] += weight * row[i] * row[j]
+    values = solve(normal, right)
+    residual = 0.0
+    for net in nets:
+        row = [net["lengths"].get(layer, 0.0) for layer in layers]
+        residual += (net[key] - sum(a * b for a, b in zip(row, values))) ** 2 / sum(row)
+    variance = residual / max(len(nets) - size, 1)
+    errors = []
+    for i in range(size):
+        unit = [1.0 if j == i else 0.0 for j in range(size)]
+        errors.append((variance * solve(normal, unit)[i]) ** 0.5)
+    return dict(zip(layers, values)), dict(zip(layers, errors))
+
+
+# Earlier measure, shown for comparison: nets with SHARE of their wire on one layer, the rest of
+# their wire taken off at the flow's values, total over length
+def single_layer(rc, nets, layer):
+    length = cap = 0.0
+    count = 0
+    for net in nets:
+        total = sum(net["lengths"].values())
+        main = net["lengths"].get(layer, 0.0)
+        if main < SHARE * total:
+            continue
+        count += 1
+        length += main
+        cap += net["cap"] - sum(other * rc[name]["capacitance"] for name, other in net["lengths"].items() if name != layer)
+    return (cap / length, count) if count else (None, 0)
 
 
 def correlate(rc, via_resistance, wiring, extracted):
+    missing = [name for name, net in wiring.items() if net["signal"] and not net["special"]
+               and any(length > 0 for length in net["length"].values()) and name not in extracted]
+    nets = measured_nets(rc, via_resistance, wiring, extracted)
+    layers = sorted({layer for net in nets for layer in net["lengths"]}, key=lambda name: (len(name), name))
+    c_split, c_error = split(nets, layers, "cap")
+    r_split, r_error = split(nets, layers, "res")
     rows = []
-    missing = [name for name, net in wiring.items() if net["signal"] and net["length"] and name not in extracted]
     for layer in LAYERS:
-        lengths, caps, resistances = [], [], []
-        for name, net in wiring.items():
-            if not net["signal"] or net["special"] or name not in extracted:
-                continue
-            total = sum(net["length"].values())
-            main = net["length"].get(layer, 0.0)
-            if total <= 0 or main < SHARE * total:
-                continue
-            unknown = set(net["length"]) - set(rc)
-            if unknown:
-                raise InputError(f"net {name} has wire on {', '.join(sorted(unknown))}, which the rc file leaves out")
-
-            # the minor layers and the vias are taken off at the flow's own values
-            other_c = sum(length * rc[other]["capacitance"] for other, length in net["length"].items() if other != layer)
-            other_r = sum(length * rc[other]["resistance"] * 1e3 for other, length in net["length"].items() if other != layer)
-            cut_r = sum(count * via_resistance[cut] * 1e3 for cut, count in net["vias"].items())
-            lengths.append(main)
-            caps.append(extracted[name]["total"] - other_c)
-            resistances.append(extracted[name]["res"] - other_r - cut_r)
-
-        row = {"layer": layer, "nets": len(lengths), "c_est": rc[layer]["capacitance"], "r_est": rc[layer]["resistance"] * 1e3}
-        if len(lengths) < MIN_NETS:
-            row["reason"] = f"{len(lengths)} nets, fewer than {MIN_NETS}"
-        elif max(lengths) < MIN_SPAN * min(lengths):
-            row["reason"] = f"lengths span {min(lengths):.2f} to {max(lengths):.2f} um, less than {MIN_SPAN:g} times"
+        users = [net for net in nets if layer in net["lengths"]]
+        row = {"layer": layer, "nets": len(users), "length": sum(net["lengths"][layer] for net in users),
+               "c_est": rc[layer]["capacitance"], "r_est": rc[layer]["resistance"] * 1e3}
+        row["single"], row["single_nets"] = single_layer(rc, nets, layer)
+        reasons = []
+        if len(users) < MIN_NETS:
+            reasons.append(f"{len(users)} nets, fewer than {MIN_NETS}")
+        elif layer not in c_split:
+            reasons.append("no wire")
         else:
-            row["span"] = (min(lengths), max(lengths))
-            row["c_ext"] = sum(caps) / sum(lengths)
-            row["r_ext"] = sum(resistances) / sum(lengths)
-            row["c_slope"], _ = fit(lengths, caps)
-            row["r_slope"], _ = fit(lengths, resistances)
+            row["c_ext"], row["r_ext"] = c_split[layer], r_split[layer]
+            row["c_sd"] = 100.0 * c_error[layer] / abs(c_split[layer])
+            row["r_sd"] = 100.0 * r_error[layer] / abs(r_split[layer])
             row["c_err"] = 100.0 * (row["c_est"] - row["c_ext"]) / row["c_ext"]
             row["r_err"] = 100.0 * (row["r_est"] - row["r_ext"]) / row["r_ext"]
-            misses = [f"{kind} error {error:+.1f}%" for kind, error in (("C", row["c_err"]), ("R", row["r_err"])) if abs(error) > LIMIT_PCT]
-            if misses:
-                row["reason"] = ", ".join(misses) + f", over {LIMIT_PCT:g}%"
+            for kind in ("c", "r"):
+                if row[f"{kind}_sd"] > MAX_ERROR_PCT:
+                    reasons.append(f"{kind.upper()} undetermined (standard error {row[f'{kind}_sd']:.1f}%, over {MAX_ERROR_PCT:g}%)")
+                elif abs(row[f"{kind}_err"]) > LIMIT_PCT:
+                    reasons.append(f"{kind.upper()} error {row[f'{kind}_err']:+.1f}%, over {LIMIT_PCT:g}%")
+        if reasons:
+            row["reason"] = ", ".join(reasons)
         rows.append(row)
-    return rows, missing
 
+    totals = {"c_est": 0.0, "c_ext": 0.0, "r_est": 0.0, "r_ext": 0.0, "nets": len(nets)}
+    ratios = []
+    for net in nets:
+        c_est = sum(length * rc[layer]["capacitance"] for layer, length in net["lengths"].items())
+        totals["c_est"] += c_est
+        totals["c_ext"] += net["cap"]
+        totals["r_est"] += sum(length * rc[layer]["resistance"] * 1e3 for layer, length in net["lengths"].items())
+        totals["r_ext"] += net["res"]
+        if net["cap"] > 0:
+            ratios.append(c_est / net["cap"])
+    ratios.sort()
+    totals["quantiles"] = [ratios[int(q * (len(ratios) - 1))] for q in (0.1, 0.5, 0.9)]
+    return rows, totals, missing
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -327,8 +358,7 @@ def main():
         rc, via_resistance = read_rc(arguments.rc)
         wiring = read_def(arguments.def_file)
         extracted = read_spef(arguments.spef)
-        rows, missing = correlate(rc, via_resistance, wiring, extracted)
-        all_c, all_r, totals = fit_all(rc, via_resistance, wiring, extracted)
+        rows, totals, missing = correlate(rc, via_resistance, wiring, extracted)
     except (InputError, OSError, ValueError, KeyError) as error:
         print(f"FAIL cannot check: {error}")
         return 1
@@ -336,25 +366,33 @@ def main():
     print(f"rc    {' '.join(arguments.rc)}")
     print(f"def   {arguments.def_file}")
     print(f"spef  {arguments.spef}")
-    print(f"Nets with {SHARE:.0%} of their wire on one layer; limit {LIMIT_PCT:g}%")
-    print(f"{'layer':6} {'nets':>5} {'length um':>11} {'C est':>7} {'C ext':>7} {'error':>7} {'C fit':>7} {'C all':>7} "
-          f"{'R est':>7} {'R ext':>7} {'error':>7} {'R fit':>7} {'R all':>7}  verdict")
+    print(f"{totals['nets']} routed signal nets, split over their layers; limit {LIMIT_PCT:g}%")
+    print(f"{'layer':6} {'nets':>6} {'length um':>10} {'C est':>7} {'C ext':>7} {'+-':>5} {'error':>7} "
+          f"{'R est':>7} {'R ext':>7} {'+-':>5} {'error':>7} {'C single':>9}  verdict")
     failed = False
     for row in rows:
         verdict = "PASS" if "reason" not in row else "FAIL " + row["reason"]
         failed |= "reason" in row
+        single = "-" if row["single"] is None else f"{row['single']:.4f}/{row['single_nets']}"
         if "c_ext" in row:
-            span = f"{row['span'][0]:.1f}-{row['span'][1]:.1f}"
-            print(f"{row['layer']:6} {row['nets']:5d} {span:>11} {row['c_est']:7.4f} {row['c_ext']:7.4f} {row['c_err']:+6.1f}% "
-                  f"{row['c_slope']:7.4f} {all_c[row['layer']]:7.4f} {row['r_est']:7.2f} {row['r_ext']:7.2f} {row['r_err']:+6.1f}% "
-                  f"{row['r_slope']:7.2f} {all_r[row['layer']]:7.2f}  {verdict}")
+            print(f"{row['layer']:6} {row['nets']:6d} {row['length']:10.0f} {row['c_est']:7.4f} {row['c_ext']:7.4f} "
+                  f"{row['c_sd']:4.1f}% {row['c_err']:+6.1f}% {row['r_est']:7.2f} {row['r_ext']:7.2f} {row['r_sd']:4.1f}% "
+                  f"{row['r_err']:+6.1f}% {single:>9}  {verdict}")
         else:
-            print(f"{row['layer']:6} {row['nets']:5d} {'':>11} {row['c_est']:7.4f} {'':>7} {'':>7} {'':>7} {all_c[row['layer']]:7.4f} "
-                  f"{row['r_est']:7.2f} {'':>7} {'':>7} {'':>7} {all_r[row['layer']]:7.2f}  {verdict}")
-    print("C in fF/um, R in ohm/um; ext is the selected nets' total over their length, fit their slope,")
-    print("all a joint fit over every routed signal net (fit and all are not judged)")
-    print(f"every routed signal net: estimate over extraction {totals['c_est'] / totals['c_ext']:.3f} for C, "
-          f"{totals['r_est'] / totals['r_ext']:.3f} for R without vias (not judged)")
+            print(f"{row['layer']:6} {row['nets']:6d} {row['length']:10.0f} {row['c_est']:7.4f} {'':>7} {'':>5} {'':>7} "
+                  f"{row['r_est']:7.2f} {'':>7} {'':>5} {'':>7} {single:>9}  {verdict}")
+    c_total = 100.0 * (totals["c_est"] / totals["c_ext"] - 1)
+    r_total = 100.0 * (totals["r_est"] / totals["r_ext"] - 1)
+    low, median, high = totals["quantiles"]
+    print("C in fF/um, R in ohm/um. ext is the extraction split over the layers, +- its standard error;")
+    print(f"single is the earlier measure (nets with {SHARE:.0%} of their wire on the layer) and their count, not judged")
+    print(f"all nets: C estimate {totals['c_est'] / 1e3:.2f} pF against {totals['c_ext'] / 1e3:.2f} pF extracted ({c_total:+.1f}%), "
+          f"R {r_total:+.1f}% without vias")
+    print(f"per net, C estimate over extraction: median {median:.3f}, 10% of nets below {low:.3f}, 10% above {high:.3f} (not judged)")
+    for kind, error in (("C", c_total), ("R", r_total)):
+        if abs(error) > LIMIT_PCT:
+            failed = True
+            print(f"FAIL all nets: {kind} error {error:+.1f}%, over {LIMIT_PCT:g}%")
     if missing:
         failed = True
         print(f"FAIL {len(missing)} routed signal nets have no parasitics in the SPEF (first: {missing[0]})")

@@ -3,14 +3,266 @@ Layer RC correlation on the routed block
 ==========================================
 
 The flow estimates wire parasitics before routing with one R and one C per
-um for each routing layer, which ``build/tech/asap7/rc.tcl`` gives to
-``set_layer_rc``. The specification asks that these values lie within 5% of
-extraction on this block's routed nets, for every signal layer (M2 to M7).
-This record compares them with the sign-off extraction of the first routed
-layout.
+um for each routing layer, which the technology set-up writes to
+``build/tech/asap7/rc.tcl`` for ``set_layer_rc``. The specification asks
+that these values lie within 5% of extraction on this block's routed nets,
+for every signal layer (M2 to M7). Both R and C are now read from the
+kit's extraction rules. This record compares them with the sign-off
+extraction of two routed layouts, and keeps the earlier records at its end.
+
+Capacitance from the extraction rules
+=====================================
+
+This section was written in two parts. The measure and the neighbour
+configuration were fixed and written down before the script was run with
+the new values on any layout. The figures came afterwards.
+
+The measure
+-----------
+
+The flow never uses a layer's C on its own. At global route a net's
+estimate is the sum over its layers of the routed length times that
+layer's C (and R), so what timing sees is the error of each net's total.
+The script therefore reads every routed signal net (its length on each
+layer from the DEF, its total wire capacitance and resistance from the
+SPEF, less the vias at the flow's via R) and judges two things:
+
+- Per layer, the flow's value against the extraction split over the
+  layers. The split is the weighted least-squares solution of
+  ``C_ext(net) = sum over layers of length(net, layer) * c(layer)`` over
+  all nets at once, with each net weighted by one over its total length,
+  because a net's extracted C is a sum of segments whose neighbours vary
+  independently, so its spread grows with its length. With this weight
+  the split's estimate of the summed capacitance of all nets equals the
+  summed extraction exactly, and on every layer the misfits of the nets,
+  each counted by its share of wire on that layer, add up to zero. For
+  nets on one layer only it reduces to their total C over their total
+  length, as in the earlier measure. A layer passes when its C and R
+  lie within 5% of the split and the split's standard error on that layer
+  is 1% or less, with at least 30 nets on the layer.
+- Over all nets, the summed estimate against the summed extraction,
+  within 5% for C and for R.
+
+M7 is judged like the other layers. It carries little wire of single-layer
+nets, but about 1,500 nets have some wire on it, which the split uses.
+The earlier measure (nets with 90% of their wire on one layer) is still
+printed in the ``single`` column, but not judged, because it sees only
+the short, lightly coupled nets that stay on one layer. The script also
+prints the spread of the per-net ratio of estimate to extraction.
+
+The neighbour configuration
+---------------------------
+
+The rules tabulate coupling and fringe capacitance per side against the
+spacing to the next wire on the same layer, for each combination of
+layers below and above. The set-up reads them for a minimum-width wire
+with a neighbour one free track away on each side (a spacing of two
+pitches less the width) over the routing layer below and under the one
+above, and takes twice the sum of coupling and fringe. A layer that routes
+without overflow holds about half its tracks, and the orthogonal layers
+beside it are routed as well. The same configuration is used for every
+layer and every block, and nothing of this block went into it.
+
+Placement and the clock tree step estimate wires without a layer
+(``set_wire_rc``). These now take the mean of the lowest two layers that
+the platform allows for signals (M2 and M3) and for clocks (M4 and M5).
+The clock tree's own wires stay on the block's clock layer.
 
 What was run
-============
+------------
+
+Two routed layouts were extracted by the sign-off command with the kit's
+rules and read with the script:
+
+- Run 03, the signing layout of commit c517d08, built with the platform's
+  capacitance (routed DEF sha256 ``e43871711a22...``)::
+
+     signoff run signoff/psel.toml --only parasitics,slack --out build/signoff/run03 -j 4
+
+- The rc build, made with ``make gds THREADS=4`` from the rc worktree
+  state, before merge (commit ea4cfbb with the new technology set-up).
+  Every stage from synthesis reran, because the technology files are
+  hashed into each of them (routed DEF sha256 ``7f82288844f1...``). Later
+  edits to the set-up's comments and checks left every file that it
+  writes unchanged, and make redid no stage after them::
+
+     signoff run signoff/psel.toml --only parasitics,slack --out build/signoff/records -j 4
+     make rc-correlation SIGNING=build/signoff/records
+
+Results
+-------
+
+C is in fF/um. The error columns give the flow's value against the split
+of the extraction, and the last row the summed estimate of all routed
+signal nets against their summed extraction.
+
+===== ======== ======== ======== ======== ======== ======== ======== ========
+layer platform rules    split    split    platform rules    rules    R error
+      C        C        run 03   rc build run 03   run 03   rc build rc build
+===== ======== ======== ======== ======== ======== ======== ======== ========
+M2    0.1845   0.1482   0.1668   0.1587   +10.6%   -11.2%   -6.6%    -4.8%
+M3    0.1540   0.1605   0.1477   0.1490   +4.2%    +8.6%    +7.7%    -3.0%
+M4    0.1894   0.1699   0.1732   0.1691   +9.4%    -1.9%    +0.5%    -1.2%
+M5    0.1716   0.1658   0.1612   0.1545   +6.4%    +2.8%    +7.3%    -0.5%
+M6    0.1761   0.1525   0.1707   0.1671   +3.2%    -10.7%   -8.8%    -0.6%
+M7    0.1470   0.1639   0.1883   0.1986   -21.9%   -13.0%   -17.5%   -1.0%
+all                                       +4.9%    -2.6%    -0.9%    -2.3%
+===== ======== ======== ======== ======== ======== ======== ======== ========
+
+The script's table on the rc build:
+
+.. code-block:: text
+
+   32256 routed signal nets, split over their layers; limit 5%
+   layer    nets  length um   C est   C ext    +-   error   R est   R ext    +-   error  C single  verdict
+   M2      31351      40394  0.1482  0.1587  0.6%   -6.6%   29.71   31.21  0.0%   -4.8% 0.1298/1820  FAIL C error -6.6%, over 5%
+   M3      31132      61414  0.1605  0.1490  0.5%   +7.7%   31.29   32.24  0.0%   -3.0% 0.1442/2583  FAIL C error +7.7%, over 5%
+   M4      13870      80744  0.1699  0.1691  0.3%   +0.5%   18.04   18.26  0.0%   -1.2% 0.1549/686  PASS
+   M5       6116      52649  0.1658  0.1545  0.5%   +7.3%   18.99   19.09  0.0%   -0.5% 0.1304/253  FAIL C error +7.3%, over 5%
+   M6       2882      44430  0.1525  0.1671  0.5%   -8.8%   11.88   11.96  0.1%   -0.6% 0.1453/45  FAIL C error -8.8%, over 5%
+   M7       1397      21332  0.1639  0.1986  0.6%  -17.5%   12.51   12.63  0.1%   -1.0%  0.1479/8  FAIL C error -17.5%, over 5%
+   all nets: C estimate 48.55 pF against 49.01 pF extracted (-0.9%), R -2.3% without vias
+   per net, C estimate over extraction: median 0.987, 10% of nets below 0.766, 10% above 1.309 (not judged)
+   FAIL
+
+The platform's values, read against the rc build's extraction, give
++16.3%, +3.3%, +12.0%, +11.1%, +5.4% and -26.0% on M2 to M7 and +6.5%
+over all nets.
+
+Attempts
+--------
+
+Three neighbour configurations were tried. Only the first was built. The
+other two were read after ``rc.tcl`` (``--rc`` twice, from files kept in
+``build/attempts``) against both extractions, because their misses were
+far larger than the few percent by which the split moved between the two
+layouts.
+
+1. One free track on each side, over and under metal, as described above.
+   This is what the set-up writes.
+2. Each track taken at random with probability one half, so that the
+   nearest neighbour on a side is one, two, three or more tracks away with
+   probability 1/2, 1/4, 1/8 and so on, over and under metal. Alternating
+   tracks are the arrangement with the least coupling at half occupancy,
+   and routed wires are not that regular.
+3. One free track on each side, with metal above and below over a quarter
+   of the length each (the table without the missing layer elsewhere, and
+   the layer two below where both are missing). Half the tracks of an
+   orthogonal layer at a width of half the pitch cover a quarter of a
+   crossing wire, where attempt 1 takes full plates.
+
+============================= ====== ====== ====== ====== ====== ====== ========
+attempt, layout               M2     M3     M4     M5     M6     M7     all nets
+============================= ====== ====== ====== ====== ====== ====== ========
+1, rc build                   -6.6%  +7.7%  +0.5%  +7.3%  -8.8%  -17.5% -0.9%
+1, run 03                     -11.2% +8.6%  -1.9%  +2.8%  -10.7% -13.0% -2.6%
+2, rc build                   +17.3% +31.1% +27.9% +36.9% +20.3% +7.4%  +25.7%
+2, run 03                     +11.5% +32.2% +24.9% +31.2% +17.8% +13.2% +23.5%
+3, rc build                   -21.5% -10.2% -17.9% -10.8% -16.3% -27.9% -16.4%
+3, run 03                     -25.3% -9.4%  -19.9% -14.6% -18.0% -23.9% -17.9%
+============================= ====== ====== ====== ====== ====== ====== ========
+
+Attempt 1 stays. It is the only one within 5% over all nets and the best
+of the three on every layer but M7, where attempt 2 reads +7.4%.
+
+Verdict
+-------
+
+M4 passes. M2, M3, M5, M6 and M7 miss after three attempts and stay
+pending, with attempt 1's figures on the rc build as their best (M7's best
+is attempt 2's +7.4%). Over all routed signal nets the estimate lies
+within 0.9% of extraction. Net by net, the median estimate is 1.3% below
+its extraction, and 80% of the nets lie between 0.77 and 1.31 times it.
+Every layer's R is within 5%, but M2's -4.8% is close to the limit. The
+earlier measure read -2.4% there. We take it that the split also puts a
+net's fixed parts, such as its pin access and wire ends, on its layers,
+and those are mostly on M2, but this was not checked.
+
+We see three causes:
+
+- The layers need changes in opposite directions. M3 and M5 need less
+  capacitance than attempt 1 gives, and M2, M6 and M7 more. Every uniform
+  change of the configuration (attempts 2 and 3) moves all six layers the
+  same way, so no configuration that is the same for every layer can
+  bring M3 and M7 within 5% together.
+- The difference lies less in the neighbours on the same layer than in
+  the metal above and below. A one-off census of the rc build's DEF (a
+  script that is not kept in the repository) found, for every signal
+  wire, the nearest metal on the same layer on each side, counting signal
+  wires, supply stripes and the pads of the supply vias. The nearest
+  neighbour lay at minimum spacing along 27 to 39% of each layer's signal
+  wire, and none lay within four tracks along 20 to 37%, with much the
+  same spread on every layer:
+
+  ===== ======= ======= ======= ======= =======
+  layer 1 track 2       3       4       none
+  ===== ======= ======= ======= ======= =======
+  M2    0.391   0.107   0.075   0.052   0.375
+  M3    0.272   0.264   0.127   0.078   0.259
+  M4    0.359   0.251   0.116   0.073   0.201
+  M5    0.307   0.252   0.095   0.061   0.286
+  M6    0.306   0.231   0.080   0.069   0.314
+  M7    0.341   0.182   0.070   0.065   0.343
+  ===== ======= ======= ======= ======= =======
+
+  Read through the rules with metal above and below, these spreads give
+  +9.6%, +15.0%, +18.9%, +24.3%, +7.4% and -2.5% against the split on M2
+  to M7, and with metal below only -7.7%, -1.2%, +5.4%, +7.8%, +11.1% and
+  -9.4%. The real cover above and below, which the census did not count,
+  therefore differs between the layers. M5 and M6 lie below both readings
+  and M7 above both.
+- The split is not stable to 5% between two routings of the same block
+  with the same flow. From run 03 to the rc build it moved by -4.9% on
+  M2, -4.2% on M5 and +5.5% on M7, while its standard error is below 1%.
+  The standard error counts only the scatter between nets.
+
+Part of what the split puts on M6 and M7 may also belong to the nets that
+climb there rather than to the wire. The same split over the nets shorter
+than 10 um alone gives 0.329 fF/um on M7 and 0.206 on M6, against 0.199
+and 0.164 over the nets of 40 um and more. A term per via above V3 takes
+up 0.12 fF per via, more than a via can hold, so the split cannot tell the
+via stacks and wire ends from the layer. This was not settled.
+
+Negative test
+-------------
+
+``tests/cases/rc_bad/rc.tcl`` is read after the real ``rc.tcl`` and
+raises the M4 and M6 capacitance by a fifth (0.2039 and 0.1829 fF/um).
+On the rc build M4, which passes on the good input, then fails with
+``FAIL C error +20.6%, over 5%``, the sum over all nets fails with
+``+7.4%``, and the script exits 1. ``make rc-correlation-bad`` looks for
+the M6 line, which fails on the good input too, so the M4 line is the
+one that shows the check at work. A DEF cut down to its first 400 nets
+failed every layer as undetermined (standard errors of 1.9 to 15.5%) or
+as having fewer than 30 nets, and a SPEF cut off in the middle of a net
+with a stray line added stopped the script with ``FAIL cannot check``.
+
+What is not checked
+-------------------
+
+- The split is a statistical measure. It was not compared with the
+  extraction of each segment, which the SPEF does not give. The census
+  of neighbours counted the same layer only, left out the pads of signal
+  vias, and was run on the rc build alone.
+- Via capacitance, which the flow does not estimate, is left in the
+  extracted totals and so in the split. M1 carries no routed length.
+- The clock nets on the non-default rule are left out, and the
+  ``set_wire_rc`` values of placement and the clock tree step are not
+  compared here. ``runs/margins.rst`` shows their effect on slack.
+- Only ``SS.spef`` is read. ``TT.spef`` and ``FF.spef`` are the same,
+  because ASAP7 ships one set of extraction rules.
+- The rc build is the state before merge, and its figures hold for the
+  routed DEF named above.
+
+Earlier records
+===============
+
+The records below were made with the earlier script, which judged only nets with 90% of
+their wire on one layer, on layouts built with the platform's capacitance. Their negative test
+raised the platform's M6 value, not the bad input that ``tests/cases/rc_bad`` holds now.
+
+First record: what was run
+--------------------------
 
 The routed DEF is ``build/psel/11_route/psel.def`` as built at 19:15 UTC on
 2026-12-20 (sha256 ``75f0f0a8bbb5...``), from the working tree on commit
@@ -27,8 +279,8 @@ The SPEF header states ``PIN_CAP NONE``, so a net's total capacitance is
 its wire and via capacitance (ground and coupling) and holds no pin
 capacitance.
 
-How the script compares
-=======================
+The earlier measure
+-------------------
 
 The script reads each net's wiring from the DEF (centreline length per
 layer, vias counted by cut layer) and each net's total capacitance and sum
@@ -46,8 +298,8 @@ the whole run. The script also prints two figures that it does not judge:
 the least-squares slope over the same nets (``fit``) and a joint fit of
 every routed signal net against its length on all six layers (``all``).
 
-Results
-=======
+First record: results
+---------------------
 
 C is in fF/um and R in ohm/um. The estimate is ``rc.tcl``, the extraction
 is ``ext``.
@@ -170,8 +422,8 @@ The cross-check figures, from the same run:
 The last column is the first resistance entry (minimum width, no
 neighbours) of each layer in the kit's ``rcx_patterns.rules``, read by hand.
 
-Verdict
-=======
+First record: verdict
+---------------------
 
 The target is not met. Only M6 passes, and M7 can't be judged.
 
@@ -202,8 +454,8 @@ record does not change: layer R from the rules file, and layer C from the
 rules at a typical neighbour density, checked again by this script on the
 next routed run.
 
-Negative test
-=============
+First record: negative test
+---------------------------
 
 ``tests/cases/rc_bad/rc.tcl`` is read after the real ``rc.tcl`` and raises
 the M6 capacitance by a factor of 1.2 (0.2114 fF/um)::
@@ -216,8 +468,8 @@ and the script exits 1. A SPEF cut off in the middle of a net, with a
 stray line added, stopped the script with ``FAIL cannot check: ...
 cannot read ...`` and exit 1.
 
-What is not checked
-===================
+First record: what is not checked
+---------------------------------
 
 - M7 has 17 nets with 90% of their wire on it, below the 30 that the
   script needs, so it fails without a figure. Most M7 wire belongs to nets
@@ -235,7 +487,7 @@ What is not checked
   DEF named above only.
 
 Run 03: resistance from the extraction rules
-============================================
+--------------------------------------------
 
 After the first record, the technology set-up took every routing layer's
 resistance from the kit's extraction rules instead of the platform's

@@ -3,14 +3,139 @@ Stage margins against the signing run
 =====================================
 
 Placement, clock tree synthesis and global routing each repair setup
-against their own parasitic estimate with a margin on top
-(``build/tech/asap7/margins.tcl``: 30, 20 and 10 ps). The specification
-asks that each stage's margin cover the gap between that stage's WNS and
-the routed, extracted WNS of the signing run. A stage fails when it was
-more optimistic than the signing run by more than its margin.
+against their own parasitic estimate with a margin on top. The
+specification asks that each stage's margin cover the gap between that
+stage's WNS and the routed, extracted WNS of the signing run, so a stage
+fails when it was more optimistic than the signing run by more than its
+margin. The technology set-up now derives the margins from the kit
+(``flow/README.rst``, Layer RC and stage margins): 98, 59 and 15 ps of
+setup at placement, clock tree and global route, and 0, 5 and 4 ps of
+hold. The records made with the earlier hand-set margins (30, 20 and
+10 ps) are kept at the end.
+
+Margins derived from the kit
+============================
 
 What was run
-============
+------------
+
+The rc build, made with ``make gds THREADS=4`` from the rc worktree
+state, before merge (routed DEF sha256 ``7f82288844f1...``), carries the
+derived margins and the layer capacitance of the extraction rules
+(``runs/correlation.rst``). Its signing run is the sign-off command's
+extraction and slack on that DEF::
+
+   signoff run signoff/psel.toml --only parasitics,slack --out build/signoff/records -j 4
+   make margin-record SIGNING=build/signoff/records
+
+The script now compares hold as well. A stage's hold WNS is the worst over
+both modes at SS and FF in its ``reports/timing.txt``, and the signing
+figure is ``hold_slack_ns``. The steps repair hold with the block's margin
+(20 ps), so that is the margin judged, and the script also fails a stage
+whose hold margin lies below the kit's. Placement does not time hold, and
+its line says so.
+
+Results
+-------
+
+.. code-block:: text
+
+   stage         check margin ps kit ps  stage WNS  signing WNS   gap ps  verdict
+   placement     setup        98     98      182.7        253.9    -71.2  PASS
+   placement     hold          -      0          -            -        -  not judged, the stage does not time hold
+   clock tree    setup        59     59      237.8        253.9    -16.1  PASS
+   clock tree    hold         20      5       19.0         10.3      8.7  PASS (the kit's 5 ps alone would not cover it)
+   global route  setup        15     15      245.0        253.9     -8.9  PASS
+   global route  hold         20      4       20.0         10.3      9.7  PASS (the kit's 4 ps alone would not cover it)
+   PASS
+
+Against run 03 (hand-set margins, the platform's capacitance), in ps:
+
+============ ===== ============= ========== =============== ============
+stage        check run 03 margin run 03 gap rc build margin  rc build gap
+============ ===== ============= ========== =============== ============
+placement    setup 30            -53.1      98              -71.2
+clock tree   setup 20            -24.6      59              -16.1
+global route setup 10            -9.6       15              -8.9
+clock tree   hold  20            +4.4       20              +8.7
+global route hold  20            +5.4       20              +9.7
+============ ===== ============= ========== =============== ============
+
+Every stage stayed pessimistic on setup, so each setup margin covers its
+gap with room to spare. The global route estimate, now on the rules'
+capacitance, came within 8.9 ps of the signing WNS, as close as before.
+The setup margins are large against these gaps because they are sized
+for any block on the kit, not for this one, and the repair did not have
+to work for them here (each stage's WNS lay above its margin).
+
+Hold is another matter. The routed layout lost 8.7 ps of hold against
+the clock tree step and 9.7 ps against the global route, about twice as
+much as in run 03 and more than the kit's 5 and 4 ps. The block's 20 ps
+covered it. The worst hold paths at FF run from ``scan_in`` ports, whose
+budget counts from the tree's mean arrival, to the scan inputs of
+``u_histout`` registers, which sit three clock buffers below the common
+point on either side of the register that the budget counts from. We take
+it that routing the clock tree moved that skew, but the same paths were
+not traced at the global route. The kit's model carries four clock
+stages, each driving four copies of itself and as much wire, which is far
+less wire than a real leaf net. The kit's hold figures are therefore too
+low, and we keep the block's margin in charge of hold repair.
+
+The routed figures of the rc build, against run 03:
+
+=============================== ============ ============
+figure                          run 03       rc build
+=============================== ============ ============
+setup WNS at SS, sign-off       +198.7 ps    +253.9 ps
+hold WNS at SS, sign-off        +44.9 ps     +27.7 ps
+hold WNS at TT, sign-off        +28.1 ps     +17.0 ps
+hold WNS at FF, sign-off        +14.6 ps     +10.3 ps
+setup WNS at SS, flow's own     +194.0 ps    +249.0 ps
+hold WNS at FF, flow's own      +14.8 ps     +7.4 ps
+cells (flavour report)          34,690       34,898
+clock cells                     207          223
+utilization                     50.11%       50.14%
+wire capacitance, extracted     52.60 pF     50.27 pF
+=============================== ============ ============
+
+The worst setup path runs from the ``hist_ready`` port into ``u_histout``
+in both. In run 03 it passed a hold buffer on the port (26 ps) and nine
+gates into ``skid_count[0]``. In the rc build it has no hold buffer and
+passes six gates into ``out_data[26]``, one of them a remapped ``OA21``
+that repair put in. We did not trace why the repairs came out
+differently, so the 55 ps gain is not put down to the new capacitance.
+
+Negative test
+-------------
+
+``tests/cases/margin_bad/report.json`` is a signing report with
+``setup_slack_ns=-0.2`` and ``hold_slack_ns=-0.05``.
+``make margin-record-bad`` fails every stage on setup (placement with
+``FAIL optimistic by 284.7 ps beyond its margin``) and the clock tree and
+global route on hold (by 49.0 and 50.0 ps), and the script exits 1. A
+margins file whose global-route hold margin was raised to 25 ps, above the
+block's 20, failed with ``FAIL the stage was built with 20 ps, below the
+kit's 25 ps``. A clock tree report cut down to a setup margin and
+slack alone failed with ``FAIL no hold figures``.
+
+What is not checked
+-------------------
+
+- The comparison is WNS against WNS, so a stage can pass while another
+  group of paths than the one that sets its WNS is optimistic.
+- The placement figure is at SS with ideal clocks, while the others cover
+  both modes at SS and FF. Hold at TT is only in the signing figure.
+- No step reads the kit's hold margins, and on this block they fell short
+  of the measured gaps.
+- There is one signing run of the rc build, and its slack on paths
+  through the memories rests on their typical-only timing views, so it is
+  an estimate.
+
+Earlier records
+===============
+
+First record: what was run
+--------------------------
 
 The stage figures are the worst setup slack over every mode and corner in
 ``reports/timing.txt`` of ``8_place``, ``9_cts`` and ``10_groute``, from
@@ -29,8 +154,8 @@ that DEF, with its current hash, among its inputs. It also fails when a
 stage report shows another margin than ``margins.tcl`` gives, when a
 figure is missing, or on any line of the inputs that it can't read.
 
-Results
-=======
+First record: results
+---------------------
 
 The sign-off run gave ``setup_slack_ns=0.18293`` (func at SS, from
 ``tok_ready`` to ``u_tokout/main_data[2]$_DFFE_PP_/D``). Its verdict was
@@ -74,8 +199,8 @@ where the flow's layer RC gives 4% more wire capacitance and 16% more wire
 resistance than extraction over all routed signal nets. For reference, the
 flow's own extraction after detailed routing reported +177.1 ps.
 
-Negative test
-=============
+First record: negative test
+---------------------------
 
 ``tests/cases/margin_bad/report.json`` is a sign-off report whose only
 figure is ``setup_slack_ns=-0.2``, a signing run that misses setup by
@@ -90,8 +215,8 @@ setup_slack_ns figure``, and one that did not list the current DEF with
 ``... the signing run did not read build/psel/11_route/psel.def as it is
 now``.
 
-What is not checked
-===================
+First record: what is not checked
+---------------------------------
 
 - The comparison is WNS against WNS. The worst paths differ between
   stages (the sign-off run's is an input port path), so a stage that is
@@ -106,7 +231,7 @@ What is not checked
   an estimate.
 
 Run 03
-======
+------
 
 ``make signoff`` on commit c517d08 (run 03) repeated the record against
 the signing run, which gave SIGNOFF PASS with +198.7 ps of setup:

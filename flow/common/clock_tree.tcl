@@ -33,12 +33,16 @@ proc buffered_port {net buffers} {
     return ""
 }
 
-# Memory clock pins that come straight from a clock port come off their net: {iterm port}
+# Memory clock pins that come straight from a clock port come off their net: {iterm port}.
+# Macros named in the block's clock_tree_macros, such as a hardened block whose model gives the
+# latency of its own tree, stay on their net for the tree builder to balance.
 proc detach_memory_clocks {} {
     set all_buffers {}
     foreach flavour $::block(flavours) { lappend all_buffers {*}$::tech(buffers,$flavour) }
     set detached {}
+    set on_tree [expr {[info exists ::block(clock_tree_macros)] ? $::block(clock_tree_macros) : {}}]
     foreach iterm [memory_clock_pins] {
+        if {[[[$iterm getInst] getMaster] getName] in $on_tree} continue
         set port [buffered_port [$iterm getNet] $all_buffers]
         if {$port eq ""} {
             puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is gated and stays on its net"

@@ -8,6 +8,18 @@ source $::env(BLOCK_DIR)/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 
+# Macro views: the kit's, unless the block names its own (a hardened block's abstract and models)
+proc macro_liberty {macro corner} {
+    global block tech
+    if {[info exists block(macro_lib,$macro,$corner)]} { return $block(macro_lib,$macro,$corner) }
+    return $tech(macro_lib_dir)/$macro.lib
+}
+proc macro_lef {macro} {
+    global block tech
+    if {[info exists block(macro_lef,$macro)]} { return $block(macro_lef,$macro) }
+    return $tech(macro_dir)/$macro.lef
+}
+
 # Libraries at the setup corner; steps that repair hold (hold_timing) add the hold corners
 set corners [list $block(setup_corner)]
 if {[info exists hold_timing] && $hold_timing} {
@@ -19,7 +31,7 @@ foreach corner $corners {
     foreach flavour $block(flavours) {
         foreach file $tech(libs,$flavour,$corner) { read_liberty {*}$scope $file }
     }
-    foreach macro $block(macros) { read_liberty {*}$scope $tech(macro_lib_dir)/$macro.lib }
+    foreach macro $block(macros) { read_liberty {*}$scope [macro_liberty $macro $corner] }
 }
 
 # Design
@@ -28,7 +40,7 @@ if {[info exists ::env(INPUT_DB)]} {
 } else {
     read_lef $tech(tech_lef)
     foreach flavour $block(flavours) { read_lef $tech(cell_lef,$flavour) }
-    foreach macro $block(macros) { read_lef $tech(macro_dir)/$macro.lef }
+    foreach macro $block(macros) { read_lef [macro_lef $macro] }
     read_verilog $::env(NETLIST)
     link_design $block(top)
 }

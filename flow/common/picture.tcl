@@ -4,7 +4,9 @@ source $::env(TECH_DIR)/tech.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 read_lef $tech(tech_lef)
 foreach flavour $block(flavours) { read_lef $tech(cell_lef,$flavour) }
-foreach macro $block(macros) { read_lef $tech(macro_dir)/$macro.lef }
+foreach macro $block(macros) {
+    read_lef [expr {[info exists block(macro_lef,$macro)] ? $block(macro_lef,$macro) : "$tech(macro_dir)/$macro.lef"}]
+}
 read_def $::env(PICTURE_DEF)
 
 # Once the cells are placed, the rails, the mesh and the cells' own M1 hide them, so those

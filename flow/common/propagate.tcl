@@ -18,7 +18,7 @@ foreach mode [lrange $block(modes) 1 end] {
     foreach corner $corners {
         set libraries {}
         foreach flavour $block(flavours) { lappend libraries {*}$tech(libs,$flavour,$corner) }
-        foreach macro $block(macros) { lappend libraries $tech(macro_lib_dir)/$macro.lib }
+        foreach macro $block(macros) { lappend libraries [macro_liberty $macro $corner] }
         define_scene ${mode}_$corner -mode $mode -liberty $libraries
         lappend timing_scenes [list $mode $corner ${mode}_$corner]
     }

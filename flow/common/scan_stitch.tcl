@@ -3,30 +3,36 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
-set registers [scan_registers]
-set firsts [first_stages $registers $block(async_inputs)]
-set own {}
-set shared {}
-foreach inst $registers {
-    set clock [clock_source $inst]
-    if {$clock eq ""} { error "scan: no clock port reaches [$inst getName]" }
-    if {$clock eq $block(scan_own_chain)} { lappend own $inst } else { lappend shared $inst }
-}
+if {$block(scan_chains)} {
+    set registers [scan_registers]
+    set firsts [first_stages $registers $block(async_inputs)]
+    set own {}
+    set shared {}
+    foreach inst $registers {
+        set clock [clock_source $inst]
+        if {$clock eq ""} { error "scan: no clock port reaches [$inst getName]" }
+        if {$clock eq $block(scan_own_chain)} { lappend own $inst } else { lappend shared $inst }
+    }
 
-set band [expr {20 * $tech(row_height)}]
-set chains [lmap chain [columns $shared [expr {$block(scan_chains) - 1}]] { snake $chain $band }]
-lappend chains [snake $own $band]
+    set band [expr {20 * $tech(row_height)}]
+    set chains [lmap chain [columns $shared [expr {$block(scan_chains) - 1}]] { snake $chain $band }]
+    lappend chains [snake $own $band]
 
-set report [open $stage_dir/reports/scan.txt w]
-puts $report "first synchronizer stages: [llength $firsts]"
-set index 0
-foreach chain $chains {
-    set chain [fix_chain_end $chain $firsts]
-    stitch $chain "$block(scan_in)\[$index\]" "$block(scan_out)\[$index\]"
-    puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
-    incr index
+    set report [open $stage_dir/reports/scan.txt w]
+    puts $report "first synchronizer stages: [llength $firsts]"
+    set index 0
+    foreach chain $chains {
+        set chain [fix_chain_end $chain $firsts]
+        stitch $chain "$block(scan_in)\[$index\]" "$block(scan_out)\[$index\]"
+        puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+        incr index
+    }
+    close $report
+} else {
+    set report [open $stage_dir/reports/scan.txt w]
+    puts $report "no scan chains"
+    close $report
 }
-close $report
 
 # Flow checks
 check_constraints

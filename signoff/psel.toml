@@ -89,3 +89,20 @@ scheme = "qualified"
 from = ["u_regs.rsp_error", "u_regs.rsp_data"]
 to = ["u_ring.response_error", "u_ring.response_data"]
 reason = "response held stable by the clk half until the next request, loaded on ring_clk after the synchronized acknowledge toggle changes"
+
+# Hand-off views, committed and written again by make views
+[[rebuilt]]
+committed = "views/psel.lef"
+built = "build/psel/13_views/psel.lef"
+
+[[rebuilt]]
+committed = "views/psel_SS.lib"
+built = "build/psel/13_views/psel_SS.lib"
+
+[[rebuilt]]
+committed = "views/psel_TT.lib"
+built = "build/psel/13_views/psel_TT.lib"
+
+[[rebuilt]]
+committed = "views/psel_FF.lib"
+built = "build/psel/13_views/psel_FF.lib"

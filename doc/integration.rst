@@ -44,3 +44,210 @@ The coder must drop a page that has no ``tok_last`` before the next first
 token, and a held page with any part of its histogram when a first token
 arrives before that page's ``hist_last``. Both happen only after a reset
 of ``rst_n`` in one engine.
+
+Hand-off views
+==============
+
+A chip reads psel through the views under ``views/``: the LEF abstract
+``psel.lef`` and a Liberty timing model for each corner (``psel_SS.lib``,
+``psel_TT.lib``, ``psel_FF.lib``). They are generated files. ``make views``
+writes them with ``flow/common/views.tcl`` from the routed database, one
+corner in each session, and each carries a first line that names that
+script. The sign-off's rebuilt check compares the committed copies with the
+ones just built, so a layout change that moves a view fails sign-off until
+the views are committed again. The netlist, the SPEF of each corner and the
+GDS stay in ``build/psel/13_views`` and ``12_gds``.
+
+Each model covers the functional mode on extracted parasitics, written from
+``constraints/psel_func.sdc`` without its ``set_driving_cell`` line. The
+model carries the latency of the block's own clock trees, so the chip's tree
+builder can balance the block against the chip's registers. It carries no
+derates: the chip applies its own to the model's delay arcs, as to any cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - content of the abstract
+   * - M1 to M7
+     - blocked over the whole block, except an opening at each signal pin
+       (the pin and two tracks either side, as deep as the pin)
+   * - M8
+     - blocked under every M9 strap and at the grid's few M8 pieces, 19.8%
+       of the block
+   * - M9
+     - the supply pins, 32 VDD and 32 VSS straps across the block's height,
+       and nothing else
+
+The signal pins stand on the edges and layers of ``doc/floorplan.rst``
+(section Port strip), in the order of ``flow/psel/setup.tcl``. A chip
+continues the M9 straps of the block with its own, at the block's 8 um pitch,
+and keeps its signals off M8 and M9 over the block.
+
+Hand-off check
+==============
+
+``make handoff-check`` loads the committed views where a chip would, in a
+small level ``psel_handoff``. The level holds psel as a macro and a register
+on each of its 315 data ports. Its only ports are ``clk``, ``ring_clk``,
+``rst_n``, ``ring_rst_n`` and ``scan_en``, which go straight to the block.
+Each input register takes its data from an output register of its own clock,
+so no path of the level crosses between the clocks. The netlist
+``handoff/psel_handoff.v`` is generated from the abstract by
+``handoff/top_netlist.py``, and the check fails when the two disagree.
+
+The level is laid out by the flow library with the settings in
+``flow/psel_handoff/``. The block sits in a ring of rows 12 um deep, placed
+so that its M9 straps line up with the level's and its pins stand on the
+level's M4 and M5 tracks (at 24.000, 14.160 um). The grid stops short of the
+block, so M9 patches join each supply pin to the level's strap in line with
+it. The block's clock pins stay on the tree, and the tree builder delays the
+level's registers by about the block's internal latency. The level's
+constraints (``handoff/psel_handoff.sdc``) are the block's clocks,
+uncertainties, derates, reset bounds and crossing bounds, and its 10 fF output
+load on every net that the block drives.
+
+The check then does three things.
+
+1. ``handoff/check_abstract.py`` reads the abstract against the pin map of
+   ``flow/psel/setup.tcl``. It checks each pin's edge, layer and order, that
+   M1 to M7 are blocked everywhere but at the pin openings, that M8 is
+   blocked under every M9 strap, and that the supply pins are M9 straps only.
+   It then reads the level's routed DEF and checks that a route reaches every
+   signal pin of the block.
+2. ``handoff/time_block.tcl`` times the routed block with its own SDC and its
+   extracted SPEF, and ``handoff/time_top.tcl`` times the routed level with
+   the model, each at SS and at FF in a session of its own.
+3. ``handoff/compare.py`` compares the worst setup and hold slack of each port
+   group, and of each pin, and fails when a figure differs by more than the
+   tolerance or is missing on one side.
+
+The model knows nothing of the block's port budgets, so the level's own
+register-to-register slack says little about them. We therefore turn each
+budget into the path it stands for. For an input, the model's requirement
+at the pin, counted from the block's clock pin, is set against the arrival
+that the budget allows at the port (the input delay from the mean clock
+arrival, plus the driving cell). For an output, the block's requirement at
+its port is set against the model's arrival at the pin. The block's times
+count from behind the driving cell of its clock port (17.7 ps late and
+15.3 ps early at SS, 6.8 and 6.0 ps at FF), which the model's clock pin lacks,
+so that delay is added to the model's side. A reset bound is taken as the
+level reports it.
+
+The tolerance is 25 ps either way, on every group and on every pin. The
+model's setup and hold arcs are not derated, while the block's own timing
+derates its clock and data paths by 5% each way. At SS the clock reaches the
+port registers after about 200 ps and the port paths take up to 300 ps, so
+the arcs can differ from the block's by about 5% of 500 ps. The input slew
+also differs, because the block is timed with a BUFx4 at each port (16 ps at
+SS) and the level drives its pins through wires and buffers (57 to 69 ps on
+the ``page_data`` pins).
+
+Results
+-------
+
+These figures come from ``make handoff-check`` at two threads, on views that
+``make views`` wrote from the routed database of run 03, in a build of
+20 December 2026. The whole check took 1 min 22 s from an empty build of the
+level, and 17 s once the level's layout was made. Slack is in ps. "Model"
+is the model's slack against the block's budget, as described above, and the
+difference is model minus block.
+
+====== ============= ===== ======== ======== ====== ====================
+corner group         check block    model    diff   worst pin
+====== ============= ===== ======== ======== ====== ====================
+SS     page in       setup 291.2    288.4    -2.8   -20.6 page_data[126]
+SS     page in       hold  75.8     84.7     +8.9   +23.0 page_data[52]
+SS     page out      setup 361.1    363.0    +1.9   +1.9 page_ready
+SS     page out      hold  136.9    134.0    -2.9   -2.9 page_ready
+SS     tok in        setup 255.9    251.5    -4.4   -4.4 tok_ready
+SS     tok in        hold  76.0     86.6     +10.6  +10.6 tok_ready
+SS     tok out       setup 309.6    312.0    +2.3   +2.8 tok_data[0]
+SS     tok out       hold  95.4     92.2     -3.2   -3.4 tok_data[1]
+SS     hist in       setup 193.2    188.8    -4.3   -4.3 hist_ready
+SS     hist in       hold  88.9     99.3     +10.4  +10.4 hist_ready
+SS     hist out      setup 256.9    259.0    +2.1   +2.1 hist_data[61]
+SS     hist out      hold  93.2     90.2     -3.0   -3.5 hist_valid
+SS     ring_in in    setup 2504.6   2510.1   +5.5   +20.9 ring_in_data[22]
+SS     ring_in in    hold  42.1     41.9     -0.1   -10.7 ring_in_data[22]
+SS     ring_out out  setup 2315.7   2314.8   -0.9   -1.2 ring_out_data[7]
+SS     ring_out out  hold  142.2    141.8    -0.5   -0.5 ring_out_data[30]
+SS     resets in     setup 1106.8   1246.3   +139.6 +139.6 rst_n
+SS     scan in       setup 665.9    672.6    +6.7   +13.6 scan_in[0]
+SS     scan in       hold  48.3     52.1     +3.8   +15.4 scan_in[2]
+SS     scan out      setup 628.7    630.5    +1.8   +2.6 scan_out[2]
+SS     scan out      hold  105.6    102.2    -3.4   -3.9 scan_out[3]
+FF     page in       setup 498.4    498.7    +0.3   -8.2 page_data[10]
+FF     page in       hold  25.4     29.7     +4.2   +12.5 page_data[10]
+FF     page out      setup 533.0    533.3    +0.3   +0.3 page_ready
+FF     page out      hold  63.2     62.4     -0.8   -0.8 page_ready
+FF     tok in        setup 487.3    486.4    -0.8   -0.8 tok_ready
+FF     tok in        hold  23.9     28.9     +5.0   +5.0 tok_ready
+FF     tok out       setup 509.6    509.9    +0.4   -0.7 tok_data[3]
+FF     tok out       hold  44.7     43.9     -0.8   -0.9 tok_data[0]
+FF     hist in       setup 380.9    379.5    -1.4   -1.4 hist_ready
+FF     hist in       hold  32.3     37.2     +4.9   +4.9 hist_ready
+FF     hist out      setup 415.8    416.2    +0.4   -0.6 hist_data[7]
+FF     hist out      hold  43.1     42.3     -0.8   -1.0 hist_valid
+FF     ring_in in    setup 2609.0   2615.2   +6.2   +9.0 ring_in_data[22]
+FF     ring_in in    hold  15.3     15.2     -0.0   +5.3 ring_in_data[4]
+FF     ring_out out  setup 2522.7   2521.8   -0.9   -1.0 ring_out_data[23]
+FF     ring_out out  hold  71.8     72.2     +0.4   +0.5 ring_out_data[24]
+FF     resets in     setup 1176.8   1261.3   +84.5  +84.5 rst_n
+FF     scan in       setup 787.2    792.4    +5.2   +7.1 scan_in[0]
+FF     scan in       hold  13.1     16.7     +3.6   +8.0 scan_in[2]
+FF     scan out      setup 767.6    767.8    +0.2   -0.7 scan_out[7]
+FF     scan out      hold  43.6     42.7     -0.9   -1.2 scan_out[3]
+====== ============= ===== ======== ======== ====== ====================
+
+Neither side times hold on the resets, since both carry the block's false
+path. The outputs agree within 4 ps, once the level derates the model's
+arcs and puts the block's 10 fF on each output net. In an earlier run of the
+check that left the model's arcs at a derate of 1, the model was 23 to 30 ps
+optimistic on output setup at SS. The inputs differ more, by up to 23 ps per
+pin at SS and 12.5 ps at FF. Their hold is mostly optimistic in the model,
+because its hold arcs carry neither the late derate on the block's capture
+clock nor the early one on its data. The slower slew at the level's pins adds
+a spread of its own either way, which is why single pins of a group stand
+out. A chip should therefore keep about 25 ps of hold margin at the block's
+inputs at SS.
+
+The reset bounds do not survive in the model. The block bounds the path from
+each reset pin to its synchronizers with ``set_max_delay`` and
+``-ignore_clock_latency``. The model turns that path into a setup arc against
+each clock, with the latency of the block's clock tree taken off, and a level
+that applies the same bound cannot put that latency back. The level
+therefore reads ``rst_n`` 139.6 ps looser than the block at SS and 84.5 ps at
+FF, and ``ring_rst_n`` 28.7 and 31.7 ps looser. Set against the block's path
+from pin to synchronizer, the model's arcs at SS are short by about 159 ps for
+``rst_n`` against ``clk``, near the shortest clock-tree latency that the model
+gives for ``clk`` (156 to 165 ps), and by about 103 ps for ``ring_rst_n``
+against ``ring_clk``. The level's own path to the pin takes
+back part of it, because the level drives each reset pin through a port
+buffer and a wire (26 ps for ``rst_n``, and 99 ps for ``ring_rst_n``, whose
+pin carries 11.8 fF) where the block's figure counts a BUFx4 alone (2 and
+20 ps). These are the check's only
+misses, and ``make handoff-check`` fails on them unless the pending list
+carries a row ``handoff_resets``, under which they are reported as open.
+Until the views carry a reset bound of their own, a chip must take the bound
+from the block's own timing. At SS the path from the ``rst_n`` pin to
+``u_rst_sync`` takes 117.6 ps plus a 25.6 ps setup, which leaves the chip
+1106.8 ps of the 1250 ps bound, and ``ring_rst_n`` leaves 4838.2 ps of 5000.
+
+Every data port is timed against one clock in the model, and the crossings
+between ``clk`` and ``ring_clk`` lie inside the block. The model writer drops
+the crossings' bounds, whose ``-to`` it cannot keep, but no port path
+depends on them. ``scan_en`` has no arc, because the functional mode holds it
+at 0. The level's own timing after routing was +639.3 ps setup and +45.9 ps
+hold at SS, and +932.9 and +19.1 ps at FF, with no router violation.
+
+The check is seen to fail on bad inputs. ``make handoff-check-bad`` takes
+the setup arc of ``page_valid`` out of the SS model and fails with
+``FAIL SS setup page_valid: block 291.2, model -``. ``make
+handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
+east half of the block, and the abstract check reports three problems (the
+pin, the opening in M4 that the moved pin leaves, and M6).
+
+The check covers SS and FF only. The TT model is compared with its rebuild by
+the sign-off, but no level loads it, and there is no model of the
+``scan_shift`` mode.

@@ -1,0 +1,75 @@
+# Port timing of the block's model at the integrating level, at one corner
+
+source $::env(TECH_DIR)/tech.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+source handoff/timing.tcl
+set corner $::env(CORNER)
+set macro [lindex $block(macros) 0]
+set instance u_$macro
+
+foreach flavour $block(flavours) {
+    foreach file $tech(libs,$flavour,$corner) { read_liberty $file }
+}
+read_liberty $::env(MODEL_LIB)
+read_db $::env(TOP_DB)
+read_sdc $block(sdc,func)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $tech(rc_rules)
+set parasitics [file rootname $::env(REPORT)].spef
+write_spef $parasitics
+read_spef $parasitics
+
+set report [open $::env(REPORT) w]
+puts $report "# corner $corner, $macro as [file tail $::env(MODEL_LIB)] in $block(top)"
+
+# Clock arrival at the block's clock pins
+set clock_pins {}
+foreach pin [get_pins $instance/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    dict for {clock times} [pin_times report_arrival [get_full_name $pin]] {
+        if {[sta::is_clock $pin]} {
+            dict set clock_pins $clock $times
+            puts $report "clock [get_full_name $pin] $clock early [ps [lindex $times 0]] late [ps [lindex $times 1]]"
+        }
+    }
+}
+
+foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    set port [lindex [split $name /] end]
+    if {[sta::is_clock $pin]} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+        # Requirement at the pin, counted from the block's clock pin
+        dict for {clock times} [pin_times report_required $name] {
+            if {![dict exists $clock_pins $clock]} continue
+            lassign $times hold_required setup_required
+            lassign [dict get $clock_pins $clock] clock_early clock_late
+            puts $report "pin $port in $clock setup [ps [expr {$setup_required - $clock_early}]] hold [ps [expr {$hold_required - $clock_late}]]"
+        }
+        set setup [worst_slack_of [find_timing_paths -to $pin -path_delay max -group_path_count 8 -endpoint_path_count 1]]
+        set hold [worst_slack_of [find_timing_paths -to $pin -path_delay min -group_path_count 8 -endpoint_path_count 1]]
+        puts $report "slack $port in [ps $setup] [ps $hold]"
+    } else {
+        # Arrival at the pin, counted from the block's clock pin
+        dict for {clock times} [pin_times report_arrival $name] {
+            if {![dict exists $clock_pins $clock]} continue
+            lassign $times early late
+            lassign [dict get $clock_pins $clock] clock_early clock_late
+            puts $report "pin $port out $clock setup [ps [expr {$late - $clock_late}]] hold [ps [expr {$early - $clock_early}]]"
+        }
+        set setup [worst_slack_of [find_timing_paths -through $pin -path_delay max -group_path_count 8 -endpoint_path_count 1]]
+        set hold [worst_slack_of [find_timing_paths -through $pin -path_delay min -group_path_count 8 -endpoint_path_count 1]]
+        puts $report "slack $port out [ps $setup] [ps $hold]"
+    }
+}
+
+# Bounds from the level's reset ports into the block
+foreach port [get_ports *] {
+    if {[get_property $port direction] ne "input" || [is_clock_source $port]} continue
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 8 -endpoint_path_count 1] {
+        if {![$end is_path_delay]} continue
+        puts $report "bound [get_full_name $port] [get_name [$end target_clk]] [ps [$end slack]]"
+    }
+}
+close $report

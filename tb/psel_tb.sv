@@ -32,7 +32,7 @@ module psel_tb;
   localparam int STALL_LIMIT = 20000;
 
   // Pages
-  localparam int CASES = 9;
+  localparam int CASES = 10;
   localparam int TEXT = 0;
   localparam int RUNS = 1;
   localparam int RANDOM = 2;
@@ -42,7 +42,8 @@ module psel_tb;
   localparam int CAND1 = 6;
   localparam int FAR = 7;
   localparam int DUAL = 8;
-  string case_name [CASES] = '{"text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual"};
+  localparam int DECOY = 9;
+  string case_name [CASES] = '{"text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual", "decoy"};
 
   logic [127:0] case_beat [CASES][PAGE_BEATS];
   logic [31:0] case_token [CASES][MAX_TOKENS];
@@ -1057,7 +1058,7 @@ module psel_tb;
 
   // Tests
   task automatic test_workload();
-    int order [CASES] = '{TEXT, RUNS, RANDOM, ZEROS, SHORT, MIXED, CAND1, FAR, DUAL};
+    int order [CASES] = '{TEXT, RUNS, RANDOM, ZEROS, SHORT, MIXED, CAND1, FAR, DUAL, DECOY};
     foreach (order[n]) add_job(order[n]);
     start_clean();
     access_at(3, 1'b0, REG_ID, 16'h0000, ID_VALUE, 1'b0);

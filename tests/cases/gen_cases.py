@@ -235,6 +235,69 @@ def page_dual(rng):
                     return out[:PAGE]
 
 
+def hash_partner(target, avoid, rng):
+    # Four bytes with the given hash whose first byte is not avoid
+    while True:
+        tail = rng.bytes(3)
+        first = target ^ model.rol9(tail[0], 3) ^ model.rol9(tail[1], 6) ^ model.rol9(tail[2], 1)
+        if first < 256 and first != avoid:
+            return bytes([first]) + tail
+
+
+def decoyed_copy(out, source, copy, gap, rng):
+    # Appends source, a decoy with the same hash but another first byte, and copy, gap bytes after
+    # the end of source. The decoy takes the newest entry of the bucket, so copy finds source as
+    # candidate 1 and nothing as candidate 0. Returns False, with out as it was, when another
+    # position in between hashes to that bucket too.
+    start = len(out)
+    target = model.hash4(source, 0)
+    out.extend(source)
+    before = rng.between(1, gap - 5)
+    out.extend(rng.bytes(before))
+    decoy = len(out)
+    out.extend(hash_partner(target, source[0], rng))
+    out.extend(rng.bytes(gap - before - 4))
+    copy_start = len(out)
+    out.extend(copy)
+    if any(model.hash4(out, p) == target for p in range(start + 1, copy_start) if p != decoy):
+        del out[start:]
+        return False
+    return True
+
+
+def page_decoy(rng):
+    # Segment s copies phrases of lengths 4 + s + 8k behind decoys, and the byte after each copy
+    # differs from the one after its source, so every length from 4 to 32 is candidate 1's alone
+    # once. Then four 4-byte words repeat between random bytes, so that pass B prices lengths 4
+    # and up below length 3.
+    # The segment ends in a decoyed 3-byte copy whose source is followed by the first byte of the
+    # next segment (0 after the last, as the hash reads beyond the page), so the two hash alike
+    # and the segment end clips the match to exactly 3 bytes.
+    firsts = rng.bytes(model.SEGMENT_COUNT) + bytes(1)
+    out = bytearray()
+    for s in range(model.SEGMENT_COUNT):
+        out.append(firsts[s])
+        for length in range(4 + s, model.MAX_MATCH + 1, 8):
+            while True:
+                phrase = rng.bytes(length)
+                follower = rng.byte()
+                if decoyed_copy(out, phrase + bytes([follower]), phrase + bytes([follower ^ 0x55]),
+                                rng.between(6, 10), rng):
+                    break
+        words = [rng.bytes(4) for _ in range(4)]
+        distance = rng.between(20, 30)
+        source = SEGMENT * (s + 1) - 3 - distance
+        while len(out) < source:
+            out.extend(rng.choice(words))
+            out.extend(rng.bytes(rng.between(1, 3)))
+        del out[source:]
+        while True:
+            phrase = rng.bytes(3)
+            if decoyed_copy(out, phrase + firsts[s + 1:s + 2], phrase, distance - 4, rng):
+                break
+    return out
+
+
 def token_positions(segment):
     position = SEGMENT * segment.index
     for word in segment.tokens:
@@ -312,6 +375,33 @@ def expect_dual(result):
     return len(lengths) >= 20
 
 
+def candidate1_alone(result):
+    # Lengths that pass B takes from candidate 1 on the token path where the record holds exactly
+    # that length and candidate 0 less, and the segments where this happens at position 509 with
+    # a length from 4 to 7 priced below length 3
+    lengths = set()
+    clipped = []
+    for segment in result.segments:
+        for position, distance, length in token_positions(segment):
+            index = position - SEGMENT * segment.index
+            if distance is None or segment.choices_b[index] != model.choice_byte(1, length):
+                continue
+            _, first, second = segment.records[index]
+            if second[0] != length or first[0] >= length:
+                continue
+            lengths.add(length)
+            ll_len = segment.lengths_b[0]
+            if (index == SEGMENT - 3 and min(model.length_price(ll_len, l) for l in range(4, 8))
+                    < model.length_price(ll_len, 3)):
+                clipped.append(segment.index)
+    return lengths, clipped
+
+
+def expect_decoy(result):
+    lengths, clipped = candidate1_alone(result)
+    return lengths >= set(range(model.MIN_MATCH, result.max_match + 1)) and len(clipped) >= 6 and 7 in clipped
+
+
 CASES = [
     ("text", 0x7465787431, page_text, expect_text),
     ("runs", 0x72756E7332, page_runs, expect_runs),
@@ -322,6 +412,7 @@ CASES = [
     ("cand1", 0x63616E6436, page_candidate1, expect_candidate1),
     ("far", 0x6661727237, page_far, expect_far),
     ("dual", 0x6475616C38, page_dual, expect_dual),
+    ("decoy", 0x6465636F39, page_decoy, expect_decoy),
 ]
 
 
@@ -349,6 +440,9 @@ def main(argv=None):
         print(f"{name}:")
         for line in model.summary_lines(result) + model.tie_lines(result):
             print("  " + line)
+        lengths, clipped = candidate1_alone(result)
+        print(f"  candidate 1 alone at its exact length on the token path: {len(lengths)} lengths, "
+              f"at position 509 in {len(clipped)} segments")
         if expect(result):
             passed += 1
         else:

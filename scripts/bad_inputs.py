@@ -88,18 +88,74 @@ def chain_cut(source, output, chain_in):
     print(f"bad_inputs: {output}: scan input of {match.group(2)} tied low, chain from {chain_in} cut at flop 100")
 
 
+def reset_bypassed(source, output, port):
+    # The register behind an output port keeps its value through reset: each input of the gate before
+    # its D pin that carries the synchronized rst_n is tied to the level it has out of reset
+    text = open(source).read()
+    cells = instances(text, r"\w+_ASAP7_75t_[A-Z]+")
+    pins_of = {}
+    driver_of = {}
+    for match in cells:
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)))
+        pins_of[match.group(2)] = (match, pins)
+        for pin in ("Y", "QN"):
+            if pin in pins:
+                driver_of[pins[pin]] = match.group(2)
+
+    def back(net):
+        # First cell behind net that is neither a buffer nor an inverter, and the inversions on the way
+        inversions = 0
+        for step in range(50):
+            if net not in driver_of:
+                return None, inversions
+            match, pins = pins_of[driver_of[net]]
+            if not match.group(1).startswith(("BUF", "INV", "HB")):
+                return match, inversions
+            inversions += match.group(1).startswith("INV")
+            net = pins["A"]
+        return None, inversions
+
+    register, _ = back(port)
+    if register is None or not register.group(1).startswith(("SDF", "DFF")):
+        sys.exit(f"bad_inputs: {port} is not driven by a register through buffers in {source}")
+    gate, _ = back(pins_of[register.group(2)][1]["D"])
+    if gate is None:
+        sys.exit(f"bad_inputs: no gate drives the D pin of {register.group(2)}")
+    gate_pins = pins_of[gate.group(2)][1]
+    body = gate.group(3)
+    tied = []
+    for pin, net in gate_pins.items():
+        if pin in ("Y", "QN"):
+            continue
+        source_cell, inversions = back(net)
+        if source_cell is None or "u_rst_sync/stage2_q" not in source_cell.group(2):
+            continue
+        # The synchronizer's QN is 0 out of reset
+        level = inversions % 2
+        body = re.sub(r"\." + pin + r"\s*\(\s*" + re.escape(net) + r"\s*\)", f".{pin}(1'b{level})", body, count=1)
+        tied.append(f"{pin}={level}")
+    if not tied:
+        sys.exit(f"bad_inputs: the gate before {register.group(2)} takes no reset")
+    text = text[: gate.start(3)] + body + text[gate.end(3):]
+    open(output, "w").write(text)
+    print(f"bad_inputs: {output}: reset of {register.group(2)}, behind {port}, bypassed at {gate.group(1)} "
+          f"{gate.group(2)} ({', '.join(tied)})")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["reset", "gate", "chain"])
+    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chain-in", default="scan_in[3]")
-    parser.add_argument("--port", default="hist_valid")
+    parser.add_argument("--port", help="output port (default: hist_valid for gate, tok_last for unreset)")
     args = parser.parse_args()
     if args.kind == "reset":
         reset_removed(args.source, args.output)
     elif args.kind == "gate":
-        gate_changed(args.source, args.output, args.port)
+        gate_changed(args.source, args.output, args.port or "hist_valid")
+    elif args.kind == "unreset":
+        reset_bypassed(args.source, args.output, args.port or "tok_last")
     else:
         chain_cut(args.source, args.output, args.chain_in)
 

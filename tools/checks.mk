@@ -1,7 +1,8 @@
 # Checks beside the flow (see tools/checks.rst). Kept apart from tools.mk, whose content is
 # hashed into every stage of the flow.
 
-# Checks beside the flow: tools, equivalence, four-state reset, scan shift and flavour share.
+# Checks beside the flow: tools, equivalence, four-state reset of the RTL and the netlist, scan shift
+# and flavour share.
 # Each has a -bad target that must see its check fail on a bad input.
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
@@ -18,7 +19,7 @@ KIT_CLOCK_GATE_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_
 MACRO_MODELS = $(wildcard models/*.v)
 
 .PHONY: tools-check tools-check-bad equivalence equivalence-bad xcheck xcheck-bad scan-sim scan-sim-bad \
-        scan-sim-cut vt-share vt-share-bad checks checks-bad
+        scan-sim-cut vt-share vt-share-bad checks checks-bad xcheck-netlist xcheck-netlist-unreset xcheck-netlist-bad
 
 tools-check:
 	@missing=""; for tool in $(TOOLS_USED); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
@@ -78,6 +79,38 @@ xcheck-bad:
 	    || { echo "xcheck-bad: the check failed, but not on tok_last"; tail -3 $(CHECK_DIR)/xcheck_bad.log; exit 1; }
 	@echo "xcheck-bad: $$(grep '^xcheck: FAIL' $(CHECK_DIR)/xcheck_bad.log), as it must"
 
+# Four-state reset of the netlist with the kit's cell models, from power-up and after rst_n in
+# mid-page. As in the scan simulation, the copy takes RVT names, since the kit models RVT cells alone.
+XCHECK_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --top psel_xcheck_netlist_tb --seed 1
+
+define xcheck_netlist
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(CHECK_DIR)/xcheck/$(2).v
+	@$(XCHECK_NETLIST_RUN) $(CHECK_DIR)/xcheck/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) tb/psel_xcheck_netlist_tb.sv \
+	    > $(CHECK_DIR)/xcheck/$(2).log 2>&1; status=$$?; \
+	line=$$(grep -E '^XCHECK (PASS|FAIL)' $(CHECK_DIR)/xcheck/$(2).log | tail -1); \
+	if [ $$status -ne 0 ] || [ "$${line#XCHECK PASS}" = "$$line" ]; then \
+	    echo "xcheck-netlist: FAIL exit $$status: $${line:-no result line}"; grep -E '^XCHECK (unknown|FAIL)' $(CHECK_DIR)/xcheck/$(2).log | head -5; exit 1; fi; \
+	echo "xcheck-netlist: $${line#XCHECK }"
+endef
+
+xcheck-netlist: $(CHECK_NETLIST)
+	$(call xcheck_netlist,$(CHECK_NETLIST),good)
+
+xcheck-netlist-unreset: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bad
+	@python3 scripts/bad_inputs.py unreset $(CHECK_NETLIST) $(CHECK_DIR)/bad/$(BLOCK)_unreset.v
+	$(call xcheck_netlist,$(CHECK_DIR)/bad/$(BLOCK)_unreset.v,unreset)
+
+# The register behind tok_last with its reset gate bypassed
+xcheck-netlist-bad:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory xcheck-netlist-unreset > $(CHECK_DIR)/xcheck_netlist_bad.log 2>&1; then \
+	    echo "xcheck-netlist-bad: the check passed with the reset of tok_last bypassed"; exit 1; fi
+	@grep -q "^XCHECK unknown tok_last" $(CHECK_DIR)/xcheck_netlist_bad.log \
+	    || { echo "xcheck-netlist-bad: the check failed, but not on tok_last"; tail -3 $(CHECK_DIR)/xcheck_netlist_bad.log; exit 1; }
+	@echo "xcheck-netlist-bad: $$(grep '^xcheck-netlist: FAIL' $(CHECK_DIR)/xcheck_netlist_bad.log), as it must"
+
 # Scan shift through every chain of the placed netlist. The kit has models of the RVT cells
 # alone, and the flavours differ only in speed, so the simulation copy takes RVT names.
 SCAN_REPORT = $(BUILD)/$(BLOCK)/7_stitch/reports/scan.txt
@@ -125,5 +158,5 @@ vt-share-bad:
 	    || { echo "vt-share-bad: the check failed for another reason"; cat $(BUILD)/vt_share_bad.log; exit 1; }
 	@echo "vt-share-bad: $$(cat $(BUILD)/vt_share_bad.log), as it must"
 
-checks: tools-check vt-share xcheck scan-sim equivalence
-checks-bad: tools-check-bad vt-share-bad xcheck-bad scan-sim-bad equivalence-bad
+checks: tools-check vt-share xcheck xcheck-netlist scan-sim equivalence
+checks-bad: tools-check-bad vt-share-bad xcheck-bad xcheck-netlist-bad scan-sim-bad equivalence-bad

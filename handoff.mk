@@ -79,7 +79,7 @@ HANDOFF_COMPARE = python3 handoff/compare.py --tolerance $(HANDOFF_TOLERANCE) --
 handoff-check: handoff-abstract handoff-timing
 	@$(HANDOFF_COMPARE) --out $(HANDOFF_DIR)/compare.txt
 
-# An SS model with one setup arc taken out must fail
+# An SS model with one setup arc taken out must fail, for a data port and for a reset
 handoff-check-bad: handoff-layout
 	@mkdir -p $(HANDOFF_DIR)/bad
 	@python3 handoff/bad_views.py lib views/psel_SS.lib $(HANDOFF_DIR)/bad/psel_SS.lib
@@ -90,3 +90,14 @@ handoff-check-bad: handoff-layout
 	@grep -q "^FAIL SS setup page_valid: block" $(HANDOFF_DIR)/bad/compare.txt \
 	    || { echo "handoff-check-bad: the check failed, but not on the missing arc"; tail -5 $(HANDOFF_DIR)/bad/compare.txt; exit 1; }
 	@echo "handoff-check-bad: $$(grep '^FAIL SS setup page_valid' $(HANDOFF_DIR)/bad/compare.txt), as it must"
+	@mkdir -p $(HANDOFF_DIR)/bad_reset
+	@python3 -c 'import sys; sys.path.insert(0, "handoff"); from bad_views import drop_arc; \
+	    open(sys.argv[2], "w").write(drop_arc(open(sys.argv[1]).read(), "rst_n", "setup_rising"))' \
+	    views/psel_SS.lib $(HANDOFF_DIR)/bad_reset/psel_SS.lib
+	@cp views/psel_FF.lib $(HANDOFF_DIR)/bad_reset/psel_FF.lib
+	$(call handoff_timing,$(HANDOFF_DIR)/bad_reset,$(HANDOFF_DIR)/bad_reset)
+	@if $(HANDOFF_COMPARE:$(HANDOFF_DIR)/%=$(HANDOFF_DIR)/bad_reset/%) --out $(HANDOFF_DIR)/bad_reset/compare.txt \
+	    > $(HANDOFF_DIR)/bad_reset/compare.log 2>&1; then echo "handoff-check-bad: the check passed a model without a reset arc"; exit 1; fi
+	@grep -q "^FAIL SS setup rst_n to clk: bounded at the block only" $(HANDOFF_DIR)/bad_reset/compare.txt \
+	    || { echo "handoff-check-bad: the check failed, but not on the missing reset arc"; tail -5 $(HANDOFF_DIR)/bad_reset/compare.txt; exit 1; }
+	@echo "handoff-check-bad: $$(grep '^FAIL SS setup rst_n to clk' $(HANDOFF_DIR)/bad_reset/compare.txt), as it must"

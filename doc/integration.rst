@@ -61,8 +61,14 @@ GDS stay in ``build/psel/13_views`` and ``12_gds``.
 Each model covers the functional mode on extracted parasitics, written from
 ``constraints/psel_func.sdc`` without its ``set_driving_cell`` line. The
 model carries the latency of the block's own clock trees, so the chip's tree
-builder can balance the block against the chip's registers. It carries no
-derates: the chip applies its own to the model's delay arcs, as to any cell.
+builder can balance the block against the chip's registers. Its setup and hold
+arcs are written with the block's derates, so the chip must not derate them
+again. Timed by hand on the routed database of run 03 at SS, with the
+model's constraints and no slew on either pin, the setup arc of
+``page_valid`` is the block's late path from the pin to its register plus the
+setup, less the register's early clock latency (226.4 ps), and its hold arc
+is within 0.4 ps of the late latency plus the hold, less the early path. The
+chip applies its own derates to the model's delay arcs, as to any cell.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +89,56 @@ The signal pins stand on the edges and layers of ``doc/floorplan.rst``
 (section Port strip), in the order of ``flow/psel/setup.tcl``. A chip
 continues the M9 straps of the block with its own, at the block's 8 um pitch,
 and keeps its signals off M8 and M9 over the block.
+
+Reset pins
+----------
+
+Each reset enters a two-flop synchronizer in both clock domains. The block
+bounds the path from the reset pin to each synchronizer to 1250 ps for
+``rst_n`` and 5000 ps for ``ring_rst_n``, counted from the pin with the
+clock latency ignored (``constraints/psel_func.sdc``, section Resets). The
+chip's own path from its reset source to the pin must therefore fit within
+the bound less the block's internal delay below, which is the path from the
+pin to the synchronizer plus its setup. The figures come from the routed
+database of run 03 (``make handoff-check``, section Hand-off check), in ps.
+
+========== ========================= ======== ===== ======== ======== ======= =======
+reset      synchronizer              clock    bound internal internal latency latency
+                                                    SS       FF       SS      FF
+========== ========================= ======== ===== ======== ======== ======= =======
+rst_n      ``u_rst_sync``            clk      1250  141.3    72.3     168.5   99.4
+rst_n      ``u_rst_sync_ring``       ring_clk 1250  91.1     46.3     116.7   76.1
+ring_rst_n ``u_ring_rst_sync``       ring_clk 5000  141.4    72.1     117.9   74.6
+ring_rst_n ``u_ring_rst_sync_clk``   clk      5000  139.2    70.2     160.0   96.6
+========== ========================= ======== ===== ======== ======== ======= =======
+
+The models cannot carry such a bound, because a Liberty check always counts
+from a clock pin. The model writer turns each bounded path into an ordinary
+setup arc against the synchronizer's clock: the late path from the pin to the
+synchronizer plus its setup, less the synchronizer's early clock latency, with
+the block's derates. In the same timing of run 03 at SS, ``rst_n`` against
+``clk`` gives 111.4 + 25.6 - 158.5 = -21.5 ps, the first entry of its table,
+and ``ring_rst_n`` against ``ring_clk`` gives 76.2 + 49.6 - 108.1 = 17.7 ps. A
+model written from that database with the resets as clocked inputs of their
+own domain had the same arcs at SS (within 0.01 ps), since an arc does not
+depend on the input delay.
+
+A chip that applies the block's bound at its own level, with
+``-ignore_clock_latency``, never adds that latency back and reads each reset
+loose by the latency column above (the synchronizer's early latency behind
+the block's clock pin). It must lower each bound by the latency of the
+synchronizer's clock. For a chip whose reset ports drive the pins, as at the
+level of the hand-off check, that is::
+
+    set_max_delay 1081 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+    set_max_delay 1133 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+    set_max_delay 4882 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
+    set_max_delay 4840 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+
+The SS latencies are the larger, so these bounds hold at FF as well. Timed
+by hand at that level with the committed models, in place of its own reset
+bounds, they required each pin 2 to 13 ps earlier than the block needs at
+SS, and 42 to 71 ps earlier at FF.
 
 Hand-off check
 ==============
@@ -119,8 +175,8 @@ The check then does three things.
    extracted SPEF, and ``handoff/time_top.tcl`` times the routed level with
    the model, each at SS and at FF in a session of its own.
 3. ``handoff/compare.py`` compares the worst setup and hold slack of each port
-   group, and of each pin, and fails when a figure differs by more than the
-   tolerance or is missing on one side.
+   group, of each pin and of each reset synchronizer, and fails when a figure
+   differs by more than the tolerance or is missing on one side.
 
 The model knows nothing of the block's port budgets, so the level's own
 register-to-register slack says little about them. We therefore turn each
@@ -131,17 +187,26 @@ arrival, plus the driving cell). For an output, the block's requirement at
 its port is set against the model's arrival at the pin. The block's times
 count from behind the driving cell of its clock port (17.7 ps late and
 15.3 ps early at SS, 6.8 and 6.0 ps at FF), which the model's clock pin lacks,
-so that delay is added to the model's side. A reset bound is taken as the
-level reports it.
+so that delay is added to the model's side.
 
-The tolerance is 25 ps either way, on every group and on every pin. The
-model's setup and hold arcs are not derated, while the block's own timing
-derates its clock and data paths by 5% each way. At SS the clock reaches the
-port registers after about 200 ps and the port paths take up to 300 ps, so
-the arcs can differ from the block's by about 5% of 500 ps. The input slew
-also differs, because the block is timed with a BUFx4 at each port (16 ps at
-SS) and the level drives its pins through wires and buffers (57 to 69 ps on
-the ``page_data`` pins).
+The resets are compared by synchronizer. The level applies the block's reset
+bounds as they stand, so it reads each reset loose by the synchronizer's
+clock latency (section Reset pins). The block's side reports, for each reset
+path, its slack, the delay of the driving cell at the reset port and the
+synchronizer's early clock latency. The level's requirement at the pin is
+lowered by that latency, less the clock port's early driving cell delay, and
+by the reset port's driving cell, which gives the model's slack in the
+block's own terms.
+
+The tolerance is 25 ps either way, on every group, on every pin and on every
+reset synchronizer. It was set for a derate that the model's arcs were taken
+to lack, at 5% of the 500 ps of clock latency and port path at SS, but the
+setup and hold arcs carry the block's derates (section Hand-off views). What
+differs is the slew. The block is timed with a BUFx4 at each port (16 ps at
+SS on the data ports, 48 ps on ``clk``), while the level drives the block's
+pins through wires and buffers (57 to 69 ps on the ``page_data`` pins, 26 ps
+on ``clk``). The share of each slew in the differences below was worked out
+for the resets only.
 
 Results
 -------
@@ -149,7 +214,7 @@ Results
 These figures come from ``make handoff-check`` at two threads, on views that
 ``make views`` wrote from the routed database of run 03, in a build of
 20 December 2026. The whole check took 1 min 22 s from an empty build of the
-level, and 17 s once the level's layout was made. Slack is in ps. "Model"
+level, and 16 s once the level's layout was made. Slack is in ps. "Model"
 is the model's slack against the block's budget, as described above, and the
 difference is model minus block.
 
@@ -172,7 +237,7 @@ SS     ring_in in    setup 2504.6   2510.1   +5.5   +20.9 ring_in_data[22]
 SS     ring_in in    hold  42.1     41.9     -0.1   -10.7 ring_in_data[22]
 SS     ring_out out  setup 2315.7   2314.8   -0.9   -1.2 ring_out_data[7]
 SS     ring_out out  hold  142.2    141.8    -0.5   -0.5 ring_out_data[30]
-SS     resets in     setup 1106.8   1246.3   +139.6 +139.6 rst_n
+SS     resets in     setup 1106.8   1102.2   -4.6   -10.6 ring_rst_n
 SS     scan in       setup 665.9    672.6    +6.7   +13.6 scan_in[0]
 SS     scan in       hold  48.3     52.1     +3.8   +15.4 scan_in[2]
 SS     scan out      setup 628.7    630.5    +1.8   +2.6 scan_out[2]
@@ -193,7 +258,7 @@ FF     ring_in in    setup 2609.0   2615.2   +6.2   +9.0 ring_in_data[22]
 FF     ring_in in    hold  15.3     15.2     -0.0   +5.3 ring_in_data[4]
 FF     ring_out out  setup 2522.7   2521.8   -0.9   -1.0 ring_out_data[23]
 FF     ring_out out  hold  71.8     72.2     +0.4   +0.5 ring_out_data[24]
-FF     resets in     setup 1176.8   1261.3   +84.5  +84.5 rst_n
+FF     resets in     setup 1176.8   1175.1   -1.7   -2.5 ring_rst_n
 FF     scan in       setup 787.2    792.4    +5.2   +7.1 scan_in[0]
 FF     scan in       hold  13.1     16.7     +3.6   +8.0 scan_in[2]
 FF     scan out      setup 767.6    767.8    +0.2   -0.7 scan_out[7]
@@ -205,34 +270,40 @@ path. The outputs agree within 4 ps, once the level derates the model's
 arcs and puts the block's 10 fF on each output net. In an earlier run of the
 check that left the model's arcs at a derate of 1, the model was 23 to 30 ps
 optimistic on output setup at SS. The inputs differ more, by up to 23 ps per
-pin at SS and 12.5 ps at FF. Their hold is mostly optimistic in the model,
-because its hold arcs carry neither the late derate on the block's capture
-clock nor the early one on its data. The slower slew at the level's pins adds
-a spread of its own either way, which is why single pins of a group stand
-out. A chip should therefore keep about 25 ps of hold margin at the block's
-inputs at SS.
+pin at SS and 12.5 ps at FF. Their hold is mostly optimistic in the model.
+Since the hold arcs carry the block's derates, we put this down to the slower
+slew at the level's pins, which also spreads single pins of a group either
+way, but the inputs' differences were not taken apart. A chip should
+therefore keep about 25 ps of hold margin at the block's inputs at SS.
 
-The reset bounds do not survive in the model. The block bounds the path from
-each reset pin to its synchronizers with ``set_max_delay`` and
-``-ignore_clock_latency``. The model turns that path into a setup arc against
-each clock, with the latency of the block's clock tree taken off, and a level
-that applies the same bound cannot put that latency back. The level
-therefore reads ``rst_n`` 139.6 ps looser than the block at SS and 84.5 ps at
-FF, and ``ring_rst_n`` 28.7 and 31.7 ps looser. Set against the block's path
-from pin to synchronizer, the model's arcs at SS are short by about 159 ps for
-``rst_n`` against ``clk``, near the shortest clock-tree latency that the model
-gives for ``clk`` (156 to 165 ps), and by about 103 ps for ``ring_rst_n``
-against ``ring_clk``. The level's own path to the pin takes
-back part of it, because the level drives each reset pin through a port
-buffer and a wire (26 ps for ``rst_n``, and 99 ps for ``ring_rst_n``, whose
-pin carries 11.8 fF) where the block's figure counts a BUFx4 alone (2 and
-20 ps). These are the check's only
-misses, and ``make handoff-check`` fails on them unless the pending list
-carries a row ``handoff_resets``, under which they are reported as open.
-Until the views carry a reset bound of their own, a chip must take the bound
-from the block's own timing. At SS the path from the ``rst_n`` pin to
-``u_rst_sync`` takes 117.6 ps plus a 25.6 ps setup, which leaves the chip
-1106.8 ps of the 1250 ps bound, and ``ring_rst_n`` leaves 4838.2 ps of 5000.
+The resets agree within 13 ps once the level's requirement is lowered by the
+synchronizer's latency, and the model is the more pessimistic side on every
+synchronizer. Slack and delays are in ps, and "in block" and "in model" are
+the delays from the pin to the synchronizer with its setup.
+
+====== ========== ======== ====== ====== ===== ======== ======== =======
+corner reset      clock    block  model  diff  in block in model latency
+====== ========== ======== ====== ====== ===== ======== ======== =======
+SS     rst_n      clk      1106.8 1102.2 -4.6  141.3    145.9    168.5
+SS     rst_n      ring_clk 1157.0 1154.9 -2.1  91.1     93.2     116.7
+SS     ring_rst_n ring_clk 4838.2 4827.9 -10.3 141.4    151.7    117.9
+SS     ring_rst_n clk      4840.4 4827.6 -12.9 139.2    152.0    160.0
+FF     rst_n      clk      1176.8 1175.1 -1.7  72.3     74.0     99.4
+FF     rst_n      ring_clk 1202.8 1202.0 -0.8  46.3     47.1     76.1
+FF     ring_rst_n ring_clk 4920.7 4918.2 -2.5  72.1     74.6     74.6
+FF     ring_rst_n clk      4922.5 4919.1 -3.4  70.2     73.7     96.6
+====== ========== ======== ====== ====== ===== ======== ======== =======
+
+The differences are slew. At SS the block's ``clk`` port sees 48 ps behind
+its BUFx4 and the level's clock pin 26 ps, so the model's arc has about 4 ps
+less latency taken off than the block's figure puts back. The level drives
+the 11.8 fF ``ring_rst_n`` pin through a port buffer and a wire with 95 ps of
+slew, against 56 ps behind the block's BUFx4, and the arc grows by about
+9 ps with it, as its table gives. The clock slews add 1 to 4 ps to that.
+Before this conversion the level read ``rst_n`` 139.6 ps looser than the
+block at SS and 84.5 ps at FF, and ``ring_rst_n`` 28.7 and 31.7 ps looser,
+which is each synchronizer's latency less the level's longer path to the pin
+and the slew.
 
 Every data port is timed against one clock in the model, and the crossings
 between ``clk`` and ``ring_clk`` lie inside the block. The model writer drops
@@ -243,8 +314,11 @@ hold at SS, and +932.9 and +19.1 ps at FF, with no router violation.
 
 The check is seen to fail on bad inputs. ``make handoff-check-bad`` takes
 the setup arc of ``page_valid`` out of the SS model and fails with
-``FAIL SS setup page_valid: block 291.2, model -``. ``make
-handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
+``FAIL SS setup page_valid: block 291.2, model -``. It then takes the setup
+arc of ``rst_n`` against ``clk`` out of another copy and fails with
+``FAIL SS setup rst_n to clk: bounded at the block only``, and on the
+``rst_n`` pin, whose worst model slack is then the ``ring_clk`` one
+(+48.2 ps). ``make handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
 east half of the block, and the abstract check reports three problems (the
 pin, the opening in M4 that the moved pin leaves, and M6).
 

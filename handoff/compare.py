@@ -42,6 +42,15 @@ def read_report(path):
     return rows
 
 
+def named_fields(words, keys):
+    """Values of the named fields of a bound row, which must all be there and be numbers."""
+    named = dict(zip(words[::2], words[1::2]))
+    missing = [key for key in keys if key not in named or (key != "at" and number(named[key]) is None)]
+    if missing:
+        sys.exit(f"compare: bound row without {', '.join(missing)}: {' '.join(words)}")
+    return named
+
+
 def block_figures(rows):
     """Per pin: the block's own worst slack, and the arrival or requirement at its port by clock."""
     slack = {}
@@ -51,8 +60,10 @@ def block_figures(rows):
     for pin, direction, clock, _, setup, _, hold in rows["port"]:
         edge[pin][clock] = (number(setup), number(hold))
     bounds = defaultdict(dict)
-    for pin, clock, value, _, latency, _, _ in rows["bound"]:
-        bounds[pin][clock] = (number(value), number(latency))
+    for pin, clock, value, *fields in rows["bound"]:
+        named = named_fields(fields, ("limit", "drive", "internal", "latency", "at"))
+        bounds[pin][clock] = {"slack": number(value), **{key: number(named[key]) for key in
+                                                          ("limit", "drive", "internal", "latency")}}
     drive = {}
     for _, clock, _, early, _, late in rows["clock"]:
         drive[clock] = (number(early), number(late))
@@ -60,7 +71,8 @@ def block_figures(rows):
 
 
 def model_figures(rows, edge, bounds, drive):
-    """Per pin: the model's slack against the block's own port budget, worst over the clocks.
+    """Per pin: the model's slack against the block's own port budget, worst over the clocks, and
+    the model's slack at each reset synchronizer.
 
     The block's times count from its clock port, behind the port's driving cell, and the model's
     from its clock pin, so the driving cell's delay is added to the model's times."""
@@ -85,13 +97,30 @@ def model_figures(rows, edge, bounds, drive):
                 holds.append(hold + drive_early - budget_hold)
         figures[pin] = (min(setups) if setups else None, min(holds) if holds else None)
 
-    # A reset bound ignores clock latency. The model has folded the block's latency into its reset
-    # arcs, so the level's figure is taken as it stands and the difference shows what was folded.
-    for pin, clock, value in rows["bound"]:
-        setup = number(value)
+    # A reset bound ignores clock latency, but the model's setup arc is counted from its clock pin
+    # and has the synchronizer's early clock latency taken off. The level's requirement at the pin
+    # is therefore lowered by that latency, as the block measures it behind its clock port's
+    # driving cell, and by the driving cell's delay at the block's reset port.
+    resets = {}
+    for port, clock, value, *fields in rows["bound"]:
+        named = named_fields(fields, ("limit", "required", "at"))
+        pin = named["at"].split("/")[-1]
+        block = bounds.get(pin, {}).get(clock)
+        if block is None:
+            resets[(pin, clock)] = number(named["required"])
+            continue
+        if clock not in drive:
+            sys.exit(f"compare: no driving cell delay of the block's clock port {clock}")
+        resets[(pin, clock)] = number(named["required"]) - block["latency"] + drive[clock][0] - block["drive"]
+    for pin, clocks in bounds.items():
+        for clock in clocks:
+            resets.setdefault((pin, clock), None)
+    for (pin, clock), setup in resets.items():
+        if setup is None or clock not in bounds.get(pin, {}):
+            continue
         previous = figures.get(pin, (None, None))[0]
-        figures[pin] = (setup if previous is None or setup is None else min(previous, setup), None)
-    return figures
+        figures[pin] = (setup if previous is None else min(previous, setup), None)
+    return figures, resets
 
 
 def read_pending(path):
@@ -128,12 +157,31 @@ def main():
 
     lines = []
     failures = []
+    reset_lines = [f"{'corner':6} {'reset':10} {'clock':8} {'block':>9} {'model':>9} {'diff':>8}"
+                   f" {'in block':>9} {'in model':>9} {'latency':>9}"]
     header = f"{'corner':6} {'group':12} {'check':5} {'block':>9} {'model':>9} {'diff':>8}   worst pin difference"
     lines.append(header)
     for corner, block_path, top_path in args.corner:
         block_rows, top_rows = read_report(block_path), read_report(top_path)
         slack, edge, bounds, drive = block_figures(block_rows)
-        model = model_figures(top_rows, edge, bounds, drive)
+        model, resets = model_figures(top_rows, edge, bounds, drive)
+        for (pin, clock), setup in sorted(resets.items()):
+            block = bounds.get(pin, {}).get(clock)
+            if block is None or setup is None:
+                side = "the level" if block is None else "the block"
+                failures.append(f"{corner} setup {pin} to {clock}: bounded at {side} only")
+                continue
+            difference = setup - block["slack"]
+            reset_lines.append(f"{corner:6} {pin:10} {clock:8} {block['slack']:9.1f} {setup:9.1f} {difference:+8.1f}"
+                               f" {block['internal']:9.1f} {block['limit'] - setup - block['drive']:9.1f}"
+                               f" {block['latency'] - drive[clock][0]:9.1f}")
+            if abs(difference) > args.tolerance:
+                miss = f"{corner} setup {pin} to {clock}: model differs by {difference:+.1f} ps"
+                if "handoff_resets" in pending:
+                    pending["handoff_resets"] += 1
+                    opened.append(f"{miss} (pending: handoff_resets)")
+                else:
+                    failures.append(miss)
         groups = defaultdict(list)
         for pin, (direction, _, _) in slack.items():
             group = group_of(pin)
@@ -180,7 +228,11 @@ def main():
                     worst_pin = f"{pin_diff[1]:+7.1f}  {pin_diff[0]}" if pin_diff else "      -"
                     lines.append(f"{corner:6} {name + ' ' + direction:12} {check:5} {text(block_worst):>9} "
                                  f"{text(model_worst):>9} {('-' if difference is None else f'{difference:+.1f}'):>8}   {worst_pin}")
-    lines.append(f"tolerance {args.tolerance:.1f} ps either way, on each group and on each pin")
+    lines.append("")
+    lines += reset_lines
+    lines.append("Reset slack by the synchronizer's clock. In block and in model: delay from the pin to the"
+                 " synchronizer with its setup. Latency: the synchronizer's early clock latency from the clock pin.")
+    lines.append(f"tolerance {args.tolerance:.1f} ps either way, on each group, on each pin and on each reset synchronizer")
     for key, count in pending.items():
         if key.startswith("handoff_") and not count:
             failures.append(f"pending row {key} is stale: nothing under it is out of tolerance")

@@ -19,7 +19,10 @@ set_load 10 [get_nets -of_objects [get_pins -filter "direction == output" u_psel
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Resets: the block's bounds from the reset pins, which this level drives from its own ports
+# Resets: the block's bounds from the reset pins, which this level drives from its own ports.
+# The model's reset arcs are counted from its clock pins, with each synchronizer's clock latency
+# taken off, and a bound without clock latency never adds it back. This level therefore reads
+# the resets loose by that latency, and the check takes it off again with the block's own figure.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]

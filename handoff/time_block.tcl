@@ -45,14 +45,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
             puts $report "port $name in $clock setup [ps $late] hold [ps $early]"
         }
         puts $report "slack $name in [ps $setup] [ps $hold]"
+
+        # Reset bounds: each synchronizer's slack, the driving cell's delay at the port and the
+        # early clock latency of the synchronizer, which the model takes off its setup arc
         foreach end [find_timing_paths -from $port -path_delay max -group_path_count 8 -endpoint_path_count 1] {
             if {![$end is_path_delay]} continue
             set endpoint [get_full_name [[$end vertex] pin]]
             set flop [get_name [get_cells -of_objects [get_pins $endpoint]]]
             set clock_pin [get_pins -quiet $flop/$tech(pin,clock)]
             if {![llength $clock_pin]} continue
+            set drive [expr {[get_property [lindex [get_property $end points] 0] arrival] * 1e-12}]
+            set internal [expr {[$end data_arrival_time] - $drive + [$end margin]}]
             dict for {clock times} [pin_times report_arrival [get_full_name $clock_pin]] {
-                puts $report "bound $name $clock [ps [$end slack]] latency [ps [lindex $times 1]] at $flop"
+                puts $report "bound $name $clock [ps [$end slack]] limit [ps [$end target_clk_time]] drive [ps $drive]\
+                    internal [ps $internal] latency [ps [lindex $times 0]] at $flop"
             }
         }
     } else {

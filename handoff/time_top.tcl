@@ -64,12 +64,22 @@ foreach pin [get_pins $instance/*] {
     }
 }
 
-# Bounds from the level's reset ports into the block
+# Bounds from the level's reset ports into the block, by the clock of the model's setup arc.
+# Without clock latency the requirement at the pin is the bound less the arc.
 foreach port [get_ports *] {
     if {[get_property $port direction] ne "input" || [is_clock_source $port]} continue
-    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 8 -endpoint_path_count 1] {
+    set worst {}
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 8 -endpoint_path_count 8] {
         if {![$end is_path_delay]} continue
-        puts $report "bound [get_full_name $port] [get_name [$end target_clk]] [ps [$end slack]]"
+        set key [list [get_full_name [[$end vertex] pin]] [get_name [$end target_clk]]]
+        if {![dict exists $worst $key] || [$end slack] < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list [$end slack] [$end required] [$end target_clk_time]]
+        }
+    }
+    dict for {key times} $worst {
+        lassign $key pin clock
+        lassign $times slack required limit
+        puts $report "bound [get_full_name $port] $clock [ps $slack] limit [ps $limit] required [ps $required] at $pin"
     }
 }
 close $report

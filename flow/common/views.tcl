@@ -46,8 +46,8 @@ read_sdc $model_sdc
 extract_parasitics -ext_model_file $tech(rc_rules)
 write_spef $stage_dir/${top}_$corner.spef
 read_spef $stage_dir/${top}_$corner.spef
-# The model is written without the constraints' derates. A level that reads it applies its own
-# to the model's delay arcs, while the setup and hold arcs stay as written.
+# The setup and hold arcs carry the constraints' derates. A level that reads the model applies
+# its own derates to the model's delay arcs.
 write_timing_model -library_name ${top}_$corner $stage_dir/${top}_$corner.lib
 replace_header $stage_dir/${top}_$corner.lib "timing model of the routed $top at $corner,\
     functional mode, extracted parasitics, no driving cell on the inputs." "/*" " */"

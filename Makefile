@@ -27,7 +27,7 @@ TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TE
 LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES)
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
-        check-floorplan-bad summary clean-flow cts groute route gds FORCE \
+        check-floorplan-bad summary clean-flow cts groute route eco eco-demo gds FORCE \
         rc-correlation rc-correlation-bad margin-record margin-record-bad check-final signoff views
 .DELETE_ON_ERROR:
 
@@ -98,25 +98,50 @@ $(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(BLOCK).odb,flow
 
 PLACED_DEF := $(OUT)/8_place/$(BLOCK).def
 
-# Clock tree, routing and GDS
+# Clock tree, routing, ECO and GDS
 CLOCK_FILES := flow/common/ports.tcl flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/reports.tcl \
     flow/common/propagate.tcl flow/common/port_buffers.tcl $(BLOCK_DIR)/clock.tcl
 $(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(BLOCK).odb,$(CLOCK_FILES)))
 $(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(BLOCK).odb,$(CLOCK_FILES)))
 $(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(BLOCK).odb,$(CLOCK_FILES)))
 
-ROUTED_DEF := $(OUT)/11_route/$(BLOCK).def
+# ECO and the final layout
+ECO_DB := $(OUT)/12_eco/$(BLOCK).odb
+FINAL_DEF := $(OUT)/12_eco/$(BLOCK).def
+$(eval $(call layout_stage,eco,12_eco,eco,$(OUT)/11_route/$(BLOCK).odb,$(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl))
 
-# GDS: the routed DEF merged with the cells' layouts in KLayout
-GDS_DIR := $(OUT)/12_gds
+# The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before
+# routing, in a scratch copy of the block settings. Its report must list new cells, and its route
+# must stay clean.
+ECO_DEMO_DIR := $(BUILD)/eco_demo
+ECO_DEMO_HOLD_MARGIN ?= 20
+
+eco-demo: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES)
+	rm -rf $(ECO_DEMO_DIR) && mkdir -p $(ECO_DEMO_DIR)/12_eco
+	cp -r $(BLOCK_DIR) $(ECO_DEMO_DIR)/block
+	echo 'set block(eco_hold_margin) $(ECO_DEMO_HOLD_MARGIN)' >> $(ECO_DEMO_DIR)/block/eco.tcl
+	$(LAYOUT_ENV) BLOCK_DIR=$(ECO_DEMO_DIR)/block STAGE_DIR=$(ECO_DEMO_DIR)/12_eco INPUT_DB=$(OUT)/11_route/$(BLOCK).odb \
+	    $(ROUTER_RUN) flow/common/eco.tcl > $(ECO_DEMO_DIR)/12_eco/log.txt 2>&1 \
+	    || { tail -20 $(ECO_DEMO_DIR)/12_eco/log.txt; exit 1; }
+	@cat $(ECO_DEMO_DIR)/12_eco/reports/eco.txt
+	@grep -q "^cells changed: [1-9]" $(ECO_DEMO_DIR)/12_eco/reports/eco.txt \
+	    || { echo "eco-demo: the ECO step changed nothing under a hold target of $(ECO_DEMO_HOLD_MARGIN) ps"; exit 1; }
+	@grep -q "^added " $(ECO_DEMO_DIR)/12_eco/reports/eco.txt \
+	    || { echo "eco-demo: the report lists no new cell"; exit 1; }
+	@grep -q "^router violations 0, antenna violations 0$$" $(ECO_DEMO_DIR)/12_eco/reports/eco.txt \
+	    || { echo "eco-demo: the repaired design did not route clean"; exit 1; }
+	@echo "eco-demo: repairs listed and routed clean"
+
+# GDS: the final DEF merged with the cells' layouts in KLayout
+GDS_DIR := $(OUT)/13_gds
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(STAMPS)/gds.sum: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES) FORCE
-	$(call stamp,$(ROUTED_DEF) flow/common/gds.tcl flow/common/gds.py $(BLOCK_SETUP) $(TECH_FILES),)
+$(STAMPS)/gds.sum: $(ECO_DB) $(TECH_FILES) FORCE
+	$(call stamp,$(FINAL_DEF) flow/common/gds.tcl flow/common/gds.py $(BLOCK_SETUP) $(TECH_FILES),)
 
 $(GDS_DIR)/$(BLOCK).gds: $(STAMPS)/gds.sum
 	rm -rf $(GDS_DIR) && mkdir -p $(GDS_DIR)
-	FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(GDS_DIR) ROUTED_DEF=$(ROUTED_DEF) PYTHON=$(PYTHON) \
+	FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(GDS_DIR) ROUTED_DEF=$(FINAL_DEF) PYTHON=$(PYTHON) \
 	    tclsh flow/common/gds.tcl > $(GDS_DIR)/log.txt 2>&1 || { tail -20 $(GDS_DIR)/log.txt; rm -f $(GDS_DIR)/$(BLOCK).gds; exit 1; }
 	@tail -1 $(GDS_DIR)/log.txt
 
@@ -124,17 +149,17 @@ gds: $(GDS_DIR)/$(BLOCK).gds
 
 # Hand-off views: abstract, netlist and SDC, and the parasitics and timing model of each corner,
 # each corner in a session of its own so that no view takes another corner's delays
-VIEWS_DIR := $(OUT)/13_views
+VIEWS_DIR := $(OUT)/14_views
 VIEW_CORNERS := SS TT FF
 
-$(STAMPS)/views.sum: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES) FORCE
-	$(call stamp,$(OUT)/11_route/$(BLOCK).odb flow/common/views.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_CORNERS))
+$(STAMPS)/views.sum: $(ECO_DB) $(TECH_FILES) FORCE
+	$(call stamp,$(ECO_DB) flow/common/views.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_CORNERS))
 
 $(VIEWS_DIR)/$(BLOCK).lef: $(STAMPS)/views.sum
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	    FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) STAGE_DIR=$(VIEWS_DIR) \
-	    INPUT_DB=$(OUT)/11_route/$(BLOCK).odb VIEW_CORNER=$$corner $(ROUTER_RUN) flow/common/views.tcl \
+	    INPUT_DB=$(ECO_DB) VIEW_CORNER=$$corner $(ROUTER_RUN) flow/common/views.tcl \
 	    > $(VIEWS_DIR)/log_$$corner.txt 2>&1 || { tail -20 $(VIEWS_DIR)/log_$$corner.txt; rm -f $@; exit 1; }; \
 	done
 
@@ -166,12 +191,12 @@ STAGE_TIMING := --place $(OUT)/8_place/reports/timing.txt --cts $(OUT)/9_cts/rep
     --grt $(OUT)/10_groute/reports/timing.txt
 
 rc-correlation:
-	python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(ROUTED_DEF) --spef $(SIGNING)/parasitics/SS.spef
+	python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef
 
 # M6 capacitance raised by a fifth must fail
 rc-correlation-bad:
 	@mkdir -p $(BUILD)/records
-	@if python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(ROUTED_DEF) \
+	@if python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(FINAL_DEF) \
 	    --spef $(SIGNING)/parasitics/SS.spef > $(BUILD)/records/rc_correlation_bad.log 2>&1; then \
 	    echo "rc-correlation-bad: the check passed a bad rc file"; exit 1; fi
 	@grep -q "^M6 .* FAIL C error" $(BUILD)/records/rc_correlation_bad.log \
@@ -179,7 +204,7 @@ rc-correlation-bad:
 	@echo "rc-correlation-bad: failed on the M6 capacitance, as it must"
 
 margin-record:
-	python3 scripts/margin_record.py $(SIGNING)/report.json --routed-def $(ROUTED_DEF) --margins $(TECH_DIR)/margins.tcl \
+	python3 scripts/margin_record.py $(SIGNING)/report.json --routed-def $(FINAL_DEF) --margins $(TECH_DIR)/margins.tcl \
 	    $(STAGE_TIMING)
 
 # A signing run with -0.2 ns of setup slack must fail every stage
@@ -194,7 +219,7 @@ margin-record-bad:
 
 # Floorplan targets on the final layout
 check-final:
-	$(CHECK_ENV) CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks on
 # the routed design. Every part runs, and the target fails if any of them failed.
@@ -206,7 +231,7 @@ signoff: gds views
 	@status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$target CHECK_STAGE=11_route || { status=1; echo "signoff: $$target FAILED"; }; \
+	    $(MAKE) --no-print-directory $$target CHECK_STAGE=12_eco || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; \
 	exit $$status
 

@@ -6,8 +6,8 @@ patience = 3
 # The early run takes the placed DEF (build/psel/8_place/psel.def) by --early
 [files]
 synth = "build/psel/1_synth/psel.v"
-def = "build/psel/11_route/psel.def"
-gds = "build/psel/12_gds/psel.gds"
+def = "build/psel/12_eco/psel.def"
+gds = "build/psel/13_gds/psel.gds"
 
 [[mode]]
 name = "func"

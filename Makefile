@@ -193,21 +193,21 @@ STAGE_TIMING := --place $(OUT)/8_place/reports/timing.txt --cts $(OUT)/9_cts/rep
 rc-correlation:
 	python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef
 
-# M6 capacitance raised by a fifth must fail
+# M4 and M6 capacitance raised by a fifth must fail; M4 passes on the good input
 rc-correlation-bad:
 	@mkdir -p $(BUILD)/records
 	@if python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(FINAL_DEF) \
 	    --spef $(SIGNING)/parasitics/SS.spef > $(BUILD)/records/rc_correlation_bad.log 2>&1; then \
 	    echo "rc-correlation-bad: the check passed a bad rc file"; exit 1; fi
-	@grep -q "^M6 .* FAIL C error" $(BUILD)/records/rc_correlation_bad.log \
-	    || { echo "rc-correlation-bad: failed, but not on the M6 capacitance"; exit 1; }
-	@echo "rc-correlation-bad: failed on the M6 capacitance, as it must"
+	@grep -q "^M4 .* FAIL C error" $(BUILD)/records/rc_correlation_bad.log \
+	    || { echo "rc-correlation-bad: failed, but not on the M4 capacitance"; exit 1; }
+	@echo "rc-correlation-bad: failed on the M4 capacitance, as it must"
 
 margin-record:
 	python3 scripts/margin_record.py $(SIGNING)/report.json --routed-def $(FINAL_DEF) --margins $(TECH_DIR)/margins.tcl \
 	    $(STAGE_TIMING)
 
-# A signing run with -0.2 ns of setup slack must fail every stage
+# A signing run with -0.2 ns of setup and -0.05 ns of hold slack must fail every stage
 margin-record-bad:
 	@mkdir -p $(BUILD)/records
 	@if python3 scripts/margin_record.py tests/cases/margin_bad/report.json --margins $(TECH_DIR)/margins.tcl \
@@ -225,7 +225,8 @@ check-final:
 # the routed design. Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := checks checks-bad check-final rc-correlation rc-correlation-bad margin-record margin-record-bad
+SIGNOFF_SCRIPTS := checks checks-bad check-final rc-correlation rc-correlation-bad margin-record margin-record-bad \
+    handoff-check handoff-check-bad handoff-abstract-bad
 
 signoff: gds views
 	@status=0; \
@@ -241,3 +242,6 @@ ci:
 
 clean-flow:
 	rm -rf $(OUT) $(TECH_DIR)
+
+# Hand-off check of the committed views at a small integrating level
+include handoff.mk

@@ -8,8 +8,8 @@ HANDOFF_TOLERANCE := 25
 # A group's miss under a row handoff_GROUP of the pending list is reported as open
 HANDOFF_PENDING ?= signoff/pending
 # The block's routed database and the parasitics that its views were written from
-HANDOFF_BLOCK_DB := $(BUILD)/psel/11_route/psel.odb
-HANDOFF_SPEF_DIR := $(BUILD)/psel/13_views
+HANDOFF_BLOCK_DB := $(BUILD)/psel/12_eco/psel.odb
+HANDOFF_SPEF_DIR := $(BUILD)/psel/14_views
 HANDOFF_VIEWS := views/psel.lef $(foreach corner,SS TT FF,views/psel_$(corner).lib)
 HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_TOP)/11_route/$(HANDOFF_TOP)
 

@@ -56,7 +56,7 @@ corner in each session, and each carries a first line that names that
 script. The sign-off's rebuilt check compares the committed copies with the
 ones just built, so a layout change that moves a view fails sign-off until
 the views are committed again. The netlist, the SPEF of each corner and the
-GDS stay in ``build/psel/13_views`` and ``12_gds``.
+GDS stay in ``build/psel/14_views`` and ``13_gds``.
 
 Each model covers the functional mode on extracted parasitics, written from
 ``constraints/psel_func.sdc`` without its ``set_driving_cell`` line. The

@@ -93,16 +93,16 @@ reason = "response held stable by the clk half until the next request, loaded on
 # Hand-off views, committed and written again by make views
 [[rebuilt]]
 committed = "views/psel.lef"
-built = "build/psel/13_views/psel.lef"
+built = "build/psel/14_views/psel.lef"
 
 [[rebuilt]]
 committed = "views/psel_SS.lib"
-built = "build/psel/13_views/psel_SS.lib"
+built = "build/psel/14_views/psel_SS.lib"
 
 [[rebuilt]]
 committed = "views/psel_TT.lib"
-built = "build/psel/13_views/psel_TT.lib"
+built = "build/psel/14_views/psel_TT.lib"
 
 [[rebuilt]]
 committed = "views/psel_FF.lib"
-built = "build/psel/13_views/psel_FF.lib"
+built = "build/psel/14_views/psel_FF.lib"

@@ -8,24 +8,51 @@ add_global_connection -net $ground -pin_pattern "^${ground}$" -ground
 global_connect
 set_voltage_domain -name Core -power $power -ground $ground
 
-# Rails and the top straps, whose shapes are the block's supply pins. The M8 straps come in a
-# second pass, because the grid builder takes a rail under a parallel strap layer for an
-# unconnected channel and stops.
+# Rails and the mesh, whose top straps are the block's supply pins. The rails rise to the top
+# straps through stacked vias. A strap layer that runs along the rows is placed midway between two
+# rails: over a rail of the other net a strap blocks that rail's stacks, and over one of its own net
+# the grid builder takes the rail for an unconnected channel and stops. Rails and mesh are one grid,
+# because a strap added in a later pass finds its vias blocked by the stacks already there and is
+# dropped.
 lassign $block(supply_layers) lower_mesh upper_mesh
+set tech_db [$design getTech]
+set dbu [$tech_db getDbUnitsPerMicron]
 define_pdn_grid -name core -voltage_domains Core -pins $upper_mesh
 add_pdn_stripe -grid core -layer M1 -width $block(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $block(rail_width) -followpins
-set strap $block(strap,$upper_mesh)
-add_pdn_stripe -grid core -layer $upper_mesh -width [dict get $strap width] -pitch [dict get $strap pitch] \
-    -offset [expr {[dict get $strap pitch] / 4}] -extend_to_boundary
+foreach layer $block(supply_layers) {
+    set strap $block(strap,$layer)
+    set offset [expr {[dict get $strap pitch] / 4}]
+    set tech_layer [$tech_db findLayer $layer]
+    if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+        set offset [expr {(round($offset / $tech(row_height)) + 0.5) * $tech(row_height)}]
+
+        # The grid builder does not hold these straps apart from the stacks' landings, which are at
+        # least a minimum-width wire on each rail, so the width is checked here
+        set widest [expr {$tech(row_height) - ([$tech_layer getWidth] + 2 * [$tech_layer getSpacing]) / double($dbu)}]
+        if {[dict get $strap width] > $widest + 1e-6} {
+            flow_fail [format "%s straps of %.3f um are wider than the %.3f um between two rails' landings" $layer [dict get $strap width] $widest]
+        }
+    }
+    dict set strap offset $offset
+    set mesh($layer) $strap
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -pitch [dict get $strap pitch] \
+        -offset $offset -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 # Vias above M6 get a wider cut pitch, because the generated arrays break the cut spacing rules
 # there. Six columns keep the M7 landing pads under the 640 nm width limit of M7.
 add_pdn_connect -grid core -layers "M2 $upper_mesh" -cut_pitch 0.114 -max_columns 6
+add_pdn_connect -grid core -layers "$lower_mesh $upper_mesh" -cut_pitch 0.114
+pdngen
 
-# Memories: local straps across their M4 supply pins, up to the top straps. A block with no
-# such straps (one whose macros bring their supply pins on the top layer) has no macro grid.
+# Memories: local straps across their M4 supply pins, up to the top straps. They join the finished
+# mesh in a second pass, so that a stack which would come too close to a mesh strap is left out
+# instead of the strap being cut. A block with no such straps (one whose macros bring their supply
+# pins on the top layer) has no macro grid.
 if {[info exists block(strap,M5)] && [info exists block(strap,M6)]} {
+    pdngen -reset
+    define_pdn_grid -name core -existing
     define_pdn_grid -name memories -macro -cells [join $block(macros) |] -voltage_domains Core -halo $block(halo)
     foreach layer {M5 M6} {
         set strap $block(strap,$layer)
@@ -37,20 +64,8 @@ if {[info exists block(strap,M5)] && [info exists block(strap,M6)]} {
     # The wide M6 straps take a wide-cut via rule, whose cuts need a pitch of 0.34 across the strap
     # to keep 45 nm of V6 spacing. At that pitch two columns keep the M7 pads under 640 nm.
     add_pdn_connect -grid memories -layers "M6 $upper_mesh" -cut_pitch {0.34 0.114} -max_columns 2
+    pdngen
 }
-pdngen
-
-# Lower mesh across the top straps
-pdngen -reset
-define_pdn_grid -name mesh -voltage_domains Core -pins $upper_mesh
-set strap $block(strap,$lower_mesh)
-add_pdn_stripe -grid mesh -layer $lower_mesh -width [dict get $strap width] -pitch [dict get $strap pitch] \
-    -offset [expr {[dict get $strap pitch] / 4}] -extend_to_boundary
-set strap $block(strap,$upper_mesh)
-add_pdn_stripe -grid mesh -layer $upper_mesh -width [dict get $strap width] -pitch [dict get $strap pitch] \
-    -offset [expr {[dict get $strap pitch] / 4}] -extend_to_boundary
-add_pdn_connect -grid mesh -layers "$lower_mesh $upper_mesh" -cut_pitch 0.114
-pdngen
 
 # Hard macros with their supply pins on the top strap layer: the grid stops short of each macro,
 # so every such pin is joined to the level's straps in line with it, at both ends
@@ -91,6 +106,63 @@ foreach inst [$design getInsts] {
         puts "pdn: [llength $patches] $upper_mesh patches join [$inst getName]/[[$iterm getMTerm] getName] to the grid"
     }
 }
+
+# Mesh length against the plan. The grid builder drops a strap that it can't join and reports no
+# error, so every net must keep 90% of the length that its straps would have across the die.
+set core [$design getCoreArea]
+set die [$design getDieArea]
+set report [open $stage_dir/reports/straps.txt w]
+puts $report "layer net straps planned_um built_um share"
+foreach layer $block(supply_layers) {
+    set horizontal [expr {[[$tech_db findLayer $layer] getDirection] eq "HORIZONTAL"}]
+    if {$horizontal} {
+        lassign [list [$core yMin] [$core yMax] [$die dx]] low high across
+    } else {
+        lassign [list [$core xMin] [$core xMax] [$die dy]] low high across
+    }
+    set width [dict get $mesh($layer) width]
+    set pitch [dict get $mesh($layer) pitch]
+
+    # Ground comes first, power half a pitch later
+    set straps [dict create $ground 0 $power 0]
+    set centre [expr {$low / double($dbu) + [dict get $mesh($layer) offset]}]
+    for {set index 0} {$centre + $width / 2 <= $high / double($dbu) + 1e-6} {incr index} {
+        dict incr straps [lindex [list $ground $power] [expr {$index % 2}]]
+        set centre [expr {$centre + $pitch / 2}]
+    }
+
+    foreach net [list $ground $power] {
+        set pieces {}
+        foreach wire [[$design findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getWireShapeType] ne "STRIPE"} continue
+                if {$horizontal} {
+                    dict lappend pieces [expr {[$box yMin] + [$box yMax]}] [list [$box xMin] [$box xMax]]
+                } else {
+                    dict lappend pieces [expr {[$box xMin] + [$box xMax]}] [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+        set built 0
+        dict for {line spans} $pieces {
+            set reach -1
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span start end
+                if {$end <= $reach} continue
+                incr built [expr {$end - max($start, $reach)}]
+                set reach $end
+            }
+        }
+        set planned [expr {[dict get $straps $net] * $across / double($dbu)}]
+        set built [expr {$built / double($dbu)}]
+        set share [expr {$planned > 0 ? $built / $planned : 0.0}]
+        puts $report [format "%s %s %d %.1f %.1f %.1f%%" $layer $net [dict get $straps $net] $planned $built [expr {100 * $share}]]
+        if {$share < 0.9} {
+            flow_fail [format "%s straps of %s: %.1f of %.1f um planned (%.1f%%)" $layer $net $built $planned [expr {100 * $share}]]
+        }
+    }
+}
+close $report
 
 # Flow checks
 check_macros $tech(manufacturing_grid)

@@ -36,7 +36,7 @@ set block(supply_layers) {M8 M9}
 set block(pin_layer,south_north) M5
 set block(pin_layer,west_east) M4
 set block(rail_width) 0.018
-set block(strap,M8) {width 0.8 pitch 10.8}
+set block(strap,M8) {width 0.15 pitch 10.8}
 set block(strap,M9) {width 0.8 pitch 8.0}
 
 # The block's model gives the latency of its own clock tree, so its clock pins stay on the

@@ -289,6 +289,10 @@ module psel_tb;
   logic next_last = 1'b0;
   int next_tag = -1;
 
+  // The page buffer presents no beat until the engine's reset is in effect: before that the
+  // engine's state is unknown and it may take a beat that the reset then drops.
+  bit clk_judged = 1'b0;
+
   task automatic add_job(int index, int kind = JOB_NORMAL, int argument = 0);
     job_case.push_back(index);
     job_kind.push_back(kind);
@@ -316,7 +320,7 @@ module psel_tb;
         endcase
         source_busy = 1'b1;
       end
-      if (source_busy && !source_pause && below(100) >= source_gap) begin
+      if (source_busy && !source_pause && clk_judged && below(100) >= source_gap) begin
         next_valid = 1'b1;
         next_data = case_beat[source_case][source_beat % PAGE_BEATS];
         next_last = source_beat == source_length - 1;
@@ -385,7 +389,6 @@ module psel_tb;
   longint clk_edge = 0;
   int rst_low = 0;
   int rst_high = 0;
-  bit clk_judged = 1'b0;
   int engine = ENGINE_IDLE;
   int load_beat = 0;
   bit dropping = 1'b0;

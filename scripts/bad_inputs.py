@@ -24,9 +24,10 @@ def instances(text, cell_pattern):
 
 
 def gate_changed(source, output, port):
-    # The gate that drives an output port takes the opposite two-input function, same size and pins
+    # The gate that drives an output port takes another function with the same size and pins: the
+    # opposite two-input function, or a buffer for an inverter
     text = open(source).read()
-    swaps = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2"}
+    swaps = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2", "INV": "BUF"}
     cells = instances(text, r"\w+_ASAP7_75t_[A-Z]+")
 
     # Back from the port through the port and repair buffers to the first logic gate
@@ -43,7 +44,7 @@ def gate_changed(source, output, port):
             break
         net = re.search(r"\.A\s*\(\s*([^()]*?)\s*\)", driver.group(3)).group(1)
     cell = driver.group(1)
-    function = re.match(r"[A-Z]+\d", cell)
+    function = re.match(r"INV(?=x)|[A-Z]+\d", cell)
     if not function or function.group(0) not in swaps:
         sys.exit(f"bad_inputs: {port} is driven by {cell}, which has no swap")
     swapped = swaps[function.group(0)] + cell[function.end():]

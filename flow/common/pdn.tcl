@@ -108,9 +108,30 @@ foreach inst [$design getInsts] {
 }
 
 # Mesh length against the plan. The grid builder drops a strap that it can't join and reports no
-# error, so every net must keep 90% of the length that its straps would have across the die.
+# error, so every net must keep 90% of the length that its straps would have across the die, less
+# what crosses a hardened block that has its own metal on that layer (with the halo).
 set core [$design getCoreArea]
 set die [$design getDieArea]
+proc owned_layers {master} {
+    set layers {}
+    foreach obstruction [$master getObstructions] { lappend layers [[$obstruction getTechLayer] getName] }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL"} { lappend layers [[$box getTechLayer] getName] }
+            }
+        }
+    }
+    lsort -unique $layers
+}
+set halo_dbu [expr {round($block(halo) * $dbu)}]
+set hard_blocks {}
+foreach inst [$design getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend hard_blocks [list [owned_layers [$inst getMaster]] [expr {[$box xMin] - $halo_dbu}] \
+        [expr {[$box yMin] - $halo_dbu}] [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
 set report [open $stage_dir/reports/straps.txt w]
 puts $report "layer net straps planned_um built_um share"
 foreach layer $block(supply_layers) {
@@ -125,9 +146,20 @@ foreach layer $block(supply_layers) {
 
     # Ground comes first, power half a pitch later
     set straps [dict create $ground 0 $power 0]
+    set lengths [dict create $ground 0.0 $power 0.0]
     set centre [expr {$low / double($dbu) + [dict get $mesh($layer) offset]}]
     for {set index 0} {$centre + $width / 2 <= $high / double($dbu) + 1e-6} {incr index} {
-        dict incr straps [lindex [list $ground $power] [expr {$index % 2}]]
+        set net [lindex [list $ground $power] [expr {$index % 2}]]
+        dict incr straps $net
+        set line [expr {round($centre * $dbu)}]
+        set length $across
+        foreach hard $hard_blocks {
+            lassign $hard layers x0 y0 x1 y1
+            if {$layer ni $layers} continue
+            if {$horizontal && $line >= $y0 && $line <= $y1} { set length [expr {$length - ($x1 - $x0)}] }
+            if {!$horizontal && $line >= $x0 && $line <= $x1} { set length [expr {$length - ($y1 - $y0)}] }
+        }
+        dict set lengths $net [expr {[dict get $lengths $net] + $length / double($dbu)}]
         set centre [expr {$centre + $pitch / 2}]
     }
 
@@ -153,7 +185,7 @@ foreach layer $block(supply_layers) {
                 set reach $end
             }
         }
-        set planned [expr {[dict get $straps $net] * $across / double($dbu)}]
+        set planned [dict get $lengths $net]
         set built [expr {$built / double($dbu)}]
         set share [expr {$planned > 0 ? $built / $planned : 0.0}]
         puts $report [format "%s %s %d %.1f %.1f %.1f%%" $layer $net [dict get $straps $net] $planned $built [expr {100 * $share}]]

@@ -28,7 +28,7 @@ LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
         check-floorplan-bad summary clean-flow cts groute route eco eco-demo gds FORCE \
-        rc-correlation rc-correlation-bad margin-record margin-record-bad check-final signoff views
+        rc-correlation rc-correlation-bad margin-record margin-record-bad check-final check-final-bad signoff views
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -221,11 +221,20 @@ margin-record-bad:
 check-final:
 	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
+# The check must fail on the routed design when the settings move the target 1.5 points up
+check-final-bad:
+	@if $(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=tests/cases/floorplan_final_bad/settings.tcl \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(OUT)/check_final_bad.log 2>&1; then \
+	    echo "check-final-bad: the check passed a routed layout off its target"; exit 1; fi
+	@grep -q "^FAIL utilization .* of the routed layout" $(OUT)/check_final_bad.log \
+	    || { echo "check-final-bad: the check failed, but not on the routed utilization"; tail -5 $(OUT)/check_final_bad.log; exit 1; }
+	@echo "check-final-bad: failed on the routed utilization, as it must"
+
 # The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks on
 # the routed design. Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := checks checks-bad check-final rc-correlation rc-correlation-bad margin-record margin-record-bad \
+SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
     handoff-check handoff-check-bad handoff-abstract-bad
 
 signoff: gds views

@@ -8,8 +8,9 @@ the cost pass in the centre, and the trace, the histograms and the output
 streams in the east, next to the token and histogram pins. The script
 ``flow/psel/floorplan.tcl`` finds every macro and pin group by query and
 derives the outline from the synthesized netlist, so the numbers below
-move with the RTL. They are from the run recorded in
-``runs/01_trial_place.rst``.
+move with the RTL. The channel figures come from the routed layout of run
+03 (``runs/03_signoff_pass.rst``) and the outline from run 04
+(``runs/04_floorplan_east.rst``).
 
 Macros
 ======
@@ -51,52 +52,246 @@ Macros
      - 10,611.7
 
 Every fakeram has its pins on its west edge on M4. A macro whose pins must
-face east is mirrored (MY). Each macro has a 2 um halo, and each pin face
-looks into a channel of 20 um clear of the halos, which leaves room for
-about five hold buffers on every memory input.
+face east is mirrored (MY). Each macro has a 2 um halo, and every macro is
+flush with the core's north edge or with the halo of the macro above it.
+
+The macros stand in six columns, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros, north to south
+     - pins face
+     - channel
+   * - 1
+     - ``u_win0_even``, ``u_win1_even`` (MY)
+     - east
+     - search
+   * - 2
+     - ``u_win0_odd``, ``u_win1_odd``
+     - west
+     - search
+   * - 3
+     - ``u_head``
+     - west
+     - head, against the back of column 2
+   * - 4
+     - ``u_cand0`` (MY)
+     - east
+     - parse
+   * - 5
+     - ``u_cand1``
+     - west
+     - parse
+   * - 6
+     - ``u_choice``, ``u_seg_hist``, ``u_page_hist``
+     - west
+     - trace, against the back of column 5
+
+The window column is 97.6 um high (two 46.8 um macros and the halos
+between them) and the east column 91.2 um, so the east column stays
+within the height that the windows set. Columns 3 and 4 stand back to
+back, 4 um apart. The script also knows the arrangement of run 03
+(``block(arrangement)`` set to ``columns``), in which ``u_choice`` had a
+column of its own facing east into a channel shared with the two register
+files. That seventh column costs its macro width,
+a back gap and a deeper shared channel, 14.8 um in all, and run 04 found
+it worse at global route (``runs/04_floorplan_columns.rst``). Standing the
+four window macros in a row of facing pairs, the other arrangement that
+keeps the data flow's order, needs 291 um of width with the channel
+depths below, far more than the outline has, so it was not run.
+
+Channels
+========
+
+Each channel's depth, clear of the halos, is derived from what run 03
+placed and routed in its 20 um channel. ``scripts/channel_usage.tcl``
+reads a routed (or placed) DEF and reports, for each channel, the cells
+inside it by kind, the cells on the memories' nets and their buffer
+chains, the wires that cross its mouth (the south end of the channel) on
+the vertical layers, and how far the M4 wires from the memory pins reach
+into it. It is run as follows.
+
+.. code-block:: text
+
+   TECH_DIR=build/tech/asap7 BLOCK_DIR=flow/psel FLOW_DIR=flow \
+       CHANNEL_DEF=build/psel/11_route/psel.def \
+       openroad -no_splash -exit scripts/channel_usage.tcl
+
+For run 03 it reported these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - height (um)
+     - cells inside (um2)
+     - density
+     - cells at the memory pins (um2)
+     - wires across the mouth
+     - M4 stubs, 90% within
+   * - search
+     - 99.7
+     - 966.7
+     - 48.5%
+     - 250.1
+     - 555 of 1,542 tracks
+     - 4.37 um
+   * - head
+     - 44.0
+     - 117.2
+     - 13.3%
+     - 12.8
+     - 136 of 1,538
+     - 2.13 um
+   * - parse
+     - 86.0
+     - 548.2
+     - 31.9%
+     - 51.0
+     - 116 of 1,539
+     - 6.48 um
+   * - trace
+     - 67.7
+     - 350.8
+     - 25.9%
+     - 139.2
+     - 184 of 1,539
+     - 4.12 um
+
+The cells at the memory pins are few. The four window macros have 2,080
+data pins, 1,056 of them inputs, and 2,435 cells on their nets and the
+buffer chains behind them (250.1 um2), of which 1,341 are buffers. Run
+03's placed layout already had 1,400 there, so they come from the repair
+at placement rather than from hold repair. That is far from the five
+hold buffers an input that the 20 um channels were meant to hold. What
+fills the channels is the logic that the placer draws to the memory
+faces, and the mouths are far from full. We therefore size each channel
+from three needs and take the largest:
+
+* room for the cells run 03 placed in it, at the placement density
+  (``block(place_density)``, 0.65): ``A / (0.65 h)``, with A the cell area
+  and h the height in the table,
+* the pin access of every face that looks into it: ``n a``, with n faces
+  and a the depth within which 90% of the M4 stubs end,
+* the mouth at no more than half of its vertical tracks: ``N / (0.5 t) -
+  4 um``, with N the wires across it and t = 64.2 tracks per um (M3 at 36
+  nm, M5 at 48 nm and M7 at 64 nm). The mouth spans both halos, hence the
+  4 um.
+
+Each result is rounded up to half a micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - cells (um)
+     - pin access (um)
+     - mouth (um)
+     - depth (um)
+   * - search
+     - 14.9
+     - 8.7
+     - 13.3
+     - 15.0
+   * - head
+     - 4.1
+     - 2.1
+     - 0.2
+     - 4.5
+   * - parse
+     - 9.8
+     - 13.0
+     - -0.4
+     - 13.0
+   * - trace, east column
+     - 5.8
+     - 4.1
+     - 1.7
+     - 6.0
+
+In the east column the trace channel has one face and a height of 93.2
+um, which is why its cells need less depth than in run 03, where
+``u_choice`` and the register files faced each other over 67.7 um (8.0,
+8.2 and 1.7 um, so 8.5 um). The depths stand in ``block(channels)``, and
+the floorplan check holds every pin face to its channel's depth.
+
+With these depths the columns need 201.9 um of width, while the outline at
+53% and 2:1 is 240.6 um wide. The script spreads the difference over the
+channels in proportion to their depth, which doubles each of them in run
+04 (search 30.1 um, head 9.0, parse 26.1, trace 12.0). The logic gathers
+at the memory faces, so the spare width is of more use there than as a
+field beside the last column.
+
+The rows end at the halos, and the grid drops a via stack from each M9
+strap to the rails under it. Where a rail ends under a strap, the stack is
+cut short, and in the first routed layout of run 04 the cut M5 pads beside
+``u_cand1`` broke M5.W.3 (an M5 width that is an even multiple of the
+minimum). The script therefore moves each group of columns that stand
+back to back by up to 2 um, on the 48 nm track pitch, until every halo
+edge with rows beside it lies at least 0.3 um clear of the M9 straps of
+both nets. The east column moves west only, so it may stand up to 2 um
+inside the east edge. In run 04 the head and ``u_cand0`` moved 1.104 um
+east, ``u_cand1`` 0.528 um west and the east column 0.912 um west, which
+left the channels 30.1, 10.1, 24.5 and 11.6 um deep. Measured on the
+routed layout, they held their cells at 31 to 45% of their clear area,
+the search mouth carried 823 wires on 38% of its tracks, and 90% of the
+M4 stubs ended within 5.3 um of their face.
 
 Outline
 =======
 
-The core is sized from the cells, the scan flops' extra area, the taps and
-the macros at 53% and an aspect of 2:1, and is then grown to what the
-macro arrangement needs.
+The core is sized for the routed layout. The synthesized cells with
+their scan twins are grown by the area that placement, the clock tree and
+repair add (``block(growth)``), and the core holds them with the taps and
+macros at 53% and an aspect of 2:1. Run 03 went from 4,206.5 um2 of cells
+after the scan swap to 4,589.0 um2 routed, taps left out, which is a
+growth of 9.1%. The script counts the tap and end cells row by row as the
+tap step places them, between the macros' halos.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - run 04
    * - standard cells after synthesis
      - 3,755.8 um2
    * - scan swap
      - +450.7 um2
-   * - taps
-     - about 3,080 cells
+   * - growth up to the routed layout, 9.1%
+     - +382.8 um2
+   * - taps, 4,879 counted (4,890 placed)
+     - 142.3 um2
    * - macros
      - 10,611.7 um2
-   * - width needed by the macro columns
-     - 255.7 um
+   * - expected at the routed layout
+     - 15,343.3 um2
+   * - core at 53%, 2:1
+     - 240.62 x 120.31 um
+   * - core snapped down to sites and rows
+     - 240.570 x 120.150 um (28,904 um2)
+   * - die, with 2.16 um on each side
+     - 244.890 x 124.470 um (30,481 um2)
    * - height needed (window column, ingress, strip)
-     - 119.6 um
-   * - core
-     - 255.7 x 119.6 um (aspect 2.14)
+     - 117.6 um
+   * - width needed (columns and derived channels)
+     - 201.9 um
 
-The height is set by the window column: two 46.8 um macros with their
-halos (97.6 um), the ingress rows below them and the 10 um port strip. The
-width is set by the seven macro columns and their channels. The macros
-alone therefore fix a core of about 30,590 um2, which holds 53% only with
-about 5,600 um2 of placed cells. The RTL gives 4,570 um2 after placement,
-so placement reads 49.5%. The clock tree and the hold buffers at the
-memory inputs add about three points, which brings the final layout near
-the target, and the floorplan check allows four points either side at
-placement.
+The height needed is the window column's 97.6 um, the 10 um ingress band
+below it and the 10 um port strip. Snapping down rather than up keeps the
+die within its goal of 30,500 um2, which it meets by 19 um2. A core that
+snapped up would have missed it.
 
-The two window copies stand as two columns of two (``u_win0_even`` over
-``u_win1_even``, mirrored, facing ``u_win0_odd`` over ``u_win1_odd``)
-across the search channel. The script also sizes the other arrangement,
-facing pairs in a row, and keeps the one nearer the target. Every macro is
-flush with the core's north edge.
+Run 04 read 52.45% after placement, 52.87% after the clock tree and
+52.93% after global and detailed routing. The floorplan check holds the
+routed layout to 53% within half a point. A placed layout may read from
+1.5 points below the target to half a point above it, because the clock
+tree, the hold buffers and repair on the routes still have to come. They
+added 0.57 points in run 03 and 0.45 to 0.70 points in the three routed
+layouts of run 04, and the hold buffers follow the hold margins, which
+can change. The check knows a routed DEF
+by its signal wires.
 
 Port strip
 ==========
@@ -107,12 +302,137 @@ other logic. The 233 south pins (page stream, then tokens, then the
 histogram, bit 0 westmost in each bus) spread over the whole edge. The
 ring input pins are on the west edge and the ring output pins on the east
 edge, next to the ring node's input and output registers. The clock,
-reset and scan pins are at the centre of the north edge.
+reset and scan pins are on the north edge above the parse channel.
 
 Power grid
 ==========
 
-Rails on M1 and M2 follow the rows. A mesh of straps on M8 and M9 covers
-the core, with stacked vias down to the rails and to the macros' M4
-supply pins. The block's supply pins are its M9 straps. Signals use M2 to
-M7.
+Rails on M1 and M2 follow the row edges, and a mesh of straps on M8 and
+M9 covers the whole die. Each rail rises to every M9 strap of its net
+through a stack of vias from M2 to M9, six cuts wide, and the M8 straps
+meet the M9 straps of their net at every crossing. Each memory has M5 and
+M6 straps across its M4 supply pins, and its M6 straps are stacked up to
+the M9 straps. The block's supply pins are its M9 straps. Signals use M2
+to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - runs
+     - width (um)
+     - pitch (um)
+     - first strap, above or right of the core edge (um)
+   * - M1, M2 rails
+     - along the rows
+     - 0.018
+     - 0.27 (one row)
+     - VSS at 0, VDD at 0.27
+   * - M8
+     - horizontal
+     - 0.15
+     - 10.8 (40 rows)
+     - VSS at 2.835, VDD 5.4 higher
+   * - M9
+     - vertical
+     - 0.8
+     - 8.0
+     - VSS at 2.0, VDD 4.0 to the east
+   * - M5, M6 (memories)
+     - vertical, horizontal
+     - 0.12, 0.288
+     - 2.0, 4.32
+     - a quarter pitch into the memory
+
+The settings are ``block(strap,*)`` and ``block(rail_width)`` in
+``flow/psel/setup.tcl``, and ``flow/common/pdn.tcl`` places the straps.
+
+M8 straps
+---------
+
+M8 runs parallel to the rails, and the mesh lies above every rail, so the
+M8 straps decide whether the rails can reach M9 at all. A rail has no
+other way up than its stacks, and each stack lands on M8 with a pad of
+0.624 x 0.04 um centred on the rail. A strap over a rail of the other net
+would block that rail's stacks along the whole row. A strap over a rail of
+its own net is refused by the grid builder, which then reports the rail as
+an unconnected channel (PDN-0178) and stops. Every M8 strap therefore lies
+midway between two rails, with a landing pad of each net 0.135 um from
+its centre. With the M8 spacing of 0.04 um (technology LEF, and rule
+M8.S.1 of the deck), the widest strap is
+
+   w = 0.27 - 0.04 - 2 x 0.04 = 0.15 um.
+
+The wide-metal spacing of 0.5 um applies only to M8 of 0.5 um and wider,
+so it does not bind here. The deck's rules M8.S.6 to M8.S.8 measure
+spacing by edge length and ask up to 1 um beside any long M8 wire. They
+mark the straps, and sign-off counts them among the rules that stock
+blocks break and does not judge them. For example, the first VSS strap of run 06 runs
+from y = 4.920 to 5.070 um, between the pad of the VSS rail at 4.860
+(which ends at 4.880) and that of the VDD rail at 5.130 (which starts at
+5.110).
+
+The VDD straps lie half a pitch above the VSS straps, so half the pitch
+must be a whole number of rows for both nets to fall between rails. The
+pitch of 10.8 um is 40 rows. The script takes a quarter pitch (10 rows)
+from the core's lower edge and adds half a row, which puts the first VSS
+strap at 2.835 um. It works from the row height, so the straps land
+between rails in any outline whose rows start at the core edge.
+
+Rails and mesh are built as one grid. Up to run 04 the M8 straps were
+added in a later pass, in which the stacks already in place blocked their
+vias to M9, and the grid builder dropped them. Run 03's grid kept 8.6 um
+of M8 on VDD and 41.9 um on VSS, against 2,860.7 um planned for each net.
+
+Vias and memories
+-----------------
+
+Every via above M6 gets a cut pitch of at least 0.114 um, and the rail stacks are
+held to six columns so that their M7 pads stay under the 0.64 um width
+limit of M7. Each M8 crossing of its own M9 strap holds one row of seven
+V8 cuts, 660 crossings in all.
+
+The memories' straps are added in a second pass, on the finished mesh. A
+memory stack that would pass an M8 strap closer than the spacing rule is
+left out, rather than the strap being cut. In run 06 that left 568 of
+639 stacks, and every memory keeps at least five for each net (the fewest
+at ``u_seg_hist``).
+
+Checks and drop
+---------------
+
+The grid builder does not hold the M8 straps apart from the landings
+within one grid: a trial with 0.17 um straps built them whole, 0.03 um
+from the landings. The grid step therefore fails a strap layer along the
+rows that is wider than a row less a minimum-width landing and twice the
+layer's spacing, as read from the technology LEF (0.15 um for M8).
+
+It also measures the straps of each net on M8 and M9 and fails if
+a net keeps less than 90% of its planned length, which is the number of
+straps that fit the core at the set pitch, times the die's width (M8) or
+height (M9). It writes ``reports/straps.txt``. The memories' M5 and M6
+straps are not measured this way, because the grid builder trims them to
+their last via. Their reach is checked by ``check_power_grid`` in the
+same step and by sign-off's macros check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - planned, each net (um)
+     - built in run 06, VSS and VDD (um)
+   * - M8
+     - 2,694.4 (11 straps)
+     - 2,694.4 and 2,694.4
+   * - M9
+     - 3,734.1 (30 straps)
+     - 3,734.1 and 3,734.1
+
+Sign-off's ir check on run 06 read a drop of 1.68% on VDD and 1.65% on
+VSS, within the 2% that each rail may lose. The worst point on both nets
+is ``u_seg_hist``. The previous grid on the same netlist and floorplan
+read 1.44% and 1.24%. Sign-off feeds each net over its M9 straps along
+their whole length, so in its analysis the M8 straps carry almost no
+current, and the drop comes from the stacks and rails below M9. The rise
+sits at the memories that lost stacks to the M8 straps: ``u_seg_hist``
+went from 6 to 5 stacks on VDD and from 7 to 5 on VSS.

@@ -1,4 +1,4 @@
-# Floorplan and scan targets, held against a placed DEF and the flow's settings (run in openroad)
+# Floorplan and scan targets on a placed or routed DEF, against the flow's settings (run in openroad)
 
 source $::env(TECH_DIR)/tech.tcl
 source $::env(BLOCK_DIR)/setup.tcl
@@ -45,7 +45,9 @@ lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
-# Utilization: cells, taps and macros over the core, within 3 points of the target
+# Utilization: cells, taps and macros over the core. The routed layout is held to the target
+# within the tolerance, a placed one to its wider band, because the clock tree and hold repair
+# are still to come.
 set used 0.0
 set macros {}
 foreach inst [$design getInsts] {
@@ -54,9 +56,23 @@ foreach inst [$design getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
 }
+set routed 0
+foreach net [$design getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
 set utilization [expr {$used / ($core_width * $core_height)}]
-set text [format "utilization %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $block(utilization)}]]
-if {abs($utilization - $block(utilization)) > $block(utilization_tolerance)} { fail floorplan_utilization $text } else { pass $text }
+if {$routed} {
+    set low [expr {$block(utilization) - $block(utilization_tolerance)}]
+    set high [expr {$block(utilization) + $block(utilization_tolerance)}]
+    set stage routed
+} else {
+    set low [expr {$block(utilization) - $block(utilization_placed_below)}]
+    set high [expr {$block(utilization) + $block(utilization_tolerance)}]
+    set stage placed
+}
+set text [format "utilization %.2f%% of the %s layout (%.1f to %.1f%%, target %g%%)" \
+    [expr {100 * $utilization}] $stage [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $block(utilization)}]]
+if {$utilization < $low || $utilization > $high} { fail floorplan_utilization $text } else { pass $text }
 
 # Aspect: long edges north and south, about 2:1
 set aspect [expr {$core_width / $core_height}]
@@ -84,13 +100,19 @@ foreach inst $macros {
 pass "memories flush with the north edge or stacked: $stacked of [llength $macros]" 
 
 # Orientation and channels: every fakeram has its pins on its west edge, so R0 faces west and
-# MY east. The pin face needs the channel and both halos clear of other macros and of the core edge.
-set clear [expr {$block(channel) + 2 * $block(halo)}]
+# MY east. The pin face needs its channel and both halos clear of other macros and of the core edge.
 set faces 0
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
     lassign [box_of $inst] x0 y0 x1 y1
+    regsub {\\?/.*} $name {} owner
+    set depth ""
+    dict for {channel settings} $block(channels) {
+        if {$owner in [dict get $settings macros]} { set depth [dict get $settings depth] }
+    }
+    if {$depth eq ""} { fail floorplan_channels "$name belongs to no channel of the settings"; continue }
+    set clear [expr {$depth + 2 * $block(halo)}]
     switch $orient {
         R0 { set face_x $x0; set direction -1 }
         MY { set face_x $x1; set direction 1 }

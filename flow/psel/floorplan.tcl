@@ -63,83 +63,200 @@ foreach inst [$design getInsts] {
     }
 }
 
-# Macro columns from west to east: orientation and macros from north to south.
-# Every fakeram has its pins on its west edge, so MY turns them to the east.
-# The window copies stand as two columns of two across the search channel where the
-# outline is high enough, else as two facing pairs in a row.
+# Macro columns from west to east: channel, orientation and macros from north to south.
+# Every fakeram has its pins on its west edge, so MY turns them to the east. A column's pins
+# look into the channel that it names, and two columns that face each other share it.
 set arrangement(columns) {
-    {MY {win0_even win1_even}} {R0 {win0_odd win1_odd}} {R0 head}
-    {MY cand0} {R0 cand1}
-    {MY choice} {R0 {seg_hist page_hist}}
+    {search MY {win0_even win1_even}} {search R0 {win0_odd win1_odd}} {head R0 head}
+    {parse MY cand0} {parse R0 cand1}
+    {trace MY choice} {trace R0 {seg_hist page_hist}}
 }
-set arrangement(row) {
-    {MY win0_even} {R0 win0_odd} {MY win1_even} {R0 win1_odd} {R0 head}
-    {MY cand0} {R0 cand1}
-    {MY choice} {R0 {seg_hist page_hist}}
+set arrangement(east) {
+    {search MY {win0_even win1_even}} {search R0 {win0_odd win1_odd}} {head R0 head}
+    {parse MY cand0} {parse R0 cand1}
+    {trace R0 {choice seg_hist page_hist}}
 }
+set columns $arrangement($block(arrangement))
 
 proc macro_size {key} {
     set master [$::memory($key) getMaster]
     list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
-# Gap between two columns: a pin face needs the channel, two backs only their halos
-proc column_gap {west east} {
-    if {[lindex $west 0] eq "MY" || [lindex $east 0] eq "R0"} {
-        return [expr {$::block(channel) + 2 * $::halo}]
-    }
-    return [expr {2 * $::halo}]
+# Channel between two columns, if a pin face looks into the gap. Two backs need only their halos.
+proc facing_channel {west east} {
+    if {[lindex $west 1] eq "MY"} { return [lindex $west 0] }
+    if {[lindex $east 1] eq "R0"} { return [lindex $east 0] }
+    return ""
 }
 
-proc arrangement_size {columns} {
-    set width [expr {$::block(ring_width) + $::halo}]
-    set height 0.0
+proc column_size {column} {
+    set width 0.0
+    set height [expr {-2 * $::halo}]
+    foreach key [lindex $column 2] {
+        lassign [macro_size $key] macro_width macro_height
+        set width [expr {max($width, $macro_width)}]
+        set height [expr {$height + $macro_height + 2 * $::halo}]
+    }
+    list $width $height
+}
+
+# Width and height that the columns need with every channel at its derived depth
+set need_width [expr {$block(ring_width) + $halo}]
+set need_height 0.0
+set channel_total 0.0
+set previous {}
+foreach column $columns {
+    lassign [column_size $column] column_width column_height
+    if {$previous ne ""} {
+        set channel [facing_channel $previous $column]
+        set need_width [expr {$need_width + 2 * $halo}]
+        if {$channel ne ""} {
+            set channel_total [expr {$channel_total + [dict get $block(channels) $channel depth]}]
+        }
+    }
+    set need_width [expr {$need_width + $column_width}]
+    set need_height [expr {max($need_height, $column_height)}]
+    set previous $column
+}
+set need_width [expr {$need_width + $channel_total}]
+set need_height [expr {$need_height + $block(ingress_depth) + $block(strip_depth)}]
+
+# Top straps of the supply grid (both nets, as the grid step lays them), and whether an x lies
+# at least a margin clear of all of them
+set top_strap $block(strap,[lindex $block(supply_layers) end])
+proc clear_of_straps {x core_x0} {
+    global top_strap
+    set pitch [expr {[dict get $top_strap pitch] / 2.0}]
+    set centre [expr {$core_x0 + [dict get $top_strap pitch] / 4.0}]
+    set offset [expr {fmod($x - $centre, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    set reach [expr {[dict get $top_strap width] / 2.0 + 0.3}]
+    expr {$offset > $reach && $offset < $pitch - $reach}
+}
+
+# Macro boxes for a core of the given width: columns from the west edge, channels grown in
+# proportion to their depth until the last column stands at the east edge
+proc macro_boxes {core_x0 core_x1 core_y1} {
+    global columns block halo need_width channel_total
+    set spread [expr {1.0 + ($core_x1 - $core_x0 - $need_width) / $channel_total}]
+    set boxes {}
+    set groups {}
+    set x [expr {$core_x0 + $block(ring_width) + $halo}]
     set previous {}
     foreach column $columns {
-        if {$previous ne ""} { set width [expr {$width + [column_gap $previous $column]}] }
-        set column_width 0.0
-        set column_height $::halo
-        foreach key [lindex $column 1] {
-            lassign [macro_size $key] macro_width macro_height
-            set column_width [expr {max($column_width, $macro_width)}]
-            set column_height [expr {$column_height + $macro_height + 2 * $::halo}]
+        lassign $column channel orient keys
+        if {$previous ne ""} {
+            set x [expr {$x + 2 * $halo}]
+            set channel [facing_channel $previous $column]
+            if {$channel ne ""} {
+                set x [expr {$x + $spread * [dict get $block(channels) $channel depth]}]
+                lappend groups {}
+            }
+        } else {
+            lappend groups {}
         }
-        set column_height [expr {$column_height - 2 * $::halo}]
-        set width [expr {$width + $column_width}]
-        set height [expr {max($height, $column_height)}]
+        set column_width [lindex [column_size $column] 0]
+        set top $core_y1
+        foreach key $keys {
+            lassign [macro_size $key] macro_width macro_height
+            # Pin faces of one column line up along their channel
+            set left [expr {$orient eq "MY" ? $x + $column_width - $macro_width : $x}]
+            lset groups end [concat [lindex $groups end] [list [list $key $orient $left [expr {$top - $macro_height}] [expr {$left + $macro_width}] $top]]]
+            set top [expr {$top - $macro_height - 2 * $halo}]
+        }
+        set x [expr {$x + $column_width}]
         set previous $column
     }
-    list $width [expr {$height + $::block(ingress_depth) + $::block(strip_depth)}]
-}
 
-# Core outline: cells after the scan swap, taps and macros at the target utilization, about
-# 2:1, and no lower than the tallest macro column with its halos, the ingress and the strip.
-set rows_area [expr {$cell_area + $scan_growth + $macro_area}]
-set taps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($rows_area + $taps * $tap_area) / $block(utilization)}]
-    set core_height [expr {sqrt($core_area / $block(aspect))}]
-    set core_width [expr {$core_area / $core_height}]
-    set taps [expr {int(ceil($core_height / $row_height) * (ceil($core_width / $block(tap_distance) / 2) + 2))}]
-}
-
-# Of the two window arrangements, take the one whose outline comes nearest the target
-# utilization and aspect; each outline grows to what its macros need.
-set best ""
-foreach windows_option {columns row} {
-    lassign [arrangement_size $arrangement($windows_option)] option_need_width option_need_height
-    set option_height [expr {max($core_height, $option_need_height)}]
-    set option_width [expr {max($core_area / $option_height, $option_need_width)}]
-    set option_utilization [expr {$core_area * $block(utilization) / ($option_width * $option_height)}]
-    set score [expr {abs($option_utilization - $block(utilization)) + abs($option_width / $option_height - $block(aspect)) / 10}]
-    if {$best eq "" || $score < $best} {
-        set best $score
-        set windows $windows_option
-        lassign [list $option_width $option_height $option_need_width $option_need_height] width height need_width need_height
+    # Rows end at the halos, and where a row's rail ends under a top strap, the grid cuts the
+    # rail's via stack short and its M5 pad can break M5.W.3. Each group of columns that stand
+    # back to back therefore moves by up to 2 um, on the M4 and M5 track pitch, until every
+    # halo edge with rows beside it keeps clear of the straps. The last group moves west only.
+    foreach group $groups {
+        set edges {}
+        foreach box $group {
+            lassign $box key orient x0 y0 x1 y1
+            foreach {edge facing} [list [expr {$x0 - $halo}] 4 [expr {$x1 + $halo}] 2] {
+                # A back gap of two halos leaves no row between the columns, but only as far
+                # down as the shorter of the two reaches
+                set inner 0
+                foreach other $group {
+                    lassign $other other_key other_orient other_x0 other_y0 other_x1 other_y1
+                    set other_edge [expr {$facing == 4 ? $other_x1 + $halo : $other_x0 - $halo}]
+                    if {abs($other_edge - $edge) < 0.01 && $other_y0 <= $y0 + 0.01} { set inner 1 }
+                }
+                if {!$inner && $edge > $core_x0 + 0.01 && $edge < $core_x1 - 0.01} { lappend edges $edge }
+            }
+        }
+        set last 0
+        foreach box $group {
+            if {[lindex $box 4] >= $core_x1 - 0.01} { set last 1 }
+        }
+        set found ""
+        for {set step 0} {$step <= 42 && $found eq ""} {incr step} {
+            foreach shift [list [expr {-0.048 * $step}] [expr {0.048 * $step}]] {
+                if {$last && $shift > 0} continue
+                set clear 1
+                foreach edge $edges {
+                    if {![clear_of_straps [expr {$edge + $shift}] $core_x0]} { set clear 0; break }
+                }
+                if {$clear} { set found [expr {$shift == 0 ? 0.0 : $shift}]; break }
+            }
+        }
+        if {$found eq ""} { error "floorplan: no place within 2 um keeps the halo edges of [lmap box $group {lindex $box 0}] clear of the top straps" }
+        dict set ::strap_moves [lindex $group 0 0] $found
+        foreach box $group {
+            lassign $box key orient x0 y0 x1 y1
+            lappend boxes [list $key $orient [expr {$x0 + $found}] $y0 [expr {$x1 + $found}] $y1]
+        }
     }
+    return $boxes
 }
-set core_width [snap_up $width $site_width]
-set core_height [snap_up $height $row_height]
+
+# Tap and end cells as the tap step places them: an end cell at both ends of every row piece
+# between the halos (pieces under a micron get none), and taps from each piece's west end at
+# the tap distance, on odd steps in even rows and even steps in odd rows, every step in row 0
+proc tap_count {core_x0 core_y0 core_x1 core_y1 boxes} {
+    global halo block tech site_width
+    set distance [expr {floor($block(tap_distance) / $site_width) * $site_width}]
+    set rows [expr {int(round(($core_y1 - $core_y0) / $tech(row_height)))}]
+    set count 0
+    for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {$core_y0 + $row * $tech(row_height)}]
+        set blocked {}
+        foreach box $boxes {
+            lassign $box key orient x0 y0 x1 y1
+            if {$y + $tech(row_height) > $y0 - $halo && $y < $y1 + $halo} { lappend blocked [list [expr {$x0 - $halo}] [expr {$x1 + $halo}]] }
+        }
+        set start $core_x0
+        foreach span [concat [lsort -real -index 0 $blocked] [list [list $core_x1 $core_x1]]] {
+            lassign $span from to
+            if {$from - $start >= 1.0} {
+                incr count 2
+                for {set step 1} {$start + $step * $distance < $from - 0.6} {incr step} {
+                    if {$row == 0 || ($step + $row) % 2 == 1} { incr count }
+                }
+            }
+            set start [expr {max($start, $to)}]
+        }
+    }
+    return $count
+}
+
+# Core outline: cells after the scan swap with the growth expected up to the routed layout,
+# taps and macros at the target utilization, about 2:1, and never smaller than the columns need.
+# The outline snaps down to rows and sites, which keeps the die within its goal.
+set rows_area [expr {($cell_area + $scan_growth) * (1 + $block(growth)) + $macro_area}]
+set taps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set core_area [expr {($rows_area + $taps * $tap_area) / $block(utilization)}]
+    set height [expr {max(sqrt($core_area / $block(aspect)), $need_height)}]
+    set width [expr {max($core_area / $height, $need_width)}]
+    set core_width [expr {max([snap_down $width $site_width], [snap_up $need_width $site_width])}]
+    set core_height [expr {max([snap_down $height $row_height], [snap_up $need_height $row_height])}]
+    set taps [tap_count 0 0 $core_width $core_height [macro_boxes 0 $core_width $core_height]]
+}
 
 set margin [snap_up $block(die_margin) $row_height]
 set core_x0 $margin
@@ -150,10 +267,15 @@ set die_x1 [expr {$core_x1 + $margin}]
 set die_y1 [expr {$core_y1 + $margin}]
 
 set report [open $stage_dir/reports/floorplan.txt w]
-puts $report [format "cells %.1f um2, scan swap %+.1f um2, macros %.1f um2, taps about %d" $cell_area $scan_growth $macro_area $taps]
-puts $report [format "core %.3f x %.3f um (aspect %.2f), windows as %s, need %.1f x %.1f um" \
-    $core_width $core_height [expr {$core_width / $core_height}] $windows $need_width $need_height]
-puts $report [format "utilization at the floorplan %.1f%%" [expr {100 * ($rows_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts $report [format "cells %.1f um2, scan swap %+.1f um2, growth %+.1f um2, macros %.1f um2, taps about %d" \
+    $cell_area $scan_growth [expr {($cell_area + $scan_growth) * $block(growth)}] $macro_area $taps]
+puts $report [format "core %.3f x %.3f um (aspect %.2f), die %.1f um2, arrangement %s, need %.1f x %.1f um" \
+    $core_width $core_height [expr {$core_width / $core_height}] [expr {$die_x1 * $die_y1}] $block(arrangement) $need_width $need_height]
+set spread [expr {1.0 + ($core_width - $need_width) / $channel_total}]
+puts $report [format "channels clear of the halos, derived and spread: %s (spread %.2f)" \
+    [join [lmap {name channel} $block(channels) { format "%s %.1f %.1f um" $name [dict get $channel depth] [expr {$spread * [dict get $channel depth]}] }] {, }] $spread]
+puts $report "column groups moved off the top straps: [join [lmap {key shift} $strap_moves { format "%s %+.3f um" $key $shift }] {, }]"
+puts $report [format "utilization expected at the routed layout %.1f%%" [expr {100 * ($rows_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 close $report
 
 initialize_floorplan -site $tech(site) -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1"
@@ -162,26 +284,11 @@ set_routing_layers -signal [join $block(signal_layers) -]
 
 # Macros flush with the north edge, on the pitch of the M4 and M5 tracks
 set track_step 0.048
-set x [expr {$core_x0 + $block(ring_width) + $halo}]
-set previous {}
-foreach column $arrangement($windows) {
-    lassign $column orient keys
-    if {$previous ne ""} { set x [expr {$x + [column_gap $previous $column]}] }
-    set column_width 0.0
-    foreach key $keys { set column_width [expr {max($column_width, [lindex [macro_size $key] 0])}] }
-    set top $core_y1
-    foreach key $keys {
-        lassign [macro_size $key] macro_width macro_height
-        # Pin faces of one column line up along their channel
-        set left [expr {$orient eq "MY" ? $x + $column_width - $macro_width : $x}]
-        set left [snap_down $left $track_step]
-        set bottom [snap_down [expr {$top - $macro_height}] $track_step]
-        place_macro -macro_name [$memory($key) getName] -location [list $left $bottom] -orientation $orient -exact
-        $memory($key) setPlacementStatus FIRM
-        set top [expr {$bottom - 2 * $halo}]
-    }
-    set x [expr {$x + $column_width}]
-    set previous $column
+foreach box [macro_boxes $core_x0 $core_x1 $core_y1] {
+    lassign $box key orient x0 y0 x1 y1
+    place_macro -macro_name [$memory($key) getName] -location [list [snap_down $x0 $track_step] [snap_down $y0 $track_step]] \
+        -orientation $orient -exact
+    $memory($key) setPlacementStatus FIRM
 }
 
 # Macro edges, for the pins and zones below
@@ -222,7 +329,8 @@ place_run [pin_names $histogram_pins] $vertical_layer south [expr {$centre_zone_
 # North: clock, reset and test over the parse channel
 set north_pins [pin_names [lindex $block(pins,north) 0]]
 set channel_centre [expr {([lindex [macro_box cand0] 2] + [lindex [macro_box cand1] 0]) / 2}]
-set north_half [expr {min($block(channel) / 2, 0.5 * [llength $north_pins])}]
+set parse_gap [expr {[lindex [macro_box cand1] 0] - [lindex [macro_box cand0] 2] - 2 * $halo}]
+set north_half [expr {min($parse_gap / 2, 0.5 * [llength $north_pins])}]
 place_run $north_pins $vertical_layer north [expr {$channel_centre - $north_half}] [expr {$channel_centre + $north_half}]
 
 # West and east: the register ring, above the port strip and the ingress

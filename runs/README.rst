@@ -45,3 +45,48 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,329 (cells, taps, macros)
+   * - `04 columns <04_floorplan_columns.rst>`_
+     - uncommitted, on ea4cfbb
+     - global route, seven columns with derived channels
+     - +149.5 (flow)
+     - 0
+     - +20.0 (FF, flow)
+     - 0
+     - not routed
+     - 15,342 (53.11%)
+   * - `04 east <04_floorplan_east.rst>`_
+     - uncommitted, on ea4cfbb (kept as 89e5799)
+     - routed, GDS, sign-off in part
+     - +208.4
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,298 (52.93%), die 30,481
+   * - `05 <05_eco_stage.rst>`_
+     - 33eb281, on run 03's routed database
+     - ECO stage and whole sign-off on its files
+     - +198.7
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,329 (50.11%)
+   * - `06 <06_supply_mesh.rst>`_
+     - uncommitted, on ea4cfbb (kept as f765ec8)
+     - routed, GDS, layout and deck checks
+     - +178.5 (flow)
+     - 0
+     - +14.5 (FF, flow)
+     - 0
+     - 0 beyond stock
+     - 53.11%
+   * - `07 <07_integration_trial.rst>`_
+     - uncommitted, on f765ec8
+     - routed, GDS, whole sign-off: FAIL (gatesim, rebuilt, record)
+     - +199.7
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,345 (53.08%), die 30,488

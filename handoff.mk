@@ -64,7 +64,7 @@ define handoff_timing
 	        $(ROUTER_RUN) handoff/time_block.tcl > $(1)/block_$$corner.log 2>&1 \
 	        || { tail -5 $(1)/block_$$corner.log; exit 1; }; \
 	    $(HANDOFF_TIME_ENV) BLOCK_DIR=flow/$(HANDOFF_TOP) CORNER=$$corner MODEL_LIB=$(2)/psel_$$corner.lib \
-	        TOP_DB=$(HANDOFF_LAYOUT).odb REPORT=$(1)/top_$$corner.txt \
+	        TOP_DB=$(HANDOFF_LAYOUT).odb REPORT=$(1)/top_$$corner.txt BLOCK_REPORT=$(1)/block_$$corner.txt \
 	        $(ROUTER_RUN) handoff/time_top.tcl > $(1)/top_$$corner.log 2>&1 \
 	        || { tail -5 $(1)/top_$$corner.log; exit 1; }; \
 	done

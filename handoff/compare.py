@@ -36,7 +36,7 @@ def read_report(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if words[0] not in ("port", "pin", "slack", "bound", "clock"):
+            if words[0] not in ("port", "pin", "slack", "bound", "clock", "slew"):
                 sys.exit(f"compare: {path}: line not understood: {line.strip()}")
             rows[words[0]].append(words[1:])
     return rows

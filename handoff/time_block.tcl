@@ -45,6 +45,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
             puts $report "port $name in $clock setup [ps $late] hold [ps $early]"
         }
         puts $report "slack $name in [ps $setup] [ps $hold]"
+        puts $report [format "slew %s %.3f %.3f %.3f %.3f" $name [get_property $port slew_min_rise] \
+            [get_property $port slew_max_rise] [get_property $port slew_min_fall] [get_property $port slew_max_fall]]
 
         # Reset bounds: each synchronizer's slack, the driving cell's delay at the port and the
         # early clock latency of the synchronizer, which the model takes off its setup arc

@@ -19,6 +19,25 @@ set parasitics [file rootname $::env(REPORT)].spef
 write_spef $parasitics
 read_spef $parasitics
 
+# The level's registers stand up to 70 um from the pins that they drive, while the block's budgets
+# assume a BUFx4 at each input. Each input pin of the model therefore gets the slew that the block
+# saw at its port, so that the model's arcs are read at the block's own conditions.
+set slews 0
+set source [open $::env(BLOCK_REPORT)]
+foreach line [split [read $source] \n] {
+    if {[lindex $line 0] ne "slew"} continue
+    lassign $line - name min_rise max_rise min_fall max_fall
+    set pin [get_pins -quiet $instance/$name]
+    if {![llength $pin]} { error "time_top: the model has no pin $name" }
+    set_assigned_transition -rise -min $min_rise $pin
+    set_assigned_transition -rise -max $max_rise $pin
+    set_assigned_transition -fall -min $min_fall $pin
+    set_assigned_transition -fall -max $max_fall $pin
+    incr slews
+}
+close $source
+if {!$slews} { error "time_top: no input slew in $::env(BLOCK_REPORT)" }
+
 set report [open $::env(REPORT) w]
 puts $report "# corner $corner, $macro as [file tail $::env(MODEL_LIB)] in $block(top)"
 

@@ -198,127 +198,127 @@ lowered by that latency, less the clock port's early driving cell delay, and
 by the reset port's driving cell, which gives the model's slack in the
 block's own terms.
 
+The level's input registers stand where its placer put them, up to 70 um
+from the pins that they drive, so the level's slews at the block's pins (57
+to 69 ps on the ``page_data`` pins at SS) are far slower than the 16 ps that
+the block sees behind the BUFx4 of its budgets. The model's arcs are tables
+in that slew, and on the closing layout one ``page_data`` pin's hold then
+differed by 25.5 ps. ``handoff/time_block.tcl`` therefore reports the slew at
+each of the block's input ports, and ``handoff/time_top.tcl`` assigns it to
+the model's pin (``set_assigned_transition``), so that both sides are read
+at the block's own conditions. A chip that drives the pins more slowly must
+time the model at its own slews, which is what the model is for.
+
 The tolerance is 25 ps either way, on every group, on every pin and on every
-reset synchronizer. It was set for a derate that the model's arcs were taken
-to lack, at 5% of the 500 ps of clock latency and port path at SS, but the
-setup and hold arcs carry the block's derates (section Hand-off views). What
-differs is the slew. The block is timed with a BUFx4 at each port (16 ps at
-SS on the data ports, 48 ps on ``clk``), while the level drives the block's
-pins through wires and buffers (57 to 69 ps on the ``page_data`` pins, 26 ps
-on ``clk``). The share of each slew in the differences below was worked out
-for the resets only.
+reset synchronizer, about 5% of the 500 ps of clock latency and port path at
+SS. The setup and hold arcs carry the block's derates (section Hand-off
+views), and the slews are now the block's, so what remains is the model's
+table interpolation and the clock pins' slew (48 ps on ``clk`` behind the
+block's BUFx4, 26 ps at the level).
 
 Results
 -------
 
-These figures come from ``make handoff-check`` at two threads, on views that
-``make views`` wrote from the routed database of run 03, in a build of
-20 December 2026. The whole check took 1 min 22 s from an empty build of the
-level, and 16 s once the level's layout was made. Slack is in ps. "Model"
-is the model's slack against the block's budget, as described above, and the
-difference is model minus block.
+These figures come from ``make handoff-check`` at four threads, on the views
+of the release layout (run 08, whose flow is the same as the build that
+made these figures). The check took 58 s once the level's layout was made.
+Slack is in ps. "Model" is the model's slack against the block's budget, as
+described above, and the difference is model minus block. Neither side times
+hold on the resets, since both carry the block's false path.
 
-====== ============= ===== ======== ======== ====== ====================
+====== ============= ===== ======== ======== ====== ========================
 corner group         check block    model    diff   worst pin
-====== ============= ===== ======== ======== ====== ====================
-SS     page in       setup 291.2    288.4    -2.8   -20.6 page_data[126]
-SS     page in       hold  75.8     84.7     +8.9   +23.0 page_data[52]
-SS     page out      setup 361.1    363.0    +1.9   +1.9 page_ready
-SS     page out      hold  136.9    134.0    -2.9   -2.9 page_ready
-SS     tok in        setup 255.9    251.5    -4.4   -4.4 tok_ready
-SS     tok in        hold  76.0     86.6     +10.6  +10.6 tok_ready
-SS     tok out       setup 309.6    312.0    +2.3   +2.8 tok_data[0]
-SS     tok out       hold  95.4     92.2     -3.2   -3.4 tok_data[1]
-SS     hist in       setup 193.2    188.8    -4.3   -4.3 hist_ready
-SS     hist in       hold  88.9     99.3     +10.4  +10.4 hist_ready
-SS     hist out      setup 256.9    259.0    +2.1   +2.1 hist_data[61]
-SS     hist out      hold  93.2     90.2     -3.0   -3.5 hist_valid
-SS     ring_in in    setup 2504.6   2510.1   +5.5   +20.9 ring_in_data[22]
-SS     ring_in in    hold  42.1     41.9     -0.1   -10.7 ring_in_data[22]
-SS     ring_out out  setup 2315.7   2314.8   -0.9   -1.2 ring_out_data[7]
-SS     ring_out out  hold  142.2    141.8    -0.5   -0.5 ring_out_data[30]
-SS     resets in     setup 1106.8   1102.2   -4.6   -10.6 ring_rst_n
-SS     scan in       setup 665.9    672.6    +6.7   +13.6 scan_in[0]
-SS     scan in       hold  48.3     52.1     +3.8   +15.4 scan_in[2]
-SS     scan out      setup 628.7    630.5    +1.8   +2.6 scan_out[2]
-SS     scan out      hold  105.6    102.2    -3.4   -3.9 scan_out[3]
-FF     page in       setup 498.4    498.7    +0.3   -8.2 page_data[10]
-FF     page in       hold  25.4     29.7     +4.2   +12.5 page_data[10]
-FF     page out      setup 533.0    533.3    +0.3   +0.3 page_ready
-FF     page out      hold  63.2     62.4     -0.8   -0.8 page_ready
-FF     tok in        setup 487.3    486.4    -0.8   -0.8 tok_ready
-FF     tok in        hold  23.9     28.9     +5.0   +5.0 tok_ready
-FF     tok out       setup 509.6    509.9    +0.4   -0.7 tok_data[3]
-FF     tok out       hold  44.7     43.9     -0.8   -0.9 tok_data[0]
-FF     hist in       setup 380.9    379.5    -1.4   -1.4 hist_ready
-FF     hist in       hold  32.3     37.2     +4.9   +4.9 hist_ready
-FF     hist out      setup 415.8    416.2    +0.4   -0.6 hist_data[7]
-FF     hist out      hold  43.1     42.3     -0.8   -1.0 hist_valid
-FF     ring_in in    setup 2609.0   2615.2   +6.2   +9.0 ring_in_data[22]
-FF     ring_in in    hold  15.3     15.2     -0.0   +5.3 ring_in_data[4]
-FF     ring_out out  setup 2522.7   2521.8   -0.9   -1.0 ring_out_data[23]
-FF     ring_out out  hold  71.8     72.2     +0.4   +0.5 ring_out_data[24]
-FF     resets in     setup 1176.8   1175.1   -1.7   -2.5 ring_rst_n
-FF     scan in       setup 787.2    792.4    +5.2   +7.1 scan_in[0]
-FF     scan in       hold  13.1     16.7     +3.6   +8.0 scan_in[2]
-FF     scan out      setup 767.6    767.8    +0.2   -0.7 scan_out[7]
-FF     scan out      hold  43.6     42.7     -0.9   -1.2 scan_out[3]
-====== ============= ===== ======== ======== ====== ====================
+====== ============= ===== ======== ======== ====== ========================
+SS     page in       setup 249.9    255.4    +5.5   +7.4 page_data[64]
+SS     page in       hold  75.5     76.3     +0.8   +1.1 page_data[0]
+SS     page out      setup 428.2    426.4    -1.8   -1.8 page_ready
+SS     page out      hold  149.0    149.5    +0.5   +0.5 page_ready
+SS     tok in        setup 271.5    273.9    +2.4   +2.4 tok_ready
+SS     tok in        hold  81.7     82.5     +0.8   +0.8 tok_ready
+SS     tok out       setup 361.4    359.3    -2.2   -3.7 tok_data[3]
+SS     tok out       hold  96.5     97.1     +0.6   +2.3 tok_data[4]
+SS     hist in       setup 217.9    218.7    +0.8   +0.8 hist_ready
+SS     hist in       hold  78.6     79.5     +0.9   +0.9 hist_ready
+SS     hist out      setup 287.2    285.3    -1.9   -3.9 hist_data[36]
+SS     hist out      hold  104.8    105.4    +0.6   +1.4 hist_valid
+SS     ring_in in    setup 2478.4   2487.3   +8.9   +15.6 ring_in_data[23]
+SS     ring_in in    hold  35.4     39.0     +3.6   -7.4 ring_in_data[23]
+SS     ring_out out  setup 2318.4   2318.5   +0.1   +1.1 ring_out_data[21]
+SS     ring_out out  hold  172.7    171.5    -1.2   -1.5 ring_out_data[21]
+SS     resets in     setup 1103.9   1103.7   -0.2   -2.9 ring_rst_n
+SS     scan in       setup 623.8    643.3    +19.5  +21.9 scan_in[2]
+SS     scan in       hold  44.6     33.3     -11.3  -11.3 scan_in[1]
+SS     scan out      setup 656.1    655.0    -1.2   -2.0 scan_out[3]
+SS     scan out      hold  106.1    106.6    +0.4   -1.5 scan_out[7]
+FF     page in       setup 471.5    475.0    +3.5   +4.4 page_data[64]
+FF     page in       hold  27.6     28.3     +0.8   +1.0 page_data[0]
+FF     page out      setup 574.2    572.8    -1.4   -1.4 page_ready
+FF     page out      hold  61.6     62.3     +0.7   +0.7 page_ready
+FF     tok in        setup 490.5    493.5    +3.1   +3.1 tok_ready
+FF     tok in        hold  33.1     33.9     +0.8   +0.8 tok_ready
+FF     tok out       setup 543.3    542.0    -1.3   -2.3 tok_data[4]
+FF     tok out       hold  39.4     40.1     +0.7   +1.7 tok_data[3]
+FF     hist in       setup 387.8    390.7    +3.0   +3.0 hist_ready
+FF     hist in       hold  31.3     32.2     +0.9   +0.9 hist_ready
+FF     hist out      setup 437.5    436.4    -1.1   -2.3 hist_data[36]
+FF     hist out      hold  39.4     40.0     +0.6   +1.1 hist_valid
+FF     ring_in in    setup 2596.5   2600.6   +4.0   +6.4 ring_in_data[23]
+FF     ring_in in    hold  18.1     17.6     -0.5   -2.3 ring_in_data[23]
+FF     ring_out out  setup 2531.2   2530.9   -0.3   -0.6 ring_out_data[18]
+FF     ring_out out  hold  86.4     86.5     +0.1   -0.3 ring_out_data[4]
+FF     resets in     setup 1174.4   1174.6   +0.2   -1.1 ring_rst_n
+FF     scan in       setup 762.7    771.5    +8.8   +9.2 scan_in[1]
+FF     scan in       hold  19.8     16.6     -3.2   -3.2 scan_in[1]
+FF     scan out      setup 775.6    774.1    -1.5   -1.5 scan_out[0]
+FF     scan out      hold  39.1     39.7     +0.6   +1.0 scan_out[1]
+====== ============= ===== ======== ======== ====== ========================
 
-Neither side times hold on the resets, since both carry the block's false
-path. The outputs agree within 4 ps, once the level derates the model's
-arcs and puts the block's 10 fF on each output net. In an earlier run of the
-check that left the model's arcs at a derate of 1, the model was 23 to 30 ps
-optimistic on output setup at SS. The inputs differ more, by up to 23 ps per
-pin at SS and 12.5 ps at FF. Their hold is mostly optimistic in the model.
-Since the hold arcs carry the block's derates, we put this down to the slower
-slew at the level's pins, which also spreads single pins of a group either
-way, but the inputs' differences were not taken apart. A chip should
-therefore keep about 25 ps of hold margin at the block's inputs at SS.
+The outputs, the stream inputs and the ring ports agree within 16 ps on every
+pin, most within 4 ps. The scan inputs differ most, the model reading setup
+up to 21.9 ps looser and hold up to 11.3 ps tighter at SS. These ports carry
+shift data only and are idle in the functional mode, where ``scan_en`` holds
+their paths off the registers' data pins, and their difference was not taken
+apart.
 
-The resets agree within 13 ps once the level's requirement is lowered by the
-synchronizer's latency, and the model is the more pessimistic side on every
-synchronizer. Slack and delays are in ps, and "in block" and "in model" are
-the delays from the pin to the synchronizer with its setup.
+The resets are compared by synchronizer. Slack and delays are in ps, and
+"in block" and "in model" are the delays from the pin to the synchronizer
+with its setup.
 
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 corner reset      clock    block  model  diff  in block in model latency
 ====== ========== ======== ====== ====== ===== ======== ======== =======
-SS     rst_n      clk      1106.8 1102.2 -4.6  141.3    145.9    168.5
-SS     rst_n      ring_clk 1157.0 1154.9 -2.1  91.1     93.2     116.7
-SS     ring_rst_n ring_clk 4838.2 4827.9 -10.3 141.4    151.7    117.9
-SS     ring_rst_n clk      4840.4 4827.6 -12.9 139.2    152.0    160.0
-FF     rst_n      clk      1176.8 1175.1 -1.7  72.3     74.0     99.4
-FF     rst_n      ring_clk 1202.8 1202.0 -0.8  46.3     47.1     76.1
-FF     ring_rst_n ring_clk 4920.7 4918.2 -2.5  72.1     74.6     74.6
-FF     ring_rst_n clk      4922.5 4919.1 -3.4  70.2     73.7     96.6
+SS     ring_rst_n clk      4834.9 4834.0 -1.0  150.9    151.8    174.3
+SS     ring_rst_n ring_clk 4830.6 4827.7 -2.9  155.2    158.1    103.8
+SS     rst_n      clk      1103.9 1103.7 -0.2  144.5    144.7    173.1
+SS     rst_n      ring_clk 1143.0 1140.8 -2.2  105.4    107.6    104.4
+FF     ring_rst_n clk      4922.9 4922.8 -0.0  71.6     71.6     108.6
+FF     ring_rst_n ring_clk 4921.1 4920.1 -1.1  73.3     74.4     68.1
+FF     rst_n      clk      1174.4 1174.6 +0.2  74.8     74.7     107.0
+FF     rst_n      ring_clk 1195.7 1194.8 -0.9  53.5     54.4     67.9
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 
-The differences are slew. At SS the block's ``clk`` port sees 48 ps behind
-its BUFx4 and the level's clock pin 26 ps, so the model's arc has about 4 ps
-less latency taken off than the block's figure puts back. The level drives
-the 11.8 fF ``ring_rst_n`` pin through a port buffer and a wire with 95 ps of
-slew, against 56 ps behind the block's BUFx4, and the arc grows by about
-9 ps with it, as its table gives. The clock slews add 1 to 4 ps to that.
-Before this conversion the level read ``rst_n`` 139.6 ps looser than the
-block at SS and 84.5 ps at FF, and ``ring_rst_n`` 28.7 and 31.7 ps looser,
-which is each synchronizer's latency less the level's longer path to the pin
-and the slew.
+With the slews assigned, the resets agree within 3 ps. Before the slews
+were assigned, on run 03's views, they differed by up to 12.9 ps, of which
+about 9 ps came from the 95 ps slew at the level's ``ring_rst_n`` pin.
+Before the conversion by the synchronizer's latency the level read ``rst_n``
+139.6 ps looser than the block at SS and 84.5 ps at FF, and ``ring_rst_n``
+28.7 and 31.7 ps looser, which is each synchronizer's latency less the
+level's longer path to the pin and the slew.
 
 Every data port is timed against one clock in the model, and the crossings
 between ``clk`` and ``ring_clk`` lie inside the block. The model writer drops
 the crossings' bounds, whose ``-to`` it cannot keep, but no port path
 depends on them. ``scan_en`` has no arc, because the functional mode holds it
-at 0. The level's own timing after routing was +639.3 ps setup and +45.9 ps
-hold at SS, and +932.9 and +19.1 ps at FF, with no router violation.
+at 0. The level's own timing after routing was +695.3 ps setup and +41.1 ps
+hold at SS, and +953.3 and +18.6 ps at FF, with no router violation.
 
 The check is seen to fail on bad inputs. ``make handoff-check-bad`` takes
 the setup arc of ``page_valid`` out of the SS model and fails with
-``FAIL SS setup page_valid: block 291.2, model -``. It then takes the setup
+``FAIL SS setup page_valid: block 249.9, model -``. It then takes the setup
 arc of ``rst_n`` against ``clk`` out of another copy and fails with
 ``FAIL SS setup rst_n to clk: bounded at the block only``, and on the
 ``rst_n`` pin, whose worst model slack is then the ``ring_clk`` one
-(+48.2 ps). ``make handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
+(+37.0 ps). ``make handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
 east half of the block, and the abstract check reports three problems (the
 pin, the opening in M4 that the moved pin leaves, and M6).
 

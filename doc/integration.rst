@@ -79,16 +79,53 @@ chip applies its own derates to the model's delay arcs, as to any cell.
      - blocked over the whole block, except an opening at each signal pin
        (the pin and two tracks either side, as deep as the pin)
    * - M8
-     - blocked under every M9 strap and at the grid's few M8 pieces, 19.8%
-       of the block
+     - blocked under every M9 strap and along the block's own M8 straps,
+       22.3% of the block
    * - M9
-     - the supply pins, 32 VDD and 32 VSS straps across the block's height,
-       and nothing else
+     - the supply pins, 30 VDD and 30 VSS straps (0.8 um) across the
+       block's height, and nothing else
 
-The signal pins stand on the edges and layers of ``doc/floorplan.rst``
-(section Port strip), in the order of ``flow/psel/setup.tcl``. A chip
-continues the M9 straps of the block with its own, at the block's 8 um pitch,
-and keeps its signals off M8 and M9 over the block.
+The views rest on the memories' Liberty, which the kit gives at the typical
+corner only, so every slack through a memory and the power of the memories
+are estimates (the block's constraints derate the memories' arcs by 10%
+each way). The abstract is written from the release layout and the models
+from its extraction at each corner.
+
+A chip continues the M9 straps of the block with its own, at the block's
+8 um pitch, and keeps its signals off M8 and M9 over the block. The signal
+pins stand on the edges and layers below, bit 0 of each bus at the low end
+of its run, from west to east on the south and north edges and from south
+to north on the west and east edges. Positions are the pin centres in um
+from the block's lower left corner (244.890 x 124.470 um) in the release
+layout.
+
+======================= ===== ===== ===== =================
+pins                    edge  layer count from .. to (um)
+======================= ===== ===== ===== =================
+``page_data[127:0]``    south M5    128   10.668 .. 139.980
+``page_valid``          south M5    1     140.988
+``page_last``           south M5    1     141.996
+``page_ready``          south M5    1     143.004
+``tok_data[31:0]``      south M5    32    146.460 .. 203.052
+``tok_valid``           south M5    1     204.876
+``tok_last``            south M5    1     206.700
+``tok_ready``           south M5    1     208.524
+``hist_data[63:0]``     south M5    64    211.644 .. 239.196
+``hist_valid``          south M5    1     239.628
+``hist_last``           south M5    1     240.060
+``hist_ready``          south M5    1     240.492
+``clk``                 north M5    1     169.500
+``rst_n``               north M5    1     170.508
+``scan_en``             north M5    1     171.516
+``scan_in[7:0]``        north M5    8     172.476 .. 179.484
+``scan_out[7:0]``       north M5    8     180.492 .. 187.500
+``ring_clk``            west  M4    1     23.580
+``ring_rst_n``          west  M4    1     26.364
+``ring_in_valid``       west  M4    1     29.148
+``ring_in_data[31:0]``  west  M4    32    31.980 .. 118.908
+``ring_out_valid``      east  M4    1     23.628
+``ring_out_data[31:0]`` east  M4    32    26.604 .. 118.812
+======================= ===== ===== ===== =================
 
 Reset pins
 ----------
@@ -99,24 +136,24 @@ bounds the path from the reset pin to each synchronizer to 1250 ps for
 clock latency ignored (``constraints/psel_func.sdc``, section Resets). The
 chip's own path from its reset source to the pin must therefore fit within
 the bound less the block's internal delay below, which is the path from the
-pin to the synchronizer plus its setup. The figures come from the routed
-database of run 03 (``make handoff-check``, section Hand-off check), in ps.
+pin to the synchronizer plus its setup. The figures come from the release
+layout (run 08, ``make handoff-check``, section Hand-off check), in ps.
 
 ========== ========================= ======== ===== ======== ======== ======= =======
 reset      synchronizer              clock    bound internal internal latency latency
                                                     SS       FF       SS      FF
 ========== ========================= ======== ===== ======== ======== ======= =======
-rst_n      ``u_rst_sync``            clk      1250  141.3    72.3     168.5   99.4
-rst_n      ``u_rst_sync_ring``       ring_clk 1250  91.1     46.3     116.7   76.1
-ring_rst_n ``u_ring_rst_sync``       ring_clk 5000  141.4    72.1     117.9   74.6
-ring_rst_n ``u_ring_rst_sync_clk``   clk      5000  139.2    70.2     160.0   96.6
+rst_n      ``u_rst_sync``            clk      1250  144.5    74.8     173.1   107.0
+rst_n      ``u_rst_sync_ring``       ring_clk 1250  105.4    53.5     104.4   67.9
+ring_rst_n ``u_ring_rst_sync``       ring_clk 5000  155.2    73.3     103.8   68.1
+ring_rst_n ``u_ring_rst_sync_clk``   clk      5000  150.9    71.6     174.3   108.6
 ========== ========================= ======== ===== ======== ======== ======= =======
 
 The models cannot carry such a bound, because a Liberty check always counts
 from a clock pin. The model writer turns each bounded path into an ordinary
 setup arc against the synchronizer's clock: the late path from the pin to the
 synchronizer plus its setup, less the synchronizer's early clock latency, with
-the block's derates. In the same timing of run 03 at SS, ``rst_n`` against
+the block's derates. In the timing of run 03 at SS, ``rst_n`` against
 ``clk`` gives 111.4 + 25.6 - 158.5 = -21.5 ps, the first entry of its table,
 and ``ring_rst_n`` against ``ring_clk`` gives 76.2 + 49.6 - 108.1 = 17.7 ps. A
 model written from that database with the resets as clocked inputs of their
@@ -130,15 +167,16 @@ the block's clock pin). It must lower each bound by the latency of the
 synchronizer's clock. For a chip whose reset ports drive the pins, as at the
 level of the hand-off check, that is::
 
-    set_max_delay 1081 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
-    set_max_delay 1133 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
-    set_max_delay 4882 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
-    set_max_delay 4840 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+    set_max_delay 1076 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+    set_max_delay 1145 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+    set_max_delay 4896 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
+    set_max_delay 4825 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 
-The SS latencies are the larger, so these bounds hold at FF as well. Timed
-by hand at that level with the committed models, in place of its own reset
-bounds, they required each pin 2 to 13 ps earlier than the block needs at
-SS, and 42 to 71 ps earlier at FF.
+The SS latencies are the larger, so these bounds hold at FF as well. They
+must be worked out again from each new set of views. Timed by hand at that
+level with run 03's models, in place of its own reset bounds, the bounds of
+that layout required each pin 2 to 13 ps earlier than the block needs at SS,
+and 42 to 71 ps earlier at FF. This was not repeated on the release views.
 
 Hand-off check
 ==============

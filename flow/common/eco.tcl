@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/clock_tree.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 source $::env(FLOW_DIR)/common/propagate.tcl
+source $::env(FLOW_DIR)/common/port_buffers.tcl
 
 set started [clock seconds]
 set block(eco_setup_margin) 0
@@ -170,6 +171,15 @@ set worst_setup [tcl::mathfunc::min {*}[lmap {key value} $timing_before { expr {
 set worst_hold [tcl::mathfunc::min {*}[lmap {key value} $timing_before { expr {[string match "* hold" $key] ? [lindex $value 0] : [continue]} }]]
 set limit_violations [expr {[dict get $timing_before slew] + [dict get $timing_before capacitance] + [dict get $timing_before fanout]}]
 set repairs {}
+
+# Every port keeps a buffer of its own. Repair after the clock tree can remap the gate behind a
+# port buffer into the port's driver, which the sign-off's electrical check refuses.
+set bare_ports [buffer_bare_ports $tech(smallest_buffer,$block(main_flavour))]
+if {[llength $bare_ports]} {
+    lappend repairs "port buffers added for [llength $bare_ports] ports: [join $bare_ports {, }]"
+} else {
+    lappend repairs "port buffers not added: every port has one"
+}
 if {$limit_violations} {
     repair_design
     lappend repairs "design repair run for $limit_violations limit violations"

@@ -90,3 +90,12 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,345 (53.08%), die 30,488
+   * - `08 <08_release_candidate.rst>`_
+     - e8b23a8
+     - routed, GDS, whole sign-off: FAIL (electrical, ``hist_valid``)
+     - +212.2
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,325 (53.02%), die 30,481

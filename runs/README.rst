@@ -99,3 +99,12 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,325 (53.02%), die 30,481
+   * - `09 <09_release.rst>`_
+     - 6a566c6
+     - routed, GDS, whole sign-off: SIGNOFF PASS (release 1.0)
+     - +212.2
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,325 (53.02%), die 30,481

@@ -129,6 +129,29 @@ The platform's values, read against the rc build's extraction, give
 +16.3%, +3.3%, +12.0%, +11.1%, +5.4% and -26.0% on M2 to M7 and +6.5%
 over all nets.
 
+Release run
+-----------
+
+``make rc-correlation`` in run 09 (``make signoff`` on commit 6a566c6,
+the release layout) read:
+
+.. code-block:: text
+
+   layer    nets  length um   C est   C ext    +-   error   R est   R ext    +-   error  verdict
+   M2      31050      37935  0.1482  0.1600  0.6%   -7.4%   29.71   31.43  0.0%   -5.5%  FAIL C -7.4%, R -5.5%
+   M3      30831      64639  0.1605  0.1512  0.4%   +6.1%   31.29   32.12  0.0%   -2.6%  FAIL C +6.1%
+   M4      13876      78308  0.1699  0.1748  0.3%   -2.8%   18.04   18.26  0.0%   -1.2%  PASS
+   M5       6242      50684  0.1658  0.1606  0.4%   +3.2%   18.99   19.11  0.0%   -0.6%  PASS
+   M6       2732      40300  0.1525  0.1519  0.5%   +0.3%   11.88   11.94  0.1%   -0.5%  PASS
+   M7       1209      16757  0.1639  0.2076  0.6%  -21.1%   12.51   12.61  0.1%   -0.8%  FAIL C -21.1%
+   all nets: C estimate 46.59 pF against 47.27 pF extracted (-1.5%), R -2.3% without vias
+
+On the release layout M4, M5 and M6 lie within 5% on both R and C, and the
+whole block's estimate within 1.5%. M2, M3 and M7 miss on C as on the rc
+build, and M2's resistance now misses too (-5.5%, against -4.8% on the rc
+build), because the M2 split moved with the layout. The item stays in
+``signoff/pending`` with these figures.
+
 Attempts
 --------
 

@@ -105,6 +105,28 @@ passes six gates into ``out_data[26]``, one of them a remapped ``OA21``
 that repair put in. We did not trace why the repairs came out
 differently, so the 55 ps gain is not put down to the new capacitance.
 
+Release run
+-----------
+
+``make margin-record`` in run 09 (``make signoff`` on commit 6a566c6, the
+release layout), against its signing run with +212.2 ps of setup and
++13.7 ps of hold:
+
+.. code-block:: text
+
+   stage         check margin ps kit ps  stage WNS  signing WNS   gap ps  verdict
+   placement     setup        98     98      209.9        212.2     -2.3  PASS
+   clock tree    setup        59     59      204.4        212.2     -7.8  PASS
+   clock tree    hold         20      5       17.7         13.7      4.0  PASS
+   global route  setup        15     15      195.2        212.2    -17.0  PASS
+   global route  hold         20      4       20.0         13.7      6.3  PASS (the kit's 4 ps alone would not cover it)
+
+Every setup margin covers its gap, and the stages stay pessimistic. The
+hold gaps (4.0 and 6.3 ps) are covered by the block's 20 ps hold margin,
+while the kit's derived 5 and 4 ps would not cover the global-route gap.
+The kit's hold model leaves out most of the wire on the clock leaves, as
+the rc build showed, so the block keeps its own hold margin.
+
 Negative test
 -------------
 

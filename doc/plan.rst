@@ -337,11 +337,340 @@ than estimated because it picks the cheaper candidate for each length
 before the add, so it needs 30 arrival adders rather than 60, and lengths
 that share a length symbol share one price register.
 
-Floorplan and clocking
-======================
+Sizes and margins
+=================
 
-The outline, the macro placement, the power grid and the clock trees are
-derived in ``doc/floorplan.rst`` from the measured cell area. The core
-clock ``clk`` runs at 800 MHz and the ring clock ``ring_clk`` at 200 MHz,
-asynchronous to it. Setup is closed at SS (0.63 V, 100 C) with 40 ps of
-uncertainty and hold at SS and FF with 8 ps.
+The core clock ``clk`` runs at 800 MHz and the ring clock ``ring_clk`` at
+200 MHz, asynchronous to it. Setup is closed at SS (0.63 V, 100 C) and hold
+at SS and FF. The floorplan itself (macro columns, pins, supply grid) is
+described in ``doc/floorplan.rst``. Here we derive the main sizes and
+margins that the flow settings and the constraints carry, and give the
+figures of the release run (run 09) that confirm each. Run 09 is ``make
+signoff`` from an empty build on commit 6a566c6. Its figures come from the
+flow's reports under ``build/psel/*/reports/`` and ``build/tech/asap7/``,
+from its sign-off run (``build/signoff/psel/report.json``) and from the
+project's checks that ``make signoff`` ran after it. Run 08, on commit
+e8b23a8, built the same layout but for one port buffer that the ECO stage
+adds in run 09, and failed only the sign-off's port-buffer item
+(``runs/08_release_candidate.rst``). Run 07
+(``runs/07_integration_trial.rst``) is named where it explains a change.
+
+Outline
+-------
+
+The outline is sized for the routed layout at 53% utilization (standard
+cells, taps and macros over the core) and an aspect of 2:1. We start from
+the synthesized cells, add the scan flops' extra area, and grow the sum by
+9.1%. That growth is what placement, the clock tree and repair added in run
+03, from 4,206.5 um2 after the scan swap to 4,589.0 um2 routed, taps left
+out. The taps are counted row by row as the tap step will place them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 09
+   * - standard cells after synthesis
+     - 3,753.9 um2
+   * - scan swap
+     - +450.7 um2
+   * - growth to the routed layout, 9.1%
+     - +382.6 um2
+   * - taps, 4,879 counted (4,890 placed)
+     - 142.3 um2
+   * - macros
+     - 10,611.7 um2
+   * - expected at the routed layout
+     - 15,341.2 um2
+   * - core at 53% and 2:1
+     - 240.61 x 120.30 um
+   * - core snapped down to 4,455 sites and 445 rows
+     - 240.570 x 120.150 um (28,904.5 um2)
+   * - die, 2.16 um (8 rows) on each side
+     - 244.890 x 124.470 um (30,481.5 um2)
+
+The die margin of 2.16 um is the one that the die area goal of the locked
+limits assumes (``signoff/psel.limits.toml``), and the goal is at most
+30,500 um2. Snapping the core down keeps the die within it by 18.5 um2.
+Snapped up (240.624 x 120.420 um) the die would be 30,554 um2. Note that
+the headroom is small. One site more, at 4,456 sites, still gives
+30,488.2 um2, but about 16 um2 more expected area, which is about 15 um2
+more synthesized cells with their scan twins (0.35%), widens the core by
+three sites and puts the die at 30,502 um2.
+
+Run 07 had that one site more. Its synthesis gave the same cell area as
+run 09, but with its columns as they stood before the last strap rule the
+floorplan counted 5,039 taps (146.9 um2), which raised the expected area
+by 4.6 um2. Run 04 synthesized 1.9 um2 more cell area than runs 07 and 08
+on the same RTL, and the cause was not traced.
+
+The macro columns with their channels and the window column with the
+port strip need less width and height than this (sections Channels and
+Port strip), so the area sets the outline and not the macros. Utilization
+in run 09 read 52.43% after placement, 52.94% after the clock tree and
+53.02% routed (15,324.9 um2), against the 53.1% expected. The routed cells
+came to 4,570.5 um2 with taps left out, a growth of 8.7% over the 4,204.6
+um2 after the scan swap. The floorplan check holds a routed layout to 53%
+within 0.5 points and a placed one to 51.5 to 53.5%.
+
+Channels
+--------
+
+Each pin face looks into a channel, clear of the halos. Its depth is the
+largest of three needs measured on the routed layout of run 03 with
+``scripts/channel_usage.tcl``: room for the cells that run 03 placed there
+at the placement density of 0.65, access for the M4 stubs of every face,
+and the channel mouth at no more than half of its vertical tracks
+(``doc/floorplan.rst``, section Channels). The columns with these depths
+need 201.9 um, and the outline is 240.570 um wide, so the floorplan script
+spreads the difference over the channels in proportion to their depth (a
+factor of 2.00 in run 09). It then moves groups of columns by up to 2 um so
+that no halo edge beside rows comes within 0.3 um of an M9 strap. In run
+08 the head and ``u_cand0`` moved 1.104 um east, ``u_cand1`` 0.528 um west
+and the east column 0.912 um west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - need from run 03 (um)
+     - spread, run 09 (um)
+     - as placed, run 09 (um)
+   * - search
+     - 15.0
+     - 30.1
+     - 30.05
+   * - head
+     - 4.5
+     - 9.0
+     - 10.13
+   * - parse
+     - 13.0
+     - 26.1
+     - 24.45
+   * - trace
+     - 6.0
+     - 12.0
+     - 11.63
+
+The placed depths are read from the macro positions in run 09's routed DEF
+and match those of run 04 (``runs/04_floorplan_east.rst``). Run 07, whose
+columns had not yet taken their final moves, placed the head channel at
+8.7 um and the parse channel at 25.8 um. On run 04's routed layout the
+channels held their cells at 30 to 45% of their clear area, the search
+channel's mouth used 37% of its tracks, and 90% of the M4 stubs ended
+within 5.3 um of their face. The channel measurement was not repeated on
+run 09.
+
+Port strip
+----------
+
+The port strip along the south edge is 37 rows deep. Its depth comes
+from the height budget of the window column, which also sets the least
+core height. The figures are from run 09's
+``2_floorplan/reports/floorplan.txt`` and routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - height (um)
+   * - two window macros of 46.8 um with their halos
+     - 97.6
+   * - ingress band
+     - 10.0
+   * - port strip, 37 rows
+     - 9.990
+   * - total, against a core of 120.150
+     - 117.59
+
+The lower window macros (``u_win1_even`` and ``u_win1_odd``) stand 22.51
+um above the core's south edge, so their halo leaves 10.52 um between the
+strip and the window column for the ingress rows.
+
+The strip's group (``port_strip``) held 719 cells at the floorplan: the
+registers of the three streams and the gates between them and their pins.
+Routed, the strip of run 09 held 1,719 cells, which cover 230.6 um2 or
+9.6% of its area. Run 07's held 1,543 cells at 9.1% and run 03's 1,733
+at 9.2%. These counts were made with a short script on the routed DEFs,
+which is not kept in the repository, and ``doc/design_review.rst`` (row
+R9) breaks run 09's down by kind. The cells fill little of the strip, so
+its depth is set by the budget above and not by its cells.
+
+Supply grid
+-----------
+
+Rails on M1 and M2 follow the rows, and straps on M8 and M9 cover the die.
+Their widths and pitches are set as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - reason
+   * - M9, vertical
+     - 0.8
+     - 8.0
+     - VDD stands 4.0 um east of VSS, and the pitch is below the 8.36 um
+       width of the narrowest memory (the register files), so a strap of
+       each net crosses every memory
+   * - M8, horizontal
+     - 0.15
+     - 10.8
+     - Each strap lies midway between two rails, so its width is a row
+       (0.27) less a rail landing (0.04) and twice the M8 spacing (0.04).
+       The pitch is 40 rows, and half of it is a whole number of rows, so
+       the straps of both nets fall between rails
+
+Run 09 built every planned strap (``4_pdn/reports/straps.txt``): 11 M8
+straps of each net with 2,693.8 um, and 30 M9 straps of each net with
+3,734.1 um. The drop limit is 2% per rail with 2 mW taken for each macro,
+measured from the block's M9 pins. The sign-off ir check of run 09 read
+1.82% on VDD (12.8 mV) and 1.56% on VSS, both worst at ``u_seg_hist``,
+which lost via stacks to the M8 straps (``runs/06_supply_mesh.rst``).
+That leaves 0.18 points of the limit on VDD, and the memories' power rests
+on their stated 2 mW, so the drop is an estimate.
+
+Clock uncertainty
+-----------------
+
+The specification gives 40 ps of setup uncertainty and 8 ps of hold
+uncertainty on every clock. The locked limits hold them for ``clk``,
+``ring_clk`` and both clocks in ``scan_shift`` (``uncertainty_ns = [0.008,
+0.040]``), and both SDCs set them. Sign-off times propagated clocks with
+extracted parasitics and 5% derates, so the skew, the clock tree's latency
+and on-chip variation are counted apart from the uncertainty (in run 09,
+198.7 ps of ``clk`` latency at SS and 21.4 ps of skew). The specification
+does not break the two figures down. We read them as the
+clock source's jitter and what the timing models leave out. The 40 ps is
+3.2% of the ``clk`` period.
+
+The layout steps repair hold with a margin of 20 ps of their own
+(``block(hold_margin)`` in ``flow/psel/clock.tcl``) on top of the 8 ps,
+because detailed routing took about 8 ps of hold at FF from the global
+route's estimate, and a block timed inside its top loses another 4 to 6 ps
+(``flow/README.rst``, section Clock tree and hold). On the extracted routes
+the ECO stage keeps only the 4 to 6 ps and repairs hold below 6 ps
+(``flow/psel/eco.tcl``). In run 09 the routed layout held 14.3 ps of hold
+at FF by the flow's own timing, so the ECO stage repaired no hold and only
+added the buffer of ``hist_valid`` (``12_eco/reports/eco.txt``). Sign-off
+read 13.7 ps there.
+
+Stage margins
+-------------
+
+Placement, the clock tree step and global routing each repair setup
+against their own parasitic estimate with a margin on top. The technology
+set-up derives the margins from the kit's Liberty on a model path of ten
+reference gates (``INVx1`` in RVT, each driving four copies of itself and
+as much wire again). With *w* the delay that the wire adds to one gate,
+*b* the delay of the middle clock buffer (``BUFx8`` in RVT) driving four of
+itself, a layer RC error *e* of 5% and a detour *d* of 15%, the setup
+margins are *e* · 10 *w* at global route, (*e* + *d*) · 10 *w* at the
+clock tree step, and that plus *b* at placement. Hold uses four gates and
+four clock stages at FF (``flow/README.rst``, section Layer RC and stage
+margins). Run 09's set-up read *w* = 29.26 ps and *b* = 39.31 ps at SS,
+and *w* = 13.80 ps with 2.71 ps of clock wire delay at FF
+(``build/tech/asap7/log.txt``), and wrote ``margins.tcl`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - setup gap, rc build
+     - setup gap, run 09
+     - hold gap, rc build
+     - hold gap, run 09
+   * - placement
+     - 98
+     - 0
+     - -71.2
+     - -2.3
+     - not timed
+     - not timed
+   * - clock tree
+     - 59
+     - 5
+     - -16.1
+     - -7.8
+     - +8.7
+     - +4.0
+   * - global route
+     - 15
+     - 4
+     - -8.9
+     - -17.0
+     - +9.7
+     - +6.3
+
+A gap is the stage's WNS less the routed, extracted WNS of the signing run
+in ps, so a negative gap is a pessimistic stage. The rc build's gaps are in
+``runs/margins.rst``, and run 09's come from ``make margin-record`` against
+its sign-off run, which read +212.2 ps of setup at SS and +13.7 ps of hold
+at FF. Every setup margin covered its gap in both, and every stage of run
+08 was pessimistic on setup. The kit's 4 ps of hold at global route fell
+short of the gap in both (6.3 ps in run 09), and its 5 ps at the clock
+tree step fell short of the rc build's. The block's 20 ps covered all of
+them.
+
+Layer RC
+--------
+
+Each routing layer's R is the minimum-width entry of the kit's extraction
+rules. Its C is read from the same rules for one neighbour configuration:
+a minimum-width wire with a neighbour one free track away on each side,
+over the routing layer below and under the one above. A layer that routes
+without overflow holds about half of its tracks, which is why we take one
+free track. Run 09's ``rc.tcl`` has the same values as the rc build.
+Against the sign-off extraction of each layout (``runs/correlation.rst``
+and ``make rc-correlation`` in run 09), the errors were as below. The
+limit is 5% on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - all nets
+   * - C, rc build
+     - -6.6%
+     - +7.7%
+     - +0.5%
+     - +7.3%
+     - -8.8%
+     - -17.5%
+     - -0.9%
+   * - C, run 09
+     - -7.4%
+     - +6.1%
+     - -2.8%
+     - +3.2%
+     - +0.3%
+     - -21.1%
+     - -1.5%
+   * - R, run 09
+     - -5.5%
+     - -2.6%
+     - -1.2%
+     - -0.6%
+     - -0.5%
+     - -0.8%
+     - -2.3%
+
+On the rc build every layer's R lay within 5%, with M2 at -4.8%. In run 09
+M4, M5 and M6 meet the limit, while M2 misses it on C and on R, M3 on C and
+M7 on C, so ``make rc-correlation`` failed, as it did in run 07. The split
+of the extraction over the layers moves by a few percent between two
+routings of the same block, which is enough to move M3, M5 and M6 across
+the limit (M6 read -8.8% on the rc build and +0.3% in run 09). Over all
+routed signal nets the estimate lies 1.5% below extraction. The layers
+that miss stay open.

@@ -19,16 +19,35 @@ with both clocks running.
 The port budgets are taken from the mean clock arrival at the block's
 port registers. The chip's clock tree must deliver ``clk`` to every
 engine with the skew that the chip's own budget between the page buffer,
-the engine and the entropy coder allows.
+the engine and the entropy coder allows. The block's own trees, as the
+release run (run 09) measured them from the clock pins:
+
+===================================== ======== ======== ========
+figure                                SS       TT       FF
+===================================== ======== ======== ========
+``clk`` mean arrival at the registers 198.7 ps 149.3 ps 121.9 ps
+``ring_clk`` mean arrival             131.3 ps 98.0 ps  79.9 ps
+===================================== ======== ======== ========
+
+The ``clk`` skew at SS was 21.4 ps over all registers and 10.7 ps over the
+port registers, and the worst clock slew 34.9 ps. The timing models carry
+the same latencies, so a chip tree that balances to the models delays the
+block's clock pins by about these figures less its own leaves.
 
 Power
 =====
 
-The block's supply pins are its M9 straps. The static drop limit of 2%
-per rail is the block's own, measured from those pins with 2 mW taken for
-each macro. The drop of the chip's grid down to the M9 pins comes on top
-of it, so the chip team must budget its own grid for the rest of the
-supply tolerance.
+The block's supply pins are its M9 straps, 30 on each net at an 8 um
+pitch. On the workload at TT the block draws 55.96 mW (run 09), so each
+rail carries about 80 mA at 0.70 V. Of that power, 47.2 mW is the 2 mW
+that the specification takes for each macro, 4.9 mW is in the registers, 2.1 mW in the clock trees and
+1.3 mW is leakage. The static drop limit of 2% per rail is the block's
+own, measured from the M9 pins with each net fed over all its pin shapes:
+run 09 read 1.82% (12.8 mV) on VDD and 1.56% on VSS, worst at
+``u_seg_hist``. The drop of the chip's grid down to the M9 pins comes on
+top of it, so the chip team must budget its own grid for the rest of the
+supply tolerance. Power and drop rest on the typical-only memory views and
+on activity from a simulation without cell delays, so they are estimates.
 
 Ring
 ====

@@ -54,7 +54,14 @@ and all nets together at C -1.5% and R -2.3%.
      - PASS
      - PASS
 
-Release 1.0 is this layout. ``signoff run signoff/psel.toml --release`` was
-run on the same build afterwards, with its result in the release notes of
-the tag. Not run: a second DRC over every window (the deck's run samples 65
+Release 1.0 is this layout. ``signoff run signoff/psel.toml --release``
+then ran on the same build and checkout (20 minutes) and compared the
+figures with the ``runs/signoff.csv`` just written:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS psel: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Not run: a second DRC over every window (the deck's run samples 65
 of 325 windows), and any timing of the TT model at a level.

@@ -28,7 +28,7 @@ LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
         check-floorplan-bad summary clean-flow cts groute route eco eco-demo gds FORCE \
-        rc-correlation rc-correlation-bad margin-record margin-record-bad check-final check-final-bad signoff views
+        rc-correlation rc-correlation-bad rc-causes margin-record margin-record-bad check-final check-final-bad signoff views
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -192,6 +192,25 @@ STAGE_TIMING := --place $(OUT)/8_place/reports/timing.txt --cts $(OUT)/9_cts/rep
 
 rc-correlation:
 	python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef
+
+# Candidate causes of the layer C misses (runs/correlation.rst): the splits with via columns and
+# of ground and coupling, the layout extracted again without its supply wiring, and single probes
+RC_CAUSES_DIR := $(BUILD)/records/rc_causes
+rc-causes:
+	@mkdir -p $(RC_CAUSES_DIR)
+	cd scripts && python3 rc_causes.py --rc $(abspath $(TECH_DIR)/rc.tcl) --def $(abspath $(FINAL_DEF)) \
+	    --spef $(abspath $(SIGNING)/parasitics/SS.spef) | tee $(abspath $(RC_CAUSES_DIR))/splits.txt
+	@for mode in keep rails none; do \
+	    LAYOUT_DB=$(SIGNING)/layout/final.odb MODE=$$mode CUT_RC=$(FLOW_HOME)/platforms/$(KIT)/setRC.tcl RULES=$(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules \
+	        SPEF=$(RC_CAUSES_DIR)/supply_$$mode.spef $(OPENROAD) -no_splash -no_init -threads 1 -exit \
+	        scripts/rc_supply_variants.tcl > $(RC_CAUSES_DIR)/supply_$$mode.log 2>&1 || { tail -5 $(RC_CAUSES_DIR)/supply_$$mode.log; exit 1; }; \
+	    echo "supply wiring $$mode:"; \
+	    python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(RC_CAUSES_DIR)/supply_$$mode.spef \
+	        | grep -E '^(M[2-7] |all nets)'; \
+	done | tee $(RC_CAUSES_DIR)/supply.txt
+	python3 scripts/rc_probe.py --tech-lef $$(sed -n 's/^set tech(tech_lef) //p' $(TECH_DIR)/tech.tcl) \
+	    --cell-lef $$(sed -n 's/^set tech(cell_lef,RVT) //p' $(TECH_DIR)/tech.tcl) \
+	    --rules $(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules --out $(RC_CAUSES_DIR)/probes | tee $(RC_CAUSES_DIR)/probes.txt
 
 # M4 and M6 capacitance raised by a fifth must fail; M4 passes on the good input
 rc-correlation-bad:

@@ -10,6 +10,113 @@ for every signal layer (M2 to M7). Both R and C are now read from the
 kit's extraction rules. This record compares them with the sign-off
 extraction of two routed layouts, and keeps the earlier records at its end.
 
+Each layer's surroundings (flow library 1.1)
+=============================================
+
+The three earlier attempts each applied one neighbour configuration to
+every layer. Before any value was changed, the candidate causes were
+tested on run 09's layout and extraction with ``make rc-causes
+BUILD=<run 09 build>``, which runs ``scripts/rc_causes.py`` (the split
+with a column per cut layer, and the split of ground and coupling
+capacitance), extracts the layout again with part of its supply wiring
+taken out (``scripts/rc_supply_variants.tcl``), and extracts single
+probe wires (``scripts/rc_probe.py``). All three use the kit's rules and
+the same extractor as the sign-off command. The measure itself is
+unchanged.
+
+Candidates on run 09
+--------------------
+
+C in fF/um against the flow's run 09 values (M2 0.1482, M7 0.1639).
+
+=============================== ====== ====== ====== ====== ====== ======
+split on run 09                 M2     M3     M4     M5     M6     M7
+=============================== ====== ====== ====== ====== ====== ======
+as routed                       0.1600 0.1512 0.1748 0.1606 0.1519 0.2076
+with a column per cut layer     0.1454 0.1439 0.1654 0.1396 0.1159 0.1549
+supply only as M1 and M2 rails  0.1583 0.1513 0.1747 0.1601 0.1489 0.2067
+no supply wiring at all         0.1323 0.1474 0.1740 0.1597 0.1489 0.2067
+ground part (as routed)         0.1076 0.0717 0.0593 0.0632 0.0779 0.0759
+coupling part (as routed)       0.0524 0.0796 0.1155 0.0974 0.0740 0.1318
+=============================== ====== ====== ====== ====== ====== ======
+
+- Vias. The via columns take 0.005, 0.003 and 0.001 fF per V1, V2 and
+  V3, but 0.049, 0.184 and 0.195 fF per V4, V5 and V6. The extraction
+  rules hold no via capacitance, and the probes agree: an M7 wire of
+  20 um reads 1.669 fF alone and the same 1.669 fF with a stack from M1
+  at each end (1.679 fF with six V6 vias along it). The large upper
+  columns are therefore not via capacitance. They stand for the nets
+  that climb to M6 and M7, whose wire there has more capacitance per um
+  than the rest (see coupling below), and they move every layer, M6 by
+  a third. The flow's estimate needs no via capacitance.
+- M2's resistance. With a column per cut layer on the whole extracted
+  R, the vias read 17.55, 17.59 and 17.78 ohm for V1 to V3 (the flow
+  takes 17.2) and 12.29, 12.19 and 8.62 ohm for V4 to V6 (11.8, 11.8
+  and 8.2), and every layer's R lies within 1.0% (M2 -1.0%). The -5.5%
+  on M2 came from taking the vias off at the cut resistance alone, while
+  the extraction adds to each via the wire end beyond its centre on both
+  of its layers (half a wire width each, 0.4 to 0.55 ohm).
+- The supply grid. Without the straps, stacks and memory straps, M7
+  loses 0.4% and M6 2%, so the M8 straps and the stacks' landing pads do
+  not explain M7. The M1 and M2 rails alone carry 0.028 fF/um of M2's
+  C (21%): two of the six M2 signal tracks in a row lie next to a rail.
+- The cells' own metal. An M2 probe wire reads 1.191 fF alone and the
+  same over a row of placed inverters. The extraction reads routed
+  shapes only, so M2 lies over the substrate wherever there is no rail,
+  and the full M1 plate of the earlier configuration was wrong for M2.
+- Macros. Their obstructions, like the cells' metal, are not read by the
+  extraction, and their supply straps on M5 and M6 are part of the
+  supply wiring above.
+- Neighbours. 82 to 96% of each layer's coupling goes to nets with wire
+  on the same layer. On M7, coupling is 0.132 fF/um against 0.048 at one
+  free track each side: M7 wires run next to other M7 wires over about
+  half their sides, the long nets that the router lifts to M7 travel in
+  bundles. M4 (0.116) is also denser than one free track, and M2 (0.052)
+  and M3 (0.080) are sparser, with less metal above and below.
+
+The cause of the remaining misses is therefore the density of the
+routed signal wiring around each layer's wires, which differs from layer
+to layer, and not the metal that the kit and the grid put there.
+
+The values
+----------
+
+The set-up now reads each layer's table for the surroundings that the
+extraction sees in every block built with the library, keeping the
+neighbour at one free track each side:
+
+- The lowest signal layer (M2) lies over the substrate and under M3,
+  and on the tracks next to a row edge a minimum-width rail lies beside
+  it. The share of such tracks (2 of 6) and the rail's spacing
+  (0.027 um) come from the kit's track script and the row height.
+- The top signal layer (M7, the platform's ``MAX_ROUTING_LAYER``) has
+  no routed metal above. The M8 straps cover 1.4% of the area and are
+  left out.
+- The layers between keep the routed layers above and below.
+- Each via's resistance is the platform's cut resistance plus half a
+  wire width of each of its two layers at that layer's R.
+
+This gives M2 0.1768 and M7 0.1517 fF/um (from 0.1482 and 0.1639), M3
+to M6 unchanged, and via R of 17.75, 17.75, 17.70, 12.24, 12.22, 8.59
+and 8.57 ohm for V1 to V7. Placement's wire (the mean of M2 and M3)
+rises from 0.1543 to 0.1686 fF/um.
+
+Predictions for run 10
+----------------------
+
+Written before run 10 was built. Read against run 09's split, the new
+values give M2 C +10.5%, M3 +6.1%, M4 -2.8%, M5 +3.2%, M6 +0.3%, M7
+-27.0%, C over all nets +0.4%, and every layer's R within 1.1% (M2
++1.1%). Run 10's split will move by a few percent from run 09's, as it
+moved between the two earlier layouts, so the prediction is:
+
+- R within 5% on every layer, M2 included.
+- C within 5% on M4, M5 and M6, and over all nets.
+- C missing on M2 (about +10%), M3 (about +6%) and M7 (about -27%).
+  These values follow the kit and the grid faithfully, and they are not
+  expected to pass, because the cause found above is the routed
+  neighbour density, which neither the kit nor the grid gives.
+
 Capacitance from the extraction rules
 =====================================
 

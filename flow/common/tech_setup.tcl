@@ -189,9 +189,12 @@ foreach flavour $kit(flavours) {
 }
 close $file
 
-# Layer RC from the extraction rules. Capacitance is read for one neighbour configuration, the
-# same for every block: a neighbour one free track away on each side, over the routing layer
-# below and under the one above, because a layer that routes without overflow is about half full.
+# Layer RC from the extraction rules, for each signal layer in the surroundings that the extraction
+# sees around it in every block of the library. Same-layer neighbours are one free track away on
+# each side, because a layer that routes without overflow is about half full. A layer between two
+# signal layers lies over and under routed metal. The extraction reads routed shapes only, never
+# the cells' own metal, so the lowest signal layer lies over the substrate, and beside the grid's
+# follow-pin rails on the tracks next to a row edge. The top signal layer has no routed metal above.
 set rules [open $kit(rc_rules)]
 set text [read $rules]
 close $rules
@@ -225,6 +228,38 @@ proc side_capacitance {rows spacing} {
     return $last_value
 }
 
+# Signal layers of the platform
+set config [open $kit(platform_config)]
+set platform_text [read $config]
+close $config
+proc platform_layer {variable} {
+    global platform_text kit tech
+    if {![regexp "export\\s+$variable\\s*\\??=\\s*(\\S+)" $platform_text -> name]} {
+        error "tech: no $variable in $kit(platform_config)"
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "tech: $variable $name is no layer" }
+    return $layer
+}
+set lowest_signal [[platform_layer MIN_ROUTING_LAYER] getRoutingLevel]
+set highest_signal [[platform_layer MAX_ROUTING_LAYER] getRoutingLevel]
+
+# Tracks of a layer across the rows: offsets within a row, from the kit's track script
+proc row_tracks {layer_name} {
+    global kit
+    set row_height [expr {[$::site getHeight] / double([$::tech getDbUnitsPerMicron])}]
+    set script [open $kit(tracks)]
+    set offsets {}
+    foreach line [split [read $script] \n] {
+        if {[regexp "^\\s*make_tracks\\s+$layer_name\\s.*-y_offset\\s+(\\S+)\\s+-y_pitch\\s+(\\S+)" $line -> offset pitch]} {
+            if {abs($pitch - $row_height) > 1e-6} { return {} }
+            lappend offsets [expr {fmod($offset, $row_height)}]
+        }
+    }
+    close $script
+    return [list $row_height [lsort -real $offsets]]
+}
+
 # The rules hold ohm and fF per nm of wire
 set units [$tech getDbUnitsPerMicron]
 set cap_scale [expr {1e-12 / [sta::unit_scale capacitance]}]
@@ -235,7 +270,7 @@ foreach layer [$tech getLayers] {
     set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
     set layer_name([$layer getRoutingLevel]) [$layer getName]
 }
-set layer_name([expr {$top_level + 1}]) none
+set layer_name(0) substrate
 set rc_lines {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -248,24 +283,50 @@ foreach layer [$tech getLayers] {
         puts "tech: $name has no resistance in the rules and gets no RC"
         continue
     }
+    set layer_r($name) [expr {$resistance * $res_scale}]
+    set layer_half_width($name) [expr {[$layer getWidth] / double($units) / 2}]
+
+    # Metal below and above that the extraction sees
     set below [expr {$level - 1}]
     set above [expr {$level + 1}]
-    set rows [rules_table $text "Metal $level OVER $below UNDER $above"]
-    set context "over [expr {$below ? $layer_name($below) : "substrate"}], under $layer_name($above)"
-    if {![llength $rows] && $level == $top_level} {
-        set rows [rules_table $text "Metal $level OVER $below"]
-        set context "over $layer_name($below)"
+    if {$level == $lowest_signal} { set below 0 }
+    if {$level == $highest_signal || $above > $top_level} { set above 0 }
+    if {$below && $above} {
+        set header "Metal $level OVER $below UNDER $above"
+    } elseif {$above} {
+        set header "Metal $level UNDER $above"
+    } elseif {$below} {
+        set header "Metal $level OVER $below"
+    } else {
+        set header "Metal $level OVER 0"
     }
-    if {![llength $rows] && $level == 1} {
-        set rows [rules_table $text "Metal $level UNDER $above"]
-    }
+    set rows [rules_table $text $header]
+    set context "over $layer_name($below), under [expr {$above ? $layer_name($above) : "nothing"}]"
     if {![llength $rows]} { error "tech: no capacitance table for $name ($context) in $kit(rc_rules)" }
     set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
     set pitch [expr {$pitch / double($units)}]
     set width [expr {[$layer getWidth] / double($units)}]
     set spacing [expr {2 * $pitch - $width}]
-    set capacitance [expr {2 * [side_capacitance $rows $spacing] * $cap_scale}]
-    set layer_r($name) [expr {$resistance * $res_scale}]
+    set side [side_capacitance $rows $spacing]
+    set capacitance [expr {2 * $side * $cap_scale}]
+
+    # Follow-pin rails of minimum width beside the signal tracks next to a row edge
+    if {$level == $lowest_signal && [$layer getDirection] eq "HORIZONTAL"} {
+        lassign [row_tracks $name] row_height offsets
+        if {![llength $offsets]} { error "tech: no row-aligned tracks for $name in $kit(tracks)" }
+        set signal_tracks {}
+        foreach offset $offsets {
+            set edge [expr {min($offset, $row_height - $offset)}]
+            if {$edge > 1e-6} { lappend signal_tracks $edge }
+        }
+        set nearest [lindex [lsort -real $signal_tracks] 0]
+        set beside 0
+        foreach edge $signal_tracks { if {$edge - $nearest < 1e-6} { incr beside } }
+        set rail_spacing [expr {$nearest - $width}]
+        set rail_share [expr {double($beside) / [llength $signal_tracks]}]
+        set capacitance [expr {$capacitance + $rail_share * ([side_capacitance $rows $rail_spacing] - $side) * $cap_scale}]
+        append context [format ", a rail %.3f um away on %d of %d tracks" $rail_spacing $beside [llength $signal_tracks]]
+    }
     set layer_c($name) $capacitance
     lappend rc_lines [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g" $name $layer_r($name) $capacitance]
     puts [format "tech: %s pitch %.3f width %.3f spacing %.3f %s: R %.4g C %.4g per um" \
@@ -273,15 +334,8 @@ foreach layer [$tech getLayers] {
 }
 
 # Wires without a layer: the mean of the lowest two layers that the platform allows for each kind
-set config [open $kit(platform_config)]
-set platform_text [read $config]
-close $config
 foreach {kind variable} {signal MIN_ROUTING_LAYER clock MIN_CLK_ROUTING_LAYER} {
-    if {![regexp "export\\s+$variable\\s*\\??=\\s*(\\S+)" $platform_text -> lowest]} {
-        error "tech: no $variable in $kit(platform_config)"
-    }
-    set first [$tech findLayer $lowest]
-    if {$first eq "NULL"} { error "tech: $variable $lowest is no layer" }
+    set first [platform_layer $variable]
     set pair {}
     foreach layer [$tech getLayers] {
         if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] - [$first getRoutingLevel] in {0 1}} {
@@ -293,16 +347,33 @@ foreach {kind variable} {signal MIN_ROUTING_LAYER clock MIN_CLK_ROUTING_LAYER} {
         [expr {($layer_r($lower) + $layer_r($upper)) / 2}] [expr {($layer_c($lower) + $layer_c($upper)) / 2}]]
 }
 
-# Via resistance: the platform's set-up, read at run time
+# Via resistance: the platform's cut resistance, read at run time, plus the wire that each via adds
+# on its two layers. A wire ends half its width beyond the via's centre, and the extraction counts
+# that end, which the routed length leaves out.
 interp create rc_reader
 interp alias rc_reader set_wire_rc {} list
 interp alias rc_reader set_layer_rc {} record_via
 proc record_via {args} {
-    global rc_lines
-    if {[lsearch -exact $args -via] >= 0} { lappend rc_lines [concat set_layer_rc $args] }
+    global cut_r
+    set options [dict create {*}$args]
+    if {[dict exists $options -via]} { set cut_r([dict get $options -via]) [dict get $options -resistance] }
 }
 rc_reader eval [list source $kit(rc_script)]
 interp delete rc_reader
+foreach cut [lsort [array names cut_r]] {
+    set layer [$tech findLayer $cut]
+    if {$layer eq "NULL"} { error "tech: via layer $cut of $kit(rc_script) is no layer" }
+    set ends 0.0
+    foreach metal [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+        set metal_name [$metal getName]
+        if {[info exists layer_r($metal_name)]} {
+            set ends [expr {$ends + $layer_half_width($metal_name) * $layer_r($metal_name)}]
+        }
+    }
+    set via_r($cut) [expr {$cut_r($cut) + $ends}]
+    lappend rc_lines [format "set_layer_rc -via %s -resistance %.6g" $cut $via_r($cut)]
+    puts [format "tech: %s cut %.4g and wire ends %.4g: R %.4g" $cut $cut_r($cut) $ends $via_r($cut)]
+}
 
 set file [open $out/rc.tcl w]
 puts $file [join $rc_lines \n]

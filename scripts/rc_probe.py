@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Single wires extracted with the kit's rules: what the extraction sees around a wire."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+PROBES = {
+    "M7 wire alone": ([], ["M7 ( 30016 10000 ) ( 30016 30000 )"]),
+    "M7 wire with a V1 to V6 stack at each end": ([], [f"M{level} ( 30016 {y} ) VIA{level}{level + 1}"
+                                                       for y in (10000, 30000) for level in range(1, 7)]
+                                                  + ["M7 ( 30016 10000 ) ( 30016 30000 )"]),
+    "M7 wire with six V6 vias": ([], [f"M6 ( 30016 {10000 + 4000 * k} ) VIA67" for k in range(6)]
+                                 + ["M7 ( 30016 10000 ) ( 30016 30000 )"]),
+    "M2 wire alone": ([], ["M2 ( 10000 10081 ) ( 29000 10081 )"]),
+    "M2 wire over a row of placed inverters": ([("INVx1_ASAP7_75t_R", 10000 + 162 * k, 10000) for k in range(120)],
+                                               ["M2 ( 10000 10081 ) ( 29000 10081 )"]),
+}
+
+
+def probe(folder, arguments, cells, route):
+    os.makedirs(folder, exist_ok=True)
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN probe ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 60000 60000 ) ;", f"COMPONENTS {len(cells)} ;"]
+    lines += [f"- cell{i} {master} + PLACED ( {x} {y} ) N ;" for i, (master, x, y) in enumerate(cells)]
+    lines += ["END COMPONENTS", "PINS 1 ;", "- probe + NET probe + DIRECTION INPUT + USE SIGNAL ;", "END PINS",
+              "NETS 1 ;", "- probe ( PIN probe ) + USE SIGNAL", "  + ROUTED " + "\n  NEW ".join(route) + " ;",
+              "END NETS", "END DESIGN"]
+    with open(f"{folder}/probe.def", "w") as file:
+        file.write("\n".join(lines) + "\n")
+    with open(f"{folder}/probe.tcl", "w") as file:
+        file.write(f"read_lef {arguments.tech_lef}\nread_lef {arguments.cell_lef}\nread_def {folder}/probe.def\n"
+                   f"define_process_corner -ext_model_index 0 X\nextract_parasitics -ext_model_file {arguments.rules}\n"
+                   f"write_spef {folder}/probe.spef\n")
+    run = subprocess.run([arguments.openroad, "-no_splash", "-no_init", "-threads", "1", "-exit", f"{folder}/probe.tcl"],
+                         capture_output=True, text=True)
+    if run.returncode or "[ERROR" in run.stdout:
+        raise SystemExit(f"probe in {folder} failed:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+    unit = total = None
+    with open(f"{folder}/probe.spef") as file:
+        for line in file:
+            words = line.split()
+            if words[:1] == ["*C_UNIT"]:
+                unit = float(words[1]) * {"FF": 1.0, "PF": 1e3}[words[2].upper()]
+            elif words[:1] == ["*D_NET"]:
+                total = float(words[2])
+    if unit is None or total is None:
+        raise SystemExit(f"{folder}/probe.spef has no net or no unit")
+    return total * unit
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--openroad", default="openroad")
+    arguments = parser.parse_args()
+    for number, (name, (cells, route)) in enumerate(PROBES.items()):
+        capacitance = probe(os.path.abspath(f"{arguments.out}/probe{number}"), arguments, cells, route)
+        print(f"{name:45} {capacitance:7.3f} fF")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

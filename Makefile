@@ -226,7 +226,8 @@ margin-record:
 	python3 scripts/margin_record.py $(SIGNING)/report.json --routed-def $(FINAL_DEF) --margins $(TECH_DIR)/margins.tcl \
 	    $(STAGE_TIMING)
 
-# A signing run with -0.2 ns of setup and -0.05 ns of hold slack must fail every stage
+# A signing run with -0.2 ns of setup and -0.05 ns of hold slack must fail every stage, and hold
+# on the library's margin as well as the block's
 margin-record-bad:
 	@mkdir -p $(BUILD)/records
 	@if python3 scripts/margin_record.py tests/cases/margin_bad/report.json --margins $(TECH_DIR)/margins.tcl \
@@ -234,7 +235,9 @@ margin-record-bad:
 	    echo "margin-record-bad: the check passed a bad signing run"; exit 1; fi
 	@grep -q "^placement .* FAIL optimistic" $(BUILD)/records/margin_record_bad.log \
 	    || { echo "margin-record-bad: failed, but not on placement"; exit 1; }
-	@echo "margin-record-bad: failed on placement, as it must"
+	@grep -q "^global route  hold  library .* FAIL optimistic" $(BUILD)/records/margin_record_bad.log \
+	    || { echo "margin-record-bad: failed, but not on the library's hold margin"; exit 1; }
+	@echo "margin-record-bad: failed on placement and on the library's hold margin, as it must"
 
 # Floorplan targets on the final layout
 check-final:

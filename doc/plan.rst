@@ -570,17 +570,27 @@ as much wire again). With *w* the delay that the wire adds to one gate,
 itself, a layer RC error *e* of 5% and a detour *d* of 15%, the setup
 margins are *e* · 10 *w* at global route, (*e* + *d*) · 10 *w* at the
 clock tree step, and that plus *b* at placement. Hold uses four gates and
-four clock stages at FF (``flow/README.rst``, section Layer RC and stage
-margins). Run 09's set-up read *w* = 29.26 ps and *b* = 39.31 ps at SS,
-and *w* = 13.80 ps with 2.71 ps of clock wire delay at FF
-(``build/tech/asap7/log.txt``), and wrote ``margins.tcl`` as follows.
+four clock stages at FF, of which the lowest on each side is a clock leaf
+of 64 registers, the most that the tree builder puts under one buffer
+when the clock step sets no cluster size (``flow/README.rst``, section
+Layer RC and stage margins). Run 09's set-up read *w* = 29.26 ps and
+*b* = 39.31 ps at SS, and *w* = 13.80 ps with 2.71 ps of clock wire delay
+at FF (``build/tech/asap7/log.txt``). The set-up with the leaf model reads
+the same, and prices a leaf of 64 ``SDFHx1`` packed in a square of
+4.83 um at 22.1 um of wire on M4 and M5 (409 ohm, 3.71 fF). At FF that
+wire adds 1.21 ps to the leaf buffer, and the RC delay to the far
+register is 0.53 ps. Neither estimate knows where a register lands on the
+routed leaf net, so the hold margins take the RC delay of both leaves in
+full, and the RC error and detour on the rest. The setup margins are
+unchanged, and the hold margins go from 0, 5 and 4 ps in run 09 to 0, 6
+and 5 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - setup (ps)
-     - hold (ps)
+     - hold (ps), leaf model
      - setup gap, rc build
      - setup gap, run 09
      - hold gap, rc build
@@ -594,14 +604,14 @@ and *w* = 13.80 ps with 2.71 ps of clock wire delay at FF
      - not timed
    * - clock tree
      - 59
-     - 5
+     - 6
      - -16.1
      - -7.8
      - +8.7
      - +4.0
    * - global route
      - 15
-     - 4
+     - 5
      - -8.9
      - -17.0
      - +9.7
@@ -612,10 +622,14 @@ in ps, so a negative gap is a pessimistic stage. The rc build's gaps are in
 ``runs/margins.rst``, and run 09's come from ``make margin-record`` against
 its sign-off run, which read +212.2 ps of setup at SS and +13.7 ps of hold
 at FF. Every setup margin covered its gap in both, and every stage of run
-08 was pessimistic on setup. The kit's 4 ps of hold at global route fell
-short of the gap in both (6.3 ps in run 09), and its 5 ps at the clock
-tree step fell short of the rc build's. The block's 20 ps covered all of
-them.
+08 was pessimistic on setup. The library's 5 ps of hold at global route
+falls short of the gap in both (6.3 ps in run 09), and its 6 ps at the
+clock tree step covers run 09's 4.0 ps but not the rc build's 8.7 ps. A
+packed leaf carries about the wire that the model's clock stage already
+had, so the leaf does not explain the gaps (``runs/margins.rst``, section
+Hold margins from the library's clock leaves). The block's 20 ps covered
+all of them and stays, and ``make margin-record`` fails on run 09 because
+the library's margin at global route does not cover its gap.
 
 Layer RC
 --------

@@ -7,14 +7,177 @@ against their own parasitic estimate with a margin on top. The
 specification asks that each stage's margin cover the gap between that
 stage's WNS and the routed, extracted WNS of the signing run, so a stage
 fails when it was more optimistic than the signing run by more than its
-margin. The technology set-up now derives the margins from the kit
+margin. The technology set-up derives the margins from the kit
 (``flow/README.rst``, Layer RC and stage margins): 98, 59 and 15 ps of
-setup at placement, clock tree and global route, and 0, 5 and 4 ps of
-hold. The records made with the earlier hand-set margins (30, 20 and
-10 ps) are kept at the end.
+setup at placement, clock tree and global route, and 0, 6 and 5 ps of
+hold since the hold model takes in the clock leaves (first section
+below). The records made with the earlier derivation (0, 5 and 4 ps of
+hold) and with the hand-set margins (30, 20 and 10 ps) follow it.
+
+Hold margins from the library's clock leaves
+============================================
+
+Derivation
+----------
+
+The records below put the hold shortfall down to the model's clock
+stages, each a clock buffer driving four copies of itself and as much
+wire again, while a real leaf buffer drives tens of registers. The
+technology set-up now prices the leaf that the library's clock step
+builds, from the kit and the library alone, and reads nothing of psel.
+
+- The tree builder fills a sink cluster up to 64 pins when the clock
+  step gives no cluster size, and ``flow/common/cts.tcl`` gives none, so
+  the model leaf drives 64 registers. A block's slew target can only
+  make clusters smaller or leaf buffers stronger, and both shorten the
+  leaf's delay. The skew target does not enter, because every step after
+  the tree times the skew that was built.
+- The registers are the reference flavour's smallest scan flop
+  (``SDFHx1`` in RVT, since the flow swaps every flop for its scan twin),
+  25 sites by one row from the LEF, packed in a square.
+- The leaf net runs a spine across the rows for each column of flops
+  and a trunk along the rows through the buffer in the middle, so it is
+  64 row heights plus one side of the square long.
+- The wire is priced on the platform's lowest two clock layers (M4 and
+  M5), as ``rc.tcl`` prices clock wires before a block's clock layer
+  replaces them, with the R and C of the Layer RC section.
+- The leaf buffer is the middle clock buffer (``BUFx8`` in RVT), with the
+  input slew of a buffer driving four of itself and as much wire again.
+
+``make tech THREADS=4`` wrote these figures to
+``build/tech/asap7/log.txt``:
+
+============================================= ===============
+Figure                                        Value
+============================================= ===============
+square of 64 flops of 1.350 x 0.270 um        4.83 um a side
+leaf wire, 64 x 0.270 + 4.83 um               22.1 um
+wire R at 18.5 ohm/um                         409 ohm
+wire C at 0.168 fF/um                         3.71 fF
+clock pins at FF, 64 x 0.520 fF               33.25 fF
+``BUFx8`` delay added by the wire at FF       1.21 ps
+Elmore RC delay to the far register           0.53 ps
+leaf slew at SS                               68.3 ps
+============================================= ===============
+
+The leaf thus adds 1.74 ps of wire delay at FF, less than the 2.71 ps
+that the model's clock stage gets from its wire, because its 3.71 fF of
+wire is about the 3.75 fF that the model gives a clock stage. A packed
+leaf carries no more wire than the model did, so the explanation in the
+records below does not hold. What the leaf adds is its RC delay. Neither
+the tree step's Steiner estimate nor the global route knows where each
+register lands on the routed leaf net, so a register's share of that
+delay can be wrong by all of it, on the launch side and on the capture
+side.
+
+Of the four clock stages below the common point, one on each side is now
+a leaf. With *e* = 5% and *d* = 15% as before, the hold margins are:
+
+* global route: *e* · (2 · 2.71 + 2 · 1.74 + 4 · 13.80) + 2 · 0.53 =
+  4.26 ps, written as 5 ps
+* clock tree: 4.26 + *d* · (2 · 2.71 + 2 · 1.74) = 5.59 ps, written as
+  6 ps
+
+Flops spread over four times the packed area (each 50 sites by two rows)
+would give 44.2 um of leaf wire, 2.51 ps of buffer delay and 1.16 ps of
+RC delay, and margins of 5.72 and 7.64 ps (6 and 8 ps written). That run
+used a scratch copy of the set-up and is not kept.
+
+Prediction
+----------
+
+This was written before the comparison was run. Against run 09's gaps
+the clock tree's 6 ps covers 4.0 ps, but the global route's 5 ps falls
+1.3 ps short of 6.3 ps. Against the rc build's gaps (8.7 and 9.7 ps) both
+fall short, by 2.7 and 4.7 ps. The leaf does not explain the gaps, so the
+library's margins will not cover them, and ``scripts/margin_record.py``,
+which now judges the library's hold margin as well as the block's, will
+fail run 09 on the global route's library line.
+
+Comparison
+----------
+
+``make tech THREADS=4`` rewrote ``build/tech/asap7/margins.tcl`` in a copy
+of run 09's build, and left ``tech.tcl``, ``cells.tcl`` and ``rc.tcl``
+as they were. ``make margin-record`` then ran the script on run 09's
+signing report (``build/signoff/psel/report.json``, +212.2 ps of setup and
++13.7 ps of hold) and stage reports, with the new margins file. It now
+prints a line for the block's hold margin and one for the library's:
+
+.. code-block:: text
+
+   stage         check margin    ps  stage WNS  signing WNS   gap ps  verdict
+   placement     setup library   98      209.9        212.2     -2.3  PASS
+   placement     hold  library    0          -            -        -  not judged, the stage does not time hold
+   clock tree    setup library   59      204.4        212.2     -7.8  PASS
+   clock tree    hold  block     20       17.7         13.7      4.0  PASS
+   clock tree    hold  library    6       17.7         13.7      4.0  PASS
+   global route  setup library   15      195.2        212.2    -17.0  PASS
+   global route  hold  block     20       20.0         13.7      6.3  PASS
+   global route  hold  library    5       20.0         13.7      6.3  FAIL optimistic by 1.3 ps beyond its margin
+   FAIL
+
+The result is as predicted. The script exits 1, so ``make margin-record``
+fails on run 09 until the library's hold model covers the global route's
+gap. Against the rc build the library's margins would fall 2.7 and 4.7 ps
+short. That comparison is by hand from the gaps recorded below, because
+this build holds only run 09's reports.
+
+============ ========== =========== =========== ============= ============
+stage        hold gap,  hold gap,   earlier     leaf model    block's
+             run 09     rc build    model (ps)  (ps)          margin (ps)
+============ ========== =========== =========== ============= ============
+clock tree   4.0        8.7         5           6             20
+global route 6.3        9.7         4           5             20
+============ ========== =========== =========== ============= ============
+
+Decision
+--------
+
+``block(hold_margin)`` stays at 20 ps in ``flow/psel/clock.tcl``, and its
+comment now gives the reason: the library's margins do not cover the
+gaps, and a block timed inside its top loses another 4 to 6 ps. Taking
+it out would change the layout, since every hold repair before routing
+would aim at 6 or 5 ps instead of 20. Nothing was rebuilt for this
+record.
+
+Negative test
+-------------
+
+``make margin-record-bad`` now also requires a failing library line on
+hold. On the bad signing report (-0.2 ns of setup, -0.05 ns of hold) every
+setup line failed, placement with ``FAIL optimistic by 311.9 ps beyond its
+margin``, and both hold lines of both stages failed, the library's at
+global route with ``FAIL optimistic by 65.0 ps beyond its margin``. The
+target printed ``failed on placement and on the library's hold margin, as
+it must``. With the global route's library margin raised to 25 ps in a
+scratch copy of ``margins.tcl``, the block line failed with ``FAIL the
+stage was built with 20 ps, below the library's 25 ps``. A clock tree
+report cut down to a setup margin and slack failed with ``FAIL no hold
+figures``.
+
+What is not checked
+-------------------
+
+- The leaf model was not compared with the leaves that the tree builder
+  made on psel. Its premises (64 registers to a leaf, flops packed, one
+  spine per column) come from the tool's help and the kit, not from a
+  layout.
+- What takes the 6.3 ps at global route, and the rc build's 8.7 and
+  9.7 ps, has not been traced. The rc build's worst hold paths ran from
+  ports whose budget counts from the tree's mean arrival, which points at
+  the branches above the leaves.
+- The signing report in this build reads verdict FAIL on the sign-off
+  command's port-buffer item for ``hist_valid``, which the release record
+  of run 09 does not show. Its slack figures are run 09's (+212.2 and
+  +13.7 ps), and the script takes only those.
+- ``flow/psel_handoff/clock.tcl`` keeps its own 20 ps without a comment.
 
 Margins derived from the kit
 ============================
+
+This record and its release run were made with the earlier hold model
+(0, 5 and 4 ps). The script then judged the block's hold margin alone.
 
 What was run
 ------------

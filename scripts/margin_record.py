@@ -108,37 +108,45 @@ def main():
     print(f"signing run  {arguments.report} ({report.get('verdict', 'no verdict')})")
     if routed:
         print(f"routed DEF   {arguments.routed_def} sha256 {routed[:16]}")
-    print(f"{'stage':13} {'check':5} {'margin ps':>9} {'kit ps':>6} {'stage WNS':>10} {'signing WNS':>12} {'gap ps':>8}  verdict")
+    print(f"{'stage':13} {'check':5} {'margin':7} {'ps':>4} {'stage WNS':>10} {'signing WNS':>12} {'gap ps':>8}  verdict")
     failed = False
+
+    def line(name, check, whose, value, wns, gap, verdict):
+        nonlocal failed
+        failed |= verdict.startswith("FAIL")
+        value_text = "-" if value is None else f"{value:g}"
+        figures = f"{'-':>10} {'-':>12} {'-':>8}" if wns is None else f"{wns:10.1f} {signing[check]:12.1f} {gap:8.1f}"
+        print(f"{name:13} {check:5} {whose:7} {value_text:>4} {figures}  {verdict}")
+
+    # A margin covers the gap or the stage was optimistic by the rest
+    def covers(margin, gap):
+        return "PASS" if margin >= gap else f"FAIL optimistic by {gap - margin:.1f} ps beyond its margin"
+
     for key, name, _ in STAGES:
         for check in ("setup", "hold"):
-            kit = margins.get((key, check))
+            library = margins.get((key, check))
             if check not in stages[key]:
                 # placement repairs setup alone, every later stage must show hold
                 verdict = "not judged, the stage does not time hold" if key == "place" else "FAIL no hold figures"
-                failed |= verdict.startswith("FAIL")
-                print(f"{name:13} {check:5} {'-':>9} {'-' if kit is None else f'{kit:g}':>6} {'-':>10} {'-':>12} {'-':>8}  {verdict}")
+                line(name, check, "library", library, None, None, verdict)
                 continue
             wns, built = stages[key][check]
             # A positive gap is optimism on setup and slack lost by routing on hold
             gap = wns - signing[check]
-            if kit is None:
-                verdict = f"FAIL no {check} margin for {key} in {arguments.margins}"
-            elif check == "setup" and built != kit:
-                verdict = f"FAIL the stage was built with a {built:g} ps margin"
-            elif check == "hold" and built < kit:
-                verdict = f"FAIL the stage was built with {built:g} ps, below the kit's {kit:g} ps"
-            elif built >= gap:
-                verdict = "PASS"
+            if library is None:
+                line(name, check, "library", None, wns, gap, f"FAIL no {check} margin for {key} in {arguments.margins}")
+            elif check == "setup":
+                verdict = covers(built, gap) if built == library else f"FAIL the stage was built with a {built:g} ps margin"
+                line(name, check, "library", library, wns, gap, verdict)
             else:
-                verdict = f"FAIL optimistic by {gap - built:.1f} ps beyond its margin"
-            if verdict == "PASS" and check == "hold" and kit < gap:
-                verdict = f"PASS (the kit's {kit:g} ps alone would not cover it)"
-            failed |= not verdict.startswith("PASS")
-            print(f"{name:13} {check:5} {built:9g} {'-' if kit is None else f'{kit:g}':>6} {wns:10.1f} {signing[check]:12.1f} "
-                  f"{gap:8.1f}  {verdict}")
-    print("gap = stage WNS - signing WNS; a stage passes when the margin it was built with covers the gap.")
-    print("Setup is built with the kit's margin, hold with the block's, which must not be below the kit's.")
+                # Hold is repaired with the block's margin, and the library's must cover the gap on its own
+                verdict = covers(built, gap) if built >= library else \
+                    f"FAIL the stage was built with {built:g} ps, below the library's {library:g} ps"
+                line(name, check, "block", built, wns, gap, verdict)
+                line(name, check, "library", library, wns, gap, covers(library, gap))
+    print("gap = stage WNS - signing WNS; a margin passes when it covers the gap.")
+    print("Setup is built with the library's margin. Hold is built with the block's, which must not be below the library's,")
+    print("and the block's and the library's must each cover the gap.")
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 

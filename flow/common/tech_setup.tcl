@@ -380,13 +380,18 @@ puts $file [join $rc_lines \n]
 close $file
 
 # Stage margins: what each stage's estimate leaves out, on a model path of the kit's reference
-# gate and clock buffer, each driving four copies of itself and as much wire again. The formula
-# and its reasons are in flow/README.rst.
+# gate and clock buffer, each driving four copies of itself and as much wire again, and on the
+# clock leaves that the tree builder makes. The formula and its reasons are in flow/README.rst.
 set model(margin_stages) 10
 set model(hold_stages) 4
 set model(clock_stages) 4
+set model(leaf_stages) 2
 set model(rc_error) 0.05
 set model(detour) 0.15
+
+# The tree builder fills a sink cluster up to 64 pins when the clock step gives no cluster size,
+# and the library's clock step gives none. A slew target can only make the clusters smaller.
+set model(leaf_fanout) 64
 
 # A cell's group in the Liberty, the library's time unit in ps, and the library
 proc liberty_text {files cell} {
@@ -406,6 +411,23 @@ proc liberty_text {files cell} {
 
 proc liberty_numbers {text} { regexp -all -inline {[-+0-9.eE]+} $text }
 
+# The library's load unit in fF
+proc liberty_load_unit {library} {
+    if {![regexp {capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(ff|pf)\s*\)} $library -> value unit]} {
+        error "tech: no capacitive load unit in a Liberty of the kit"
+    }
+    expr {$value * ($unit eq "pf" ? 1000.0 : 1.0)}
+}
+
+# Capacitance of a cell's input pin in fF
+proc liberty_pin_cap {files cell pin} {
+    lassign [liberty_text $files $cell] text time_ps library
+    if {![regexp "pin \\($pin\\)\\s*\\{\[^\\}\]*?\\scapacitance : (\[\\d.\]+);" $text -> capacitance]} {
+        error "tech: no capacitance for $cell/$pin"
+    }
+    expr {$capacitance * [liberty_load_unit $library]}
+}
+
 # Input capacitance and the tables of a buffer's or inverter's single arc
 proc liberty_cell {files cell} {
     lassign [liberty_text $files $cell] text arc(time_ps) library
@@ -413,6 +435,7 @@ proc liberty_cell {files cell} {
         error "tech: no input capacitance for $cell"
     }
     set arc(input_cap) $input_cap
+    set arc(load_fF) [liberty_load_unit $library]
     foreach table {cell_rise cell_fall rise_transition fall_transition} {
         set pattern [string map [list TABLE $table] {TABLE \(\S+\) \{\s*index_1 \(([^)]*)\);\s*index_2 \(([^)]*)\);\s*values \(([^)]*)\)}]
         if {![regexp $pattern $text -> index_1 index_2 values]} {
@@ -453,13 +476,24 @@ proc table_value {table slew load} {
     expr {(1 - $fs) * ((1 - $fl) * $v00 + $fl * $v01) + $fs * ((1 - $fl) * $v10 + $fl * $v11)}
 }
 
-# Delay of a cell driving a load, with its input slew that of the same cell at the same load
-proc stage_delay {cell_arc load} {
+# Output slew of a cell, the worse of rise and fall, in the library's time unit
+proc output_slew {cell_arc slew load} {
     array set arc $cell_arc
-    set slew [lindex $arc(rise_transition) 0 0]
-    for {set i 0} {$i < 5} {incr i} {
-        set slew [expr {max([table_value $arc(rise_transition) $slew $load], [table_value $arc(fall_transition) $slew $load])}]
-    }
+    expr {max([table_value $arc(rise_transition) $slew $load], [table_value $arc(fall_transition) $slew $load])}
+}
+
+# Slew of a cell driving a load with its own output slew at its input
+proc own_slew {cell_arc load} {
+    set slew [lindex [dict get $cell_arc rise_transition] 0 0]
+    for {set i 0} {$i < 5} {incr i} { set slew [output_slew $cell_arc $slew $load] }
+    return $slew
+}
+
+# Delay of a cell driving a load in ps. Its input slew is that of the same cell driving the slew
+# load, by default the same load.
+proc stage_delay {cell_arc load {slew_load ""}} {
+    array set arc $cell_arc
+    set slew [own_slew $cell_arc [expr {$slew_load eq "" ? $load : $slew_load}]]
     expr {max([table_value $arc(cell_rise) $slew $load], [table_value $arc(cell_fall) $slew $load]) * $arc(time_ps)}
 }
 
@@ -471,9 +505,11 @@ set figures(gate) [get_name [lindex [get_lib_cells $kit(reference_gate)_*_$kit(s
 foreach {corner role} {slow slow fast fast} {
     set corner_name ""
     foreach candidate $kit(corners) { if {$kit(role,$candidate) eq $role} { set corner_name $candidate } }
+    set corner_names($corner) $corner_name
     set files [kit_libs $flavour $corner_name]
     foreach kind {gate clock_buffer} {
         set arc [liberty_cell $files $figures($kind)]
+        set arcs($kind,$corner) $arc
         set pins [expr {4 * [dict get $arc input_cap]}]
         set delay [stage_delay $arc $pins]
         set wire [expr {[stage_delay $arc [expr {2 * $pins}]] - $delay}]
@@ -484,14 +520,90 @@ foreach {corner role} {slow slow fast fast} {
     }
 }
 
+# Clock leaf: the middle clock buffer drives a full cluster of the reference flavour's smallest
+# scan flop, packed in a square of rows and sites. The net runs a spine across the flops of each
+# column in the finer pitch, and a trunk along the other way through the buffer at the middle.
+set dbu [$tech getDbUnitsPerMicron]
+set leaf(flop) ""
+dict for {flop scan} $twins {
+    if {![string match *_$kit(suffix,$flavour) $scan]} continue
+    set master [$db findMaster $scan]
+    if {$master eq "NULL"} { error "tech: no LEF macro for $scan" }
+    set width [expr {[$master getWidth] / double($dbu)}]
+    if {$leaf(flop) eq "" || $width < $leaf(width)} {
+        set leaf(flop) $scan
+        set leaf(width) $width
+        set leaf(height) [expr {[$master getHeight] / double($dbu)}]
+    }
+}
+if {$leaf(flop) eq ""} { error "tech: no scan flop in $flavour for the clock leaf" }
+set leaf(sites) [expr {round($leaf(width) * $dbu / [$site getWidth])}]
+set leaf(rows) [expr {round($leaf(height) * $dbu / [$site getHeight])}]
+set sinks $model(leaf_fanout)
+set leaf(side) [expr {sqrt($sinks * $leaf(width) * $leaf(height))}]
+set leaf(length) [expr {$sinks * min($leaf(width), $leaf(height)) + $leaf(side)}]
+
+# Leaf wire on the platform's lowest two clock layers, the library's clock wire in rc.tcl before a
+# block's clock layer replaces it
+set config [open $kit(platform_config)]
+set config_text [read $config]
+close $config
+if {![regexp {export\s+MIN_CLK_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> lowest_clock]} {
+    error "tech: no MIN_CLK_ROUTING_LAYER in $kit(platform_config)"
+}
+set lowest_layer [$tech findLayer $lowest_clock]
+if {$lowest_layer eq "NULL"} { error "tech: MIN_CLK_ROUTING_LAYER $lowest_clock is no layer" }
+set clock_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] - [$lowest_layer getRoutingLevel] in {0 1}} {
+        lappend clock_layers [$layer getName]
+    }
+}
+if {[llength $clock_layers] != 2} { error "tech: no routing layer above $lowest_clock" }
+foreach name $clock_layers {
+    if {![info exists layer_r($name)] || ![info exists layer_c($name)]} { error "tech: clock layer $name has no RC" }
+}
+lassign $clock_layers clock_lower clock_upper
+set leaf(ohm_per_um) [expr {($layer_r($clock_lower) + $layer_r($clock_upper)) / 2 * [sta::unit_scale resistance]}]
+set leaf(fF_per_um) [expr {($layer_c($clock_lower) + $layer_c($clock_upper)) / 2 * [sta::unit_scale capacitance] * 1e15}]
+set leaf(wire_ohm) [expr {$leaf(ohm_per_um) * $leaf(length)}]
+set leaf(wire_fF) [expr {$leaf(fF_per_um) * $leaf(length)}]
+
+# Leaf delays at the fast corner, and its slew at the slow one. The buffer's input slew is that of
+# a clock buffer driving four of itself and as much wire again. The RC delay is Elmore's to the far
+# sink, along half the trunk and half a spine, with the load spread evenly over both.
+foreach corner {slow fast} {
+    set arc $arcs(clock_buffer,$corner)
+    set unit [dict get $arc load_fF]
+    set clock_pin [liberty_pin_cap [kit_libs $flavour $corner_names($corner)] $leaf(flop) $kit(pin,clock)]
+    set pins [expr {$sinks * $clock_pin}]
+    set load [expr {($pins + $leaf(wire_fF)) / $unit}]
+    set branch [expr {8 * [dict get $arc input_cap]}]
+    set leaf(pins,$corner) $pins
+    set leaf(buffer_wire,$corner) [expr {[stage_delay $arc $load $branch] - [stage_delay $arc [expr {$pins / $unit}] $branch]}]
+    set leaf(slew,$corner) [expr {[output_slew $arc [own_slew $arc $branch] $load] * [dict get $arc time_ps]}]
+}
+set leaf_load [expr {$leaf(pins,fast) + $leaf(wire_fF)}]
+set spines [expr {$leaf(side) / max($leaf(width), $leaf(height))}]
+set leaf(rc) [expr {$leaf(ohm_per_um) * $leaf(side) * $leaf_load * (1 + 1 / $spines) / 8 * 1e-3}]
+set leaf(wire) [expr {$leaf(buffer_wire,fast) + $leaf(rc)}]
+puts [format "tech: clock leaf of %d %s (%d sites by %d row) on %s and %s: %.2f um square, %.1f um of wire, %.0f ohm, %.2f fF" \
+    $sinks $leaf(flop) $leaf(sites) $leaf(rows) $clock_lower $clock_upper $leaf(side) $leaf(length) $leaf(wire_ohm) $leaf(wire_fF)]
+puts [format "tech: %s at %s driving the leaf's %.2f fF of clock pins: %.2f ps more with its wire, %.2f ps RC to the far sink, slew %.1f ps at %s" \
+    $figures(clock_buffer) $corner_names(fast) $leaf(pins,fast) $leaf(buffer_wire,fast) $leaf(rc) $leaf(slew,slow) $corner_names(slow)]
+
 # Setup and hold margins
 set path_wire [expr {$model(margin_stages) * $figures(gate,wire,slow)}]
 set margin(grt,setup) [expr {$model(rc_error) * $path_wire}]
 set margin(cts,setup) [expr {$margin(grt,setup) + $model(detour) * $path_wire}]
 set margin(place,setup) [expr {$margin(cts,setup) + $figures(clock_buffer,slow)}]
-set clock_wire [expr {$model(clock_stages) * $figures(clock_buffer,wire,fast)}]
+
+# Hold: of the clock stages below the common point, one on each side is a leaf. Neither estimate
+# knows where each register lands on the routed leaf net, so the whole RC delay of a leaf counts.
+set branch_stages [expr {$model(clock_stages) - $model(leaf_stages)}]
+set clock_wire [expr {$branch_stages * $figures(clock_buffer,wire,fast) + $model(leaf_stages) * $leaf(wire)}]
 set hold_wire [expr {$model(hold_stages) * $figures(gate,wire,fast)}]
-set margin(grt,hold) [expr {$model(rc_error) * ($clock_wire + $hold_wire)}]
+set margin(grt,hold) [expr {$model(rc_error) * ($clock_wire + $hold_wire) + $model(leaf_stages) * $leaf(rc)}]
 set margin(cts,hold) [expr {$margin(grt,hold) + $model(detour) * $clock_wire}]
 set margin(place,hold) 0
 

@@ -7,6 +7,7 @@ set block(clock_max_slew) 45
 set block(clock_flavour) LVT
 
 # Hold is repaired at SS and FF with the constraints' 8 ps uncertainty and this margin on top.
-# Detailed routing takes about 8 ps of hold slack at FF from the global route's estimate, and a
-# block timed inside its top loses another 4 to 6 ps, so the kit's 10 ps is raised to 20.
+# The library's hold margins (6 ps at the clock tree, 5 ps at global route) fall short of what
+# routing took at FF (6.3 ps after global route in run 09, 8.7 and 9.7 ps on the rc build), and a
+# block timed inside its top loses another 4 to 6 ps, so psel keeps 20 ps, which covers both.
 set block(hold_margin) 20

@@ -3,7 +3,7 @@
 
 HANDOFF_TOP := psel_handoff
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CORNERS := SS FF
+HANDOFF_CORNERS := SS TT FF
 HANDOFF_TOLERANCE := 25
 # A group's miss under a row handoff_GROUP of the pending list is reported as open
 HANDOFF_PENDING ?= signoff/pending
@@ -79,11 +79,14 @@ HANDOFF_COMPARE = python3 handoff/compare.py --tolerance $(HANDOFF_TOLERANCE) --
 handoff-check: handoff-abstract handoff-timing
 	@$(HANDOFF_COMPARE) --out $(HANDOFF_DIR)/compare.txt
 
+# The other corners' models go into each bad set unchanged
+HANDOFF_GOOD_LIBS = $(foreach corner,$(filter-out SS,$(HANDOFF_CORNERS)),views/psel_$(corner).lib)
+
 # An SS model with one setup arc taken out must fail, for a data port and for a reset
 handoff-check-bad: handoff-layout
 	@mkdir -p $(HANDOFF_DIR)/bad
 	@python3 handoff/bad_views.py lib views/psel_SS.lib $(HANDOFF_DIR)/bad/psel_SS.lib
-	@cp views/psel_FF.lib $(HANDOFF_DIR)/bad/psel_FF.lib
+	@cp $(HANDOFF_GOOD_LIBS) $(HANDOFF_DIR)/bad/
 	$(call handoff_timing,$(HANDOFF_DIR)/bad,$(HANDOFF_DIR)/bad)
 	@if $(HANDOFF_COMPARE:$(HANDOFF_DIR)/%=$(HANDOFF_DIR)/bad/%) --out $(HANDOFF_DIR)/bad/compare.txt \
 	    > $(HANDOFF_DIR)/bad/compare.log 2>&1; then echo "handoff-check-bad: the check passed a model without an arc"; exit 1; fi
@@ -94,7 +97,7 @@ handoff-check-bad: handoff-layout
 	@python3 -c 'import sys; sys.path.insert(0, "handoff"); from bad_views import drop_arc; \
 	    open(sys.argv[2], "w").write(drop_arc(open(sys.argv[1]).read(), "rst_n", "setup_rising"))' \
 	    views/psel_SS.lib $(HANDOFF_DIR)/bad_reset/psel_SS.lib
-	@cp views/psel_FF.lib $(HANDOFF_DIR)/bad_reset/psel_FF.lib
+	@cp $(HANDOFF_GOOD_LIBS) $(HANDOFF_DIR)/bad_reset/
 	$(call handoff_timing,$(HANDOFF_DIR)/bad_reset,$(HANDOFF_DIR)/bad_reset)
 	@if $(HANDOFF_COMPARE:$(HANDOFF_DIR)/%=$(HANDOFF_DIR)/bad_reset/%) --out $(HANDOFF_DIR)/bad_reset/compare.txt \
 	    > $(HANDOFF_DIR)/bad_reset/compare.log 2>&1; then echo "handoff-check-bad: the check passed a model without a reset arc"; exit 1; fi

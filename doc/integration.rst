@@ -230,21 +230,34 @@ The check then does three things.
    signal pin of the block.
 2. ``handoff/time_block.tcl`` times the routed block with its own SDC and its
    extracted SPEF, and ``handoff/time_top.tcl`` times the routed level with
-   the model, each at SS and at FF in a session of its own.
+   the model, each at SS, TT and FF in a session of its own.
 3. ``handoff/compare.py`` compares the worst setup and hold slack of each port
    group, of each pin and of each reset synchronizer, and fails when a figure
    differs by more than the tolerance or is missing on one side.
+
+Each session loads the kit's Liberty of its own corner and nothing else,
+because a timing model written or read with several corners loaded takes
+the slow delays at the fast corner. The level's parasitics are extracted in
+each session with the same rules at every corner, as the block's SPEF is, so
+its three extractions are identical.
 
 The model knows nothing of the block's port budgets, so the level's own
 register-to-register slack says little about them. We therefore turn each
 budget into the path it stands for. For an input, the model's requirement
 at the pin, counted from the block's clock pin, is set against the arrival
 that the budget allows at the port (the input delay from the mean clock
-arrival, plus the driving cell). For an output, the block's requirement at
-its port is set against the model's arrival at the pin. The block's times
-count from behind the driving cell of its clock port (17.7 ps late and
-15.3 ps early at SS, 6.8 and 6.0 ps at FF), which the model's clock pin lacks,
-so that delay is added to the model's side.
+arrival, plus the BUFx4 that drives the port). ``report_arrival`` gives a
+port's arrival without that driving cell, so ``handoff/time_block.tcl``
+reads the arrival off the first point of the paths from the port. For an
+output, the block's requirement at its port is set against the model's
+arrival at the pin. The block's times count from behind the driving cell of
+its clock port (on ``clk`` 5.4 ps late and 3.7 ps early at SS, 3.5 and
+2.5 ps at TT, 2.7 and 2.0 ps at FF), which the model's clock pin lacks, so
+that delay is added to the model's side. The level's input registers share
+the root of the clock tree with the block's clock pin, and the level would
+credit that common path to each requirement at an input pin (3.1 ps at SS).
+The block's budgets launch from an ideal clock and get no such credit, so
+``handoff/time_top.tcl`` turns the credit off (``sta_crpr_enabled``).
 
 The resets are compared by synchronizer. The level applies the block's reset
 bounds as they stand, so it reads each reset loose by the synchronizer's
@@ -269,73 +282,102 @@ time the model at its own slews, which is what the model is for.
 The tolerance is 25 ps either way, on every group, on every pin and on every
 reset synchronizer, about 5% of the 500 ps of clock latency and port path at
 SS. The setup and hold arcs carry the block's derates (section Hand-off
-views), and the slews are now the block's, so what remains is the model's
-table interpolation and the clock pins' slew (48 ps on ``clk`` behind the
-block's BUFx4, 26 ps at the level).
+views), and the slews are the block's, so what remains on the inputs is the
+model's own error (subsection Scan inputs) and on the outputs also the
+level's load. The clock pins see about the same slew on both sides (19.2 ps
+late on ``clk`` at the level at SS, 19.6 ps behind the block's BUFx4).
 
 Results
 -------
 
-These figures come from ``make handoff-check`` at four threads, on the views
-of the release layout (run 08, whose flow is the same as the build that
-made these figures). The check took 58 s once the level's layout was made.
-Slack is in ps. "Model" is the model's slack against the block's budget, as
-described above, and the difference is model minus block. Neither side times
-hold on the resets, since both carry the block's false path.
+These figures come from ``make handoff-check`` at four threads on the
+release build (run 09): its routed block and its SPEF, the committed views,
+and the level laid out again from the committed netlist and views. Timing
+and comparison took 25 to 35 s once the level's layout was made, and the
+layout about 60 s. Slack is in ps. "Model" is the model's slack against the block's
+budget, as described above, and the difference is model minus block.
+Neither side times hold on the resets, since both carry the block's false
+path.
 
 ====== ============= ===== ======== ======== ====== ========================
 corner group         check block    model    diff   worst pin
 ====== ============= ===== ======== ======== ====== ========================
-SS     page in       setup 249.9    255.4    +5.5   +7.4 page_data[64]
-SS     page in       hold  75.5     76.3     +0.8   +1.1 page_data[0]
-SS     page out      setup 428.2    426.4    -1.8   -1.8 page_ready
-SS     page out      hold  149.0    149.5    +0.5   +0.5 page_ready
-SS     tok in        setup 271.5    273.9    +2.4   +2.4 tok_ready
-SS     tok in        hold  81.7     82.5     +0.8   +0.8 tok_ready
-SS     tok out       setup 361.4    359.3    -2.2   -3.7 tok_data[3]
-SS     tok out       hold  96.5     97.1     +0.6   +2.3 tok_data[4]
-SS     hist in       setup 217.9    218.7    +0.8   +0.8 hist_ready
-SS     hist in       hold  78.6     79.5     +0.9   +0.9 hist_ready
-SS     hist out      setup 287.2    285.3    -1.9   -3.9 hist_data[36]
-SS     hist out      hold  104.8    105.4    +0.6   +1.4 hist_valid
-SS     ring_in in    setup 2478.4   2487.3   +8.9   +15.6 ring_in_data[23]
-SS     ring_in in    hold  35.4     39.0     +3.6   -7.4 ring_in_data[23]
-SS     ring_out out  setup 2318.4   2318.5   +0.1   +1.1 ring_out_data[21]
-SS     ring_out out  hold  172.7    171.5    -1.2   -1.5 ring_out_data[21]
-SS     resets in     setup 1103.9   1103.7   -0.2   -2.9 ring_rst_n
-SS     scan in       setup 623.8    643.3    +19.5  +21.9 scan_in[2]
-SS     scan in       hold  44.6     33.3     -11.3  -11.3 scan_in[1]
-SS     scan out      setup 656.1    655.0    -1.2   -2.0 scan_out[3]
-SS     scan out      hold  106.1    106.6    +0.4   -1.5 scan_out[7]
-FF     page in       setup 471.5    475.0    +3.5   +4.4 page_data[64]
-FF     page in       hold  27.6     28.3     +0.8   +1.0 page_data[0]
+SS     page in       setup 249.9    249.7    -0.2   -4.2 page_last
+SS     page in       hold  75.5     75.6     +0.1   +0.4 page_data[37]
+SS     page out      setup 428.2    426.3    -1.9   -1.9 page_ready
+SS     page out      hold  149.0    149.7    +0.7   +0.7 page_ready
+SS     tok in        setup 271.5    268.1    -3.5   -3.5 tok_ready
+SS     tok in        hold  81.7     81.7     -0.0   -0.0 tok_ready
+SS     tok out       setup 361.4    359.1    -2.3   -3.9 tok_data[4]
+SS     tok out       hold  96.5     97.3     +0.8   +2.5 tok_data[4]
+SS     hist in       setup 217.9    212.8    -5.1   -5.1 hist_ready
+SS     hist in       hold  78.6     78.7     +0.2   +0.2 hist_ready
+SS     hist out      setup 287.2    267.8    -19.4  -19.4 hist_valid
+SS     hist out      hold  104.8    105.6    +0.9   +7.0 hist_valid
+SS     ring_in in    setup 2478.4   2476.1   -2.3   -2.6 ring_in_data[23]
+SS     ring_in in    hold  35.4     37.2     +1.8   +3.1 ring_in_data[23]
+SS     ring_out out  setup 2318.4   2317.9   -0.5   -0.6 ring_out_data[7]
+SS     ring_out out  hold  172.7    172.1    -0.6   -0.9 ring_out_data[21]
+SS     resets in     setup 1103.9   1103.9   +0.0   -2.3 ring_rst_n
+SS     scan in       setup 623.8    623.0    -0.8   -2.6 scan_in[7]
+SS     scan in       hold  44.6     46.8     +2.2   +3.2 scan_in[7]
+SS     scan out      setup 656.1    654.8    -1.3   -2.2 scan_out[3]
+SS     scan out      hold  106.1    106.8    +0.7   +1.1 scan_out[4]
+TT     page in       setup 395.8    395.9    +0.1   -2.4 page_last
+TT     page in       hold  42.0     41.9     -0.1   -0.1 page_data[83]
+TT     page out      setup 518.9    517.4    -1.6   -1.6 page_ready
+TT     page out      hold  96.1     96.8     +0.8   +0.8 page_ready
+TT     tok in        setup 417.1    415.5    -1.6   -1.6 tok_ready
+TT     tok in        hold  49.2     49.2     -0.1   -0.1 tok_ready
+TT     tok out       setup 474.4    472.6    -1.8   -2.8 tok_data[4]
+TT     tok out       hold  71.5     72.3     +0.8   +2.0 tok_data[4]
+TT     hist in       setup 331.0    329.2    -1.7   -1.7 hist_ready
+TT     hist in       hold  46.1     46.0     -0.1   -0.1 hist_ready
+TT     hist out      setup 380.5    367.0    -13.4  -13.4 hist_valid
+TT     hist out      hold  63.2     64.0     +0.8   +6.7 hist_valid
+TT     ring_in in    setup 2556.1   2554.4   -1.7   -1.9 ring_in_data[4]
+TT     ring_in in    hold  26.1     27.4     +1.3   +2.4 ring_in_data[23]
+TT     ring_out out  setup 2454.4   2454.2   -0.2   -0.5 ring_out_data[7]
+TT     ring_out out  hold  117.2    117.0    -0.2   -0.5 ring_out_data[21]
+TT     resets in     setup 1151.7   1151.9   +0.2   -1.8 ring_rst_n
+TT     scan in       setup 715.6    715.3    -0.3   -1.8 scan_in[2]
+TT     scan in       hold  28.6     30.2     +1.6   +2.4 scan_in[7]
+TT     scan out      setup 728.2    726.9    -1.4   -1.7 scan_out[6]
+TT     scan out      hold  69.1     69.8     +0.7   +1.1 scan_out[0]
+FF     page in       setup 471.5    471.6    +0.2   -1.0 page_last
+FF     page in       hold  27.6     27.4     -0.2   -0.2 page_data[83]
 FF     page out      setup 574.2    572.8    -1.4   -1.4 page_ready
-FF     page out      hold  61.6     62.3     +0.7   +0.7 page_ready
-FF     tok in        setup 490.5    493.5    +3.1   +3.1 tok_ready
-FF     tok in        hold  33.1     33.9     +0.8   +0.8 tok_ready
-FF     tok out       setup 543.3    542.0    -1.3   -2.3 tok_data[4]
-FF     tok out       hold  39.4     40.1     +0.7   +1.7 tok_data[3]
-FF     hist in       setup 387.8    390.7    +3.0   +3.0 hist_ready
-FF     hist in       hold  31.3     32.2     +0.9   +0.9 hist_ready
-FF     hist out      setup 437.5    436.4    -1.1   -2.3 hist_data[36]
-FF     hist out      hold  39.4     40.0     +0.6   +1.1 hist_valid
-FF     ring_in in    setup 2596.5   2600.6   +4.0   +6.4 ring_in_data[23]
-FF     ring_in in    hold  18.1     17.6     -0.5   -2.3 ring_in_data[23]
-FF     ring_out out  setup 2531.2   2530.9   -0.3   -0.6 ring_out_data[18]
-FF     ring_out out  hold  86.4     86.5     +0.1   -0.3 ring_out_data[4]
-FF     resets in     setup 1174.4   1174.6   +0.2   -1.1 ring_rst_n
-FF     scan in       setup 762.7    771.5    +8.8   +9.2 scan_in[1]
-FF     scan in       hold  19.8     16.6     -3.2   -3.2 scan_in[1]
+FF     page out      hold  61.6     62.4     +0.8   +0.8 page_ready
+FF     tok in        setup 490.5    490.1    -0.4   -0.4 tok_ready
+FF     tok in        hold  33.1     32.9     -0.2   -0.2 tok_ready
+FF     tok out       setup 543.3    541.9    -1.4   -2.3 tok_data[4]
+FF     tok out       hold  39.4     40.2     +0.8   +1.8 tok_data[3]
+FF     hist in       setup 387.8    387.3    -0.5   -0.5 hist_ready
+FF     hist in       hold  31.3     31.1     -0.2   -0.2 hist_ready
+FF     hist out      setup 437.5    427.9    -9.6   -9.6 hist_valid
+FF     hist out      hold  39.4     40.1     +0.7   +5.9 hist_valid
+FF     ring_in in    setup 2596.5   2595.6   -0.9   -1.1 ring_in_data[4]
+FF     ring_in in    hold  18.1     18.8     +0.7   +1.5 ring_in_data[23]
+FF     ring_out out  setup 2531.2   2530.7   -0.5   -0.8 ring_out_data[18]
+FF     ring_out out  hold  86.4     86.8     +0.3   +0.4 ring_out_data[17]
+FF     resets in     setup 1174.4   1174.7   +0.3   -0.8 ring_rst_n
+FF     scan in       setup 762.7    762.7    +0.1   -1.7 scan_in[7]
+FF     scan in       hold  19.8     20.9     +1.1   +1.5 scan_in[7]
 FF     scan out      setup 775.6    774.1    -1.5   -1.5 scan_out[0]
-FF     scan out      hold  39.1     39.7     +0.6   +1.0 scan_out[1]
+FF     scan out      hold  39.1     39.8     +0.7   +1.1 scan_out[1]
 ====== ============= ===== ======== ======== ====== ========================
 
-The outputs, the stream inputs and the ring ports agree within 16 ps on every
-pin, most within 4 ps. The scan inputs differ most, the model reading setup
-up to 21.9 ps looser and hold up to 11.3 ps tighter at SS. These ports carry
-shift data only and are idle in the functional mode, where ``scan_en`` holds
-their paths off the registers' data pins, and their difference was not taken
-apart.
+Every input pin agrees within 5.1 ps at SS, 2.4 ps at TT and 1.7 ps at FF,
+and every output but ``hist_valid`` within 4.1 ps. The model reads
+``hist_valid`` setup 19.4 ps tighter than the block at SS (13.4 ps at TT,
+9.6 ps at FF). In this layout of the level the pin's route to its register
+carries 11.8 fF of wire on top of the 10 fF load that the level's
+constraints add, where the block's budget has 10 fF in all. The model's
+arrival at the pin rises from 478.8 ps to 502.4 ps at SS as the level's
+added load goes from 0 to 10 fF. In run 09's own layout of the level the
+same pin differed by 1.9 ps. The level does not match the block's load on
+the outputs as it matches the slews on the inputs, so an output's figure
+moves with the level's routing.
 
 The resets are compared by synchronizer. Slack and delays are in ps, and
 "in block" and "in model" are the delays from the pin to the synchronizer
@@ -344,14 +386,18 @@ with its setup.
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 corner reset      clock    block  model  diff  in block in model latency
 ====== ========== ======== ====== ====== ===== ======== ======== =======
-SS     ring_rst_n clk      4834.9 4834.0 -1.0  150.9    151.8    174.3
-SS     ring_rst_n ring_clk 4830.6 4827.7 -2.9  155.2    158.1    103.8
-SS     rst_n      clk      1103.9 1103.7 -0.2  144.5    144.7    173.1
-SS     rst_n      ring_clk 1143.0 1140.8 -2.2  105.4    107.6    104.4
-FF     ring_rst_n clk      4922.9 4922.8 -0.0  71.6     71.6     108.6
-FF     ring_rst_n ring_clk 4921.1 4920.1 -1.1  73.3     74.4     68.1
-FF     rst_n      clk      1174.4 1174.6 +0.2  74.8     74.7     107.0
-FF     rst_n      ring_clk 1195.7 1194.8 -0.9  53.5     54.4     67.9
+SS     ring_rst_n clk      4834.9 4834.2 -0.7  150.9    151.6    174.3
+SS     ring_rst_n ring_clk 4830.6 4828.3 -2.3  155.2    157.5    103.8
+SS     rst_n      clk      1103.9 1103.9 +0.0  144.5    144.5    173.1
+SS     rst_n      ring_clk 1143.0 1141.4 -1.6  105.4    107.0    104.4
+TT     ring_rst_n clk      4892.4 4891.9 -0.4  99.3     99.8     132.3
+TT     ring_rst_n ring_clk 4889.9 4888.1 -1.8  101.8    103.6    80.9
+TT     rst_n      clk      1151.7 1151.9 +0.2  97.3     97.1     130.9
+TT     rst_n      ring_clk 1178.1 1176.9 -1.1  70.9     72.0     81.0
+FF     ring_rst_n clk      4922.9 4922.9 +0.1  71.6     71.5     108.6
+FF     ring_rst_n ring_clk 4921.1 4920.3 -0.8  73.3     74.2     68.1
+FF     rst_n      clk      1174.4 1174.7 +0.3  74.8     74.6     107.0
+FF     rst_n      ring_clk 1195.7 1195.1 -0.6  53.5     54.2     67.9
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 
 With the slews assigned, the resets agree within 3 ps. Before the slews
@@ -366,19 +412,80 @@ Every data port is timed against one clock in the model, and the crossings
 between ``clk`` and ``ring_clk`` lie inside the block. The model writer drops
 the crossings' bounds, whose ``-to`` it cannot keep, but no port path
 depends on them. ``scan_en`` has no arc, because the functional mode holds it
-at 0. The level's own timing after routing was +695.3 ps setup and +41.1 ps
-hold at SS, and +953.3 and +18.6 ps at FF, with no router violation.
+at 0. The level's own timing after routing was +693.1 ps setup and +43.3 ps
+hold at SS, and +949.8 and +17.0 ps at FF, with no router violation.
+
+Scan inputs
+-----------
+
+Before the driving cell was counted into the budget and the common clock
+credit was turned off, run 09's check read the ``scan_in`` setup up to
+21.9 ps looser than the block at SS, the widest difference of that run, and
+the hold up to 11.3 ps tighter. We took ``scan_in[2]`` at SS apart on the
+run 09 layout of the block, with the level laid out again as above, where
+the difference was 22.2 ps. The path runs from the port over a 13.5 fF
+port net to a BUFx4 and on to the scan input of
+``u_ingress/even_beat_q[48]``. Both sides time it in the functional mode
+(``constraints/psel_func.sdc``, the model's copy of it, and
+``handoff/psel_handoff.sdc``) with ``scan_en`` at 0. The scan flop's setup
+arc on its scan input has an unconditioned entry that stays timed with the
+enable at 0, so both sides time the same check. The shift mode is not
+modelled. Figures are in ps, and a positive part makes the model read
+looser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the difference on ``scan_in[2]`` setup at SS
+     - ps
+   * - the BUFx4 of the budget into the 13.5 fF port net (rise, late),
+       left out of the budget's arrival (526.4 at the port, 547.8 in the
+       path)
+     - +21.4
+   * - the level's credit for the clock path common to its register and
+       the block's clock pin
+     - +3.1
+   * - the port net and register timed from a 64.1 ps ramp at the pin, as
+       the model is written, against the block behind its BUFx4 (103.0
+       against 96.6 from the port to the scan input)
+     - -6.5
+   * - the model's setup table at 17.5 ps clock and 64.1 ps data slew
+       (-48.6) against the block timed with those ramps (-44.3)
+     - +4.2
+   * - clock pin slew (17.5 on both sides), the capturing register's early
+       latency (180.8 and 180.9 from the clock pin), the scan mode
+     - 0.0
+   * - total, as the check read it
+     - +22.2
+
+The first two parts were flaws of the check, and both are gone, which
+leaves -2.3 ps on ``scan_in[2]``. Its hold moved from -10.6 to +2.9 ps,
+since the BUFx4's early delay (16.6 ps) was left out of the budget in the
+same way and the common clock credit had loosened the level's hold by
+3.1 ps. The other two parts belong to the model. Its table entries at 40
+and 80 ps of data slew are 3.3 to 3.9 ps looser than the block timed with
+those ramps, though they agree at 0 ps, and the linear interpolation
+between them adds 0.6 ps. Neither slew lies outside the table's index (0 to
+293 ps of data slew and 0 to 319 ps of clock slew). Without the assigned
+slew the level's own 102 ps at the pin would read the setup about 10 ps
+tighter. The driving cell also explains most of the offset that the other
+inputs showed before in the layout above, such as 16.5 ps of the 19.1 ps on
+``ring_in_data[23]`` at SS.
+
+Taking rise and fall together, the latest arrival against the earliest
+requirement, costs the model at most 0.4 ps against pairing each edge with
+its own, on any input pin and corner of this run.
 
 The check is seen to fail on bad inputs. ``make handoff-check-bad`` takes
-the setup arc of ``page_valid`` out of the SS model and fails with
+the setup arc of ``page_valid`` out of the SS model, with the TT and FF
+models as committed, and fails with
 ``FAIL SS setup page_valid: block 249.9, model -``. It then takes the setup
 arc of ``rst_n`` against ``clk`` out of another copy and fails with
 ``FAIL SS setup rst_n to clk: bounded at the block only``, and on the
 ``rst_n`` pin, whose worst model slack is then the ``ring_clk`` one
-(+37.0 ps). ``make handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
+(+37.6 ps). ``make handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
 east half of the block, and the abstract check reports three problems (the
 pin, the opening in M4 that the moved pin leaves, and M6).
 
-The check covers SS and FF only. The TT model is compared with its rebuild by
-the sign-off, but no level loads it, and there is no model of the
-``scan_shift`` mode.
+The check covers the functional mode at SS, TT and FF. There is no model of
+the ``scan_shift`` mode.

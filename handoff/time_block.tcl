@@ -37,12 +37,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {[is_clock_source $port]} continue
     set direction [get_property $port direction]
     if {$direction eq "input"} {
-        # Arrival at the port: the budget from the mean clock arrival, and the driving cell
+        # Arrival at the port: the budget from the mean clock arrival, and the driving cell.
+        # report_arrival leaves the driving cell's delay out, so the arrival is read off the first
+        # point of the paths from the port instead.
         set setup [worst_slack_of [find_timing_paths -from $port -path_delay max -group_path_count 8 -endpoint_path_count 1]]
         set hold [worst_slack_of [find_timing_paths -from $port -path_delay min -group_path_count 8 -endpoint_path_count 1]]
-        dict for {clock times} [pin_times report_arrival $name] {
-            lassign $times early late
-            puts $report "port $name in $clock setup [ps $late] hold [ps $early]"
+        set clocks [dict keys [pin_times report_arrival $name]]
+        if {[llength $clocks] > 1} { error "time_block: $name is launched by more than one clock" }
+        foreach clock $clocks {
+            puts $report "port $name in $clock setup [ps [port_arrival $port max]] hold [ps [port_arrival $port min]]"
         }
         puts $report "slack $name in [ps $setup] [ps $hold]"
         puts $report [format "slew %s %.3f %.3f %.3f %.3f" $name [get_property $port slew_min_rise] \

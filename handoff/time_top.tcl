@@ -38,6 +38,11 @@ foreach line [split [read $source] \n] {
 close $source
 if {!$slews} { error "time_top: no input slew in $::env(BLOCK_REPORT)" }
 
+# The level's registers share the root of the clock tree with the model's clock pin, and the
+# credit for that common path would loosen each requirement at an input pin by a few ps. The
+# block's budgets launch from an ideal clock and get no such credit, so it is turned off here.
+set sta_crpr_enabled 0
+
 set report [open $::env(REPORT) w]
 puts $report "# corner $corner, $macro as [file tail $::env(MODEL_LIB)] in $block(top)"
 

@@ -45,3 +45,23 @@ proc pin_times {command pin} {
     }
     return $found
 }
+
+# Arrival at an input port behind its driving cell, in seconds: the latest over both edges of the
+# worst paths from the port, or the earliest for min
+proc port_arrival {port delay} {
+    set name [get_full_name $port]
+    set arrivals {}
+    foreach edge {rise fall} {
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $delay] {
+            if {[$end is_unconstrained]} continue
+            set first [lindex [get_property $end points] 0]
+            if {[get_full_name [get_property $first pin]] ne $name} {
+                error "port_arrival: a path from $name starts at [get_full_name [get_property $first pin]]"
+            }
+            lappend arrivals [expr {[get_property $first arrival] * 1e-12}]
+        }
+    }
+    if {![llength $arrivals]} { error "port_arrival: no timed path from $name" }
+    if {$delay eq "max"} { return [tcl::mathfunc::max {*}$arrivals] }
+    return [tcl::mathfunc::min {*}$arrivals]
+}

@@ -108,3 +108,19 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,325 (53.02%), die 30,481
+
+Releases
+========
+
+A release is named here with the commit that holds it and the run that
+gave its figures. The repository keeps no tags, and a tag can be made
+from this table.
+
+======= ======= ================ ============= ===================================
+release commit  figures from     flow library  open at release
+======= ======= ================ ============= ===================================
+1.0     2f92a7f run 09 (6a566c6) 1.0 (2f92a7f) layer RC: M2, M3 and M7 miss 5%
+======= ======= ================ ============= ===================================
+
+The commits between a release's run and the release itself change only
+records and documents.

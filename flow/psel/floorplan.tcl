@@ -258,7 +258,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set taps [tap_count 0 0 $core_width $core_height [macro_boxes 0 $core_width $core_height]]
 }
 
+# A few um2 more cells would tip the snapped outline over the die goal, so the core then gives up
+# sites of width. Utilization rises by the same share, and the floorplan check holds it to its
+# tolerance.
 set margin [snap_up $block(die_margin) $row_height]
+set goal_sites 0
+while {($core_width + 2 * $margin) * ($core_height + 2 * $margin) > $block(die_goal) + 1e-6
+       && $core_width - $site_width >= $need_width - 1e-6} {
+    set core_width [expr {$core_width - $site_width}]
+    incr goal_sites
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -275,6 +284,7 @@ set spread [expr {1.0 + ($core_width - $need_width) / $channel_total}]
 puts $report [format "channels clear of the halos, derived and spread: %s (spread %.2f)" \
     [join [lmap {name channel} $block(channels) { format "%s %.1f %.1f um" $name [dict get $channel depth] [expr {$spread * [dict get $channel depth]}] }] {, }] $spread]
 puts $report "column groups moved off the top straps: [join [lmap {key shift} $strap_moves { format "%s %+.3f um" $key $shift }] {, }]"
+puts $report "sites given up for the die goal of $block(die_goal) um2: $goal_sites"
 puts $report [format "utilization expected at the routed layout %.1f%%" [expr {100 * ($rows_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 close $report
 

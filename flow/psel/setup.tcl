@@ -36,6 +36,9 @@ set block(utilization_placed_below) 0.015
 # scan twins, from run 03 (4,206.5 um2 after the scan swap, 4,589.0 um2 routed without taps)
 set block(growth) 0.091
 set block(die_margin) 2.16
+
+# Die area goal of the locked limits (die_area_um2)
+set block(die_goal) 30500
 set block(halo) 2.0
 set block(strip_depth) 10.0
 set block(ingress_depth) 10.0

@@ -28,7 +28,7 @@ LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
         check-floorplan-bad summary clean-flow cts groute route eco eco-demo gds FORCE \
-        rc-correlation rc-correlation-bad rc-causes margin-record margin-record-bad check-final check-final-bad signoff views
+        rc-correlation rc-correlation-bad rc-causes margin-record margin-record-bad check-final check-final-bad check-final-strip-bad signoff views
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -252,11 +252,26 @@ check-final-bad:
 	    || { echo "check-final-bad: the check failed, but not on the routed utilization"; tail -5 $(OUT)/check_final_bad.log; exit 1; }
 	@echo "check-final-bad: failed on the routed utilization, as it must"
 
+# The check must fail on the routed design when a port register that its port reaches only through
+# a gate and hold buffers is moved 40 rows north, out of the strip
+STRIP_BAD := $(OUT)/check_final_strip_bad
+
+check-final-strip-bad:
+	@python3 scripts/bad_inputs.py strip $(FINAL_DEF) $(STRIP_BAD).def > $(STRIP_BAD).log
+	@cat $(STRIP_BAD).log
+	@if $(CHECK_ENV) CHECK_DEF=$(STRIP_BAD).def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl >> $(STRIP_BAD).log 2>&1; then \
+	    echo "check-final-strip-bad: the check passed a port register outside the strip"; exit 1; fi
+	@register=$$(sed -n 's/^bad_inputs: .*: moved \(.*\) behind .*/\1/p' $(STRIP_BAD).log); \
+	grep "^FAIL port register" $(STRIP_BAD).log | grep -F "FAIL port register $$register lies outside the strip" \
+	    || { echo "check-final-strip-bad: the check failed, but not on the moved register"; tail -5 $(STRIP_BAD).log; exit 1; }
+	@rm -f $(STRIP_BAD).def
+	@echo "check-final-strip-bad: failed on the moved port register, as it must"
+
 # The whole sign-off: the layout to GDS, the sign-off command, then the project's own checks on
 # the routed design. Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
+SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-strip-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
     handoff-check handoff-check-bad handoff-abstract-bad
 
 signoff: gds views

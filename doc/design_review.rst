@@ -415,11 +415,20 @@ record check reads not applicable.
        input turned the ``NOR2x2`` that drives ``hist_valid`` into a
        ``NAND2x2`` and was found NOT-EQUIVALENT.
      - R4, R6
-   * - ``make check-final`` and ``check-final-bad``
-     - Passed: 53.02% routed, aspect 2.00, 317 port registers inside the
-       strip and no cell from outside its group. Run 07 read 347 port
-       registers, and the cause of the difference was not traced. The
-       bad input failed on the routed utilization, as it must.
+   * - ``make check-final``, ``check-final-bad`` and
+       ``check-final-strip-bad``
+     - Passed in run 09: 53.02% routed, aspect 2.00, 317 port registers
+       inside the strip and no cell from outside its group. That check
+       stopped at the hold buffers between a gate and its register. The
+       run 09 layout, re-checked with the new script, which traces
+       through buffers, delay cells and inverters, gives 360 port
+       registers from 232 of the 233 stream ports and fails on one of
+       them, ``u_ingress/dropping_q``, two rows above the strip
+       (``doc/floorplan.rst``, section Port strip). Run 07's 347 was not
+       re-checked. ``check-final-bad`` failed on the routed utilization
+       in run 09 and in the re-check, and ``check-final-strip-bad``, new
+       with the script, failed on ``u_histout/hist_done`` moved out of the
+       strip.
      - R8, R9
    * - ``make margin-record``
      - Passed, with the gaps of ``doc/plan.rst``, section Stage margins.

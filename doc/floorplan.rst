@@ -304,6 +304,65 @@ ring input pins are on the west edge and the ring output pins on the east
 edge, next to the ring node's input and output registers. The clock,
 reset and scan pins are on the north edge above the parse channel.
 
+The floorplan check (``scripts/check_floorplan.tcl``) finds the port
+registers by tracing each stream port through buffers, delay cells
+(``HB*``) and inverters, any number of them, since hold and port repair
+add such cells on either side of the gates. From an input it goes to a
+register's data pin, or to one gate whose output reaches the data pin of
+exactly one register and nothing else (an enable mux). From an output it
+goes back to a register, or to one gate and from its inputs back to the
+registers that drive it (a valid gated by reset). The synchronized reset
+that such a gate also reads is not counted. Every port register must lie
+in the strip. A port whose trace finds no port register is printed with
+the gates it reaches, and one that reaches neither a register nor a gate
+fails the check. The check of run 09 itself accepted only a register
+straight behind the gate, so it stopped at the hold buffers and
+inverters in front of 43 of the registers and found 317.
+
+The run 09 layout, re-checked with the new script, gives 360 port
+registers from 232 of the 233 stream ports, 359 of them inside the strip,
+on the placed DEF and on the routed DEF alike. The table breaks down the
+routed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - port registers
+     - inside the strip
+   * - ``page_data`` (128)
+     - 256 (``even_beat_q``, ``odd_beat_q``)
+     - 256
+   * - ``page_valid``, ``page_last``
+     - 2 (``frame_error_q``, ``dropping_q``)
+     - 1
+   * - ``hist_ready``
+     - 1 (``hist_done``)
+     - 1
+   * - ``tok_ready``
+     - none
+     -
+   * - ``page_ready``, token and histogram outputs (101)
+     - 101
+     - 101
+   * - total, 233 ports
+     - 360 from 232 ports
+     - 359
+
+``u_ingress/dropping_q`` stands two rows above the strip, its top at
+12.690 um against the strip's 12.150 um, so the strip item of both
+``make check-floorplan`` and ``make check-final`` fails. The register
+takes ``page_valid`` and ``page_last`` through an ``AO331`` and an
+inverter. The flow adds a register behind a gate to the strip's group
+only when it stands straight behind the gate (``port_cells`` in
+``flow/common/ports.tcl``), so it left this one out of the group. ``tok_ready`` reaches three gates that feed 3, 38
+and 11 pins, and ``hist_ready``, ``page_valid`` and ``page_last`` reach
+such gates besides their registers. The check prints these gates and the
+one register behind them (``u_ingress/load_done_q``), which it does not
+count. ``make check-final-strip-bad`` moves a register that its port
+reaches through a gate and a hold buffer (``u_histout/hist_done``) 40 rows
+north, and the check must fail on it.
+
 Power grid
 ==========
 

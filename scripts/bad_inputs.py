@@ -143,13 +143,103 @@ def reset_bypassed(source, output, port):
           f"{gate.group(2)} ({', '.join(tied)})")
 
 
+def def_section(text, name):
+    match = re.search(r"^" + name + r" \d+ ;\n(.*?)^END " + name + r"\b", text, re.S | re.M)
+    if not match:
+        sys.exit(f"bad_inputs: no {name} section")
+    return match
+
+
+def strip_register_moved(source, output, port, rows):
+    # A register that its port reaches through a gate and then buffers only moves out of the port
+    # strip, by an even number of rows so that its orientation still fits the row
+    text = open(source).read()
+    components = {}
+    section = def_section(text, "COMPONENTS")
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;$", section.group(1), re.M):
+        components[match.group(1)] = match
+    readers = {}
+    net_of = {}
+    port_net = {}
+    for statement in def_section(text, "NETS").group(1).split(";"):
+        head = statement.split("\n+", 1)[0].split(" + ", 1)[0]
+        name = re.match(r"\s*- (\S+)", head)
+        if not name:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if inst == "PIN":
+                port_net[pin] = name.group(1)
+                continue
+            readers.setdefault(name.group(1), []).append((inst, pin))
+            net_of[(inst, pin)] = name.group(1)
+
+    def master(inst):
+        return components[inst].group(2) if inst in components else ""
+
+    def forward(net):
+        # Pins read behind net through buffers, delay cells and inverters, with the cells passed
+        ends = []
+        todo = [(net, [])]
+        seen = set()
+        while todo:
+            net, passed = todo.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in readers.get(net, []):
+                if pin in ("Y", "Q", "QN", "CON", "SN", "H", "L"):
+                    continue
+                if pin != "A" or not master(inst).startswith(("BUF", "HB", "INV")):
+                    ends.append((inst, pin, passed))
+                elif (inst, "Y") in net_of:
+                    todo.append((net_of[(inst, "Y")], passed + [inst]))
+        return ends
+
+    pins = def_section(text, "PINS").group(1)
+    inputs = re.findall(r"^\s*- (\S+) \+ NET \S+\s+\+ DIRECTION INPUT", pins, re.M)
+    candidates = [port] if port else [name for name in inputs if re.match(r"(page|tok|hist)_", name)]
+    if not candidates:
+        sys.exit(f"bad_inputs: no stream input ports in {source}")
+    chosen = None
+    for name in candidates:
+        if name not in port_net:
+            sys.exit(f"bad_inputs: no net on port {name} in {source}")
+        for gate, _, _ in forward(port_net[name]):
+            if master(gate).startswith(("SDF", "DFF")) or (gate, "Y") not in net_of:
+                continue
+            ends = forward(net_of[(gate, "Y")])
+            if len(ends) == 1 and ends[0][1] == "D" and master(ends[0][0]).startswith(("SDF", "DFF")) and ends[0][2]:
+                chosen = (name, gate, ends[0][0], ends[0][2])
+                break
+        if chosen:
+            break
+    if not chosen:
+        sys.exit(f"bad_inputs: no register behind {' or '.join(candidates[:3])} through a gate and buffers in {source}")
+    name, gate, register, buffers = chosen
+
+    rows_y = [int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)]
+    if len(rows_y) < 2:
+        sys.exit(f"bad_inputs: no rows in {source}")
+    row_height = sorted(set(rows_y))[1] - sorted(set(rows_y))[0]
+    match = components[register]
+    y = int(match.group(4))
+    moved = y + 2 * (rows // 2) * row_height
+    start = section.start(1) + match.start(4)
+    end = section.start(1) + match.end(4)
+    open(output, "w").write(text[:start] + str(moved) + text[end:])
+    print(f"bad_inputs: {output}: moved {register} behind {name}, through {gate} ({master(gate)}) and then "
+          f"{', '.join(buffers)}, from y {y / 1000:.3f} to {moved / 1000:.3f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset"])
+    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chain-in", default="scan_in[3]")
-    parser.add_argument("--port", help="output port (default: hist_valid for gate, tok_last for unreset)")
+    parser.add_argument("--port", help="output port (default: hist_valid for gate, tok_last for unreset); "
+                        "input port for strip (default: the first stream input with such a register)")
+    parser.add_argument("--rows", type=int, default=40, help="rows that strip moves the register north, rounded down to even")
     args = parser.parse_args()
     if args.kind == "reset":
         reset_removed(args.source, args.output)
@@ -157,6 +247,8 @@ def main():
         gate_changed(args.source, args.output, args.port or "hist_valid")
     elif args.kind == "unreset":
         reset_bypassed(args.source, args.output, args.port or "tok_last")
+    elif args.kind == "strip":
+        strip_register_moved(args.source, args.output, args.port, args.rows)
     else:
         chain_cut(args.source, args.output, args.chain_in)
 

@@ -183,20 +183,137 @@ set signal_ports [llength [lsearch -all -inline -not [lmap bterm [$design getBTe
 if {$pin_count != $signal_ports} { fail floorplan_pins "settings place $pin_count pins, the design has $signal_ports" }
 if {$pin_failures} { fail floorplan_pins $text } else { pass $text }
 
-# Port strip: the stream ports' registers inside it, and nothing but them, their buffers and taps
+# Port strip: the stream ports' registers inside it, and nothing but them, their buffers and taps.
+# The trace runs through any number of buffers, delay cells and inverters, because hold and port
+# repair put them on both sides of the one gate that may stand between a port and its register
+# (an enable mux on an input, a valid gated by reset on an output).
+proc through_repeaters {net forward} {
+    set direction [expr {$forward ? "INPUT" : "OUTPUT"}]
+    set ends {}
+    set ports {}
+    set seen {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne $direction} continue
+            set inst [$iterm getInst]
+            if {![is_repeater [$inst getMaster]]} { lappend ends $iterm; continue }
+            foreach next [signal_pins $inst [expr {$forward ? "OUTPUT" : "INPUT"}]] {
+                if {[$next getNet] ne "NULL"} { lappend nets [$next getNet] }
+            }
+        }
+    }
+    list $ends $ports
+}
+
+proc data_pin {iterm} {
+    expr {[is_register [[$iterm getInst] getMaster]] && [[$iterm getMTerm] getName] eq $::tech(pin,data)}
+}
+
+proc cell_name {inst} { return "[$inst getName] ([[$inst getMaster] getName])" }
+proc counted {count noun} { return "$count $noun[expr {$count == 1 ? {} : {s}}]" }
+
+# Port registers of one port, and what the trace met that is no port register
+proc port_registers {bterm skip} {
+    set found {}
+    set other {}
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [lindex [through_repeaters [$bterm getNet] 1] 0] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[data_pin $iterm]} {
+                if {$inst in $skip} { lappend other "synchronizer stage [$inst getName]" } else { lappend found $inst }
+                continue
+            }
+            if {[is_register $master] || [$master isBlock]} {
+                lappend other "pin [[$iterm getMTerm] getName] of [cell_name $inst]"
+                continue
+            }
+            set outputs [signal_pins $inst OUTPUT]
+            set loads {}
+            set ports {}
+            if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                lassign [through_repeaters [[lindex $outputs 0] getNet] 1] loads ports
+            }
+            if {[llength $outputs] == 1 && [llength $loads] == 1 && ![llength $ports] && [data_pin [lindex $loads 0]] &&
+                [[lindex $loads 0] getInst] ni $skip} {
+                lappend found [[lindex $loads 0] getInst]
+                continue
+            }
+            set behind [lmap load $loads { expr {[data_pin $load] ? [[$load getInst] getName] : [continue]} }]
+            set text "gate [cell_name $inst] driving [counted [llength $loads] pin]"
+            if {[llength $behind]} { append text ", registers [join [lsort -unique $behind] {, }] behind it" }
+            lappend other $text
+        }
+    } else {
+        foreach iterm [lindex [through_repeaters [$bterm getNet] 0] 0] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_register $master]} {
+                if {$inst in $skip} { lappend other "synchronizer stage [$inst getName]" } else { lappend found $inst }
+                continue
+            }
+            if {[$master isBlock]} { lappend other "pin [[$iterm getMTerm] getName] of [cell_name $inst]"; continue }
+            foreach input [signal_pins $inst INPUT] {
+                if {[$input getNet] eq "NULL"} continue
+                foreach source [lindex [through_repeaters [$input getNet] 0] 0] {
+                    set cell [$source getInst]
+                    if {[is_register [$cell getMaster]] && $cell ni $skip} {
+                        lappend found $cell
+                    } elseif {[is_register [$cell getMaster]]} {
+                        lappend other "synchronizer stage [$cell getName] through [cell_name $inst]"
+                    } else {
+                        lappend other "gate [cell_name $cell] through [cell_name $inst]"
+                    }
+                }
+            }
+        }
+    }
+    list [lsort -unique $found] [lsort -unique $other]
+}
+
 set strip_top [expr {$core_y0 + round($block(strip_depth) / $tech(row_height)) * $tech(row_height)}]
-set outside 0
-set registers 0
 set synchronizers [synchronizer_stages [flip_flops] $block(async_inputs)]
-foreach bterm [ports_matching $block(strip_ports)] {
-    foreach inst [dict get [port_cells $bterm $synchronizers] registers] {
-        incr registers
-        lassign [box_of $inst] x0 y0 x1 y1
-        if {$y1 > $strip_top + 0.01} {
-            if {[incr outside] <= 5} { fail floorplan_strip "port register [$inst getName] lies outside the strip" }
+set strip_ports [ports_matching $block(strip_ports)]
+set port_of {}
+set with_registers 0
+set without 0
+set dead 0
+foreach bterm $strip_ports {
+    set port [$bterm getName]
+    if {[$bterm getNet] eq "NULL"} { fail floorplan_strip "port $port has no net"; incr without; incr dead; continue }
+    lassign [port_registers $bterm $synchronizers] found other
+    foreach inst $found {
+        if {![dict exists $port_of $inst]} { dict set port_of $inst $port }
+    }
+    if {[llength $found]} {
+        incr with_registers
+        if {[llength $other]} { puts "port $port: [counted [llength $found] {port register}], and not counted: [join $other {; }]" }
+    } elseif {[llength $other]} {
+        incr without
+        puts "port $port: no port register, reaches [join $other {; }]"
+    } else {
+        incr without
+        incr dead
+        fail floorplan_strip "port $port reaches no register and no gate"
+    }
+}
+set registers [dict size $port_of]
+set outside 0
+dict for {inst port} $port_of {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {$y1 > $strip_top + 0.01} {
+        if {[incr outside] <= 5} {
+            fail floorplan_strip [format "port register %s lies outside the strip (port %s, top at %.3f um, strip up to %.3f um)" \
+                [$inst getName] $port $y1 $strip_top]
         }
     }
 }
+if {![llength $strip_ports]} { fail floorplan_strip "no port matches $block(strip_ports)" }
 set strangers 0
 set group [$design findGroup port_strip]
 foreach inst [$design getInsts] {
@@ -209,11 +326,9 @@ foreach inst [$design getInsts] {
     if {[incr strangers] <= 5} { fail floorplan_strip "[$inst getName] ([$master getName]) is logic inside the port strip" }
 }
 if {!$registers} { fail floorplan_strip "no port registers found" }
-if {$outside || $strangers} {
-    fail floorplan_strip "port strip: $outside of $registers port registers outside, $strangers other cells inside"
-} else {
-    pass "port strip: $registers port registers inside, no other logic"
-}
+set text "port strip: [counted $registers {port register}] found from $with_registers of [llength $strip_ports] ports,\
+ [expr {$registers - $outside}] inside and $outside outside; not found for [counted $without port] (listed); [counted $strangers {other cell}] inside"
+if {$outside || $strangers || $dead || !$registers} { fail floorplan_strip $text } else { pass $text }
 
 # Scan: the chains traced back from each scan output to its scan input
 set on_chain {}

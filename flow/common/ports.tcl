@@ -1,6 +1,7 @@
 # Port registers: the flip-flops that a port reaches through buffers and inverters. An input may
-# also pass one gate that feeds nothing but the data pin of one register (an enable mux, since
-# the kit has no flop with an enable); an output may come from one gate (a valid gated by reset).
+# also pass one gate that feeds nothing but the data pin of one register, directly or through
+# buffers and inverters (an enable mux, since the kit has no flop with an enable); an output may
+# come from one gate (a valid gated by reset).
 proc is_register {master} {
     expr {![$master isBlock] && [$master isSequential]}
 }
@@ -22,16 +23,26 @@ proc signal_pins {inst direction} {
     }
 }
 
-# The one register whose data pin is the only load of a gate, else nothing
+# The one register whose data pin is the only load of a gate, through any buffers and inverters
+# that repair put behind the gate: the register and those cells, else nothing
 proc private_register {gate} {
-    set outputs [signal_pins $gate OUTPUT]
-    if {[llength $outputs] != 1 || [set net [[lindex $outputs 0] getNet]] eq "NULL"} { return "" }
-    set loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
-    if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return "" }
-    set load [lindex $loads 0]
-    set inst [$load getInst]
-    if {![is_register [$inst getMaster]] || [[$load getMTerm] getName] ne $::tech(pin,data)} { return "" }
-    return $inst
+    set chain {}
+    set cell $gate
+    for {set depth 0} {$depth <= 6} {incr depth} {
+        set outputs [signal_pins $cell OUTPUT]
+        if {[llength $outputs] != 1 || [set net [[lindex $outputs 0] getNet]] eq "NULL"} { return "" }
+        set loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return "" }
+        set load [lindex $loads 0]
+        set cell [$load getInst]
+        if {[is_register [$cell getMaster]]} {
+            if {[[$load getMTerm] getName] ne $::tech(pin,data)} { return "" }
+            return [list $cell $chain]
+        }
+        if {![is_repeater [$cell getMaster]]} { return "" }
+        lappend chain $cell
+    }
+    return ""
 }
 
 # Cells on the way from one port to its registers: a dict with the keys registers and cells.
@@ -70,9 +81,11 @@ proc port_cells {bterm {skip {}}} {
             }
             if {!$budget} continue
             if {$input} {
-                set register [private_register $inst]
-                if {$register eq "" || $register in $skip} continue
-                dict lappend found cells $inst
+                set private [private_register $inst]
+                if {$private eq ""} continue
+                lassign $private register chain
+                if {$register in $skip} continue
+                dict lappend found cells $inst {*}$chain
                 dict lappend found registers $register
             } else {
                 dict lappend found cells $inst

@@ -31,14 +31,16 @@ report_clock_arrivals $stage_dir/reports/clock_before_repair.txt $attached
 
 # Setup, then hold at every corner
 repair_timing -setup -setup_margin $tech(margin,cts,setup)
-repair_timing -hold -hold_margin $block(hold_margin)
+# The library's hold margin, unless the block gives its own
+set hold_margin [expr {[info exists block(hold_margin)] ? $block(hold_margin) : $tech(margin,cts,hold)}]
+repair_timing -hold -hold_margin $hold_margin
 strip_adopt $block(strip_ports) $synchronizers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-report_timing_summary $stage_dir/reports/timing.txt $tech(margin,cts,setup) $block(hold_margin)
+report_timing_summary $stage_dir/reports/timing.txt $tech(margin,cts,setup) $hold_margin
 report_clock_arrivals $stage_dir/reports/clock.txt $attached
 report_paths $stage_dir/reports/paths.txt $stage_dir/reports/hold_paths.txt
 

@@ -13,7 +13,9 @@ set synchronizers [synchronizer_stages [flip_flops] $block(async_inputs)]
 # Routes
 global_route -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_timing_summary $stage_dir/reports/timing_before_repair.txt $tech(margin,grt,setup) $block(hold_margin)
+# The library's hold margin, unless the block gives its own
+set hold_margin [expr {[info exists block(hold_margin)] ? $block(hold_margin) : $tech(margin,grt,hold)}]
+report_timing_summary $stage_dir/reports/timing_before_repair.txt $tech(margin,grt,setup) $hold_margin
 
 # Antennas. A kit without a diode cell (ASAP7) can only be repaired by bridges, and a violation
 # left after the repair stops the step.
@@ -24,7 +26,7 @@ if {$antennas} { repair_antennas {} -jumper_only -ratio_margin 10 }
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $tech(margin,grt,setup)
-repair_timing -hold -hold_margin $block(hold_margin)
+repair_timing -hold -hold_margin $hold_margin
 strip_adopt $block(strip_ports) $synchronizers
 detailed_placement
 check_placement -verbose
@@ -33,7 +35,7 @@ global_route -end_incremental -congestion_report_file $stage_dir/reports/congest
 estimate_parasitics -global_routing
 set antennas [check_antennas -report_file $stage_dir/reports/antenna.txt]
 if {$antennas} { flow_fail "$antennas antenna violations after global route" }
-report_timing_summary $stage_dir/reports/timing.txt $tech(margin,grt,setup) $block(hold_margin)
+report_timing_summary $stage_dir/reports/timing.txt $tech(margin,grt,setup) $hold_margin
 set report [open $stage_dir/reports/timing.txt a]
 puts $report "antenna violations $antennas"
 close $report

@@ -70,7 +70,8 @@ set file [open $stage_dir/reports/route_check.rpt]
 foreach line [split [read $file] \n] { if {[string match "violation type:*" $line]} { incr violations } }
 close $file
 extract_parasitics -for_timing -ext_model_file $tech(rc_rules)
-report_timing_summary $stage_dir/reports/timing.txt "0" $block(hold_margin)
+set hold_margin [expr {[info exists block(hold_margin)] ? $block(hold_margin) : $tech(margin,grt,hold)}]
+report_timing_summary $stage_dir/reports/timing.txt "0" $hold_margin
 set report [open $stage_dir/reports/timing.txt a]
 puts $report "router violations $violations, antenna violations [check_antennas -report_file $stage_dir/reports/antenna.txt]"
 close $report

@@ -543,26 +543,33 @@ set sinks $model(leaf_fanout)
 set leaf(side) [expr {sqrt($sinks * $leaf(width) * $leaf(height))}]
 set leaf(length) [expr {$sinks * min($leaf(width), $leaf(height)) + $leaf(side)}]
 
-# Leaf wire on the platform's lowest two clock layers, the library's clock wire in rc.tcl before a
-# block's clock layer replaces it
+# The platform's lowest two layers for a kind of wire, from its configuration
 set config [open $kit(platform_config)]
 set config_text [read $config]
 close $config
-if {![regexp {export\s+MIN_CLK_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> lowest_clock]} {
-    error "tech: no MIN_CLK_ROUTING_LAYER in $kit(platform_config)"
-}
-set lowest_layer [$tech findLayer $lowest_clock]
-if {$lowest_layer eq "NULL"} { error "tech: MIN_CLK_ROUTING_LAYER $lowest_clock is no layer" }
-set clock_layers {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] - [$lowest_layer getRoutingLevel] in {0 1}} {
-        lappend clock_layers [$layer getName]
+proc platform_layers {variable} {
+    global config_text kit tech layer_r layer_c
+    if {![regexp "export\\s+$variable\\s*\\??=\\s*(\\S+)" $config_text -> lowest]} {
+        error "tech: no $variable in $kit(platform_config)"
     }
+    set lowest_layer [$tech findLayer $lowest]
+    if {$lowest_layer eq "NULL"} { error "tech: $variable $lowest is no layer" }
+    set layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] - [$lowest_layer getRoutingLevel] in {0 1}} {
+            lappend layers [$layer getName]
+        }
+    }
+    if {[llength $layers] != 2} { error "tech: no routing layer above $lowest" }
+    foreach name $layers {
+        if {![info exists layer_r($name)] || ![info exists layer_c($name)]} { error "tech: layer $name has no RC" }
+    }
+    return $layers
 }
-if {[llength $clock_layers] != 2} { error "tech: no routing layer above $lowest_clock" }
-foreach name $clock_layers {
-    if {![info exists layer_r($name)] || ![info exists layer_c($name)]} { error "tech: clock layer $name has no RC" }
-}
+
+# Leaf wire on the platform's lowest two clock layers, the library's clock wire in rc.tcl before a
+# block's clock layer replaces it
+set clock_layers [platform_layers MIN_CLK_ROUTING_LAYER]
 lassign $clock_layers clock_lower clock_upper
 set leaf(ohm_per_um) [expr {($layer_r($clock_lower) + $layer_r($clock_upper)) / 2 * [sta::unit_scale resistance]}]
 set leaf(fF_per_um) [expr {($layer_c($clock_lower) + $layer_c($clock_upper)) / 2 * [sta::unit_scale capacitance] * 1e15}]
@@ -598,12 +605,36 @@ set margin(grt,setup) [expr {$model(rc_error) * $path_wire}]
 set margin(cts,setup) [expr {$margin(grt,setup) + $model(detour) * $path_wire}]
 set margin(place,setup) [expr {$margin(cts,setup) + $figures(clock_buffer,slow)}]
 
+# Hold RC error of a lone net. The layer C holds for a layer's nets on average, but one net of a
+# short hold path can run alone on its layer, with no neighbour and nothing routed above (over a
+# memory, whose own metal the extraction does not read, nothing below either). Such a wire has
+# only the C of the rules' table over the layer below at its widest spacing. The error is read on
+# the platform's lowest two layers for each kind of wire.
+foreach {kind variable} {signal MIN_ROUTING_LAYER clock MIN_CLK_ROUTING_LAYER} {
+    set estimate 0.0
+    set alone 0.0
+    set layers [platform_layers $variable]
+    foreach name $layers {
+        set level [[$tech findLayer $name] getRoutingLevel]
+        set rows [rules_table $text "Metal $level OVER [expr {$level - 1}]"]
+        if {![llength $rows]} { error "tech: no table for $name over the layer below in $kit(rc_rules)" }
+        set alone [expr {$alone + 2 * [side_capacitance $rows [lindex $rows end 0]]}]
+        set estimate [expr {$estimate + $layer_c($name) * [sta::unit_scale capacitance] * 1e12}]
+    }
+    set net_error($kind) [expr {1 - $alone / $estimate}]
+    puts [format "tech: %s wire alone over the layer below on %s: %.4f fF/um against %.4f, error %.1f%%" \
+        $kind [join $layers " and "] [expr {$alone / 2 * 1e3}] [expr {$estimate / 2 * 1e3}] [expr {100 * $net_error($kind)}]]
+}
+
 # Hold: of the clock stages below the common point, one on each side is a leaf. Neither estimate
 # knows where each register lands on the routed leaf net, so the whole RC delay of a leaf counts.
+# Every wire of the path carries the layer error, and one data stage and one clock stage carry a
+# lone net's error on top.
 set branch_stages [expr {$model(clock_stages) - $model(leaf_stages)}]
 set clock_wire [expr {$branch_stages * $figures(clock_buffer,wire,fast) + $model(leaf_stages) * $leaf(wire)}]
 set hold_wire [expr {$model(hold_stages) * $figures(gate,wire,fast)}]
-set margin(grt,hold) [expr {$model(rc_error) * ($clock_wire + $hold_wire) + $model(leaf_stages) * $leaf(rc)}]
+set lone_nets [expr {$net_error(signal) * $figures(gate,wire,fast) + $net_error(clock) * $figures(clock_buffer,wire,fast)}]
+set margin(grt,hold) [expr {$model(rc_error) * ($clock_wire + $hold_wire) + $model(leaf_stages) * $leaf(rc) + $lone_nets}]
 set margin(cts,hold) [expr {$margin(grt,hold) + $model(detour) * $clock_wire}]
 set margin(place,hold) 0
 

@@ -210,6 +210,7 @@ rc-causes:
 	done | tee $(RC_CAUSES_DIR)/supply.txt
 	python3 scripts/rc_probe.py --tech-lef $$(sed -n 's/^set tech(tech_lef) //p' $(TECH_DIR)/tech.tcl) \
 	    --cell-lef $$(sed -n 's/^set tech(cell_lef,RVT) //p' $(TECH_DIR)/tech.tcl) \
+	    --macro-lef $(FLOW_HOME)/platforms/$(KIT)/lef/fakeram7_64x256.lef \
 	    --rules $(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules --out $(RC_CAUSES_DIR)/probes | tee $(RC_CAUSES_DIR)/probes.txt
 
 # M4 and M6 capacitance raised by a fifth must fail; M4 passes on the good input

@@ -363,42 +363,68 @@ cells, taps and macros over the core) and an aspect of 2:1. We start from
 the synthesized cells, add the scan flops' extra area, and grow the sum by
 9.1%. That growth is what placement, the clock tree and repair added in run
 03, from 4,206.5 um2 after the scan swap to 4,589.0 um2 routed, taps left
-out. The taps are counted row by row as the tap step will place them.
+out. The taps are counted row by row as the tap step will place them. The
+figures are run 10's (flow library 1.1), whose synthesis came in 3.5 um2
+above run 09's, because the estimates of the new layer RC reach synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - item
+     - run 10
      - run 09
    * - standard cells after synthesis
+     - 3,757.4 um2
      - 3,753.9 um2
    * - scan swap
      - +450.7 um2
+     - +450.7 um2
    * - growth to the routed layout, 9.1%
+     - +382.9 um2
      - +382.6 um2
    * - taps, 4,879 counted (4,890 placed)
      - 142.3 um2
+     - 142.3 um2
    * - macros
      - 10,611.7 um2
-   * - expected at the routed layout
+     - 10,611.7 um2
+   * - expected at the routed layout, *A*
+     - 15,345.0 um2
      - 15,341.2 um2
    * - core at 53% and 2:1
+     - 240.64 x 120.32 um
      - 240.61 x 120.30 um
-   * - core snapped down to 4,455 sites and 445 rows
-     - 240.570 x 120.150 um (28,904.5 um2)
+   * - core snapped down to sites and rows
+     - 4,456 x 445, 240.624 x 120.150 um
+     - 4,455 x 445, 240.570 x 120.150 um
    * - die, 2.16 um (8 rows) on each side
+     - 244.944 x 124.470 um (30,488.2 um2)
      - 244.890 x 124.470 um (30,481.5 um2)
 
 The die margin of 2.16 um is the one that the die area goal of the locked
 limits assumes (``signoff/psel.limits.toml``), and the goal is at most
-30,500 um2. Snapping the core down keeps the die within it by 18.5 um2.
-Snapped up (240.624 x 120.420 um) the die would be 30,554 um2. Note that
-the headroom is small. One site more, at 4,456 sites, still gives
-30,488.2 um2, but about 16 um2 more expected area, which is about 15 um2
-more synthesized cells with their scan twins (0.35%), widens the core by
-three sites and puts the die at 30,502 um2.
+30,500 um2. The core's width is the square root of 2\ *A* / 0.53, snapped
+down to a whole site, and its height half that, snapped down to a whole
+row. With 445 rows the die stays within the goal up to 4,457 sites
+(240.678 um, a die of 30,494.9 um2), so the goal holds as long as the width
+before snapping stays under 4,458 sites (240.732 um), that is for *A* below
+0.53 x 240.732\ :sup:`2` / 2 = 15,357.3 um2. Run 10 meets the goal by
+11.8 um2 of die, and *A* may grow by 12.3 um2 more, which is 11.3 um2 of
+synthesized cells with their scan twins (0.27%).
 
-Run 07 had that one site more. Its synthesis gave the same cell area as
+Since flow library 1.1 the floorplan gives up sites of width when the
+snapped die would exceed the goal (``block(die_goal)`` in
+``flow/psel/setup.tcl``), so a larger synthesis no longer breaks the goal
+but raises the utilization. The floorplan check holds the routed layout
+to 53.5% at most, which the widest cores that keep the goal (4,457 sites
+by 445 rows, or 4,447 by 446 rows from *A* = 15,371.0 um2) reach at *A* =
+15,470.8 um2. The cells may therefore grow by about 115 um2 (2.7%) over
+run 10's before a requirement breaks, and then it is the utilization, in
+the floorplan check, not the die goal. On run 10's netlist with the goal
+set to 30,400 um2 in a scratch copy of the settings, the floorplan gave up
+14 sites and reported a die of 30,394.1 um2 and 53.2% expected.
+
+Run 07 had one site more than run 09. Its synthesis gave the same cell area as
 run 09, but with its columns as they stood before the last strap rule the
 floorplan counted 5,039 taps (146.9 um2), which raised the expected area
 by 4.6 um2. Run 04 synthesized 1.9 um2 more cell area than runs 07 and 08

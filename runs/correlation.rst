@@ -64,9 +64,11 @@ coupling part (as routed)       0.0524 0.0796 0.1155 0.0974 0.0740 0.1318
   same over a row of placed inverters. The extraction reads routed
   shapes only, so M2 lies over the substrate wherever there is no rail,
   and the full M1 plate of the earlier configuration was wrong for M2.
-- Macros. Their obstructions, like the cells' metal, are not read by the
-  extraction, and their supply straps on M5 and M6 are part of the
-  supply wiring above.
+- Macros. An M5 probe wire of 20 um reads 1.337 fF alone and the same
+  over a placed ``fakeram7_64x256``, so a memory's pins and obstructions
+  are not read either. Wires over a memory lie over nothing but the
+  block's own routing there, and the memories' supply straps on M5 and M6
+  are part of the supply wiring above.
 - Neighbours. 82 to 96% of each layer's coupling goes to nets with wire
   on the same layer. On M7, coupling is 0.132 fF/um against 0.048 at one
   free track each side: M7 wires run next to other M7 wires over about

@@ -16,6 +16,8 @@ PROBES = {
     "M2 wire alone": ([], ["M2 ( 10000 10081 ) ( 29000 10081 )"]),
     "M2 wire over a row of placed inverters": ([("INVx1_ASAP7_75t_R", 10000 + 162 * k, 10000) for k in range(120)],
                                                ["M2 ( 10000 10081 ) ( 29000 10081 )"]),
+    "M5 wire alone": ([], ["M5 ( 20012 10000 ) ( 20012 30000 )"]),
+    "M5 wire over a placed memory": ([("fakeram7_64x256", 5000, 5000)], ["M5 ( 20012 10000 ) ( 20012 30000 )"]),
 }
 
 
@@ -30,7 +32,8 @@ def probe(folder, arguments, cells, route):
     with open(f"{folder}/probe.def", "w") as file:
         file.write("\n".join(lines) + "\n")
     with open(f"{folder}/probe.tcl", "w") as file:
-        file.write(f"read_lef {arguments.tech_lef}\nread_lef {arguments.cell_lef}\nread_def {folder}/probe.def\n"
+        file.write(f"read_lef {arguments.tech_lef}\nread_lef {arguments.cell_lef}\nread_lef {arguments.macro_lef}\n"
+                   f"read_def {folder}/probe.def\n"
                    f"define_process_corner -ext_model_index 0 X\nextract_parasitics -ext_model_file {arguments.rules}\n"
                    f"write_spef {folder}/probe.spef\n")
     run = subprocess.run([arguments.openroad, "-no_splash", "-no_init", "-threads", "1", "-exit", f"{folder}/probe.tcl"],
@@ -54,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--openroad", default="openroad")

@@ -110,9 +110,10 @@ def reset_bypassed(source, output, port):
             if net not in driver_of:
                 return None, inversions
             match, pins = pins_of[driver_of[net]]
-            if not match.group(1).startswith(("BUF", "INV", "HB")):
+            # placement's repair also uses clock inverters (CKINVDC) as repeaters
+            if not match.group(1).startswith(("BUF", "INV", "HB", "CKINV")):
                 return match, inversions
-            inversions += match.group(1).startswith("INV")
+            inversions += match.group(1).startswith(("INV", "CKINV"))
             net = pins["A"]
         return None, inversions
 

@@ -6,7 +6,7 @@ The plan was reviewed twice before design work, by readers who had only
 the requirements and the plan and who worked concrete cases through it by
 hand. Each accepted fault changed the plan and is covered by the test or
 run named here. Rows R1 to R10 come from the first review and S1 to S6
-from the second. Rows P1 to P4 are faults that were found later, in the
+from the second. Rows P1 to P9 are faults that were found later, in the
 runs and the integration work, with no review behind them.
 
 The covers are these:
@@ -269,32 +269,95 @@ run 09.
    * - P3
      - The core is sized from the synthesized netlist and snaps down to
        sites and rows, so the die's margin to its goal of 30,500 um2 is
-       small. In run 09 the die is 30,481.5 um2 and meets the goal by
-       about 18.5 um2. About 15 um2 more synthesized cells with their scan
-       twins (0.35%) would widen the core by three sites and put the die
-       at 30,502 um2. Run 07 met the goal by 12 um2, one site wider,
-       because it counted 160 more taps.
+       small. In run 09 the die was 30,481.5 um2, 18.5 um2 inside the
+       goal, and about 15 um2 more synthesized cells with their scan twins
+       (0.35%) would have broken it. Flow library 1.1 synthesized 3.5 um2
+       more on the same RTL and took one site more.
      - low
-     - None. The RTL is frozen, and the outline follows the netlist by
-       design. Runs 07 and 08 synthesized 1.9 um2 less than run 04 on the
-       same RTL. ``doc/plan.rst``, section Sizes and margins, gives the
-       headroom.
-     - Sign-off goals (``die_area_um2`` at most 30,500) in run 09
-       (30,481.5 um2).
+     - The floorplan gives up sites of width when the snapped die would
+       pass the goal, so that a larger synthesis raises the utilization
+       instead. The cells may then grow by about 115 um2 (2.7%) before the
+       floorplan check's 53.5% breaks (``doc/plan.rst``, section Outline).
+     - Sign-off goals (``die_area_um2`` at most 30,500) in run 10
+       (30,488.2 um2, no site given up), and the floorplan on run 10's
+       netlist with the goal at 30,400 um2 in a scratch copy of the
+       settings, which gave up 14 sites (30,394.1 um2).
    * - P4
-     - The hold margins that the technology set-up derives from the kit
-       (5 ps at the clock tree step and 4 ps at global route) are below
-       what the routed layout of the rc build lost against those steps
-       (8.7 and 9.7 ps).
+     - The hold margins that the technology set-up derived from the kit
+       (5 ps at the clock tree step and 4 ps at global route) were below
+       what the routed layouts lost against those steps (8.7 and 9.7 ps on
+       the rc build, 4.0 and 6.3 ps in run 09). Only the block's own 20 ps
+       covered them, and the next block would have inherited the kit's
+       values.
+     - medium
+     - A trace of run 09's twenty worst hold endpoints found each loss in
+       one net or branch whose extracted C lay far below its estimate. The
+       set-up now adds a lone net's error for one data and one clock stage
+       (12 and 10 ps), and the steps take the library's margin unless the
+       block sets one. psel keeps 20 ps for its top
+       (``flow/psel/clock.tcl``). ``make margin-record`` judges the
+       library's margin as well as the block's (``runs/margins.rst``).
+     - ``make margin-record`` in run 10: every line passes, block and
+       library. ``margin-record-bad`` fails on placement and on the
+       library's hold margin.
+   * - P5
+     - The pre-route layer C came from one neighbour configuration for every
+       layer, and M2, M3 and M7 missed 5% of extraction in run 09 (-7.4%,
+       +6.1%, -21.1%). The cause had been put down to the metal above and
+       below, untested.
+     - medium
+     - ``make rc-causes`` tested the candidates on run 09: the extraction
+       reads no cell or memory metal and no via capacitance, the rails
+       carry a fifth of M2's C, the straps under 2% anywhere, and the
+       layers differ in the density of their routed neighbours (M7's
+       coupling 0.132 fF/um against 0.048 assumed). Layer C now follows each
+       layer's surroundings as the extraction sees them. What the kit
+       cannot give, the routed neighbour density, stays open in
+       ``signoff/pending`` (``runs/correlation.rst``).
+     - ``make rc-correlation`` and ``make rc-causes`` in run 10. Still
+       fails on M2 and M7, as predicted.
+   * - P6
+     - M2's pre-route R read 5.5% below extraction in run 09 because the
+       correlation took each via off at its cut resistance, while the
+       extraction adds the wire end beyond the via's centre on both layers.
      - low
-     - The steps repair hold with the block's 20 ps
-       (``block(hold_margin)``), and no step reads the kit's hold margins
-       (``flow/README.rst``, section Layer RC and stage margins).
-     - ``make margin-record`` in run 09, which judges the block's 20 ps
-       against each stage's hold gap and fails a stage whose margin lies
-       below the kit's (``runs/margins.rst``). It passed in run 09 with hold
-       gaps of 4.0 ps at the clock tree step and 6.3 ps at global route,
-       where the kit's 4 ps alone would not have covered it.
+     - Each via's resistance in ``rc.tcl`` is the cut resistance plus half
+       a wire width of both layers, which is also what the global route's
+       estimate now uses.
+     - ``make rc-correlation`` in run 10: every layer's R within 1.1%.
+   * - P7
+     - The floorplan check stopped at the hold buffers between a port gate
+       and its register and found 317 of 360 port registers in run 09. The
+       flow's own strip group had the same gap behind the gate, so
+       ``u_ingress/dropping_q`` was placed two rows above the strip.
+     - medium
+     - The check traces through buffers, delay cells and inverters on both
+       sides of the gate and names every register and gate it does not
+       count. ``port_cells`` in ``flow/common/ports.tcl`` follows a gate's
+       single load through repeaters, so such registers join the strip.
+     - ``make check-final`` in run 10 (360 port registers inside the
+       strip) and ``check-final-strip-bad``, which moves a port register
+       reached through a gate and a hold buffer out of the strip and fails.
+   * - P8
+     - The hand-off check timed the SS and FF models only, and its widest
+       difference (``scan_in`` setup, 21.9 ps in run 09) was mostly the
+       comparison's own: the block's input arrival was read without the
+       budget's driving-cell delay, and the level took credit for the clock
+       path it shares with the model.
+     - low
+     - The check times TT as well, reads each input arrival behind its
+       driving cell, and turns off the level's clock credit. What is left
+       on ``scan_in`` belongs to the model (``doc/integration.rst``,
+       section Hand-off check).
+     - ``make handoff-check`` in run 10 at SS, TT and FF, and
+       ``handoff-check-bad``.
+   * - P9
+     - The README and the flow library's README named ``v1.0`` and
+       ``flow-1.0`` as tags, which the repository does not hold.
+     - low
+     - Releases and library versions are named with their commits in
+       ``runs/README.rst`` (Releases) and ``flow/README.rst`` (Version).
+     - The two tables. No run is needed.
 
 R8 and R9 on the outline of run 09
 ==================================
@@ -368,6 +431,54 @@ of run 03 held 1,733 cells at 9.2% of its area, and the routed build
 recorded in ``flow/README.rst`` (section Results) kept 262 gates in it
 from placement on, so the gates were there before this outline. This
 difference is listed here and was not changed.
+
+Covers in run 10
+================
+
+Run 10 (``make signoff`` on commit b79005b, release 1.1) ran every cover
+above once more on the layout of flow library 1.1. This is what they
+gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - result in run 10
+     - rows
+   * - sign-off command
+     - SIGNOFF PASS, 29 checks passed. Frozen, antenna, levels, faults and
+       record were not applicable, the record because ``--record`` wrote
+       ``runs/signoff.csv``.
+     - all that name sign-off
+   * - sign-off bench, gatesim, crossings, slack, clocks, electrical,
+       grid, ir, mutants, rebuilt, goals
+     - Passed. ``bench_page_cycles`` 14,979, setup +225.1 ps at SS, hold
+       +12.9 ps at FF, drop 1.83% on VDD and 1.56% on VSS, mutants 27 of 30
+       and 17 of 20, die 30,488.2 um2. The views equal the committed ones.
+     - R1 to R10, S1 to S6, P1, P2, P3
+   * - ``make checks`` and ``checks-bad``
+     - Passed; every bad input failed as it must.
+     - R4, R6
+   * - ``make check-final``, ``check-final-bad``,
+       ``check-final-strip-bad``
+     - Passed: 52.98% routed, aspect 2.00, 360 port registers from 232
+       of 233 ports, all inside the strip, and no cell from outside its
+       group. Both bad inputs failed as they must.
+     - R8, R9, P7
+   * - ``make margin-record`` and ``margin-record-bad``
+     - Passed on every line: hold gaps of 6.6 and 6.8 ps against the
+       block's 20 ps and the library's 12 and 10 ps.
+     - P4
+   * - ``make rc-correlation`` and ``make rc-causes``
+     - Failed on M2 (+9.4%), M3 (+6.4%) and M7 (-24.9%), as predicted. R
+       within 1.1% on every layer, C over all nets +0.2%. The causes were
+       confirmed on this layout.
+     - P5, P6
+   * - ``make handoff-check``, ``handoff-check-bad`` and
+       ``handoff-abstract-bad``
+     - Passed at SS, TT and FF, widest differences 7.6, 4.1 and 2.9 ps;
+       the resets within 4.0 ps. The bad inputs failed as they must.
+     - P2, P8
 
 Covers in run 09
 ================

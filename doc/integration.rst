@@ -20,17 +20,17 @@ The port budgets are taken from the mean clock arrival at the block's
 port registers. The chip's clock tree must deliver ``clk`` to every
 engine with the skew that the chip's own budget between the page buffer,
 the engine and the entropy coder allows. The block's own trees, as the
-release run (run 09) measured them from the clock pins:
+release run of 1.1 (run 10) measured them from the clock pins:
 
 ===================================== ======== ======== ========
 figure                                SS       TT       FF
 ===================================== ======== ======== ========
-``clk`` mean arrival at the registers 198.7 ps 149.3 ps 121.9 ps
-``ring_clk`` mean arrival             131.3 ps 98.0 ps  79.9 ps
+``clk`` mean arrival at the registers 189.6 ps 139.0 ps 111.0 ps
+``ring_clk`` mean arrival             123.9 ps 92.6 ps  75.6 ps
 ===================================== ======== ======== ========
 
-The ``clk`` skew at SS was 21.4 ps over all registers and 10.7 ps over the
-port registers, and the worst clock slew 34.9 ps. The timing models carry
+The ``clk`` skew at SS was 23.9 ps over all registers and 13.4 ps over the
+port registers, and the worst clock slew 35.3 ps. The timing models carry
 the same latencies, so a chip tree that balances to the models delays the
 block's clock pins by about these figures less its own leaves.
 
@@ -38,12 +38,12 @@ Power
 =====
 
 The block's supply pins are its M9 straps, 30 on each net at an 8 um
-pitch. On the workload at TT the block draws 55.96 mW (run 09), so each
+pitch. On the workload at TT the block draws 55.97 mW (run 10), so each
 rail carries about 80 mA at 0.70 V. Of that power, 47.2 mW is the 2 mW
 that the specification takes for each macro, 4.9 mW is in the registers, 2.1 mW in the clock trees and
 1.3 mW is leakage. The static drop limit of 2% per rail is the block's
 own, measured from the M9 pins with each net fed over all its pin shapes:
-run 09 read 1.82% (12.8 mV) on VDD and 1.56% on VSS, worst at
+run 10 read 1.83% (12.8 mV) on VDD and 1.56% on VSS, worst at
 ``u_seg_hist``. The drop of the chip's grid down to the M9 pins comes on
 top of it, so the chip team must budget its own grid for the rest of the
 supply tolerance. Power and drop rest on the typical-only memory views and
@@ -156,16 +156,16 @@ clock latency ignored (``constraints/psel_func.sdc``, section Resets). The
 chip's own path from its reset source to the pin must therefore fit within
 the bound less the block's internal delay below, which is the path from the
 pin to the synchronizer plus its setup. The figures come from the release
-layout (run 08, ``make handoff-check``, section Hand-off check), in ps.
+layout of 1.1 (run 10, ``make handoff-check``, section Hand-off check), in ps.
 
 ========== ========================= ======== ===== ======== ======== ======= =======
 reset      synchronizer              clock    bound internal internal latency latency
                                                     SS       FF       SS      FF
 ========== ========================= ======== ===== ======== ======== ======= =======
-rst_n      ``u_rst_sync``            clk      1250  144.5    74.8     173.1   107.0
-rst_n      ``u_rst_sync_ring``       ring_clk 1250  105.4    53.5     104.4   67.9
-ring_rst_n ``u_ring_rst_sync``       ring_clk 5000  155.2    73.3     103.8   68.1
-ring_rst_n ``u_ring_rst_sync_clk``   clk      5000  150.9    71.6     174.3   108.6
+rst_n      ``u_rst_sync``            clk      1250  142.7    73.8     149.7   89.7
+rst_n      ``u_rst_sync_ring``       ring_clk 1250  115.1    59.8     98.0    62.7
+ring_rst_n ``u_ring_rst_sync``       ring_clk 5000  121.8    65.8     99.3    63.7
+ring_rst_n ``u_ring_rst_sync_clk``   clk      5000  119.1    64.7     152.4   92.6
 ========== ========================= ======== ===== ======== ======== ======= =======
 
 The models cannot carry such a bound, because a Liberty check always counts
@@ -186,10 +186,10 @@ the block's clock pin). It must lower each bound by the latency of the
 synchronizer's clock. For a chip whose reset ports drive the pins, as at the
 level of the hand-off check, that is::
 
-    set_max_delay 1076 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
-    set_max_delay 1145 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
-    set_max_delay 4896 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
-    set_max_delay 4825 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+    set_max_delay 1100 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+    set_max_delay 1152 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+    set_max_delay 4900 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
+    set_max_delay 4847 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 
 The SS latencies are the larger, so these bounds hold at FF as well. They
 must be worked out again from each new set of views. Timed by hand at that
@@ -290,11 +290,11 @@ late on ``clk`` at the level at SS, 19.6 ps behind the block's BUFx4).
 Results
 -------
 
-These figures come from ``make handoff-check`` at four threads on the
-release build (run 09): its routed block and its SPEF, the committed views,
-and the level laid out again from the committed netlist and views. Timing
-and comparison took 25 to 35 s once the level's layout was made, and the
-layout about 60 s. Slack is in ps. "Model" is the model's slack against the block's
+These figures come from ``make handoff-check`` at four threads in run 10
+(``make signoff`` on commit b79005b, release 1.1): its routed block and its
+SPEF, the committed views, and the level laid out by flow library 1.1
+from the committed netlist and views. The comparison took about 35 s once
+the level's layout was made. Slack is in ps. "Model" is the model's slack against the block's
 budget, as described above, and the difference is model minus block.
 Neither side times hold on the resets, since both carry the block's false
 path.
@@ -302,82 +302,80 @@ path.
 ====== ============= ===== ======== ======== ====== ========================
 corner group         check block    model    diff   worst pin
 ====== ============= ===== ======== ======== ====== ========================
-SS     page in       setup 249.9    249.7    -0.2   -4.2 page_last
-SS     page in       hold  75.5     75.6     +0.1   +0.4 page_data[37]
-SS     page out      setup 428.2    426.3    -1.9   -1.9 page_ready
-SS     page out      hold  149.0    149.7    +0.7   +0.7 page_ready
-SS     tok in        setup 271.5    268.1    -3.5   -3.5 tok_ready
-SS     tok in        hold  81.7     81.7     -0.0   -0.0 tok_ready
-SS     tok out       setup 361.4    359.1    -2.3   -3.9 tok_data[4]
-SS     tok out       hold  96.5     97.3     +0.8   +2.5 tok_data[4]
-SS     hist in       setup 217.9    212.8    -5.1   -5.1 hist_ready
-SS     hist in       hold  78.6     78.7     +0.2   +0.2 hist_ready
-SS     hist out      setup 287.2    267.8    -19.4  -19.4 hist_valid
-SS     hist out      hold  104.8    105.6    +0.9   +7.0 hist_valid
-SS     ring_in in    setup 2478.4   2476.1   -2.3   -2.6 ring_in_data[23]
-SS     ring_in in    hold  35.4     37.2     +1.8   +3.1 ring_in_data[23]
-SS     ring_out out  setup 2318.4   2317.9   -0.5   -0.6 ring_out_data[7]
-SS     ring_out out  hold  172.7    172.1    -0.6   -0.9 ring_out_data[21]
-SS     resets in     setup 1103.9   1103.9   +0.0   -2.3 ring_rst_n
-SS     scan in       setup 623.8    623.0    -0.8   -2.6 scan_in[7]
-SS     scan in       hold  44.6     46.8     +2.2   +3.2 scan_in[7]
-SS     scan out      setup 656.1    654.8    -1.3   -2.2 scan_out[3]
-SS     scan out      hold  106.1    106.8    +0.7   +1.1 scan_out[4]
-TT     page in       setup 395.8    395.9    +0.1   -2.4 page_last
-TT     page in       hold  42.0     41.9     -0.1   -0.1 page_data[83]
-TT     page out      setup 518.9    517.4    -1.6   -1.6 page_ready
-TT     page out      hold  96.1     96.8     +0.8   +0.8 page_ready
-TT     tok in        setup 417.1    415.5    -1.6   -1.6 tok_ready
-TT     tok in        hold  49.2     49.2     -0.1   -0.1 tok_ready
-TT     tok out       setup 474.4    472.6    -1.8   -2.8 tok_data[4]
-TT     tok out       hold  71.5     72.3     +0.8   +2.0 tok_data[4]
-TT     hist in       setup 331.0    329.2    -1.7   -1.7 hist_ready
-TT     hist in       hold  46.1     46.0     -0.1   -0.1 hist_ready
-TT     hist out      setup 380.5    367.0    -13.4  -13.4 hist_valid
-TT     hist out      hold  63.2     64.0     +0.8   +6.7 hist_valid
-TT     ring_in in    setup 2556.1   2554.4   -1.7   -1.9 ring_in_data[4]
-TT     ring_in in    hold  26.1     27.4     +1.3   +2.4 ring_in_data[23]
-TT     ring_out out  setup 2454.4   2454.2   -0.2   -0.5 ring_out_data[7]
-TT     ring_out out  hold  117.2    117.0    -0.2   -0.5 ring_out_data[21]
-TT     resets in     setup 1151.7   1151.9   +0.2   -1.8 ring_rst_n
-TT     scan in       setup 715.6    715.3    -0.3   -1.8 scan_in[2]
-TT     scan in       hold  28.6     30.2     +1.6   +2.4 scan_in[7]
-TT     scan out      setup 728.2    726.9    -1.4   -1.7 scan_out[6]
-TT     scan out      hold  69.1     69.8     +0.7   +1.1 scan_out[0]
-FF     page in       setup 471.5    471.6    +0.2   -1.0 page_last
-FF     page in       hold  27.6     27.4     -0.2   -0.2 page_data[83]
-FF     page out      setup 574.2    572.8    -1.4   -1.4 page_ready
-FF     page out      hold  61.6     62.4     +0.8   +0.8 page_ready
-FF     tok in        setup 490.5    490.1    -0.4   -0.4 tok_ready
-FF     tok in        hold  33.1     32.9     -0.2   -0.2 tok_ready
-FF     tok out       setup 543.3    541.9    -1.4   -2.3 tok_data[4]
-FF     tok out       hold  39.4     40.2     +0.8   +1.8 tok_data[3]
-FF     hist in       setup 387.8    387.3    -0.5   -0.5 hist_ready
-FF     hist in       hold  31.3     31.1     -0.2   -0.2 hist_ready
-FF     hist out      setup 437.5    427.9    -9.6   -9.6 hist_valid
-FF     hist out      hold  39.4     40.1     +0.7   +5.9 hist_valid
-FF     ring_in in    setup 2596.5   2595.6   -0.9   -1.1 ring_in_data[4]
-FF     ring_in in    hold  18.1     18.8     +0.7   +1.5 ring_in_data[23]
-FF     ring_out out  setup 2531.2   2530.7   -0.5   -0.8 ring_out_data[18]
-FF     ring_out out  hold  86.4     86.8     +0.3   +0.4 ring_out_data[17]
-FF     resets in     setup 1174.4   1174.7   +0.3   -0.8 ring_rst_n
-FF     scan in       setup 762.7    762.7    +0.1   -1.7 scan_in[7]
-FF     scan in       hold  19.8     20.9     +1.1   +1.5 scan_in[7]
-FF     scan out      setup 775.6    774.1    -1.5   -1.5 scan_out[0]
-FF     scan out      hold  39.1     39.8     +0.7   +1.1 scan_out[1]
+SS     page in       setup 237.4    235.1    -2.3   -5.9 page_last
+SS     page in       hold  56.5     59.0     +2.5   +2.7 page_data[64]
+SS     page out      setup 349.8    349.7    -0.1   -0.1 page_ready
+SS     page out      hold  135.4    134.2    -1.3   -1.3 page_ready
+SS     tok in        setup 224.0    221.7    -2.3   -2.3 tok_ready
+SS     tok in        hold  90.7     93.0     +2.3   +2.3 tok_ready
+SS     tok out       setup 388.1    388.1    -0.1   -1.7 tok_data[2]
+SS     tok out       hold  95.5     94.1     -1.3   -1.6 tok_data[0]
+SS     hist in       setup 227.1    219.5    -7.6   -7.6 hist_ready
+SS     hist in       hold  71.1     73.4     +2.3   +2.3 hist_ready
+SS     hist out      setup 263.6    263.9    +0.3   -1.5 hist_data[43]
+SS     hist out      hold  98.5     97.1     -1.5   -1.9 hist_last
+SS     ring_in in    setup 2508.7   2504.9   -3.8   -4.8 ring_in_data[24]
+SS     ring_in in    hold  31.4     35.5     +4.2   +5.6 ring_in_data[24]
+SS     ring_out out  setup 2308.7   2311.4   +2.8   +2.8 ring_out_data[21]
+SS     ring_out out  hold  171.8    168.9    -2.9   -3.1 ring_out_data[21]
+SS     resets in     setup 1105.7   1103.7   -2.0   -4.0 ring_rst_n
+SS     scan in       setup 669.6    665.3    -4.3   -5.7 scan_in[7]
+SS     scan in       hold  44.3     46.7     +2.4   +6.4 scan_in[7]
+SS     scan out      setup 645.4    646.7    +1.3   +2.7 scan_out[7]
+SS     scan out      hold  102.8    101.2    -1.6   -3.0 scan_out[7]
+TT     page in       setup 379.1    377.8    -1.2   -3.3 page_last
+TT     page in       hold  38.6     39.9     +1.3   +1.8 page_data[64]
+TT     page out      setup 472.0    471.9    -0.1   -0.1 page_ready
+TT     page out      hold  80.3     79.8     -0.6   -0.6 page_ready
+TT     tok in        setup 381.2    380.0    -1.2   -1.2 tok_ready
+TT     tok in        hold  56.4     58.0     +1.6   +1.6 tok_ready
+TT     tok out       setup 495.9    495.7    -0.2   -1.4 tok_data[2]
+TT     tok out       hold  61.9     61.3     -0.6   -0.8 tok_data[0]
+TT     hist in       setup 333.1    330.0    -3.1   -3.1 hist_ready
+TT     hist in       hold  46.7     48.3     +1.5   +1.5 hist_ready
+TT     hist out      setup 370.2    370.2    -0.1   -1.2 hist_data[0]
+TT     hist out      hold  63.4     62.8     -0.6   -1.1 hist_last
+TT     ring_in in    setup 2573.8   2571.7   -2.1   -2.7 ring_in_data[29]
+TT     ring_in in    hold  21.9     24.2     +2.3   +3.4 ring_in_data[24]
+TT     ring_out out  setup 2444.4   2445.8   +1.3   +1.3 ring_out_data[21]
+TT     ring_out out  hold  117.6    116.5    -1.1   -1.5 ring_out_data[21]
+TT     resets in     setup 1152.3   1151.1   -1.2   -2.2 ring_rst_n
+TT     scan in       setup 738.8    736.2    -2.6   -3.1 scan_in[7]
+TT     scan in       hold  32.7     34.2     +1.5   +4.1 scan_in[2]
+TT     scan out      setup 717.9    718.1    +0.2   +1.2 scan_out[7]
+TT     scan out      hold  72.2     71.5     -0.8   -1.3 scan_out[7]
+FF     page in       setup 457.3    456.6    -0.7   -1.6 page_last
+FF     page in       hold  28.3     28.8     +0.6   +0.9 page_data[64]
+FF     page out      setup 544.0    543.4    -0.6   -0.6 page_ready
+FF     page out      hold  48.7     48.7     +0.0   +0.0 page_ready
+FF     tok in        setup 465.1    464.4    -0.7   -0.7 tok_ready
+FF     tok in        hold  36.8     37.5     +0.7   +0.7 tok_ready
+FF     tok out       setup 559.1    558.6    -0.5   -1.5 tok_data[3]
+FF     tok out       hold  40.1     40.0     -0.1   +0.9 tok_data[3]
+FF     hist in       setup 389.5    388.2    -1.3   -1.3 hist_ready
+FF     hist in       hold  33.6     34.3     +0.7   +0.7 hist_ready
+FF     hist out      setup 432.3    431.8    -0.5   -1.3 hist_data[0]
+FF     hist out      hold  40.3     40.2     -0.1   +0.8 hist_data[43]
+FF     ring_in in    setup 2605.4   2604.1   -1.3   -1.5 ring_in_data[27]
+FF     ring_in in    hold  13.4     14.8     +1.4   +2.2 ring_in_data[24]
+FF     ring_out out  setup 2520.2   2520.7   +0.5   +0.5 ring_out_data[21]
+FF     ring_out out  hold  87.5     87.2     -0.4   -0.7 ring_out_data[21]
+FF     resets in     setup 1175.4   1174.8   -0.6   -1.3 ring_rst_n
+FF     scan in       setup 777.4    775.1    -2.3   -2.9 scan_in[7]
+FF     scan in       hold  25.1     25.8     +0.7   +2.6 scan_in[7]
+FF     scan out      setup 761.0    760.3    -0.7   -0.8 scan_out[1]
+FF     scan out      hold  47.1     46.9     -0.2   -0.5 scan_out[7]
 ====== ============= ===== ======== ======== ====== ========================
 
-Every input pin agrees within 5.1 ps at SS, 2.4 ps at TT and 1.7 ps at FF,
-and every output but ``hist_valid`` within 4.1 ps. The model reads
-``hist_valid`` setup 19.4 ps tighter than the block at SS (13.4 ps at TT,
-9.6 ps at FF). In this layout of the level the pin's route to its register
-carries 11.8 fF of wire on top of the 10 fF load that the level's
-constraints add, where the block's budget has 10 fF in all. The model's
-arrival at the pin rises from 478.8 ps to 502.4 ps at SS as the level's
-added load goes from 0 to 10 fF. In run 09's own layout of the level the
-same pin differed by 1.9 ps. The level does not match the block's load on
-the outputs as it matches the slews on the inputs, so an output's figure
-moves with the level's routing.
+Every input pin agrees within 7.6 ps at SS (``hist_ready`` setup), 4.1 ps
+at TT and 2.9 ps at FF, and every output pin within 3.1 ps at any corner.
+On run 09's layout, with the level laid out again, the model had read
+``hist_valid`` setup 19.4 ps tighter than the block at SS: that layout of
+the level routed 11.8 fF of wire from the pin to its register on top of the
+10 fF load of the level's constraints, where the block's budget has 10 fF
+in all. In run 10 the same pin agrees within 1.5 ps. The level does not
+match the block's load on the outputs as it matches the slews on the
+inputs, so an output's figure moves with the level's routing.
 
 The resets are compared by synchronizer. Slack and delays are in ps, and
 "in block" and "in model" are the delays from the pin to the synchronizer
@@ -386,21 +384,21 @@ with its setup.
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 corner reset      clock    block  model  diff  in block in model latency
 ====== ========== ======== ====== ====== ===== ======== ======== =======
-SS     ring_rst_n clk      4834.9 4834.2 -0.7  150.9    151.6    174.3
-SS     ring_rst_n ring_clk 4830.6 4828.3 -2.3  155.2    157.5    103.8
-SS     rst_n      clk      1103.9 1103.9 +0.0  144.5    144.5    173.1
-SS     rst_n      ring_clk 1143.0 1141.4 -1.6  105.4    107.0    104.4
-TT     ring_rst_n clk      4892.4 4891.9 -0.4  99.3     99.8     132.3
-TT     ring_rst_n ring_clk 4889.9 4888.1 -1.8  101.8    103.6    80.9
-TT     rst_n      clk      1151.7 1151.9 +0.2  97.3     97.1     130.9
-TT     rst_n      ring_clk 1178.1 1176.9 -1.1  70.9     72.0     81.0
-FF     ring_rst_n clk      4922.9 4922.9 +0.1  71.6     71.5     108.6
-FF     ring_rst_n ring_clk 4921.1 4920.3 -0.8  73.3     74.2     68.1
-FF     rst_n      clk      1174.4 1174.7 +0.3  74.8     74.6     107.0
-FF     rst_n      ring_clk 1195.7 1195.1 -0.6  53.5     54.2     67.9
+SS     ring_rst_n clk      4876.1 4873.9 -2.3  119.1    121.4    152.4
+SS     ring_rst_n ring_clk 4873.4 4869.5 -4.0  121.8    125.7    99.3
+SS     rst_n      clk      1105.7 1103.7 -2.0  142.7    144.7    149.7
+SS     rst_n      ring_clk 1133.3 1129.6 -3.7  115.1    118.9    98.0
+TT     ring_rst_n clk      4913.1 4911.7 -1.4  84.0     85.3     114.1
+TT     ring_rst_n ring_clk 4911.6 4909.4 -2.2  85.5     87.6     76.2
+TT     rst_n      clk      1152.3 1151.1 -1.2  96.7     97.9     111.3
+TT     rst_n      ring_clk 1169.8 1167.8 -2.0  79.2     81.2     75.1
+FF     ring_rst_n clk      4933.2 4932.4 -0.7  64.7     65.4     92.6
+FF     ring_rst_n ring_clk 4932.1 4930.8 -1.3  65.8     67.1     63.7
+FF     rst_n      clk      1175.4 1174.8 -0.6  73.8     74.4     89.7
+FF     rst_n      ring_clk 1189.4 1188.2 -1.2  59.8     61.0     62.7
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 
-With the slews assigned, the resets agree within 3 ps. Before the slews
+With the slews assigned, the resets agree within 4.0 ps in run 10. Before the slews
 were assigned, on run 03's views, they differed by up to 12.9 ps, of which
 about 9 ps came from the 95 ps slew at the level's ``ring_rst_n`` pin.
 Before the conversion by the synchronizer's latency the level read ``rst_n``
@@ -412,8 +410,9 @@ Every data port is timed against one clock in the model, and the crossings
 between ``clk`` and ``ring_clk`` lie inside the block. The model writer drops
 the crossings' bounds, whose ``-to`` it cannot keep, but no port path
 depends on them. ``scan_en`` has no arc, because the functional mode holds it
-at 0. The level's own timing after routing was +693.1 ps setup and +43.3 ps
-hold at SS, and +949.8 and +17.0 ps at FF, with no router violation.
+at 0. The level takes the library's hold margins (12 and 10 ps), and its own
+timing after routing in run 10 was +659.0 ps setup and +30.9 ps hold at SS,
+and +931.1 and +11.0 ps at FF, with no router violation.
 
 Scan inputs
 -----------

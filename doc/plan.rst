@@ -345,8 +345,12 @@ The core clock ``clk`` runs at 800 MHz and the ring clock ``ring_clk`` at
 at SS and FF. The floorplan itself (macro columns, pins, supply grid) is
 described in ``doc/floorplan.rst``. Here we derive the main sizes and
 margins that the flow settings and the constraints carry, and give the
-figures of the release run (run 09) that confirm each. Run 09 is ``make
-signoff`` from an empty build on commit 6a566c6. Its figures come from the
+figures of a release run that confirm each. The outline, the stage
+margins and the layer RC give run 10's figures (release 1.1, ``make
+signoff`` from an empty build on commit b79005b with flow library 1.1),
+beside run 09's where they changed. The other sections give run 09's
+(release 1.0, commit 6a566c6), whose channels, port strip, grid and clock
+settings run 10 kept. A run's figures come from the
 flow's reports under ``build/psel/*/reports/`` and ``build/tech/asap7/``,
 from its sign-off run (``build/signoff/psel/report.json``) and from the
 project's checks that ``make signoff`` ran after it. Run 08, on commit
@@ -433,10 +437,10 @@ on the same RTL, and the cause was not traced.
 The macro columns with their channels and the window column with the
 port strip need less width and height than this (sections Channels and
 Port strip), so the area sets the outline and not the macros. Utilization
-in run 09 read 52.43% after placement, 52.94% after the clock tree and
-53.02% routed (15,324.9 um2), against the 53.1% expected. The routed cells
-came to 4,570.5 um2 with taps left out, a growth of 8.7% over the 4,204.6
-um2 after the scan swap. The floorplan check holds a routed layout to 53%
+in run 10 read 52.88% after the clock tree and 52.98% routed (15,317.5
+um2), against the 53.1% expected (run 09: 52.94% and 53.02%). The routed
+cells came to 4,563.1 um2 with taps left out, a growth of 8.4% over the
+4,208.1 um2 after the scan swap. The floorplan check holds a routed layout to 53%
 within 0.5 points and a placed one to 51.5 to 53.5%.
 
 Channels
@@ -595,80 +599,77 @@ as much wire again). With *w* the delay that the wire adds to one gate,
 *b* the delay of the middle clock buffer (``BUFx8`` in RVT) driving four of
 itself, a layer RC error *e* of 5% and a detour *d* of 15%, the setup
 margins are *e* · 10 *w* at global route, (*e* + *d*) · 10 *w* at the
-clock tree step, and that plus *b* at placement. Hold uses four gates and
-four clock stages at FF, of which the lowest on each side is a clock leaf
-of 64 registers, the most that the tree builder puts under one buffer
-when the clock step sets no cluster size (``flow/README.rst``, section
-Layer RC and stage margins). Run 09's set-up read *w* = 29.26 ps and
-*b* = 39.31 ps at SS, and *w* = 13.80 ps with 2.71 ps of clock wire delay
-at FF (``build/tech/asap7/log.txt``). The set-up with the leaf model reads
-the same, and prices a leaf of 64 ``SDFHx1`` packed in a square of
-4.83 um at 22.1 um of wire on M4 and M5 (409 ohm, 3.71 fF). At FF that
-wire adds 1.21 ps to the leaf buffer, and the RC delay to the far
-register is 0.53 ps. Neither estimate knows where a register lands on the
-routed leaf net, so the hold margins take the RC delay of both leaves in
-full, and the RC error and detour on the rest. The setup margins are
-unchanged, and the hold margins go from 0, 5 and 4 ps in run 09 to 0, 6
-and 5 ps.
+clock tree step, and that plus *b* at placement. The set-up read *w* =
+29.26 ps and *b* = 39.31 ps at SS.
+
+Hold uses four gates and four clock stages at FF (*w* = 13.80 ps, 2.71 ps
+of clock wire delay), of which the lowest on each side is a clock leaf of
+64 registers, the most that the tree builder puts under one buffer when
+the clock step sets no cluster size. Every wire of the path takes the
+error *e*, and one data stage and one clock stage take on top the error of
+a wire alone on its layer, which has 35.4% less C than the M2 and M3
+values and 25.2% less than M4 and M5. The leaves' RC delay (0.53 ps each)
+counts in full (``flow/README.rst``, section Layer RC and stage margins).
+That gives 10 ps at global route and 12 ps at the clock tree step, where
+flow library 1.0 gave 4 and 5 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - setup (ps)
-     - hold (ps), leaf model
-     - setup gap, rc build
+     - hold (ps)
      - setup gap, run 09
-     - hold gap, rc build
+     - setup gap, run 10
      - hold gap, run 09
+     - hold gap, run 10
    * - placement
      - 98
      - 0
-     - -71.2
      - -2.3
+     - -51.5
      - not timed
      - not timed
    * - clock tree
      - 59
-     - 6
-     - -16.1
+     - 12
      - -7.8
-     - +8.7
+     - -45.8
      - +4.0
+     - +6.6
    * - global route
      - 15
-     - 5
-     - -8.9
+     - 10
      - -17.0
-     - +9.7
+     - -17.7
      - +6.3
+     - +6.8
 
 A gap is the stage's WNS less the routed, extracted WNS of the signing run
-in ps, so a negative gap is a pessimistic stage. The rc build's gaps are in
-``runs/margins.rst``, and run 09's come from ``make margin-record`` against
-its sign-off run, which read +212.2 ps of setup at SS and +13.7 ps of hold
-at FF. Every setup margin covered its gap in both, and every stage of run
-08 was pessimistic on setup. The library's 5 ps of hold at global route
-falls short of the gap in both (6.3 ps in run 09), and its 6 ps at the
-clock tree step covers run 09's 4.0 ps but not the rc build's 8.7 ps. A
-packed leaf carries about the wire that the model's clock stage already
-had, so the leaf does not explain the gaps (``runs/margins.rst``, section
-Hold margins from the library's clock leaves). The block's 20 ps covered
-all of them and stays, and ``make margin-record`` fails on run 09 because
-the library's margin at global route does not cover its gap.
+in ps, so a negative gap is a pessimistic stage. Run 10's come from ``make
+margin-record`` against its sign-off run, which read +225.1 ps of setup at
+SS and +12.9 ps of hold at FF. Every setup margin covers its gap, and the
+library's hold margins cover the hold gaps of both runs and of the rc
+build (8.7 and 9.7 ps). psel's own steps repair hold with 20 ps
+(``flow/psel/clock.tcl``), because a block timed inside its top loses
+another 4 to 6 ps, and ``make margin-record`` judges that margin and the
+library's, both of which pass in run 10 (``runs/margins.rst``).
 
 Layer RC
 --------
 
 Each routing layer's R is the minimum-width entry of the kit's extraction
-rules. Its C is read from the same rules for one neighbour configuration:
-a minimum-width wire with a neighbour one free track away on each side,
-over the routing layer below and under the one above. A layer that routes
+rules, and each via's is the platform's cut resistance plus half a wire
+width of each of its two layers. Each layer's C is read from the same
+rules for a minimum-width wire with a neighbour one free track away on
+each side, in the surroundings that the extraction sees around that layer:
+routed layers above and below for M3 to M6, the substrate below M2 (the
+extraction reads no cell metal) with a follow-pin rail beside two of its
+six tracks in a row, and nothing routed above M7. A layer that routes
 without overflow holds about half of its tracks, which is why we take one
-free track. Run 09's ``rc.tcl`` has the same values as the rc build.
-Against the sign-off extraction of each layout (``runs/correlation.rst``
-and ``make rc-correlation`` in run 09), the errors were as below. The
-limit is 5% on every layer.
+free track. Against the sign-off extraction (``make rc-correlation``,
+``runs/correlation.rst``) the errors were as below. The limit is 5% on
+every layer.
 
 .. list-table::
    :header-rows: 1
@@ -681,15 +682,7 @@ limit is 5% on every layer.
      - M6
      - M7
      - all nets
-   * - C, rc build
-     - -6.6%
-     - +7.7%
-     - +0.5%
-     - +7.3%
-     - -8.8%
-     - -17.5%
-     - -0.9%
-   * - C, run 09
+   * - C, run 09 (flow library 1.0)
      - -7.4%
      - +6.1%
      - -2.8%
@@ -697,6 +690,14 @@ limit is 5% on every layer.
      - +0.3%
      - -21.1%
      - -1.5%
+   * - C, run 10 (flow library 1.1)
+     - +9.4%
+     - +6.4%
+     - -2.8%
+     - +3.5%
+     - -1.0%
+     - -24.9%
+     - +0.2%
    * - R, run 09
      - -5.5%
      - -2.6%
@@ -705,12 +706,20 @@ limit is 5% on every layer.
      - -0.5%
      - -0.8%
      - -2.3%
+   * - R, run 10
+     - +1.1%
+     - +0.6%
+     - 0.0%
+     - -0.1%
+     - -0.1%
+     - -0.2%
+     - +0.4%
 
-On the rc build every layer's R lay within 5%, with M2 at -4.8%. In run 09
-M4, M5 and M6 meet the limit, while M2 misses it on C and on R, M3 on C and
-M7 on C, so ``make rc-correlation`` failed, as it did in run 07. The split
-of the extraction over the layers moves by a few percent between two
-routings of the same block, which is enough to move M3, M5 and M6 across
-the limit (M6 read -8.8% on the rc build and +0.3% in run 09). Over all
-routed signal nets the estimate lies 1.5% below extraction. The layers
-that miss stay open.
+In run 10 every layer's R meets the limit, and C does on M4, M5 and M6
+and over all routed signal nets. M2, M3 and M7 miss on C, as predicted
+before the run was built, so ``make rc-correlation`` failed. The tests on
+runs 09 and 10 put the misses down to the density of the block's own
+routed signal wiring around each layer's wires, which differs from layer
+to layer: M7's long nets run in bundles, with 0.131 fF/um of coupling
+against 0.048 at one free track, while M2 and M3 have less routed metal
+around them than a half-full layer. The layers that miss stay open.

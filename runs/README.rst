@@ -108,6 +108,24 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,325 (53.02%), die 30,481
+   * - `10 trial <10_release.rst>`_
+     - 301ec94
+     - routed, GDS, whole sign-off: FAIL (``rebuilt``, views of 1.0)
+     - +222.0
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,329 (53.02%), die 30,488
+   * - `10 <10_release.rst>`_
+     - b79005b
+     - routed, GDS, whole sign-off: SIGNOFF PASS (release 1.1)
+     - +225.1
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,318 (52.98%), die 30,488
 
 Releases
 ========
@@ -120,7 +138,12 @@ from this table.
 release commit  figures from     flow library  open at release
 ======= ======= ================ ============= ===================================
 1.0     2f92a7f run 09 (6a566c6) 1.0 (2f92a7f) layer RC: M2, M3 and M7 miss 5%
+1.1     b79005b run 10 (b79005b) 1.1 (b79005b) layer C: M2, M3 and M7 miss 5%
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
-records and documents.
+records and documents. Release 1.1 is named by the commit of its run,
+b79005b, whose design, flow library and views it holds. The later commits
+add its records, documents, the diagnostic target ``rc-causes`` and a fix
+to a bad-input generator that the release run did not need
+(``runs/10_release.rst``).

@@ -119,6 +119,67 @@ moved between the two earlier layouts, so the prediction is:
   expected to pass, because the cause found above is the routed
   neighbour density, which neither the kit nor the grid gives.
 
+Results of run 10
+-----------------
+
+``make rc-correlation`` in run 10 (``make signoff`` on commit b79005b,
+release 1.1) read:
+
+.. code-block:: text
+
+   layer    nets  length um   C est   C ext    +-   error   R est   R ext    +-   error  C single  verdict
+   M2      31077      38157  0.1768  0.1615  0.6%   +9.4%   29.71   29.39  0.0%   +1.1% 0.1356/1746  FAIL C error +9.4%, over 5%
+   M3      30812      62760  0.1605  0.1508  0.4%   +6.4%   31.29   31.10  0.0%   +0.6% 0.1466/2727  FAIL C error +6.4%, over 5%
+   M4      13768      78925  0.1699  0.1747  0.3%   -2.8%   18.04   18.04  0.0%   -0.0% 0.1716/740  PASS
+   M5       6152      49235  0.1658  0.1602  0.4%   +3.5%   18.99   19.01  0.0%   -0.1% 0.1281/222  PASS
+   M6       2643      38876  0.1525  0.1540  0.5%   -1.0%   11.88   11.89  0.0%   -0.1% 0.1471/54  PASS
+   M7       1151      18289  0.1517  0.2019  0.6%  -24.9%   12.51   12.54  0.1%   -0.2% 0.1312/14  FAIL C error -24.9%, over 5%
+   all nets: C estimate 47.09 pF against 46.99 pF extracted (+0.2%), R +0.4% without vias
+
+The prediction held. Every layer's R lies within 1.1%, M2 included, and C
+lies within 5% on M4, M5 and M6 and over all nets (+0.2%, from -1.5% in
+run 09). M2 (+9.4%), M3 (+6.4%) and M7 (-24.9%) miss as predicted, within
+about a percent of the figures read on run 09. The trial build of commit
+301ec94, with the same layer RC, had read M2 +10.4%, M3 +4.9%, M7 -28.9%
+and all nets -0.1%, so M3 lies on the limit and crosses it between two
+routings.
+
+``make rc-causes BUILD=<run 10 build>`` repeated the candidates on the
+new layout, with the same conclusions:
+
+========================== ====== ====== ====== ====== ====== ======
+split on run 10            M2     M3     M4     M5     M6     M7
+========================== ====== ====== ====== ====== ====== ======
+as routed                  0.1615 0.1508 0.1747 0.1602 0.1540 0.2019
+with a column per cut      0.1464 0.1432 0.1626 0.1380 0.1191 0.1511
+only the M1 and M2 rails   0.1600 0.1509 0.1746 0.1597 0.1508 0.2013
+no supply wiring           0.1335 0.1471 0.1739 0.1593 0.1507 0.2013
+coupling part              0.0547 0.0791 0.1151 0.0975 0.0766 0.1312
+========================== ====== ====== ====== ====== ====== ======
+
+The via R that the split gives (17.56, 17.59, 17.78, 12.28, 12.22 and
+8.61 ohm for V1 to V6) now lies within 1.1% of the flow's, and the probe
+wires read as on run 09. The rails carry 0.027 fF/um of M2's C (20%),
+where the set-up's rail term gives 0.011 fF/um, and without any supply
+wiring M2's split is 0.1335, against the 0.1654 that the set-up's table
+gives without the rails. M2's wires therefore have less metal above them
+than a full M3 plate, and more of them run beside a rail than the two
+tracks in six that the set-up counts. M7's coupling (0.131 fF/um, 92% of
+it to other M7 nets) is again well above the 0.048 fF/um of one free
+track on each side.
+
+Verdict
+-------
+
+Release 1.1 goes out with M2, M3 and M7 open in ``signoff/pending``,
+with run 10's figures. The values now follow the surroundings that the
+kit and the grid give every block, and the causes of the remaining misses
+are known: M7's long nets run in bundles, and M2 and M3 have less routed
+metal around them than a half-full layer. Both are the routed density of
+the block's own signal wiring, which no rule read from the kit alone can
+give. Fitting the values to this block's extraction would pass by
+construction and is not done.
+
 Capacitance from the extraction rules
 =====================================
 

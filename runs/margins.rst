@@ -464,6 +464,30 @@ of hold at FF from global route to routing. Run 10's ``make
 margin-record`` will pass every line, block and library, at the clock
 tree and at global route.
 
+Run 10
+------
+
+``make margin-record`` in run 10 (``make signoff`` on commit b79005b):
+
+.. code-block:: text
+
+   stage         check margin    ps  stage WNS  signing WNS   gap ps  verdict
+   placement     setup library   98      173.6        225.1    -51.5  PASS
+   placement     hold  library    0          -            -        -  not judged, the stage does not time hold
+   clock tree    setup library   59      179.3        225.1    -45.8  PASS
+   clock tree    hold  block     20       19.5         12.9      6.6  PASS
+   clock tree    hold  library   12       19.5         12.9      6.6  PASS
+   global route  setup library   15      207.4        225.1    -17.7  PASS
+   global route  hold  block     20       19.7         12.9      6.8  PASS
+   global route  hold  library   10       19.7         12.9      6.8  PASS
+
+The prediction held: every line passes, the block's and the library's.
+The hold gaps (6.6 and 6.8 ps) lie near run 09's and well inside the
+library's 12 and 10 ps. ``margin-record-bad`` failed on placement and on
+the library's hold margin, as it must. The hand-off level, which now
+repairs hold with the library's margins, closed at +11.0 ps of hold at FF
+after routing.
+
 Negative test
 -------------
 
@@ -518,7 +542,6 @@ What is not checked
   command's port-buffer item for ``hist_valid``, which the release record
   of run 09 does not show. Its slack figures are run 09's (+212.2 and
   +13.7 ps), and the script takes only those.
-- ``flow/psel_handoff/clock.tcl`` keeps its own 20 ps without a comment.
 
 Margins derived from the kit
 ============================

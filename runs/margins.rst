@@ -148,7 +148,7 @@ again three ways, in both modes:
   FF Liberty files and the mode's SDC, with propagated clocks, on-chip
   variation and the SPEF read again after the SDC, as the sign-off's own
   ``sta.tcl`` does;
-- as the global route step timed them at its end, in laypnr on
+- as the global route step timed them at its end, in the router on
   ``build/psel/10_groute/psel.odb`` with the step's own set-up
   (``common/load.tcl`` and ``common/propagate.tcl``) and
   ``estimate_parasitics -global_routing`` on the routes saved in the
@@ -370,8 +370,8 @@ tree's block line while every library line passes.
 Every wire alone: comparison
 ----------------------------
 
-``KIT=asap7 FLOW_DIR=flow TECH_DIR=build/tech-scratch
-laypnr -no_splash -threads 4 -exit flow/common/tech_setup.tcl`` wrote the
+The technology set-up, run alone by the router into a scratch folder
+(``make tech`` with ``TECH_DIR=build/tech-scratch``), wrote the
 new margins to a scratch folder and logged:
 
 .. code-block:: text

@@ -349,13 +349,14 @@ routed one.
      - 360 from 232 ports
      - 359
 
-``u_ingress/dropping_q`` stands two rows above the strip, its top at
-12.690 um against the strip's 12.150 um, so the strip item of both
-``make check-floorplan`` and ``make check-final`` fails. The register
-takes ``page_valid`` and ``page_last`` through an ``AO331`` and an
-inverter. The flow adds a register behind a gate to the strip's group
-only when it stands straight behind the gate (``port_cells`` in
-``flow/common/ports.tcl``), so it left this one out of the group. ``tok_ready`` reaches three gates that feed 3, 38
+In run 09 ``u_ingress/dropping_q`` stood two rows above the strip, its top
+at 12.690 um against the strip's 12.150 um. The register takes
+``page_valid`` and ``page_last`` through an ``AO331`` and an inverter, and
+the flow of release 1.0 added a register behind a gate to the strip's
+group only when it stood straight behind the gate. Since flow library 1.1
+``port_cells`` in ``flow/common/ports.tcl`` follows the gate's single load
+through buffers and inverters, and in run 10 all 360 port registers lie
+inside the strip, on the placed and on the routed layout. ``tok_ready`` reaches three gates that feed 3, 38
 and 11 pins, and ``hist_ready``, ``page_valid`` and ``page_last`` reach
 such gates besides their registers. The check prints these gates and the
 one register behind them (``u_ingress/load_done_q``), which it does not

@@ -448,7 +448,8 @@ gave.
    * - sign-off command
      - SIGNOFF PASS, 29 checks passed. Frozen, antenna, levels, faults and
        record were not applicable, the record because ``--record`` wrote
-       ``runs/signoff.csv``.
+       ``runs/signoff.csv``. With ``--release`` on the same build, SIGNOFF
+       PASS with 30 checks, the record 16 of 16.
      - all that name sign-off
    * - sign-off bench, gatesim, crossings, slack, clocks, electrical,
        grid, ir, mutants, rebuilt, goals

@@ -18,6 +18,17 @@ project's scripts).
    handoff-check: PASS every port group within tolerance
    signoff: rc-correlation FAILED
 
+Release 1.1 is this layout. ``signoff run signoff/psel.toml --release -j
+10 --out build/signoff/release`` then ran on the same build and checkout
+(17 min 26 s) and compared the figures with the ``runs/signoff.csv`` just
+written:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS psel: 30 passed; not applicable: frozen, antenna, levels, faults
+
 What changed
 ============
 

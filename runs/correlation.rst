@@ -76,6 +76,13 @@ coupling part (as routed)       0.0524 0.0796 0.1155 0.0974 0.0740 0.1318
   bundles. M4 (0.116) is also denser than one free track, and M2 (0.052)
   and M3 (0.080) are sparser, with less metal above and below.
 
+``scripts/rc_causes.py`` on the rc build's routed DEF and extraction
+gave the same picture: via R of 17.56 to 8.63 ohm against the cut's 17.2 to
+8.2, every layer's R within 0.8% with the via columns, 0.004 to 0.006 fF
+per V1 to V3 and 0.07 to 0.21 fF per V4 to V6, and M7's coupling at
+0.127 fF/um, 92% of it to other M7 nets. The rc build's signing database
+was not kept, so the supply variants and probes ran on run 09 only.
+
 The cause of the remaining misses is therefore the density of the
 routed signal wiring around each layer's wires, which differs from layer
 to layer, and not the metal that the kit and the grid put there.

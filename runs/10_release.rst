@@ -126,7 +126,12 @@ netlist had passed with the earlier generator.
 Not run or not checked
 ======================
 
-- The DRC deck samples 65 of the die's 325 windows.
+- The DRC deck samples 65 of the die's 325 windows. Three more draws on
+  run 10's build (``signoff run signoff/psel.toml --only drc --seed N``
+  for N = 2, 3 and 4, each with its own ``--out``) passed with no marker
+  beyond the stock rules (76,182, 76,371 and 73,047 stock markers). How
+  far the four draws overlap was not counted, so the die is not known to
+  be covered whole.
 - There is still no timing model of the ``scan_shift`` mode.
 - The library's hold margins were judged against this block's gaps only,
   and ``psel`` is built with its own 20 ps, so no layout of psel was

@@ -6,9 +6,11 @@ The flow estimates wire parasitics before routing with one R and one C per
 um for each routing layer, which the technology set-up writes to
 ``build/tech/asap7/rc.tcl`` for ``set_layer_rc``. The specification asks
 that these values lie within 5% of extraction on this block's routed nets,
-for every signal layer (M2 to M7). Both R and C are now read from the
-kit's extraction rules. This record compares them with the sign-off
-extraction of two routed layouts, and keeps the earlier records at its end.
+for every signal layer (M2 to M7). Both R and C are read from the kit's
+extraction rules. The first section records the tests of the causes and
+the fourth set of values (flow library 1.1, judged on run 10). The
+sections after it keep the earlier attempts (flow library 1.0, judged on
+the rc build and run 09) and the first records.
 
 Each layer's surroundings (flow library 1.1)
 =============================================

@@ -577,16 +577,19 @@ does not break the two figures down. We read them as the
 clock source's jitter and what the timing models leave out. The 40 ps is
 3.2% of the ``clk`` period.
 
-The layout steps repair hold with a margin of 20 ps of their own
+psel's layout steps repair hold with a margin of 20 ps of their own
 (``block(hold_margin)`` in ``flow/psel/clock.tcl``) on top of the 8 ps,
-because detailed routing took about 8 ps of hold at FF from the global
-route's estimate, and a block timed inside its top loses another 4 to 6 ps
-(``flow/README.rst``, section Clock tree and hold). On the extracted routes
+above the library's 12 and 10 ps (section Stage margins), because
+detailed routing took 6 to 7 ps of hold at FF from the global route's
+estimate in runs 09 and 10, and a block timed inside its top loses another
+4 to 6 ps (``flow/README.rst``, section Clock tree and hold). On the extracted routes
 the ECO stage keeps only the 4 to 6 ps and repairs hold below 6 ps
 (``flow/psel/eco.tcl``). In run 09 the routed layout held 14.3 ps of hold
 at FF by the flow's own timing, so the ECO stage repaired no hold and only
 added the buffer of ``hist_valid`` (``12_eco/reports/eco.txt``). Sign-off
-read 13.7 ps there.
+read 13.7 ps there. In run 10 the routed layout held 13.9 ps and every
+port already had its buffer, so the ECO stage changed nothing, and
+sign-off read 12.9 ps.
 
 Stage margins
 -------------

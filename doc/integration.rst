@@ -39,9 +39,22 @@ Power
 
 The block's supply pins are its M9 straps, 30 on each net at an 8 um
 pitch. On the workload at TT the block draws 55.97 mW (run 10), so each
-rail carries about 80 mA at 0.70 V. Of that power, 47.2 mW is the 2 mW
-that the specification takes for each macro, 4.9 mW is in the registers, 2.1 mW in the clock trees and
-1.3 mW is leakage. The static drop limit of 2% per rail is the block's
+rail carries about 80 mA at 0.70 V. The power report splits it as
+follows (run 10):
+
+================================================ ========
+part                                             mW
+================================================ ========
+macros, their own Liberty power on the workload  27.24
+macros, the 2 mW added to each of the ten        20.00
+registers                                        4.94
+clock trees                                      2.08
+other logic                                      1.72
+================================================ ========
+
+The macros' own part is 25.86 mW of internal power, 1.29 mW of leakage
+and 0.09 mW of switching on their pins. Leakage of the standard cells is
+under 0.01 mW at TT. The static drop limit of 2% per rail is the block's
 own, measured from the M9 pins with each net fed over all its pin shapes:
 run 10 read 1.83% (12.8 mV) on VDD and 1.56% on VSS, worst at
 ``u_seg_hist``. The drop of the chip's grid down to the M9 pins comes on

@@ -47,8 +47,14 @@ synchronizers make; they are now entered in ``signoff/psel.toml``.
    * - utilization
      - 50.1%
    * - power on the workload at TT
-     - 56.0 mW, of which 47.2 mW is the macros' 2 mW each (estimate)
+     - 56.0 mW, of which 47.2 mW is the macros' (estimate)
    * - IR drop
      - 1.33% VDD, 1.01% VSS
    * - wire length
      - 320,470 um
+
+This record first said that the 47.2 mW was the 2 mW taken for each
+macro. Ten macros at 2 mW make 20 mW. The rest is the macros' own
+Liberty power on the workload, which the power report's per-instance
+file gives: 27.2 mW in run 10, the first run whose file was read for
+this. Run 02's file was not kept, so its own split is not known.

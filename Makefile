@@ -27,8 +27,8 @@ TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TE
 LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES)
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
-        check-floorplan-bad summary clean-flow cts groute route eco eco-demo gds FORCE \
-        rc-correlation rc-correlation-bad rc-causes margin-record margin-record-bad check-final check-final-bad check-final-strip-bad signoff views
+        check-floorplan-bad summary clean-flow cts density groute route eco eco-demo gds FORCE \
+        rc-correlation rc-correlation-bad rc-causes rc-probe margin-record margin-record-bad check-final check-final-bad check-final-strip-bad signoff views
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -72,13 +72,14 @@ synth: $(NETLIST)
 # Layout stages: name, folder, script, input database, further inputs
 LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST)
 
+# A stage after the global route names the block's own technology files as the sixth argument.
 define layout_stage
-$(STAMPS)/$(1).sum: $(4) $(TECH_FILES) FORCE
-	$$(call stamp,$(4) flow/common/$(3).tcl $(LOAD_FILES) $(5) flow/common/picture.tcl tools/tools.mk,$(THREADS) $(TOOL_VERSIONS))
+$(STAMPS)/$(1).sum: $(4) $(TECH_FILES) $(6) FORCE
+	$$(call stamp,$(4) flow/common/$(3).tcl $(LOAD_FILES) $(5) $(6) flow/common/picture.tcl tools/tools.mk,$(THREADS) $(TOOL_VERSIONS))
 
 $(OUT)/$(2)/$(BLOCK).odb: $(STAMPS)/$(1).sum
 	rm -rf $(OUT)/$(2) && mkdir -p $(OUT)/$(2)
-	$(LAYOUT_ENV) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
+	$(LAYOUT_ENV) $(if $(6),TECH_DIR=$(BLOCK_TECH_DIR)) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
 	    $(ROUTER_RUN) flow/common/$(3).tcl > $(OUT)/$(2)/log.txt 2>&1 \
 	    || { tail -20 $(OUT)/$(2)/log.txt; rm -f $(OUT)/$(2)/$(BLOCK).odb; exit 1; }
 	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/$(2)/$(BLOCK).def \
@@ -102,13 +103,36 @@ PLACED_DEF := $(OUT)/8_place/$(BLOCK).def
 CLOCK_FILES := flow/common/ports.tcl flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/reports.tcl \
     flow/common/propagate.tcl flow/common/port_buffers.tcl $(BLOCK_DIR)/clock.tcl
 $(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(BLOCK).odb,$(CLOCK_FILES)))
-$(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(BLOCK).odb,$(CLOCK_FILES)))
-$(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(BLOCK).odb,$(CLOCK_FILES)))
+
+# Layer C at the block's own routed density: a trial global route of the clock tree's database,
+# then the technology set-up again with that density. The global route and every later stage take
+# their layer RC and margins from it.
+DENSITY_DIR := $(OUT)/9_density
+BLOCK_TECH_DIR := $(DENSITY_DIR)/tech
+BLOCK_TECH_FILES := $(foreach name,tech cells rc margins,$(BLOCK_TECH_DIR)/$(name).tcl)
+
+$(STAMPS)/density.sum: $(OUT)/9_cts/$(BLOCK).odb $(TECH_FILES) FORCE
+	$(call stamp,$(OUT)/9_cts/$(BLOCK).odb flow/common/route_density.tcl flow/common/tech_setup.tcl flow/kits/$(KIT).tcl \
+	    $(LOAD_FILES) tools/tools.mk,$(THREADS) $(TOOL_VERSIONS))
+
+$(BLOCK_TECH_DIR)/tech.tcl: $(STAMPS)/density.sum
+	rm -rf $(DENSITY_DIR) && mkdir -p $(BLOCK_TECH_DIR)
+	$(LAYOUT_ENV) STAGE_DIR=$(DENSITY_DIR) INPUT_DB=$(OUT)/9_cts/$(BLOCK).odb $(ROUTER_RUN) flow/common/route_density.tcl \
+	    > $(DENSITY_DIR)/log.txt 2>&1 || { tail -20 $(DENSITY_DIR)/log.txt; exit 1; }
+	KIT=$(KIT) FLOW_DIR=flow TECH_DIR=$(BLOCK_TECH_DIR) ROUTE_DENSITY=$(DENSITY_DIR)/density.tcl $(ROUTER_RUN) \
+	    flow/common/tech_setup.tcl > $(BLOCK_TECH_DIR)/log.txt 2>&1 || { tail -20 $(BLOCK_TECH_DIR)/log.txt; rm -f $@; exit 1; }
+	@grep "^tech: M[0-9]* pitch .* at the block's density" $(BLOCK_TECH_DIR)/log.txt | sed 's/ pitch .* spacing [0-9.]*//'
+
+$(filter-out $(BLOCK_TECH_DIR)/tech.tcl,$(BLOCK_TECH_FILES)): $(BLOCK_TECH_DIR)/tech.tcl
+density: $(BLOCK_TECH_DIR)/tech.tcl
+
+$(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
+$(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
 
 # ECO and the final layout
 ECO_DB := $(OUT)/12_eco/$(BLOCK).odb
 FINAL_DEF := $(OUT)/12_eco/$(BLOCK).def
-$(eval $(call layout_stage,eco,12_eco,eco,$(OUT)/11_route/$(BLOCK).odb,$(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl))
+$(eval $(call layout_stage,eco,12_eco,eco,$(OUT)/11_route/$(BLOCK).odb,$(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl,$(BLOCK_TECH_FILES)))
 
 # The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before
 # routing, in a scratch copy of the block settings. Its report must list new cells, and its route
@@ -116,11 +140,11 @@ $(eval $(call layout_stage,eco,12_eco,eco,$(OUT)/11_route/$(BLOCK).odb,$(CLOCK_F
 ECO_DEMO_DIR := $(BUILD)/eco_demo
 ECO_DEMO_HOLD_MARGIN ?= 20
 
-eco-demo: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES)
+eco-demo: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES) $(BLOCK_TECH_FILES)
 	rm -rf $(ECO_DEMO_DIR) && mkdir -p $(ECO_DEMO_DIR)/12_eco
 	cp -r $(BLOCK_DIR) $(ECO_DEMO_DIR)/block
 	echo 'set block(eco_hold_margin) $(ECO_DEMO_HOLD_MARGIN)' >> $(ECO_DEMO_DIR)/block/eco.tcl
-	$(LAYOUT_ENV) BLOCK_DIR=$(ECO_DEMO_DIR)/block STAGE_DIR=$(ECO_DEMO_DIR)/12_eco INPUT_DB=$(OUT)/11_route/$(BLOCK).odb \
+	$(LAYOUT_ENV) TECH_DIR=$(BLOCK_TECH_DIR) BLOCK_DIR=$(ECO_DEMO_DIR)/block STAGE_DIR=$(ECO_DEMO_DIR)/12_eco INPUT_DB=$(OUT)/11_route/$(BLOCK).odb \
 	    $(ROUTER_RUN) flow/common/eco.tcl > $(ECO_DEMO_DIR)/12_eco/log.txt 2>&1 \
 	    || { tail -20 $(ECO_DEMO_DIR)/12_eco/log.txt; exit 1; }
 	@cat $(ECO_DEMO_DIR)/12_eco/reports/eco.txt
@@ -190,8 +214,8 @@ SIGNING ?= $(BUILD)/signoff/$(BLOCK)
 STAGE_TIMING := --place $(OUT)/8_place/reports/timing.txt --cts $(OUT)/9_cts/reports/timing.txt \
     --grt $(OUT)/10_groute/reports/timing.txt
 
-rc-correlation:
-	python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef
+rc-correlation: $(BLOCK_TECH_FILES)
+	python3 scripts/rc_correlation.py --rc $(BLOCK_TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef
 
 # Candidate causes of the layer C misses (runs/correlation.rst): the splits with via columns and
 # of ground and coupling, the layout extracted again without its supply wiring, and single probes
@@ -208,15 +232,22 @@ rc-causes:
 	    python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(RC_CAUSES_DIR)/supply_$$mode.spef \
 	        | grep -E '^(M[2-7] |all nets)'; \
 	done | tee $(RC_CAUSES_DIR)/supply.txt
+	$(MAKE) --no-print-directory rc-probe RC_PROBE_DIR=$(RC_CAUSES_DIR)/probes
+
+# Single probe wires extracted with the kit's rules: what the extraction reads around a wire, and
+# how far it reads a crossing wire as cover (the kit's rc_cover settings)
+RC_PROBE_DIR ?= $(BUILD)/records/rc_probe
+rc-probe: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(RC_PROBE_DIR)
 	python3 scripts/rc_probe.py --tech-lef $$(sed -n 's/^set tech(tech_lef) //p' $(TECH_DIR)/tech.tcl) \
 	    --cell-lef $$(sed -n 's/^set tech(cell_lef,RVT) //p' $(TECH_DIR)/tech.tcl) \
 	    --macro-lef $(FLOW_HOME)/platforms/$(KIT)/lef/fakeram7_64x256.lef \
-	    --rules $(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules --out $(RC_CAUSES_DIR)/probes | tee $(RC_CAUSES_DIR)/probes.txt
+	    --rules $(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules --out $(RC_PROBE_DIR) | tee $(RC_PROBE_DIR)/probes.txt
 
 # M4 and M6 capacitance raised by a fifth must fail; M4 passes on the good input
 rc-correlation-bad:
 	@mkdir -p $(BUILD)/records
-	@if python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(FINAL_DEF) \
+	@if python3 scripts/rc_correlation.py --rc $(BLOCK_TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(FINAL_DEF) \
 	    --spef $(SIGNING)/parasitics/SS.spef > $(BUILD)/records/rc_correlation_bad.log 2>&1; then \
 	    echo "rc-correlation-bad: the check passed a bad rc file"; exit 1; fi
 	@grep -q "^M4 .* FAIL C error" $(BUILD)/records/rc_correlation_bad.log \
@@ -225,13 +256,14 @@ rc-correlation-bad:
 
 margin-record:
 	python3 scripts/margin_record.py $(SIGNING)/report.json --routed-def $(FINAL_DEF) --margins $(TECH_DIR)/margins.tcl \
-	    $(STAGE_TIMING)
+	    --grt-margins $(BLOCK_TECH_DIR)/margins.tcl $(STAGE_TIMING)
 
 # A signing run with -0.2 ns of setup and -0.05 ns of hold slack must fail every stage, and hold
 # on the library's margin as well as the block's
 margin-record-bad:
 	@mkdir -p $(BUILD)/records
 	@if python3 scripts/margin_record.py tests/cases/margin_bad/report.json --margins $(TECH_DIR)/margins.tcl \
+	    --grt-margins $(BLOCK_TECH_DIR)/margins.tcl \
 	    $(STAGE_TIMING) > $(BUILD)/records/margin_record_bad.log 2>&1; then \
 	    echo "margin-record-bad: the check passed a bad signing run"; exit 1; fi
 	@grep -q "^placement .* FAIL optimistic" $(BUILD)/records/margin_record_bad.log \

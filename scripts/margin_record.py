@@ -79,6 +79,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="report.json of the signing run")
     parser.add_argument("--margins", default="build/tech/asap7/margins.tcl")
+    parser.add_argument("--grt-margins", help="margins of the set-up at the block's routed density, for the global route")
     parser.add_argument("--routed-def", help="fail unless the signing run read this DEF")
     for key, name, default in STAGES:
         parser.add_argument(f"--{key}", default=default, help=f"{name} timing report")
@@ -86,6 +87,12 @@ def main():
 
     try:
         margins = read_margins(arguments.margins)
+        if arguments.grt_margins:
+            routed_margins = read_margins(arguments.grt_margins)
+            for check in ("setup", "hold"):
+                if ("grt", check) not in routed_margins:
+                    raise InputError(f"{arguments.grt_margins}: no grt {check} margin")
+                margins["grt", check] = routed_margins["grt", check]
         with open(arguments.report) as file:
             report = json.load(file)
         signing = {}

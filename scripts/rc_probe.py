@@ -20,15 +20,35 @@ PROBES = {
     "M5 wire over a placed memory": ([("fakeram7_64x256", 5000, 5000)], ["M5 ( 20012 10000 ) ( 20012 30000 )"]),
 }
 
+COVER_LENGTH = 20
+COVER_WIRE = ["M3 ( 20018 10000 ) ( 20018 30000 )"]
+COVER = {
+    "M3 wire alone": ([], []),
+    "M3 wire with one M2 wire across": ([["M2 ( 19000 20009 ) ( 21000 20009 )"]], []),
+    "M3 wire with an M2 wire across on every track": ([[f"M2 ( 19000 {y} ) ( 21000 {y} )"] for y in range(10009, 30000, 36)], []),
+    "M3 wire with one M4 wire across": ([["M4 ( 19000 20024 ) ( 21000 20024 )"]], []),
+    "M3 wire with an M4 wire across on every track": ([[f"M4 ( 19000 {y} ) ( 21000 {y} )"] for y in range(10024, 30000, 48)], []),
+    "M3 wire with an M4 wire across on every other track": ([[f"M4 ( 19000 {y} ) ( 21000 {y} )"] for y in range(10024, 30000, 96)], []),
+    "M3 wire with a 0.24 um M4 supply shape across": ([], ["M4 240 ( 19000 20024 ) ( 21000 20024 )"]),
+}
 
-def probe(folder, arguments, cells, route):
+
+def probe(folder, arguments, cells, route, others=(), supply=()):
     os.makedirs(folder, exist_ok=True)
+    nets = [route] + list(others)
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN probe ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 60000 60000 ) ;", f"COMPONENTS {len(cells)} ;"]
     lines += [f"- cell{i} {master} + PLACED ( {x} {y} ) N ;" for i, (master, x, y) in enumerate(cells)]
-    lines += ["END COMPONENTS", "PINS 1 ;", "- probe + NET probe + DIRECTION INPUT + USE SIGNAL ;", "END PINS",
-              "NETS 1 ;", "- probe ( PIN probe ) + USE SIGNAL", "  + ROUTED " + "\n  NEW ".join(route) + " ;",
-              "END NETS", "END DESIGN"]
+    names = ["probe"] + [f"other{i}" for i in range(len(others))]
+    lines += ["END COMPONENTS", f"PINS {len(names)} ;"]
+    lines += [f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL ;" for name in names]
+    lines += ["END PINS"]
+    if supply:
+        lines += ["SPECIALNETS 1 ;", "- VSS + USE GROUND", "  + ROUTED " + "\n  NEW ".join(supply) + " ;", "END SPECIALNETS"]
+    lines += [f"NETS {len(names)} ;"]
+    for name, wires in zip(names, nets):
+        lines += [f"- {name} ( PIN {name} ) + USE SIGNAL", "  + ROUTED " + "\n  NEW ".join(wires) + " ;"]
+    lines += ["END NETS", "END DESIGN"]
     with open(f"{folder}/probe.def", "w") as file:
         file.write("\n".join(lines) + "\n")
     with open(f"{folder}/probe.tcl", "w") as file:
@@ -46,7 +66,7 @@ def probe(folder, arguments, cells, route):
             words = line.split()
             if words[:1] == ["*C_UNIT"]:
                 unit = float(words[1]) * {"FF": 1.0, "PF": 1e3}[words[2].upper()]
-            elif words[:1] == ["*D_NET"]:
+            elif words[:1] == ["*D_NET"] and words[1] in ("probe", "*1") and total is None:
                 total = float(words[2])
     if unit is None or total is None:
         raise SystemExit(f"{folder}/probe.spef has no net or no unit")
@@ -65,6 +85,26 @@ def main():
     for number, (name, (cells, route)) in enumerate(PROBES.items()):
         capacitance = probe(os.path.abspath(f"{arguments.out}/probe{number}"), arguments, cells, route)
         print(f"{name:45} {capacitance:7.3f} fF")
+
+    # Cover: how much of an M3 wire one crossing wire above or below counts as covered, against a
+    # crossing on every track
+    print(f"cover of a {COVER_LENGTH} um M3 wire by one crossing")
+    results = {}
+    for number, (name, (others, supply)) in enumerate(COVER.items()):
+        results[name] = probe(os.path.abspath(f"{arguments.out}/cover{number}"), arguments, [], COVER_WIRE, others, supply)
+        print(f"{name:45} {results[name]:7.3f} fF")
+    alone = results["M3 wire alone"]
+    for layer, width, pitch in (("M2", 0.018, 0.036), ("M4", 0.024, 0.048)):
+        full = results[f"M3 wire with an {layer} wire across on every track"] - alone
+        one = results[f"M3 wire with one {layer} wire across"] - alone
+        if full <= 0 or one <= 0:
+            raise SystemExit(f"FAIL no cover read for {layer}")
+        length = one / full * COVER_LENGTH
+        print(f"one {layer} wire across covers {length:.4f} um, {length / pitch:.2f} of its pitches")
+    full = results["M3 wire with an M4 wire across on every track"] - alone
+    wide = results["M3 wire with a 0.24 um M4 supply shape across"] - alone
+    length = wide / full * COVER_LENGTH
+    print(f"a 0.24 um M4 shape across covers {length:.4f} um, {(length - 0.24) / 2 / 0.024:.2f} minimum widths on each side")
     return 0
 
 

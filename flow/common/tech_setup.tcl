@@ -11,7 +11,8 @@ set tech_lines [list "set tech(name) $kit(name)" "set tech(platform) $kit(platfo
     "set tech(macro_dir) $kit(macro_dir)" "set tech(macro_lib_dir) $kit(macro_lib_dir)" \
     [list set tech(flavours) $kit(flavours)] [list set tech(corners) $kit(corners)] \
     [list set tech(supply) $kit(supply)] "set tech(tap_rule_um) $kit(tap_rule_um)" \
-    "set tech(manufacturing_grid) $kit(manufacturing_grid)" "set tech(rc_rules) $kit(rc_rules)"]
+    "set tech(manufacturing_grid) $kit(manufacturing_grid)" "set tech(rc_rules) $kit(rc_rules)" \
+    "set tech(rc_cover_pitches) $kit(rc_cover_pitches)" "set tech(rc_cover_widths) $kit(rc_cover_widths)"]
 foreach key {clock data outputs scan_in scan_enable scan_out} {
     lappend tech_lines [list set tech(pin,$key) $kit(pin,$key)]
 }
@@ -228,6 +229,66 @@ proc side_capacitance {rows spacing} {
     return $last_value
 }
 
+# Routed density of a block, read from its global route (flow/common/route_density.tcl)
+if {[info exists ::env(ROUTE_DENSITY)]} {
+    source $::env(ROUTE_DENSITY)
+    if {![array exists density]} { error "tech: no density in $::env(ROUTE_DENSITY)" }
+}
+
+# Side capacitance with the nearest wire on the same layer k tracks away at chance p(1-p)^(k-1),
+# each track beside held by another wire at chance p, and no wire within the table beyond
+proc expected_side {rows pitch width chance} {
+    set last [lindex $rows end 0]
+    set side 0.0
+    set open 1.0
+    for {set k 1} {$k * $pitch - $width <= $last + 1e-9} {incr k} {
+        set side [expr {$side + $open * $chance * [side_capacitance $rows [expr {$k * $pitch - $width}]]}]
+        set open [expr {$open * (1 - $chance)}]
+    }
+    expr {$side + $open * [side_capacitance $rows $last]}
+}
+
+# Wire capacitance of a layer at its density: the rules' tables for each nearest metal below and
+# above, mixed by their share of the layer's wire. On the lowest layer a rail replaces one side's
+# neighbour on its share of the tracks.
+proc density_capacitance {text name level pitch width rail} {
+    global density kit
+    lassign $rail rail_share rail_spacing
+    set capacitance 0.0
+    set shares 0.0
+    foreach key [array names density $name,cover,*] {
+        lassign [lrange [split $key ,] 2 3] below above
+        if {$below && $above} {
+            set header "Metal $level OVER $below UNDER $above"
+        } elseif {$above} {
+            set header "Metal $level UNDER $above"
+        } else {
+            set header "Metal $level OVER $below"
+        }
+        set rows [rules_table $text $header]
+        if {![llength $rows]} { error "tech: no table '$header' in $kit(rc_rules)" }
+        set side [expected_side $rows $pitch $width $density($name,neighbour)]
+        set wire [expr {(2 - $rail_share) * $side}]
+        if {$rail_share > 0} { set wire [expr {$wire + $rail_share * [side_capacitance $rows $rail_spacing]}] }
+        set capacitance [expr {$capacitance + $density($key) * $wire}]
+        set shares [expr {$shares + $density($key)}]
+    }
+    if {$shares < 0.99 || $shares > 1.01} { error "tech: the cover of $name adds up to $shares" }
+    expr {$capacitance / $shares}
+}
+
+proc density_cover {name} {
+    global density
+    set below 0.0
+    set above 0.0
+    foreach key [array names density $name,cover,*] {
+        lassign [lrange [split $key ,] 2 3] b a
+        if {$b} { set below [expr {$below + $density($key)}] }
+        if {$a} { set above [expr {$above + $density($key)}] }
+    }
+    format "metal below %.0f%% and above %.0f%% of its length" [expr {100 * $below}] [expr {100 * $above}]
+}
+
 # Signal layers of the platform
 set config [open $kit(platform_config)]
 set platform_text [read $config]
@@ -326,6 +387,17 @@ foreach layer [$tech getLayers] {
         set rail_share [expr {double($beside) / [llength $signal_tracks]}]
         set capacitance [expr {$capacitance + $rail_share * ([side_capacitance $rows $rail_spacing] - $side) * $cap_scale}]
         append context [format ", a rail %.3f um away on %d of %d tracks" $rail_spacing $beside [llength $signal_tracks]]
+    }
+
+    # A block's own routed density, when its global route gives one, replaces the free track and
+    # the fixed cover
+    if {[info exists density($name,neighbour)]} {
+        set rail [expr {[info exists rail_share] && $level == $lowest_signal ? [list $rail_share $rail_spacing] : {0 0}}]
+        set kit_capacitance $capacitance
+        set capacitance [expr {[density_capacitance $text $name $level $pitch $width $rail] * $cap_scale}]
+        set context [format "at the block's density (%.1f%% of the tracks beside used, %s)" \
+            [expr {100 * $density($name,neighbour)}] [density_cover $name]]
+        puts [format "tech: %s at the kit's surroundings C %.4g per um" $name $kit_capacitance]
     }
     set layer_c($name) $capacitance
     lappend rc_lines [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g" $name $layer_r($name) $capacitance]

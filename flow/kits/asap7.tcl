@@ -9,6 +9,11 @@ set kit(site) asap7sc7p5t
 set kit(tracks) $kit(platform)/openRoad/make_tracks.tcl
 set kit(rc_script) $kit(platform)/setRC.tcl
 set kit(rc_rules) $kit(platform)/rcx_patterns.rules
+# How far the extraction reads a wire above or below as cover, from probe wires (make rc-probe): a
+# routed wire of minimum width covers two of its pitches, a wider supply shape its width and one
+# minimum width on each side
+set kit(rc_cover_pitches) 2
+set kit(rc_cover_widths) 1
 set kit(platform_config) $kit(platform)/config.mk
 set kit(supply) {VDD VSS}
 

@@ -3,14 +3,146 @@ Layer RC correlation on the routed block
 ==========================================
 
 The flow estimates wire parasitics before routing with one R and one C per
-um for each routing layer, which the technology set-up writes to
-``build/tech/asap7/rc.tcl`` for ``set_layer_rc``. The specification asks
-that these values lie within 5% of extraction on this block's routed nets,
-for every signal layer (M2 to M7). Both R and C are read from the kit's
-extraction rules. The first section records the tests of the causes and
-the fourth set of values (flow library 1.1, judged on run 10). The
-sections after it keep the earlier attempts (flow library 1.0, judged on
-the rc build and run 09) and the first records.
+um for each routing layer, written as ``set_layer_rc`` lines. The
+specification asks that these values lie within 5% of extraction on this
+block's routed nets, for every signal layer (M2 to M7). Both R and C are
+read from the kit's extraction rules. Flow library 1.2 reads C at the
+density that the block's own global route predicts, which is the fifth
+attempt and the first section below. The sections after it keep the
+fourth attempt (library 1.1, judged on run 10), the earlier attempts
+(library 1.0, judged on the rc build and run 09) and the first records.
+
+The block's routed density (flow library 1.2)
+=============================================
+
+Every attempt so far read the rules at a neighbour density fixed in
+advance, the same for every block, and section "Each layer's surroundings"
+below traced the remaining misses to the density of the block's own routed
+signal wiring. The global route predicts that density for every block
+before any detailed routing, so version 1.2 reads it there.
+
+The method
+----------
+
+After the clock tree, ``make density`` routes the clock tree's database
+globally, with the same settings as the global-route step, and
+``flow/common/route_density.tcl`` reads the result. For each signal layer
+it takes, in every GCell, the layer's wire from the route guides (a guide
+over several GCells carries a wire from the middle of its first GCell to
+the middle of its last) and the layer's tracks from the GCell grid's
+capacity, and forms these averages, each GCell weighted by the layer's own
+wire in it:
+
+- The neighbour share *p*: in a GCell with *u* wires on *T* tracks, a track
+  beside one of them holds another at chance (*u* - 1)/(*T* - 1). An
+  average over the area would hide M7's bundles.
+- The cover below and above: the chance that the nearest metal under the
+  wire is on each lower layer, or the substrate, and the same above. Each
+  layer's share of a GCell counts its routed wires and its supply shapes.
+- On the lowest signal layer, the rail share of the set-up (two of six
+  tracks, from the rows and the kit's track script) stays as it was.
+
+The technology set-up then runs again with that density
+(``build/psel/9_density/tech``). For each pair of nearest metal below and
+above, it reads the rules' table for that pair and takes each side's
+capacitance with the nearest wire of the same layer *k* tracks away at
+chance *p* (1 - *p*)\ :sup:`k-1`, and it mixes the pairs by their share.
+The inputs are the kit's rules, the probes below and the block's global
+route. No figure of the block's extraction goes in, and nothing in the
+library names psel.
+
+How far a wire covers
+---------------------
+
+A first cut of the method counted only the metal's own width as cover.
+On run 10's global route it gave M2 to M7 0.1369, 0.1256, 0.1506, 0.1430,
+0.1506 and 0.1466 fF/um, 2% to 27% below run 10's split on every layer.
+Probe wires (``make rc-probe``, ``scripts/rc_probe.py``) then showed how
+the extraction reads a crossing wire. An M3 wire of 20 um reads 1.282 fF
+alone and 2.263 fF under an M4 wire on every track, the table's full
+cover. It reads the same 2.263 fF under an M4 wire on every other track,
+and one M4 wire across adds 0.004 fF, the cover of 0.095 um of its length.
+A minimum-width wire across therefore covers two of its pitches (1.97 for
+M2 and 1.98 for M4), and a 0.24 um supply shape covers its width and
+0.97 minimum widths on each side. These figures belong to the extraction
+with the kit's rules and hold for every block, so they stand in
+``flow/kits/asap7.tcl`` (``rc_cover_pitches`` 2, ``rc_cover_widths`` 1).
+
+Which values each step uses
+---------------------------
+
+================================ =====================================================
+step                             layer RC and margins
+================================ =====================================================
+placement, clock tree            the kit's surroundings (``build/tech/asap7``)
+global route, route, ECO         the block's density (``build/psel/9_density/tech``)
+route and ECO timing             extraction with the kit's rules
+================================ =====================================================
+
+The set-up at the block's density derives the margins again. On run 10's
+density the lone-net errors fall from 35.4% to 27.9% on M2 and M3 and from
+25.2% to 24.6% on M4 and M5, so the library's hold margins become 11 ps
+at the clock tree and 9 ps at global route (from 12 and 10). The setup
+margins do not depend on the layer C. ``make margin-record`` judges the
+global route's library line against the margin at the block's density.
+psel keeps its own hold margin of 20 ps in every step.
+
+Judged on run 10
+----------------
+
+Run on run 10's own databases, the density step gave the same values
+from the clock tree's database (a fresh global route) and from the saved
+global-route database, within 0.3% on every layer. From the clock tree's
+database:
+
+===== ========= ========= ========= ======= ======= ======= ======== =======
+layer wire um   *p*       below     above   C 1.1   C 1.2   split    error
+===== ========= ========= ========= ======= ======= ======= ======== =======
+M2    34,711    14.5%     18%       94%     0.1768  0.1591  0.1615   -1.5%
+M3    62,561    24.6%     51%       88%     0.1605  0.1429  0.1508   -5.3%
+M4    68,359    30.4%     71%       80%     0.1699  0.1690  0.1747   -3.3%
+M5    41,332    25.4%     82%       78%     0.1658  0.1640  0.1602   +2.3%
+M6    53,690    25.4%     69%       47%     0.1525  0.1590  0.1540   +3.2%
+M7    30,599    24.9%     91%       14%     0.1568  0.1568  0.2019   -22.3%
+===== ========= ========= ========= ======= ======= ======= ======== =======
+
+"below" and "above" are the shares of the layer's wire with any metal
+under and over it. C is in fF/um. The M7 value of library 1.1 was
+0.1517. ``scripts/rc_correlation.py`` with these values on run 10's
+routed DEF and extraction gave all nets -3.2% and R as before (within
+1.1% on every layer).
+
+The method brings M2 from +9.4% to -1.5%, and holds M4, M5 and M6. M3
+turns from +6.4% to -5.3%, and M7 stays far off. Both misses were looked
+at before the rebuild:
+
+- M3. Its neighbour share from the global route is 24.6%. The census of
+  the rc build's routed DEF found the nearest wire on the next track along
+  27.2% of M3's wire, so the router packs M3's wires a little closer than
+  tracks taken at random. The model assumes random tracks, and the route
+  packing is not something the global route gives.
+- M7. Run 10's split puts 0.2019 fF/um on M7, while its 14 nets with 90%
+  of their wire on M7 read 0.1312. On the rc build the split over the
+  nets shorter than 10 um alone gave 0.329 on M7 (section "Capacitance
+  from the extraction rules", Verdict). Much of what the split gives M7
+  goes with the nets that climb to it, which a per-layer wire C cannot
+  hold. The rc build's census also found M7's next track used along 34%
+  of its wire, against the 24.9% predicted here.
+
+Prediction for run 11
+---------------------
+
+Written before release 1.2 was built. Run 11 routes the block again with
+these values at global route, so its layout and split will move. Between
+two routings of the same block the split moved by up to 5.5% on a layer,
+so:
+
+- R within 5% on every layer, as in run 10.
+- C within 5% on M2 (about -1.5%), M5 (+2%) and M6 (+3%), and over all
+  nets (about -3%). M4 (about -3.3%) passes unless the split moves by two
+  points against it.
+- M3 at about -5%, on the limit: it may pass or fail by a point.
+- M7 missing by about -22%.
 
 Each layer's surroundings (flow library 1.1)
 =============================================

@@ -171,20 +171,25 @@ $(GDS_DIR)/$(BLOCK).gds: $(STAMPS)/gds.sum
 
 gds: $(GDS_DIR)/$(BLOCK).gds
 
-# Hand-off views: abstract, netlist and SDC, and the parasitics and timing model of each corner,
-# each corner in a session of its own so that no view takes another corner's delays
+# Hand-off views: abstract, netlist and SDC, the parasitics of each corner and the timing models
+# of each mode, each mode and corner in a session of its own so that no view takes another
+# corner's delays.
+# The functional sessions come first, because the scan shift sessions read their parasitics.
 VIEWS_DIR := $(OUT)/14_views
 VIEW_CORNERS := SS TT FF
+SCAN_VIEW_CORNERS := SS FF
+VIEW_SESSIONS := $(addprefix func:,$(VIEW_CORNERS)) $(addprefix scan_shift:,$(SCAN_VIEW_CORNERS))
 
 $(STAMPS)/views.sum: $(ECO_DB) $(TECH_FILES) FORCE
-	$(call stamp,$(ECO_DB) flow/common/views.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_CORNERS))
+	$(call stamp,$(ECO_DB) flow/common/views.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_SESSIONS))
 
 $(VIEWS_DIR)/$(BLOCK).lef: $(STAMPS)/views.sum
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
+	for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; log=$(VIEWS_DIR)/log_$${mode}_$$corner.txt; \
 	    FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) STAGE_DIR=$(VIEWS_DIR) \
-	    INPUT_DB=$(ECO_DB) VIEW_CORNER=$$corner $(ROUTER_RUN) flow/common/views.tcl \
-	    > $(VIEWS_DIR)/log_$$corner.txt 2>&1 || { tail -20 $(VIEWS_DIR)/log_$$corner.txt; rm -f $@; exit 1; }; \
+	    INPUT_DB=$(ECO_DB) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(ROUTER_RUN) flow/common/views.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }; \
 	done
 
 views: $(VIEWS_DIR)/$(BLOCK).lef

@@ -81,16 +81,18 @@ Hand-off views
 ==============
 
 A chip reads psel through the views under ``views/``: the LEF abstract
-``psel.lef`` and a Liberty timing model for each corner (``psel_SS.lib``,
-``psel_TT.lib``, ``psel_FF.lib``). They are generated files. ``make views``
+``psel.lef``, a Liberty timing model of the functional mode for each corner
+(``psel_SS.lib``, ``psel_TT.lib``, ``psel_FF.lib``) and one of the scan
+shift mode at SS and FF (``psel_scan_shift_SS.lib``,
+``psel_scan_shift_FF.lib``). They are generated files. ``make views``
 writes them with ``flow/common/views.tcl`` from the routed database, one
-corner in each session, and each carries a first line that names that
-script. The sign-off's rebuilt check compares the committed copies with the
-ones just built, so a layout change that moves a view fails sign-off until
-the views are committed again. The netlist, the SPEF of each corner and the
+mode and corner in each session, and each carries a first line that names
+that script and the mode. The sign-off's rebuilt check compares the
+committed copies with the ones just built, so a layout change that moves a
+view fails sign-off until the views are committed again. The netlist, the SPEF of each corner and the
 GDS stay in ``build/psel/14_views`` and ``13_gds``.
 
-Each model covers the functional mode on extracted parasitics, written from
+Each functional model covers that mode on extracted parasitics, written from
 ``constraints/psel_func.sdc`` without its ``set_driving_cell`` line. The
 model carries the latency of the block's own clock trees, so the chip's tree
 builder can balance the block against the chip's registers. Its setup and hold
@@ -210,6 +212,31 @@ level with run 03's models, in place of its own reset bounds, the bounds of
 that layout required each pin 2 to 13 ps earlier than the block needs at SS,
 and 42 to 71 ps earlier at FF. This was not repeated on the release views.
 
+Scan shift models
+-----------------
+
+The chip times its test mode with the scan shift models. They are written
+in the same way from ``constraints/psel_scan_shift.sdc``, without its
+``set_driving_cell`` line, on the SPEF that the functional session of the
+same corner extracted. In shift both clocks run at 100 MHz with
+``scan_en`` at 1, and every data, reset and scan port has a quarter of the
+period (2500 ps) outside the block. The chip's shift session reads
+``psel_scan_shift_SS.lib`` for setup and ``psel_scan_shift_FF.lib`` for
+hold in place of the functional models. Every model defines the cell
+``psel``, so a session reads one mode's models and never both. The library
+names carry the mode and corner (``psel_SS``, ``psel_scan_shift_SS``).
+There is no shift model at TT.
+
+On run 10's routed block the shift models' delay, setup and hold arcs agree
+with the functional ones of the same corner to about 0.1 ps. The block's port
+paths are the same in both modes, and the scan flop's arcs do not depend on
+its enable (subsection Scan inputs). What the shift models add are hold arcs
+on ``rst_n`` and ``ring_rst_n`` against both clocks. In shift each reset is
+an input of its own clock, timed for setup and hold, while the functional
+mode bounds it and checks no hold (section Reset pins). A shift session
+that read the functional models would therefore leave the resets' hold
+untimed.
+
 Hand-off check
 ==============
 
@@ -231,7 +258,13 @@ it. The block's clock pins stay on the tree, and the tree builder delays the
 level's registers by about the block's internal latency. The level's
 constraints (``handoff/psel_handoff.sdc``) are the block's clocks,
 uncertainties, derates, reset bounds and crossing bounds, and its 10 fF output
-load on every net that the block drives.
+load on every net that the block drives. Its shift constraints
+(``handoff/psel_handoff_scan_shift.sdc``) are the block's shift clocks and
+crossing bounds, ``scan_en`` at 1, the same load and derates, and an input
+delay on each reset port from its own clock (2500 ps late, 0 early), since
+the model's reset arcs are only reached from a clocked port. The level is
+laid out once, with the functional views, and the shift models are timed on
+that layout, because both modes share the abstract.
 
 The check then does three things.
 
@@ -243,10 +276,16 @@ The check then does three things.
    signal pin of the block.
 2. ``handoff/time_block.tcl`` times the routed block with its own SDC and its
    extracted SPEF, and ``handoff/time_top.tcl`` times the routed level with
-   the model, each at SS, TT and FF in a session of its own.
+   the model, each in a session of its own. The functional mode is timed at
+   SS, TT and FF, and the shift mode at SS and FF with the shift models and
+   both sides' shift constraints.
 3. ``handoff/compare.py`` compares the worst setup and hold slack of each port
    group, of each pin and of each reset synchronizer, and fails when a figure
-   differs by more than the tolerance or is missing on one side.
+   differs by more than the tolerance or is missing on one side. Each mode
+   is compared on its own (``build/handoff/compare.txt`` and
+   ``compare_scan_shift.txt``), and the check fails if either fails. A shift
+   miss is reported with the mode (``FAIL scan_shift SS ...``), and its
+   pending row would be ``handoff_scan_shift_`` and the group.
 
 Each session loads the kit's Liberty of its own corner and nothing else,
 because a timing model written or read with several corners loaded takes
@@ -427,6 +466,55 @@ at 0. The level takes the library's hold margins (12 and 10 ps), and its own
 timing after routing in run 10 was +659.0 ps setup and +30.9 ps hold at SS,
 and +931.1 and +11.0 ps at FF, with no router violation.
 
+Scan shift
+----------
+
+The shift mode was compared at SS and FF on a copy of run 10's build, with
+the shift models that ``make views`` wrote from its routed block and the
+level's layout of that run. Every group but the resets reads the same
+difference between model and block as in the functional table above, to
+within 0.1 ps, with the same worst pin. Its hold slack is the same as in the
+functional mode, and its setup slack is larger by the longer period and
+budgets (6974.0 ps on ``tok_ready`` at SS at the least). The resets, which
+the functional mode does not time as clocked inputs, read as follows. Slack
+is in ps.
+
+====== ========== ===== ======== ======== ====== ==============
+corner group      check block    model    diff   worst pin
+====== ========== ===== ======== ======== ====== ==============
+SS     resets in  setup 7180.9   7177.2   -3.7   -3.7 rst_n
+SS     resets in  hold  45.9     50.3     +4.4   +4.4 ring_rst_n
+FF     resets in  setup 7314.8   7313.6   -1.2   -1.2 rst_n
+FF     resets in  hold  20.6     22.1     +1.5   +1.5 ring_rst_n
+====== ========== ===== ======== ======== ====== ==============
+
+Each reset's path into the other clock's synchronizer is a crossing, which
+both sides bound to one shift period without clock latency. The check
+compares these bounds by synchronizer, as it does the functional reset
+bounds, and the delays inside the block are those of the functional table.
+
+====== ========== ======== ====== ====== ===== ======== ======== =======
+corner reset      clock    block  model  diff  in block in model latency
+====== ========== ======== ====== ====== ===== ======== ======== =======
+SS     ring_rst_n clk      7245.1 7242.8 -2.3  119.1    121.4    152.4
+SS     rst_n      ring_clk 7180.9 7177.2 -3.7  115.1    118.9    98.0
+FF     ring_rst_n clk      7353.9 7353.1 -0.7  64.7     65.4     92.6
+FF     rst_n      ring_clk 7314.8 7313.6 -1.2  59.8     61.0     62.7
+====== ========== ======== ====== ====== ===== ======== ======== =======
+
+The level's own slack on its reset ports is not judged. Their input delays
+count from the ideal clock edge, while the block's budget counts from the
+mean clock arrival at its registers, so the level reads the resets' hold at
+down to -127.2 ps at SS (``rst_n``) and -89.9 ps at FF. A chip must hold
+each reset in shift for the model's hold arc after the block's clock pin,
+which takes in the block's own clock latency.
+
+Several things stay untimed in shift. There is no shift model at TT, so the
+check times shift at SS and FF only. ``scan_en`` has no arc in either mode,
+because each holds it constant, and no constraint of the block times it
+switching between shift and capture. The model writer drops the crossing
+bounds, as in the functional mode, and the level applies its own.
+
 Scan inputs
 -----------
 
@@ -441,9 +529,9 @@ port net to a BUFx4 and on to the scan input of
 (``constraints/psel_func.sdc``, the model's copy of it, and
 ``handoff/psel_handoff.sdc``) with ``scan_en`` at 0. The scan flop's setup
 arc on its scan input has an unconditioned entry that stays timed with the
-enable at 0, so both sides time the same check. The shift mode is not
-modelled. Figures are in ps, and a positive part makes the model read
-looser.
+enable at 0, so both sides time the same check. The shift models have the
+same arcs on the scan inputs (subsection Scan shift models). Figures are in
+ps, and a positive part makes the model read looser.
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +583,15 @@ models as committed, and fails with
 arc of ``rst_n`` against ``clk`` out of another copy and fails with
 ``FAIL SS setup rst_n to clk: bounded at the block only``, and on the
 ``rst_n`` pin, whose worst model slack is then the ``ring_clk`` one
-(+37.6 ps). ``make handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
+(+37.6 ps). A third copy takes the setup arc of ``scan_in[0]`` against
+``clk`` out of the SS shift model, with the FF shift model as written, and
+the shift comparison fails with
+``FAIL scan_shift SS setup scan_in[0]: block 7246.4, model -``, and on the
+same pin's hold, since the level then reports no requirement at the pin
+(run 10's build, with the shift models written from it). ``make
+handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
 east half of the block, and the abstract check reports three problems (the
 pin, the opening in M4 that the moved pin leaves, and M6).
 
-The check covers the functional mode at SS, TT and FF. There is no model of
-the ``scan_shift`` mode.
+The check covers the functional mode at SS, TT and FF and the scan shift
+mode at SS and FF.

@@ -16,6 +16,9 @@ GROUPS = [
     ("scan", re.compile(r"^scan_(in|out)\[")),
 ]
 
+# Modes of the views. A miss in another mode than func is named and kept pending under its mode.
+MODES = ("func", "scan_shift")
+
 
 def group_of(pin):
     for name, pattern in GROUPS:
@@ -118,18 +121,26 @@ def model_figures(rows, edge, bounds, drive):
     for (pin, clock), setup in resets.items():
         if setup is None or clock not in bounds.get(pin, {}):
             continue
-        previous = figures.get(pin, (None, None))[0]
-        figures[pin] = (setup if previous is None else min(previous, setup), None)
+        # A bound sets the setup figure only. The hold figure stays that of the port's budget,
+        # where the mode gives one (in shift the resets are clocked inputs).
+        previous, hold = figures.get(pin, (None, None))
+        figures[pin] = (setup if previous is None else min(previous, setup), hold)
     return figures, resets
 
 
-def read_pending(path):
-    """Keys of the project's own open items: a group's miss under one is reported as open."""
+def pending_prefix(mode):
+    return "handoff_" if mode == "func" else f"handoff_{mode}_"
+
+
+def read_pending(path, mode):
+    """Keys of the project's own open items of this mode: a group's miss under one is reported as
+    open. Rows of the other modes are left to their own comparison."""
+    others = [pending_prefix(other) for other in MODES if other != mode and other != "func"]
     keys = {}
     try:
         for line in open(path):
             words = line.split()
-            if words and ":" not in words[0]:
+            if words and ":" not in words[0] and not any(words[0].startswith(prefix) for prefix in others):
                 keys[words[0]] = 0
     except FileNotFoundError:
         pass
@@ -151,8 +162,10 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ps, either way")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--mode", choices=MODES, default="func")
     args = parser.parse_args()
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.mode)
+    prefix = pending_prefix(args.mode)
     opened = []
 
     lines = []
@@ -160,8 +173,10 @@ def main():
     reset_lines = [f"{'corner':6} {'reset':10} {'clock':8} {'block':>9} {'model':>9} {'diff':>8}"
                    f" {'in block':>9} {'in model':>9} {'latency':>9}"]
     header = f"{'corner':6} {'group':12} {'check':5} {'block':>9} {'model':>9} {'diff':>8}   worst pin difference"
+    lines.append(f"{args.mode} mode")
     lines.append(header)
     for corner, block_path, top_path in args.corner:
+        where = corner if args.mode == "func" else f"{args.mode} {corner}"
         block_rows, top_rows = read_report(block_path), read_report(top_path)
         slack, edge, bounds, drive = block_figures(block_rows)
         model, resets = model_figures(top_rows, edge, bounds, drive)
@@ -169,17 +184,17 @@ def main():
             block = bounds.get(pin, {}).get(clock)
             if block is None or setup is None:
                 side = "the level" if block is None else "the block"
-                failures.append(f"{corner} setup {pin} to {clock}: bounded at {side} only")
+                failures.append(f"{where} setup {pin} to {clock}: bounded at {side} only")
                 continue
             difference = setup - block["slack"]
             reset_lines.append(f"{corner:6} {pin:10} {clock:8} {block['slack']:9.1f} {setup:9.1f} {difference:+8.1f}"
                                f" {block['internal']:9.1f} {block['limit'] - setup - block['drive']:9.1f}"
                                f" {block['latency'] - drive[clock][0]:9.1f}")
             if abs(difference) > args.tolerance:
-                miss = f"{corner} setup {pin} to {clock}: model differs by {difference:+.1f} ps"
-                if "handoff_resets" in pending:
-                    pending["handoff_resets"] += 1
-                    opened.append(f"{miss} (pending: handoff_resets)")
+                miss = f"{where} setup {pin} to {clock}: model differs by {difference:+.1f} ps"
+                if prefix + "resets" in pending:
+                    pending[prefix + "resets"] += 1
+                    opened.append(f"{miss} (pending: {prefix}resets)")
                 else:
                     failures.append(miss)
         groups = defaultdict(list)
@@ -187,7 +202,7 @@ def main():
             group = group_of(pin)
             if group is None:
                 if pin != "scan_en":
-                    failures.append(f"{corner} {pin}: in no port group")
+                    failures.append(f"{where} {pin}: in no port group")
                 continue
             groups[(group, direction)].append(pin)
         for name, _ in GROUPS:
@@ -203,13 +218,13 @@ def main():
                     for pin in pins:
                         block_value, model_value = block_values[pin], model_values[pin]
                         if (block_value is None) != (model_value is None):
-                            failures.append(f"{corner} {check} {pin}: block {text(block_value)}, model {text(model_value)}")
+                            failures.append(f"{where} {check} {pin}: block {text(block_value)}, model {text(model_value)}")
                             continue
                         if block_value is None:
                             continue
                         difference = model_value - block_value
                         if abs(difference) > args.tolerance:
-                            misses.append(f"{corner} {check} {pin}: model differs by {difference:+.1f} ps")
+                            misses.append(f"{where} {check} {pin}: model differs by {difference:+.1f} ps")
                         if pin_diff is None or abs(difference) > abs(pin_diff[1]):
                             pin_diff = (pin, difference)
                     block_worst, model_worst = worst(block_values.values()), worst(model_values.values())
@@ -218,8 +233,8 @@ def main():
                         continue
                     difference = None if None in (block_worst, model_worst) else model_worst - block_worst
                     if difference is None or abs(difference) > args.tolerance:
-                        misses.insert(0, f"{corner} {name} {direction} {check}: block {text(block_worst)}, model {text(model_worst)}")
-                    key = f"handoff_{name}"
+                        misses.insert(0, f"{where} {name} {direction} {check}: block {text(block_worst)}, model {text(model_worst)}")
+                    key = prefix + name
                     if misses and key in pending:
                         pending[key] += 1
                         opened += [f"{miss} (pending: {key})" for miss in misses]
@@ -234,14 +249,15 @@ def main():
                  " synchronizer with its setup. Latency: the synchronizer's early clock latency from the clock pin.")
     lines.append(f"tolerance {args.tolerance:.1f} ps either way, on each group, on each pin and on each reset synchronizer")
     for key, count in pending.items():
-        if key.startswith("handoff_") and not count:
+        if key.startswith(prefix) and not count:
             failures.append(f"pending row {key} is stale: nothing under it is out of tolerance")
     lines += [f"OPEN {miss}" for miss in opened]
+    check = "handoff-check" if args.mode == "func" else f"handoff-check {args.mode}"
     if failures:
         lines += [f"FAIL {failure}" for failure in failures]
-        lines.append(f"handoff-check: FAIL {len(failures)} differences out of tolerance or missing")
+        lines.append(f"{check}: FAIL {len(failures)} differences out of tolerance or missing")
     else:
-        lines.append("handoff-check: PASS every port group within tolerance" + (f", {len(opened)} open" if opened else ""))
+        lines.append(f"{check}: PASS every port group within tolerance" + (f", {len(opened)} open" if opened else ""))
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,9 +1,10 @@
-# Port timing of the routed block at one corner, with its own constraints and extracted parasitics
+# Port timing of the routed block in one mode at one corner, with its own constraints and SPEF
 
 source $::env(TECH_DIR)/tech.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 source handoff/timing.tcl
 set corner $::env(CORNER)
+set mode $::env(MODE)
 
 foreach flavour $block(flavours) {
     foreach file $tech(libs,$flavour,$corner) { read_liberty $file }
@@ -11,11 +12,11 @@ foreach flavour $block(flavours) {
 foreach macro $block(macros) { read_liberty $tech(macro_lib_dir)/$macro.lib }
 read_db $::env(BLOCK_DB)
 set ::clock_tree_built 1
-read_sdc $block(sdc,func)
+read_sdc $block(sdc,$mode)
 read_spef $::env(BLOCK_SPEF)
 
 set report [open $::env(REPORT) w]
-puts $report "# corner $corner, block $block(top) with its own constraints"
+puts $report "# corner $corner, $mode mode, block $block(top) with its own constraints"
 
 # Clock ports: the driving cell's delay, which the block's budgets count and the model leaves out.
 # It is read off the worst path to an output, whose launch takes the late delay and whose

@@ -1,9 +1,10 @@
-# Port timing of the block's model at the integrating level, at one corner
+# Port timing of the block's model at the integrating level, at one corner and mode
 
 source $::env(TECH_DIR)/tech.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 source handoff/timing.tcl
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set macro [lindex $block(macros) 0]
 set instance u_$macro
 
@@ -12,7 +13,7 @@ foreach flavour $block(flavours) {
 }
 read_liberty $::env(MODEL_LIB)
 read_db $::env(TOP_DB)
-read_sdc $block(sdc,func)
+read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $tech(rc_rules)
 set parasitics [file rootname $::env(REPORT)].spef
@@ -44,7 +45,7 @@ if {!$slews} { error "time_top: no input slew in $::env(BLOCK_REPORT)" }
 set sta_crpr_enabled 0
 
 set report [open $::env(REPORT) w]
-puts $report "# corner $corner, $macro as [file tail $::env(MODEL_LIB)] in $block(top)"
+puts $report "# corner $corner, $mode mode, $macro as [file tail $::env(MODEL_LIB)] in $block(top)"
 
 # Clock arrival at the block's clock pins
 set clock_pins {}

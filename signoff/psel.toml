@@ -106,3 +106,11 @@ built = "build/psel/14_views/psel_TT.lib"
 [[rebuilt]]
 committed = "views/psel_FF.lib"
 built = "build/psel/14_views/psel_FF.lib"
+
+[[rebuilt]]
+committed = "views/psel_scan_shift_SS.lib"
+built = "build/psel/14_views/psel_scan_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/psel_scan_shift_FF.lib"
+built = "build/psel/14_views/psel_scan_shift_FF.lib"

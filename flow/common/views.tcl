@@ -6,6 +6,7 @@ source $::env(TECH_DIR)/cells.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 set stage_dir $::env(STAGE_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set top $block(top)
 
 foreach flavour $block(flavours) {
@@ -29,31 +30,45 @@ proc replace_header {file text open_mark close_mark} {
 
 # The timing model counts a port's driving cell into every arc, so the constraints are read
 # without set_driving_cell; the integrating level gives its own drivers.
-set source [open $block(sdc,func)]
+set source [open $block(sdc,$mode)]
 set text [read $source]
 close $source
 set lines {}
 foreach line [split $text \n] {
     if {![string match "*set_driving_cell*" $line]} { lappend lines $line }
 }
-set model_sdc $stage_dir/${top}_model_$corner.sdc
+if {$mode eq "func"} {
+    set name ${top}_$corner
+    set model_sdc $stage_dir/${top}_model_$corner.sdc
+} else {
+    set name ${top}_${mode}_$corner
+    set model_sdc $stage_dir/${top}_model_${mode}_$corner.sdc
+}
 set file [open $model_sdc w]
 puts $file [join $lines \n]
 close $file
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-extract_parasitics -ext_model_file $tech(rc_rules)
-write_spef $stage_dir/${top}_$corner.spef
+# Other modes read the functional session's extraction of the same corner
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $tech(rc_rules)
+    write_spef $stage_dir/${top}_$corner.spef
+} elseif {![file exists $stage_dir/${top}_$corner.spef]} {
+    error "views: no $stage_dir/${top}_$corner.spef; the functional views of $corner come first"
+}
 read_spef $stage_dir/${top}_$corner.spef
+
 # The setup and hold arcs carry the constraints' derates. A level that reads the model applies
-# its own derates to the model's delay arcs.
-write_timing_model -library_name ${top}_$corner $stage_dir/${top}_$corner.lib
-replace_header $stage_dir/${top}_$corner.lib "timing model of the routed $top at $corner,\
-    functional mode, extracted parasitics, no driving cell on the inputs." "/*" " */"
+# its own derates to the model's delay arcs. Every mode's cell is named after the block, so that
+# a level reads one mode's library in place of another's, and the library names differ.
+write_timing_model -library_name $name $stage_dir/$name.lib
+set mode_text [dict get {func "functional mode" scan_shift "scan shift mode"} $mode]
+replace_header $stage_dir/$name.lib "timing model of the routed $top at $corner,\
+    $mode_text, extracted parasitics, no driving cell on the inputs." "/*" " */"
 
 # Corner-free views, written once with the slow corner
-if {$corner eq $block(setup_corner)} {
+if {$mode eq "func" && $corner eq $block(setup_corner)} {
     # Supply pins on the top strap layer alone. The grid builder also marks the ends of the lower
     # straps and the rim of each top strap as pins, and those slivers would stand in the abstract
     # as pins of their own on the block's edge.

@@ -277,6 +277,81 @@ margin-record-bad:
 	    || { echo "margin-record-bad: failed, but not on the library's hold margin"; exit 1; }
 	@echo "margin-record-bad: failed on placement and on the library's hold margin, as it must"
 
+# Hold-path trace (runs/margins.rst): the signing run's worst hold endpoints at FF in every mode,
+# timed again on the sign-off layout and on the clock tree and global route databases, and split
+# by term. The global route session estimates on the routes saved in its database, as the step
+# timed them at its end, with the layer RC that the step took; HOLD_TRACE_ROUTES=fresh routes the
+# database again first.
+.PHONY: hold-trace hold-trace-bad neighbour-census neighbour-census-bad
+HOLD_TRACE_DIR := $(BUILD)/records/hold_trace
+HOLD_TRACE_COUNT ?= 20
+HOLD_TRACE_ROUTES ?= saved
+HOLD_TRACE_MODES := $(shell sed -n 's/^set block(modes) {\(.*\)}$$/\1/p' $(BLOCK_SETUP))
+
+hold-trace:
+	@test -n "$(HOLD_TRACE_MODES)" || { echo "FAIL hold-trace: $(BLOCK_SETUP) lists no modes"; exit 1; }
+	rm -rf $(HOLD_TRACE_DIR) && mkdir -p $(HOLD_TRACE_DIR)
+	python3 scripts/hold_trace.py select --signing $(SIGNING) --modes $(HOLD_TRACE_MODES) --count $(HOLD_TRACE_COUNT) \
+	    --out $(HOLD_TRACE_DIR)/endpoints.tsv
+	for mode in $(HOLD_TRACE_MODES); do \
+	    TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) SIGNING_DIR=$(SIGNING) TRACE_MODE=$$mode \
+	    TRACE_ENDPOINTS=$(HOLD_TRACE_DIR)/endpoints.tsv TRACE_OUT=$(HOLD_TRACE_DIR)/signing_$$mode.rpt \
+	        $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/hold_trace_signing.tcl > $(HOLD_TRACE_DIR)/signing_$$mode.log 2>&1 \
+	        || { tail -5 $(HOLD_TRACE_DIR)/signing_$$mode.log; echo "FAIL hold-trace: the signing session of $$mode stopped"; exit 1; }; \
+	done
+	for stage in 9_cts 10_groute; do \
+	    tech=$(TECH_DIR); if [ $$stage = 10_groute ] && [ -d $(BLOCK_TECH_DIR) ]; then tech=$(BLOCK_TECH_DIR); fi; \
+	    $(LAYOUT_ENV) TECH_DIR=$$tech STAGE_DIR=$(HOLD_TRACE_DIR)/session_$$stage INPUT_DB=$(OUT)/$$stage/$(BLOCK).odb TRACE_STAGE=$$stage \
+	    TRACE_ROUTES=$(HOLD_TRACE_ROUTES) TRACE_ENDPOINTS=$(HOLD_TRACE_DIR)/endpoints.tsv TRACE_OUT=$(HOLD_TRACE_DIR)/$$stage.rpt \
+	        $(ROUTER_RUN) scripts/hold_trace_stage.tcl > $(HOLD_TRACE_DIR)/$$stage.log 2>&1 \
+	        || { tail -5 $(HOLD_TRACE_DIR)/$$stage.log; echo "FAIL hold-trace: the $$stage session stopped"; exit 1; }; \
+	done
+	@python3 scripts/hold_trace.py tables --signing $(SIGNING) --endpoints $(HOLD_TRACE_DIR)/endpoints.tsv \
+	    --folder $(HOLD_TRACE_DIR) --build-out $(OUT) --routes $(HOLD_TRACE_ROUTES) > $(HOLD_TRACE_DIR)/trace.txt; \
+	    status=$$?; cat $(HOLD_TRACE_DIR)/trace.txt; exit $$status
+
+# The signing run's table with the slack of its worst hold row mangled must stop the trace
+HOLD_TRACE_BAD := $(BUILD)/records/hold_trace_bad
+
+hold-trace-bad:
+	@rm -rf $(HOLD_TRACE_BAD) && mkdir -p $(HOLD_TRACE_BAD)/timing/func/FF
+	@python3 scripts/bad_inputs.py hold $(SIGNING)/timing/func/FF/sta.tsv $(HOLD_TRACE_BAD)/timing/func/FF/sta.tsv \
+	    > $(HOLD_TRACE_BAD)/log.txt
+	@cat $(HOLD_TRACE_BAD)/log.txt
+	@if python3 scripts/hold_trace.py select --signing $(HOLD_TRACE_BAD) --modes func --out $(HOLD_TRACE_BAD)/endpoints.tsv \
+	    >> $(HOLD_TRACE_BAD)/log.txt 2>&1; then \
+	    echo "hold-trace-bad: the trace read a mangled hold row"; exit 1; fi
+	@grep "^FAIL cannot trace: .*sta.tsv:[0-9]*: cannot read the slack in slack" $(HOLD_TRACE_BAD)/log.txt \
+	    || { echo "hold-trace-bad: failed, but not on the mangled row"; tail -3 $(HOLD_TRACE_BAD)/log.txt; exit 1; }
+	@rm -f $(HOLD_TRACE_BAD)/timing/func/FF/sta.tsv
+	@echo "hold-trace-bad: failed on the mangled hold row, as it must"
+
+# Neighbour census (runs/correlation.rst): the nearest metal on the same layer beside every signal
+# wire of the routed DEF
+NEIGHBOUR_CENSUS := $(BUILD)/records/neighbour_census.txt
+TECH_LEF = $$(sed -n 's/^set tech(tech_lef) //p' $(TECH_DIR)/tech.tcl)
+
+neighbour-census:
+	@mkdir -p $(dir $(NEIGHBOUR_CENSUS))
+	@python3 scripts/neighbour_census.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) > $(NEIGHBOUR_CENSUS); \
+	    status=$$?; cat $(NEIGHBOUR_CENSUS); exit $$status
+
+# A wire of the routed DEF bent off its line must stop the census
+NEIGHBOUR_CENSUS_BAD := $(BUILD)/records/neighbour_census_bad
+
+neighbour-census-bad:
+	@mkdir -p $(dir $(NEIGHBOUR_CENSUS_BAD))
+	@python3 scripts/bad_inputs.py wire $(FINAL_DEF) $(NEIGHBOUR_CENSUS_BAD).def > $(NEIGHBOUR_CENSUS_BAD).log
+	@cat $(NEIGHBOUR_CENSUS_BAD).log
+	@if python3 scripts/neighbour_census.py --def $(NEIGHBOUR_CENSUS_BAD).def --tech-lef $(TECH_LEF) \
+	    >> $(NEIGHBOUR_CENSUS_BAD).log 2>&1; then \
+	    echo "neighbour-census-bad: the census read a bent wire"; exit 1; fi
+	@net=$$(sed -n 's/^bad_inputs: .*: the first wire of \(.*\) on M[0-9] ends .*/\1/p' $(NEIGHBOUR_CENSUS_BAD).log); \
+	grep -F "FAIL cannot count: $(NEIGHBOUR_CENSUS_BAD).def: net $$net: diagonal wire" $(NEIGHBOUR_CENSUS_BAD).log \
+	    || { echo "neighbour-census-bad: failed, but not on the bent wire"; tail -3 $(NEIGHBOUR_CENSUS_BAD).log; exit 1; }
+	@rm -f $(NEIGHBOUR_CENSUS_BAD).def
+	@echo "neighbour-census-bad: failed on the bent wire, as it must"
+
 # Floorplan targets on the final layout
 check-final:
 	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl

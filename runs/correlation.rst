@@ -214,8 +214,9 @@ coupling part (as routed)       0.0524 0.0796 0.1155 0.0974 0.0740 0.1318
 gave the same picture: via R of 17.56 to 8.63 ohm against the cut's 17.2 to
 8.2, every layer's R within 0.8% with the via columns, 0.004 to 0.006 fF
 per V1 to V3 and 0.07 to 0.21 fF per V4 to V6, and M7's coupling at
-0.127 fF/um, 92% of it to other M7 nets. The rc build's signing database
-was not kept, so the supply variants and probes ran on run 09 only.
+0.127 fF/um, 92% of it to other M7 nets. The supply variants and probes
+ran on run 09 only, although the rc build's signing database is still
+kept on the build machine.
 
 The cause of the remaining misses is therefore the density of the
 routed signal wiring around each layer's wires, which differs from layer
@@ -438,7 +439,10 @@ The script's table on the rc build:
 
 The platform's values, read against the rc build's extraction, give
 +16.3%, +3.3%, +12.0%, +11.1%, +5.4% and -26.0% on M2 to M7 and +6.5%
-over all nets.
+over all nets. This was ``scripts/rc_correlation.py`` with run 03's
+``rc.tcl`` (the platform's C with the rules' R) from a scratch copy of
+run 03's technology files, which the repository does not hold, so it
+can only be repeated where that build is kept.
 
 Release run
 -----------
@@ -470,7 +474,9 @@ Three neighbour configurations were tried. Only the first was built. The
 other two were read after ``rc.tcl`` (``--rc`` twice, from files kept in
 ``build/attempts``) against both extractions, because their misses were
 far larger than the few percent by which the split moved between the two
-layouts.
+layouts. Neither those two files nor what wrote them from the rules are
+in the repository, so the figures of attempts 2 and 3 below cannot be
+repeated from it.
 
 1. One free track on each side, over and under metal, as described above.
    This is what the set-up writes.
@@ -521,9 +527,10 @@ We see three causes:
   bring M3 and M7 within 5% together.
 - The difference lies less in the neighbours on the same layer than in
   the metal above and below. A one-off census of the rc build's DEF (a
-  script that is not kept in the repository) found, for every signal
-  wire, the nearest metal on the same layer on each side, counting signal
-  wires, supply stripes and the pads of the supply vias. The nearest
+  scratch script, since lost, and rewritten as ``make neighbour-census``,
+  see below) found, for every signal wire, the nearest metal on the same
+  layer on each side, counting signal wires, supply stripes and the pads
+  of the supply vias. The nearest
   neighbour lay at minimum spacing along 27 to 39% of each layer's signal
   wire, and none lay within four tracks along 20 to 37%, with much the
   same spread on every layer:
@@ -544,7 +551,9 @@ We see three causes:
   to M7, and with metal below only -7.7%, -1.2%, +5.4%, +7.8%, +11.1% and
   -9.4%. The real cover above and below, which the census did not count,
   therefore differs between the layers. M5 and M6 lie below both readings
-  and M7 above both.
+  and M7 above both. This reading through the rules was done in a scratch
+  script that is not kept, so these twelve figures cannot be repeated
+  from the repository.
 - The split is not stable to 5% between two routings of the same block
   with the same flow. From run 03 to the rc build it moved by -4.9% on
   M2, -4.2% on M5 and +5.5% on M7, while its standard error is below 1%.
@@ -555,7 +564,73 @@ climb there rather than to the wire. The same split over the nets shorter
 than 10 um alone gives 0.329 fF/um on M7 and 0.206 on M6, against 0.199
 and 0.164 over the nets of 40 um and more. A term per via above V3 takes
 up 0.12 fF per via, more than a via can hold, so the split cannot tell the
-via stacks and wire ends from the layer. This was not settled.
+via stacks and wire ends from the layer. This was not settled. These
+splits by net length and with a via term came from scratch runs of the
+split that are not kept, and ``scripts/rc_causes.py`` gives only the
+column per cut layer, so they cannot be repeated from the repository.
+
+Neighbour census
+----------------
+
+``make neighbour-census`` runs ``scripts/neighbour_census.py`` on
+``$(FINAL_DEF)`` and writes ``build/records/neighbour_census.txt``. For
+each signal wire on M2 to M7 (nets that are neither supply, clock nor on
+the non-default rule) it finds, along the wire and on each side, the
+nearest metal of another net on the same layer: signal and clock wires
+with their patches, supply stripes, rails and fill, and the metal of
+the supply vias on that layer. A neighbour whose near edge lies *g* from
+the wire's edge counts at *k* tracks, where *k* is the whole number of
+pitches in *g* plus the wire's width (at least one), so a wire on the
+next track counts at one. The pitch is the smallest step of the DEF's
+tracks across the wire. The script prints each layer's share
+of wire length per side, as quoted above, and also by the nearer of the
+two sides. It fails on a missing file, any wiring it can't read, or a
+layer without signal wire, and ``make neighbour-census-bad`` shows that
+a wire bent off its line stops it with ``FAIL cannot count: ...:
+diagonal wire``.
+
+The script was written after the census above, whose own script is
+lost. On the rc build's routed DEF, which is still kept (sha256
+``7f82288844f1...``), it read, per side:
+
+===== ======= ======= ======= ======= =======
+layer 1 track 2       3       4       none
+===== ======= ======= ======= ======= =======
+M2    0.343   0.245   0.177   0.092   0.143
+M3    0.273   0.269   0.127   0.076   0.255
+M4    0.377   0.260   0.112   0.066   0.185
+M5    0.308   0.262   0.096   0.060   0.274
+M6    0.322   0.251   0.085   0.068   0.273
+M7    0.342   0.181   0.069   0.063   0.346
+===== ======= ======= ======= ======= =======
+
+This matches the quoted table within 0.005 on M3 and M7 and 0.012 on M5,
+but not on M4 (up to 0.018), M6 (up to 0.041) or M2, where the rewrite
+finds more neighbours at two and three tracks and far fewer sides with
+none (0.143 against 0.375). Leaving the rails out, or measuring from the
+neighbour's centre instead of its edge, did not bring M2, M4 and M6 to
+the quoted figures either, so we do not know which rule the lost script
+used there. The quoted table and the readings through the rules above
+stand as the lost script's. With the rails counted, each of the six M2
+tracks of a row has a rail within four tracks on at least one side,
+which the rewrite's low share of M2 sides with none reflects.
+
+On run 10's routed DEF (``make neighbour-census`` on a copy of the run
+10 build, release 1.1) it read, per side:
+
+===== ======= ======= ======= ======= =======
+layer 1 track 2       3       4       none
+===== ======= ======= ======= ======= =======
+M2    0.342   0.249   0.179   0.094   0.135
+M3    0.289   0.266   0.123   0.073   0.249
+M4    0.403   0.260   0.111   0.059   0.167
+M5    0.321   0.268   0.093   0.056   0.262
+M6    0.294   0.235   0.099   0.075   0.296
+M7    0.348   0.187   0.080   0.065   0.321
+===== ======= ======= ======= ======= =======
+
+Against the rewrite's figures on the rc build, no share moved by more than
+0.03, so the spread of neighbours is much the same on both layouts.
 
 Negative test
 -------------
@@ -565,8 +640,7 @@ raises the M4 and M6 capacitance by a fifth (0.2039 and 0.1829 fF/um).
 On the rc build M4, which passes on the good input, then fails with
 ``FAIL C error +20.6%, over 5%``, the sum over all nets fails with
 ``+7.4%``, and the script exits 1. ``make rc-correlation-bad`` looks for
-the M6 line, which fails on the good input too, so the M4 line is the
-one that shows the check at work. A DEF cut down to its first 400 nets
+the M4 line, because M6 could fail on the good input too. A DEF cut down to its first 400 nets
 failed every layer as undetermined (standard errors of 1.9 to 15.5%) or
 as having fewer than 30 nets, and a SPEF cut off in the middle of a net
 with a stray line added stopped the script with ``FAIL cannot check``.
@@ -576,8 +650,10 @@ What is not checked
 
 - The split is a statistical measure. It was not compared with the
   extraction of each segment, which the SPEF does not give. The census
-  of neighbours counted the same layer only, left out the pads of signal
-  vias, and was run on the rc build alone.
+  of neighbours counts the same layer only and leaves out the pads of
+  signal vias and the memories' pins and obstructions. The quoted census
+  was run on the rc build alone, and its rewrite does not repeat it on
+  M2, M4 and M6.
 - Via capacitance, which the flow does not estimate, is left in the
   extracted totals and so in the split. M1 carries no routed length.
 - The clock nets on the non-default rule are left out, and the
@@ -769,8 +845,9 @@ reads the rules' resistance for M8 and M9. The same reading for M2 to M6
 would come within 2% of the extracted ratio.
 
 Capacitance depends on the neighbours more than on the layer. Listed net
-by net from the same DEF and SPEF, the 48 M6 nets range from 0.09 to
-0.26 fF/um, the highest on the bus
+by net from the same DEF and SPEF (a scratch listing that is not kept,
+so these figures cannot be repeated from the repository), the 48 M6
+nets range from 0.09 to 0.26 fF/um, the highest on the bus
 wires that run side by side. The three measures therefore disagree on C
 (on M2 they lie between 0.117 and 0.198 fF/um). On M2, M3 and M4 all three
 put the flow's C more than 5% away from extraction, so those layers fail

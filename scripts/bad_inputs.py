@@ -232,9 +232,38 @@ def strip_register_moved(source, output, port, rows):
           f"{', '.join(buffers)}, from y {y / 1000:.3f} to {moved / 1000:.3f} um")
 
 
+def wire_bent(source, output):
+    # The first routed signal wire that runs along x ends off its line, so it runs diagonally
+    text = open(source).read()
+    nets = def_section(text, "NETS")
+    match = re.search(r"^\s+\+ ROUTED (M[2-7]) \( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)", nets.group(1), re.M)
+    if not match:
+        sys.exit(f"bad_inputs: no routed wire along x in the NETS of {source}")
+    net = re.findall(r"^\s+- (\S+)", nets.group(1)[:match.start()], re.M)[-1]
+    start = nets.start(1) + match.start(4)
+    end = nets.start(1) + match.end(0)
+    bent = f"{match.group(4)} {int(match.group(3)) + 36} )"
+    open(output, "w").write(text[:start] + bent + text[end:])
+    print(f"bad_inputs: {output}: the first wire of {net} on {match.group(1)} ends 36 units off its line")
+
+
+def hold_row_mangled(source, output):
+    # The worst hold row of the signing run's table loses the decimal point of its slack
+    lines = open(source).read().split("\n")
+    rows = [index for index, line in enumerate(lines) if line.startswith("slack\tmin\thold\t")]
+    if not rows:
+        sys.exit(f"bad_inputs: no hold slack rows in {source}")
+    worst = min(rows, key=lambda index: float(lines[index].split("\t")[4]))
+    fields = lines[worst].split("\t")
+    fields[4] = fields[4].replace(".", ",")
+    lines[worst] = "\t".join(fields)
+    open(output, "w").write("\n".join(lines))
+    print(f"bad_inputs: {output}: the hold slack of {fields[5]} reads {fields[4]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip"])
+    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip", "wire", "hold"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chain-in", default="scan_in[3]")
@@ -250,6 +279,10 @@ def main():
         reset_bypassed(args.source, args.output, args.port or "tok_last")
     elif args.kind == "strip":
         strip_register_moved(args.source, args.output, args.port, args.rows)
+    elif args.kind == "wire":
+        wire_bent(args.source, args.output)
+    elif args.kind == "hold":
+        hold_row_mangled(args.source, args.output)
     else:
         chain_cut(args.source, args.output, args.chain_in)
 

@@ -287,6 +287,7 @@ HOLD_TRACE_DIR := $(BUILD)/records/hold_trace
 HOLD_TRACE_COUNT ?= 20
 HOLD_TRACE_ROUTES ?= saved
 HOLD_TRACE_MODES := $(shell sed -n 's/^set block(modes) {\(.*\)}$$/\1/p' $(BLOCK_SETUP))
+HOLD_TRACE_BLOCK_MARGIN := $(shell sed -n 's/^set block(hold_margin) \([0-9.]*\)$$/\1/p' $(BLOCK_DIR)/clock.tcl)
 
 hold-trace:
 	@test -n "$(HOLD_TRACE_MODES)" || { echo "FAIL hold-trace: $(BLOCK_SETUP) lists no modes"; exit 1; }
@@ -307,7 +308,9 @@ hold-trace:
 	        || { tail -5 $(HOLD_TRACE_DIR)/$$stage.log; echo "FAIL hold-trace: the $$stage session stopped"; exit 1; }; \
 	done
 	@python3 scripts/hold_trace.py tables --signing $(SIGNING) --endpoints $(HOLD_TRACE_DIR)/endpoints.tsv \
-	    --folder $(HOLD_TRACE_DIR) --build-out $(OUT) --routes $(HOLD_TRACE_ROUTES) > $(HOLD_TRACE_DIR)/trace.txt; \
+	    --folder $(HOLD_TRACE_DIR) --build-out $(OUT) --routes $(HOLD_TRACE_ROUTES) --margins $(TECH_DIR)/margins.tcl \
+	    $(if $(wildcard $(BLOCK_TECH_DIR)/margins.tcl),--grt-margins $(BLOCK_TECH_DIR)/margins.tcl) \
+	    $(if $(HOLD_TRACE_BLOCK_MARGIN),--block-hold-margin $(HOLD_TRACE_BLOCK_MARGIN)) > $(HOLD_TRACE_DIR)/trace.txt; \
 	    status=$$?; cat $(HOLD_TRACE_DIR)/trace.txt; exit $$status
 
 # The signing run's table with the slack of its worst hold row mangled must stop the trace

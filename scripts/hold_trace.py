@@ -298,6 +298,37 @@ def tables(arguments):
             else:
                 failures.append(f"{name}, {mode}: no endpoint traced")
 
+    # Worst traced loss of each step against the hold margins it was built with. Shown, not judged:
+    # margin-record judges the worst slack, and a loss counts only where the step left the endpoint
+    # near its margin.
+    margins = {}
+    for path, stages in ((arguments.margins, ("cts", "grt")), (arguments.grt_margins, ("grt",))):
+        if not path:
+            continue
+        try:
+            with open(path) as file:
+                for line in file:
+                    match = re.fullmatch(r"set tech\(margin,(\w+),hold\) (-?[\d.]+)", line.strip())
+                    if match and match.group(1) in stages:
+                        margins[match.group(1)] = float(match.group(2))
+        except OSError as error:
+            failures.append(f"cannot read margins: {error}")
+    if margins or arguments.block_hold_margin is not None:
+        print()
+        for stage, name in STAGES:
+            traced = [(figures[2]["loss"], key) for (result_stage, key), figures in results.items() if result_stage == stage]
+            if not traced:
+                continue
+            loss, (mode, start, end) = max(traced, key=lambda item: item[0])
+            parts = []
+            key = {"9_cts": "cts", "10_groute": "grt"}[stage]
+            for kind, margin in (("library", margins.get(key)), ("block", arguments.block_hold_margin)):
+                if margin is None:
+                    continue
+                verdict = "covers it" if margin >= loss else f"short by {loss - margin:.1f} ps"
+                parts.append(f"the {kind}'s {margin:g} ps {verdict}")
+            print(f"{name}: worst traced loss {loss:.1f} ps ({label(start, end)}, {mode}); " + ", ".join(parts) + " (not judged)")
+
     # Modes against each other on the endpoints that both list
     if len(modes) > 1:
         for other in modes[1:]:
@@ -350,6 +381,9 @@ def main():
     tabling.add_argument("--folder", required=True)
     tabling.add_argument("--build-out", required=True, help="the block's stage folders")
     tabling.add_argument("--routes", choices=("saved", "fresh"), default="saved")
+    tabling.add_argument("--margins", help="the set-up's margins.tcl, for the clock tree's and global route's hold margins")
+    tabling.add_argument("--grt-margins", help="margins.tcl at the block's routed density, for the global route")
+    tabling.add_argument("--block-hold-margin", type=float, help="the block's own hold margin")
     arguments = parser.parse_args()
 
     try:

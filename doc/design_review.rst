@@ -6,7 +6,7 @@ The plan was reviewed twice before design work, by readers who had only
 the requirements and the plan and who worked concrete cases through it by
 hand. Each accepted fault changed the plan and is covered by the test or
 run named here. Rows R1 to R10 come from the first review and S1 to S6
-from the second. Rows P1 to P9 are faults that were found later, in the
+from the second. Rows P1 to P15 are faults that were found later, in the
 runs and the integration work, with no review behind them.
 
 The covers are these:
@@ -358,6 +358,80 @@ run 09.
      - Releases and library versions are named with their commits in
        ``runs/README.rst`` (Releases) and ``flow/README.rst`` (Version).
      - The two tables. No run is needed.
+   * - P10
+     - Every layer C so far was read at a neighbour density fixed in
+       advance for every block, while the misses came from the density of
+       the block's own routed wiring. M2, M3 and M7 missed 5% in run 10.
+     - medium
+     - Version 1.2 reads each layer's neighbour share and the nearest
+       metal below and above from a trial global route of the clock
+       tree's database (``make density``), and the set-up runs again at
+       that density for the global route and later steps. How far the
+       extraction reads a crossing wire was measured with probe wires
+       (``make rc-probe``). The method and its prediction were written
+       into ``runs/correlation.rst`` before the rebuild. M3 and M7 still
+       miss and stay in ``signoff/pending`` with all five attempts.
+     - ``make rc-correlation`` in run 11: M2 -1.5%, M4 -4.3%, M5 +1.3%,
+       M6 +1.6%, all nets -3.7%, M3 -5.2% and M7 -20.9% (failed, as
+       predicted). ``rc-correlation-bad`` fails on M4.
+   * - P11
+     - The stage margins depended on the layer C, so taking the block's
+       density at global route without deriving them again would have
+       left that step's margins resting on other values.
+     - low
+     - The set-up at the block's density writes the margins again, the
+       global route takes its hold margin from there (9 ps on psel,
+       6 ps on the hand-off level), and ``margin-record`` judges that
+       line against it.
+     - ``make margin-record`` in run 11: every line passes (hold gaps
+       6.1 and 6.5 ps against 12 and 9 ps). ``margin-record-bad`` fails
+       on placement and on the library's hold margin.
+   * - P12
+     - The hold-path trace and the neighbour census behind figures in
+       ``runs/margins.rst`` and ``runs/correlation.rst`` were scratch
+       scripts outside the repository, and other figures there came from
+       scratch sessions too.
+     - low
+     - ``make hold-trace`` and ``make neighbour-census`` with their bad
+       inputs. Each record names the script and the build of every
+       figure, and says where a figure cannot be repeated.
+     - Both targets on run 11's build, and ``hold-trace-bad`` and
+       ``neighbour-census-bad``, which fail as they must. The trace
+       repeats run 09's tables. The census rewrite does not repeat the
+       lost script's table on M2, M4 and M6, which the record says.
+   * - P13
+     - The README, ``doc/integration.rst`` and run 02's record said that
+       47.2 mW of the block's 56 mW was the 2 mW taken for each macro.
+       Ten macros at 2 mW make 20 mW.
+     - low
+     - The power report's own figures give the split: 27.2 mW of the
+       macros' own Liberty power on the workload and the 20.0 mW added
+       for them, and 8.7 mW in the standard cells.
+     - The power check and ``power/instances.tsv`` of run 11 (55.99 mW,
+       the macros' own 27.24 mW).
+   * - P14
+     - The views held functional models only, so the chip had no model
+       to time its scan shift mode against.
+     - medium
+     - Scan shift models at SS and FF, written like the functional ones,
+       compared by the rebuilt check and timed by ``handoff-check``
+       against the block (``doc/integration.rst``). TT and ``scan_en``
+       switching stay untimed.
+     - The rebuilt check and ``make handoff-check`` in run 11 (shift
+       within 7.5 ps at SS and 3.5 ps at FF), and ``handoff-check-bad``,
+       whose shift model without the ``scan_in[0]`` setup arc fails.
+   * - P15
+     - The library's derived hold margin at global route falls short of
+       the worst single endpoint's loss from that step to the signing
+       run (10 ps against 11.5 ps in run 10), although it covers the gap
+       between worst slacks.
+     - medium
+     - Not fixed. ``make hold-trace`` prints each step's worst traced
+       loss against the margins, and the shortfall stands in
+       ``signoff/pending`` (``hold_margin_endpoints``). psel builds with
+       its own 20 ps, which covers every traced endpoint at global route.
+     - ``make hold-trace`` on run 11: 9.6 ps against the library's 9 ps
+       at global route, still 0.6 ps short.
 
 R8 and R9 on the outline of run 09
 ==================================
@@ -431,6 +505,62 @@ of run 03 held 1,733 cells at 9.2% of its area, and the routed build
 recorded in ``flow/README.rst`` (section Results) kept 262 gates in it
 from placement on, so the gates were there before this outline. This
 difference is listed here and was not changed.
+
+Covers in run 11
+================
+
+Run 11 (``make signoff`` on commit b9152d4, release 1.2) ran every cover
+above once more on the layout of flow library 1.2. This is what they
+gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - result in run 11
+     - rows
+   * - sign-off command
+     - SIGNOFF PASS, 29 checks passed. Frozen, antenna, levels, faults and
+       record were not applicable, the record because ``--record`` wrote
+       ``runs/signoff.csv``. The ``--release`` check on the same build is
+       recorded in ``runs/11_release.rst``.
+     - all that name sign-off
+   * - sign-off bench, gatesim, crossings, slack, clocks, electrical,
+       grid, ir, mutants, rebuilt, goals
+     - Passed. ``bench_page_cycles`` 14,979, setup +226.1 ps at SS, hold
+       +13.4 ps at FF, drop 1.83% on VDD and 1.56% on VSS, mutants 27 of 30
+       and 17 of 20, die 30,488.2 um2. All six views equal the committed
+       ones.
+     - R1 to R10, S1 to S6, P1, P2, P3, P14
+   * - ``make checks`` and ``checks-bad``
+     - Passed; every bad input failed as it must.
+     - R4, R6
+   * - ``make check-final``, ``check-final-bad``,
+       ``check-final-strip-bad``
+     - Passed: 53.02% routed, aspect 2.00, 360 port registers from 232
+       of 233 ports, all inside the strip, and no cell from outside its
+       group. Both bad inputs failed as they must.
+     - R8, R9, P7
+   * - ``make margin-record`` and ``margin-record-bad``
+     - Passed on every line: hold gaps of 6.1 and 6.5 ps against the
+       block's 20 ps and the library's 12 and 9 ps.
+     - P4, P11
+   * - ``make rc-correlation`` and ``rc-correlation-bad``
+     - Failed on M3 (-5.2%) and M7 (-20.9%), as predicted. M2, M4, M5
+       and M6 within 5%, R within 1.1% on every layer, C over all nets
+       -3.7%. The bad input failed on M4.
+     - P5, P6, P10
+   * - ``make hold-trace``, ``neighbour-census`` and their bad inputs
+     - Ran on run 11's build after the run. The trace matched every
+       session's reference, and its worst loss at global route (9.6 ps)
+       exceeds the library's 9 ps. Both bad inputs failed as they must.
+     - P12, P15
+   * - ``make handoff-check``, ``handoff-check-bad`` and
+       ``handoff-abstract-bad``
+     - Passed at SS, TT and FF in the functional mode (widest group
+       differences 7.5, 4.5 and 3.5 ps) and at SS and FF in scan shift
+       (7.5 and 3.5 ps). The bad inputs failed as they must.
+     - P2, P8, P14
 
 Covers in run 10
 ================

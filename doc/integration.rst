@@ -19,18 +19,19 @@ with both clocks running.
 The port budgets are taken from the mean clock arrival at the block's
 port registers. The chip's clock tree must deliver ``clk`` to every
 engine with the skew that the chip's own budget between the page buffer,
-the engine and the entropy coder allows. The block's own trees, as the
-release run of 1.1 (run 10) measured them from the clock pins:
+the engine and the entropy coder allows. The block's own trees, as run 11
+(``make signoff`` on commit b9152d4, release 1.2) measured them from the
+clock pins:
 
 ===================================== ======== ======== ========
 figure                                SS       TT       FF
 ===================================== ======== ======== ========
-``clk`` mean arrival at the registers 189.6 ps 139.0 ps 111.0 ps
-``ring_clk`` mean arrival             123.9 ps 92.6 ps  75.6 ps
+``clk`` mean arrival at the registers 189.3 ps 138.8 ps 110.8 ps
+``ring_clk`` mean arrival             122.8 ps 91.7 ps  75.0 ps
 ===================================== ======== ======== ========
 
-The ``clk`` skew at SS was 23.9 ps over all registers and 13.4 ps over the
-port registers, and the worst clock slew 35.3 ps. The timing models carry
+The ``clk`` skew at SS was 23.9 ps over all registers and 13.7 ps over the
+port registers, and the worst clock slew 35.0 ps. The timing models carry
 the same latencies, so a chip tree that balances to the models delays the
 block's clock pins by about these figures less its own leaves.
 
@@ -38,9 +39,9 @@ Power
 =====
 
 The block's supply pins are its M9 straps, 30 on each net at an 8 um
-pitch. On the workload at TT the block draws 55.97 mW (run 10), so each
+pitch. On the workload at TT the block draws 55.99 mW (run 11), so each
 rail carries about 80 mA at 0.70 V. The power report splits it as
-follows (run 10):
+follows (run 11):
 
 ================================================ ========
 part                                             mW
@@ -49,14 +50,14 @@ macros, their own Liberty power on the workload  27.24
 macros, the 2 mW added to each of the ten        20.00
 registers                                        4.94
 clock trees                                      2.08
-other logic                                      1.72
+other logic                                      1.73
 ================================================ ========
 
 The macros' own part is 25.86 mW of internal power, 1.29 mW of leakage
 and 0.09 mW of switching on their pins. Leakage of the standard cells is
 under 0.01 mW at TT. The static drop limit of 2% per rail is the block's
 own, measured from the M9 pins with each net fed over all its pin shapes:
-run 10 read 1.83% (12.8 mV) on VDD and 1.56% on VSS, worst at
+run 11 read 1.83% (12.8 mV) on VDD and 1.56% on VSS, worst at
 ``u_seg_hist``. The drop of the chip's grid down to the M9 pins comes on
 top of it, so the chip team must budget its own grid for the rest of the
 supply tolerance. Power and drop rest on the typical-only memory views and
@@ -114,7 +115,7 @@ chip applies its own derates to the model's delay arcs, as to any cell.
        (the pin and two tracks either side, as deep as the pin)
    * - M8
      - blocked under every M9 strap and along the block's own M8 straps,
-       22.3% of the block
+       22.2% of the block in run 11
    * - M9
      - the supply pins, 30 VDD and 30 VSS straps (0.8 um) across the
        block's height, and nothing else
@@ -130,29 +131,29 @@ A chip continues the M9 straps of the block with its own, at the block's
 pins stand on the edges and layers below, bit 0 of each bus at the low end
 of its run, from west to east on the south and north edges and from south
 to north on the west and east edges. Positions are the pin centres in um
-from the block's lower left corner (244.890 x 124.470 um) in the release
-layout.
+from the block's lower left corner (244.944 x 124.470 um) in the release
+layout of 1.2 (run 11).
 
 ======================= ===== ===== ===== =================
 pins                    edge  layer count from .. to (um)
 ======================= ===== ===== ===== =================
-``page_data[127:0]``    south M5    128   10.668 .. 139.980
-``page_valid``          south M5    1     140.988
-``page_last``           south M5    1     141.996
-``page_ready``          south M5    1     143.004
-``tok_data[31:0]``      south M5    32    146.460 .. 203.052
+``page_data[127:0]``    south M5    128   10.668 .. 140.028
+``page_valid``          south M5    1     141.036
+``page_last``           south M5    1     142.044
+``page_ready``          south M5    1     143.052
+``tok_data[31:0]``      south M5    32    146.508 .. 203.052
 ``tok_valid``           south M5    1     204.876
 ``tok_last``            south M5    1     206.700
 ``tok_ready``           south M5    1     208.524
-``hist_data[63:0]``     south M5    64    211.644 .. 239.196
-``hist_valid``          south M5    1     239.628
-``hist_last``           south M5    1     240.060
-``hist_ready``          south M5    1     240.492
+``hist_data[63:0]``     south M5    64    211.644 .. 239.244
+``hist_valid``          south M5    1     239.676
+``hist_last``           south M5    1     240.108
+``hist_ready``          south M5    1     240.588
 ``clk``                 north M5    1     169.500
 ``rst_n``               north M5    1     170.508
 ``scan_en``             north M5    1     171.516
-``scan_in[7:0]``        north M5    8     172.476 .. 179.484
-``scan_out[7:0]``       north M5    8     180.492 .. 187.500
+``scan_in[7:0]``        north M5    8     172.524 .. 179.532
+``scan_out[7:0]``       north M5    8     180.540 .. 187.500
 ``ring_clk``            west  M4    1     23.580
 ``ring_rst_n``          west  M4    1     26.364
 ``ring_in_valid``       west  M4    1     29.148
@@ -171,16 +172,16 @@ clock latency ignored (``constraints/psel_func.sdc``, section Resets). The
 chip's own path from its reset source to the pin must therefore fit within
 the bound less the block's internal delay below, which is the path from the
 pin to the synchronizer plus its setup. The figures come from the release
-layout of 1.1 (run 10, ``make handoff-check``, section Hand-off check), in ps.
+layout of 1.2 (run 11, ``make handoff-check``, section Hand-off check), in ps.
 
 ========== ========================= ======== ===== ======== ======== ======= =======
 reset      synchronizer              clock    bound internal internal latency latency
                                                     SS       FF       SS      FF
 ========== ========================= ======== ===== ======== ======== ======= =======
-rst_n      ``u_rst_sync``            clk      1250  142.7    73.8     149.7   89.7
-rst_n      ``u_rst_sync_ring``       ring_clk 1250  115.1    59.8     98.0    62.7
-ring_rst_n ``u_ring_rst_sync``       ring_clk 5000  121.8    65.8     99.3    63.7
-ring_rst_n ``u_ring_rst_sync_clk``   clk      5000  119.1    64.7     152.4   92.6
+rst_n      ``u_rst_sync``            clk      1250  135.7    70.7     149.5   89.7
+rst_n      ``u_rst_sync_ring``       ring_clk 1250  108.4    56.7     98.0    62.7
+ring_rst_n ``u_ring_rst_sync``       ring_clk 5000  155.5    83.9     98.5    63.0
+ring_rst_n ``u_ring_rst_sync_clk``   clk      5000  119.2    67.1     152.2   92.5
 ========== ========================= ======== ===== ======== ======== ======= =======
 
 The models cannot carry such a bound, because a Liberty check always counts
@@ -203,7 +204,7 @@ level of the hand-off check, that is::
 
     set_max_delay 1100 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
     set_max_delay 1152 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
-    set_max_delay 4900 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
+    set_max_delay 4901 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
     set_max_delay 4847 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 
 The SS latencies are the larger, so these bounds hold at FF as well. They
@@ -227,14 +228,15 @@ hold in place of the functional models. Every model defines the cell
 names carry the mode and corner (``psel_SS``, ``psel_scan_shift_SS``).
 There is no shift model at TT.
 
-On run 10's routed block the shift models' delay, setup and hold arcs agree
-with the functional ones of the same corner to about 0.1 ps. The block's port
-paths are the same in both modes, and the scan flop's arcs do not depend on
-its enable (subsection Scan inputs). What the shift models add are hold arcs
-on ``rst_n`` and ``ring_rst_n`` against both clocks. In shift each reset is
-an input of its own clock, timed for setup and hold, while the functional
-mode bounds it and checks no hold (section Reset pins). A shift session
-that read the functional models would therefore leave the resets' hold
+On run 11's routed block the shift models' delay, setup and hold arcs agree
+with the functional ones of the same corner within 0.1 ps (0.08 ps at SS and
+0.01 ps at FF, every table entry of the committed models compared). The
+block's port paths are the same in both modes, and the scan flop's arcs do not
+depend on its enable (subsection Scan inputs). What the shift models add are
+hold arcs on ``rst_n`` and ``ring_rst_n`` against both clocks. In shift each
+reset is an input of its own clock, timed for setup and hold, while the
+functional mode bounds it and checks no hold (section Reset pins). A shift
+session that read the functional models would therefore leave the resets' hold
 untimed.
 
 Hand-off check
@@ -295,21 +297,22 @@ its three extractions are identical.
 
 The model knows nothing of the block's port budgets, so the level's own
 register-to-register slack says little about them. We therefore turn each
-budget into the path it stands for. For an input, the model's requirement
-at the pin, counted from the block's clock pin, is set against the arrival
-that the budget allows at the port (the input delay from the mean clock
-arrival, plus the BUFx4 that drives the port). ``report_arrival`` gives a
-port's arrival without that driving cell, so ``handoff/time_block.tcl``
-reads the arrival off the first point of the paths from the port. For an
-output, the block's requirement at its port is set against the model's
-arrival at the pin. The block's times count from behind the driving cell of
-its clock port (on ``clk`` 5.4 ps late and 3.7 ps early at SS, 3.5 and
-2.5 ps at TT, 2.7 and 2.0 ps at FF), which the model's clock pin lacks, so
-that delay is added to the model's side. The level's input registers share
-the root of the clock tree with the block's clock pin, and the level would
-credit that common path to each requirement at an input pin (3.1 ps at SS).
-The block's budgets launch from an ideal clock and get no such credit, so
-``handoff/time_top.tcl`` turns the credit off (``sta_crpr_enabled``).
+budget into the path it stands for. For an input, the model's requirement at
+the pin, counted from the block's clock pin, is set against the arrival that
+the budget allows at the port (the input delay from the mean clock arrival,
+plus the BUFx4 that drives the port). ``report_arrival`` gives a port's
+arrival without that driving cell, so ``handoff/time_block.tcl`` reads the
+arrival off the first point of the paths from the port. For an output, the
+block's requirement at its port is set against the model's arrival at the pin.
+The block's times count from behind the driving cell of its clock port (on
+``clk`` 18.4 ps late and 15.9 ps early at SS, 10.7 and 9.3 ps at TT, 6.9 and
+6.1 ps at FF in run 11), which the model's clock pin lacks, so that delay is
+added to the model's side. The level's input registers share the root of the
+clock tree with the block's clock pin, and the level would credit that common
+path to each requirement at an input pin (3.1 ps at SS on run 09's layout,
+subsection Scan inputs). The block's budgets launch from an ideal clock and
+get no such credit, so ``handoff/time_top.tcl`` turns the credit off
+(``sta_crpr_enabled``).
 
 The resets are compared by synchronizer. The level applies the block's reset
 bounds as they stand, so it reads each reset loose by the synchronizer's
@@ -320,114 +323,116 @@ lowered by that latency, less the clock port's early driving cell delay, and
 by the reset port's driving cell, which gives the model's slack in the
 block's own terms.
 
-The level's input registers stand where its placer put them, up to 70 um
-from the pins that they drive, so the level's slews at the block's pins (57
-to 69 ps on the ``page_data`` pins at SS) are far slower than the 16 ps that
-the block sees behind the BUFx4 of its budgets. The model's arcs are tables
-in that slew, and on the closing layout one ``page_data`` pin's hold then
-differed by 25.5 ps. ``handoff/time_block.tcl`` therefore reports the slew at
-each of the block's input ports, and ``handoff/time_top.tcl`` assigns it to
-the model's pin (``set_assigned_transition``), so that both sides are read
-at the block's own conditions. A chip that drives the pins more slowly must
-time the model at its own slews, which is what the model is for.
+The level's input registers stand where its placer put them, up to 70 um from
+the pins that they drive, so the level's slews at the block's pins (57 to 69
+ps on the ``page_data`` pins at SS, on run 03's views) are far slower than the
+15 to 17 ps that the block sees behind the BUFx4 of its budgets in run 11. The
+model's arcs are tables in that slew, and on the closing layout one
+``page_data`` pin's hold then differed by 25.5 ps. ``handoff/time_block.tcl``
+therefore reports the slew at each of the block's input ports, and
+``handoff/time_top.tcl`` assigns it to the model's pin
+(``set_assigned_transition``), so that both sides are read at the block's own
+conditions. A chip that drives the pins more slowly must time the model at its
+own slews, which is what the model is for.
 
 The tolerance is 25 ps either way, on every group, on every pin and on every
 reset synchronizer, about 5% of the 500 ps of clock latency and port path at
 SS. The setup and hold arcs carry the block's derates (section Hand-off
 views), and the slews are the block's, so what remains on the inputs is the
 model's own error (subsection Scan inputs) and on the outputs also the
-level's load. The clock pins see about the same slew on both sides (19.2 ps
-late on ``clk`` at the level at SS, 19.6 ps behind the block's BUFx4).
+level's load. The clock pins see about the same slew on both sides (on run
+09's layout, 19.2 ps late on ``clk`` at the level at SS and 19.6 ps behind the
+block's BUFx4).
 
 Results
 -------
 
-These figures come from ``make handoff-check`` at four threads in run 10
-(``make signoff`` on commit b79005b, release 1.1): its routed block and its
-SPEF, the committed views, and the level laid out by flow library 1.1
-from the committed netlist and views. The comparison took about 35 s once
-the level's layout was made. Slack is in ps. "Model" is the model's slack against the block's
-budget, as described above, and the difference is model minus block.
-Neither side times hold on the resets, since both carry the block's false
-path.
+These figures come from ``make handoff-check`` at four threads in run 11
+(``make signoff`` on commit b9152d4, release 1.2): its routed block and its
+SPEF, the committed views, and the level laid out by flow library 1.2 from the
+committed netlist and views. By the times of its files, the comparison of both
+modes took about 30 s once the level's layout was made. Slack is in ps.
+"Model" is the model's slack against the block's budget, as described above,
+and the difference is model minus block. Neither side times hold on the
+resets, since both carry the block's false path.
 
 ====== ============= ===== ======== ======== ====== ========================
 corner group         check block    model    diff   worst pin
 ====== ============= ===== ======== ======== ====== ========================
-SS     page in       setup 237.4    235.1    -2.3   -5.9 page_last
-SS     page in       hold  56.5     59.0     +2.5   +2.7 page_data[64]
-SS     page out      setup 349.8    349.7    -0.1   -0.1 page_ready
-SS     page out      hold  135.4    134.2    -1.3   -1.3 page_ready
-SS     tok in        setup 224.0    221.7    -2.3   -2.3 tok_ready
-SS     tok in        hold  90.7     93.0     +2.3   +2.3 tok_ready
-SS     tok out       setup 388.1    388.1    -0.1   -1.7 tok_data[2]
-SS     tok out       hold  95.5     94.1     -1.3   -1.6 tok_data[0]
-SS     hist in       setup 227.1    219.5    -7.6   -7.6 hist_ready
-SS     hist in       hold  71.1     73.4     +2.3   +2.3 hist_ready
-SS     hist out      setup 263.6    263.9    +0.3   -1.5 hist_data[43]
-SS     hist out      hold  98.5     97.1     -1.5   -1.9 hist_last
-SS     ring_in in    setup 2508.7   2504.9   -3.8   -4.8 ring_in_data[24]
-SS     ring_in in    hold  31.4     35.5     +4.2   +5.6 ring_in_data[24]
-SS     ring_out out  setup 2308.7   2311.4   +2.8   +2.8 ring_out_data[21]
-SS     ring_out out  hold  171.8    168.9    -2.9   -3.1 ring_out_data[21]
-SS     resets in     setup 1105.7   1103.7   -2.0   -4.0 ring_rst_n
-SS     scan in       setup 669.6    665.3    -4.3   -5.7 scan_in[7]
-SS     scan in       hold  44.3     46.7     +2.4   +6.4 scan_in[7]
-SS     scan out      setup 645.4    646.7    +1.3   +2.7 scan_out[7]
-SS     scan out      hold  102.8    101.2    -1.6   -3.0 scan_out[7]
-TT     page in       setup 379.1    377.8    -1.2   -3.3 page_last
-TT     page in       hold  38.6     39.9     +1.3   +1.8 page_data[64]
-TT     page out      setup 472.0    471.9    -0.1   -0.1 page_ready
-TT     page out      hold  80.3     79.8     -0.6   -0.6 page_ready
-TT     tok in        setup 381.2    380.0    -1.2   -1.2 tok_ready
-TT     tok in        hold  56.4     58.0     +1.6   +1.6 tok_ready
-TT     tok out       setup 495.9    495.7    -0.2   -1.4 tok_data[2]
-TT     tok out       hold  61.9     61.3     -0.6   -0.8 tok_data[0]
-TT     hist in       setup 333.1    330.0    -3.1   -3.1 hist_ready
-TT     hist in       hold  46.7     48.3     +1.5   +1.5 hist_ready
-TT     hist out      setup 370.2    370.2    -0.1   -1.2 hist_data[0]
-TT     hist out      hold  63.4     62.8     -0.6   -1.1 hist_last
-TT     ring_in in    setup 2573.8   2571.7   -2.1   -2.7 ring_in_data[29]
-TT     ring_in in    hold  21.9     24.2     +2.3   +3.4 ring_in_data[24]
-TT     ring_out out  setup 2444.4   2445.8   +1.3   +1.3 ring_out_data[21]
-TT     ring_out out  hold  117.6    116.5    -1.1   -1.5 ring_out_data[21]
-TT     resets in     setup 1152.3   1151.1   -1.2   -2.2 ring_rst_n
-TT     scan in       setup 738.8    736.2    -2.6   -3.1 scan_in[7]
-TT     scan in       hold  32.7     34.2     +1.5   +4.1 scan_in[2]
-TT     scan out      setup 717.9    718.1    +0.2   +1.2 scan_out[7]
-TT     scan out      hold  72.2     71.5     -0.8   -1.3 scan_out[7]
-FF     page in       setup 457.3    456.6    -0.7   -1.6 page_last
-FF     page in       hold  28.3     28.8     +0.6   +0.9 page_data[64]
-FF     page out      setup 544.0    543.4    -0.6   -0.6 page_ready
-FF     page out      hold  48.7     48.7     +0.0   +0.0 page_ready
-FF     tok in        setup 465.1    464.4    -0.7   -0.7 tok_ready
-FF     tok in        hold  36.8     37.5     +0.7   +0.7 tok_ready
-FF     tok out       setup 559.1    558.6    -0.5   -1.5 tok_data[3]
-FF     tok out       hold  40.1     40.0     -0.1   +0.9 tok_data[3]
-FF     hist in       setup 389.5    388.2    -1.3   -1.3 hist_ready
-FF     hist in       hold  33.6     34.3     +0.7   +0.7 hist_ready
-FF     hist out      setup 432.3    431.8    -0.5   -1.3 hist_data[0]
-FF     hist out      hold  40.3     40.2     -0.1   +0.8 hist_data[43]
-FF     ring_in in    setup 2605.4   2604.1   -1.3   -1.5 ring_in_data[27]
-FF     ring_in in    hold  13.4     14.8     +1.4   +2.2 ring_in_data[24]
-FF     ring_out out  setup 2520.2   2520.7   +0.5   +0.5 ring_out_data[21]
-FF     ring_out out  hold  87.5     87.2     -0.4   -0.7 ring_out_data[21]
-FF     resets in     setup 1175.4   1174.8   -0.6   -1.3 ring_rst_n
-FF     scan in       setup 777.4    775.1    -2.3   -2.9 scan_in[7]
-FF     scan in       hold  25.1     25.8     +0.7   +2.6 scan_in[7]
-FF     scan out      setup 761.0    760.3    -0.7   -0.8 scan_out[1]
-FF     scan out      hold  47.1     46.9     -0.2   -0.5 scan_out[7]
+SS     page in       setup 239.5    232.1    -7.5   -7.5 page_valid
+SS     page in       hold  55.7     60.0     +4.3   +4.5 page_data[72]
+SS     page out      setup 364.9    366.7    +1.8   +1.8 page_ready
+SS     page out      hold  135.6    132.5    -3.1   -3.1 page_ready
+SS     tok in        setup 284.1    280.0    -4.1   -4.1 tok_ready
+SS     tok in        hold  95.0     99.2     +4.1   +4.1 tok_ready
+SS     tok out       setup 380.6    382.4    +1.8   +2.8 tok_data[1]
+SS     tok out       hold  93.9     90.8     -3.0   -3.3 tok_data[0]
+SS     hist in       setup 225.5    221.5    -4.0   -4.0 hist_ready
+SS     hist in       hold  82.5     86.8     +4.3   +4.3 hist_ready
+SS     hist out      setup 254.7    256.9    +2.1   +2.3 hist_data[63]
+SS     hist out      hold  96.3     93.1     -3.2   -3.6 hist_last
+SS     ring_in in    setup 2496.6   2492.7   -3.9   -5.2 ring_in_data[28]
+SS     ring_in in    hold  37.6     42.9     +5.3   +5.8 ring_in_data[13]
+SS     ring_out out  setup 2305.8   2308.7   +2.9   +3.0 ring_out_data[26]
+SS     ring_out out  hold  176.0    172.9    -3.1   -3.2 ring_out_data[21]
+SS     resets in     setup 1112.7   1108.9   -3.8   -4.1 ring_rst_n
+SS     scan in       setup 659.1    653.0    -6.1   -6.1 scan_in[2]
+SS     scan in       hold  44.7     48.9     +4.3   +7.0 scan_in[2]
+SS     scan out      setup 642.9    646.0    +3.2   +3.2 scan_out[0]
+SS     scan out      hold  103.3    100.0    -3.3   -3.3 scan_out[3]
+TT     page in       setup 392.7    388.2    -4.5   -4.5 page_valid
+TT     page in       hold  38.9     41.5     +2.6   +2.8 page_data[72]
+TT     page out      setup 484.1    485.0    +0.9   +0.9 page_ready
+TT     page out      hold  81.3     79.7     -1.6   -1.6 page_ready
+TT     tok in        setup 424.4    422.1    -2.3   -2.3 tok_ready
+TT     tok in        hold  56.8     59.4     +2.6   +2.6 tok_ready
+TT     tok out       setup 493.9    494.8    +0.9   +1.4 tok_data[0]
+TT     tok out       hold  61.6     60.0     -1.6   -1.8 tok_data[0]
+TT     hist in       setup 337.9    335.6    -2.3   -2.3 hist_ready
+TT     hist in       hold  51.1     53.7     +2.6   +2.6 hist_ready
+TT     hist out      setup 367.1    368.0    +0.9   +1.2 hist_data[37]
+TT     hist out      hold  62.6     61.0     -1.6   -2.1 hist_last
+TT     ring_in in    setup 2568.8   2566.7   -2.1   -3.1 ring_in_data[28]
+TT     ring_in in    hold  24.1     27.4     +3.3   +3.5 ring_in_data[13]
+TT     ring_out out  setup 2442.3   2443.6   +1.3   +1.3 ring_out_data[21]
+TT     ring_out out  hold  119.3    118.0    -1.3   -1.5 ring_out_data[21]
+TT     resets in     setup 1157.0   1154.8   -2.2   -2.2 ring_rst_n
+TT     scan in       setup 725.8    721.9    -3.9   -3.9 scan_in[2]
+TT     scan in       hold  32.0     34.5     +2.5   +5.0 scan_in[1]
+TT     scan out      setup 715.7    717.0    +1.4   +1.4 scan_out[0]
+TT     scan out      hold  73.4     71.6     -1.8   -1.8 scan_out[5]
+FF     page in       setup 473.6    471.2    -2.4   -2.4 page_valid
+FF     page in       hold  31.0     32.6     +1.6   +1.7 page_data[72]
+FF     page out      setup 552.7    552.9    +0.2   +0.2 page_ready
+FF     page out      hold  50.0     49.3     -0.7   -0.7 page_ready
+FF     tok in        setup 498.5    497.0    -1.4   -1.4 tok_ready
+FF     tok in        hold  37.3     38.8     +1.5   +1.5 tok_ready
+FF     tok out       setup 559.2    559.5    +0.4   -0.6 tok_data[3]
+FF     tok out       hold  40.2     39.3     -0.8   -0.9 tok_data[0]
+FF     hist in       setup 399.4    397.9    -1.4   -1.4 hist_ready
+FF     hist in       hold  35.1     36.7     +1.6   +1.6 hist_ready
+FF     hist out      setup 431.9    432.1    +0.2   +0.6 hist_last
+FF     hist out      hold  40.1     39.2     -0.8   -1.1 hist_last
+FF     ring_in in    setup 2608.2   2607.0   -1.3   -1.9 ring_in_data[28]
+FF     ring_in in    hold  14.3     16.3     +2.0   +2.3 ring_in_data[28]
+FF     ring_out out  setup 2518.7   2519.0   +0.3   +0.4 ring_out_data[9]
+FF     ring_out out  hold  87.1     86.6     -0.5   -0.7 ring_out_data[21]
+FF     resets in     setup 1178.5   1177.2   -1.3   -1.4 ring_rst_n
+FF     scan in       setup 761.2    757.7    -3.5   -3.5 scan_in[2]
+FF     scan in       hold  24.1     25.7     +1.5   +2.7 scan_in[1]
+FF     scan out      setup 759.5    759.7    +0.2   +0.5 scan_out[5]
+FF     scan out      hold  47.9     46.9     -1.0   -1.0 scan_out[3]
 ====== ============= ===== ======== ======== ====== ========================
 
-Every input pin agrees within 7.6 ps at SS (``hist_ready`` setup), 4.1 ps
-at TT and 2.9 ps at FF, and every output pin within 3.1 ps at any corner.
-On run 09's layout, with the level laid out again, the model had read
-``hist_valid`` setup 19.4 ps tighter than the block at SS: that layout of
-the level routed 11.8 fF of wire from the pin to its register on top of the
-10 fF load of the level's constraints, where the block's budget has 10 fF
-in all. In run 10 the same pin agrees within 1.5 ps. The level does not
-match the block's load on the outputs as it matches the slews on the
-inputs, so an output's figure moves with the level's routing.
+Every input pin agrees within 7.5 ps at SS (``page_valid`` setup), 5.0 ps at
+TT and 3.5 ps at FF, and every output pin within 3.6 ps at any corner. On run
+09's layout, with the level laid out again, the model had read ``hist_valid``
+setup 19.4 ps tighter than the block at SS: that layout of the level routed
+11.8 fF of wire from the pin to its register on top of the 10 fF load of the
+level's constraints, where the block's budget has 10 fF in all. In run 11 the
+same pin's setup at SS differs by +2.1 ps. The level does not match the
+block's load on the outputs as it matches the slews on the inputs, so an
+output's figure moves with the level's routing.
 
 The resets are compared by synchronizer. Slack and delays are in ps, and
 "in block" and "in model" are the delays from the pin to the synchronizer
@@ -436,56 +441,61 @@ with its setup.
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 corner reset      clock    block  model  diff  in block in model latency
 ====== ========== ======== ====== ====== ===== ======== ======== =======
-SS     ring_rst_n clk      4876.1 4873.9 -2.3  119.1    121.4    152.4
-SS     ring_rst_n ring_clk 4873.4 4869.5 -4.0  121.8    125.7    99.3
-SS     rst_n      clk      1105.7 1103.7 -2.0  142.7    144.7    149.7
-SS     rst_n      ring_clk 1133.3 1129.6 -3.7  115.1    118.9    98.0
-TT     ring_rst_n clk      4913.1 4911.7 -1.4  84.0     85.3     114.1
-TT     ring_rst_n ring_clk 4911.6 4909.4 -2.2  85.5     87.6     76.2
-TT     rst_n      clk      1152.3 1151.1 -1.2  96.7     97.9     111.3
-TT     rst_n      ring_clk 1169.8 1167.8 -2.0  79.2     81.2     75.1
-FF     ring_rst_n clk      4933.2 4932.4 -0.7  64.7     65.4     92.6
-FF     ring_rst_n ring_clk 4932.1 4930.8 -1.3  65.8     67.1     63.7
-FF     rst_n      clk      1175.4 1174.8 -0.6  73.8     74.4     89.7
-FF     rst_n      ring_clk 1189.4 1188.2 -1.2  59.8     61.0     62.7
+SS     ring_rst_n clk      4875.9 4871.8 -4.1  119.2    123.3    152.2
+SS     ring_rst_n ring_clk 4839.6 4835.6 -4.1  155.5    159.6    98.5
+SS     rst_n      clk      1112.7 1108.9 -3.8  135.7    139.5    149.5
+SS     rst_n      ring_clk 1140.1 1136.2 -3.8  108.4    112.2    98.0
+TT     ring_rst_n clk      4911.2 4908.8 -2.4  85.8     88.2     113.9
+TT     ring_rst_n ring_clk 4888.5 4886.2 -2.2  108.5    110.8    75.6
+TT     rst_n      clk      1157.0 1154.8 -2.2  92.0     94.2     111.2
+TT     rst_n      ring_clk 1174.5 1172.5 -2.0  74.5     76.5     75.2
+FF     ring_rst_n clk      4930.8 4929.3 -1.5  67.1     68.6     92.5
+FF     ring_rst_n ring_clk 4913.9 4912.6 -1.4  83.9     85.3     63.0
+FF     rst_n      clk      1178.5 1177.2 -1.3  70.7     72.0     89.7
+FF     rst_n      ring_clk 1192.5 1191.3 -1.2  56.7     57.9     62.7
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 
-With the slews assigned, the resets agree within 4.0 ps in run 10. Before the slews
-were assigned, on run 03's views, they differed by up to 12.9 ps, of which
-about 9 ps came from the 95 ps slew at the level's ``ring_rst_n`` pin.
+With the slews assigned, the resets agree within 4.1 ps in run 11. Before the
+slews were assigned, on run 03's views, they differed by up to 12.9 ps, of
+which about 9 ps came from the 95 ps slew at the level's ``ring_rst_n`` pin.
 Before the conversion by the synchronizer's latency the level read ``rst_n``
 139.6 ps looser than the block at SS and 84.5 ps at FF, and ``ring_rst_n``
-28.7 and 31.7 ps looser, which is each synchronizer's latency less the
-level's longer path to the pin and the slew.
+28.7 and 31.7 ps looser, which is each synchronizer's latency less the level's
+longer path to the pin and the slew.
 
 Every data port is timed against one clock in the model, and the crossings
 between ``clk`` and ``ring_clk`` lie inside the block. The model writer drops
 the crossings' bounds, whose ``-to`` it cannot keep, but no port path
 depends on them. ``scan_en`` has no arc, because the functional mode holds it
-at 0. The level takes the library's hold margins (12 and 10 ps), and its own
-timing after routing in run 10 was +659.0 ps setup and +30.9 ps hold at SS,
-and +931.1 and +11.0 ps at FF, with no router violation.
+at 0. The level takes the library's hold margins, which the kit sets at 12 ps
+for the clock tree and 10 ps for the global route. Flow library 1.2 derives
+them again at each block's routed density, and in run 11 the level's came to
+8 and 6 ps. The clock tree step runs before that, so it still repaired hold
+to the kit's 12 ps, and only the global route took the derived 6 ps. The
+level's own timing after routing in run 11 was +675.2 ps setup and +41.0 ps
+hold at SS, and +951.7 and +16.5 ps at FF, with no router violation.
 
 Scan shift
 ----------
 
-The shift mode was compared at SS and FF on a copy of run 10's build, with
-the shift models that ``make views`` wrote from its routed block and the
-level's layout of that run. Every group but the resets reads the same
-difference between model and block as in the functional table above, to
-within 0.1 ps, with the same worst pin. Its hold slack is the same as in the
+In run 11 the shift mode was compared at SS and FF on the same routed block
+and layout of the level, with the committed shift models, which the
+sign-off's rebuilt check found equal to the ones that ``make views`` wrote
+from that block. Every group but the resets reads the same difference between
+model and block as in the functional table above, to within 0.1 ps, with the
+same worst pin. Its hold slack is the same as in the
 functional mode, and its setup slack is larger by the longer period and
-budgets (6974.0 ps on ``tok_ready`` at SS at the least). The resets, which
+budgets (6989.5 ps on ``page_valid`` at SS at the least). The resets, which
 the functional mode does not time as clocked inputs, read as follows. Slack
 is in ps.
 
 ====== ========== ===== ======== ======== ====== ==============
 corner group      check block    model    diff   worst pin
 ====== ========== ===== ======== ======== ====== ==============
-SS     resets in  setup 7180.9   7177.2   -3.7   -3.7 rst_n
-SS     resets in  hold  45.9     50.3     +4.4   +4.4 ring_rst_n
-FF     resets in  setup 7314.8   7313.6   -1.2   -1.2 rst_n
-FF     resets in  hold  20.6     22.1     +1.5   +1.5 ring_rst_n
+SS     resets in  setup 7186.9   7183.1   -3.8   -4.1 ring_rst_n
+SS     resets in  hold  58.5     62.8     +4.3   +4.5 ring_rst_n
+FF     resets in  setup 7318.5   7316.5   -2.0   -2.0 rst_n
+FF     resets in  hold  30.8     32.3     +1.5   +1.6 ring_rst_n
 ====== ========== ===== ======== ======== ====== ==============
 
 Each reset's path into the other clock's synchronizer is a crossing, which
@@ -496,16 +506,16 @@ bounds, and the delays inside the block are those of the functional table.
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 corner reset      clock    block  model  diff  in block in model latency
 ====== ========== ======== ====== ====== ===== ======== ======== =======
-SS     ring_rst_n clk      7245.1 7242.8 -2.3  119.1    121.4    152.4
-SS     rst_n      ring_clk 7180.9 7177.2 -3.7  115.1    118.9    98.0
-FF     ring_rst_n clk      7353.9 7353.1 -0.7  64.7     65.4     92.6
-FF     rst_n      ring_clk 7314.8 7313.6 -1.2  59.8     61.0     62.7
+SS     ring_rst_n clk      7245.2 7241.1 -4.1  119.2    123.3    152.2
+SS     rst_n      ring_clk 7186.9 7183.1 -3.8  108.4    112.2    98.0
+FF     ring_rst_n clk      7351.6 7350.1 -1.5  67.1     68.5     92.5
+FF     rst_n      ring_clk 7318.5 7317.3 -1.2  56.7     58.0     62.7
 ====== ========== ======== ====== ====== ===== ======== ======== =======
 
 The level's own slack on its reset ports is not judged. Their input delays
-count from the ideal clock edge, while the block's budget counts from the
-mean clock arrival at its registers, so the level reads the resets' hold at
-down to -127.2 ps at SS (``rst_n``) and -89.9 ps at FF. A chip must hold
+count from the ideal clock edge, while the block's budget counts from the mean
+clock arrival at its registers, so the level reads the resets' hold at down to
+-196.6 ps at SS (``rst_n``) and -133.6 ps at FF in run 11. A chip must hold
 each reset in shift for the model's hold arc after the block's clock pin,
 which takes in the block's own clock latency.
 
@@ -558,37 +568,41 @@ ps, and a positive part makes the model read looser.
    * - total, as the check read it
      - +22.2
 
-The first two parts were flaws of the check, and both are gone, which
-leaves -2.3 ps on ``scan_in[2]``. Its hold moved from -10.6 to +2.9 ps,
-since the BUFx4's early delay (16.6 ps) was left out of the budget in the
-same way and the common clock credit had loosened the level's hold by
-3.1 ps. The other two parts belong to the model. Its table entries at 40
-and 80 ps of data slew are 3.3 to 3.9 ps looser than the block timed with
-those ramps, though they agree at 0 ps, and the linear interpolation
-between them adds 0.6 ps. Neither slew lies outside the table's index (0 to
-293 ps of data slew and 0 to 319 ps of clock slew). Without the assigned
-slew the level's own 102 ps at the pin would read the setup about 10 ps
-tighter. The driving cell also explains most of the offset that the other
-inputs showed before in the layout above, such as 16.5 ps of the 19.1 ps on
-``ring_in_data[23]`` at SS.
+The first two parts were flaws of the check, and both are gone, which leaves
+-2.3 ps on ``scan_in[2]``. Its hold moved from -10.6 to +2.9 ps, since the
+BUFx4's early delay (16.6 ps) was left out of the budget in the same way and
+the common clock credit had loosened the level's hold by 3.1 ps. The other two
+parts belong to the model. Its table entries at 40 and 80 ps of data slew are
+3.3 to 3.9 ps looser than the block timed with those ramps, though they agree
+at 0 ps, and the linear interpolation between them adds 0.6 ps. Neither slew
+lies outside the table's index (0 to 293 ps of data slew and 0 to 319 ps of
+clock slew). Without the assigned slew the level's own 102 ps at the pin would
+read the setup about 10 ps tighter. The driving cell also explains most of the
+offset that the other inputs showed before in the layout above, such as 16.5
+ps of the 19.1 ps on ``ring_in_data[23]`` at SS. In run 11 ``scan_in[2]``
+reads -6.1 ps on setup and +7.0 ps on hold at SS, the widest scan input both
+ways.
 
 Taking rise and fall together, the latest arrival against the earliest
 requirement, costs the model at most 0.4 ps against pairing each edge with
-its own, on any input pin and corner of this run.
+its own, on any input pin and corner of run 09's layout. This was not
+measured again in run 11.
 
 The check is seen to fail on bad inputs. ``make handoff-check-bad`` takes
 the setup arc of ``page_valid`` out of the SS model, with the TT and FF
 models as committed, and fails with
-``FAIL SS setup page_valid: block 249.9, model -``. It then takes the setup
-arc of ``rst_n`` against ``clk`` out of another copy and fails with
-``FAIL SS setup rst_n to clk: bounded at the block only``, and on the
-``rst_n`` pin, whose worst model slack is then the ``ring_clk`` one
-(+37.6 ps). A third copy takes the setup arc of ``scan_in[0]`` against
+``FAIL SS setup page_valid: block 239.5, model -``, and also on the page
+group's setup and the pin's hold. It then takes the setup arc of ``rst_n``
+against ``clk`` out of another copy and fails with
+``FAIL SS setup rst_n to clk: bounded at the block only``. The ``rst_n`` pin
+then takes its worst model slack from the ``ring_clk`` arc, which reads only
+23.6 ps looser than the block at SS, within the tolerance, so the pin itself
+does not fail. A third copy takes the setup arc of ``scan_in[0]`` against
 ``clk`` out of the SS shift model, with the FF shift model as written, and
 the shift comparison fails with
-``FAIL scan_shift SS setup scan_in[0]: block 7246.4, model -``, and on the
-same pin's hold, since the level then reports no requirement at the pin
-(run 10's build, with the shift models written from it). ``make
+``FAIL scan_shift SS setup scan_in[0]: block 7246.8, model -``, and on the
+same pin's hold, since the level then reports no requirement at the pin.
+These lines are from run 11. ``make
 handoff-abstract-bad`` moves ``ring_in_valid`` to M5 and opens M6 over the
 east half of the block, and the abstract check reports three problems (the
 pin, the opening in M4 that the moved pin leaves, and M6).

@@ -126,6 +126,24 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,318 (52.98%), die 30,488
+   * - `11 trial <11_release.rst>`_
+     - uncommitted, on eb9e081 (flow files of 3c53cf0)
+     - routed, GDS, whole sign-off: FAIL (``rebuilt``, views of 1.1)
+     - +226.1
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,327 (53.02%), die 30,488
+   * - `11 <11_release.rst>`_
+     - b9152d4
+     - routed, GDS, whole sign-off: SIGNOFF PASS (release 1.2)
+     - +226.1
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,327 (53.02%), die 30,488
 
 Releases
 ========
@@ -139,6 +157,10 @@ release commit  figures from     flow library  open at release
 ======= ======= ================ ============= ===================================
 1.0     2f92a7f run 09 (6a566c6) 1.0 (2f92a7f) layer RC: M2, M3 and M7 miss 5%
 1.1     b79005b run 10 (b79005b) 1.1 (b79005b) layer C: M2, M3 and M7 miss 5%
+1.2     b9152d4 run 11 (b9152d4) 1.2 (b9152d4) layer C: M3 and M7 miss 5%; the
+                                               library's hold margin at global
+                                               route is 0.6 ps short of one
+                                               endpoint's loss
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
@@ -146,4 +168,7 @@ records and documents. Release 1.1 is named by the commit of its run,
 b79005b, whose design, flow library and views it holds. The later commits
 add its records, documents, the diagnostic target ``rc-causes`` and a fix
 to a bad-input generator that the release run did not need
-(``runs/10_release.rst``).
+(``runs/10_release.rst``). Release 1.2 is named in the same way by
+b9152d4. The commits after it add its records and documents, the
+per-endpoint margin lines of ``make hold-trace`` and the pending list's
+rows for what run 11 left open (``runs/11_release.rst``).

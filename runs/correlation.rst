@@ -144,6 +144,55 @@ so:
 - M3 at about -5%, on the limit: it may pass or fail by a point.
 - M7 missing by about -22%.
 
+Results of run 11
+-----------------
+
+``make rc-correlation`` in run 11 (``make signoff`` on commit b9152d4,
+release 1.2) read:
+
+.. code-block:: text
+
+   layer    nets  length um   C est   C ext    +-   error   R est   R ext    +-   error  C single  verdict
+   M2      31117      37937  0.1591  0.1616  0.6%   -1.5%   29.71   29.38  0.0%   +1.1% 0.1372/1752  PASS
+   M3      30864      63192  0.1429  0.1507  0.4%   -5.2%   31.29   31.10  0.0%   +0.6% 0.1468/2731  FAIL C error -5.2%, over 5%
+   M4      13796      79193  0.1690  0.1765  0.3%   -4.3%   18.04   18.04  0.0%   -0.0% 0.1724/770  PASS
+   M5       6100      49117  0.1640  0.1619  0.4%   +1.3%   18.99   19.01  0.0%   -0.1% 0.1310/228  PASS
+   M6       2635      38969  0.1590  0.1564  0.5%   +1.6%   11.88   11.89  0.0%   -0.1% 0.1477/52  PASS
+   M7       1165      18060  0.1568  0.1982  0.6%  -20.9%   12.51   12.54  0.1%   -0.2%  0.1151/9  FAIL C error -20.9%, over 5%
+   all nets: C estimate 45.53 pF against 47.26 pF extracted (-3.7%), R +0.4% without vias
+
+The prediction held on every layer. M2 passes with -1.5%, M5 and M6 with
++1.3% and +1.6%, and M4 with -4.3%, which moved by a point towards the
+limit as the prediction allowed. M3 reads -5.2% and misses by 0.2 of a
+point, and M7 misses by -20.9%. R lies within 1.1% on every layer and C
+over all nets within 3.7%. The split moved by up to 5.5% on a layer
+between two earlier routings of the same block, so M4 at -4.3% and M3 at
+-5.2% both lie within that movement of the limit, on either side of it.
+The trial build before run 11 read the same figures from the same routed
+DEF.
+
+``make neighbour-census`` on run 11's routed DEF found the next track used
+beside M3's wires along 29.5% of their length on each side, and beside
+M7's along 33.6%, where the global route's density gave 24.6% and 24.9%.
+On M2, M4, M5 and M6 the census reads 34.5%, 41.4%, 32.9% and 30.9%
+against 14.5%, 30.4%, 25.4% and 25.4%. The census counts rails, supply
+stripes and via pads as neighbours as well, and the model's rail share
+covers them on M2 alone. On every layer the router puts wires on the next
+track more often than tracks taken at random would, and the model, which
+reads nothing finer than the GCell, does not see that. The per-layer C
+still came within 5% on four layers, because the cover above and below
+weighs more than the neighbours on M2 and M4 to M6.
+
+Verdict
+-------
+
+Release 1.2 goes out with M3 and M7 open in ``signoff/pending``, with run
+11's figures, their best figures and all five attempts. The fifth attempt
+is the first that follows each block's own wiring, and it closes M2. What
+is left is the packing of wires onto neighbouring tracks, which the global
+route does not predict, and on M7 the capacitance that the split gives to
+the nets that climb there.
+
 Each layer's surroundings (flow library 1.1)
 =============================================
 

@@ -1,15 +1,15 @@
 name,figure,value
 psel,bench_page_cycles,14979
-psel,cell_area_um2,4563.15
+psel,cell_area_um2,4573.09
 psel,core_area_um2,28911
 psel,die_area_um2,30488.2
 psel,excepted_endpoints,188
 psel,exceptions,14
-psel,hold_slack_ns,0.012923
+psel,hold_slack_ns,0.013393
 psel,max_delays_ns,16.25
 psel,period_ns,1.25
-psel,power_mw,55.9729
-psel,setup_slack_ns,0.225059
+psel,power_mw,55.9877
+psel,setup_slack_ns,0.226077
 psel,synth_cells,26121
 psel,timed_endpoints,28056
-psel,wire_length_um,295305
+psel,wire_length_um,295545

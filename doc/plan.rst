@@ -350,7 +350,10 @@ margins and the layer RC give run 10's figures (release 1.1, ``make
 signoff`` from an empty build on commit b79005b with flow library 1.1),
 beside run 09's where they changed. The other sections give run 09's
 (release 1.0, commit 6a566c6), whose channels, port strip, grid and clock
-settings run 10 kept. A run's figures come from the
+settings run 10 kept. Run 11 (release 1.2, commit b9152d4, flow library
+1.2) built the same layout up to the clock tree as run 10, so the outline
+stands. Its stage margins and layer RC are given beside run 10's. A run's
+figures come from the
 flow's reports under ``build/psel/*/reports/`` and ``build/tech/asap7/``,
 from its sign-off run (``build/signoff/psel/report.json``) and from the
 project's checks that ``make signoff`` ran after it. Run 08, on commit
@@ -440,7 +443,9 @@ Port strip), so the area sets the outline and not the macros. Utilization
 in run 10 read 52.88% after the clock tree and 52.98% routed (15,317.5
 um2), against the 53.1% expected (run 09: 52.94% and 53.02%). The routed
 cells came to 4,563.1 um2 with taps left out, a growth of 8.4% over the
-4,208.1 um2 after the scan swap. The floorplan check holds a routed layout to 53%
+4,208.1 um2 after the scan swap. Run 11's global route repaired against
+the block's own layer C and added 55 more hold buffers, and its routed
+layout read 53.02% (15,327.4 um2). The floorplan check holds a routed layout to 53%
 within 0.5 points and a placed one to 51.5 to 53.5%.
 
 Channels
@@ -614,7 +619,12 @@ a wire alone on its layer, which has 35.4% less C than the M2 and M3
 values and 25.2% less than M4 and M5. The leaves' RC delay (0.53 ps each)
 counts in full (``flow/README.rst``, section Layer RC and stage margins).
 That gives 10 ps at global route and 12 ps at the clock tree step, where
-flow library 1.0 gave 4 and 5 ps.
+flow library 1.0 gave 4 and 5 ps. Since flow library 1.2 the global route
+takes the layer C at the block's own routed density (section Layer RC),
+and the set-up derives its margins again from those values. On psel the
+lone-net errors then fall to 27.9% and 24.6%, and the global route's hold
+margin to 9 ps. The clock tree step keeps 12 ps, because it runs before
+the global route.
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +636,7 @@ flow library 1.0 gave 4 and 5 ps.
      - setup gap, run 10
      - hold gap, run 09
      - hold gap, run 10
+     - setup and hold gap, run 11
    * - placement
      - 98
      - 0
@@ -633,6 +644,7 @@ flow library 1.0 gave 4 and 5 ps.
      - -51.5
      - not timed
      - not timed
+     - -52.5, not timed
    * - clock tree
      - 59
      - 12
@@ -640,13 +652,15 @@ flow library 1.0 gave 4 and 5 ps.
      - -45.8
      - +4.0
      - +6.6
+     - -46.8, +6.1
    * - global route
      - 15
-     - 10
+     - 10 (9 at psel's density since 1.2)
      - -17.0
      - -17.7
      - +6.3
      - +6.8
+     - -12.2, +6.5
 
 A gap is the stage's WNS less the routed, extracted WNS of the signing run
 in ps, so a negative gap is a pessimistic stage. Run 10's come from ``make
@@ -656,7 +670,11 @@ library's hold margins cover the hold gaps of both runs and of the rc
 build (8.7 and 9.7 ps). psel's own steps repair hold with 20 ps
 (``flow/psel/clock.tcl``), because a block timed inside its top loses
 another 4 to 6 ps, and ``make margin-record`` judges that margin and the
-library's, both of which pass in run 10 (``runs/margins.rst``).
+library's, both of which pass in runs 10 and 11 (``runs/margins.rst``).
+The margins cover the gaps between worst slacks, but not every endpoint:
+in run 11 one endpoint lost 9.6 ps from the global route to the signing
+run, 0.6 ps more than the library's 9 ps, which stays open in
+``signoff/pending``. psel's own 20 ps covers it.
 
 Layer RC
 --------
@@ -701,6 +719,14 @@ every layer.
      - -1.0%
      - -24.9%
      - +0.2%
+   * - C, run 11 (flow library 1.2)
+     - -1.5%
+     - -5.2%
+     - -4.3%
+     - +1.3%
+     - +1.6%
+     - -20.9%
+     - -3.7%
    * - R, run 09
      - -5.5%
      - -2.6%
@@ -709,7 +735,7 @@ every layer.
      - -0.5%
      - -0.8%
      - -2.3%
-   * - R, run 10
+   * - R, run 10 and run 11
      - +1.1%
      - +0.6%
      - 0.0%
@@ -725,4 +751,16 @@ runs 09 and 10 put the misses down to the density of the block's own
 routed signal wiring around each layer's wires, which differs from layer
 to layer: M7's long nets run in bundles, with 0.131 fF/um of coupling
 against 0.048 at one free track, while M2 and M3 have less routed metal
-around them than a half-full layer. The layers that miss stay open.
+around them than a half-full layer.
+
+Flow library 1.2 therefore reads, from the global route on, each layer's
+C at the density that a trial global route of the block predicts: the
+share of the tracks beside each wire that hold another, and the nearest
+metal below and above, both weighted by the layer's own wire in each
+GCell (``runs/correlation.rst``, section The block's routed density).
+Placement and the clock tree keep the values above. In run 11 this brings
+M2 within 1.5% and keeps M4 to M6 within 5%, while M3 (-5.2%) and M7
+(-20.9%) still miss, as predicted before the run. The router packs wires
+onto neighbouring tracks more often than the random tracks of the model,
+and on M7 the split gives the layer the capacitance of the nets that climb
+to it. The layers that miss stay open.

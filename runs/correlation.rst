@@ -681,6 +681,24 @@ M7    0.348   0.187   0.080   0.065   0.321
 Against the rewrite's figures on the rc build, no share moved by more than
 0.03, so the spread of neighbours is much the same on both layouts.
 
+On run 11's routed DEF (``make neighbour-census BUILD=<run 11 build>``,
+release 1.2) it read, per side:
+
+===== ======= ======= ======= ======= =======
+layer 1 track 2       3       4       none
+===== ======= ======= ======= ======= =======
+M2    0.345   0.248   0.177   0.097   0.132
+M3    0.295   0.262   0.121   0.073   0.249
+M4    0.414   0.252   0.104   0.061   0.169
+M5    0.329   0.262   0.091   0.057   0.261
+M6    0.309   0.226   0.091   0.069   0.305
+M7    0.336   0.178   0.083   0.066   0.337
+===== ======= ======= ======= ======= =======
+
+Run 11's global route repaired against the block's own layer C, and no
+share moved by more than 0.015 from run 10's. ``make neighbour-census-bad``
+failed on that build as it must.
+
 Negative test
 -------------
 

@@ -696,7 +696,7 @@ M7    0.336   0.178   0.083   0.066   0.337
 ===== ======= ======= ======= ======= =======
 
 Run 11's global route repaired against the block's own layer C, and no
-share moved by more than 0.015 from run 10's. ``make neighbour-census-bad``
+share moved by more than 0.02 from run 10's. ``make neighbour-census-bad``
 failed on that build as it must.
 
 Negative test

@@ -355,6 +355,24 @@ neighbour-census-bad:
 	@rm -f $(NEIGHBOUR_CENSUS_BAD).def
 	@echo "neighbour-census-bad: failed on the bent wire, as it must"
 
+# The density model's layer C with the census's routed neighbours in place of its random tracks
+# (runs/correlation.rst, Results of run 11); it reads the census that neighbour-census wrote
+RC_CENSUS_MODEL_ARGS = --rules $(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules --tech-lef $(TECH_LEF) \
+    --density $(DENSITY_DIR)/density.tcl
+
+.PHONY: rc-census-model rc-census-model-bad
+rc-census-model:
+	python3 scripts/rc_census_model.py $(RC_CENSUS_MODEL_ARGS) --census $(NEIGHBOUR_CENSUS)
+
+# A census without its M3 line must stop it
+rc-census-model-bad:
+	@grep -v "^M3 " $(NEIGHBOUR_CENSUS) > $(NEIGHBOUR_CENSUS_BAD).census
+	@if python3 scripts/rc_census_model.py $(RC_CENSUS_MODEL_ARGS) --census $(NEIGHBOUR_CENSUS_BAD).census \
+	    > $(NEIGHBOUR_CENSUS_BAD).census.log 2>&1; then echo "rc-census-model-bad: a census without M3 was read"; exit 1; fi
+	@grep "^FAIL cannot compute: .*: no census line for M3" $(NEIGHBOUR_CENSUS_BAD).census.log \
+	    || { echo "rc-census-model-bad: failed, but not on the missing layer"; cat $(NEIGHBOUR_CENSUS_BAD).census.log; exit 1; }
+	@echo "rc-census-model-bad: failed on the missing M3 line, as it must"
+
 # Floorplan targets on the final layout
 check-final:
 	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl

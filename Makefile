@@ -225,16 +225,18 @@ rc-correlation: $(BLOCK_TECH_FILES)
 # Candidate causes of the layer C misses (runs/correlation.rst): the splits with via columns and
 # of ground and coupling, the layout extracted again without its supply wiring, and single probes
 RC_CAUSES_DIR := $(BUILD)/records/rc_causes
+# The layer RC of the global route: the block's density where the build has it (flow library 1.2 on)
+RC_CAUSES_RC = $(if $(wildcard $(BLOCK_TECH_DIR)/rc.tcl),$(BLOCK_TECH_DIR)/rc.tcl,$(TECH_DIR)/rc.tcl)
 rc-causes:
 	@mkdir -p $(RC_CAUSES_DIR)
-	cd scripts && python3 rc_causes.py --rc $(abspath $(TECH_DIR)/rc.tcl) --def $(abspath $(FINAL_DEF)) \
+	cd scripts && python3 rc_causes.py --rc $(abspath $(RC_CAUSES_RC)) --def $(abspath $(FINAL_DEF)) \
 	    --spef $(abspath $(SIGNING)/parasitics/SS.spef) | tee $(abspath $(RC_CAUSES_DIR))/splits.txt
 	@for mode in keep rails none; do \
 	    LAYOUT_DB=$(SIGNING)/layout/final.odb MODE=$$mode CUT_RC=$(FLOW_HOME)/platforms/$(KIT)/setRC.tcl RULES=$(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules \
 	        SPEF=$(RC_CAUSES_DIR)/supply_$$mode.spef $(OPENROAD) -no_splash -no_init -threads 1 -exit \
 	        scripts/rc_supply_variants.tcl > $(RC_CAUSES_DIR)/supply_$$mode.log 2>&1 || { tail -5 $(RC_CAUSES_DIR)/supply_$$mode.log; exit 1; }; \
 	    echo "supply wiring $$mode:"; \
-	    python3 scripts/rc_correlation.py --rc $(TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(RC_CAUSES_DIR)/supply_$$mode.spef \
+	    python3 scripts/rc_correlation.py --rc $(RC_CAUSES_RC) --def $(FINAL_DEF) --spef $(RC_CAUSES_DIR)/supply_$$mode.spef \
 	        | grep -E '^(M[2-7] |all nets)'; \
 	done | tee $(RC_CAUSES_DIR)/supply.txt
 	$(MAKE) --no-print-directory rc-probe RC_PROBE_DIR=$(RC_CAUSES_DIR)/probes

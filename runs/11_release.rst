@@ -134,8 +134,11 @@ slacks, and they stand in ``signoff/pending`` (``hold_margin_endpoints``).
 Not run or not checked
 ======================
 
-- The DRC deck samples 65 of the die's 325 windows, as before, and no
-  extra draws were run on this build.
+- The DRC deck samples 65 of the die's 325 windows, as before. Two more
+  draws on run 11's build (``signoff run signoff/psel.toml --only drc
+  --seed N`` for N = 2 and 3, each with its own ``--out``) passed with no
+  marker beyond the stock rules (75,645 and 76,369 stock markers). How far
+  the draws overlap was not counted.
 - The shift models have no TT corner, and ``scan_en`` switching between
   shift and capture is not timed (``doc/integration.rst``).
 - No layout of psel was repaired to the library's hold margins, because

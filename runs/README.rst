@@ -178,6 +178,6 @@ THREADS=4`` from an empty build on b79005b (334 s) wrote run 10's routed
 DEF byte for byte. On 2f92a7f (331 s) it wrote the same databases as the
 build kept from release 1.0's time up to detailed routing, and its ECO
 step made run 09's one change, a ``BUFx2`` on ``hist_valid``, with 14.3 ps
-of hold at FF. That kept build's ECO step had been run again without the
-change, and run 09's own routed DEF was not kept, so the 1.0 rebuild could
-not be compared with it byte for byte.
+of hold at FF. The kept build's ECO step comes from other inputs (its stamp
+differs) and holds no such buffer, and run 09's own routed DEF was not
+kept, so the 1.0 rebuild could not be compared with it byte for byte.

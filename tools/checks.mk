@@ -8,6 +8,9 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 TOOLS_USED := $(SYNTH_TOOL) $(ROUTER_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad signoff klayout verilator python3 tclsh
 
+# The router's forecast of extraction from the kit's rules, read by rc-estimates
+ESTIMATE_RULES_HOOK := tools/estimate_rules.tcl
+
 # The stage whose layout the checks read: the placed one in CI, the routed one at sign-off
 CHECK_STAGE ?= 8_place
 CHECK_DIR = $(BUILD)/checks/$(CHECK_STAGE)

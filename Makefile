@@ -375,6 +375,66 @@ rc-census-model-bad:
 	    || { echo "rc-census-model-bad: failed, but not on the missing layer"; cat $(NEIGHBOUR_CENSUS_BAD).census.log; exit 1; }
 	@echo "rc-census-model-bad: failed on the missing M3 line, as it must"
 
+# Global-route estimates against extraction (runs/correlation.rst, sixth attempt): the library's
+# layer values and the kit's extraction rules on the global route's database, with the clock
+# arrival at every register under each and in the signing run
+RC_ESTIMATES_DIR := $(BUILD)/records/rc_estimates
+RC_ESTIMATES_ARGS = --estimates $(RC_ESTIMATES_DIR) --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef \
+    --signing-arrivals SS $(RC_ESTIMATES_DIR)/signing_SS.raw --signing-arrivals FF $(RC_ESTIMATES_DIR)/signing_FF.raw \
+    --signing-slack $(RC_ESTIMATES_DIR)/signing_SS.slack --signing-slack $(RC_ESTIMATES_DIR)/signing_FF.slack
+
+.PHONY: rc-estimates rc-estimates-bad
+rc-estimates: $(BLOCK_TECH_FILES)
+	rm -rf $(RC_ESTIMATES_DIR) && mkdir -p $(RC_ESTIMATES_DIR)
+	for part in estimates probes; do \
+	    $(LAYOUT_ENV) TECH_DIR=$(BLOCK_TECH_DIR) STAGE_DIR=$(RC_ESTIMATES_DIR)/session_$$part INPUT_DB=$(OUT)/10_groute/$(BLOCK).odb \
+	    ESTIMATES_PART=$$part ESTIMATES_DIR=$(RC_ESTIMATES_DIR) ESTIMATE_RULES_HOOK=$(ESTIMATE_RULES_HOOK) $(ROUTER_RUN) scripts/rc_estimates.tcl > $(RC_ESTIMATES_DIR)/$$part.log 2>&1 \
+	        || { tail -5 $(RC_ESTIMATES_DIR)/$$part.log; echo "FAIL rc-estimates: the $$part session stopped"; exit 1; }; \
+	done
+	for corner in SS FF; do \
+	    TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) SIGNING_DIR=$(SIGNING) ESTIMATES_CORNER=$$corner ESTIMATES_OUT=$(RC_ESTIMATES_DIR)/signing_$$corner \
+	        $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/rc_estimates_signing.tcl > $(RC_ESTIMATES_DIR)/signing_$$corner.log 2>&1 \
+	        || { tail -5 $(RC_ESTIMATES_DIR)/signing_$$corner.log; echo "FAIL rc-estimates: the signing session at $$corner stopped"; exit 1; }; \
+	done
+	python3 scripts/rc_estimates.py --rc $(BLOCK_TECH_DIR)/rc.tcl $(RC_ESTIMATES_ARGS) > $(RC_ESTIMATES_DIR)/estimates.txt; \
+	    status=$$?; cat $(RC_ESTIMATES_DIR)/estimates.txt; exit $$status
+
+# With M4 and M6 of the layer values raised by a fifth, the split of the library's estimate no
+# longer gives back its rc file, which must stop the record
+rc-estimates-bad:
+	@if python3 scripts/rc_estimates.py --rc $(BLOCK_TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl $(RC_ESTIMATES_ARGS) \
+	    > $(RC_ESTIMATES_DIR)/bad.log 2>&1; then echo "rc-estimates-bad: the record passed a bad rc file"; exit 1; fi
+	@grep -q "^FAIL M4: the split of the library's estimate" $(RC_ESTIMATES_DIR)/bad.log \
+	    || { echo "rc-estimates-bad: failed, but not on M4"; tail -3 $(RC_ESTIMATES_DIR)/bad.log; exit 1; }
+	@echo "rc-estimates-bad: failed on the M4 capacitance, as it must"
+
+# Port strip census (doc/design_review.rst, R8 and R9 on the outline of run 09): the cells inside
+# the strip of the routed DEF by kind, and whether each belongs to the strip's group or is a tap
+STRIP_CENSUS_DEF ?= $(FINAL_DEF)
+STRIP_CENSUS ?= $(BUILD)/records/strip_census.txt
+STRIP_CENSUS_ARGS = --tech-dir $(TECH_DIR) --block-dir $(BLOCK_DIR)
+
+.PHONY: strip-census strip-census-bad
+strip-census:
+	@mkdir -p $(dir $(STRIP_CENSUS))
+	@python3 scripts/strip_census.py --def $(STRIP_CENSUS_DEF) $(STRIP_CENSUS_ARGS) > $(STRIP_CENSUS); \
+	    status=$$?; cat $(STRIP_CENSUS); exit $$status
+
+# A gate from outside the strip's group, moved into the strip, must stop the census
+STRIP_CENSUS_BAD ?= $(BUILD)/records/strip_census_bad
+
+strip-census-bad:
+	@mkdir -p $(dir $(STRIP_CENSUS_BAD))
+	@python3 scripts/bad_inputs.py intruder $(STRIP_CENSUS_DEF) $(STRIP_CENSUS_BAD).def > $(STRIP_CENSUS_BAD).log
+	@cat $(STRIP_CENSUS_BAD).log
+	@if python3 scripts/strip_census.py --def $(STRIP_CENSUS_BAD).def $(STRIP_CENSUS_ARGS) >> $(STRIP_CENSUS_BAD).log 2>&1; then \
+	    echo "strip-census-bad: the census passed a gate from outside the group"; exit 1; fi
+	@gate=$$(sed -n 's/^bad_inputs: .*: moved \(.*\), outside the group .*/\1/p' $(STRIP_CENSUS_BAD).log); \
+	grep -F "FAIL $$gate lies in the strip outside the group port_strip" $(STRIP_CENSUS_BAD).log \
+	    || { echo "strip-census-bad: failed, but not on the moved gate"; tail -3 $(STRIP_CENSUS_BAD).log; exit 1; }
+	@rm -f $(STRIP_CENSUS_BAD).def
+	@echo "strip-census-bad: failed on the moved gate, as it must"
+
 # Floorplan targets on the final layout
 check-final:
 	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
@@ -408,6 +468,7 @@ check-final-strip-bad:
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-strip-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
+    rc-estimates rc-estimates-bad strip-census strip-census-bad \
     handoff-check handoff-check-bad handoff-abstract-bad
 
 signoff: gds views

@@ -232,6 +232,38 @@ def strip_register_moved(source, output, port, rows):
           f"{', '.join(buffers)}, from y {y / 1000:.3f} to {moved / 1000:.3f} um")
 
 
+def strip_intruder(source, output):
+    # The first NAND2 outside the port strip's group moves into the strip, to row 16 or 17 so that
+    # its orientation still fits the row
+    text = open(source).read()
+    groups = def_section(text, "GROUPS").group(1)
+    group = re.search(r"^\s*- port_strip\s(.*?)\+ REGION port_strip", groups, re.S | re.M)
+    region = re.search(r"^\s*- port_strip \( -?\d+ (-?\d+) \) \( -?\d+ (-?\d+) \)", def_section(text, "REGIONS").group(1), re.M)
+    if not group or not region:
+        sys.exit(f"bad_inputs: no group or region port_strip in {source}")
+    members = set(group.group(1).split())
+    bottom, top = int(region.group(1)), int(region.group(2))
+    rows_y = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
+    if len(rows_y) < 2:
+        sys.exit(f"bad_inputs: no rows in {source}")
+    row_height = rows_y[1] - rows_y[0]
+    section = def_section(text, "COMPONENTS")
+    for match in re.finditer(r"^\s*- (\S+) (NAND2\S*) .*?\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;$", section.group(1), re.M):
+        y = int(match.group(4))
+        if match.group(1) in members or y < top:
+            continue
+        moved = bottom + (y - bottom) % (2 * row_height) + 16 * row_height
+        if moved + row_height > top:
+            sys.exit(f"bad_inputs: row 16 lies outside the strip of {source}")
+        start = section.start(1) + match.start(4)
+        end = section.start(1) + match.end(4)
+        open(output, "w").write(text[:start] + str(moved) + text[end:])
+        print(f"bad_inputs: {output}: moved {match.group(1)} ({match.group(2)}), outside the group port_strip, "
+              f"from y {y / 1000:.3f} to {moved / 1000:.3f} um, into the strip")
+        return
+    sys.exit(f"bad_inputs: no NAND2 outside the port strip in {source}")
+
+
 def wire_bent(source, output):
     # The first routed signal wire that runs along x ends off its line, so it runs diagonally
     text = open(source).read()
@@ -263,7 +295,7 @@ def hold_row_mangled(source, output):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip", "wire", "hold"])
+    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip", "intruder", "wire", "hold"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chain-in", default="scan_in[3]")
@@ -279,6 +311,8 @@ def main():
         reset_bypassed(args.source, args.output, args.port or "tok_last")
     elif args.kind == "strip":
         strip_register_moved(args.source, args.output, args.port, args.rows)
+    elif args.kind == "intruder":
+        strip_intruder(args.source, args.output)
     elif args.kind == "wire":
         wire_bent(args.source, args.output)
     elif args.kind == "hold":

@@ -6,7 +6,7 @@ The plan was reviewed twice before design work, by readers who had only
 the requirements and the plan and who worked concrete cases through it by
 hand. Each accepted fault changed the plan and is covered by the test or
 run named here. Rows R1 to R10 come from the first review and S1 to S6
-from the second. Rows P1 to P15 are faults that were found later, in the
+from the second. Rows P1 to P19 are faults that were found later, in the
 runs and the integration work, with no review behind them.
 
 The covers are these:
@@ -432,6 +432,49 @@ run 09.
        its own 20 ps, which covers every traced endpoint at global route.
      - ``make hold-trace`` on run 11: 9.6 ps against the library's 9 ps
        at global route, still 0.6 ps short.
+   * - P16
+     - The library's estimates never read the kit's extraction rules,
+       although the router can foretell extraction from them and the
+       routes, with no value fixed in advance.
+     - medium
+     - Judged on run 11's global route as the sixth attempt
+       (``runs/correlation.rst``). The rules missed 5% on M2 (+7.8%), M4
+       (-9.2%) and M7 (-21.9%), and at placement on M4, M5 and M7, where
+       the library's values miss on M3 and M7 only, so the library keeps
+       them at every step.
+     - ``make rc-estimates`` and ``rc-estimates-bad`` in run 12.
+   * - P17
+     - The layer values price the clock's non-default wires at the
+       signal density, so the estimate gives the clock nets 15% more C
+       than extraction and each register its clock 10 to 26 ps late at
+       SS. This is where the per-endpoint hold loss of P15 comes from.
+     - medium
+     - Not fixed. The rules put every register's clock within 4.2 ps of
+       extraction, but the router can't take them for the clock nets
+       alone. psel's own 20 ps of hold margin covers the loss.
+     - The clock lines of ``make rc-estimates`` and ``make hold-trace``
+       in run 12.
+   * - P18
+     - The verdict's split puts the capacitance that goes with each
+       net's via count on its wire layers: with a column per cut layer,
+       the vias take 21% of M6's split and 26% of M7's, at up to 0.22 fF
+       per via, more than a via can hold. The measure therefore misstates
+       wire C per layer on the upper layers.
+     - medium
+     - Recorded with the figures. The verdict keeps its measure in this
+       release, and the split with via columns is no better, since it
+       moves M5 and M6 by 16 and 29% the other way.
+     - The via columns of ``make rc-estimates`` in run 12.
+   * - P19
+     - R9's strip census came from a script that was not kept, and its
+       run 09 column matches a kept 1.0-era build whose ECO step added
+       no buffer, not run 09's layout.
+     - low
+     - ``make strip-census`` counts the strip of a routed DEF and fails
+       on a cell from outside the strip's group. The run 09 and run 07
+       columns are marked as not repeatable (section R8 and R9 on the
+       outline of run 09).
+     - ``make strip-census`` and ``strip-census-bad`` in run 12.
 
 R8 and R9 on the outline of run 09
 ==================================
@@ -448,39 +491,73 @@ the ingress rows). The routed layout read 53.02% at an aspect of 2.00, so
 the strip no longer costs the target.
 
 R9 holds for what the strip keeps out, but the strip holds more than the
-fix names. Its group held 719 cells at the floorplan and 1,474 in the
-routed layout. The routed strip held 1,719 cells (230.6 um2, 9.6% of its
-area), counted by kind on the routed DEF with a short script that is not
-kept. The same script gives run 07's figures from its DEF.
+fix names. ``make strip-census`` (``scripts/strip_census.py``) counts the
+cells inside the strip of a routed DEF by kind and checks that each one
+belongs to the strip's group or is a tap. ``make strip-census-bad`` moves
+a ``NAND2`` from outside the group into the strip, and the census fails
+on it. On run 11's routed DEF and on run 12's:
 
 .. list-table::
    :header-rows: 1
 
    * - cells in the strip
-     - run 09
-     - run 07
+     - runs 11 and 12
+     - 1.0 rebuild
+     - quoted for run 09
+     - quoted for run 07
    * - registers (scan flops)
+     - 360
+     - 359
      - 359
      - 359
    * - buffers
+     - 654
+     - 660
      - 659
      - 515
    * - inverters (of them driving an output pin)
+     - 173 (83)
+     - 194 (83)
      - 194 (83)
      - 163 (85)
    * - other gates
+     - 262
+     - 262
      - 262
      - 261
    * - taps
      - 245
      - 245
+     - 245
+     - 245
    * - total
+     - 1,694
+     - 1,720
      - 1,719
      - 1,543
+   * - cell area, share of the strip
+     - 232.2 um2, 9.7%
+     - 230.6 um2, 9.6%
+     - 230.6 um2, 9.6%
+     -
+
+Neither run 09's nor run 07's own routed DEF was kept, so their columns,
+which an earlier script counted, can't be repeated. The run 09 column
+equals, figure for figure, the census of a build kept from release 1.0's
+time whose ECO step changed nothing (its report reads ``no repair
+needed``), and in whose layout a ``NOR2x2`` drives ``hist_valid`` with no
+buffer. The rebuild of release 1.0 from commit 2f92a7f has the ECO
+step's ``BUFx2`` on that pin (``port_buffer4999``), which is the one
+buffer more. The column quoted for run 09 was therefore most likely
+counted on the kept build and not on run 09's layout. The group held 719
+cells at the floorplan of run 09 and holds 1,449 in run 11's routed
+layout.
 
 Every cell in the strip belongs to the strip's group or is a tap, so no
-logic from elsewhere lies in it. The 262 gates of run 09 are logic on the
-port registers' own paths:
+logic from elsewhere lies in it. The 262 other gates of runs 11 and 12
+are 257 ``AO32``, two ``NOR2``, an ``AND3``, an ``AO331`` and an ``OR2``.
+Their loads were not traced on these runs. On the kept 1.0-era build they
+were traced as logic on the port registers' own paths:
 
 - 256 ``AO32``, each feeding one of the 256 beat registers of
   ``u_ingress`` (``even_beat_q`` and ``odd_beat_q``), directly or through
@@ -493,18 +570,54 @@ port registers' own paths:
   ``AO33`` before ``u_ingress/frame_error_q``
 
 In run 08 the ``NOR2`` for ``hist_valid`` drove the pin with no buffer
-between, which the sign-off electrical check failed. In run 09 the ECO
-stage puts a ``BUFx2`` between them. The fix admits no logic but buffers, so these gates differ from it. The
-floorplan check passes every member of the group, so it does not tell
-these gates from buffers, and its line ``no other logic`` means no cell
-from outside the group. In run 07 the three handshake gates were all
-``NOR2``, and the one for ``hist_valid`` also fed the ``AND3``. In run 09
-repair put an ``OR2`` in place of the ``tok_valid`` gate and gave
-``hist_valid`` a ``NOR2`` of its own, which is the one gate more. The strip
-of run 03 held 1,733 cells at 9.2% of its area, and the routed build
-recorded in ``flow/README.rst`` (section Results) kept 262 gates in it
-from placement on, so the gates were there before this outline. This
-difference is listed here and was not changed.
+between, which the sign-off electrical check failed, and from run 09 on
+the ECO stage puts a ``BUFx2`` between them. The fix admits no logic but
+buffers, so these gates differ from it. The floorplan check passes every
+member of the group, so it does not tell these gates from buffers, and
+its line ``no other logic`` means no cell from outside the group. The
+census is stricter, since a buffer from outside the group in the strip
+fails it and passes ``check-final``. The strip of run 03 held 1,733 cells
+at 9.2% of its area, and the routed build recorded in
+``flow/README.rst`` (section Results) kept 262 gates in it from placement
+on, so the gates were there before this outline. This difference is
+listed here and was not changed.
+
+Covers in run 12
+================
+
+Run 12 (``make signoff`` on commit 89431c1, release 1.3) ran every cover
+above once more. Flow library 1.3 changed no step, and the run rebuilt
+run 11's routed layout byte for byte, so every cover of run 11 below gave
+the same result again. What is new is this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - result in run 12
+     - rows
+   * - sign-off command
+     - SIGNOFF PASS, 29 checks passed, every figure as in run 11. With
+       ``--release`` on the same build, SIGNOFF PASS with 30 checks
+       (``runs/12_release.rst``).
+     - all that name sign-off
+   * - ``make rc-correlation``, ``margin-record``, ``hold-trace`` and
+       their bad inputs
+     - As in run 11: M3 -5.2% and M7 -20.9% failed, every margin line
+       passed, and the worst traced loss at global route was 9.6 ps
+       against the library's 9 ps.
+     - P5, P6, P10, P12, P15
+   * - ``make rc-estimates`` and ``rc-estimates-bad``
+     - The rules' estimate missed on M2 (+7.8%), M4 (-9.2%) and M7
+       (-21.9%) at global route, the library's values on M3 and M7. The
+       clock came within 1 ps of extraction with the rules and 14 to
+       17 ps late with the values. With via columns, the vias took 26%
+       of M7's split. The bad input failed on M4.
+     - P16, P17, P18
+   * - ``make strip-census`` and ``strip-census-bad``
+     - Passed: 1,694 cells in the strip, all in its group or taps. The
+       gate moved into the strip failed the census.
+     - R9, P19
 
 Covers in run 11
 ================

@@ -6,6 +6,10 @@ psel is placed sixteen times on the chip, all on one register ring. This
 page lists what the chip team needs beyond the views and the port
 definitions in ``doc/interface.rst``.
 
+The figures below name run 11 (release 1.2). Run 12 (release 1.3) rebuilt
+the same layout and views byte for byte, and its sign-off figures and
+hand-off check reports equal run 11's.
+
 Clocks and resets
 =================
 

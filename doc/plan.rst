@@ -352,7 +352,9 @@ beside run 09's where they changed. The other sections give run 09's
 (release 1.0, commit 6a566c6), whose channels, port strip, grid and clock
 settings run 10 kept. Run 11 (release 1.2, commit b9152d4, flow library
 1.2) built the same layout up to the clock tree as run 10, so the outline
-stands. Its stage margins and layer RC are given beside run 10's. A run's
+stands. Its stage margins and layer RC are given beside run 10's. Run 12
+(release 1.3, commit 89431c1, flow library 1.3) rebuilt run 11's layout
+byte for byte, so run 11's figures are also run 12's. A run's
 figures come from the
 flow's reports under ``build/psel/*/reports/`` and ``build/tech/asap7/``,
 from its sign-off run (``build/signoff/psel/report.json``) and from the
@@ -763,4 +765,7 @@ M2 within 1.5% and keeps M4 to M6 within 5%, while M3 (-5.2%) and M7
 (-20.9%) still miss, as predicted before the run. The router packs wires
 onto neighbouring tracks more often than the random tracks of the model,
 and on M7 the split gives the layer the capacitance of the nets that climb
-to it. The layers that miss stay open.
+to it. The layers that miss stay open. Flow library 1.3 judged the
+router's own forecast from the kit's extraction rules as a sixth attempt,
+and did not take it, because it missed on M2, M4 and M7
+(``runs/correlation.rst``, sixth attempt).

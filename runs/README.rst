@@ -144,6 +144,15 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,327 (53.02%), die 30,488
+   * - `12 <12_release.rst>`_
+     - 89431c1
+     - routed, GDS, whole sign-off: SIGNOFF PASS (release 1.3)
+     - +226.1
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,327 (53.02%), die 30,488
 
 Releases
 ========
@@ -161,6 +170,9 @@ release commit  figures from     flow library  open at release
                                                library's hold margin at global
                                                route is 0.6 ps short of one
                                                endpoint's loss
+1.3     89431c1 run 12 (89431c1) 1.3 (89431c1) as release 1.2; the sixth attempt
+                                               at the layer C was judged and
+                                               not taken
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
@@ -173,9 +185,16 @@ b9152d4. The commits after it add its records and documents, the
 per-endpoint margin lines of ``make hold-trace`` and the pending list's
 rows for what run 11 left open (``runs/11_release.rst``).
 
-Both earlier releases still build from their commits. ``make gds
-THREADS=4`` from an empty build on b79005b (334 s) wrote run 10's routed
-DEF byte for byte. On 2f92a7f (331 s) it wrote the same databases as the
+Release 1.3 is named by 89431c1, the commit of run 12. Its flow steps
+are those of release 1.2, and run 12 rebuilt run 11's routed DEF byte for
+byte. The commits after it add run 12's records and documents.
+
+The earlier releases still build from their commits. Alongside run 12,
+``make gds THREADS=4`` from an empty build wrote, byte for byte, run 11's
+routed DEF on b9152d4 (release 1.2), run 10's on b79005b (release 1.1),
+and on 2f92a7f (release 1.0) the same DEF as the earlier rebuild of 1.0
+described next. That earlier rebuild, on b79005b (334 s), also wrote run
+10's routed DEF byte for byte. On 2f92a7f (331 s) it wrote the same databases as the
 build kept from release 1.0's time up to detailed routing, and its ECO
 step made run 09's one change, a ``BUFx2`` on ``hist_valid``, with 14.3 ps
 of hold at FF. The kept build's ECO step comes from other inputs (its stamp

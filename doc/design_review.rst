@@ -601,11 +601,12 @@ the same result again. What is new is this.
        ``--release`` on the same build, SIGNOFF PASS with 30 checks
        (``runs/12_release.rst``).
      - all that name sign-off
-   * - ``make rc-correlation``, ``margin-record``, ``hold-trace`` and
-       their bad inputs
+   * - ``make rc-correlation``, ``margin-record``, ``hold-trace``,
+       ``neighbour-census``, ``rc-census-model`` and their bad inputs
      - As in run 11: M3 -5.2% and M7 -20.9% failed, every margin line
-       passed, and the worst traced loss at global route was 9.6 ps
-       against the library's 9 ps.
+       passed, the worst traced loss at global route was 9.6 ps against
+       the library's 9 ps, and the census equals run 11's. The last three
+       ran on the build after the run.
      - P5, P6, P10, P12, P15
    * - ``make rc-estimates`` and ``rc-estimates-bad``
      - The rules' estimate missed on M2 (+7.8%), M4 (-9.2%) and M7

@@ -103,8 +103,9 @@ failed on M3 (-5.2%) and M7 (-20.9%), as predicted before the run
 (``runs/correlation.rst``, Prediction for run 12). Both stay in
 ``signoff/pending`` with all six attempts, and so does
 ``hold_margin_endpoints`` with run 12's figures (``runs/margins.rst``,
-Margins of flow library 1.3). ``make hold-trace`` ran on the build after
-the run.
+Margins of flow library 1.3). ``make hold-trace``, ``neighbour-census``,
+``rc-census-model`` and their bad inputs ran on the build after the run
+and read as on run 11, the census line for line.
 
 Earlier releases
 ================

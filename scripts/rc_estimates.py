@@ -194,12 +194,19 @@ def main():
         clock_est = sum(estimate[net]["total"] for net in clocks)
         clock_ext = sum(extracted[net]["total"] for net in clocks)
         print(f"clock nets: {len(clocks)}, C {clock_est:.1f} fF against {clock_ext:.1f} fF ({100 * (clock_est / clock_ext - 1):+.1f}%)")
+        if not set(arrivals[name]) & set(signing):
+            print(f"FAIL {title}: no clock and corner of the estimate has a signing run's arrival")
+            return 1
+        if not set(slacks[name]) & set(signing_slack):
+            print(f"FAIL {title}: no mode and corner of the estimate has a signing run's slack")
+            return 1
         for key in sorted(arrivals[name]):
             if key not in signing:
                 continue
             pins = [pin for pin in arrivals[name][key] if pin in signing[key]]
-            if not pins:
-                continue
+            if len(pins) < len(arrivals[name][key]):
+                print(f"FAIL {title}: {len(arrivals[name][key]) - len(pins)} registers of {key[1]} at {key[0]} have no signing arrival")
+                return 1
             differences = [arrivals[name][key][pin] - signing[key][pin] for pin in pins]
             mean_est = sum(arrivals[name][key][pin] for pin in pins) / len(pins)
             mean_ext = sum(signing[key][pin] for pin in pins) / len(pins)

@@ -187,7 +187,10 @@ rows for what run 11 left open (``runs/11_release.rst``).
 
 Release 1.3 is named by 89431c1, the commit of run 12. Its flow steps
 are those of release 1.2, and run 12 rebuilt run 11's routed DEF byte for
-byte. The commits after it add run 12's records and documents.
+byte. The commits after it add run 12's records and documents, and a
+guard in ``scripts/rc_estimates.py`` that stops the record on a missing
+signing arrival. Run again on run 12's files, it prints the same record
+line for line.
 
 The earlier releases still build from their commits. Alongside run 12,
 ``make gds THREADS=4`` from an empty build wrote, byte for byte, run 11's

@@ -307,9 +307,57 @@ nothing.
      - RW
      - 0
      - no function
+   * - 0x07
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``FIXED_PASS_A``; bits 15:1 read 0, and a write to them is
+       ignored without an error
 
 A ring write to ``PAGES`` or ``FRAME_ERRORS`` in the cycle in which the
 engine counts up leaves the written value plus one.
+
+A write is answered with the data it carried, ``CONTROL`` included, and
+a later read of ``CONTROL`` gives bit 0 alone.
+
+``FIXED_PASS_A`` chooses the lengths that cost pass A of segments 1 to 7
+prices with (psel plan, "Two passes"):
+
+- 0: the lengths that pass B of the previous segment used, as before.
+- 1: Deflate's fixed code, the lengths with which pass A of segment 0
+  always prices.
+
+Pass B, the estimate's rule, the token format, the histogram layout and
+the ports work the same with either value. The lengths that pass B uses,
+and so the tokens and the histogram counts, can differ.
+
+The engine samples the bit once for each segment ``s`` from 1 to 7, in
+the ``clk`` cycle in which cost pass B of segment ``s-1`` ends (the cycle
+in which the cost unit reports that pass done). With the bit 1 in that
+cycle, the code lengths are set to the fixed code in the next cycle,
+before cost pass A of ``s`` can start, and that pass prices with them.
+With the bit 0 they keep pass B's lengths. Segment 0 samples nothing, and the sample taken as
+cost pass B of segment 7 ends serves no segment. A write to ``CONTROL``
+takes effect at the edge that ends the cycle in which it executes on
+``clk``. So a write executed before the sampling cycle of ``s`` applies to
+segment ``s``, and one executed in that cycle or later applies from
+segment ``s+1`` on (see "Contention").
+
+The execute cycle and the sampling cycle can't be seen at the ports, so a
+ring master relies on these rules:
+
+- A write whose response has left the ring before the last token of
+  segment ``s-2`` is transferred applies to segment ``s``.
+- A write whose request enters the ring after the first token of segment
+  ``s-1`` is offered applies from segment ``s+1`` on.
+- Between the two, either outcome is correct.
+- A write executed while ``STATUS`` reads segment ``s`` applies to no
+  segment up to ``s``, because the sampling cycle of ``s`` lies before
+  trace B of ``s-1`` starts.
+- A write executed while no page is in the engine applies to every
+  segment of the next page.
+
+``PAGE_CYCLES`` stays within the plan's bound with either value.
 
 ``page_cycles`` counts the ``clk`` cycles from a page's first beat
 transfer (or the previous page's ``hist_last`` transfer, if later) to its
@@ -326,6 +374,10 @@ changes only at its clock's edges. A reset must stay low for at least
 between the domains is correct only with that width, because each half
 must see the other's reset.
 
+A scan shift leaves every register, ``CONTROL`` included, with the data
+that was shifted in. After scan, both resets must be applied before the
+engine is used, or pass A may price with the fixed code without a write.
+
 ``rst_n`` alone
 ---------------
 
@@ -333,7 +385,7 @@ The engine drops the page in flight. ``page_ready``, ``tok_valid`` and
 ``hist_valid`` are low from the second ``clk`` edge that samples
 ``rst_n`` low, and no transfer completes on any of the three streams
 while the engine is in reset. All engine registers and the register map
-return to their reset values. The ring node goes on forwarding words, and
+return to their reset values, ``CONTROL`` to 0. The ring node goes on forwarding words, and
 answers a request for this engine with an error while the engine is in
 reset. A request that was taken before the reset and not yet answered
 is answered exactly once, with an error. A write caught so may or may
@@ -345,7 +397,10 @@ not have been done, but the registers are reset in any case.
 The ring node forwards nothing, ``ring_out_valid`` is low, and words
 arriving are dropped. A request that was pending is dropped without a
 response, and a write caught so may or may not have been done. The engine goes on with the page in flight, and the register
-values are kept.
+values are kept, ``CONTROL`` too, so the page in flight goes on with the
+value of ``FIXED_PASS_A`` that it had. A write to ``CONTROL`` caught by the
+reset may or may not have been done. If it was done, it applies from the
+next sampling cycle as usual.
 
 First transfer after a reset
 ----------------------------
@@ -390,6 +445,16 @@ Contention
        one cycle
    * - ring write to a counter in the cycle the engine counts it
      - the written value plus one
+   * - ring write to ``CONTROL`` executed in the cycle in which the engine
+       samples ``FIXED_PASS_A`` for segment ``s``
+     - the sample takes the value from before the write; the written
+       value applies from segment ``s+1``
+   * - ring write to ``CONTROL`` while the code lengths are set to the
+       fixed code (in reset, and in the cycle after a page's ``hist_last``
+       transfer), or while the length estimate replaces them
+     - no effect on either, and the written value waits for the next
+       sampling cycle; the RTL asserts that a reload never meets the
+       estimate's writes or the start of a cost pass
    * - page histogram read-out against the next page's counts
      - never meet: the next page loads only after ``hist_last``
    * - ring request while one is pending

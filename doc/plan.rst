@@ -123,7 +123,9 @@ Two passes
 Each segment is parsed twice.
 
 - Pass A prices with the current lengths (the fixed code in segment 0,
-  else the lengths that pass B of the previous segment used). Its trace
+  else the lengths that pass B of the previous segment used, or the fixed
+  code again when ``CONTROL.FIXED_PASS_A`` was 1 at the end of cost pass B
+  of the previous segment; psel interface, "Registers"). Its trace
   counts into the segment histogram and counts the tokens ``T`` and the
   matches ``D`` of the segment. It emits no tokens.
 - The length estimate then replaces the lengths from pass A's counts,

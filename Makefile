@@ -79,7 +79,7 @@ $(STAMPS)/$(1).sum: $(4) $(TECH_FILES) $(6) FORCE
 
 $(OUT)/$(2)/$(BLOCK).odb: $(STAMPS)/$(1).sum
 	rm -rf $(OUT)/$(2) && mkdir -p $(OUT)/$(2)
-	$(LAYOUT_ENV) $(if $(6),TECH_DIR=$(BLOCK_TECH_DIR)) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
+	$(LAYOUT_ENV) $(if $(6),TECH_DIR=$(patsubst %/,%,$(dir $(firstword $(6))))) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
 	    $(ROUTER_RUN) flow/common/$(3).tcl > $(OUT)/$(2)/log.txt 2>&1 \
 	    || { tail -20 $(OUT)/$(2)/log.txt; rm -f $(OUT)/$(2)/$(BLOCK).odb; exit 1; }
 	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/$(2)/$(BLOCK).def \
@@ -129,10 +129,70 @@ density: $(BLOCK_TECH_DIR)/tech.tcl
 $(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
 $(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
 
+# Functional ECO on a released layout (doc/eco.rst). Where the block names a start, the routed
+# layout is that release's, rebuilt by make from its commit and checked against the checksum of
+# its DEF, and the new netlist's changed registers are brought into it. FROM_RTL=1 builds the
+# layout from the RTL instead.
+ECO_START_FILE := $(BLOCK_DIR)/eco_start.txt
+FROM_RTL ?= 0
+ECO_MODE := $(if $(filter 1,$(FROM_RTL)),,$(wildcard $(ECO_START_FILE)))
+
+ifneq ($(ECO_MODE),)
+START_COMMIT := $(shell sed -n 's/^commit //p' $(ECO_START_FILE))
+START_THREADS := $(shell sed -n 's/^threads //p' $(ECO_START_FILE))
+START_DEF_SHA := $(shell sed -n 's/^def_sha256 //p' $(ECO_START_FILE))
+START_DIR := $(BUILD)/start
+START_OUT := $(START_DIR)/build/$(BLOCK)
+START_DB := $(START_OUT)/12_eco/$(BLOCK).odb
+START_DEF := $(START_OUT)/12_eco/$(BLOCK).def
+ROUTE_TECH_DIR := $(START_OUT)/9_density/tech
+ROUTED_DB := $(OUT)/11_feco/$(BLOCK).odb
+STAGES_OUT := $(START_OUT)
+SIGNOFF_CONFIG := signoff/$(BLOCK)_eco.toml
+SCAN_REPORT = $(OUT)/11_feco/reports/scan.txt
+else
+ROUTE_TECH_DIR := $(BLOCK_TECH_DIR)
+ROUTED_DB := $(OUT)/11_route/$(BLOCK).odb
+STAGES_OUT := $(OUT)
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+endif
+ROUTE_TECH_FILES := $(foreach name,tech cells rc margins,$(ROUTE_TECH_DIR)/$(name).tcl)
+
+.PHONY: start feco
+ifneq ($(ECO_MODE),)
+$(STAMPS)/start.sum: FORCE
+	$(call stamp,$(ECO_START_FILE),$(START_COMMIT) $(TOOL_VERSIONS))
+
+# The release's own make, in a copy of its commit, at the thread count of its run
+$(START_DB): $(STAMPS)/start.sum
+	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/src $(START_DIR)/build
+	git -C $(CURDIR) archive $(START_COMMIT) | tar -x -C $(START_DIR)/src
+	$(MAKE) -C $(START_DIR)/src eco BUILD=$(abspath $(START_DIR)/build) THREADS=$(START_THREADS) \
+	    > $(START_DIR)/log.txt 2>&1 || { tail -20 $(START_DIR)/log.txt; rm -f $@; exit 1; }
+	@echo "$(START_DEF_SHA)  $(START_DEF)" | sha256sum --check --quiet \
+	    || { echo "start: the routed DEF rebuilt from $(START_COMMIT) differs from the release's"; rm -f $@; exit 1; }
+	@echo "start: routed DEF of $(START_COMMIT) rebuilt, SHA-256 $(START_DEF_SHA)"
+
+$(ROUTE_TECH_FILES) $(START_DEF): $(START_DB)
+start: $(START_DB)
+
+$(eval $(call layout_stage,feco,11_feco,functional_eco,$(START_DB),$(NETLIST) $(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl \
+    flow/common/eco_procs.tcl flow/common/functional_eco.py,$(ROUTE_TECH_FILES)))
+
+# The region of the new cells, drawn from the stage's DEF
+FECO_REGION_PICTURE := $(OUT)/11_feco/region.png
+$(FECO_REGION_PICTURE): $(OUT)/11_feco/$(BLOCK).odb
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/11_feco/$(BLOCK).def \
+	    PICTURE_AREA="$$(cat $(OUT)/11_feco/reports/region.txt)" PICTURE_HIGHLIGHT='feco_*' PICTURE=$@ \
+	    $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(OUT)/11_feco/region_picture.log 2>&1 \
+	    || { tail -5 $(OUT)/11_feco/region_picture.log; exit 1; }
+feco: $(FECO_REGION_PICTURE)
+endif
+
 # ECO and the final layout
 ECO_DB := $(OUT)/12_eco/$(BLOCK).odb
 FINAL_DEF := $(OUT)/12_eco/$(BLOCK).def
-$(eval $(call layout_stage,eco,12_eco,eco,$(OUT)/11_route/$(BLOCK).odb,$(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl,$(BLOCK_TECH_FILES)))
+$(eval $(call layout_stage,eco,12_eco,eco,$(ROUTED_DB),$(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl flow/common/eco_procs.tcl,$(ROUTE_TECH_FILES)))
 
 # The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before
 # routing, in a scratch copy of the block settings. Its report must list new cells, and its route
@@ -169,7 +229,7 @@ $(GDS_DIR)/$(BLOCK).gds: $(STAMPS)/gds.sum
 	    tclsh flow/common/gds.tcl > $(GDS_DIR)/log.txt 2>&1 || { tail -20 $(GDS_DIR)/log.txt; rm -f $(GDS_DIR)/$(BLOCK).gds; exit 1; }
 	@tail -1 $(GDS_DIR)/log.txt
 
-gds: $(GDS_DIR)/$(BLOCK).gds
+gds: $(GDS_DIR)/$(BLOCK).gds $(if $(ECO_MODE),$(FECO_REGION_PICTURE))
 
 # Hand-off views: abstract, netlist and SDC, the parasitics of each corner and the timing models
 # of each mode, each mode and corner in a session of its own so that no view takes another
@@ -215,18 +275,18 @@ summary: $(OUT)/8_place/$(BLOCK).odb
 ci-flow: place summary check-floorplan check-floorplan-bad
 
 # Correlation and margin records, read from the signing run's extraction and slack
-SIGNING ?= $(BUILD)/signoff/$(BLOCK)
-STAGE_TIMING := --place $(OUT)/8_place/reports/timing.txt --cts $(OUT)/9_cts/reports/timing.txt \
-    --grt $(OUT)/10_groute/reports/timing.txt
+SIGNING ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+STAGE_TIMING := --place $(STAGES_OUT)/8_place/reports/timing.txt --cts $(STAGES_OUT)/9_cts/reports/timing.txt \
+    --grt $(STAGES_OUT)/10_groute/reports/timing.txt
 
-rc-correlation: $(BLOCK_TECH_FILES)
-	python3 scripts/rc_correlation.py --rc $(BLOCK_TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef
+rc-correlation: $(ROUTE_TECH_FILES)
+	python3 scripts/rc_correlation.py --rc $(ROUTE_TECH_DIR)/rc.tcl --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef
 
 # Candidate causes of the layer C misses (runs/correlation.rst): the splits with via columns and
 # of ground and coupling, the layout extracted again without its supply wiring, and single probes
 RC_CAUSES_DIR := $(BUILD)/records/rc_causes
 # The layer RC of the global route: the block's density where the build has it (flow library 1.2 on)
-RC_CAUSES_RC = $(if $(wildcard $(BLOCK_TECH_DIR)/rc.tcl),$(BLOCK_TECH_DIR)/rc.tcl,$(TECH_DIR)/rc.tcl)
+RC_CAUSES_RC = $(if $(wildcard $(ROUTE_TECH_DIR)/rc.tcl),$(ROUTE_TECH_DIR)/rc.tcl,$(TECH_DIR)/rc.tcl)
 rc-causes:
 	@mkdir -p $(RC_CAUSES_DIR)
 	cd scripts && python3 rc_causes.py --rc $(abspath $(RC_CAUSES_RC)) --def $(abspath $(FINAL_DEF)) \
@@ -254,7 +314,7 @@ rc-probe: $(TECH_DIR)/tech.tcl
 # M4 and M6 capacitance raised by a fifth must fail; M4 passes on the good input
 rc-correlation-bad:
 	@mkdir -p $(BUILD)/records
-	@if python3 scripts/rc_correlation.py --rc $(BLOCK_TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(FINAL_DEF) \
+	@if python3 scripts/rc_correlation.py --rc $(ROUTE_TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(FINAL_DEF) \
 	    --spef $(SIGNING)/parasitics/SS.spef > $(BUILD)/records/rc_correlation_bad.log 2>&1; then \
 	    echo "rc-correlation-bad: the check passed a bad rc file"; exit 1; fi
 	@grep -q "^M4 .* FAIL C error" $(BUILD)/records/rc_correlation_bad.log \
@@ -263,14 +323,14 @@ rc-correlation-bad:
 
 margin-record:
 	python3 scripts/margin_record.py $(SIGNING)/report.json --routed-def $(FINAL_DEF) --margins $(TECH_DIR)/margins.tcl \
-	    --grt-margins $(BLOCK_TECH_DIR)/margins.tcl $(STAGE_TIMING)
+	    --grt-margins $(ROUTE_TECH_DIR)/margins.tcl $(STAGE_TIMING)
 
 # A signing run with -0.2 ns of setup and -0.05 ns of hold slack must fail every stage, and hold
 # on the library's margin as well as the block's
 margin-record-bad:
 	@mkdir -p $(BUILD)/records
 	@if python3 scripts/margin_record.py tests/cases/margin_bad/report.json --margins $(TECH_DIR)/margins.tcl \
-	    --grt-margins $(BLOCK_TECH_DIR)/margins.tcl \
+	    --grt-margins $(ROUTE_TECH_DIR)/margins.tcl \
 	    $(STAGE_TIMING) > $(BUILD)/records/margin_record_bad.log 2>&1; then \
 	    echo "margin-record-bad: the check passed a bad signing run"; exit 1; fi
 	@grep -q "^placement .* FAIL optimistic" $(BUILD)/records/margin_record_bad.log \
@@ -303,15 +363,15 @@ hold-trace:
 	        || { tail -5 $(HOLD_TRACE_DIR)/signing_$$mode.log; echo "FAIL hold-trace: the signing session of $$mode stopped"; exit 1; }; \
 	done
 	for stage in 9_cts 10_groute; do \
-	    tech=$(TECH_DIR); if [ $$stage = 10_groute ] && [ -d $(BLOCK_TECH_DIR) ]; then tech=$(BLOCK_TECH_DIR); fi; \
-	    $(LAYOUT_ENV) TECH_DIR=$$tech STAGE_DIR=$(HOLD_TRACE_DIR)/session_$$stage INPUT_DB=$(OUT)/$$stage/$(BLOCK).odb TRACE_STAGE=$$stage \
+	    tech=$(TECH_DIR); if [ $$stage = 10_groute ] && [ -d $(ROUTE_TECH_DIR) ]; then tech=$(ROUTE_TECH_DIR); fi; \
+	    $(LAYOUT_ENV) TECH_DIR=$$tech STAGE_DIR=$(HOLD_TRACE_DIR)/session_$$stage INPUT_DB=$(STAGES_OUT)/$$stage/$(BLOCK).odb TRACE_STAGE=$$stage \
 	    TRACE_ROUTES=$(HOLD_TRACE_ROUTES) TRACE_ENDPOINTS=$(HOLD_TRACE_DIR)/endpoints.tsv TRACE_OUT=$(HOLD_TRACE_DIR)/$$stage.rpt \
 	        $(ROUTER_RUN) scripts/hold_trace_stage.tcl > $(HOLD_TRACE_DIR)/$$stage.log 2>&1 \
 	        || { tail -5 $(HOLD_TRACE_DIR)/$$stage.log; echo "FAIL hold-trace: the $$stage session stopped"; exit 1; }; \
 	done
 	@python3 scripts/hold_trace.py tables --signing $(SIGNING) --endpoints $(HOLD_TRACE_DIR)/endpoints.tsv \
-	    --folder $(HOLD_TRACE_DIR) --build-out $(OUT) --routes $(HOLD_TRACE_ROUTES) --margins $(TECH_DIR)/margins.tcl \
-	    $(if $(wildcard $(BLOCK_TECH_DIR)/margins.tcl),--grt-margins $(BLOCK_TECH_DIR)/margins.tcl) \
+	    --folder $(HOLD_TRACE_DIR) --build-out $(STAGES_OUT) --routes $(HOLD_TRACE_ROUTES) --margins $(TECH_DIR)/margins.tcl \
+	    $(if $(wildcard $(ROUTE_TECH_DIR)/margins.tcl),--grt-margins $(ROUTE_TECH_DIR)/margins.tcl) \
 	    $(if $(HOLD_TRACE_BLOCK_MARGIN),--block-hold-margin $(HOLD_TRACE_BLOCK_MARGIN)) > $(HOLD_TRACE_DIR)/trace.txt; \
 	    status=$$?; cat $(HOLD_TRACE_DIR)/trace.txt; exit $$status
 
@@ -360,7 +420,7 @@ neighbour-census-bad:
 # The density model's layer C with the census's routed neighbours in place of its random tracks
 # (runs/correlation.rst, Results of run 11); it reads the census that neighbour-census wrote
 RC_CENSUS_MODEL_ARGS = --rules $(FLOW_HOME)/platforms/$(KIT)/rcx_patterns.rules --tech-lef $(TECH_LEF) \
-    --density $(DENSITY_DIR)/density.tcl
+    --density $(STAGES_OUT)/9_density/density.tcl
 
 .PHONY: rc-census-model rc-census-model-bad
 rc-census-model:
@@ -384,10 +444,10 @@ RC_ESTIMATES_ARGS = --estimates $(RC_ESTIMATES_DIR) --def $(FINAL_DEF) --spef $(
     --signing-slack $(RC_ESTIMATES_DIR)/signing_SS.slack --signing-slack $(RC_ESTIMATES_DIR)/signing_FF.slack
 
 .PHONY: rc-estimates rc-estimates-bad
-rc-estimates: $(BLOCK_TECH_FILES)
+rc-estimates: $(ROUTE_TECH_FILES)
 	rm -rf $(RC_ESTIMATES_DIR) && mkdir -p $(RC_ESTIMATES_DIR)
 	for part in estimates probes; do \
-	    $(LAYOUT_ENV) TECH_DIR=$(BLOCK_TECH_DIR) STAGE_DIR=$(RC_ESTIMATES_DIR)/session_$$part INPUT_DB=$(OUT)/10_groute/$(BLOCK).odb \
+	    $(LAYOUT_ENV) TECH_DIR=$(ROUTE_TECH_DIR) STAGE_DIR=$(RC_ESTIMATES_DIR)/session_$$part INPUT_DB=$(STAGES_OUT)/10_groute/$(BLOCK).odb \
 	    ESTIMATES_PART=$$part ESTIMATES_DIR=$(RC_ESTIMATES_DIR) ESTIMATE_RULES_HOOK=$(ESTIMATE_RULES_HOOK) $(ROUTER_RUN) scripts/rc_estimates.tcl > $(RC_ESTIMATES_DIR)/$$part.log 2>&1 \
 	        || { tail -5 $(RC_ESTIMATES_DIR)/$$part.log; echo "FAIL rc-estimates: the $$part session stopped"; exit 1; }; \
 	done
@@ -396,13 +456,13 @@ rc-estimates: $(BLOCK_TECH_FILES)
 	        $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/rc_estimates_signing.tcl > $(RC_ESTIMATES_DIR)/signing_$$corner.log 2>&1 \
 	        || { tail -5 $(RC_ESTIMATES_DIR)/signing_$$corner.log; echo "FAIL rc-estimates: the signing session at $$corner stopped"; exit 1; }; \
 	done
-	python3 scripts/rc_estimates.py --rc $(BLOCK_TECH_DIR)/rc.tcl $(RC_ESTIMATES_ARGS) > $(RC_ESTIMATES_DIR)/estimates.txt; \
+	python3 scripts/rc_estimates.py --rc $(ROUTE_TECH_DIR)/rc.tcl $(RC_ESTIMATES_ARGS) > $(RC_ESTIMATES_DIR)/estimates.txt; \
 	    status=$$?; cat $(RC_ESTIMATES_DIR)/estimates.txt; exit $$status
 
 # With M4 and M6 of the layer values raised by a fifth, the split of the library's estimate no
 # longer gives back its rc file, which must stop the record
 rc-estimates-bad:
-	@if python3 scripts/rc_estimates.py --rc $(BLOCK_TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl $(RC_ESTIMATES_ARGS) \
+	@if python3 scripts/rc_estimates.py --rc $(ROUTE_TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl $(RC_ESTIMATES_ARGS) \
 	    > $(RC_ESTIMATES_DIR)/bad.log 2>&1; then echo "rc-estimates-bad: the record passed a bad rc file"; exit 1; fi
 	@grep -q "^FAIL M4: the split of the library's estimate" $(RC_ESTIMATES_DIR)/bad.log \
 	    || { echo "rc-estimates-bad: failed, but not on M4"; tail -3 $(RC_ESTIMATES_DIR)/bad.log; exit 1; }
@@ -473,7 +533,7 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
 
 signoff: gds views
 	@status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=12_eco || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; \

@@ -19,4 +19,16 @@ set options {}
 if {$placed} {
     foreach layer {M1 M2 V1 M8 M9} { lappend options -display_option [list Layers/$layer false] }
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE)
+
+# A region (x0 y0 x1 y1 in um) is drawn at a finer scale. Cells to pick out (PICTURE_HIGHLIGHT)
+# need the GUI's selection, so that picture runs under -gui and ends the session itself.
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        foreach layer {M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6 V7} { lappend options -display_option [list Layers/$layer false] }
+        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    }
+    save_image -area $::env(PICTURE_AREA) -resolution 0.08 {*}$options $::env(PICTURE)
+} else {
+    save_image -resolution 0.25 {*}$options $::env(PICTURE)
+}
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} { exit }

@@ -1,0 +1,115 @@
+# Settings of psel's sign-off shared by the build from the RTL (psel.toml) and the ECO (psel_eco.toml)
+design = "design.json"
+patience = 3
+
+# The early run takes the placed DEF (build/psel/8_place/psel.def) by --early
+[files]
+synth = "build/psel/1_synth/psel.v"
+def = "build/psel/12_eco/psel.def"
+gds = "build/psel/13_gds/psel.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psel_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/psel_scan_shift.sdc"]
+
+# Macro models: the kit ships none for fakeram7_* and the wrong ports for the register files
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan ports in func: the limits give them a driver and load only; they are
+# held to the same quarter-period budget as in scan_shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q", "u_rst_sync_ring.stage1_q"]
+modes = ["func"]
+reason = "the engine reset pin, synchronized in assertion and release into clk and into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1_q", "u_ring_rst_sync_clk.stage1_q"]
+modes = ["func"]
+reason = "the ring reset pin, synchronized in assertion and release into ring_clk and into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle", "u_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the register bridge, one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
+to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "request held stable by the ring half while pending, loaded on clk after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_error", "u_regs.rsp_data"]
+to = ["u_ring.response_error", "u_ring.response_data"]
+reason = "response held stable by the clk half until the next request, loaded on ring_clk after the synchronized acknowledge toggle changes"
+
+# Hand-off views, committed and written again by make views
+[[rebuilt]]
+committed = "views/psel.lef"
+built = "build/psel/14_views/psel.lef"
+
+[[rebuilt]]
+committed = "views/psel_SS.lib"
+built = "build/psel/14_views/psel_SS.lib"
+
+[[rebuilt]]
+committed = "views/psel_TT.lib"
+built = "build/psel/14_views/psel_TT.lib"
+
+[[rebuilt]]
+committed = "views/psel_FF.lib"
+built = "build/psel/14_views/psel_FF.lib"
+
+[[rebuilt]]
+committed = "views/psel_scan_shift_SS.lib"
+built = "build/psel/14_views/psel_scan_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/psel_scan_shift_FF.lib"
+built = "build/psel/14_views/psel_scan_shift_FF.lib"

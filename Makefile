@@ -178,6 +178,7 @@ start: $(START_DB)
 
 $(eval $(call layout_stage,feco,11_feco,functional_eco,$(START_DB),$(NETLIST) $(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl \
     flow/common/eco_procs.tcl flow/common/functional_eco.py,$(ROUTE_TECH_FILES)))
+$(STAMPS)/feco.sum: $(NETLIST)
 
 # The region of the new cells, drawn from the stage's DEF
 FECO_REGION_PICTURE := $(OUT)/11_feco/region.png
@@ -495,6 +496,57 @@ strip-census-bad:
 	@rm -f $(STRIP_CENSUS_BAD).def
 	@echo "strip-census-bad: failed on the moved gate, as it must"
 
+# The [frozen] table's except list against the functional ECO's report: exactly the removed cells
+# and the new registers. With --write (make frozen-except-write) it is written into the
+# configuration.
+FROZEN_EXCEPT_ARGS = --report $(OUT)/11_feco/reports/functional_eco.txt --cones $(OUT)/11_feco/cones.tcl \
+    --toml $(SIGNOFF_CONFIG)
+FROZEN_EXCEPT_BAD := $(BUILD)/records/frozen_except_bad
+
+.PHONY: frozen-except frozen-except-bad frozen-except-write
+frozen-except:
+	@python3 scripts/frozen_except.py $(FROZEN_EXCEPT_ARGS)
+
+frozen-except-write:
+	python3 scripts/frozen_except.py $(FROZEN_EXCEPT_ARGS) --write
+
+# A report with one more removed cell, which the list lacks, must fail the check
+frozen-except-bad:
+	@mkdir -p $(dir $(FROZEN_EXCEPT_BAD))
+	@{ cat $(OUT)/11_feco/reports/functional_eco.txt; echo "removed psel_absent_cell BUFx2_ASAP7_75t_R"; } \
+	    > $(FROZEN_EXCEPT_BAD).txt
+	@if python3 scripts/frozen_except.py --report $(FROZEN_EXCEPT_BAD).txt --cones $(OUT)/11_feco/cones.tcl \
+	    --toml $(SIGNOFF_CONFIG) > $(FROZEN_EXCEPT_BAD).log 2>&1; then \
+	    echo "frozen-except-bad: the check passed a list without a removed cell"; exit 1; fi
+	@grep -q "^FAIL psel_absent_cell is changed by the ECO and not listed under except" $(FROZEN_EXCEPT_BAD).log \
+	    || { echo "frozen-except-bad: failed, but not on the missing cell"; cat $(FROZEN_EXCEPT_BAD).log; exit 1; }
+	@echo "frozen-except-bad: failed on the missing cell, as it must"
+
+# The functional ECO's new cells against the windows that the sign-off's DRC checked, in the
+# signing run and in further draws (DRC_DRAWS: each a run's drc folder)
+DRC_DRAWS ?= $(SIGNING)/drc
+CELL_LEFS = $$(sed -n 's/^set tech(cell_lef,[A-Z]*) //p' $(TECH_DIR)/tech.tcl | sed 's/^/--lef /')
+
+.PHONY: drc-windows
+drc-windows:
+	@mkdir -p $(BUILD)/records
+	@$(PYTHON) scripts/drc_windows.py --report $(OUT)/11_feco/reports/functional_eco.txt --def $(FINAL_DEF) \
+	    $(CELL_LEFS) $(addprefix --drc ,$(DRC_DRAWS)) > $(BUILD)/records/drc_windows.txt; \
+	    status=$$?; tail -3 $(BUILD)/records/drc_windows.txt; exit $$status
+
+# A report that names an added cell which the DEF lacks must stop the record
+.PHONY: drc-windows-bad
+drc-windows-bad:
+	@mkdir -p $(BUILD)/records
+	@{ cat $(OUT)/11_feco/reports/functional_eco.txt; echo "added psel_absent_cell BUFx2_ASAP7_75t_R"; } \
+	    > $(BUILD)/records/drc_windows_bad.txt
+	@if $(PYTHON) scripts/drc_windows.py --report $(BUILD)/records/drc_windows_bad.txt --def $(FINAL_DEF) \
+	    $(CELL_LEFS) $(addprefix --drc ,$(DRC_DRAWS)) > $(BUILD)/records/drc_windows_bad.log 2>&1; then \
+	    echo "drc-windows-bad: the record read a cell that the layout lacks"; exit 1; fi
+	@grep -q "^FAIL drc-windows: .* 1 added cells not placed, psel_absent_cell first" $(BUILD)/records/drc_windows_bad.log \
+	    || { echo "drc-windows-bad: failed, but not on the absent cell"; cat $(BUILD)/records/drc_windows_bad.log; exit 1; }
+	@echo "drc-windows-bad: failed on the absent cell, as it must"
+
 # Floorplan targets on the final layout
 check-final:
 	$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
@@ -529,7 +581,7 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-strip-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
     rc-estimates rc-estimates-bad strip-census strip-census-bad \
-    handoff-check handoff-check-bad handoff-abstract-bad
+    handoff-check handoff-check-bad handoff-abstract-bad $(if $(ECO_MODE),frozen-except frozen-except-bad drc-windows drc-windows-bad)
 
 signoff: gds views
 	@status=0; \

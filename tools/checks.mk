@@ -163,3 +163,45 @@ vt-share-bad:
 
 checks: tools-check vt-share xcheck xcheck-netlist scan-sim equivalence
 checks-bad: tools-check-bad vt-share-bad xcheck-bad xcheck-netlist-bad scan-sim-bad equivalence-bad
+
+# Functional ECO by the router's own netlist update (update_netlist, then legalization and routing
+# of the flow; update_layout, then detailed_route) on the build's start and new netlist, beside the
+# library's stage (tools README, "Functional ECO by the router's own command"). The start, the
+# netlist and the library's stage are not built here, so make feco comes first.
+FECO_ROUTER_DIR = $(BUILD)/records/feco_router
+FECO_LIBRARY_REPORT = $(OUT)/11_feco/reports/functional_eco.txt
+FECO_ROUTER_RUN = FLOW_DIR=flow TECH_DIR=$(ROUTE_TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) \
+    INPUT_DB=$(START_DB) NETLIST_UPDATE_HOOK=tools/netlist_update.tcl $(ROUTER_RUN) scripts/feco_router.tcl
+
+.PHONY: feco-router feco-router-bad
+
+feco-router:
+	@test -n "$(ECO_MODE)" || { echo "feco-router: FAIL no start ($(ECO_START_FILE) missing or FROM_RTL=1)"; exit 1; }
+	@for file in $(START_DB) $(NETLIST) $(ROUTE_TECH_DIR)/tech.tcl $(FECO_LIBRARY_REPORT); do \
+	    test -f $$file || { echo "feco-router: FAIL no $$file (make feco builds it)"; exit 1; }; done
+	@for mode in cells layout; do \
+	    rm -rf $(FECO_ROUTER_DIR)/$$mode && mkdir -p $(FECO_ROUTER_DIR)/$$mode; \
+	    NETLIST_UPDATE=$$mode STAGE_DIR=$(FECO_ROUTER_DIR)/$$mode $(FECO_ROUTER_RUN) > $(FECO_ROUTER_DIR)/$$mode/log.txt 2>&1 \
+	        || { echo "feco-router: FAIL the $$mode run stopped, see $(FECO_ROUTER_DIR)/$$mode/log.txt"; \
+	             grep -E '^(\[ERROR|Error)' $(FECO_ROUTER_DIR)/$$mode/log.txt | tail -3; exit 1; }; \
+	done
+	@python3 scripts/feco_compare.py "library stage=$(FECO_LIBRARY_REPORT)" \
+	    update_netlist=$(FECO_ROUTER_DIR)/cells/reports/functional_eco.txt \
+	    update_layout=$(FECO_ROUTER_DIR)/layout/reports/functional_eco.txt
+	@for mode in cells layout; do \
+	    line=$$(grep '^router violations' $(FECO_ROUTER_DIR)/$$mode/reports/functional_eco.txt); \
+	    case "$$line" in "router violations 0, "*) ;; \
+	        *) echo "feco-router: FAIL $$mode run: $${line:-no violation line}"; exit 1;; esac; \
+	done
+	@echo "feco-router: PASS both runs ended, with no router violations"
+
+# A netlist cut short must stop the run
+feco-router-bad:
+	@mkdir -p $(FECO_ROUTER_DIR)/bad
+	@head -n 2000 $(NETLIST) > $(FECO_ROUTER_DIR)/bad/$(BLOCK)_cut.v
+	@if $(MAKE) --no-print-directory feco-router NETLIST=$(abspath $(FECO_ROUTER_DIR)/bad/$(BLOCK)_cut.v) \
+	    FECO_ROUTER_DIR=$(FECO_ROUTER_DIR)/bad > $(FECO_ROUTER_DIR)/bad/log.txt 2>&1; then \
+	    echo "feco-router-bad: the check passed a netlist cut short"; exit 1; fi
+	@grep -q "^feco-router: FAIL the cells run stopped" $(FECO_ROUTER_DIR)/bad/log.txt \
+	    || { echo "feco-router-bad: the check failed, but not on the run"; tail -3 $(FECO_ROUTER_DIR)/bad/log.txt; exit 1; }
+	@echo "feco-router-bad: $$(grep '^feco-router: FAIL' $(FECO_ROUTER_DIR)/bad/log.txt), as it must"

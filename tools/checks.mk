@@ -205,3 +205,66 @@ feco-router-bad:
 	@grep -q "^feco-router: FAIL the cells run stopped" $(FECO_ROUTER_DIR)/bad/log.txt \
 	    || { echo "feco-router-bad: the check failed, but not on the run"; tail -3 $(FECO_ROUTER_DIR)/bad/log.txt; exit 1; }
 	@echo "feco-router-bad: $$(grep '^feco-router: FAIL' $(FECO_ROUTER_DIR)/bad/log.txt), as it must"
+
+# CONTROL.FIXED_PASS_A: the sampling bench, which reads internal signals of the RTL, with the
+# expectations of its first two trials swapped as the bad input, and the hand-made mutants of the
+# new logic against the new runs of the bench and the sampling bench
+SAMPLING_DIR = $(BUILD)/control_sampling
+SAMPLING_RTL = $(RTL_FILES)
+SAMPLING_ARGS =
+SAMPLING_RUN = $(SIM_TOOL) sim --top psel_sampling_tb --seed 1
+CONTROL_BENCH_RUN = $(SIM_TOOL) sim --top psel_tb --seed 1
+CONTROL_RUNS = control control_resets
+CONTROL_MUTANTS = $(sort $(wildcard tests/mutants/control_*.patch))
+MUTANT_DIR = $(BUILD)/control_mutants
+BENCH_PERIOD = +period_ns=1.25
+
+.PHONY: control-sampling control-sampling-bad control-mutants
+
+control-sampling:
+	@mkdir -p $(SAMPLING_DIR)
+	@$(SAMPLING_RUN) $(SAMPLING_RTL) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) tb/psel_sampling_tb.sv $(SAMPLING_ARGS) \
+	    > $(SAMPLING_DIR)/sampling.log 2>&1; status=$$?; \
+	grep '^SAMPLING trial' $(SAMPLING_DIR)/sampling.log; \
+	line=$$(grep -E '^SAMPLING (PASS|FAIL)' $(SAMPLING_DIR)/sampling.log | tail -1); \
+	if [ $$status -ne 0 ] || [ "$${line#SAMPLING PASS}" = "$$line" ]; then \
+	    echo "control-sampling: FAIL exit $$status: $${line:-no result line}"; grep '^SAMPLING ERROR' $(SAMPLING_DIR)/sampling.log | head -5; exit 1; fi; \
+	echo "control-sampling: $${line#SAMPLING }"
+
+control-sampling-bad:
+	@mkdir -p $(SAMPLING_DIR)/bad
+	@if $(MAKE) --no-print-directory control-sampling SAMPLING_DIR=$(SAMPLING_DIR)/bad SAMPLING_ARGS=+swap \
+	    > $(SAMPLING_DIR)/sampling_bad.log 2>&1; then \
+	    echo "control-sampling-bad: the check passed with the expectations of trials -1 and 0 swapped"; exit 1; fi
+	@grep -q "^SAMPLING ERROR .*: trial -1 (text_fixed4): " $(SAMPLING_DIR)/sampling_bad.log \
+	    && grep -q "^SAMPLING ERROR .*: trial 0 (text_fixed3): " $(SAMPLING_DIR)/sampling_bad.log \
+	    || { echo "control-sampling-bad: the check failed, but not on the swapped trials"; tail -5 $(SAMPLING_DIR)/sampling_bad.log; exit 1; }
+	@echo "control-sampling-bad: $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/sampling_bad.log), as it must"
+
+# Each mutant patches a copy of rtl/ and must fail at least one run. The unchanged copy must pass
+# every run first.
+control-mutants:
+	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	@missed=""; \
+	for patch in none $(CONTROL_MUTANTS); do \
+	    name=$$(basename $$patch .patch); dir=$(MUTANT_DIR)/$$name; \
+	    mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+	    if [ $$patch != none ] && ! patch -s -p1 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	        echo "control-mutants: FAIL $$patch does not apply"; cat $$dir/patch.log; exit 1; fi; \
+	    sources="$(addprefix $$dir/,$(RTL_FILES)) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL)"; \
+	    failing=""; \
+	    for run in $(CONTROL_RUNS); do \
+	        $(CONTROL_BENCH_RUN) $$sources tb/psel_tb.sv +test=$$run $(BENCH_PERIOD) > $$dir/$$run.log 2>&1; status=$$?; \
+	        if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$dir/$$run.log || [ "$$(tail -1 $$dir/$$run.log)" != "BENCH PASS" ]; then \
+	            failing="$$failing test=$$run"; fi; \
+	    done; \
+	    $(SAMPLING_RUN) $$sources tb/psel_sampling_tb.sv > $$dir/sampling.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q '^SAMPLING PASS' $$dir/sampling.log; then failing="$$failing sampling"; fi; \
+	    if [ $$patch = none ]; then \
+	        if [ -n "$$failing" ]; then echo "control-mutants: FAIL the unchanged RTL fails$$failing"; exit 1; fi; \
+	        echo "control-mutants: unchanged RTL passes $(addprefix test=,$(CONTROL_RUNS)) sampling"; \
+	    elif [ -n "$$failing" ]; then echo "control-mutants: $$name caught by$$failing"; \
+	    else echo "control-mutants: $$name SURVIVES"; missed="$$missed $$name"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "control-mutants: FAIL survivors:$$missed"; exit 1; fi; \
+	echo "control-mutants: PASS $(words $(CONTROL_MUTANTS)) of $(words $(CONTROL_MUTANTS)) mutants caught"

@@ -63,7 +63,9 @@
    "+test=backpressure +seed=2",
    "+test=resets",
    "+test=framing",
-   "+test=ring"
+   "+test=ring",
+   "+test=control",
+   "+test=control_resets"
   ]
  },
  "spec": "doc/plan.rst",

@@ -31,6 +31,9 @@ step tools make tools-check
 step model python3 tests/model_selftest.py
 step cases python3 tests/cases/gen_cases.py --check
 step function signoff run signoff/psel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
+step control-sampling make control-sampling
+step control-sampling-bad make control-sampling-bad
+step control-mutants make control-mutants
 step flow make ci-flow THREADS=4
 step checks make checks THREADS=4
 step checks-bad make checks-bad THREADS=4

@@ -581,7 +581,8 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-strip-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
     rc-estimates rc-estimates-bad strip-census strip-census-bad \
-    handoff-check handoff-check-bad handoff-abstract-bad $(if $(ECO_MODE),frozen-except frozen-except-bad drc-windows drc-windows-bad)
+    handoff-check handoff-check-bad handoff-abstract-bad \
+    $(if $(ECO_MODE),frozen-except frozen-except-bad drc-windows drc-windows-bad feco-router feco-router-bad)
 
 signoff: gds views
 	@status=0; \

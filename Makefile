@@ -149,7 +149,9 @@ ROUTE_TECH_DIR := $(START_OUT)/9_density/tech
 ROUTED_DB := $(OUT)/11_feco/$(BLOCK).odb
 STAGES_OUT := $(START_OUT)
 SIGNOFF_CONFIG := signoff/$(BLOCK)_eco.toml
-SCAN_REPORT = $(OUT)/11_feco/reports/scan.txt
+# The chains of the ECO's layout are those that the functional ECO traced; a placed stage of the
+# same build (CI's) keeps the stitch step's
+SCAN_REPORT = $(if $(filter 12_eco,$(CHECK_STAGE)),$(OUT)/11_feco/reports/scan.txt,$(OUT)/7_stitch/reports/scan.txt)
 else
 ROUTE_TECH_DIR := $(BLOCK_TECH_DIR)
 ROUTED_DB := $(OUT)/11_route/$(BLOCK).odb

@@ -13,3 +13,18 @@ psel,setup_slack_ns,0.226077
 psel,synth_cells,26121
 psel,timed_endpoints,28056
 psel,wire_length_um,295545
+psel_eco,bench_page_cycles,14979
+psel_eco,bench_page_cycles_fixed,14979
+psel_eco,cell_area_um2,4575.31
+psel_eco,core_area_um2,28911
+psel_eco,die_area_um2,30488.2
+psel_eco,excepted_endpoints,188
+psel_eco,exceptions,14
+psel_eco,hold_slack_ns,0.013397
+psel_eco,max_delays_ns,16.25
+psel_eco,period_ns,1.25
+psel_eco,power_mw,55.9896
+psel_eco,setup_slack_ns,0.225901
+psel_eco,synth_cells,26156
+psel_eco,timed_endpoints,28060
+psel_eco,wire_length_um,296565

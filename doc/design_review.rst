@@ -7,7 +7,9 @@ the requirements and the plan and who worked concrete cases through it by
 hand. Each accepted fault changed the plan and is covered by the test or
 run named here. Rows R1 to R10 come from the first review and S1 to S6
 from the second. Rows P1 to P19 are faults that were found later, in the
-runs and the integration work, with no review behind them.
+runs and the integration work, with no review behind them. Rows E1 to E17
+come from the review of the ``CONTROL`` register and its ECO (section
+Review of the CONTROL register and its ECO).
 
 The covers are these:
 
@@ -476,6 +478,162 @@ run 09.
        outline of run 09).
      - ``make strip-census`` and ``strip-census-bad`` in run 12.
 
+Review of the CONTROL register and its ECO
+==========================================
+
+Release 1.4 adds the ``CONTROL`` register as a functional ECO on release
+1.3's layout. Before the RTL changed, the specification of the register
+(``doc/interface.rst``, Registers, Resets and Contention), the planned RTL
+change and the ECO plan (``doc/eco.rst``) went to a reviewer who had no part
+in them and was asked for failing cases only. The reviewer worked the
+planned RTL through cycle by cycle and ran the existing bench on it. Rows E1
+to E17 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A write executed in the sampling cycle ``C`` gives ``fixed_load`` in
+       ``C+1`` and the fixed code in the table from ``C+2``, the first cycle
+       in which pass A can start. There is no spare cycle, and no check
+       would see a later change that lets pass A start in ``C+1``.
+     - low
+     - ``psel_seq`` asserts that ``fixed_load`` and ``cost_start`` are never
+       high together.
+     - Every bench run with the bit set (the assertion), and
+       ``make control-sampling``.
+   * - E2
+     - The contention row put the reload of the fixed code at a page's
+       start, where the RTL reloads it in reset and in the cycle after the
+       previous page's ``hist_last`` transfer, and its outcome can't be
+       seen at the ports.
+     - low
+     - The row names the right cycles, and its outcome rests on RTL
+       assertions (a reload never meets the estimate's writes or a cost
+       pass start).
+     - The assertions in every bench run.
+   * - E3
+     - A write of 1 to ``CONTROL`` caught by ``ring_rst_n`` may or may not
+       be done, but the text also said that the page goes on with the value
+       it had.
+     - low
+     - The reset section says that a caught write, if it was done, applies
+       from the next sampling cycle.
+     - Bench ``+test=control_resets`` (``ring_rst_n`` across two samples with the bit kept). A caught write is not produced.
+   * - E4
+     - The ECO chose the new flop's clock as the nearest register's "on the
+       same clock", which the library traces through clock gates, so it
+       could take a leaf of the length table's gated clock and lose writes
+       while the gate is shut.
+     - high
+     - The new register takes the clock net of the nearest scan register
+       whose clock comes from the same port through buffers and inverters
+       alone. A by-hand trial had picked a length-table register before
+       the fix.
+     - The functional ECO's report in run 13: the new register follows ``u_seq/clear_start``, on the ungated ``clk`` tree; ``make scan-sim`` and the sign-off's equivalence and slack.
+   * - E5
+     - The plan said the grown chain stays within one flop of the others,
+       but the ``ring_clk`` chain is 118 flops against 866.
+     - low
+     - The claim was dropped, and the ECO reports every chain's length.
+     - The chain lengths in the functional ECO's report of run 13.
+   * - E6
+     - The scan shift check reads the chain lengths of the stitch step's
+       report, which the ECO doesn't write, so on the ECO layout it would
+       count 6,183 scan flops against 6,182 in the chains.
+     - medium
+     - The ECO traces the chains again from the scan ports and writes them
+       in the stitch step's format, and the scan check reads that report in
+       an ECO build.
+     - ``make scan-sim`` and ``scan-sim-bad`` on the ECO layout in run 13.
+   * - E7
+     - After a scan shift, ``CONTROL`` holds shifted data, so without a
+       reset pass A may price with the fixed code with no write.
+     - low
+     - The interface says that both resets must be applied after scan.
+     - Not covered: no bench runs scan shift and then function.
+   * - E8
+     - The ECO repair stage after the edits may resize or move start cells,
+       which ``[frozen]`` placement then fails.
+     - medium
+     - Not changed. The repair stage locks every unchanged cell while it
+       legalizes, and the frozen check fails on any start cell that it
+       resizes, moves or removes, so such a change can't pass unseen.
+     - The sign-off's frozen check in run 13; the repair stage changed no cell.
+   * - E9
+     - The configuration has one ``except`` list and one reason, and the
+       swept gates' names are known only after the ECO has run.
+     - low
+     - One reason covers both kinds. ``make frozen-except-write`` writes the
+       list from the ECO's report, and ``make frozen-except`` checks that it
+       holds exactly the removed cells and the new register.
+     - ``make frozen-except`` and ``frozen-except-bad`` in run 13
+   * - E10
+     - ``[frozen]`` in ``signoff/psel.toml`` would fail the build from the RTL
+       on nearly every cell, and the ECO had no configuration of its own.
+     - medium
+     - The ECO has ``signoff/psel_eco.toml``, which ``make signoff`` runs in
+       an ECO build. ``signoff/psel.toml`` stays the configuration of the
+       build from the RTL, and both share ``signoff/psel_common.toml``.
+     - Run 13 (``psel_eco.toml``) and the build from the RTL beside it (``psel.toml``).
+   * - E11
+     - The change is made in ``rtl/`` rather than as a patch in ``eco/``, so
+       the start can't be rebuilt from the checkout.
+     - low
+     - Not changed. The change is the block's next RTL (RTL freeze ends for
+       it alone), and the start is rebuilt from the release commit, which
+       needs the repository's history (``doc/eco.rst``).
+     - The start's checksum in run 13.
+   * - E12
+     - The bench expected an error at 0x07 and wrote 0x1111 there, which now
+       sets the bit and breaks the later pages of the ring test.
+     - high
+     - The bench uses an unmapped address for its refused accesses, and has
+       runs for the register.
+     - Bench ``+test=ring`` (unmapped 0x08 and 0x0F) and ``+test=control``.
+   * - E13
+     - The sampling rule named only internal events, so a bench at the ports
+       can't place a write at ``C-1``, ``C`` or ``C+1``.
+     - medium
+     - The interface gives port rules with a window in which either outcome
+       is correct. The exact cycle is checked by a bench that reads
+       internal signals.
+     - ``make control-sampling`` (writes executed at -1, 0 and +1 cycles from the sampling cycle of segment 3) and ``control-sampling-bad``; bench ``+test=control`` for the port rule (a write while trace B of segment 2 is held applies from segment 4).
+   * - E14
+     - "The histograms are the same with either value" reads as if
+       ``hist_data`` did not change.
+     - low
+     - Reworded: the layout and the ports work the same, the counts can
+       differ.
+     - The interface text.
+   * - E15
+     - A bench needs a page on which the bit changes the tokens, and the
+       mid-page and reset cases.
+     - medium
+     - New cases from the model (``tests/cases/README.rst``).
+     - ``python3 tests/cases/gen_cases.py --check`` (``text_fixed1``, ``text_fixed3``, ``text_fixed4``, ``random_fixed1``), ``tests/model_selftest.py``.
+   * - E16
+     - The RTL also reloads after cost pass B of segment 7, an eighth time
+       that the specification didn't mention.
+     - low
+     - The interface says that this sample serves no segment.
+     - The interface text.
+   * - E17
+     - The term ``cost_step[0]`` in the reload is not needed for function,
+       because the estimate replaces every length after a pass A, so a
+       mutant that sticks it at 1 changes no output.
+     - low
+     - Kept, so that the table is reloaded once a segment as the
+       interface says. Such a mutant, if drawn, is a survivor that no test
+       can catch.
+     - The sign-off's mutant draws (none of seed 1's mutants lies in the new logic), and ``make control-mutants`` for the hand-made mutants of the new logic.
+
 R8 and R9 on the outline of run 09
 ==================================
 
@@ -581,6 +739,49 @@ at 9.2% of its area, and the routed build recorded in
 ``flow/README.rst`` (section Results) kept 262 gates in it from placement
 on, so the gates were there before this outline. This difference is
 listed here and was not changed.
+
+Covers in run 13
+================
+
+Run 13 (``make signoff`` on commit a21ea7e, release 1.4) made the
+``CONTROL`` register as a functional ECO on release 1.3's layout and ran
+every cover above on it, with the ECO's own configuration. The covers of
+run 12 below gave the same results within 0.5 ps of slack, since the ECO
+changed 207 cells and 0.3% of the nets. What is new is this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - result in run 13
+     - rows
+   * - sign-off command (``psel_eco.toml``)
+     - SIGNOFF PASS, 30 checks passed, the frozen check among them (ports,
+       pins, pin order, outline, placement and clock tree kept, 91 listed
+       changes). With ``--release`` on the same build, SIGNOFF PASS with 31
+       checks (``runs/13_release.rst``).
+     - all that name sign-off, E8, E10
+   * - bench ``+test=control``, ``+test=control_resets``, ``+test=ring``
+     - Passed in the sign-off's bench, gate simulations and coverage
+       (100% of lines and branches), with ``page_cycles_fixed`` at 14,979.
+     - E1, E2, E3, E12, E13, E15
+   * - ``make control-sampling``, ``control-sampling-bad``,
+       ``control-mutants``
+     - Passed in CI: all three trials at the planned cycles, the swapped
+       expectations failed, and 4 of 4 hand-made mutants were caught.
+     - E1, E13, E17
+   * - the functional ECO's report, ``make scan-sim`` and ``scan-sim-bad``
+     - The new register follows ``u_seq/clear_start`` on the ungated
+       ``clk`` tree in chain 3 (868 flops). The scan shift passed through
+       8 chains and 6,183 flops, and the cut chain 3 failed.
+     - E4, E5, E6
+   * - ``make frozen-except`` and ``frozen-except-bad``
+     - Passed with 91 names, and the report with one more removed cell
+       failed.
+     - E9
+   * - the start's checksum
+     - Release 1.3 rebuilt from 89431c1 with run 12's routed DEF.
+     - E11
 
 Covers in run 12
 ================

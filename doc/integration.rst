@@ -8,7 +8,10 @@ definitions in ``doc/interface.rst``.
 
 The figures below name run 11 (release 1.2). Run 12 (release 1.3) rebuilt
 the same layout and views byte for byte, and its sign-off figures and
-hand-off check reports equal run 11's.
+hand-off check reports equal run 11's. Run 13 (release 1.4) added the
+``CONTROL`` register as a functional ECO on that layout. Its setup slack
+moved by 0.2 ps, hold and power not at all, the port-register skew read
+13.6 ps, and the hand-off check passed again on its new timing models.
 
 Clocks and resets
 =================
@@ -73,6 +76,27 @@ Ring
 The ring master keeps at most one request outstanding on the whole ring.
 A request is addressed by its hop count, so the engines need no strap
 pins, and an engine's position on the ring is its address.
+
+Release 1.4 adds ``CONTROL`` at 0x07 (``doc/interface.rst``, Registers).
+Its bit 0, ``FIXED_PASS_A``, makes pass A of every segment price with
+Deflate's fixed code. It resets to 0 with ``rst_n`` and keeps its value
+through ``ring_rst_n``, so firmware that wants the fixed pass A writes it
+after every engine reset. A write while no page is in the engine applies
+to the whole next page. Firmware of release 1.3 that read or wrote 0x07
+got an error, and now gets the register. After a scan test both resets
+must be applied before the engine is used, because a scan shift leaves
+``CONTROL`` with shifted data.
+
+Scan
+====
+
+The eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
+take ``clk`` and chain 7 takes ``ring_clk``. Release 1.4's ECO put the new
+``CONTROL`` register into chain 3, after ``u_seq/clear_start``, so the
+chains now hold 866, 866, 866, 868, 866, 866, 867 and 118 flops (6,183 in
+all, run 13). The tester's patterns must be made again for chain 3, and
+every chain still inverts its data at each flop, since the kit's scan
+flops have only an inverted output.
 
 Entropy coder
 =============

@@ -153,6 +153,27 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,327 (53.02%), die 30,488
+   * - `13 <13_release.rst>`_
+     - a21ea7e
+     - functional ECO on release 1.3, GDS, whole sign-off of
+       ``psel_eco``: SIGNOFF PASS (release 1.4)
+     - +225.9
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,330 (53.02%), die 30,488
+   * - `13, from the RTL <13_release.rst>`_
+     - 1fb2798
+     - the new RTL from scratch: routed, GDS, whole sign-off of ``psel``:
+       SIGNOFF FAIL (``rebuilt`` and ``record``, which compare it with
+       release 1.4's views and run 12's figures)
+     - +169.0
+     - 0
+     - +15.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,305 (52.94%), die 30,488
 
 Releases
 ========
@@ -173,6 +194,9 @@ release commit  figures from     flow library  open at release
 1.3     89431c1 run 12 (89431c1) 1.3 (89431c1) as release 1.2; the sixth attempt
                                                at the layer C was judged and
                                                not taken
+1.4     a21ea7e run 13 (a21ea7e) 1.4 (a21ea7e) as release 1.3; the CONTROL
+                                               register added as a functional
+                                               ECO on release 1.3's layout
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
@@ -192,7 +216,18 @@ guard in ``scripts/rc_estimates.py`` that stops the record on a missing
 signing arrival. Run again on run 12's files, it prints the same record
 line for line.
 
-The earlier releases still build from their commits. Alongside run 12,
+Release 1.4 is named by a21ea7e, the commit of run 13. The commits
+after it add run 13's records and documents, and a Makefile fix by which
+CI's scan check on the placed block reads the stitch step's chains again
+(the ECO build reads the functional ECO's, as before). The build from the
+RTL beside run 13 ran on that later commit.
+
+The earlier releases still build from their commits. Run 13 rebuilt
+release 1.3 from 89431c1 as its start, with run 12's routed DEF to the
+byte (SHA-256 in ``flow/psel/eco_start.txt``). Alongside run 13, ``make
+gds THREADS=4`` from an empty build on b9152d4, b79005b and 2f92a7f wrote
+the same routed DEFs as the rebuilds alongside run 12, byte for byte (6.2,
+5.3 and 5.5 min). Alongside run 12,
 ``make gds THREADS=4`` from an empty build wrote, byte for byte, run 11's
 routed DEF on b9152d4 (release 1.2), run 10's on b79005b (release 1.1),
 and on 2f92a7f (release 1.0) the same DEF as the earlier rebuild of 1.0

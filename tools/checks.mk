@@ -219,7 +219,7 @@ CONTROL_MUTANTS = $(sort $(wildcard tests/mutants/control_*.patch))
 MUTANT_DIR = $(BUILD)/control_mutants
 BENCH_PERIOD = +period_ns=1.25
 
-.PHONY: control-sampling control-sampling-bad control-mutants
+.PHONY: control-sampling control-sampling-bad control-mutants control-mutants-bad
 
 control-sampling:
 	@mkdir -p $(SAMPLING_DIR)
@@ -268,3 +268,12 @@ control-mutants:
 	done; \
 	if [ -n "$$missed" ]; then echo "control-mutants: FAIL survivors:$$missed"; exit 1; fi; \
 	echo "control-mutants: PASS $(words $(CONTROL_MUTANTS)) of $(words $(CONTROL_MUTANTS)) mutants caught"
+
+# An equivalent mutant, a comment changed, survives every run, so the check must fail on it
+control-mutants-bad:
+	@if $(MAKE) --no-print-directory control-mutants CONTROL_MUTANTS=tests/mutants_bad/control_comment.patch \
+	    MUTANT_DIR=$(BUILD)/control_mutants_bad > $(BUILD)/control_mutants_bad.log 2>&1; then \
+	    echo "control-mutants-bad: the check passed with a mutant that no run can catch"; exit 1; fi
+	@grep -q "^control-mutants: FAIL survivors: control_comment$$" $(BUILD)/control_mutants_bad.log \
+	    || { echo "control-mutants-bad: the check failed, but not on the survivor"; tail -5 $(BUILD)/control_mutants_bad.log; exit 1; }
+	@echo "control-mutants-bad: $$(grep '^control-mutants: FAIL' $(BUILD)/control_mutants_bad.log), as it must"

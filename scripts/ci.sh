@@ -34,6 +34,7 @@ step function signoff run signoff/psel.toml --only lock,design,bench,coverage,mu
 step control-sampling make control-sampling
 step control-sampling-bad make control-sampling-bad
 step control-mutants make control-mutants
+step control-mutants-bad make control-mutants-bad
 step flow make ci-flow THREADS=4
 step checks make checks THREADS=4
 step checks-bad make checks-bad THREADS=4

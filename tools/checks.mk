@@ -22,7 +22,8 @@ KIT_CLOCK_GATE_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_
 MACRO_MODELS = $(wildcard models/*.v)
 
 .PHONY: tools-check tools-check-bad equivalence equivalence-bad xcheck xcheck-bad scan-sim scan-sim-bad \
-        scan-sim-cut vt-share vt-share-bad checks checks-bad xcheck-netlist xcheck-netlist-unreset xcheck-netlist-bad
+        scan-sim-cut vt-share vt-share-bad checks checks-bad xcheck-netlist xcheck-netlist-unreset xcheck-netlist-bad \
+        xcheck-netlist-scan-ring xcheck-netlist-scan-bad
 
 tools-check:
 	@missing=""; for tool in $(TOOLS_USED); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
@@ -89,7 +90,7 @@ XCHECK_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --top psel_xcheck_netlist_tb --s
 define xcheck_netlist
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(CHECK_DIR)/xcheck/$(2).v
-	@$(XCHECK_NETLIST_RUN) $(CHECK_DIR)/xcheck/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) tb/psel_xcheck_netlist_tb.sv \
+	@$(XCHECK_NETLIST_RUN) $(CHECK_DIR)/xcheck/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) tb/psel_xcheck_netlist_tb.sv $(3) \
 	    > $(CHECK_DIR)/xcheck/$(2).log 2>&1; status=$$?; \
 	line=$$(grep -E '^XCHECK (PASS|FAIL)' $(CHECK_DIR)/xcheck/$(2).log | tail -1); \
 	if [ $$status -ne 0 ] || [ "$${line#XCHECK PASS}" = "$$line" ]; then \
@@ -113,6 +114,19 @@ xcheck-netlist-bad:
 	@grep -q "^XCHECK unknown tok_last" $(CHECK_DIR)/xcheck_netlist_bad.log \
 	    || { echo "xcheck-netlist-bad: the check failed, but not on tok_last"; tail -3 $(CHECK_DIR)/xcheck_netlist_bad.log; exit 1; }
 	@echo "xcheck-netlist-bad: $$(grep '^xcheck-netlist: FAIL' $(CHECK_DIR)/xcheck_netlist_bad.log), as it must"
+
+# After the scan shift the bench applies ring_rst_n alone, which keeps CONTROL at its shifted 1
+xcheck-netlist-scan-ring: $(CHECK_NETLIST)
+	$(call xcheck_netlist,$(CHECK_NETLIST),scan_ring,+scan_reset=ring)
+
+xcheck-netlist-scan-bad:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory xcheck-netlist-scan-ring > $(CHECK_DIR)/xcheck_netlist_scan_bad.log 2>&1; then \
+	    echo "xcheck-netlist-scan-bad: the check passed with ring_rst_n alone after scan"; exit 1; fi
+	@grep -q "^XCHECK FAIL after scan and ring_rst_n alone: ring read of CONTROL answered 00070001" \
+	    $(CHECK_DIR)/xcheck/scan_ring.log \
+	    || { echo "xcheck-netlist-scan-bad: the check failed, but not on CONTROL"; tail -3 $(CHECK_DIR)/xcheck_netlist_scan_bad.log; exit 1; }
+	@echo "xcheck-netlist-scan-bad: $$(grep '^XCHECK FAIL after scan' $(CHECK_DIR)/xcheck/scan_ring.log), as it must"
 
 # Scan shift through every chain of the placed netlist. The kit has models of the RVT cells
 # alone, and the flavours differ only in speed, so the simulation copy takes RVT names.
@@ -162,7 +176,7 @@ vt-share-bad:
 	@echo "vt-share-bad: $$(cat $(BUILD)/vt_share_bad.log), as it must"
 
 checks: tools-check vt-share xcheck xcheck-netlist scan-sim equivalence
-checks-bad: tools-check-bad vt-share-bad xcheck-bad xcheck-netlist-bad scan-sim-bad equivalence-bad
+checks-bad: tools-check-bad vt-share-bad xcheck-bad xcheck-netlist-bad xcheck-netlist-scan-bad scan-sim-bad equivalence-bad
 
 # Functional ECO by the router's own netlist update (update_netlist, then legalization and routing
 # of the flow; update_layout, then detailed_route) on the build's start and new netlist, beside the

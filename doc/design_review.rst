@@ -557,7 +557,12 @@ to E17 are the findings.
        reset pass A may price with the fixed code with no write.
      - low
      - The interface says that both resets must be applied after scan.
-     - Not covered: no bench runs scan shift and then function.
+     - ``make xcheck-netlist`` (added after run 13): on the netlist, a scan
+       shift that leaves the bit at 1 and the ``rst_n`` synchronizer
+       released, then both resets, a read of ``CONTROL`` (0) and a page
+       with the model's tokens. ``xcheck-netlist-scan-bad`` applies
+       ``ring_rst_n`` alone and fails on the read (``tools/checks.rst``,
+       Four-state reset of the netlist).
    * - E8
      - The ECO repair stage after the edits may resize or move start cells,
        which ``[frozen]`` placement then fails.
@@ -782,6 +787,13 @@ changed 207 cells and 0.3% of the nets. What is new is this.
    * - the start's checksum
      - Release 1.3 rebuilt from 89431c1 with run 12's routed DEF.
      - E11
+   * - ``make xcheck-netlist`` and ``xcheck-netlist-scan-bad``, added after
+       run 13
+     - Not part of run 13. Run by hand on the final netlist of run 13's
+       layout, rebuilt on a21ea7e: passed, with ``CONTROL`` read as 0
+       after the shift and both resets, and the bad input failed with
+       0x00070001. CI runs both on the placed netlist.
+     - E7
 
 Covers in run 12
 ================

@@ -622,7 +622,7 @@ to E17 are the findings.
        mid-page and reset cases.
      - medium
      - New cases from the model (``tests/cases/README.rst``).
-     - ``python3 tests/cases/gen_cases.py --check`` (``text_fixed1``, ``text_fixed3``, ``text_fixed4``, ``random_fixed1``), ``tests/model_selftest.py``.
+     - ``python3 tests/cases/gen_cases.py --check`` (``text_fixed1``, ``text_fixed3``, ``text_fixed4``, ``random_fixed1``, and ``short_fixed1`` added after run 13), ``tests/model_selftest.py``.
    * - E16
      - The RTL also reloads after cost pass B of segment 7, an eighth time
        that the specification didn't mention.

@@ -33,7 +33,7 @@ module psel_tb;
   localparam int STALL_LIMIT = 20000;
 
   // Pages, then the same pages with CONTROL.FIXED_PASS_A from a segment on (NAME_fixedS)
-  localparam int CASES = 14;
+  localparam int CASES = 15;
   localparam int TEXT = 0;
   localparam int RUNS = 1;
   localparam int RANDOM = 2;
@@ -48,10 +48,11 @@ module psel_tb;
   localparam int TEXT_FIXED3 = 11;
   localparam int TEXT_FIXED4 = 12;
   localparam int RANDOM_FIXED1 = 13;
+  localparam int SHORT_FIXED1 = 14;
   string case_name [CASES] = '{"text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual", "decoy",
-                               "text_fixed1", "text_fixed3", "text_fixed4", "random_fixed1"};
+                               "text_fixed1", "text_fixed3", "text_fixed4", "random_fixed1", "short_fixed1"};
   string case_page [CASES] = '{"text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual", "decoy",
-                               "text", "text", "text", "random"};
+                               "text", "text", "text", "random", "short"};
 
   logic [127:0] case_beat [CASES][PAGE_BEATS];
   logic [31:0] case_token [CASES][MAX_TOKENS];
@@ -1465,7 +1466,8 @@ module psel_tb;
       fail($sformatf("page random with FIXED_PASS_A took %0d cycles, over %0d", last_page_cycles,
                      FIXED_CYCLES_LIMIT));
     add_job(TEXT_FIXED1);
-    wait_pages(2);
+    add_job(SHORT_FIXED1);
+    wait_pages(3);
     read_page_registers();
     read(REG_CONTROL, 16'h0001);
     write(REG_CONTROL, 16'h0000);
@@ -1479,13 +1481,13 @@ module psel_tb;
     write(REG_CONTROL, 16'h0001);
     read(REG_STATUS, 16'h0009, 16'h001F);
     token_hold = 1'b0;
-    wait_pages(3);
+    wait_pages(4);
     read_page_registers();
     write(REG_CONTROL, 16'h0000);
 
     // The bit cleared between pages
     add_job(TEXT);
-    wait_pages(4);
+    wait_pages(5);
     read_page_registers();
     read(REG_CONTROL, 16'h0000);
   endtask

@@ -422,6 +422,7 @@ FIXED_CASES = [
     ("text_fixed3", "text", 3),
     ("text_fixed4", "text", 4),
     ("random_fixed1", "random", 1),
+    ("short_fixed1", "short", 1),
 ]
 
 

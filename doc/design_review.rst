@@ -787,6 +787,12 @@ changed 207 cells and 0.3% of the nets. What is new is this.
    * - the start's checksum
      - Release 1.3 rebuilt from 89431c1 with run 12's routed DEF.
      - E11
+   * - ``make drc-windows`` over the sign-off's DRC draws
+     - The signing draw held 13 of the 117 added cells. Draws with seeds 2,
+       3, 4, 5 and 11 on the same layout, rebuilt after the run, passed
+       ``drc``, and with them all 117 lay whole in a checked window
+       (``runs/13_release.rst``, DRC windows).
+     - all that name sign-off
    * - ``make xcheck-netlist`` and ``xcheck-netlist-scan-bad``, added after
        run 13
      - Not part of run 13. Run by hand on the final netlist of run 13's

@@ -274,6 +274,14 @@ Not run or not checked
   write during the reload or the estimate is seen only through RTL
   assertions.
 - The sign-off's mutant draw held no mutant in the new logic. The four
-  hand-made mutants of ``make control-mutants`` stand for it.
+  hand-made mutants of ``make control-mutants`` stand for it. A draw with
+  seed 2, run after the run, met its bars (28 of 30, 18 of 20), and its
+  four survivors lie outside the new logic; ``tb/README.rst`` (Mutant
+  survivors) lists them, one of them with no better test and no reason
+  worked out.
+- Run 13's bench had only ``text`` to show the bit in the tokens, since
+  ``random_fixed1`` has no match. ``short_fixed1``, a pseudo-random page
+  with matches, was added to ``+test=control`` after the run and ran in
+  CI, not in this run.
 - The router's count of rerouted nets and the frozen check's differ, and
   the difference was not traced net by net.

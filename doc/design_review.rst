@@ -795,10 +795,11 @@ changed 207 cells and 0.3% of the nets. What is new is this.
      - all that name sign-off
    * - ``make xcheck-netlist`` and ``xcheck-netlist-scan-bad``, added after
        run 13
-     - Not part of run 13. Run by hand on the final netlist of run 13's
-       layout, rebuilt on a21ea7e: passed, with ``CONTROL`` read as 0
-       after the shift and both resets, and the bad input failed with
-       0x00070001. CI runs both on the placed netlist.
+     - Not part of run 13. ``make checks checks-bad CHECK_STAGE=12_eco``
+       on commit 4f55dae, on run 13's layout rebuilt after the run:
+       passed, with ``CONTROL`` read as 0 after the shift and both resets,
+       and the bad input failed with 0x00070001. CI runs both on the
+       placed netlist.
      - E7
 
 Covers in run 12

@@ -266,10 +266,12 @@ Not run or not checked
 
 - No bench of run 13 ran a scan shift followed by function
   (``doc/design_review.rst``, E7). The netlist four-state bench gained
-  that phase after the run; run by hand on the final netlist of this
-  layout, rebuilt on a21ea7e, it read ``CONTROL`` as 0 after a shift that
-  had left the bit at 1 and both resets, and its bad input, with
-  ``ring_rst_n`` alone, read 1 (``tools/checks.rst``).
+  that phase after the run. ``make checks checks-bad CHECK_STAGE=12_eco
+  THREADS=4`` on commit 4f55dae, on this layout rebuilt after the run,
+  passed all six checks and saw all seven bad inputs fail as they must:
+  the bench read ``CONTROL`` as 0 after a shift that had left the bit at
+  1 and both resets, and its new bad input, with ``ring_rst_n`` alone,
+  read 1 (``tools/checks.rst``).
 - A write to ``CONTROL`` caught by ``ring_rst_n`` is not produced, and a
   write during the reload or the estimate is seen only through RTL
   assertions.

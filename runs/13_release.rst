@@ -278,9 +278,10 @@ Not run or not checked
 - The sign-off's mutant draw held no mutant in the new logic. The four
   hand-made mutants of ``make control-mutants`` stand for it. A draw with
   seed 2, run after the run, met its bars (28 of 30, 18 of 20), and its
-  four survivors lie outside the new logic; ``tb/README.rst`` (Mutant
-  survivors) lists them, one of them with no better test and no reason
-  worked out.
+  four survivors lie outside the new logic. ``tb/README.rst`` (Mutant
+  survivors) lists them: one fails an RTL assertion, which the draw does
+  not see, and three are taken as equivalent at the ports by reasoning
+  that no proof has checked.
 - Run 13's bench had only ``text`` to show the bit in the tokens, since
   ``random_fixed1`` has no match. ``short_fixed1``, a pseudo-random page
   with matches, was added to ``+test=control`` after the run and ran in

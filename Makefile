@@ -6,9 +6,6 @@ THREADS ?= 4
 BUILD ?= build
 OPENROAD ?= openroad
 
-include tools/tools.mk
-include tools/checks.mk
-
 OUT := $(BUILD)/$(BLOCK)
 TECH_DIR := $(BUILD)/tech/$(KIT)
 STAMPS := $(OUT)/stamps
@@ -16,10 +13,32 @@ BLOCK_DIR := flow/$(BLOCK)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# RTL sources and include folders from design.json, unless given on the command line
+# The design: the frozen RTL of the checkout, or with FROZEN unset, that RTL with the change in
+# ECO_DIR applied to a copy in the build folder (doc/eco.rst). FROM_RTL=1 builds the changed
+# design's layout from its RTL rather than as a functional ECO on the frozen design's layout.
+FROZEN ?= 0
+FROM_RTL ?= 0
+ECO_DIR ?= $(patsubst %/start.txt,%,$(firstword $(wildcard eco/*/start.txt)))
+ifeq ($(FROZEN),1)
+ECO_DIR :=
+endif
+
+ifneq ($(ECO_DIR),)
+ECO_NAME := $(notdir $(ECO_DIR))
+ECO_COPY := $(BUILD)/eco/$(ECO_NAME)
+DESIGN_JSON := $(BUILD)/eco/$(ECO_NAME).json
+DESIGN_PREFIX := $(ECO_COPY)/
+else
 DESIGN_JSON := design.json
+DESIGN_PREFIX :=
+endif
+
+# RTL sources and include folders from the design JSON, unless given on the command line
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+
+include tools/tools.mk
+include tools/checks.mk
 
 CONSTRAINTS := $(wildcard constraints/$(BLOCK)_*.sdc)
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
@@ -56,7 +75,7 @@ tech: $(TECH_DIR)/tech.tcl
 SYNTH_DIR := $(OUT)/1_synth
 NETLIST := $(SYNTH_DIR)/$(BLOCK).v
 
-$(STAMPS)/synth.sum: $(TECH_FILES) FORCE
+$(STAMPS)/synth.sum: $(TECH_FILES) $(DESIGN_JSON) FORCE
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL sources ($(DESIGN_JSON) lists none; give RTL_FILES=...)"; exit 1; }
 	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES),$(RTL_FILES) $(RTL_INCLUDES) $(THREADS) $(TOOL_VERSIONS))
 
@@ -70,7 +89,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # Layout stages: name, folder, script, input database, further inputs
-LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST)
+LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) $(if $(ECO_DIR),ECO_DIR=$(ECO_DIR))
 
 # A stage after the global route names the block's own technology files as the sixth argument.
 define layout_stage
@@ -129,20 +148,50 @@ density: $(BLOCK_TECH_DIR)/tech.tcl
 $(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
 $(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
 
-# Functional ECO on a released layout (doc/eco.rst). Where the block names a start, the routed
-# layout is that release's, rebuilt by make from its commit and checked against the checksum of
-# its DEF, and the new netlist's changed registers are brought into it. FROM_RTL=1 builds the
-# layout from the RTL instead.
-ECO_START_FILE := $(BLOCK_DIR)/eco_start.txt
-FROM_RTL ?= 0
-ECO_MODE := $(if $(filter 1,$(FROM_RTL)),,$(wildcard $(ECO_START_FILE)))
+# The changed design's sources, copied into the build folder with the change's patches applied: the
+# RTL, benches, model and cases, but no file named for the change, which only its own tests read
+# from the checkout. A patch that does not apply cleanly stops here.
+ECO_SOURCES = design.json $(foreach file,$(sort $(wildcard rtl/*.v tb/*.sv model/*.py)),$(if $(findstring _$(ECO_NAME)_,$(file)),,$(file))) \
+    tests/cases/gen_cases.py $(sort $(wildcard tests/cases/*.hex)) tests/model_selftest.py
+ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+.PHONY: eco-copy eco-copy-bad start feco final-def final-def-bad
+ifneq ($(ECO_DIR),)
+$(STAMPS)/eco_copy.sum: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_copy.py,$(ECO_COPY) $(ECO_PATCHES))
+
+$(DESIGN_JSON): $(STAMPS)/eco_copy.sum
+	python3 scripts/eco_copy.py --copy $(ECO_COPY) --design $@ $(addprefix --patch ,$(ECO_PATCHES)) $(ECO_SOURCES) \
+	    || { rm -f $@; exit 1; }
+
+eco-copy: $(DESIGN_JSON)
+
+# The RTL patch with one context line changed, as after an edit of the frozen RTL, must stop the copy
+ECO_COPY_BAD := $(BUILD)/eco/bad
+eco-copy-bad:
+	@mkdir -p $(ECO_COPY_BAD)
+	@python3 scripts/bad_inputs.py context $(ECO_DIR)/rtl.patch $(ECO_COPY_BAD)/rtl.patch > $(ECO_COPY_BAD)/log.txt
+	@cat $(ECO_COPY_BAD)/log.txt
+	@if python3 scripts/eco_copy.py --copy $(ECO_COPY_BAD)/copy --design $(ECO_COPY_BAD)/design.json \
+	    --patch $(ECO_COPY_BAD)/rtl.patch $(ECO_SOURCES) >> $(ECO_COPY_BAD)/log.txt 2>&1; then \
+	    echo "eco-copy-bad: the copy took a patch that does not apply"; exit 1; fi
+	@grep -q "^FAIL eco-copy: $(ECO_COPY_BAD)/rtl.patch does not apply cleanly" $(ECO_COPY_BAD)/log.txt \
+	    || { echo "eco-copy-bad: the copy failed, but not on the patch"; tail -3 $(ECO_COPY_BAD)/log.txt; exit 1; }
+	@echo "eco-copy-bad: $$(grep '^FAIL eco-copy' $(ECO_COPY_BAD)/log.txt), as it must"
+endif
+
+# Functional ECO on the frozen design's routed layout. The start is built from this checkout by
+# make itself (FROZEN=1, in build/start, at the thread count of its release run) and must have the
+# release's DEF; the changed registers' cones of the new netlist are then brought into it.
+ECO_MODE := $(if $(filter 1,$(FROM_RTL)),,$(ECO_DIR))
 
 ifneq ($(ECO_MODE),)
-START_COMMIT := $(shell sed -n 's/^commit //p' $(ECO_START_FILE))
+ECO_START_FILE := $(ECO_DIR)/start.txt
 START_THREADS := $(shell sed -n 's/^threads //p' $(ECO_START_FILE))
-START_DEF_SHA := $(shell sed -n 's/^def_sha256 //p' $(ECO_START_FILE))
-START_DIR := $(BUILD)/start
-START_OUT := $(START_DIR)/build/$(BLOCK)
+START_DEF_SHA := $(shell sed -n 's/^start_def_sha256 //p' $(ECO_START_FILE))
+FINAL_DEF_SHA := $(shell sed -n 's/^final_def_sha256 //p' $(ECO_START_FILE))
+START_BUILD := $(BUILD)/start
+START_OUT := $(START_BUILD)/$(BLOCK)
 START_DB := $(START_OUT)/12_eco/$(BLOCK).odb
 START_DEF := $(START_OUT)/12_eco/$(BLOCK).def
 ROUTE_TECH_DIR := $(START_OUT)/9_density/tech
@@ -156,30 +205,26 @@ else
 ROUTE_TECH_DIR := $(BLOCK_TECH_DIR)
 ROUTED_DB := $(OUT)/11_route/$(BLOCK).odb
 STAGES_OUT := $(OUT)
-SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(ECO_DIR),_$(ECO_NAME)).toml
 endif
 ROUTE_TECH_FILES := $(foreach name,tech cells rc margins,$(ROUTE_TECH_DIR)/$(name).tcl)
 
-.PHONY: start feco
 ifneq ($(ECO_MODE),)
-$(STAMPS)/start.sum: FORCE
-	$(call stamp,$(ECO_START_FILE),$(START_COMMIT) $(TOOL_VERSIONS))
-
-# The release's own make, in a copy of its commit, at the thread count of its run
-$(START_DB): $(STAMPS)/start.sum
-	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/src $(START_DIR)/build
-	git -C $(CURDIR) archive $(START_COMMIT) | tar -x -C $(START_DIR)/src
-	$(MAKE) -C $(START_DIR)/src eco BUILD=$(abspath $(START_DIR)/build) THREADS=$(START_THREADS) \
-	    > $(START_DIR)/log.txt 2>&1 || { tail -20 $(START_DIR)/log.txt; rm -f $@; exit 1; }
+# The frozen design's own make runs every time and redoes only what changed; the DEF is checked
+# each time
+$(START_DB): FORCE
+	@mkdir -p $(START_BUILD)
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory eco FROZEN=1 BUILD=$(START_BUILD) THREADS=$(START_THREADS) \
+	    > $(START_BUILD)/log.txt 2>&1 || { tail -20 $(START_BUILD)/log.txt; exit 1; }
 	@echo "$(START_DEF_SHA)  $(START_DEF)" | sha256sum --check --quiet \
-	    || { echo "start: the routed DEF rebuilt from $(START_COMMIT) differs from the release's"; rm -f $@; exit 1; }
-	@echo "start: routed DEF of $(START_COMMIT) rebuilt, SHA-256 $(START_DEF_SHA)"
+	    || { echo "start: FAIL the frozen design's routed DEF differs from release 1.3's ($(ECO_START_FILE))"; exit 1; }
+	@echo "start: the frozen design's routed DEF rebuilt, SHA-256 $(START_DEF_SHA)"
 
 $(ROUTE_TECH_FILES) $(START_DEF): $(START_DB)
 start: $(START_DB)
 
 $(eval $(call layout_stage,feco,11_feco,functional_eco,$(START_DB),$(NETLIST) $(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl \
-    flow/common/eco_procs.tcl flow/common/functional_eco.py,$(ROUTE_TECH_FILES)))
+    $(ECO_DIR)/eco.tcl flow/common/eco_procs.tcl flow/common/functional_eco.py,$(ROUTE_TECH_FILES)))
 $(STAMPS)/feco.sum: $(NETLIST)
 
 # The region of the new cells, drawn from the stage's DEF
@@ -190,6 +235,23 @@ $(FECO_REGION_PICTURE): $(OUT)/11_feco/$(BLOCK).odb
 	    $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(OUT)/11_feco/region_picture.log 2>&1 \
 	    || { tail -5 $(OUT)/11_feco/region_picture.log; exit 1; }
 feco: $(FECO_REGION_PICTURE)
+
+# The final routed DEF against the release's
+final-def:
+	@echo "$(FINAL_DEF_SHA)  $(FINAL_DEF)" | sha256sum --check --quiet \
+	    || { echo "final-def: FAIL $(FINAL_DEF) differs from the release's ($(ECO_START_FILE))"; exit 1; }
+	@echo "final-def: PASS $(FINAL_DEF) has the release's SHA-256 $(FINAL_DEF_SHA)"
+
+# The final DEF with one wire moved must fail
+final-def-bad:
+	@mkdir -p $(BUILD)/records
+	@python3 scripts/bad_inputs.py wire $(FINAL_DEF) $(BUILD)/records/final_def_bad.def > $(BUILD)/records/final_def_bad.log
+	@if $(MAKE) --no-print-directory final-def FINAL_DEF=$(BUILD)/records/final_def_bad.def >> $(BUILD)/records/final_def_bad.log 2>&1; then \
+	    echo "final-def-bad: the check passed a changed DEF"; exit 1; fi
+	@grep -q "^final-def: FAIL $(BUILD)/records/final_def_bad.def differs" $(BUILD)/records/final_def_bad.log \
+	    || { echo "final-def-bad: failed, but not on the checksum"; tail -3 $(BUILD)/records/final_def_bad.log; exit 1; }
+	@rm -f $(BUILD)/records/final_def_bad.def
+	@echo "final-def-bad: $$(grep '^final-def: FAIL' $(BUILD)/records/final_def_bad.log), as it must"
 endif
 
 # ECO and the final layout
@@ -584,7 +646,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-strip-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
     rc-estimates rc-estimates-bad strip-census strip-census-bad \
     handoff-check handoff-check-bad handoff-abstract-bad \
-    $(if $(ECO_MODE),frozen-except frozen-except-bad drc-windows drc-windows-bad feco-router feco-router-bad)
+    $(if $(ECO_MODE),final-def final-def-bad frozen-except frozen-except-bad drc-windows drc-windows-bad feco-router feco-router-bad)
 
 signoff: gds views
 	@status=0; \

@@ -63,9 +63,7 @@
    "+test=backpressure +seed=2",
    "+test=resets",
    "+test=framing",
-   "+test=ring",
-   "+test=control",
-   "+test=control_resets"
+   "+test=ring"
   ]
  },
  "spec": "doc/plan.rst",

@@ -584,17 +584,26 @@ to E17 are the findings.
        on nearly every cell, and the ECO had no configuration of its own.
      - medium
      - The ECO has ``signoff/psel_eco.toml``, which ``make signoff`` runs in
-       an ECO build. ``signoff/psel.toml`` stays the configuration of the
-       build from the RTL, and both share ``signoff/psel_common.toml``.
+       an ECO build. The build from the RTL has its own configuration
+       (``signoff/psel.toml`` in release 1.4, ``signoff/psel_control.toml``
+       from release 1.4.1 on, where ``signoff/psel.toml`` is the frozen
+       design's), and all share ``signoff/psel_common.toml``.
      - Run 13 (``psel_eco.toml``) and the build from the RTL beside it (``psel.toml``).
    * - E11
      - The change is made in ``rtl/`` rather than as a patch in ``eco/``, so
        the start can't be rebuilt from the checkout.
      - low
-     - Not changed. The change is the block's next RTL (RTL freeze ends for
-       it alone), and the start is rebuilt from the release commit, which
-       needs the repository's history (``doc/eco.rst``).
-     - The start's checksum in run 13.
+     - Fixed in release 1.4.1. ``rtl/`` and every other file that the
+       frozen build or its bench reads are release 1.3's again, the change
+       is two patches in ``eco/control`` that make applies to a copy in the
+       build folder, and the start is the frozen design built by make from
+       the checkout (``doc/eco.rst``). Release 1.4 itself made the change
+       in ``rtl/`` and rebuilt the start from a ``git archive`` of its
+       release commit.
+     - ``git diff 89431c1 -- rtl tb model design.json`` empty;
+       ``make eco-copy-bad`` in CI; run 14 from a ``git clone --depth 1``,
+       with the start's checksum and the final DEF's
+       (``runs/14_release.rst``).
    * - E12
      - The bench expected an error at 0x07 and wrote 0x1111 there, which now
        sets the bit and breaks the later pages of the ring test.

@@ -1,40 +1,67 @@
 ==========================================
-Functional ECO of release 1.4: the plan
+Functional ECO of the CONTROL register
 ==========================================
 
-Release 1.4 adds the ``CONTROL`` register (psel interface, "Registers")
-to release 1.3's routed layout as a functional ECO. The placement, clock
-tree and wiring of release 1.3 stay; only the cells of the change are
-added, placed and routed. This document is the plan that the ECO stage of
-the flow library (version 1.4, ``flow/common/functional_eco.tcl``) and
-the block's part (``flow/psel/eco.tcl``) carry out. What the runs gave is
-in ``runs/13_release.rst``.
+The ``CONTROL`` register (psel interface, "Registers") is added to release
+1.3's routed layout as a functional ECO. The placement, clock tree and
+wiring of release 1.3 stay; only the cells of the change are added, placed
+and routed. This document is the plan that the ECO stage of the flow
+library (``flow/common/functional_eco.tcl``) and the change's own folder
+(``eco/control``) carry out. Release 1.4 was the first layout made so
+(run 13), and release 1.4.1 keeps that layout in the form that the
+requirements set for an ECO. What the runs gave is in
+``runs/13_release.rst`` and ``runs/14_release.rst``.
 
-The change is the block's next RTL, so it is made in ``rtl/`` (RTL freeze
-ends for this change alone), and the start comes from the release commit
-rather than from the checkout. The requirements' form of an ECO, with the
-RTL kept and the change as a patch in ``eco/``, was not used for that
-reason. A checkout without the repository's history can't rebuild the
-start.
+The frozen design
+=================
+
+Release 1.3 is the frozen design. Its RTL (``rtl/``), bench (``tb/``),
+model, cases generator, ``design.json``, memory models, constraints and
+flow steps stay in the checkout as they were at its release commit
+(89431c1), so ``git diff 89431c1 -- rtl tb model design.json`` is empty,
+and make builds its database from them. The change stands in
+``eco/control`` as two patches, one of the RTL and one of the model,
+cases generator and benches, which make applies to a copy of the sources
+in the build folder (``eco/control/README.rst``). A patch that does not
+apply cleanly stops the build. Everything of the changed design reads the
+copy: its synthesis, its sign-off configurations, the project's checks,
+the ``CONTROL`` tests and the build from the RTL (``FROM_RTL=1``).
+
+In release 1.4 the change was made in ``rtl/`` itself and the start was
+rebuilt from a ``git archive`` of 89431c1, so a checkout without the
+repository's history could not build the block. Release 1.4.1 builds the
+same layout from the checkout alone.
 
 Start
 =====
 
 - Release 1.3's routed database (the library's ECO repair stage,
-  ``12_eco``, of run 12 on commit 89431c1), rebuilt by make from that
-  commit in an empty build folder of its own (``build/start``).
-- Its routed DEF must have the SHA-256 that ``flow/psel/eco_start.sha256``
+  ``12_eco``, of the frozen design), built by make from the checkout
+  itself (``make eco FROZEN=1`` in ``build/start``, at the four threads of
+  run 12). make runs that build every time and redoes only the stages
+  whose inputs changed.
+- Its routed DEF must have the SHA-256 that ``eco/control/start.txt``
   gives, which is that of run 12's DEF. A mismatch stops the ECO before it
   reads anything.
-- The routed databases and DEFs are not committed; the start rebuilds
-  from the commit in about six minutes at four threads.
+- The routed databases and DEFs are not committed.
+
+The result
+==========
+
+``eco/control/start.txt`` also gives the SHA-256 of the final routed DEF
+of run 13, release 1.4's layout. ``make final-def`` compares the build's
+``build/psel/12_eco/psel.def`` with it, and ``make signoff`` runs it with
+the project's other checks. A change to the patch, the flow or the tools
+that moves the layout fails it, and the checksum is then written anew with
+the run that made the new layout.
 
 The new netlist
 ===============
 
-- The new RTL, synthesized with the library's unchanged settings
-  (``build/psel/1_synth/psel.v``). It is ``files.synth`` for the sign-off's
-  equivalence check.
+- The changed RTL in the copy, synthesized with the library's unchanged
+  settings (``build/psel/1_synth/psel.v``). It is ``files.synth`` for the
+  sign-off's equivalence check. Its netlist is the same file whether the
+  RTL is read from ``rtl/`` or from the copy.
 - Registers keep their names in synthesis, so a register of the new
   netlist and the start's cell of the same name are the same register.
   Gate and net names are not kept between the two syntheses.
@@ -42,8 +69,8 @@ The new netlist
 Changed registers
 =================
 
-The block's part (``flow/psel/eco.tcl``) lists the registers that the RTL
-change touches, from a reading of the RTL's diff:
+``eco/control/eco.tcl`` lists the registers that the RTL change touches,
+from a reading of ``eco/control/rtl.patch``:
 
 - ``u_regs/control_fixed_pass_a`` (new);
 - ``u_regs/rsp_data[*]`` and ``u_regs/rsp_error`` (the read and write
@@ -109,10 +136,11 @@ Sign-off of the ECO layout
 ==========================
 
 - The ECO has its own sign-off configuration, ``signoff/psel_eco.toml``,
-  with the same limits and settings as ``signoff/psel.toml`` (both include
-  ``signoff/psel_common.toml``) and a ``[frozen]`` table. ``make signoff``
-  runs it. ``signoff/psel.toml`` stays the configuration of a build from
-  the RTL.
+  with the same limits and settings as ``signoff/psel.toml``, the frozen
+  design's, and ``signoff/psel_control.toml``, the changed design's built
+  from its RTL (all three include ``signoff/psel_common.toml``), and a
+  ``[frozen]`` table. ``make signoff`` runs it.
+- Its ``design`` is the copy's (``build/eco/control.json``).
 - ``[frozen]``, with the rebuilt start's DEF as its start, keeps
   ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
   ``clock_tree``. Its ``except`` list holds only the cells that the change
@@ -133,6 +161,7 @@ Sign-off of the ECO layout
 The new RTL from scratch
 ========================
 
-The full flow also runs once on the new RTL from an empty build, through
-the sign-off command, so that the next tape-out can start from RTL. A
-miss there is listed with its cause and does not hold back release 1.4.
+The full flow also runs once on the changed RTL from an empty build
+(``make signoff FROM_RTL=1``, with ``signoff/psel_control.toml``), so
+that the next tape-out can start from RTL. A miss there is listed with its
+cause and does not hold back the release.

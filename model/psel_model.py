@@ -410,10 +410,9 @@ class SegmentResult:
 
 
 class PageResult:
-    def __init__(self, page, max_match, fixed_a=frozenset()):
+    def __init__(self, page, max_match):
         self.page = page
         self.max_match = max_match
-        self.fixed_a = fixed_a
         self.segments = []
         self.tokens = []
         self.histogram = [0] * HIST_SIZE
@@ -432,14 +431,11 @@ class PageResult:
         return sum(segment.cost_b[0] for segment in self.segments)
 
 
-def run_page(page, max_match=MAX_MATCH, fixed_a=()):
-    """fixed_a holds the segments (1 to 7) whose pass A prices with the fixed code (CONTROL.FIXED_PASS_A)."""
+def run_page(page, max_match=MAX_MATCH):
     check(len(page) == PAGE_BYTES, f"page of {len(page)} bytes")
     check(16 <= max_match <= 32, f"MAX_MATCH {max_match} outside 16 to 32")
-    fixed_a = frozenset(fixed_a)
-    check(fixed_a <= set(range(1, SEGMENT_COUNT)), f"fixed pass A segments {sorted(fixed_a)} outside 1 to 7")
     page = bytes(page)
-    result = PageResult(page, max_match, fixed_a)
+    result = PageResult(page, max_match)
     head = new_head_table()
     ll_len, d_len = fixed_lengths()
     for s in range(SEGMENT_COUNT):
@@ -448,8 +444,6 @@ def run_page(page, max_match=MAX_MATCH, fixed_a=()):
         segment.records = records
 
         # pass A
-        if s in fixed_a:
-            ll_len, d_len = fixed_lengths()
         segment.lengths_a = (ll_len, d_len)
         segment.choices_a, segment.cost_a = cost_pass(records, ll_len, d_len)
         _, histogram_a, tokens_a, matches_a, _ = trace(records, segment.choices_a)
@@ -563,8 +557,6 @@ def summary_lines(result):
         lines.append(
             f"segment {segment.index}: T {segment.tokens_a} D {segment.matches_a}, "
             f"pass B tokens {len(segment.tokens)} bits {segment.cost_b[0]}")
-    if result.fixed_a:
-        lines.append("pass A with the fixed code in segments " + ", ".join(str(s) for s in sorted(result.fixed_a)))
     return lines
 
 
@@ -602,21 +594,6 @@ dump files (one set per segment N):
 and page.hex, tok.hex and hist.hex for the whole page."""
 
 
-def segment_list(text):
-    segments = set()
-    try:
-        for part in text.split(","):
-            if not part:
-                continue
-            low, _, high = part.partition("-")
-            segments.update(range(int(low), int(high or low) + 1))
-    except ValueError:
-        raise argparse.ArgumentTypeError(f"bad segment list {text!r}")
-    if not segments <= set(range(1, SEGMENT_COUNT)):
-        raise argparse.ArgumentTypeError(f"segments {sorted(segments)} outside 1 to {SEGMENT_COUNT - 1}")
-    return frozenset(segments)
-
-
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Reference model of psel: tokens and histogram of one page.",
@@ -624,16 +601,13 @@ def main(argv=None):
         formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("page", help="page file, 256 lines of 32 hex digits")
     parser.add_argument("--max-match", type=int, default=MAX_MATCH)
-    parser.add_argument("--fixed-a", metavar="SEGMENTS", type=segment_list, default=frozenset(),
-                        help="segments whose pass A prices with the fixed code, as CONTROL.FIXED_PASS_A "
-                             "set for them (for example 1-7 or 3,5)")
     parser.add_argument("--dump", metavar="DIR", help="write per-segment intermediate files into DIR")
     parser.add_argument("--quiet", action="store_true", help="print the summary only")
     args = parser.parse_args(argv)
 
     try:
         page = read_page_hex(args.page)
-        result = run_page(page, args.max_match, args.fixed_a)
+        result = run_page(page, args.max_match)
     except (ModelError, OSError, ValueError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1

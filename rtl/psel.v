@@ -99,7 +99,6 @@ module psel #(
   wire       loading;
   wire [2:0] segment;
   wire       page_done;
-  wire       fixed_pass_a;
 
   psel_seq u_seq (
     .clk                (clk),
@@ -109,7 +108,6 @@ module psel #(
     .load_done          (load_done),
     .frame_error        (frame_error),
     .clear_start        (clear_start),
-    .fixed_pass_a       (fixed_pass_a),
     .fixed_load         (fixed_load),
     .search_clear_done  (search_clear_done),
     .lengths_clear_done (lengths_clear_done),
@@ -397,8 +395,7 @@ module psel #(
     .req_wdata   (req_wdata),
     .ack_toggle  (ack_toggle),
     .rsp_error   (rsp_error),
-    .rsp_data    (rsp_data),
-    .fixed_pass_a (fixed_pass_a)
+    .rsp_data    (rsp_data)
   );
 
   psel_ring u_ring (

@@ -20,8 +20,7 @@ module psel_regs (
   input  wire [15:0] req_wdata,
   output reg         ack_toggle,
   output reg         rsp_error,
-  output reg  [15:0] rsp_data,
-  output wire        fixed_pass_a
+  output reg  [15:0] rsp_data
 );
 
   localparam [7:0] ADDR_ID = 8'h00;
@@ -31,7 +30,6 @@ module psel_regs (
   localparam [7:0] ADDR_PAGE_CYCLES = 8'h04;
   localparam [7:0] ADDR_PAGE_TOKENS = 8'h05;
   localparam [7:0] ADDR_SCRATCH = 8'h06;
-  localparam [7:0] ADDR_CONTROL = 8'h07;
   localparam [15:0] BLOCK_ID = 16'h5E15;
 
   // Bridge reset
@@ -89,14 +87,12 @@ module psel_regs (
   wire addr_page_cycles = access_addr == ADDR_PAGE_CYCLES;
   wire addr_page_tokens = access_addr == ADDR_PAGE_TOKENS;
   wire addr_scratch = access_addr == ADDR_SCRATCH;
-  wire addr_control = access_addr == ADDR_CONTROL;
-  wire writable = addr_pages | addr_frame_errors | addr_scratch | addr_control;
+  wire writable = addr_pages | addr_frame_errors | addr_scratch;
   wire readable = writable | addr_id | addr_status | addr_page_cycles | addr_page_tokens;
 
   wire write_pages = execute & access_write & addr_pages;
   wire write_frame_errors = execute & access_write & addr_frame_errors;
   wire write_scratch = execute & access_write & addr_scratch;
-  wire write_control = execute & access_write & addr_control;
 
   // Counted registers
   reg [15:0] pages;
@@ -126,18 +122,6 @@ module psel_regs (
     else if (write_scratch)
       scratch <= access_wdata;
   end
-
-  // Control
-  reg control_fixed_pass_a;
-
-  always @(posedge clk) begin
-    if (rst)
-      control_fixed_pass_a <= 1'b0;
-    else if (write_control)
-      control_fixed_pass_a <= access_wdata[0];
-  end
-
-  assign fixed_pass_a = control_fixed_pass_a;
 
   // Page cycles
   // The run restarts at 1 on a first beat or on a page's end, so the start and end edges are
@@ -197,7 +181,6 @@ module psel_regs (
       ADDR_PAGE_CYCLES: read_value = page_cycles;
       ADDR_PAGE_TOKENS: read_value = {3'd0, page_tokens};
       ADDR_SCRATCH: read_value = scratch;
-      ADDR_CONTROL: read_value = {15'd0, control_fixed_pass_a};
       default: read_value = 16'd0;
     endcase
   end

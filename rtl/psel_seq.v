@@ -2,9 +2,7 @@
 // histograms are cleared, then each segment runs cost A, trace A, the
 // estimate, cost B and trace B, with trace B beside cost A of the next
 // segment. Progress is kept as step counts (step 2s+p is segment s, pass p),
-// and each unit starts as soon as the steps it depends on are done. With
-// fixed_pass_a set as a cost pass B ends, the lengths go back to the fixed
-// code before the next segment's pass A.
+// and each unit starts as soon as the steps it depends on are done.
 module psel_seq (
   input  wire       clk,
   input  wire       rst,
@@ -15,7 +13,6 @@ module psel_seq (
   input  wire       load_done,
   input  wire       frame_error,
   output reg        clear_start,
-  input  wire       fixed_pass_a,
   output reg        fixed_load,
   input  wire       search_clear_done,
   input  wire       lengths_clear_done,
@@ -93,7 +90,7 @@ module psel_seq (
       clear_pending <= 3'b000;
     end else begin
       clear_start <= hist_done;
-      fixed_load <= hist_done | (fixed_pass_a & cost_done & cost_step[0]);
+      fixed_load <= hist_done;
       if (hist_done) begin
         load_enable <= 1'b1;
         page_loaded <= 1'b0;
@@ -208,11 +205,5 @@ module psel_seq (
 
   assign busy = loading | page_loaded;
   assign segment = trace_step[4] ? 3'd7 : trace_step[3:1];
-
-  // A reload of the fixed code must be done before a cost pass loads its prices
-  always @(posedge clk) begin
-    if (!rst)
-      assert (!(fixed_load && cost_start));
-  end
 
 endmodule

@@ -293,9 +293,24 @@ def hold_row_mangled(source, output):
     print(f"bad_inputs: {output}: the hold slack of {fields[5]} reads {fields[4]}")
 
 
+def patch_context(source, output):
+    # The first context line of the patch's first hunk gains a character, as if the frozen file
+    # had been edited since the patch was made
+    lines = open(source).read().split("\n")
+    hunk = next((index for index, line in enumerate(lines) if line.startswith("@@")), None)
+    if hunk is None:
+        sys.exit(f"bad_inputs: no hunk in {source}")
+    context = next((index for index in range(hunk + 1, len(lines)) if lines[index].startswith(" ")), None)
+    if context is None:
+        sys.exit(f"bad_inputs: no context line in the first hunk of {source}")
+    lines[context] = lines[context] + " "
+    open(output, "w").write("\n".join(lines))
+    print(f"bad_inputs: {output}: context line {context + 1} of {source} ends in a space")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip", "intruder", "wire", "hold"])
+    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip", "intruder", "wire", "hold", "context"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chain-in", default="scan_in[3]")
@@ -317,6 +332,8 @@ def main():
         wire_bent(args.source, args.output)
     elif args.kind == "hold":
         hold_row_mangled(args.source, args.output)
+    elif args.kind == "context":
+        patch_context(args.source, args.output)
     else:
         chain_cut(args.source, args.output, args.chain_in)
 

@@ -28,9 +28,18 @@ step() {
 
 # signoff exits 0 on PARTIAL and OPEN, and 1 on FAIL
 step tools make tools-check
+step eco-copy make eco-copy
+step eco-copy-bad make eco-copy-bad
+
+# The frozen design, release 1.3
 step model python3 tests/model_selftest.py
 step cases python3 tests/cases/gen_cases.py --check
-step function signoff run signoff/psel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
+step frozen-bench signoff run signoff/psel.toml --only lock,design,bench --out build/signoff/ci-frozen -j "$THREADS"
+
+# The CONTROL change, in the patched copy
+step control-model python3 build/eco/control/tests/model_selftest.py
+step control-cases python3 build/eco/control/tests/cases/gen_cases.py --check
+step function signoff run signoff/psel_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
 step control-sampling make control-sampling
 step control-sampling-bad make control-sampling-bad
 step control-mutants make control-mutants
@@ -38,7 +47,7 @@ step control-mutants-bad make control-mutants-bad
 step flow make ci-flow THREADS=4
 step checks make checks THREADS=4
 step checks-bad make checks-bad THREADS=4
-step early signoff run signoff/psel.toml --early build/psel/8_place/psel.def --out build/signoff/ci-early -j "$THREADS"
+step early signoff run signoff/psel_control.toml --early build/psel/8_place/psel.def --out build/signoff/ci-early -j "$THREADS"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"

@@ -1,2 +1,4 @@
-# Sign-off configuration of psel built from its RTL; the limits are the specification's
+# Sign-off configuration of the frozen design, release 1.3, built from the checkout's RTL
+# (make signoff FROZEN=1); the limits are the specification's
 include = ["signoff/psel.limits.toml", "signoff/psel_common.toml"]
+design = "design.json"

@@ -1,5 +1,5 @@
-# Settings of psel's sign-off shared by the build from the RTL (psel.toml) and the ECO (psel_eco.toml)
-design = "design.json"
+# Settings of psel's sign-off shared by the frozen design (psel.toml), the CONTROL change built from
+# its RTL (psel_control.toml) and as a functional ECO (psel_eco.toml)
 patience = 3
 
 # The early run takes the placed DEF (build/psel/8_place/psel.def) by --early

@@ -22,7 +22,6 @@ module psel_tb;
   localparam logic [7:0] REG_PAGE_CYCLES = 8'h04;
   localparam logic [7:0] REG_PAGE_TOKENS = 8'h05;
   localparam logic [7:0] REG_SCRATCH = 8'h06;
-  localparam logic [7:0] REG_CONTROL = 8'h07;
   localparam logic [15:0] ID_VALUE = 16'h5E15;
 
   // Bench limits. The interface gives no response latency, so a response may take 64 ring_clk cycles, and
@@ -32,8 +31,8 @@ module psel_tb;
   localparam int RESPONSE_READY = 24;
   localparam int STALL_LIMIT = 20000;
 
-  // Pages, then the same pages with CONTROL.FIXED_PASS_A from a segment on (NAME_fixedS)
-  localparam int CASES = 15;
+  // Pages
+  localparam int CASES = 10;
   localparam int TEXT = 0;
   localparam int RUNS = 1;
   localparam int RANDOM = 2;
@@ -44,15 +43,7 @@ module psel_tb;
   localparam int FAR = 7;
   localparam int DUAL = 8;
   localparam int DECOY = 9;
-  localparam int TEXT_FIXED1 = 10;
-  localparam int TEXT_FIXED3 = 11;
-  localparam int TEXT_FIXED4 = 12;
-  localparam int RANDOM_FIXED1 = 13;
-  localparam int SHORT_FIXED1 = 14;
-  string case_name [CASES] = '{"text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual", "decoy",
-                               "text_fixed1", "text_fixed3", "text_fixed4", "random_fixed1", "short_fixed1"};
-  string case_page [CASES] = '{"text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual", "decoy",
-                               "text", "text", "text", "random", "short"};
+  string case_name [CASES] = '{"text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual", "decoy"};
 
   logic [127:0] case_beat [CASES][PAGE_BEATS];
   logic [31:0] case_token [CASES][MAX_TOKENS];
@@ -196,14 +187,12 @@ module psel_tb;
     logic [63:0] hist;
     logic [31:0] word;
     string base;
-    string page_file;
 
     base = {"tests/cases/", case_name[index]};
-    page_file = {"tests/cases/", case_page[index], ".page.hex"};
 
-    fd = $fopen(page_file, "r");
+    fd = $fopen({base, ".page.hex"}, "r");
     if (fd == 0) begin
-      fail({"cannot open ", page_file});
+      fail({"cannot open ", base, ".page.hex"});
       return;
     end
     count = 0;
@@ -212,7 +201,7 @@ module psel_tb;
       count++;
     end
     $fclose(fd);
-    if (count != PAGE_BEATS) fail($sformatf("%s has %0d beats, not %0d", page_file, count, PAGE_BEATS));
+    if (count != PAGE_BEATS) fail($sformatf("%s.page.hex has %0d beats, not %0d", base, count, PAGE_BEATS));
 
     fd = $fopen({base, ".tok.hex"}, "r");
     if (fd == 0) begin
@@ -425,7 +414,6 @@ module psel_tb;
   int frames_dropped = 0;
   int pages_cut = 0;
   int max_page_cycles = 0;
-  int last_page_cycles = 0;
   int first_cycle_beats = 0;
   bit rebuild_failed = 1'b0;
 
@@ -435,7 +423,6 @@ module psel_tb;
   logic [15:0] model_cycles = '0;
   logic [15:0] model_tokens = '0;
   logic [15:0] model_scratch = '0;
-  logic [15:0] model_control = '0;
 
   function automatic string where_in_page();
     return $sformatf("page %s, token %0d, histogram beat %0d", held_case >= 0 ? case_name[held_case] : "?",
@@ -457,7 +444,6 @@ module psel_tb;
     model_cycles = '0;
     model_tokens = '0;
     model_scratch = '0;
-    model_control = '0;
   endfunction
 
   function automatic void start_page();
@@ -604,7 +590,6 @@ module psel_tb;
       model_tokens = 16'(token_index);
       model_cycles = cycles > 16'hFFFF ? 16'hFFFF : 16'(cycles);
       if (cycles > max_page_cycles) max_page_cycles = cycles;
-      last_page_cycles = cycles;
       last_hist_edge = clk_edge;
       engine = ENGINE_IDLE;
       pages_done++;
@@ -1006,7 +991,6 @@ module psel_tb;
       REG_PAGES: model_pages = data;
       REG_FRAME_ERRORS: model_frames = data;
       REG_SCRATCH: model_scratch = data;
-      REG_CONTROL: model_control = {15'd0, data[0]};
       default: ;
     endcase
   endtask
@@ -1077,11 +1061,11 @@ module psel_tb;
 
   // Tests
   task automatic test_workload();
-    int order [10] = '{TEXT, RUNS, RANDOM, ZEROS, SHORT, MIXED, CAND1, FAR, DUAL, DECOY};
+    int order [CASES] = '{TEXT, RUNS, RANDOM, ZEROS, SHORT, MIXED, CAND1, FAR, DUAL, DECOY};
     foreach (order[n]) add_job(order[n]);
     start_clean();
     access_at(3, 1'b0, REG_ID, 16'h0000, ID_VALUE, 1'b0);
-    for (int n = 1; n <= $size(order); n++) begin
+    for (int n = 1; n <= CASES; n++) begin
       wait_pages(n);
       read_page_registers();
     end
@@ -1271,8 +1255,8 @@ module psel_tb;
     refused(1'b1, REG_STATUS, 16'hFFFF);
     refused(1'b1, REG_PAGE_CYCLES, 16'h0101);
     refused(1'b1, REG_PAGE_TOKENS, 16'h0202);
-    refused(1'b0, 8'h0F, 16'h0000);
-    refused(1'b1, 8'h0F, 16'h1111);
+    refused(1'b0, 8'h07, 16'h0000);
+    refused(1'b1, 8'h07, 16'h1111);
     refused(1'b0, 8'h08, 16'h0000);
     refused(1'b1, 8'h10, 16'h2222);
     refused(1'b0, 8'h46, 16'h0000);
@@ -1437,110 +1421,6 @@ module psel_tb;
     read(REG_ID, ID_VALUE);
   endtask
 
-  // CONTROL.FIXED_PASS_A: the register, whole pages with the bit, and a write in mid-page
-  localparam int FIXED_CYCLES_LIMIT = 17500;
-
-  task automatic test_control();
-    start_clean();
-    access_at(3, 1'b0, REG_CONTROL, 16'h0000, 16'h0000, 1'b0);
-
-    // Register, bits 15:1 ignored without an error
-    write(REG_CONTROL, 16'h0001);
-    read(REG_CONTROL, 16'h0001);
-    write(REG_CONTROL, 16'h0000);
-    read(REG_CONTROL, 16'h0000);
-    write(REG_CONTROL, 16'hFFFF);
-    read(REG_CONTROL, 16'h0001);
-    write(REG_CONTROL, 16'hFFFE);
-    read(REG_CONTROL, 16'h0000);
-    write(REG_CONTROL, 16'h8001);
-    read(REG_CONTROL, model_control);
-    read(REG_SCRATCH, 16'h0000);
-
-    // Whole pages with the bit set before they load
-    add_job(RANDOM_FIXED1);
-    wait_pages(1);
-    read_page_registers();
-    $display("FIGURE page_cycles_fixed %0d", last_page_cycles);
-    if (last_page_cycles > FIXED_CYCLES_LIMIT)
-      fail($sformatf("page random with FIXED_PASS_A took %0d cycles, over %0d", last_page_cycles,
-                     FIXED_CYCLES_LIMIT));
-    add_job(TEXT_FIXED1);
-    add_job(SHORT_FIXED1);
-    wait_pages(3);
-    read_page_registers();
-    read(REG_CONTROL, 16'h0001);
-    write(REG_CONTROL, 16'h0000);
-
-    // Trace B of segment 2 held: segment 3 has sampled the bit and segment 4 has not
-    add_job(TEXT_FIXED4);
-    wait (engine == ENGINE_TOKENS && held_case == TEXT_FIXED4 && decoded >= 2 * SEGMENT + 64);
-    token_hold = 1'b1;
-    clk_cycles(40);
-    read(REG_STATUS, 16'h0009, 16'h001F);
-    write(REG_CONTROL, 16'h0001);
-    read(REG_STATUS, 16'h0009, 16'h001F);
-    token_hold = 1'b0;
-    wait_pages(4);
-    read_page_registers();
-    write(REG_CONTROL, 16'h0000);
-
-    // The bit cleared between pages
-    add_job(TEXT);
-    wait_pages(5);
-    read_page_registers();
-    read(REG_CONTROL, 16'h0000);
-  endtask
-
-  // CONTROL across each reset alone, and accesses to it at the first ring edge after each release
-  task automatic test_control_resets();
-    add_job(TEXT_FIXED1);
-    source_pause = 1'b1;
-    start_clean();
-    access_at(3, 1'b0, REG_CONTROL, 16'h0000, 16'h0000, 1'b0);
-    write(REG_CONTROL, 16'h0001);
-
-    // rst_n in trace B of segment 1 clears the bit, and the next page runs without it
-    source_pause = 1'b0;
-    wait (engine == ENGINE_TOKENS && held_case == TEXT_FIXED1 && decoded >= SEGMENT + 64);
-    engine_reset_begin();
-    engine_reset_end();
-    access_at(3, 1'b0, REG_CONTROL, 16'h0000, 16'h0000, 1'b0);
-    add_job(TEXT);
-    wait_pages(1);
-    read_page_registers();
-    read(REG_CONTROL, 16'h0000);
-    if (pages_cut != 1) fail($sformatf("bench: %0d pages cut by rst_n, expected 1", pages_cut));
-
-    // A write at release edge 3 of rst_n
-    engine_reset_begin();
-    engine_reset_end();
-    access_at(3, 1'b1, REG_CONTROL, 16'hFFFF, 16'hFFFF, 1'b0);
-    model_control = 16'h0001;
-    read(REG_CONTROL, 16'h0001);
-
-    // ring_rst_n held across the samples of segments 3 and 4 of a page with the bit set
-    add_job(TEXT_FIXED1);
-    wait (engine == ENGINE_TOKENS && held_case == TEXT_FIXED1 && decoded >= SEGMENT + 64);
-    ring_reset_begin();
-    clk_cycles(4000);
-    ring_reset_end();
-    note($sformatf("ring_rst_n released at byte %0d of text_fixed1", decoded));
-    access_at(3, 1'b0, REG_CONTROL, 16'h0000, 16'h0001, 1'b0);
-    wait_pages(2);
-    read_page_registers();
-
-    // A write at release edge 3 of ring_rst_n, and the next page without the bit
-    ring_reset_begin();
-    ring_reset_end();
-    access_at(3, 1'b1, REG_CONTROL, 16'h0000, 16'h0000, 1'b0);
-    model_control = 16'h0000;
-    read(REG_CONTROL, 16'h0000);
-    add_job(TEXT);
-    wait_pages(3);
-    read_page_registers();
-  endtask
-
   initial begin : watchdog
     #1;
     #(time_limit_us * 1000.0 - 1.0);
@@ -1562,8 +1442,6 @@ module psel_tb;
       "resets": time_limit_us = 500.0;
       "framing": time_limit_us = 300.0;
       "ring": time_limit_us = 200.0;
-      "control": time_limit_us = 300.0;
-      "control_resets": time_limit_us = 300.0;
       default: begin
         fail({"unknown test ", test_name});
         end_run();
@@ -1576,8 +1454,6 @@ module psel_tb;
       "resets": test_resets();
       "framing": test_framing();
       "ring": test_ring();
-      "control": test_control();
-      "control_resets": test_control_resets();
       default: ;
     endcase
     clk_cycles(50);

@@ -1,5 +1,4 @@
-// Four-state reset check of the placed or routed netlist, from power-up, after rst_n in mid-page and
-// after a scan shift with both resets
+// Four-state reset check of the placed or routed netlist, from power-up and after rst_n in mid-page
 `timescale 1ns/1ps
 
 module psel_xcheck_netlist_tb;
@@ -21,16 +20,8 @@ module psel_xcheck_netlist_tb;
   localparam logic [31:0] ID_READ = 32'h8000_0000;
   localparam logic [31:0] ID_ANSWER = 32'h0000_5E15;
   localparam logic [31:0] ID_REFUSED = 32'h4000_0000;
-  localparam logic [31:0] CONTROL_READ = 32'h8007_0000;
-  localparam logic [31:0] CONTROL_RESET_ANSWER = 32'h0007_0000;
-  // Shift cycles of clk: more than the longest chain on clk, and on ring_clk, at a quarter of the
-  // rate, more than the chain on ring_clk
-  localparam int SCAN_SHIFT_CYCLES = 1200;
-  localparam int SCAN_TRIES = 64;
 
   string case_name = "mixed";
-  // The bad input of the check after scan: +scan_reset=ring applies ring_rst_n alone after the shift
-  string scan_reset = "both";
 
   // Clocks
   logic clk = 1'b0;
@@ -98,10 +89,7 @@ module psel_xcheck_netlist_tb;
     .scan_out(scan_out)
   );
 
-  // Unknown values, judged between the edges of their own clock. Scan shift is not judged: the
-  // memories are outside the chains, and a read of a word never written gives unknown data, which
-  // reaches other memories' pins while the chains hold shifted data.
-  bit shifting = 1'b0;
+  // Unknown values, judged between the edges of their own clock
   int unknowns = 0;
   int clk_edges = 0;
   int ring_edges = 0;
@@ -117,7 +105,7 @@ module psel_xcheck_netlist_tb;
   always @(posedge ring_clk) ring_edges++;
 
   always @(negedge clk) begin
-    if (clk_edges >= FIRST_JUDGED_EDGE && !shifting) begin
+    if (clk_edges >= FIRST_JUDGED_EDGE) begin
       judged++;
       if ($isunknown(page_ready)) unknown("page_ready");
       if ($isunknown(tok_valid)) unknown("tok_valid");
@@ -130,7 +118,7 @@ module psel_xcheck_netlist_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (ring_edges >= FIRST_JUDGED_EDGE && !shifting) begin
+    if (ring_edges >= FIRST_JUDGED_EDGE) begin
       judged++;
       if ($isunknown(ring_out_valid)) unknown("ring_out_valid");
       if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) unknown("ring_out_data with ring_out_valid");
@@ -155,7 +143,7 @@ module psel_xcheck_netlist_tb;
   endtask
 
   always @(negedge clk) begin
-    if (clk_edges >= FIRST_JUDGED_EDGE && !shifting) begin
+    if (clk_edges >= FIRST_JUDGED_EDGE) begin
       ram_pins("u_win0_even", dut.\u_win0_even/u_macro .ce_in, dut.\u_win0_even/u_macro .we_in,
                dut.\u_win0_even/u_macro .addr_in);
       ram_pins("u_win0_odd", dut.\u_win0_odd/u_macro .ce_in, dut.\u_win0_odd/u_macro .we_in,
@@ -189,7 +177,6 @@ module psel_xcheck_netlist_tb;
   int ring_answers = 0;
   logic [31:0] ring_answer;
   int failures = 0;
-  int scan_tries = 0;
 
   always @(posedge clk) begin
     if (tok_valid === 1'b1 && tok_ready) begin
@@ -250,13 +237,13 @@ module psel_xcheck_netlist_tb;
     page_last = 1'b0;
   endtask
 
-  // A read sent with hop count 0 in one slot; returns the answer
-  task automatic ring_read(input logic [31:0] request, output logic [31:0] answer);
+  // A read of ID sent with hop count 0 in one slot; returns the answer
+  task automatic ring_read_id(output logic [31:0] answer);
     int answered = ring_answers;
     @(posedge ring_clk);
     #1;
     ring_in_valid = 1'b1;
-    ring_in_data = request;
+    ring_in_data = ID_READ;
     @(posedge ring_clk);
     #1;
     ring_in_valid = 1'b0;
@@ -268,22 +255,6 @@ module psel_xcheck_netlist_tb;
     #1;
     answer = (ring_answers == answered + 1) ? ring_answer : 32'hxxxx_xxxx;
   endtask
-
-  task automatic ring_read_id(output logic [31:0] answer);
-    ring_read(ID_READ, answer);
-  endtask
-
-  // Registers read after the scan shift, by their names in the netlist; each scan flop gives QN.
-  // CONTROL.FIXED_PASS_A must hold 1, and both stages of the rst_n synchronizer the released level
-  // 1, or else the shifted synchronizer itself would reset the engine and hide a missing rst_n.
-  function automatic bit shift_as_wanted();
-    return ~dut.\u_regs/control_fixed_pass_a$_SDFFE_PP0P_ .QN === 1'b1
-        && ~dut.\u_rst_sync/stage1_q$_DFF_P_ .QN === 1'b1
-        && ~dut.\u_rst_sync/stage2_q$_DFF_P_ .QN === 1'b1;
-  endfunction
-
-  // Pseudo-random shift data, a stream for each chain and each try
-  logic [15:0] lfsr [8];
 
   task automatic start_page();
     tokens = 0;
@@ -319,8 +290,6 @@ module psel_xcheck_netlist_tb;
   initial begin
     logic [31:0] answer;
     void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("scan_reset=%s", scan_reset));
-    if (scan_reset != "both" && scan_reset != "ring") $fatal(1, "XCHECK FAIL +scan_reset=%s: give both or ring", scan_reset);
     read_case();
 
     // Power-up, then one whole page and a register read
@@ -363,59 +332,10 @@ module psel_xcheck_netlist_tb;
     check_id("after reset", answer, ID_ANSWER);
     repeat (8) @(posedge ring_clk);
 
-    // A scan shift, then both resets (doc/interface.rst, Scan). The chains shift pseudo-random
-    // data, one try after another, until a try leaves FIXED_PASS_A at 1 and the rst_n synchronizer
-    // released, so that only rst_n can bring the bit back to 0.
-    phase = "scan shift";
-    shifting = 1'b1;
-    scan_tries = 0;
-    while (scan_tries < SCAN_TRIES) begin
-      scan_tries++;
-      for (int chain = 0; chain < 8; chain++) lfsr[chain] = 16'h1D0F + 16'(scan_tries * 8 + chain) * 16'd2417;
-      scan_en = 1'b1;
-      repeat (SCAN_SHIFT_CYCLES) begin
-        @(negedge clk);
-        for (int chain = 0; chain < 8; chain++) begin
-          lfsr[chain] = {lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]};
-          scan_in[chain] = lfsr[chain][0];
-        end
-      end
-      @(posedge clk);
-      #0.1;
-      if (shift_as_wanted()) break;
-    end
-    @(negedge clk);
-    scan_en = 1'b0;
-    scan_in = '0;
-    shifting = 1'b0;
-    if (!shift_as_wanted())
-      fail($sformatf("scan shift: no try of %0d left FIXED_PASS_A at 1 and the rst_n synchronizer released",
-                     SCAN_TRIES));
-    if (scan_reset == "both") rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    phase = scan_reset == "both" ? "both resets after scan" : "ring_rst_n alone after scan";
-    #(RESET_NS);
-    @(negedge clk);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    phase = "page after scan";
-    repeat (10) @(posedge ring_clk);
-    ring_read(CONTROL_READ, answer);
-    if (answer !== CONTROL_RESET_ANSWER)
-      fail($sformatf("after scan and %s: ring read of CONTROL answered %08h, expected %08h",
-                     scan_reset == "both" ? "both resets" : "ring_rst_n alone", answer, CONTROL_RESET_ANSWER));
-    start_page();
-    send_page();
-    finish_page("page after scan");
-    ring_read_id(answer);
-    check_id("after scan", answer, ID_ANSWER);
-    repeat (8) @(posedge ring_clk);
-
     if (unknowns != 0) fail($sformatf("%0d unknown samples of %0d", unknowns, judged));
     if (failures != 0) $error("netlist four-state check failed");
-    else $display("XCHECK PASS 0 unknown samples of %0d, case %s, %0d tokens a page, rst_n after %0d tokens, %s",
-                  judged, case_name, expected_count, CUT_AFTER_TOKENS,
-                  $sformatf("CONTROL 0 after scan try %0d and both resets", scan_tries));
+    else $display("XCHECK PASS 0 unknown samples of %0d, case %s, %0d tokens a page, rst_n after %0d tokens",
+                  judged, case_name, expected_count, CUT_AFTER_TOKENS);
     $finish;
   end
 

@@ -172,66 +172,6 @@ def test_zeros_page():
     assert result.histogram[model.DIST_BASE] == 128
 
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
-CASE_PAGES = ["text", "runs", "random", "zeros", "short", "mixed", "cand1", "far", "dual", "decoy"]
-
-
-def test_fixed_pass_a_off():
-    # With no segment fixed, every page gives its committed tokens and histogram byte for byte
-    for name in CASE_PAGES:
-        page = model.read_page_hex(os.path.join(CASES, name + ".page.hex"))
-        for result in (model.run_page(page), model.run_page(page, fixed_a=())):
-            text = "\n".join(model.token_hex_lines(result.tokens)) + "\n"
-            with open(os.path.join(CASES, name + ".tok.hex")) as handle:
-                assert handle.read() == text, name
-            text = "\n".join(model.hist_hex_lines(result.histogram)) + "\n"
-            with open(os.path.join(CASES, name + ".hist.hex")) as handle:
-                assert handle.read() == text, name
-
-
-def test_fixed_pass_a_on():
-    # Pass A of each fixed segment prices with the fixed code, pass B with the estimate of its
-    # counts, and at least one page changes
-    changed = []
-    for name in CASE_PAGES:
-        page = model.read_page_hex(os.path.join(CASES, name + ".page.hex"))
-        normal = model.run_page(page)
-        fixed = model.run_page(page, fixed_a=range(1, 8))
-        for segment in fixed.segments:
-            assert segment.lengths_a == model.fixed_lengths()
-            assert segment.lengths_b == model.estimate_lengths(segment.histogram_a, segment.tokens_a,
-                                                                 segment.matches_a)
-        assert fixed.segments[0].tokens == normal.segments[0].tokens
-        if fixed.tokens != normal.tokens:
-            changed.append(name)
-    assert "text" in changed, changed
-
-
-def test_fixed_pass_a_one_segment():
-    # Segment 3 alone: segments 0 to 2 stay, segment 3 prices pass A with the fixed code, and
-    # segment 4 starts again from pass B of segment 3
-    page = model.read_page_hex(os.path.join(CASES, "text.page.hex"))
-    normal = model.run_page(page)
-    result = model.run_page(page, fixed_a={3})
-    assert [s.tokens for s in result.segments[:3]] == [s.tokens for s in normal.segments[:3]]
-    assert result.segments[3].lengths_a == model.fixed_lengths()
-    assert normal.segments[3].lengths_a == normal.segments[2].lengths_b
-    assert result.segments[3].tokens != normal.segments[3].tokens
-    assert result.segments[4].lengths_a == result.segments[3].lengths_b
-
-
-def test_fixed_pass_a_limits():
-    page = bytes(model.PAGE_BYTES)
-    for bad in ({0}, {8}):
-        try:
-            model.run_page(page, fixed_a=bad)
-        except model.ModelError:
-            continue
-        raise AssertionError(f"run_page took fixed_a {bad}")
-    assert model.segment_list("1-7") == frozenset(range(1, 8))
-    assert model.segment_list("3,5-6") == frozenset({3, 5, 6})
-
-
 # Deflate bases, for an encoder that does not share the model's tables
 LENGTH_BASES = [3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 15, 17, 19, 23, 27, 31, 35, 43, 51, 59,
                 67, 83, 99, 115, 131, 163, 195, 227, 258]

@@ -13,9 +13,10 @@ source $::env(FLOW_DIR)/common/eco_procs.tcl
 set started [clock seconds]
 set block(feco_changed) {}
 source $::env(BLOCK_DIR)/eco.tcl
+source $::env(ECO_DIR)/eco.tcl
 set design [ord::get_db_block]
 set dbu [[$design getTech] getDbUnitsPerMicron]
-if {![llength $block(feco_changed)]} { error "functional ECO: the block names no changed register (block(feco_changed))" }
+if {![llength $block(feco_changed)]} { error "functional ECO: $::env(ECO_DIR)/eco.tcl names no changed register (block(feco_changed))" }
 
 # Cones of the new netlist
 set lefs [list $tech(tech_lef)]

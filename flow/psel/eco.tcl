@@ -4,6 +4,3 @@
 # routes now show, so only the 4 to 6 ps that the block loses inside its top are kept.
 set block(eco_setup_margin) 0
 set block(eco_hold_margin) 6
-
-# Functional ECO of release 1.4 (doc/eco.rst): the registers that the CONTROL register touches
-set block(feco_changed) {u_regs/control_fixed_pass_a u_regs/rsp_data[*] u_regs/rsp_error u_seq/fixed_load}

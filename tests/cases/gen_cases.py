@@ -416,61 +416,12 @@ CASES = [
 ]
 
 
-# Pages run again with CONTROL.FIXED_PASS_A set from a segment on: name, page, first fixed segment
-FIXED_CASES = [
-    ("text_fixed1", "text", 1),
-    ("text_fixed3", "text", 3),
-    ("text_fixed4", "text", 4),
-    ("random_fixed1", "random", 1),
-    ("short_fixed1", "short", 1),
-]
-
-
-def fixed_from(first):
-    return range(first, model.SEGMENT_COUNT)
-
-
-def expect_fixed(result, base, first):
-    # A page of literals has nothing to choose, so its tokens stay. Elsewhere segment first must
-    # change against both the page without the bit and the page with the bit from first + 1 on,
-    # so that the bit applied one segment early or late is seen.
-    if base.matches == 0:
-        return result.tokens == base.tokens and result.histogram == base.histogram
-    later = model.run_page(base.page, base.max_match, fixed_from(first + 1)) if first < 7 else base
-    return (result.segments[first].tokens != base.segments[first].tokens
-            and result.segments[first].tokens != later.segments[first].tokens
-            and all(result.segments[s].tokens == base.segments[s].tokens for s in range(first)))
-
-
 def case_files(name, result):
     return {
         f"{name}.page.hex": model.page_hex_lines(result.page),
         f"{name}.tok.hex": model.token_hex_lines(result.tokens),
         f"{name}.hist.hex": model.hist_hex_lines(result.histogram),
     }
-
-
-def check_files(files, folder, check):
-    passed = failed = 0
-    for filename, lines in files.items():
-        path = os.path.join(folder, filename)
-        text = "\n".join(lines) + "\n"
-        if check:
-            try:
-                with open(path) as handle:
-                    same = handle.read() == text
-            except OSError:
-                same = False
-            if same:
-                passed += 1
-            else:
-                print(f"  FAILED: {path} differs from the model")
-                failed += 1
-        else:
-            os.makedirs(folder, exist_ok=True)
-            with open(path, "w") as handle:
-                handle.write(text)
-    return passed, failed
 
 
 def main(argv=None):
@@ -483,7 +434,6 @@ def main(argv=None):
 
     passed = 0
     failed = 0
-    results = {}
     for name, seed, maker, expect in CASES:
         page = bytes(maker(Lcg(seed)))
         result = model.run_page(page, args.max_match)
@@ -498,27 +448,24 @@ def main(argv=None):
         else:
             print(f"  FAILED: the page does not show what the case is for ({expect.__name__})")
             failed += 1
-        counts = check_files(case_files(name, result), args.out, args.check)
-        passed += counts[0]
-        failed += counts[1]
-        results[name] = result
-
-    for name, page_name, first in FIXED_CASES:
-        base = results[page_name]
-        result = model.run_page(base.page, args.max_match, fixed_from(first))
-        print(f"{name} ({page_name} with the fixed code in pass A from segment {first}):")
-        for line in model.summary_lines(result):
-            print("  " + line)
-        if expect_fixed(result, base, first):
-            passed += 1
-        else:
-            print(f"  FAILED: segment {first} does not show the bit applied from it on")
-            failed += 1
-        files = case_files(name, result)
-        del files[f"{name}.page.hex"]
-        counts = check_files(files, args.out, args.check)
-        passed += counts[0]
-        failed += counts[1]
+        for filename, lines in case_files(name, result).items():
+            path = os.path.join(args.out, filename)
+            text = "\n".join(lines) + "\n"
+            if args.check:
+                try:
+                    with open(path) as handle:
+                        same = handle.read() == text
+                except OSError:
+                    same = False
+                if same:
+                    passed += 1
+                else:
+                    print(f"  FAILED: {path} differs from the model")
+                    failed += 1
+            else:
+                os.makedirs(args.out, exist_ok=True)
+                with open(path, "w") as handle:
+                    handle.write(text)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

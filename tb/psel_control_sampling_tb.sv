@@ -1,7 +1,7 @@
 // Sampling cycle of CONTROL.FIXED_PASS_A, placed from internal signals of psel (read only)
 `timescale 1ns/1ps
 
-module psel_sampling_tb;
+module psel_control_sampling_tb;
 
   localparam int PAGE_BEATS = 256;
   localparam int SEGMENT = 512;

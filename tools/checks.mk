@@ -48,10 +48,10 @@ $(CHECK_NETLIST): $(CHECK_PLACED)
 EQUIV_RUN = $(CHECK_SETTINGS_ENV) RTL_FILES="$(RTL_FILES)" STAGES=$(BUILD)/$(BLOCK)/1_synth/stages \
     THREADS=$(THREADS) EQUIV_BUDGET_S=600 bash tools/eqcheck.sh
 
-equivalence: $(CHECK_NETLIST)
+equivalence: $(CHECK_NETLIST) $(DESIGN_JSON)
 	@$(EQUIV_RUN) $(CHECK_NETLIST) $(CHECK_DIR)/eqcheck
 
-equivalence-bad: $(CHECK_NETLIST)
+equivalence-bad: $(CHECK_NETLIST) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)/bad
 	@python3 scripts/bad_inputs.py gate $(CHECK_NETLIST) $(CHECK_DIR)/bad/$(BLOCK)_gate.v
 	@if $(EQUIV_RUN) $(CHECK_DIR)/bad/$(BLOCK)_gate.v $(CHECK_DIR)/eqcheck_bad > $(CHECK_DIR)/eqcheck_bad.log 2>&1; then \
@@ -61,10 +61,10 @@ equivalence-bad: $(CHECK_NETLIST)
 	@echo "equivalence-bad: $$(grep '^eqcheck: FAIL' $(CHECK_DIR)/eqcheck_bad.log), as it must"
 
 # Four-state simulation of the RTL from an unknown start
-XCHECK_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) tb/psel_xcheck_tb.sv
+XCHECK_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) $(DESIGN_PREFIX)tb/psel_xcheck_tb.sv
 XCHECK_RUN = $(SIM_TOOL) sim --top psel_xcheck_tb --seed 1
 
-xcheck:
+xcheck: $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)
 	@$(XCHECK_RUN) $(XCHECK_SOURCES) > $(CHECK_DIR)/xcheck.log 2>&1; status=$$?; \
 	line=$$(grep -E '^XCHECK (PASS|FAIL)' $(CHECK_DIR)/xcheck.log | tail -1); \
@@ -73,11 +73,11 @@ xcheck:
 	echo "xcheck: $${line#XCHECK }"
 
 # The token port's last flag without its reset
-xcheck-bad:
+xcheck-bad: $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)/bad
-	@python3 scripts/bad_inputs.py reset rtl/psel_tokout.v $(CHECK_DIR)/bad/psel_tokout.v
+	@python3 scripts/bad_inputs.py reset $(DESIGN_PREFIX)rtl/psel_tokout.v $(CHECK_DIR)/bad/psel_tokout.v
 	@if $(MAKE) --no-print-directory xcheck CHECK_DIR=$(CHECK_DIR)/bad \
-	    RTL_FILES="$(filter-out rtl/psel_tokout.v,$(RTL_FILES)) $(CHECK_DIR)/bad/psel_tokout.v" > $(CHECK_DIR)/xcheck_bad.log 2>&1; then \
+	    RTL_FILES="$(filter-out $(DESIGN_PREFIX)rtl/psel_tokout.v,$(RTL_FILES)) $(CHECK_DIR)/bad/psel_tokout.v" > $(CHECK_DIR)/xcheck_bad.log 2>&1; then \
 	    echo "xcheck-bad: the check passed without the reset of tok_last"; exit 1; fi
 	@grep -q "^XCHECK unknown tok_last" $(CHECK_DIR)/xcheck_bad.log \
 	    || { echo "xcheck-bad: the check failed, but not on tok_last"; tail -3 $(CHECK_DIR)/xcheck_bad.log; exit 1; }
@@ -90,7 +90,7 @@ XCHECK_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --top psel_xcheck_netlist_tb --s
 define xcheck_netlist
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(CHECK_DIR)/xcheck/$(2).v
-	@$(XCHECK_NETLIST_RUN) $(CHECK_DIR)/xcheck/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) tb/psel_xcheck_netlist_tb.sv $(3) \
+	@$(XCHECK_NETLIST_RUN) $(CHECK_DIR)/xcheck/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) $(DESIGN_PREFIX)tb/psel_xcheck_netlist_tb.sv $(3) \
 	    > $(CHECK_DIR)/xcheck/$(2).log 2>&1; status=$$?; \
 	line=$$(grep -E '^XCHECK (PASS|FAIL)' $(CHECK_DIR)/xcheck/$(2).log | tail -1); \
 	if [ $$status -ne 0 ] || [ "$${line#XCHECK PASS}" = "$$line" ]; then \
@@ -98,10 +98,10 @@ define xcheck_netlist
 	echo "xcheck-netlist: $${line#XCHECK }"
 endef
 
-xcheck-netlist: $(CHECK_NETLIST)
+xcheck-netlist: $(CHECK_NETLIST) $(DESIGN_JSON)
 	$(call xcheck_netlist,$(CHECK_NETLIST),good)
 
-xcheck-netlist-unreset: $(CHECK_NETLIST)
+xcheck-netlist-unreset: $(CHECK_NETLIST) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)/bad
 	@python3 scripts/bad_inputs.py unreset $(CHECK_NETLIST) $(CHECK_DIR)/bad/$(BLOCK)_unreset.v
 	$(call xcheck_netlist,$(CHECK_DIR)/bad/$(BLOCK)_unreset.v,unreset)
@@ -116,7 +116,7 @@ xcheck-netlist-bad:
 	@echo "xcheck-netlist-bad: $$(grep '^xcheck-netlist: FAIL' $(CHECK_DIR)/xcheck_netlist_bad.log), as it must"
 
 # After the scan shift the bench applies ring_rst_n alone, which keeps CONTROL at its shifted 1
-xcheck-netlist-scan-ring: $(CHECK_NETLIST)
+xcheck-netlist-scan-ring: $(CHECK_NETLIST) $(DESIGN_JSON)
 	$(call xcheck_netlist,$(CHECK_NETLIST),scan_ring,+scan_reset=ring)
 
 xcheck-netlist-scan-bad:
@@ -139,7 +139,7 @@ define scan_sim
 	@lengths=$$(awk '/^chain [0-9]+:/ { sub(":", "", $$2); printf "+length%s=%s ", $$2, $$3 }' $(SCAN_REPORT)); \
 	test -n "$$lengths" || { echo "scan-sim: FAIL no chain lengths in $(SCAN_REPORT)"; exit 1; }; \
 	flops=$$(grep -cE '^\s*SDF\w+_ASAP7' $(CHECK_DIR)/scan/$(2).v); \
-	$(SCAN_RUN) $(CHECK_DIR)/scan/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) tb/psel_scan_tb.sv $$lengths +scan_flops=$$flops \
+	$(SCAN_RUN) $(CHECK_DIR)/scan/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) $(DESIGN_PREFIX)tb/psel_scan_tb.sv $$lengths +scan_flops=$$flops \
 	    > $(CHECK_DIR)/scan/$(2).log 2>&1; status=$$?; \
 	line=$$(grep -E '^SCAN (PASS|FAIL)' $(CHECK_DIR)/scan/$(2).log | tail -1); \
 	if [ $$status -ne 0 ] || [ "$${line#SCAN PASS}" = "$$line" ]; then \
@@ -147,10 +147,10 @@ define scan_sim
 	echo "scan-sim: $${line#SCAN }"
 endef
 
-scan-sim: $(CHECK_NETLIST)
+scan-sim: $(CHECK_NETLIST) $(DESIGN_JSON)
 	$(call scan_sim,$(CHECK_NETLIST),good)
 
-scan-sim-cut: $(CHECK_NETLIST)
+scan-sim-cut: $(CHECK_NETLIST) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)/bad
 	@python3 scripts/bad_inputs.py chain $(CHECK_NETLIST) $(CHECK_DIR)/bad/$(BLOCK)_chain_cut.v
 	$(call scan_sim,$(CHECK_DIR)/bad/$(BLOCK)_chain_cut.v,chain_cut)
@@ -226,7 +226,8 @@ feco-router-bad:
 SAMPLING_DIR = $(BUILD)/control_sampling
 SAMPLING_RTL = $(RTL_FILES)
 SAMPLING_ARGS =
-SAMPLING_RUN = $(SIM_TOOL) sim --top psel_sampling_tb --seed 1
+SAMPLING_BENCH = tb/psel_control_sampling_tb.sv
+SAMPLING_RUN = $(SIM_TOOL) sim --top psel_control_sampling_tb --seed 1
 CONTROL_BENCH_RUN = $(SIM_TOOL) sim --top psel_tb --seed 1
 CONTROL_RUNS = control control_resets
 CONTROL_MUTANTS = $(sort $(wildcard tests/mutants/control_*.patch))
@@ -235,9 +236,9 @@ BENCH_PERIOD = +period_ns=1.25
 
 .PHONY: control-sampling control-sampling-bad control-mutants control-mutants-bad
 
-control-sampling:
+control-sampling: $(DESIGN_JSON)
 	@mkdir -p $(SAMPLING_DIR)
-	@$(SAMPLING_RUN) $(SAMPLING_RTL) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) tb/psel_sampling_tb.sv $(SAMPLING_ARGS) \
+	@$(SAMPLING_RUN) $(SAMPLING_RTL) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) $(SAMPLING_BENCH) $(SAMPLING_ARGS) \
 	    > $(SAMPLING_DIR)/sampling.log 2>&1; status=$$?; \
 	grep '^SAMPLING trial' $(SAMPLING_DIR)/sampling.log; \
 	line=$$(grep -E '^SAMPLING (PASS|FAIL)' $(SAMPLING_DIR)/sampling.log | tail -1); \
@@ -255,24 +256,24 @@ control-sampling-bad:
 	    || { echo "control-sampling-bad: the check failed, but not on the swapped trials"; tail -5 $(SAMPLING_DIR)/sampling_bad.log; exit 1; }
 	@echo "control-sampling-bad: $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/sampling_bad.log), as it must"
 
-# Each mutant patches a copy of rtl/ and must fail at least one run. The unchanged copy must pass
-# every run first.
-control-mutants:
+# Each mutant patches a copy of the changed design's rtl/ and must fail at least one run. The
+# unchanged copy must pass every run first.
+control-mutants: $(DESIGN_JSON)
 	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
 	@missed=""; \
 	for patch in none $(CONTROL_MUTANTS); do \
 	    name=$$(basename $$patch .patch); dir=$(MUTANT_DIR)/$$name; \
-	    mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+	    mkdir -p $$dir && cp -r $(DESIGN_PREFIX)rtl $$dir/rtl; \
 	    if [ $$patch != none ] && ! patch -s -p1 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
 	        echo "control-mutants: FAIL $$patch does not apply"; cat $$dir/patch.log; exit 1; fi; \
-	    sources="$(addprefix $$dir/,$(RTL_FILES)) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL)"; \
+	    sources="$(addprefix $$dir/,$(patsubst $(DESIGN_PREFIX)%,%,$(RTL_FILES))) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL)"; \
 	    failing=""; \
 	    for run in $(CONTROL_RUNS); do \
-	        $(CONTROL_BENCH_RUN) $$sources tb/psel_tb.sv +test=$$run $(BENCH_PERIOD) > $$dir/$$run.log 2>&1; status=$$?; \
+	        $(CONTROL_BENCH_RUN) $$sources $(DESIGN_PREFIX)tb/psel_tb.sv +test=$$run $(BENCH_PERIOD) > $$dir/$$run.log 2>&1; status=$$?; \
 	        if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$dir/$$run.log || [ "$$(tail -1 $$dir/$$run.log)" != "BENCH PASS" ]; then \
 	            failing="$$failing test=$$run"; fi; \
 	    done; \
-	    $(SAMPLING_RUN) $$sources tb/psel_sampling_tb.sv > $$dir/sampling.log 2>&1; status=$$?; \
+	    $(SAMPLING_RUN) $$sources $(SAMPLING_BENCH) > $$dir/sampling.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ] || ! grep -q '^SAMPLING PASS' $$dir/sampling.log; then failing="$$failing sampling"; fi; \
 	    if [ $$patch = none ]; then \
 	        if [ -n "$$failing" ]; then echo "control-mutants: FAIL the unchanged RTL fails$$failing"; exit 1; fi; \

@@ -113,35 +113,80 @@ The sampling bench
 
 ``tb/psel_control_sampling_tb.sv`` reads internal signals of ``dut``,
 unlike ``psel_tb``, and never drives or forces them. It finds the sampling
-cycle of ``FIXED_PASS_A`` for segment 3 (``u_seq.cost_done`` with
-``u_seq.cost_step`` at 5, the end of cost pass B of segment 2) and the
-execute cycle of a ring write (``u_regs.execute``, ``access_write`` and
-``access_addr``). Every page is ``text``, and trace B of segment 1 is held
-by the token sink for 3,000 cycles, until the engine waits with cost pass
-B of segment 2 next. A first page with ``CONTROL`` at 0 measures the delay
-from the release of ``tok_ready`` to the sampling cycle (1,121 cycles) and
-the latency of a write from the ``ring_clk`` edge that samples it to its
-execute cycle (8 cycles). Each trial then picks a ring slot and the
-release edge, which has one-cycle resolution, so that the write of 1
-executes one cycle before, in, or one cycle after the sampling cycle. The
-bench checks that both cycles came out as planned, and compares the page
-with ``text_fixed3`` (fixed from segment 3) for the write one cycle
-before, and with ``text_fixed4`` for the other two. ``CONTROL`` is
-written back to 0 between pages. ``make control-sampling`` runs it, and
-``make control-sampling-bad`` swaps the expectations of the first two
-trials and must see both fail.
+cycles of ``FIXED_PASS_A`` (``u_seq.cost_done`` with an odd
+``u_seq.cost_step``, the end of a cost pass B) and the execute cycle of a
+ring write (``u_regs.execute``, ``access_write`` and ``access_addr``).
+The bench holds the engine at a known point with its stream handshakes, so
+that the delay from the release to a sampling cycle is fixed: the page's
+last beat until the engine is idle, for the sample of segment 1, and
+trace B of segment ``s-2`` for the samples of segment 3 and of the end of
+segment 7. A first page with ``CONTROL`` at 0 measures these delays
+(2,581, 1,121 and 1,047 cycles) and the latency of a write from the
+``ring_clk`` edge that samples it to its execute cycle (8 cycles). Each
+trial then picks a ring slot and the release edge, which has one-cycle
+resolution, and the bench checks that both cycles came out as planned.
+Every page is ``text``, and every page that a trial touches is compared
+with the model's tokens and histogram:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trials
+     - write of 1 executed
+     - expected
+   * - -1, 0, +1 at segment 3
+     - one cycle before, in and one cycle after the sampling cycle of
+       segment 3
+     - ``text_fixed3``, then ``text_fixed4`` twice
+   * - -1, 0, +1 at segment 1
+     - around the first sampling cycle of the page
+     - ``text_fixed1``, then ``text_fixed2`` twice
+   * - -1, 0, +1 at the end of segment 7
+     - around the sample that serves no segment
+     - the page unchanged (``text``), and the next page ``text_fixed1``
+       in full
+   * - idle
+     - with no page in the engine
+     - the next page ``text_fixed1``
+   * - ring reset A, B, C
+     - ``ring_rst_n`` alone, low for 25 ns with both clocks running,
+       falling 0.3, 1.0 and 6.0 ns after the ``ring_clk`` edge that took
+       the write (A and B before it executes on ``clk``, C after it
+       executed, with the response still held)
+     - no response and no word forwarded in the reset, ``SCRATCH`` kept,
+       and the write, done or not, applying from the next sampling cycle:
+       seen not done at A (``text``) and done at B and C (``text_fixed3``)
+   * - ring reset A, B, C of ``PAGES``
+     - the same placements for a write of ``PAGES``, with the page's last
+       histogram beat held so that the engine counts 5 cycles after the
+       planned execute cycle
+     - ``PAGES`` equal to the old value plus one (not done) or to the
+       written value plus one (done once): seen not done at A, done at B
+       and C
+
+At every ``clk`` edge the bench also checks that ``CONTROL`` changes only
+at the edge that ends the execute cycle of a write to it. The 16 trials
+take about 3 s in the simulator. ``make control-sampling`` runs the bench,
+and ``make control-sampling-bad`` runs it twice with a bad input, each of
+which must fail on its trial: ``+swap`` swaps the expectations of the
+first two trials, and ``+bad_next_page`` expects the page after trial 0 at
+the end of segment 7 without the bit.
+
+Placements A and B lie 0.7 ns apart, on either side of the first ``clk``
+edge after the ring edge that took the write. In this zero-delay RTL
+simulation that edge decides the outcome; in silicon the synchronizers
+decide it, which the specification allows.
 
 Mutants of the change
 ---------------------
 
-Four mutants of the logic of ``FIXED_PASS_A`` were made by hand, as
-patches of the changed ``rtl/psel_seq.v`` in ``tests/mutants``. They are
-deliberate test bugs and never design changes. ``make control-mutants``
-applies each to a copy of the changed design's ``rtl/`` and runs
-``+test=control``, ``+test=control_resets`` and the sampling bench on it,
-after the unchanged copy has passed all three. It fails unless every
-mutant fails at least one of them, and prints the runs that each one
-failed:
+Twelve mutants of the changed RTL were made by hand, as patches in
+``tests/mutants``. They are deliberate test bugs and never design changes.
+``make control-mutants`` applies each to a copy of the changed design's
+``rtl/`` and runs ``+test=control``, ``+test=control_resets`` and the
+sampling bench on it, after the unchanged copy has passed all three. It
+fails unless every mutant fails at least one of them, and prints the runs
+that each one failed:
 
 .. list-table::
    :header-rows: 1
@@ -149,34 +194,61 @@ failed:
    * - patch
      - change
      - failed runs
-     - first miss
    * - ``control_ignored.patch``
      - ``fixed_load`` never takes ``fixed_pass_a``
-     - ``control``, ``control_resets``, sampling (3 of 3 trials)
-     - ``text_fixed1`` token 416
+     - ``control``, ``control_resets``, sampling
    * - ``control_late.patch``
      - the sample is kept and applied at the next sampling cycle, one
        segment late
-     - ``control``, ``control_resets``, sampling (3 of 3 trials)
-     - ``text_fixed1`` token 416
+     - ``control``, ``control_resets``, sampling
    * - ``control_pass_b.patch``
      - the fixed code is loaded after the length estimate, so pass B
        prices with it
-     - ``control``, ``control_resets``, sampling (3 of 3 trials)
-     - ``text_fixed1`` token 341
+     - ``control``, ``control_resets``, sampling
    * - ``control_early.patch``
      - the sample takes the bit's value of one cycle before, so a write
        one cycle before the sampling cycle is missed
-     - sampling (trial -1 alone)
-     - trial -1, token 819
+     - sampling
+   * - ``control_first_sample_skipped.patch``
+     - no sample at the end of cost pass B of segment 0
+     - ``control``, ``control_resets``, sampling
+   * - ``control_seg0_takes_sample.patch``
+     - the reload at a page's end only if the sample at the end of
+       segment 7 was 1
+     - sampling
+   * - ``control_stale_page_sample.patch``
+     - segment 1 takes the previous page's sample from the end of segment 7
+     - ``control``, ``control_resets``, sampling
+   * - ``control_page_end_clears.patch``
+     - ``CONTROL`` cleared at each page's end
+     - ``control``, sampling
+   * - ``control_ring_reset_clears_control.patch``
+     - ``ring_rst_n`` clears ``CONTROL``
+     - ``control_resets``, sampling
+   * - ``control_ring_reset_clears_scratch.patch``
+     - ``ring_rst_n`` clears ``SCRATCH``
+     - sampling
+   * - ``control_caught_answered.patch``
+     - the ring node's output register is not cleared when a response is
+       due as ``ring_rst_n`` falls, so a caught request is answered
+     - ``control``, ``control_resets``, sampling
+   * - ``control_bridge_not_reset.patch``
+     - the ``clk`` half of the register bridge is not reset by
+       ``ring_rst_n``, so a caught write executes a second time when the
+       ring half drops its toggle
+     - sampling (``PAGES`` trials A, B and C read 0x1000, 0x2000 and
+       0x3000, the written value without the page counted between the
+       two executions)
 
-The last one shows what the port-level runs can't see: both pass with it.
-``short_fixed1`` stands after ``text_fixed1`` in ``+test=control``, so the
-first three stop on ``text_fixed1``. With a copy of the bench that ran
-``short_fixed1`` first, ``control_ignored`` and ``control_late`` failed at
-its token 340 and ``control_pass_b`` at token 120. ``make
-control-mutants-bad`` runs the check on a patch that changes a comment of
-``rtl/psel_regs.v``, which no run can catch, and must fail naming it.
+The port-level runs pass with five of them, which only the sampling bench
+catches. ``make control-mutants-bad`` runs the check on a patch that
+changes a comment of ``rtl/psel_regs.v``, which no run can catch, and must
+fail naming it.
+
+One more mutant was tried and is not in the list, because the
+specification allows what it does: the write of ``CONTROL`` dropped on
+``clk`` while ``ring_rst_n`` is in effect. It turns placement B's outcome
+into "not done", which a caught write may be.
 
 What is not checked
 -------------------
@@ -184,6 +256,13 @@ What is not checked
 - The cycle in which the engine samples ``FIXED_PASS_A`` can't be seen at
   the ports, so no run of ``psel_tb`` places a write of ``CONTROL`` next to
   it. The sampling bench does.
+- A ``ring_rst_n`` that falls between the ring edge that samples a request
+  and the one that takes it, and response words forwarded during the
+  reset, are not produced. The double execution of a caught write is shown
+  on ``PAGES`` alone, not on ``FRAME_ERRORS``.
+- The sampling bench ties itself to internal names of ``u_seq``,
+  ``u_regs`` and ``u_ring``, so a change of those names needs a change of
+  the bench.
 - A write of ``CONTROL`` while the code lengths are set at a page's start
   or while the length estimate replaces them is not produced on purpose.
 - ``random_fixed1`` equals ``random``, because a page of literals leaves

@@ -220,9 +220,10 @@ feco-router-bad:
 	    || { echo "feco-router-bad: the check failed, but not on the run"; tail -3 $(FECO_ROUTER_DIR)/bad/log.txt; exit 1; }
 	@echo "feco-router-bad: $$(grep '^feco-router: FAIL' $(FECO_ROUTER_DIR)/bad/log.txt), as it must"
 
-# CONTROL.FIXED_PASS_A: the sampling bench, which reads internal signals of the RTL, with the
-# expectations of its first two trials swapped as the bad input, and the hand-made mutants of the
-# new logic against the new runs of the bench and the sampling bench
+# CONTROL.FIXED_PASS_A: the sampling bench, which reads internal signals of the RTL, with two bad
+# inputs (the expectations of its first two trials swapped, and the next page after segment 7
+# expected without the bit), and the hand-made mutants of the new logic and the ring reset
+# against the new runs of the bench and the sampling bench
 SAMPLING_DIR = $(BUILD)/control_sampling
 SAMPLING_RTL = $(RTL_FILES)
 SAMPLING_ARGS =
@@ -247,7 +248,7 @@ control-sampling: $(DESIGN_JSON)
 	echo "control-sampling: $${line#SAMPLING }"
 
 control-sampling-bad:
-	@mkdir -p $(SAMPLING_DIR)/bad
+	@mkdir -p $(SAMPLING_DIR)/bad $(SAMPLING_DIR)/bad_next_page
 	@if $(MAKE) --no-print-directory control-sampling SAMPLING_DIR=$(SAMPLING_DIR)/bad SAMPLING_ARGS=+swap \
 	    > $(SAMPLING_DIR)/sampling_bad.log 2>&1; then \
 	    echo "control-sampling-bad: the check passed with the expectations of trials -1 and 0 swapped"; exit 1; fi
@@ -255,6 +256,12 @@ control-sampling-bad:
 	    && grep -q "^SAMPLING ERROR .*: trial 0 (text_fixed3): " $(SAMPLING_DIR)/sampling_bad.log \
 	    || { echo "control-sampling-bad: the check failed, but not on the swapped trials"; tail -5 $(SAMPLING_DIR)/sampling_bad.log; exit 1; }
 	@echo "control-sampling-bad: $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/sampling_bad.log), as it must"
+	@if $(MAKE) --no-print-directory control-sampling SAMPLING_DIR=$(SAMPLING_DIR)/bad_next_page SAMPLING_ARGS=+bad_next_page \
+	    > $(SAMPLING_DIR)/sampling_bad_next_page.log 2>&1; then \
+	    echo "control-sampling-bad: the check passed with the next page after segment 7 expected without the bit"; exit 1; fi
+	@grep -q "^SAMPLING ERROR .*: trial 0 at the end of segment 7, next page (text): " $(SAMPLING_DIR)/sampling_bad_next_page.log \
+	    || { echo "control-sampling-bad: the check failed, but not on the next page"; tail -5 $(SAMPLING_DIR)/sampling_bad_next_page.log; exit 1; }
+	@echo "control-sampling-bad: $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/sampling_bad_next_page.log), as it must"
 
 # Each mutant patches a copy of the changed design's rtl/ and must fail at least one run. The
 # unchanged copy must pass every run first.

@@ -586,6 +586,27 @@ frozen-except-bad:
 	    || { echo "frozen-except-bad: failed, but not on the missing cell"; cat $(FROZEN_EXCEPT_BAD).log; exit 1; }
 	@echo "frozen-except-bad: failed on the missing cell, as it must"
 
+# Nets whose wiring differs from the start, by cause, against the functional ECO's report (the
+# sign-off's frozen figure nets_rerouted counts them all)
+FECO_NETS_ARGS = $(START_DEF) $(OUT)/11_feco/$(BLOCK).def $(FINAL_DEF)
+FECO_NETS_BAD := $(BUILD)/records/feco_nets_bad
+
+.PHONY: feco-nets feco-nets-bad
+feco-nets:
+	@mkdir -p $(BUILD)/records
+	@python3 scripts/feco_nets.py $(FECO_NETS_ARGS) $(OUT)/11_feco/reports/functional_eco.txt > $(BUILD)/records/feco_nets.txt; \
+	    status=$$?; head -14 $(BUILD)/records/feco_nets.txt; exit $$status
+
+# A report that lists a rerouted net which no DEF holds must stop the record
+feco-nets-bad:
+	@mkdir -p $(BUILD)/records
+	@{ cat $(OUT)/11_feco/reports/functional_eco.txt; echo "rerouted psel_absent_net"; } > $(FECO_NETS_BAD).txt
+	@if python3 scripts/feco_nets.py $(FECO_NETS_ARGS) $(FECO_NETS_BAD).txt > $(FECO_NETS_BAD).log 2>&1; then \
+	    echo "feco-nets-bad: the record read a net that no layout has"; exit 1; fi
+	@grep -q "^FAIL feco-nets: .*psel_absent_net" $(FECO_NETS_BAD).log \
+	    || { echo "feco-nets-bad: failed, but not on the absent net"; cat $(FECO_NETS_BAD).log; exit 1; }
+	@echo "feco-nets-bad: $$(grep '^FAIL feco-nets' $(FECO_NETS_BAD).log), as it must"
+
 # The functional ECO's new cells against the windows that the sign-off's DRC checked, in the
 # signing run and in further draws (DRC_DRAWS: each a run's drc folder)
 DRC_DRAWS ?= $(SIGNING)/drc
@@ -646,7 +667,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-strip-bad rc-correlation rc-correlation-bad margin-record margin-record-bad \
     rc-estimates rc-estimates-bad strip-census strip-census-bad \
     handoff-check handoff-check-bad handoff-abstract-bad \
-    $(if $(ECO_MODE),final-def final-def-bad frozen-except frozen-except-bad drc-windows drc-windows-bad feco-router feco-router-bad)
+    $(if $(ECO_MODE),final-def final-def-bad frozen-except frozen-except-bad feco-nets feco-nets-bad drc-windows drc-windows-bad \
+    feco-router feco-router-bad)
 
 signoff: gds views
 	@status=0; \

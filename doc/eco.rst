@@ -118,9 +118,23 @@ Edits
    build, followed by GDS and views.
 
 The ECO writes a report (``reports/functional_eco.txt``): cells added,
-removed, resized and moved, nets rerouted, setup and hold at the slow and
-fast corners before and after, and a picture of the region of the new
-cells.
+removed, resized and moved, nets, setup and hold at the slow and fast
+corners before and after, and a picture of the region of the new cells.
+Four figures count nets, each with a line for every net it names:
+
+- ``nets rerouted``: the nets on a changed cell, whose wires the stage
+  destroyed and routed again, and the new nets;
+- ``other nets with new wires``: nets on no changed cell that detailed
+  routing moved around the new wires;
+- ``nets deleted``: the swept gates' output nets;
+- ``nets changed against the start``: the three together, every net whose
+  wiring differs from the start's by name. This is what the sign-off's
+  ``[frozen]`` figure ``nets_rerouted`` counts.
+
+Release 1.4's report had the first figure alone (278 in run 13), against
+the sign-off's 376. ``make feco-nets`` compares the start's, the stage's
+and the final DEF net by net, splits the difference by cause and checks
+the report's lines against it (``runs/14_release.rst``).
 
 The router's own command
 ------------------------

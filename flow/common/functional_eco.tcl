@@ -10,6 +10,20 @@ source $::env(BLOCK_DIR)/clock.tcl
 source $::env(FLOW_DIR)/common/propagate.tcl
 source $::env(FLOW_DIR)/common/eco_procs.tcl
 
+# The whole encoded wire of each routed net, so that any change of a segment, via or point shows,
+# and not only a change of length or segment count
+proc wire_encodings {} {
+    set encodings {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set data {}
+        for {set index 0} {$index < [$wire length]} {incr index} { lappend data [$wire getOpcode $index] [$wire getCoord $index] }
+        dict set encodings [$net getName] [join $data]
+    }
+    return $encodings
+}
+
 set started [clock seconds]
 set block(feco_changed) {}
 source $::env(BLOCK_DIR)/eco.tcl
@@ -61,6 +75,7 @@ report_timing_summary $stage_dir/reports/timing_before.txt 0 0
 
 set before [layout_snapshot]
 set wires_before [wire_signatures]
+set encodings_before [wire_encodings]
 global_route -start_incremental
 
 # The start's cones: each changed data pin lets go of its net, and gates that then drive nothing
@@ -346,6 +361,28 @@ dict for {name signature} [wire_signatures] {
     if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} { incr rewired }
 }
 
+# Every net whose wiring differs from the start's, added and deleted nets included, which is what
+# the sign-off's frozen figure nets_rerouted counts. The rerouted list holds only the nets on changed
+# cells, so the neighbours that detailed routing moved and the nets deleted in the sweep are listed
+# apart.
+set encodings_after [wire_encodings]
+set rerouted_names [dict create]
+foreach net $nets { dict set rerouted_names [$net getName] 1 }
+set changed_from_start 0
+set rewired_names {}
+set deleted_names {}
+foreach name [lsort -unique [concat [dict keys $encodings_before] [dict keys $encodings_after]]] {
+    set old [expr {[dict exists $encodings_before $name] ? [dict get $encodings_before $name] : ""}]
+    set new [expr {[dict exists $encodings_after $name] ? [dict get $encodings_after $name] : ""}]
+    if {$old eq $new} continue
+    incr changed_from_start
+    if {[$design findNet $name] eq "NULL"} {
+        lappend deleted_names $name
+    } elseif {![dict exists $rerouted_names $name]} {
+        lappend rewired_names $name
+    }
+}
+
 # Fill and supplies
 check_flavour_share $stage_dir/reports/flavours.txt
 filler_placement [concat {*}[lmap flavour $block(flavours) { set tech(filler,$flavour) }]]
@@ -456,6 +493,9 @@ puts $report [format "%-40s %6d" "cells moved" [dict get $counts moved]]
 puts $report [format "%-40s %6d" "cells connected anew" [dict get $counts connected]]
 puts $report [format "%-40s %6d" "nets rerouted" [llength $nets]]
 puts $report [format "%-40s %6d" "nets with new wires" $rewired]
+puts $report [format "%-40s %6d" "other nets with new wires" [llength $rewired_names]]
+puts $report [format "%-40s %6d" "nets deleted" [llength $deleted_names]]
+puts $report [format "%-40s %6d" "nets changed against the start" $changed_from_start]
 puts $report ""
 puts $report [format "%-28s %10s %10s %10s %10s" "Timing (ps)" "WNS before" "WNS after" "TNS before" "TNS after"]
 foreach mode $block(modes) {
@@ -483,6 +523,8 @@ foreach kind {added removed resized moved connected} {
     }
 }
 foreach net $nets { puts $report "rerouted [$net getName]" }
+foreach name $rewired_names { puts $report "rewired $name" }
+foreach name $deleted_names { puts $report "deleted $name" }
 close $report
 
 if {$violations} { flow_fail "$violations markers in the router's check" }

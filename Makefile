@@ -678,6 +678,18 @@ signoff: gds views
 	done; \
 	exit $$status
 
+# Formal proofs that mutant survivors change no output (eco/control/README.rst, Mutant survivors),
+# on the design that make builds. Each proof has PROOF_TIME_LIMIT seconds, and one that is
+# undecided fails the target. The bad input is a mutant that changes an output, which must fail
+# with a counterexample. PROOFS names a subset (folder names with a slash).
+PROOF_RTL = $(DESIGN_PREFIX)rtl
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs: $(DESIGN_JSON)
+	bash tests/proofs/run.sh $(PROOF_RTL) $(BUILD)/proofs
+
+mutant-proofs-bad: $(DESIGN_JSON)
+	bash tests/proofs/run.sh --bad $(PROOF_RTL) $(BUILD)/proofs_bad
+
 # Landing checks, as CI runs them
 ci:
 	bash scripts/ci.sh

@@ -44,6 +44,8 @@ step control-sampling make control-sampling
 step control-sampling-bad make control-sampling-bad
 step control-mutants make control-mutants
 step control-mutants-bad make control-mutants-bad
+step proofs make mutant-proofs PROOFS="cost_288_arrival_valid/ trace_227_pass_b/"
+step proofs-bad make mutant-proofs-bad
 step flow make ci-flow THREADS=4
 step checks make checks THREADS=4
 step checks-bad make checks-bad THREADS=4

@@ -250,6 +250,71 @@ specification allows what it does: the write of ``CONTROL`` dropped on
 ``clk`` while ``ring_rst_n`` is in effect. It turns placement B's outcome
 into "not done", which a caught write may be.
 
+Mutant survivors
+----------------
+
+The sign-off's mutant check on the changed design caught 27 of 30 and 17
+of 20 in its default draw (CI, run 14), and 28 of 30 and 18 of 20 in a
+draw with ``--seed 2`` (after run 13). The frozen design's notes on its
+survivors are in ``tb/README.rst``, Mutant survivors, whose arguments stood
+unproved. ``tests/proofs`` holds a formal proof for each survivor whose
+argument is about values that never occur or loads that are never used:
+a miter of the module as written against the mutated one, from reset,
+run by ``sby`` (``make mutant-proofs``). Both copies start from the same
+arbitrary state, macro read data that both copies share are free inputs,
+and the miter asserts that both copies drive every macro pin alike. Each
+assumption on a module's inputs is an SVA ``assume`` in the miter with
+the RTL lines that justify it. A proof that ends undecided or times out
+(600 s) fails the target, so that survivor stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (draw)
+     - argument
+     - proof
+   * - ``psel_cost.v`` line 288, reset of ``arrival_valid`` held (default)
+     - the flag is written before its first use in every pass
+     - proved by k-induction (depth 4), with a reset of at least two
+       cycles, which the 20 ns minimum of the interface gives; with one
+       cycle the copies' registers differ
+   * - ``psel_trace.v`` line 227, pass A's counts also counting in pass B
+       (seed 2)
+     - the counts are read before pass B and cleared before they are read
+       again
+     - proved by k-induction (depth 6) with ``psel_seq`` and
+       ``psel_lengths`` in the model, assuming that ``hist_done`` rises
+       only during the read-out, which is read from ``psel_histout.v`` and
+       not proved
+   * - ``psel_cost.v`` line 355, ``cost_latest`` bit 13 stuck at 0 (default)
+     - a cost never passes 7,680
+     - open: PDR timed out
+   * - ``psel_regs.v`` line 67, request registers loaded every cycle
+       (default)
+     - the ring half holds the request stable while it is pending
+     - open: PDR on a two-clock model of both bridge halves timed out
+   * - ``psel_rf_64x64.v`` line 12, write data bit 11 inverted (default)
+     - a segment count never passes 512
+     - open: the base case passed, PDR and k-induction timed out
+   * - ``psel_rf_64x64.v`` line 12, write clock inverted (seed 2)
+     - the trace forwards a word that is written and read at one edge
+     - open: only a bounded check of three cycles from reset passed
+   * - ``psel_search.v`` line 244, ``rotate0_q`` loaded outside a search
+       (seed 2)
+     - the only value that differs is compared before the first record
+     - open: the two 512-bit datapaths were too large for PDR and
+       k-induction
+
+Two more survivors of the default draw, an always-enabled window read and
+an extra ``u_win1`` read enable, add memory reads whose data nothing uses,
+and were not tried. The fourth survivor of the seed-2 draw, ``cost_latest``
+starting a pass at 8,192, fails the RTL's assertion that a cost stays at or
+below 7,680, which the draw does not see. No survivor was shown to change
+an output, so none has a new test. ``make mutant-proofs-bad`` runs a mutant
+that does change an output (``cand_addr`` bit 0 stuck at 0), which must
+end with a counterexample, and it does at step 3. CI runs the two proved
+proofs and the bad input.
+
 What is not checked
 -------------------
 

@@ -9,7 +9,8 @@ run named here. Rows R1 to R10 come from the first review and S1 to S6
 from the second. Rows P1 to P19 are faults that were found later, in the
 runs and the integration work, with no review behind them. Rows E1 to E17
 come from the review of the ``CONTROL`` register and its ECO (section
-Review of the CONTROL register and its ECO).
+Review of the CONTROL register and its ECO), and F1 to F4 from the review
+of release 1.4 (section Review of release 1.4).
 
 The covers are these:
 
@@ -647,6 +648,81 @@ to E17 are the findings.
        interface says. Such a mutant, if drawn, is a survivor that no test
        can catch.
      - The sign-off's mutant draws (none of seed 1's mutants lies in the new logic), and ``make control-mutants`` for the hand-made mutants of the new logic.
+
+Review of release 1.4
+=====================
+
+Release 1.4 (run 13) was reviewed as built, from its repository and
+records. Row E11 above holds the finding on the ECO's form, fixed in
+release 1.4.1. These are the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - Mutant survivors are taken as equivalent at the ports by reasoning
+       that no proof has checked: three of the draw with seed 2, and four
+       of the default draw whose argument is about values that never
+       occur.
+     - medium
+     - A miter of the module and its mutant from reset for each of the
+       seven, run by ``sby`` with every input assumption written as an
+       ``assume`` and justified from the RTL that drives it
+       (``eco/control/README.rst``, Mutant survivors). Two are proved:
+       ``arrival_valid``'s reset (given the interface's minimum reset
+       width) and pass A's counts in pass B (given that ``hist_done``
+       rises only during the read-out, read from the RTL and not proved).
+       Five stay open, undecided after 600 s each, and none was shown to
+       change an output.
+     - ``make mutant-proofs``, which fails while any proof is undecided,
+       and ``make mutant-proofs-bad``; CI runs the two proved ones and the
+       bad input.
+   * - F2
+     - The functional ECO's report counts 278 rerouted nets, and the
+       sign-off's frozen check 376, with no account of the difference.
+     - low
+     - Traced net by net: 161 start nets on changed cells and 117 new
+       nets (the stage's 278), 8 nets that detailed routing moved around
+       the new wires without a pin change, and 90 nets deleted with the
+       swept gates. The ECO repair stage changed none. The report now
+       counts and names all four kinds, and their sum is the sign-off's
+       figure (``doc/eco.rst``, Edits).
+     - ``make feco-nets`` and ``feco-nets-bad`` in run 14
+       (``runs/14_release.rst``).
+   * - F3
+     - The sampling bench places its writes only around segment 3's
+       sampling cycle, so the first sample of a page and the sample that
+       serves no segment are not tried.
+     - medium
+     - Writes one cycle before, in and one cycle after the sampling cycle
+       of segment 1 and the end of cost pass B of segment 7, with the next
+       page checked in full, and a write with no page in the engine
+       (``eco/control/README.rst``, The sampling bench). A case with the
+       bit from segment 2, ``text_fixed2``, was added for them.
+     - ``make control-sampling`` and ``control-sampling-bad`` in CI;
+       three hand-made mutants of the first sample and the page's end,
+       which the port-level runs of two of them pass, fail it
+       (``make control-mutants``).
+   * - F4
+     - No test produces a write of ``CONTROL`` caught by ``ring_rst_n``.
+     - medium
+     - The sampling bench asserts ``ring_rst_n`` alone at three placements
+       of a pending write: taken and not executed (A, B) and executed
+       with the response held (C). The write was not done at A and done
+       at B and C, with no response and no word forwarded, and each
+       outcome applied from the next sampling cycle. The same placements
+       for a write of ``PAGES`` showed that a bridge half left out of the
+       ring reset executes a caught write twice, which the specification
+       does not allow; the trial now catches that.
+     - ``make control-sampling`` in CI; ``control_ring_reset_clears_control``,
+       ``control_caught_answered`` and ``control_bridge_not_reset`` in
+       ``make control-mutants``.
 
 R8 and R9 on the outline of run 09
 ==================================

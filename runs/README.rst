@@ -174,6 +174,30 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,305 (52.94%), die 30,488
+   * - `14 <14_release.rst>`_
+     - 9956446
+     - the CONTROL change as patches on the frozen design, from a
+       ``git clone --depth 1``: functional ECO on release 1.3 built from
+       the checkout, GDS, whole sign-off of ``psel_eco``: SIGNOFF PASS
+       (release 1.4.1), run 13's routed DEF byte for byte
+     - +225.9
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,330 (53.02%), die 30,488
+   * - `14, from the RTL <14_release.rst>`_
+     - 9956446
+     - the changed RTL from scratch in a copy of the same clone: routed,
+       GDS, whole sign-off of ``psel_control``: SIGNOFF FAIL (``rebuilt``,
+       against release 1.4.1's views, and ``record``, which has no row for
+       ``psel_control``)
+     - +169.0
+     - 0
+     - +15.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,305 (52.94%), die 30,488
 
 Releases
 ========
@@ -197,6 +221,11 @@ release commit  figures from     flow library  open at release
 1.4     a21ea7e run 13 (a21ea7e) 1.4 (a21ea7e) as release 1.3; the CONTROL
                                                register added as a functional
                                                ECO on release 1.3's layout
+1.4.1   9956446 run 14 (9956446) 1.4.1         as release 1.4, whose layout it
+                                 (9956446)     is; the change kept as patches
+                                               on the frozen design, and five
+                                               mutant survivors' proofs
+                                               undecided
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
@@ -222,9 +251,19 @@ CI's scan check on the placed block reads the stitch step's chains again
 (the ECO build reads the functional ECO's, as before). The build from the
 RTL beside run 13 ran on that later commit.
 
-The earlier releases still build from their commits. Run 13 rebuilt
+Release 1.4.1 is named by 9956446, the commit of run 14. The commits
+after it add run 14's records and documents, the formal proofs of mutant
+survivors with their make targets and CI steps;
+none changes the design, the flow or the layout.
+
+Every release still builds from its commit, and ``runs/14_release.rst``
+(Earlier releases) gives the routed DEF's SHA-256 of each, from rebuilds
+beside run 14. Release 1.4 needs the repository's history for that,
+because its start is a ``git archive`` of 89431c1; releases 1.0 to 1.3
+and 1.4.1 build from a checkout alone. Run 13 rebuilt
 release 1.3 from 89431c1 as its start, with run 12's routed DEF to the
-byte (SHA-256 in ``flow/psel/eco_start.txt``). Alongside run 13, ``make
+byte (SHA-256 in ``flow/psel/eco_start.txt``, now
+``eco/control/start.txt``). Alongside run 13, ``make
 gds THREADS=4`` from an empty build on b9152d4, b79005b and 2f92a7f wrote
 the same routed DEFs as the rebuilds alongside run 12, byte for byte (6.2,
 5.3 and 5.5 min). Alongside run 12,

@@ -12,6 +12,9 @@ hand-off check reports equal run 11's. Run 13 (release 1.4) added the
 ``CONTROL`` register as a functional ECO on that layout. Its setup slack
 moved by 0.2 ps, hold and power not at all, the port-register skew read
 13.6 ps, and the hand-off check passed again on its new timing models.
+Release 1.4.1 (run 14) is release 1.4's layout and views, rebuilt byte for
+byte from a checkout in which the change is a patch (``eco/control``), so
+chip integration takes the same files.
 
 Clocks and resets
 =================

@@ -29,7 +29,8 @@ byte. The run took 42 min 27 s, with other builds beside it.
 The sign-off command passed all 30 checks that it ran
 (``runs/excerpts/14_signoff.txt``). ``--record`` wrote the same figures
 that run 13 had recorded, so ``runs/signoff.csv`` came out unchanged, and
-``rebuilt`` found the committed views equal to the ones that the run wrote.
+``rebuilt`` found the committed views equal to the ones that the run wrote
+(``cmp`` found all six files byte for byte the same).
 The layout picture and the picture of the ECO's region came out byte for
 byte as the committed ones.
 

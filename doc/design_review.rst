@@ -601,7 +601,8 @@ to E17 are the findings.
        the checkout (``doc/eco.rst``). Release 1.4 itself made the change
        in ``rtl/`` and rebuilt the start from a ``git archive`` of its
        release commit.
-     - ``git diff 89431c1 -- rtl tb model design.json`` empty;
+     - ``git diff 89431c1 -- rtl model design.json`` empty, and ``tb/``
+       changed only by the new sampling bench;
        ``make eco-copy-bad`` in CI; run 14 from a ``git clone --depth 1``,
        with the start's checksum and the final DEF's
        (``runs/14_release.rst``).

@@ -18,8 +18,9 @@ The frozen design
 Release 1.3 is the frozen design. Its RTL (``rtl/``), bench (``tb/``),
 model, cases generator, ``design.json``, memory models, constraints and
 flow steps stay in the checkout as they were at its release commit
-(89431c1), so ``git diff 89431c1 -- rtl tb model design.json`` is empty,
-and make builds its database from them. The change stands in
+(89431c1), so ``git diff 89431c1 -- rtl model design.json`` is empty and
+``tb/`` differs only by the change's own sampling bench, a new file, and
+make builds the frozen database from them. The change stands in
 ``eco/control`` as two patches, one of the RTL and one of the model,
 cases generator and benches, which make applies to a copy of the sources
 in the build folder (``eco/control/README.rst``). A patch that does not
@@ -48,8 +49,10 @@ Start
 The result
 ==========
 
-``eco/control/start.txt`` also gives the SHA-256 of the final routed DEF
-of run 13, release 1.4's layout. ``make final-def`` compares the build's
+``eco/control/start.txt`` also gives the SHA-256 of release 1.4's final
+routed DEF, as make rebuilds it from the release commit a21ea7e. Run 13's
+own DEF was not kept, but the views that it committed equal those of the
+rebuilds byte for byte. ``make final-def`` compares the build's
 ``build/psel/12_eco/psel.def`` with it, and ``make signoff`` runs it with
 the project's other checks. A change to the patch, the flow or the tools
 that moves the layout fails it, and the checksum is then written anew with

@@ -16,8 +16,10 @@ held that one commit. make applied both patches to the copy, built the
 frozen design through the ECO repair stage in ``build/start`` and found its
 routed DEF equal to run 12's, synthesized the changed RTL from the copy,
 and ran the functional ECO, the ECO repair stage, GDS and views. The final
-routed DEF has run 13's SHA-256, so the layout is release 1.4's, byte for
-byte. The run took 42 min 27 s, with other builds beside it.
+routed DEF has the SHA-256 of release 1.4's, as make rebuilt it from
+a21ea7e beside this run, so the layout is release 1.4's, byte for byte.
+Run 13's own DEF was not kept, but the views that it committed equal this
+run's byte for byte. The run took 42 min 27 s, with other builds beside it.
 
 .. code-block:: text
 
@@ -59,8 +61,9 @@ Before and after
      - ``rtl/``; start from a ``git archive`` of 89431c1
      - ``eco/control`` applied to a copy; start from the checkout
    * - start's routed DEF, final routed DEF (SHA-256)
+     - 37a49f...; the final DEF not recorded, d4445b... when rebuilt from
+       a21ea7e
      - 37a49f..., d4445b...
-     - the same
    * - sign-off command
      - SIGNOFF PASS, 30 checks; 31 with ``--release``
      - SIGNOFF PASS, 30 checks; 31 with ``--release``

@@ -179,7 +179,7 @@ typical-only views are estimates.
      - the CONTROL change as patches on the frozen design, from a
        ``git clone --depth 1``: functional ECO on release 1.3 built from
        the checkout, GDS, whole sign-off of ``psel_eco``: SIGNOFF PASS
-       (release 1.4.1), run 13's routed DEF byte for byte
+       (release 1.4.1), release 1.4's routed DEF byte for byte
      - +225.9
      - 0
      - +13.4 (FF)

@@ -29,7 +29,7 @@ into release 1.3's routed layout.
      - the registers that the change touches, for the functional ECO stage
    * - ``start.txt``
      - the thread count of the start's build, and the SHA-256 of the
-       start's routed DEF (run 12) and of the result's (run 13)
+       start's routed DEF (run 12) and of the result's (release 1.4)
 
 Files that only the change's tests read stand in the checkout, named for
 the change: the sampling bench ``tb/psel_control_sampling_tb.sv``, the

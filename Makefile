@@ -10,6 +10,11 @@ OUT := $(BUILD)/$(BLOCK)
 TECH_DIR := $(BUILD)/tech/$(KIT)
 STAMPS := $(OUT)/stamps
 BLOCK_DIR := flow/$(BLOCK)
+
+# A block may name its design, top module and sources in a make include of its own (flow/BLOCK/block.mk);
+# the files of every stage are named for the top module
+-include $(BLOCK_DIR)/block.mk
+TOP ?= $(BLOCK)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -26,11 +31,21 @@ endif
 ifneq ($(ECO_DIR),)
 ECO_NAME := $(notdir $(ECO_DIR))
 ECO_COPY := $(BUILD)/eco/$(ECO_NAME)
-DESIGN_JSON := $(BUILD)/eco/$(ECO_NAME).json
+ECO_JSON := $(BUILD)/eco/$(ECO_NAME).json
+DESIGN_JSON := $(ECO_JSON)
 DESIGN_PREFIX := $(ECO_COPY)/
 else
 DESIGN_JSON := design.json
 DESIGN_PREFIX :=
+endif
+
+# A speed grade (GRADE_PERIOD, from its block.mk) is the changed design at another clk period, with
+# a design JSON of its own written from the changed design's (scripts/grade_design.py)
+ifneq ($(GRADE_PERIOD),)
+ifeq ($(ECO_DIR),)
+$(error $(BLOCK) is a speed grade of the changed design and needs ECO_DIR; FROZEN=1 does not apply)
+endif
+DESIGN_JSON := $(OUT)/design.json
 endif
 
 # RTL sources and include folders from the design JSON, unless given on the command line
@@ -40,10 +55,10 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 include tools/tools.mk
 include tools/checks.mk
 
-CONSTRAINTS := $(wildcard constraints/$(BLOCK)_*.sdc)
+CONSTRAINTS ?= $(wildcard constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan_shift.sdc)
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
 TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/margins.tcl
-LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES)
+LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) $(BLOCK_BASE_FILES)
 
 .PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
         check-floorplan-bad summary clean-flow cts density groute route eco eco-demo gds FORCE \
@@ -73,7 +88,7 @@ tech: $(TECH_DIR)/tech.tcl
 
 # Synthesis
 SYNTH_DIR := $(OUT)/1_synth
-NETLIST := $(SYNTH_DIR)/$(BLOCK).v
+NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(STAMPS)/synth.sum: $(TECH_FILES) $(DESIGN_JSON) FORCE
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL sources ($(DESIGN_JSON) lists none; give RTL_FILES=...)"; exit 1; }
@@ -96,32 +111,32 @@ define layout_stage
 $(STAMPS)/$(1).sum: $(4) $(TECH_FILES) $(6) FORCE
 	$$(call stamp,$(4) flow/common/$(3).tcl $(LOAD_FILES) $(5) $(6) flow/common/picture.tcl tools/tools.mk,$(THREADS) $(TOOL_VERSIONS))
 
-$(OUT)/$(2)/$(BLOCK).odb: $(STAMPS)/$(1).sum
+$(OUT)/$(2)/$(TOP).odb: $(STAMPS)/$(1).sum
 	rm -rf $(OUT)/$(2) && mkdir -p $(OUT)/$(2)
 	$(LAYOUT_ENV) $(if $(6),TECH_DIR=$(patsubst %/,%,$(dir $(firstword $(6))))) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
 	    $(ROUTER_RUN) flow/common/$(3).tcl > $(OUT)/$(2)/log.txt 2>&1 \
-	    || { tail -20 $(OUT)/$(2)/log.txt; rm -f $(OUT)/$(2)/$(BLOCK).odb; exit 1; }
-	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/$(2)/$(BLOCK).def \
-	    PICTURE=$(OUT)/$(2)/$(BLOCK).png $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(OUT)/$(2)/picture.log 2>&1 \
-	    || { tail -5 $(OUT)/$(2)/picture.log; rm -f $(OUT)/$(2)/$(BLOCK).odb; exit 1; }
+	    || { tail -20 $(OUT)/$(2)/log.txt; rm -f $(OUT)/$(2)/$(TOP).odb; exit 1; }
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/$(2)/$(TOP).def \
+	    PICTURE=$(OUT)/$(2)/$(TOP).png $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(OUT)/$(2)/picture.log 2>&1 \
+	    || { tail -5 $(OUT)/$(2)/picture.log; rm -f $(OUT)/$(2)/$(TOP).odb; exit 1; }
 
-$(1): $(OUT)/$(2)/$(BLOCK).odb
+$(1): $(OUT)/$(2)/$(TOP).odb
 endef
 
 $(eval $(call layout_stage,floorplan,2_floorplan,floorplan,$(NETLIST),flow/common/ports.tcl flow/common/scan.tcl $(BLOCK_DIR)/floorplan.tcl))
-$(eval $(call layout_stage,taps,3_taps,taps,$(OUT)/2_floorplan/$(BLOCK).odb,))
-$(eval $(call layout_stage,pdn,4_pdn,pdn,$(OUT)/3_taps/$(BLOCK).odb,))
-$(eval $(call layout_stage,scan,5_scan,scan_swap,$(OUT)/4_pdn/$(BLOCK).odb,flow/common/scan.tcl flow/common/ports.tcl))
-$(eval $(call layout_stage,global-place,6_global_place,global_place,$(OUT)/5_scan/$(BLOCK).odb,))
-$(eval $(call layout_stage,stitch,7_stitch,scan_stitch,$(OUT)/6_global_place/$(BLOCK).odb,flow/common/scan.tcl flow/common/ports.tcl))
-$(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(BLOCK).odb,flow/common/ports.tcl flow/common/scan.tcl))
+$(eval $(call layout_stage,taps,3_taps,taps,$(OUT)/2_floorplan/$(TOP).odb,))
+$(eval $(call layout_stage,pdn,4_pdn,pdn,$(OUT)/3_taps/$(TOP).odb,))
+$(eval $(call layout_stage,scan,5_scan,scan_swap,$(OUT)/4_pdn/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
+$(eval $(call layout_stage,global-place,6_global_place,global_place,$(OUT)/5_scan/$(TOP).odb,))
+$(eval $(call layout_stage,stitch,7_stitch,scan_stitch,$(OUT)/6_global_place/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
+$(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(TOP).odb,flow/common/ports.tcl flow/common/scan.tcl))
 
-PLACED_DEF := $(OUT)/8_place/$(BLOCK).def
+PLACED_DEF := $(OUT)/8_place/$(TOP).def
 
 # Clock tree, routing, ECO and GDS
 CLOCK_FILES := flow/common/ports.tcl flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/reports.tcl \
     flow/common/propagate.tcl flow/common/port_buffers.tcl $(BLOCK_DIR)/clock.tcl
-$(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(BLOCK).odb,$(CLOCK_FILES)))
+$(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(TOP).odb,$(CLOCK_FILES)))
 
 # Layer C at the block's own routed density: a trial global route of the clock tree's database,
 # then the technology set-up again with that density. The global route and every later stage take
@@ -130,13 +145,13 @@ DENSITY_DIR := $(OUT)/9_density
 BLOCK_TECH_DIR := $(DENSITY_DIR)/tech
 BLOCK_TECH_FILES := $(foreach name,tech cells rc margins,$(BLOCK_TECH_DIR)/$(name).tcl)
 
-$(STAMPS)/density.sum: $(OUT)/9_cts/$(BLOCK).odb $(TECH_FILES) FORCE
-	$(call stamp,$(OUT)/9_cts/$(BLOCK).odb flow/common/route_density.tcl flow/common/tech_setup.tcl flow/kits/$(KIT).tcl \
+$(STAMPS)/density.sum: $(OUT)/9_cts/$(TOP).odb $(TECH_FILES) FORCE
+	$(call stamp,$(OUT)/9_cts/$(TOP).odb flow/common/route_density.tcl flow/common/tech_setup.tcl flow/kits/$(KIT).tcl \
 	    $(LOAD_FILES) tools/tools.mk,$(THREADS) $(TOOL_VERSIONS))
 
 $(BLOCK_TECH_DIR)/tech.tcl: $(STAMPS)/density.sum
 	rm -rf $(DENSITY_DIR) && mkdir -p $(BLOCK_TECH_DIR)
-	$(LAYOUT_ENV) STAGE_DIR=$(DENSITY_DIR) INPUT_DB=$(OUT)/9_cts/$(BLOCK).odb $(ROUTER_RUN) flow/common/route_density.tcl \
+	$(LAYOUT_ENV) STAGE_DIR=$(DENSITY_DIR) INPUT_DB=$(OUT)/9_cts/$(TOP).odb $(ROUTER_RUN) flow/common/route_density.tcl \
 	    > $(DENSITY_DIR)/log.txt 2>&1 || { tail -20 $(DENSITY_DIR)/log.txt; exit 1; }
 	KIT=$(KIT) FLOW_DIR=flow TECH_DIR=$(BLOCK_TECH_DIR) ROUTE_DENSITY=$(DENSITY_DIR)/density.tcl $(ROUTER_RUN) \
 	    flow/common/tech_setup.tcl > $(BLOCK_TECH_DIR)/log.txt 2>&1 || { tail -20 $(BLOCK_TECH_DIR)/log.txt; rm -f $@; exit 1; }
@@ -145,8 +160,8 @@ $(BLOCK_TECH_DIR)/tech.tcl: $(STAMPS)/density.sum
 $(filter-out $(BLOCK_TECH_DIR)/tech.tcl,$(BLOCK_TECH_FILES)): $(BLOCK_TECH_DIR)/tech.tcl
 density: $(BLOCK_TECH_DIR)/tech.tcl
 
-$(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
-$(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(BLOCK).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
+$(eval $(call layout_stage,groute,10_groute,groute,$(OUT)/9_cts/$(TOP).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
+$(eval $(call layout_stage,route,11_route,route,$(OUT)/10_groute/$(TOP).odb,$(CLOCK_FILES),$(BLOCK_TECH_FILES)))
 
 # The changed design's sources, copied into the build folder with the change's patches applied: the
 # RTL, benches, model and cases, but no file named for the change, which only its own tests read
@@ -160,11 +175,17 @@ ifneq ($(ECO_DIR),)
 $(STAMPS)/eco_copy.sum: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_copy.py,$(ECO_COPY) $(ECO_PATCHES))
 
-$(DESIGN_JSON): $(STAMPS)/eco_copy.sum
+$(ECO_JSON): $(STAMPS)/eco_copy.sum
 	python3 scripts/eco_copy.py --copy $(ECO_COPY) --design $@ $(addprefix --patch ,$(ECO_PATCHES)) $(ECO_SOURCES) \
 	    || { rm -f $@; exit 1; }
 
-eco-copy: $(DESIGN_JSON)
+eco-copy: $(ECO_JSON)
+
+ifneq ($(GRADE_PERIOD),)
+$(DESIGN_JSON): $(ECO_JSON) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py write --design $(ECO_JSON) --period $(GRADE_PERIOD) --out $@ || { rm -f $@; exit 1; }
+endif
 
 # The RTL patch with one context line changed, as after an edit of the frozen RTL, must stop the copy
 ECO_COPY_BAD := $(BUILD)/eco/bad
@@ -192,10 +213,10 @@ START_DEF_SHA := $(shell sed -n 's/^start_def_sha256 //p' $(ECO_START_FILE))
 FINAL_DEF_SHA := $(shell sed -n 's/^final_def_sha256 //p' $(ECO_START_FILE))
 START_BUILD := $(BUILD)/start
 START_OUT := $(START_BUILD)/$(BLOCK)
-START_DB := $(START_OUT)/12_eco/$(BLOCK).odb
-START_DEF := $(START_OUT)/12_eco/$(BLOCK).def
+START_DB := $(START_OUT)/12_eco/$(TOP).odb
+START_DEF := $(START_OUT)/12_eco/$(TOP).def
 ROUTE_TECH_DIR := $(START_OUT)/9_density/tech
-ROUTED_DB := $(OUT)/11_feco/$(BLOCK).odb
+ROUTED_DB := $(OUT)/11_feco/$(TOP).odb
 STAGES_OUT := $(START_OUT)
 SIGNOFF_CONFIG := signoff/$(BLOCK)_eco.toml
 # The chains of the ECO's layout are those that the functional ECO traced; a placed stage of the
@@ -203,9 +224,9 @@ SIGNOFF_CONFIG := signoff/$(BLOCK)_eco.toml
 SCAN_REPORT = $(if $(filter 12_eco,$(CHECK_STAGE)),$(OUT)/11_feco/reports/scan.txt,$(OUT)/7_stitch/reports/scan.txt)
 else
 ROUTE_TECH_DIR := $(BLOCK_TECH_DIR)
-ROUTED_DB := $(OUT)/11_route/$(BLOCK).odb
+ROUTED_DB := $(OUT)/11_route/$(TOP).odb
 STAGES_OUT := $(OUT)
-SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(ECO_DIR),_$(ECO_NAME)).toml
+SIGNOFF_CONFIG := signoff/$(or $(SIGNOFF_NAME),$(BLOCK)$(if $(ECO_DIR),_$(ECO_NAME))).toml
 endif
 ROUTE_TECH_FILES := $(foreach name,tech cells rc margins,$(ROUTE_TECH_DIR)/$(name).tcl)
 
@@ -229,8 +250,8 @@ $(STAMPS)/feco.sum: $(NETLIST)
 
 # The region of the new cells, drawn from the stage's DEF
 FECO_REGION_PICTURE := $(OUT)/11_feco/region.png
-$(FECO_REGION_PICTURE): $(OUT)/11_feco/$(BLOCK).odb
-	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/11_feco/$(BLOCK).def \
+$(FECO_REGION_PICTURE): $(OUT)/11_feco/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/11_feco/$(TOP).def \
 	    PICTURE_AREA="$$(cat $(OUT)/11_feco/reports/region.txt)" PICTURE_HIGHLIGHT='feco_*' PICTURE=$@ \
 	    $(OPENROAD) -gui -no_splash flow/common/picture.tcl > $(OUT)/11_feco/region_picture.log 2>&1 \
 	    || { tail -5 $(OUT)/11_feco/region_picture.log; exit 1; }
@@ -255,8 +276,8 @@ final-def-bad:
 endif
 
 # ECO and the final layout
-ECO_DB := $(OUT)/12_eco/$(BLOCK).odb
-FINAL_DEF := $(OUT)/12_eco/$(BLOCK).def
+ECO_DB := $(OUT)/12_eco/$(TOP).odb
+FINAL_DEF := $(OUT)/12_eco/$(TOP).def
 $(eval $(call layout_stage,eco,12_eco,eco,$(ROUTED_DB),$(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl flow/common/eco_procs.tcl,$(ROUTE_TECH_FILES)))
 
 # The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before
@@ -265,11 +286,11 @@ $(eval $(call layout_stage,eco,12_eco,eco,$(ROUTED_DB),$(CLOCK_FILES) $(BLOCK_DI
 ECO_DEMO_DIR := $(BUILD)/eco_demo
 ECO_DEMO_HOLD_MARGIN ?= 20
 
-eco-demo: $(OUT)/11_route/$(BLOCK).odb $(TECH_FILES) $(BLOCK_TECH_FILES)
+eco-demo: $(OUT)/11_route/$(TOP).odb $(TECH_FILES) $(BLOCK_TECH_FILES)
 	rm -rf $(ECO_DEMO_DIR) && mkdir -p $(ECO_DEMO_DIR)/12_eco
 	cp -r $(BLOCK_DIR) $(ECO_DEMO_DIR)/block
 	echo 'set block(eco_hold_margin) $(ECO_DEMO_HOLD_MARGIN)' >> $(ECO_DEMO_DIR)/block/eco.tcl
-	$(LAYOUT_ENV) TECH_DIR=$(BLOCK_TECH_DIR) BLOCK_DIR=$(ECO_DEMO_DIR)/block STAGE_DIR=$(ECO_DEMO_DIR)/12_eco INPUT_DB=$(OUT)/11_route/$(BLOCK).odb \
+	$(LAYOUT_ENV) TECH_DIR=$(BLOCK_TECH_DIR) BLOCK_DIR=$(ECO_DEMO_DIR)/block STAGE_DIR=$(ECO_DEMO_DIR)/12_eco INPUT_DB=$(OUT)/11_route/$(TOP).odb \
 	    $(ROUTER_RUN) flow/common/eco.tcl > $(ECO_DEMO_DIR)/12_eco/log.txt 2>&1 \
 	    || { tail -20 $(ECO_DEMO_DIR)/12_eco/log.txt; exit 1; }
 	@cat $(ECO_DEMO_DIR)/12_eco/reports/eco.txt
@@ -288,13 +309,13 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(STAMPS)/gds.sum: $(ECO_DB) $(TECH_FILES) FORCE
 	$(call stamp,$(FINAL_DEF) flow/common/gds.tcl flow/common/gds.py $(BLOCK_SETUP) $(TECH_FILES),)
 
-$(GDS_DIR)/$(BLOCK).gds: $(STAMPS)/gds.sum
+$(GDS_DIR)/$(TOP).gds: $(STAMPS)/gds.sum
 	rm -rf $(GDS_DIR) && mkdir -p $(GDS_DIR)
 	FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) STAGE_DIR=$(GDS_DIR) ROUTED_DEF=$(FINAL_DEF) PYTHON=$(PYTHON) \
-	    tclsh flow/common/gds.tcl > $(GDS_DIR)/log.txt 2>&1 || { tail -20 $(GDS_DIR)/log.txt; rm -f $(GDS_DIR)/$(BLOCK).gds; exit 1; }
+	    tclsh flow/common/gds.tcl > $(GDS_DIR)/log.txt 2>&1 || { tail -20 $(GDS_DIR)/log.txt; rm -f $(GDS_DIR)/$(TOP).gds; exit 1; }
 	@tail -1 $(GDS_DIR)/log.txt
 
-gds: $(GDS_DIR)/$(BLOCK).gds $(if $(ECO_MODE),$(FECO_REGION_PICTURE))
+gds: $(GDS_DIR)/$(TOP).gds $(if $(ECO_MODE),$(FECO_REGION_PICTURE))
 
 # Hand-off views: abstract, netlist and SDC, the parasitics of each corner and the timing models
 # of each mode, each mode and corner in a session of its own so that no view takes another
@@ -308,7 +329,7 @@ VIEW_SESSIONS := $(addprefix func:,$(VIEW_CORNERS)) $(addprefix scan_shift:,$(SC
 $(STAMPS)/views.sum: $(ECO_DB) $(TECH_FILES) FORCE
 	$(call stamp,$(ECO_DB) flow/common/views.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_SESSIONS))
 
-$(VIEWS_DIR)/$(BLOCK).lef: $(STAMPS)/views.sum
+$(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views.sum
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for session in $(VIEW_SESSIONS); do \
 	    mode=$${session%:*}; corner=$${session#*:}; log=$(VIEWS_DIR)/log_$${mode}_$$corner.txt; \
@@ -317,16 +338,16 @@ $(VIEWS_DIR)/$(BLOCK).lef: $(STAMPS)/views.sum
 	    > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }; \
 	done
 
-views: $(VIEWS_DIR)/$(BLOCK).lef
+views: $(VIEWS_DIR)/$(TOP).lef
 
 # Floorplan and scan targets on the placed design
 CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow
 
-check-floorplan: $(OUT)/8_place/$(BLOCK).odb
+check-floorplan: $(OUT)/8_place/$(TOP).odb
 	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on the placed design when the settings put the ring ports on the wrong edges
-check-floorplan-bad: $(OUT)/8_place/$(BLOCK).odb
+check-floorplan-bad: $(OUT)/8_place/$(TOP).odb
 	@if $(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(OUT)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
@@ -334,7 +355,7 @@ check-floorplan-bad: $(OUT)/8_place/$(BLOCK).odb
 	    || { echo "check-floorplan-bad: the check failed, but not on the ring pins"; tail -5 $(OUT)/check_floorplan_bad.log; exit 1; }
 	@echo "check-floorplan-bad: failed on the ring pins, as it must"
 
-summary: $(OUT)/8_place/$(BLOCK).odb
+summary: $(OUT)/8_place/$(TOP).odb
 	@cat $(OUT)/8_place/reports/timing.txt $(OUT)/8_place/reports/utilization.txt $(OUT)/8_place/reports/flavours.txt
 
 ci-flow: place summary check-floorplan check-floorplan-bad
@@ -413,8 +434,8 @@ margin-record-bad:
 HOLD_TRACE_DIR := $(BUILD)/records/hold_trace
 HOLD_TRACE_COUNT ?= 20
 HOLD_TRACE_ROUTES ?= saved
-HOLD_TRACE_MODES := $(shell sed -n 's/^set block(modes) {\(.*\)}$$/\1/p' $(BLOCK_SETUP))
-HOLD_TRACE_BLOCK_MARGIN := $(shell sed -n 's/^set block(hold_margin) \([0-9.]*\)$$/\1/p' $(BLOCK_DIR)/clock.tcl)
+HOLD_TRACE_MODES := $(shell echo 'source $(BLOCK_SETUP); puts $$block(modes)' | tclsh)
+HOLD_TRACE_BLOCK_MARGIN := $(shell echo 'source $(BLOCK_DIR)/clock.tcl; if {[info exists block(hold_margin)]} { puts $$block(hold_margin) }' | tclsh)
 
 hold-trace:
 	@test -n "$(HOLD_TRACE_MODES)" || { echo "FAIL hold-trace: $(BLOCK_SETUP) lists no modes"; exit 1; }
@@ -429,7 +450,7 @@ hold-trace:
 	done
 	for stage in 9_cts 10_groute; do \
 	    tech=$(TECH_DIR); if [ $$stage = 10_groute ] && [ -d $(ROUTE_TECH_DIR) ]; then tech=$(ROUTE_TECH_DIR); fi; \
-	    $(LAYOUT_ENV) TECH_DIR=$$tech STAGE_DIR=$(HOLD_TRACE_DIR)/session_$$stage INPUT_DB=$(STAGES_OUT)/$$stage/$(BLOCK).odb TRACE_STAGE=$$stage \
+	    $(LAYOUT_ENV) TECH_DIR=$$tech STAGE_DIR=$(HOLD_TRACE_DIR)/session_$$stage INPUT_DB=$(STAGES_OUT)/$$stage/$(TOP).odb TRACE_STAGE=$$stage \
 	    TRACE_ROUTES=$(HOLD_TRACE_ROUTES) TRACE_ENDPOINTS=$(HOLD_TRACE_DIR)/endpoints.tsv TRACE_OUT=$(HOLD_TRACE_DIR)/$$stage.rpt \
 	        $(ROUTER_RUN) scripts/hold_trace_stage.tcl > $(HOLD_TRACE_DIR)/$$stage.log 2>&1 \
 	        || { tail -5 $(HOLD_TRACE_DIR)/$$stage.log; echo "FAIL hold-trace: the $$stage session stopped"; exit 1; }; \
@@ -512,7 +533,7 @@ RC_ESTIMATES_ARGS = --estimates $(RC_ESTIMATES_DIR) --def $(FINAL_DEF) --spef $(
 rc-estimates: $(ROUTE_TECH_FILES)
 	rm -rf $(RC_ESTIMATES_DIR) && mkdir -p $(RC_ESTIMATES_DIR)
 	for part in estimates probes; do \
-	    $(LAYOUT_ENV) TECH_DIR=$(ROUTE_TECH_DIR) STAGE_DIR=$(RC_ESTIMATES_DIR)/session_$$part INPUT_DB=$(STAGES_OUT)/10_groute/$(BLOCK).odb \
+	    $(LAYOUT_ENV) TECH_DIR=$(ROUTE_TECH_DIR) STAGE_DIR=$(RC_ESTIMATES_DIR)/session_$$part INPUT_DB=$(STAGES_OUT)/10_groute/$(TOP).odb \
 	    ESTIMATES_PART=$$part ESTIMATES_DIR=$(RC_ESTIMATES_DIR) ESTIMATE_RULES_HOOK=$(ESTIMATE_RULES_HOOK) $(ROUTER_RUN) scripts/rc_estimates.tcl > $(RC_ESTIMATES_DIR)/$$part.log 2>&1 \
 	        || { tail -5 $(RC_ESTIMATES_DIR)/$$part.log; echo "FAIL rc-estimates: the $$part session stopped"; exit 1; }; \
 	done
@@ -588,7 +609,7 @@ frozen-except-bad:
 
 # Nets whose wiring differs from the start, by cause, against the functional ECO's report (the
 # sign-off's frozen figure nets_rerouted counts them all)
-FECO_NETS_ARGS = $(START_DEF) $(OUT)/11_feco/$(BLOCK).def $(FINAL_DEF)
+FECO_NETS_ARGS = $(START_DEF) $(OUT)/11_feco/$(TOP).def $(FINAL_DEF)
 FECO_NETS_BAD := $(BUILD)/records/feco_nets_bad
 
 .PHONY: feco-nets feco-nets-bad
@@ -689,6 +710,52 @@ mutant-proofs: $(DESIGN_JSON)
 
 mutant-proofs-bad: $(DESIGN_JSON)
 	bash tests/proofs/run.sh --bad $(PROOF_RTL) $(BUILD)/proofs_bad
+
+# A speed grade's design JSON and constraints against their sources (scripts/grade_design.py,
+# scripts/grade_sdc.py). The SDCs are committed; make grade-sdc-write writes them again.
+.PHONY: grade-design grade-design-bad grade-sdc grade-sdc-bad grade-sdc-write
+ifneq ($(GRADE_PERIOD),)
+GRADE_PS := $(shell python3 -c 'print("%g" % round($(GRADE_PERIOD) * 1000, 4))')
+# mode, clk period of the mode in ps, and the counts of each rule (clock, one-period bounds,
+# quarter-period budgets) that psel's SDC of the mode must give
+GRADE_SDCS := func:$(GRADE_PS):1,3,2 scan_shift:10000:1,2,2
+GRADE_BAD := $(BUILD)/records/grade_bad
+
+grade-design: $(DESIGN_JSON)
+	@python3 scripts/grade_design.py check --design $(ECO_JSON) --period $(GRADE_PERIOD) --grade $(DESIGN_JSON)
+
+# The grade's JSON with one bench run dropped must fail
+grade-design-bad: $(DESIGN_JSON)
+	@mkdir -p $(GRADE_BAD)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); r = d["bench"]["plusargs"].pop(); json.dump(d, open(sys.argv[2], "w")); print("grade-design-bad: dropped the bench run", r)' \
+	    $(DESIGN_JSON) $(GRADE_BAD)/design.json
+	@if python3 scripts/grade_design.py check --design $(ECO_JSON) --period $(GRADE_PERIOD) --grade $(GRADE_BAD)/design.json \
+	    > $(GRADE_BAD)/design.log 2>&1; then echo "grade-design-bad: the check passed a JSON with a bench run dropped"; exit 1; fi
+	@grep -q "^FAIL grade-design: .*bench.plusargs: [0-9]* entries, expected" $(GRADE_BAD)/design.log \
+	    || { echo "grade-design-bad: failed, but not on the bench runs"; cat $(GRADE_BAD)/design.log; exit 1; }
+	@echo "grade-design-bad: $$(grep -m1 '^FAIL grade-design' $(GRADE_BAD)/design.log), as it must"
+
+define grade_sdc_call
+python3 scripts/grade_sdc.py --source constraints/psel_$(word 1,$(subst :, ,$(1))).sdc --grade $(BLOCK) \
+    --period $(word 2,$(subst :, ,$(1))) --expect $(word 3,$(subst :, ,$(1)))
+endef
+
+grade-sdc-write:
+	$(foreach entry,$(GRADE_SDCS),$(call grade_sdc_call,$(entry)) --out constraints/$(BLOCK)_$(word 1,$(subst :, ,$(entry))).sdc &&) true
+
+grade-sdc:
+	@$(foreach entry,$(GRADE_SDCS),$(call grade_sdc_call,$(entry)) --check constraints/$(BLOCK)_$(word 1,$(subst :, ,$(entry))).sdc &&) true
+
+# The functional SDC with the clk period edited by hand must fail
+grade-sdc-bad:
+	@mkdir -p $(GRADE_BAD)
+	@sed 's/^create_clock -name clk -period [0-9.]* /create_clock -name clk -period 1000 /' constraints/$(BLOCK)_func.sdc > $(GRADE_BAD)/func.sdc
+	@if $(call grade_sdc_call,$(firstword $(GRADE_SDCS))) --check $(GRADE_BAD)/func.sdc > $(GRADE_BAD)/sdc.log 2>&1; then \
+	    echo "grade-sdc-bad: the check passed an SDC edited by hand"; exit 1; fi
+	@grep -q "^FAIL grade-sdc: $(GRADE_BAD)/func.sdc differs" $(GRADE_BAD)/sdc.log \
+	    || { echo "grade-sdc-bad: failed, but not on the edited SDC"; cat $(GRADE_BAD)/sdc.log; exit 1; }
+	@echo "grade-sdc-bad: $$(cat $(GRADE_BAD)/sdc.log), as it must"
+endif
 
 # Landing checks, as CI runs them
 ci:

@@ -1,20 +1,7 @@
 # Settings of psel's sign-off shared by the frozen design (psel.toml), the CONTROL change built from
-# its RTL (psel_control.toml) and as a functional ECO (psel_eco.toml)
+# its RTL (psel_control.toml) and as a functional ECO (psel_eco.toml), and by the speed grade
+# psel_937 (psel_937.toml); the build's files, modes and views are in psel_build.toml and psel_937.toml
 patience = 3
-
-# The early run takes the placed DEF (build/psel/8_place/psel.def) by --early
-[files]
-synth = "build/psel/1_synth/psel.v"
-def = "build/psel/12_eco/psel.def"
-gds = "build/psel/13_gds/psel.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/psel_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/psel_scan_shift.sdc"]
 
 # Macro models: the kit ships none for fakeram7_* and the wrong ports for the register files
 [[macro]]
@@ -88,28 +75,3 @@ scheme = "qualified"
 from = ["u_regs.rsp_error", "u_regs.rsp_data"]
 to = ["u_ring.response_error", "u_ring.response_data"]
 reason = "response held stable by the clk half until the next request, loaded on ring_clk after the synchronized acknowledge toggle changes"
-
-# Hand-off views, committed and written again by make views
-[[rebuilt]]
-committed = "views/psel.lef"
-built = "build/psel/14_views/psel.lef"
-
-[[rebuilt]]
-committed = "views/psel_SS.lib"
-built = "build/psel/14_views/psel_SS.lib"
-
-[[rebuilt]]
-committed = "views/psel_TT.lib"
-built = "build/psel/14_views/psel_TT.lib"
-
-[[rebuilt]]
-committed = "views/psel_FF.lib"
-built = "build/psel/14_views/psel_FF.lib"
-
-[[rebuilt]]
-committed = "views/psel_scan_shift_SS.lib"
-built = "build/psel/14_views/psel_scan_shift_SS.lib"
-
-[[rebuilt]]
-committed = "views/psel_scan_shift_FF.lib"
-built = "build/psel/14_views/psel_scan_shift_FF.lib"

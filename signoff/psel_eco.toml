@@ -1,6 +1,6 @@
 # Sign-off configuration of the CONTROL change as a functional ECO on release 1.3's routed layout
 # (doc/eco.rst); the limits are the specification's, and the settings those of psel.toml
-include = ["signoff/psel.limits.toml", "signoff/psel_common.toml"]
+include = ["signoff/psel.limits.toml", "signoff/psel_common.toml", "signoff/psel_build.toml"]
 
 # The changed design's sources, as make eco-copy writes them from eco/control
 design = "build/eco/control.json"

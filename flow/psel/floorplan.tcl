@@ -268,6 +268,15 @@ while {($core_width + 2 * $margin) * ($core_height + 2 * $margin) > $block(die_g
     set core_width [expr {$core_width - $site_width}]
     incr goal_sites
 }
+# A block that must keep another build's outline gives its core in its settings; the die, rows,
+# macros and pins then follow by the same queries as above
+if {[info exists block(core_size)]} {
+    lassign $block(core_size) core_width core_height
+    if {$core_width < $need_width - 1e-6 || $core_height < $need_height - 1e-6} {
+        error "floorplan: the given core $block(core_size) is smaller than the columns need ($need_width x $need_height um)"
+    }
+    set taps [tap_count 0 0 $core_width $core_height [macro_boxes 0 $core_width $core_height]]
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -285,6 +294,9 @@ puts $report [format "channels clear of the halos, derived and spread: %s (sprea
     [join [lmap {name channel} $block(channels) { format "%s %.1f %.1f um" $name [dict get $channel depth] [expr {$spread * [dict get $channel depth]}] }] {, }] $spread]
 puts $report "column groups moved off the top straps: [join [lmap {key shift} $strap_moves { format "%s %+.3f um" $key $shift }] {, }]"
 puts $report "sites given up for the die goal of $block(die_goal) um2: $goal_sites"
+if {[info exists block(core_size)]} {
+    puts $report [format "core given by the settings: %.3f x %.3f um (%s)" $core_width $core_height $block(core_size,source)]
+}
 puts $report [format "utilization expected at the routed layout %.1f%%" [expr {100 * ($rows_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 close $report
 

@@ -1,0 +1,2 @@
+# psel_937 clock tree and hold settings: psel's
+source [file join [file dirname [info script]] .. psel clock.tcl]

@@ -1,0 +1,12 @@
+# psel_937 block settings: psel's, with the grade's constraints and fixed outline
+
+source [file join [file dirname [info script]] .. psel setup.tcl]
+
+set block(sdc,func) constraints/psel_937_func.sdc
+set block(sdc,scan_shift) constraints/psel_937_scan_shift.sdc
+
+# The core of release 1.4.1, so that die, rows, macros and pins land where that release has them
+# (doc/design_review.rst, G1): its abstract views/psel.lef is 244.944 by 124.470 um, which is this
+# core with the die margin of 2.16 um on every side (runs/14_release.rst, floorplan report of the start)
+set block(core_size) {240.624 120.150}
+set block(core_size,source) "release 1.4.1, views/psel.lef less the die margin"

@@ -14,8 +14,8 @@ ESTIMATE_RULES_HOOK := tools/estimate_rules.tcl
 # The stage whose layout the checks read: the placed one in CI, the routed one at sign-off
 CHECK_STAGE ?= 8_place
 CHECK_DIR = $(BUILD)/checks/$(CHECK_STAGE)
-CHECK_NETLIST = $(CHECK_DIR)/$(BLOCK).v
-CHECK_PLACED = $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(BLOCK).odb
+CHECK_NETLIST = $(CHECK_DIR)/$(TOP).v
+CHECK_PLACED = $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(TOP).odb
 CHECK_SETTINGS_ENV = TECH_DIR=$(BUILD)/tech/$(KIT) BLOCK_DIR=flow/$(BLOCK)
 KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 KIT_CLOCK_GATE_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -40,7 +40,7 @@ tools-check-bad:
 # Netlist of the placed DEF, for equivalence and the scan simulation
 $(CHECK_NETLIST): $(CHECK_PLACED)
 	@mkdir -p $(@D)
-	$(CHECK_SETTINGS_ENV) NETLIST_DEF=$(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(BLOCK).def NETLIST_OUT=$@ \
+	$(CHECK_SETTINGS_ENV) NETLIST_DEF=$(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(TOP).def NETLIST_OUT=$@ \
 	    $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/write_netlist.log; rm -f $@; exit 1; }
 
@@ -163,10 +163,10 @@ scan-sim-bad:
 	@echo "scan-sim-bad: $$(grep '^SCAN FAIL chain 3 ' $(CHECK_DIR)/scan_sim_bad.log), as it must"
 
 # Share of the fast flavour on the placed DEF, against the limit of the block settings
-VT_LIMIT = $(shell sed -n 's/^set block(fast_share_max) *//p' flow/$(BLOCK)/setup.tcl)
+VT_LIMIT = $(shell echo 'source flow/$(BLOCK)/setup.tcl; puts $$block(fast_share_max)' | tclsh)
 
 vt-share: $(CHECK_PLACED)
-	@python3 scripts/vt_share.py $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(BLOCK).def --limit "$(VT_LIMIT)"
+	@python3 scripts/vt_share.py $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(TOP).def --limit "$(VT_LIMIT)"
 
 vt-share-bad:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_bad/psel_slvt.def --limit "$(VT_LIMIT)" > $(BUILD)/vt_share_bad.log 2>&1; then \

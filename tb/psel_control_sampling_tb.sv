@@ -8,7 +8,6 @@ module psel_control_sampling_tb;
   localparam int SEGMENTS = 8;
   localparam int HIST_BEATS = 80;
   localparam int MAX_TOKENS = 4096;
-  localparam real CLK_PERIOD = 1.25;
   localparam real RING_PERIOD = 5.0;
   localparam real RING_PHASE = 1.1;
   localparam logic [7:0] REG_PAGES = 8'h02;
@@ -32,18 +31,32 @@ module psel_control_sampling_tb;
                                  "text_fixed2", "text", "text", "text"};
   string trial_next [TRIALS] = '{"", "", "", "", "", "", "text_fixed1", "text_fixed1", "text_fixed1"};
 
-  // Writes caught by ring_rst_n, which falls this long after the ring edge that takes the write.
-  // The next clk edge comes 0.775 ns after that ring edge. A fall before it reaches clk one edge ahead
-  // of the request toggle, so the write is not done. At 1.0 ns the toggle is ahead and the write
-  // executes, and at 6.0 ns it has executed and its response is still held in the ring node.
+  // Writes caught by ring_rst_n. T is the take edge, the ring edge that takes the write and turns the
+  // request toggle, E1 the first clk edge after T (measured at T from the last clk edge and the clk
+  // period), where the clk half first samples the toggle, and X = E1 + (take latency - 1) periods the
+  // execute edge. The fall is placed from these:
+  //   A  T + min(0.3, (E1 - T) / 2): reaches clk one edge ahead of the toggle, write not done.
+  //   B  E1 + min(0.225, period / 2): the toggle is one edge ahead, the write executes.
+  //   C  1.0 ns after the first ring edge after X: executed, response still held in the ring node.
+  // At 1.25 ns E1 - T is 0.775 ns, so A, B and C fall 0.3, 1.0 and 6.0 ns after T. The slot is moved
+  // on until E1 - T is at least CAUGHT_GAP ns, so that A has room on both sides. The outcome expected
+  // follows from the edges seen: done if a clk edge came between T and the fall, executed by the fall
+  // if X had passed. CAUGHT_LEAD is in clk cycles; sampling cycle 3 must come after the fall (checked).
   localparam int CAUGHT = 3;
   localparam real RING_RESET_WIDTH = 25.0;
   localparam int CAUGHT_LEAD = 8;
-  real caught_fall [CAUGHT] = '{0.3, 1.0, 6.0};
+  localparam real CAUGHT_A = 0.3;
+  localparam real CAUGHT_B = 0.225;
+  localparam real CAUGHT_C = 1.0;
+  localparam real CAUGHT_GAP = 0.2;
   string caught_name [CAUGHT] = '{"A", "B", "C"};
+  bit caught_done;
+  longint caught_fall_edge;
 
   // Caught writes of PAGES. The page is counted COUNT_LAG edges after the planned execute edge, ahead of
-  // the edge at which the clk half would execute the request again if the ring reset left it armed.
+  // the edge at which the clk half would execute the request again if the ring reset left it armed
+  // (checked). That edge lies as many clk edges after the execute edge as fit in 3 ring periods or more:
+  // 12 at 1.25 ns, 14 at 1.0666 ns.
   localparam int COUNT_LAG = 5;
   logic [15:0] pages_value [CAUGHT] = '{16'h1000, 16'h2000, 16'h3000};
 
@@ -54,11 +67,17 @@ module psel_control_sampling_tb;
     $display("SAMPLING ERROR %0.3f ns: %s", $realtime, message);
   endfunction
 
-  // Clocks: 5.0 ns is exactly four clk periods, so every ring_clk edge falls 0.475 ns after a clk edge
+  // Clocks: clk from +period_ns (1.25 ns by default, as in psel_tb), ring_clk at 5 ns. No ratio is
+  // assumed: ring slots and ring_rst_n falls are planned from the edge times measured below. At 1.25 ns
+  // every ring_clk edge falls 0.475 ns after a clk edge; at other periods the offset moves edge by edge.
+  real clk_period = 1.25;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin : clock
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(RING_PHASE);
@@ -190,8 +209,16 @@ module psel_control_sampling_tb;
     if (count != PAGE_BEATS) fail($sformatf("%s.page.hex holds %0d beats", name, count));
   endtask
 
-  // clk edge count, and the internal events read from the engine and the register block
+  // Simulation time in ps, the unit of every edge time below
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // clk edge count and the time of the last edge, and the internal events read from the engine and the
+  // register block
   longint clk_edge = 0;
+  longint clk_ps = -1;
+  longint clk_period_ps = 0;
   longint sample_at [SEGMENTS + 1];
   longint execute_edge = -1;
   logic execute_busy = 1'b0;
@@ -216,6 +243,8 @@ module psel_control_sampling_tb;
 
   always @(posedge clk) begin
     clk_edge++;
+    if (clk_ps >= 0) clk_period_ps = now_ps() - clk_ps;
+    clk_ps = now_ps();
     if (dut.u_seq.cost_done === 1'b1 && dut.u_seq.cost_step[0] === 1'b1)
       sample_at[(int'(dut.u_seq.cost_step) + 1) / 2] = clk_edge;
     if (control_write) begin
@@ -280,9 +309,12 @@ module psel_control_sampling_tb;
 
   // Ring master: one request at a time, answered by the engine with hop count 0
   longint ring_edge = 0;
+  longint ring_ps = -1;
+  longint ring_period_ps = 0;
   longint ring_clk_edge = 0;
   longint request_ring_edge = -1;
   longint request_clk_edge = -1;
+  longint take_clk_edge = -1;
   logic [31:0] response = '0;
   bit responded = 1'b0;
   bit ring_quiet = 1'b0;
@@ -294,7 +326,10 @@ module psel_control_sampling_tb;
 
   always @(posedge ring_clk) begin
     ring_edge++;
+    if (ring_ps >= 0) ring_period_ps = now_ps() - ring_ps;
+    ring_ps = now_ps();
     ring_clk_edge = clk_edge;
+    if (ring_edge == request_ring_edge + 1) take_clk_edge = clk_edge;
     if (ring_in_valid && ring_in_data[31] && ring_in_data[29:26] == 4'd0) begin
       request_ring_edge = ring_edge;
       request_clk_edge = clk_edge;
@@ -308,6 +343,39 @@ module psel_control_sampling_tb;
       responded = 1'b1;
     end
   end
+
+  // Ring edge r from the measured periods: the time from it to the next clk edge, and the clk edge
+  // count when it comes (ring_clk_edge then). clk_edge and clk_ps, like ring_edge and ring_ps, change
+  // together, so either pair may be read in the time step of its edge.
+  function automatic longint clk_gap_ps(longint r);
+    longint after;
+    after = ring_ps + (r - ring_edge) * ring_period_ps - clk_ps;
+    if (after % clk_period_ps == 0) fail($sformatf("bench: ring edge %0d falls on a clk edge", r));
+    return clk_period_ps - after % clk_period_ps;
+  endfunction
+
+  function automatic longint clk_edges_at(longint r);
+    void'(clk_gap_ps(r));
+    return clk_edge + (ring_ps + (r - ring_edge) * ring_period_ps - clk_ps) / clk_period_ps;
+  endfunction
+
+  // Ring edges that span n clk cycles, rounded down
+  function automatic longint ring_edges_for(longint n);
+    return n * clk_period_ps / ring_period_ps;
+  endfunction
+
+  // Slot of a caught write: the first from `from` on whose take edge (the next ring edge) lies at least
+  // CAUGHT_GAP ahead of a clk edge
+  function automatic longint caught_slot(longint from);
+    longint slot;
+    slot = from;
+    while (clk_gap_ps(slot + 1) < longint'(CAUGHT_GAP * 1000.0) && slot < from + 64) slot++;
+    if (slot == from + 64) fail($sformatf("bench: no take edge %0.3f ns ahead of a clk edge", CAUGHT_GAP));
+    else if (slot != from)
+      $display("SAMPLING caught slot %0d, not %0d: the take edge of slot %0d lies %0.3f ns ahead of a clk edge", slot, from,
+               from, real'(clk_gap_ps(from + 1)) / 1000.0);
+    return slot;
+  endfunction
 
   task automatic ring_step();
     @(posedge ring_clk);
@@ -436,24 +504,54 @@ module psel_control_sampling_tb;
     return $sformatf("trial %0d at segment %0d", trial_offset[n], trial_target[n]);
   endfunction
 
-  // Write sampled at ring edge `at`, with ring_rst_n pulsed while it is pending
-  task automatic caught_write(string label, int placement, longint at, logic [7:0] address, logic [15:0] data);
+  // Write sampled at ring edge `at`, with ring_rst_n pulsed while it is pending, falling at placement
+  // A, B or C from the take edge (see CAUGHT). Sets caught_done, the outcome that the edges give.
+  task automatic caught_write(string label, int placement, longint at, logic [7:0] address, logic [15:0] data,
+                              longint execute_latency);
     longint take_edge;
+    longint take_clk;
+    longint offset_ps;
+    longint gap_ps;
+    longint execute_ps;
+    longint fall_ps;
     longint fall_edge;
     longint rise_edge;
     realtime fall_time;
+    real caught_fall;
+    bit executed;
     string state;
 
     write_edge = -1;
     send_request(1'b1, address, data, at);
     take_edge = request_ring_edge + 1;
     @(posedge ring_clk);
-    #(caught_fall[placement]);
+
+    // Times from T in ps: E1 at gap_ps, the execute edge at execute_ps
+    take_clk = clk_edge;
+    offset_ps = now_ps() - clk_ps;
+    gap_ps = clk_period_ps - offset_ps;
+    execute_ps = gap_ps + (execute_latency - 1) * clk_period_ps;
+    case (placement)
+      0: fall_ps = longint'(CAUGHT_A * 1000.0) < gap_ps / 2 ? longint'(CAUGHT_A * 1000.0) : gap_ps / 2;
+      1: fall_ps = gap_ps + (longint'(CAUGHT_B * 1000.0) < clk_period_ps / 2 ? longint'(CAUGHT_B * 1000.0) : clk_period_ps / 2);
+      default: fall_ps = (execute_ps / ring_period_ps + 1) * ring_period_ps + longint'(CAUGHT_C * 1000.0);
+    endcase
+    caught_fall = real'(fall_ps) / 1000.0;
+    #(caught_fall);
     toggle_drop_edge = -1;
+    caught_fall_edge = clk_edge;
+    caught_done = clk_edge > take_clk;
+    executed = clk_edge >= take_clk + execute_latency;
+    $display("SAMPLING %s placement: take edge %0.3f ns after clk edge %0d, E1 %0.3f ns and the execute edge %0.3f ns after it, fall %0.3f ns after it with %0d clk edges between (write %s, %s)",
+             label, real'(offset_ps) / 1000.0, take_clk, real'(gap_ps) / 1000.0, real'(execute_ps) / 1000.0, caught_fall,
+             clk_edge - take_clk, caught_done ? "done" : "not done", executed ? "executed" : "not executed");
     if (dut.u_ring.pending !== 1'b1 || responded)
-      fail($sformatf("bench: %s: the write is not pending %0.1f ns after ring edge %0d", label, caught_fall[placement],
+      fail($sformatf("bench: %s: the write is not pending %0.1f ns after ring edge %0d", label, caught_fall,
                      take_edge));
     state = write_edge >= 0 ? "executed on clk, response not sent" : "taken, not executed";
+    if ((write_edge >= 0) != executed)
+      fail($sformatf("%s: write %s at the fall, the edges give %s", label, write_edge >= 0 ? "executed" : "not executed",
+                     executed ? "executed" : "not executed"));
 
     // Words for the next hop arrive from the third ring edge after the fall to edge 2 after the release
     fall_time = $realtime;
@@ -478,7 +576,7 @@ module psel_control_sampling_tb;
     send_request(1'b0, REG_CONTROL, 16'h0000);
     wait_response("a read of CONTROL after ring_rst_n", REG_CONTROL, {15'd0, dut.u_regs.control_fixed_pass_a});
     $display("SAMPLING %s: write taken at ring edge %0d, ring_rst_n low %0.1f ns after it for %0.1f ns (%s)",
-             label, take_edge, caught_fall[placement], RING_RESET_WIDTH, state);
+             label, take_edge, caught_fall, RING_RESET_WIDTH, state);
   endtask
 
   initial begin : watchdog
@@ -491,6 +589,7 @@ module psel_control_sampling_tb;
   initial begin : main
     longint delay [SEGMENTS + 1];
     longint latency;
+    longint take_latency;
     longint slot;
     longint execute_plan;
     longint sample_plan;
@@ -525,8 +624,13 @@ module psel_control_sampling_tb;
     ring_rst_n = 1'b1;
     repeat (8) @(posedge ring_clk);
     watching = 1'b1;
+    $display("SAMPLING clocks: clk %0.3f ns (+period_ns %0.4f), ring_clk %0.3f ns, measured", real'(clk_period_ps) / 1000.0,
+             clk_period, real'(ring_period_ps) / 1000.0);
 
-    // Calibration: the delay from each release to its sampling cycle, and the ring latency of a write
+    // Calibration: the delay from each release to its sampling cycle, and the ring latency of a write.
+    // The latency from the ring edge that samples the write depends on where the take edge falls
+    // between clk edges; the trials plan from the take edge, take_latency edges ahead of the execute
+    // edge at any period.
     load_expected("text");
     start_page(1'b1);
     foreach (calibrated[i]) begin
@@ -538,6 +642,7 @@ module psel_control_sampling_tb;
     finish_page("calibration page, CONTROL 0");
     write_control(16'h0000);
     latency = execute_edge - request_clk_edge;
+    take_latency = execute_edge - take_clk_edge;
     $display("SAMPLING calibration: sampling cycle %0d, %0d and %0d cycles after the release for segment 1, segment 3 and the end of segment 7, write executed %0d cycles after its ring edge",
              delay[1], delay[3], delay[SEGMENTS], latency);
 
@@ -547,8 +652,8 @@ module psel_control_sampling_tb;
       label = $sformatf("%s (%s)", trial_name(n), expected_name);
       start_page(target == 1);
       hold_for(target);
-      slot = ring_edge + (delay[target] + 40) / 4;
-      execute_plan = ring_clk_edge + 4 * (slot - ring_edge) + latency;
+      slot = ring_edge + ring_edges_for(delay[target] + 40);
+      execute_plan = clk_edges_at(slot + 1) + take_latency;
       sample_plan = execute_plan - trial_offset[n];
       release_plan = sample_plan - delay[target];
       execute_edge = -1;
@@ -591,8 +696,8 @@ module psel_control_sampling_tb;
     for (int p = 0; p < CAUGHT; p++) begin
       start_page();
       hold_for(3);
-      slot = ring_edge + (delay[3] + 40) / 4;
-      execute_plan = ring_clk_edge + 4 * (slot - ring_edge) + latency;
+      slot = caught_slot(ring_edge + ring_edges_for(delay[3] + 40));
+      execute_plan = clk_edges_at(slot + 1) + take_latency;
       sample_plan = execute_plan + CAUGHT_LEAD;
       release_plan = sample_plan - delay[3];
       execute_edge = -1;
@@ -601,7 +706,7 @@ module psel_control_sampling_tb;
       quiet_words = 0;
       fork
         release_at(release_plan);
-        caught_write($sformatf("ring reset %s", caught_name[p]), p, slot, REG_CONTROL, 16'h0001);
+        caught_write($sformatf("ring reset %s", caught_name[p]), p, slot, REG_CONTROL, 16'h0001, take_latency);
       join
       wait (hist_count == HIST_BEATS);
 
@@ -618,6 +723,11 @@ module psel_control_sampling_tb;
                sample_at[3], sample_plan, quiet_words);
       if (sample_at[3] != sample_plan)
         fail($sformatf("trial ring reset %s: sampling cycle 3 at edge %0d, planned %0d", caught_name[p], sample_at[3], sample_plan));
+      if (sample_at[3] <= caught_fall_edge)
+        fail($sformatf("bench: trial ring reset %s: sampling cycle 3 at edge %0d, not after the fall", caught_name[p], sample_at[3]));
+      if (done != caught_done)
+        fail($sformatf("trial ring reset %s: write %s, the edges give %s", caught_name[p], done ? "done" : "not done",
+                       caught_done ? "done" : "not done"));
       outcomes = {outcomes, $sformatf(" %s %s", caught_name[p], done ? "done" : "not done")};
       expected = fixed_case(applies);
       if (expected == "") fail($sformatf("trial ring reset %s: no case has the bit from segment %0d", caught_name[p], applies));
@@ -643,8 +753,8 @@ module psel_control_sampling_tb;
       repeat (16) @(posedge clk);
       if (hist_valid !== 1'b1 || hist_last !== 1'b1 || hist_ready !== 1'b0)
         fail($sformatf("bench: %s: beat 79 is not waiting on hist_ready", label));
-      slot = ring_edge + 4;
-      execute_plan = ring_clk_edge + 4 * (slot - ring_edge) + latency;
+      slot = caught_slot(ring_edge + 4);
+      execute_plan = clk_edges_at(slot + 1) + take_latency;
       count_plan = execute_plan + COUNT_LAG;
       pages_executes = 0;
       pages_edge = -1;
@@ -652,13 +762,13 @@ module psel_control_sampling_tb;
       quiet_words = 0;
       fork
         release_at(count_plan - 1);
-        caught_write(label, p, slot, REG_PAGES, pages_value[p]);
+        caught_write(label, p, slot, REG_PAGES, pages_value[p], take_latency);
       join
       wait (hist_count == HIST_BEATS);
       read_register(REG_PAGES, pages_after);
 
-      // A toggle that falls at a ring edge reaches the execute cycle latency - 4 clk edges later
-      second_plan = toggle_drop_edge < 0 ? -1 : toggle_drop_edge + latency - 4;
+      // A toggle that falls at a ring edge reaches the execute cycle take_latency clk edges later
+      second_plan = toggle_drop_edge < 0 ? -1 : toggle_drop_edge + take_latency;
       if (toggle_drop_edge < 0) fail($sformatf("bench: %s: the request toggle did not fall during the reset", label));
       if (count_edge != count_plan || count_edge >= second_plan)
         fail($sformatf("bench: %s: page counted at edge %0d, planned %0d, before %0d", label, count_edge, count_plan,
@@ -671,6 +781,9 @@ module psel_control_sampling_tb;
       if (pages_after !== pages_value[p] + 16'd1 && pages_after !== pages_before + 16'd1)
         fail($sformatf("trial %s: PAGES reads %04h, expected %04h (write done) or %04h (not done)", label, pages_after,
                        pages_value[p] + 16'd1, pages_before + 16'd1));
+      if (done != caught_done)
+        fail($sformatf("trial %s: write %s, the edges give %s", label, done ? "done" : "not done",
+                       caught_done ? "done" : "not done"));
       pages_outcomes = {pages_outcomes, $sformatf(" %s %s", caught_name[p], done ? "done" : "not done")};
       finish_page($sformatf("trial %s (%s)", label, expected_name));
     end

@@ -227,6 +227,7 @@ feco-router-bad:
 SAMPLING_DIR = $(BUILD)/control_sampling
 SAMPLING_RTL = $(RTL_FILES)
 SAMPLING_ARGS =
+SAMPLING_PERIOD = 1.25
 SAMPLING_BENCH = tb/psel_control_sampling_tb.sv
 SAMPLING_RUN = $(SIM_TOOL) sim --top psel_control_sampling_tb --seed 1
 CONTROL_BENCH_RUN = $(SIM_TOOL) sim --top psel_tb --seed 1
@@ -239,7 +240,7 @@ BENCH_PERIOD = +period_ns=1.25
 
 control-sampling: $(DESIGN_JSON)
 	@mkdir -p $(SAMPLING_DIR)
-	@$(SAMPLING_RUN) $(SAMPLING_RTL) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) $(SAMPLING_BENCH) $(SAMPLING_ARGS) \
+	@$(SAMPLING_RUN) $(SAMPLING_RTL) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) $(SAMPLING_BENCH) +period_ns=$(SAMPLING_PERIOD) $(SAMPLING_ARGS) \
 	    > $(SAMPLING_DIR)/sampling.log 2>&1; status=$$?; \
 	grep '^SAMPLING trial' $(SAMPLING_DIR)/sampling.log; \
 	line=$$(grep -E '^SAMPLING (PASS|FAIL)' $(SAMPLING_DIR)/sampling.log | tail -1); \
@@ -247,21 +248,27 @@ control-sampling: $(DESIGN_JSON)
 	    echo "control-sampling: FAIL exit $$status: $${line:-no result line}"; grep '^SAMPLING ERROR' $(SAMPLING_DIR)/sampling.log | head -5; exit 1; fi; \
 	echo "control-sampling: $${line#SAMPLING }"
 
+# Both bad inputs at one clk period: the base grade's 1.25 ns and psel_937's 1.0666 ns
+define control_sampling_bad
+	@mkdir -p $(SAMPLING_DIR)/bad_$(1)
+	@if $(MAKE) --no-print-directory control-sampling SAMPLING_PERIOD=$(1) SAMPLING_DIR=$(SAMPLING_DIR)/bad_$(1)/swap SAMPLING_ARGS=+swap \
+	    > $(SAMPLING_DIR)/bad_$(1)/sampling_bad.log 2>&1; then \
+	    echo "control-sampling-bad: the check passed at $(1) ns with the expectations of trials -1 and 0 swapped"; exit 1; fi
+	@grep -q "^SAMPLING ERROR .*: trial -1 (text_fixed4): " $(SAMPLING_DIR)/bad_$(1)/sampling_bad.log \
+	    && grep -q "^SAMPLING ERROR .*: trial 0 (text_fixed3): " $(SAMPLING_DIR)/bad_$(1)/sampling_bad.log \
+	    || { echo "control-sampling-bad: the check failed at $(1) ns, but not on the swapped trials"; tail -5 $(SAMPLING_DIR)/bad_$(1)/sampling_bad.log; exit 1; }
+	@echo "control-sampling-bad: at $(1) ns $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/bad_$(1)/sampling_bad.log), as it must"
+	@if $(MAKE) --no-print-directory control-sampling SAMPLING_PERIOD=$(1) SAMPLING_DIR=$(SAMPLING_DIR)/bad_$(1)/next_page SAMPLING_ARGS=+bad_next_page \
+	    > $(SAMPLING_DIR)/bad_$(1)/sampling_bad_next_page.log 2>&1; then \
+	    echo "control-sampling-bad: the check passed at $(1) ns with the next page after segment 7 expected without the bit"; exit 1; fi
+	@grep -q "^SAMPLING ERROR .*: trial 0 at the end of segment 7, next page (text): " $(SAMPLING_DIR)/bad_$(1)/sampling_bad_next_page.log \
+	    || { echo "control-sampling-bad: the check failed at $(1) ns, but not on the next page"; tail -5 $(SAMPLING_DIR)/bad_$(1)/sampling_bad_next_page.log; exit 1; }
+	@echo "control-sampling-bad: at $(1) ns $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/bad_$(1)/sampling_bad_next_page.log), as it must"
+endef
+
 control-sampling-bad:
-	@mkdir -p $(SAMPLING_DIR)/bad $(SAMPLING_DIR)/bad_next_page
-	@if $(MAKE) --no-print-directory control-sampling SAMPLING_DIR=$(SAMPLING_DIR)/bad SAMPLING_ARGS=+swap \
-	    > $(SAMPLING_DIR)/sampling_bad.log 2>&1; then \
-	    echo "control-sampling-bad: the check passed with the expectations of trials -1 and 0 swapped"; exit 1; fi
-	@grep -q "^SAMPLING ERROR .*: trial -1 (text_fixed4): " $(SAMPLING_DIR)/sampling_bad.log \
-	    && grep -q "^SAMPLING ERROR .*: trial 0 (text_fixed3): " $(SAMPLING_DIR)/sampling_bad.log \
-	    || { echo "control-sampling-bad: the check failed, but not on the swapped trials"; tail -5 $(SAMPLING_DIR)/sampling_bad.log; exit 1; }
-	@echo "control-sampling-bad: $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/sampling_bad.log), as it must"
-	@if $(MAKE) --no-print-directory control-sampling SAMPLING_DIR=$(SAMPLING_DIR)/bad_next_page SAMPLING_ARGS=+bad_next_page \
-	    > $(SAMPLING_DIR)/sampling_bad_next_page.log 2>&1; then \
-	    echo "control-sampling-bad: the check passed with the next page after segment 7 expected without the bit"; exit 1; fi
-	@grep -q "^SAMPLING ERROR .*: trial 0 at the end of segment 7, next page (text): " $(SAMPLING_DIR)/sampling_bad_next_page.log \
-	    || { echo "control-sampling-bad: the check failed, but not on the next page"; tail -5 $(SAMPLING_DIR)/sampling_bad_next_page.log; exit 1; }
-	@echo "control-sampling-bad: $$(grep '^control-sampling: FAIL' $(SAMPLING_DIR)/sampling_bad_next_page.log), as it must"
+	$(call control_sampling_bad,1.25)
+	$(call control_sampling_bad,1.0666)
 
 # Each mutant patches a copy of the changed design's rtl/ and must fail at least one run. The
 # unchanged copy must pass every run first.

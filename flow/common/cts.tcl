@@ -31,6 +31,12 @@ report_clock_arrivals $stage_dir/reports/clock_before_repair.txt $attached
 
 # Setup, then hold at every corner
 repair_timing -setup -setup_margin $tech(margin,cts,setup)
+# Fast flavour ahead of hold repair, which must see the faster paths
+if {[info exists block(fast_assign_margin)]} {
+    source $::env(FLOW_DIR)/common/vt_assign.tcl
+    assign_fast_flavour [expr {$tech(margin,cts,setup) + $block(fast_assign_margin)}] $block(fast_share_max) \
+        $stage_dir/reports/vt_assign.txt -placement
+}
 # The library's hold margin, unless the block gives its own
 set hold_margin [expr {[info exists block(hold_margin)] ? $block(hold_margin) : $tech(margin,cts,hold)}]
 repair_timing -hold -hold_margin $hold_margin

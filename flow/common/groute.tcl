@@ -26,6 +26,11 @@ if {$antennas} { repair_antennas {} -jumper_only -ratio_margin 10 }
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $tech(margin,grt,setup)
+if {[info exists block(fast_assign_margin)]} {
+    source $::env(FLOW_DIR)/common/vt_assign.tcl
+    assign_fast_flavour [expr {$tech(margin,grt,setup) + $block(fast_assign_margin)}] $block(fast_share_max) \
+        $stage_dir/reports/vt_assign.txt -global_routing
+}
 repair_timing -hold -hold_margin $hold_margin
 strip_adopt $block(strip_ports) $synchronizers
 detailed_placement

@@ -53,17 +53,46 @@ pdngen
 if {[info exists block(strap,M5)] && [info exists block(strap,M6)]} {
     pdngen -reset
     define_pdn_grid -name core -existing
-    define_pdn_grid -name memories -macro -cells [join $block(macros) |] -voltage_domains Core -halo $block(halo)
-    foreach layer {M5 M6} {
-        set strap $block(strap,$layer)
-        add_pdn_stripe -grid memories -layer $layer -width [dict get $strap width] -pitch [dict get $strap pitch] \
-            -offset [expr {[dict get $strap pitch] / 4}]
+    # A block may set the M6 straps of each memory midway between the mesh's M8 lines
+    # (block(memory_m6_between_m8)), so that no stack to the top straps comes near an M8 strap and is
+    # left out. Each memory then gets a grid of its own, with the offset taken from its place.
+    set grids {}
+    if {[info exists block(memory_m6_between_m8)] && $block(memory_m6_between_m8)} {
+        set m8_lines [expr {[dict get $mesh(M8) pitch] / 2.0}]
+        set m6_lines [expr {[dict get $block(strap,M6) pitch] / 2.0}]
+        if {abs($m8_lines / $m6_lines - round($m8_lines / $m6_lines)) > 1e-6} {
+            flow_fail "memory M6 straps every $m6_lines um do not divide the M8 lines every $m8_lines um"
+        }
+        set core [$design getCoreArea]
+        set phase [expr {[$core yMin] / double($dbu) + [dict get $mesh(M8) offset] + $m6_lines / 2}]
+        foreach inst [$design getInsts] {
+            if {[[$inst getMaster] getName] ni $block(macros)} continue
+            set name memory_[llength $grids]
+            set origin [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+            set offset [expr {fmod($phase - $origin, $m6_lines)}]
+            if {$offset < 0} { set offset [expr {$offset + $m6_lines}] }
+            # The grid builder reads the name as a list once more, so its escaped separator is doubled
+            define_pdn_grid -name $name -macro -instances [list [string map {\\ \\\\} [$inst getName]]] \
+                -voltage_domains Core -halo $block(halo)
+            lappend grids [list $name $offset]
+        }
+    } else {
+        define_pdn_grid -name memories -macro -cells [join $block(macros) |] -voltage_domains Core -halo $block(halo)
+        lappend grids [list memories [expr {[dict get $block(strap,M6) pitch] / 4}]]
     }
-    add_pdn_connect -grid memories -layers {M4 M5}
-    add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch 0.078
-    # The wide M6 straps take a wide-cut via rule, whose cuts need a pitch of 0.34 across the strap
-    # to keep 45 nm of V6 spacing. At that pitch two columns keep the M7 pads under 640 nm.
-    add_pdn_connect -grid memories -layers "M6 $upper_mesh" -cut_pitch {0.34 0.114} -max_columns 2
+    foreach entry $grids {
+        lassign $entry grid m6_offset
+        set strap $block(strap,M5)
+        add_pdn_stripe -grid $grid -layer M5 -width [dict get $strap width] -pitch [dict get $strap pitch] \
+            -offset [expr {[dict get $strap pitch] / 4}]
+        set strap $block(strap,M6)
+        add_pdn_stripe -grid $grid -layer M6 -width [dict get $strap width] -pitch [dict get $strap pitch] -offset $m6_offset
+        add_pdn_connect -grid $grid -layers {M4 M5}
+        add_pdn_connect -grid $grid -layers {M5 M6} -cut_pitch 0.078
+        # The wide M6 straps take a wide-cut via rule, whose cuts need a pitch of 0.34 across the strap
+        # to keep 45 nm of V6 spacing. At that pitch two columns keep the M7 pads under 640 nm.
+        add_pdn_connect -grid $grid -layers "M6 $upper_mesh" -cut_pitch {0.34 0.114} -max_columns 2
+    }
     pdngen
 }
 
@@ -106,6 +135,31 @@ foreach inst [$design getInsts] {
         puts "pdn: [llength $patches] $upper_mesh patches join [$inst getName]/[[$iterm getMTerm] getName] to the grid"
     }
 }
+
+# Stacks from each memory's M6 straps up to the top straps, by net
+set report [open $stage_dir/reports/memory_stacks.txt w]
+puts $report "memory net m6_straps stacks"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$design getInsts]] {
+    if {[[$inst getMaster] getName] ni $block(macros)} continue
+    set box [$inst getBBox]
+    foreach net [list $ground $power] {
+        set straps 0
+        set stacks 0
+        foreach swire [[$design findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax] || [$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} continue
+                if {[$wire isVia]} {
+                    set via [$wire getBlockVia]
+                    if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} { incr stacks }
+                } elseif {[[$wire getTechLayer] getName] eq "M6"} {
+                    incr straps
+                }
+            }
+        }
+        puts $report "[$inst getName] $net $straps $stacks"
+    }
+}
+close $report
 
 # Mesh length against the plan. The grid builder drops a strap that it can't join and reports no
 # error, so every net must keep 90% of the length that its straps would have across the die, less

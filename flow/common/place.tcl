@@ -11,6 +11,14 @@ strip_adopt $block(strip_ports) $synchronizers
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tech(margin,place,setup)
+
+# Fast flavour on paths short of the block's margin. The swap keeps the footprint, so the
+# detailed placement below only re-checks legality.
+if {[info exists block(fast_assign_margin)]} {
+    source $::env(FLOW_DIR)/common/vt_assign.tcl
+    assign_fast_flavour [expr {$tech(margin,place,setup) + $block(fast_assign_margin)}] $block(fast_share_max) \
+        $stage_dir/reports/vt_assign.txt -placement
+}
 strip_adopt $block(strip_ports) $synchronizers
 detailed_placement
 optimize_mirroring

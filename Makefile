@@ -129,13 +129,13 @@ $(eval $(call layout_stage,pdn,4_pdn,pdn,$(OUT)/3_taps/$(TOP).odb,))
 $(eval $(call layout_stage,scan,5_scan,scan_swap,$(OUT)/4_pdn/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
 $(eval $(call layout_stage,global-place,6_global_place,global_place,$(OUT)/5_scan/$(TOP).odb,))
 $(eval $(call layout_stage,stitch,7_stitch,scan_stitch,$(OUT)/6_global_place/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
-$(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(TOP).odb,flow/common/ports.tcl flow/common/scan.tcl))
+$(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(TOP).odb,flow/common/ports.tcl flow/common/scan.tcl flow/common/vt_assign.tcl))
 
 PLACED_DEF := $(OUT)/8_place/$(TOP).def
 
 # Clock tree, routing, ECO and GDS
 CLOCK_FILES := flow/common/ports.tcl flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/reports.tcl \
-    flow/common/propagate.tcl flow/common/port_buffers.tcl $(BLOCK_DIR)/clock.tcl
+    flow/common/propagate.tcl flow/common/port_buffers.tcl flow/common/vt_assign.tcl $(BLOCK_DIR)/clock.tcl
 $(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(TOP).odb,$(CLOCK_FILES)))
 
 # Layer C at the block's own routed density: a trial global route of the clock tree's database,
@@ -652,6 +652,97 @@ drc-windows-bad:
 	@grep -q "^FAIL drc-windows: .* 1 added cells not placed, psel_absent_cell first" $(BUILD)/records/drc_windows_bad.log \
 	    || { echo "drc-windows-bad: failed, but not on the absent cell"; cat $(BUILD)/records/drc_windows_bad.log; exit 1; }
 	@echo "drc-windows-bad: failed on the absent cell, as it must"
+
+# Outline, signal pins, pin order on each edge and M9 supply straps of the layout against release
+# 1.4.1's committed abstract (doc/design_review.rst, G1)
+CHECK_OUTLINE_CANDIDATE ?= $(FINAL_DEF)
+CHECK_OUTLINE_REFERENCE ?= views/psel.lef
+CHECK_OUTLINE_BAD ?= $(BUILD)/records/check_outline_bad
+
+.PHONY: check-outline check-outline-bad
+check-outline:
+	@python3 scripts/check_outline.py --reference $(CHECK_OUTLINE_REFERENCE) $(CHECK_OUTLINE_CANDIDATE)
+
+# One signal pin moved by 0.48 um along its edge must stop the check, on that pin
+check-outline-bad:
+	@mkdir -p $(dir $(CHECK_OUTLINE_BAD))
+	@python3 scripts/bad_inputs.py pin $(CHECK_OUTLINE_CANDIDATE) $(CHECK_OUTLINE_BAD)$(suffix $(CHECK_OUTLINE_CANDIDATE)) \
+	    > $(CHECK_OUTLINE_BAD).log
+	@cat $(CHECK_OUTLINE_BAD).log
+	@if python3 scripts/check_outline.py --reference $(CHECK_OUTLINE_REFERENCE) $(CHECK_OUTLINE_BAD)$(suffix $(CHECK_OUTLINE_CANDIDATE)) \
+	    >> $(CHECK_OUTLINE_BAD).log 2>&1; then echo "check-outline-bad: the check passed a moved pin"; exit 1; fi
+	@pin=$$(sed -n 's/^bad_inputs: .*: moved pin \(.*\) by .*/\1/p' $(CHECK_OUTLINE_BAD).log); \
+	grep -F "FAIL check-outline: pin $$pin shape" $(CHECK_OUTLINE_BAD).log \
+	    || { echo "check-outline-bad: failed, but not on the moved pin"; tail -3 $(CHECK_OUTLINE_BAD).log; exit 1; }
+	@rm -f $(CHECK_OUTLINE_BAD)$(suffix $(CHECK_OUTLINE_CANDIDATE))
+	@echo "check-outline-bad: failed on the moved pin, as it must"
+
+# Fast flavour assignment (flow/common/vt_assign.tcl) on the placed design in a scratch folder. A
+# raised target must swap cells within the block's share limit, and a limit below the present share
+# must stop the step.
+VT_ASSIGN_DIR := $(BUILD)/vt_assign_demo
+VT_ASSIGN_TARGET ?= 250
+VT_ASSIGN_INPUTS := $(OUT)/8_place/$(TOP).odb $(LOAD_FILES) flow/common/scan.tcl flow/common/vt_assign.tcl scripts/vt_assign_demo.tcl
+VT_ASSIGN_RUN = $(LAYOUT_ENV) INPUT_DB=$(OUT)/8_place/$(TOP).odb TARGET_PS=$(VT_ASSIGN_TARGET) $(ROUTER_RUN) scripts/vt_assign_demo.tcl
+
+.PHONY: vt-assign-demo vt-assign-demo-bad
+vt-assign-demo: $(VT_ASSIGN_INPUTS)
+	rm -rf $(VT_ASSIGN_DIR) && mkdir -p $(VT_ASSIGN_DIR)
+	STAGE_DIR=$(VT_ASSIGN_DIR) $(if $(VT_ASSIGN_SHARE),SHARE_MAX=$(VT_ASSIGN_SHARE)) $(VT_ASSIGN_RUN) > $(VT_ASSIGN_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(VT_ASSIGN_DIR)/log.txt; exit 1; }
+	@cat $(VT_ASSIGN_DIR)/reports/vt_assign.txt
+	@grep -q "^vt_assign: [1-9][0-9]* cells to .*stopped: \(target met\|share limit reached\|no candidate left\)$$" $(VT_ASSIGN_DIR)/reports/vt_assign.txt \
+	    || { echo "vt-assign-demo: no cell swapped under a target of $(VT_ASSIGN_TARGET) ps"; exit 1; }
+	@echo "vt-assign-demo: $$(cat $(VT_ASSIGN_DIR)/reports/flavours.txt)"
+
+vt-assign-demo-bad: $(VT_ASSIGN_INPUTS)
+	rm -rf $(VT_ASSIGN_DIR)_bad && mkdir -p $(VT_ASSIGN_DIR)_bad
+	@if STAGE_DIR=$(VT_ASSIGN_DIR)_bad SHARE_MAX=0.001 $(VT_ASSIGN_RUN) > $(VT_ASSIGN_DIR)_bad/log.txt 2>&1; then \
+	    echo "vt-assign-demo-bad: the step took a share limit below the present share"; exit 1; fi
+	@grep -q "^FLOW CHECK FAILED: .* share .* over the limit of 0.1% before the fast flavour assignment$$" $(VT_ASSIGN_DIR)_bad/log.txt \
+	    || { echo "vt-assign-demo-bad: failed, but not on the share"; tail -3 $(VT_ASSIGN_DIR)_bad/log.txt; exit 1; }
+	@grep -q "^vt_assign: 0 cells to .*stopped: share limit reached$$" $(VT_ASSIGN_DIR)_bad/reports/vt_assign.txt \
+	    || { echo "vt-assign-demo-bad: the step swapped cells past the limit"; exit 1; }
+	@echo "vt-assign-demo-bad: $$(grep '^FLOW CHECK FAILED' $(VT_ASSIGN_DIR)_bad/log.txt), as it must"
+
+# Worst setup paths at the setup corner by group (scripts/path_groups.py), at placement, global
+# route and the signing run
+PATH_GROUPS_DIR := $(BUILD)/records/path_groups
+PATH_GROUPS_COUNT ?= 100
+PATH_GROUPS_STAGES ?= 8_place 10_groute
+
+.PHONY: path-groups path-groups-bad
+path-groups:
+	@rm -rf $(PATH_GROUPS_DIR) && mkdir -p $(PATH_GROUPS_DIR)
+	@for stage in $(PATH_GROUPS_STAGES); do \
+	    tech=$(TECH_DIR); if [ $$stage = 10_groute ] && [ -d $(ROUTE_TECH_DIR) ]; then tech=$(ROUTE_TECH_DIR); fi; \
+	    $(LAYOUT_ENV) TECH_DIR=$$tech STAGE_DIR=$(PATH_GROUPS_DIR)/session_$$stage INPUT_DB=$(STAGES_OUT)/$$stage/$(TOP).odb \
+	    PATHS_SOURCE=stage PATHS_COUNT=$(PATH_GROUPS_COUNT) PATHS_OUT=$(PATH_GROUPS_DIR)/$$stage.rpt \
+	        $(ROUTER_RUN) scripts/path_groups.tcl > $(PATH_GROUPS_DIR)/$$stage.log 2>&1 \
+	        || { tail -5 $(PATH_GROUPS_DIR)/$$stage.log; echo "FAIL path-groups: the $$stage session stopped"; exit 1; }; \
+	done
+	@TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) SIGNING_DIR=$(SIGNING) PATHS_SOURCE=signing PATHS_COUNT=$(PATH_GROUPS_COUNT) \
+	    PATHS_OUT=$(PATH_GROUPS_DIR)/signing.rpt $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/path_groups.tcl \
+	    > $(PATH_GROUPS_DIR)/signing.log 2>&1 \
+	    || { tail -5 $(PATH_GROUPS_DIR)/signing.log; echo "FAIL path-groups: the signing session stopped"; exit 1; }
+	@status=0; for name in $(PATH_GROUPS_STAGES) signing; do \
+	    python3 scripts/path_groups.py $(PATH_GROUPS_DIR)/$$name.rpt > $(PATH_GROUPS_DIR)/$$name.txt || status=1; \
+	    cat $(PATH_GROUPS_DIR)/$$name.txt; echo; \
+	done; exit $$status
+
+# The placement report with the slack line of its first path removed must stop the grouping
+PATH_GROUPS_BAD := $(BUILD)/records/path_groups_bad
+
+path-groups-bad:
+	@test -f $(PATH_GROUPS_DIR)/8_place.rpt || { echo "path-groups-bad: no placement report, make path-groups first"; exit 1; }
+	@rm -rf $(PATH_GROUPS_BAD) && mkdir -p $(PATH_GROUPS_BAD)
+	@sed '0,/ slack (\(MET\|VIOLATED\))$$/{//d}' $(PATH_GROUPS_DIR)/8_place.rpt > $(PATH_GROUPS_BAD)/8_place.rpt
+	@if python3 scripts/path_groups.py $(PATH_GROUPS_BAD)/8_place.rpt > $(PATH_GROUPS_BAD)/log.txt 2>&1; then \
+	    cat $(PATH_GROUPS_BAD)/log.txt; echo "path-groups-bad: the grouping passed a path without slack"; exit 1; fi
+	@cat $(PATH_GROUPS_BAD)/log.txt
+	@grep -q "^FAIL path-groups: path 1 (.*): the path has no slack line$$" $(PATH_GROUPS_BAD)/log.txt \
+	    || { echo "path-groups-bad: failed, but not on the path without slack"; exit 1; }
+	@echo "path-groups-bad: failed on the path without slack, as it must"
 
 # Floorplan targets on the final layout
 check-final:

@@ -308,14 +308,60 @@ def patch_context(source, output):
     print(f"bad_inputs: {output}: context line {context + 1} of {source} ends in a space")
 
 
+def pin_moved(source, output, port, by):
+    # One signal pin of a DEF or LEF moves along its edge by a few tracks (default the first signal pin)
+    text = open(source).read()
+    if re.search(r"^DIEAREA ", text, re.M):
+        die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+        dbu = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        if not die or not dbu:
+            sys.exit(f"bad_inputs: no DIEAREA from 0 0 or no UNITS in {source}")
+        width, height, scale = int(die.group(1)), int(die.group(2)), int(dbu.group(1))
+        section = def_section(text, "PINS")
+        pins = re.finditer(r"^\s*- (\S+) ([^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+) \)[^;]*;", section.group(1), re.M)
+        offset = section.start(1)
+    else:
+        size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+        if not size:
+            sys.exit(f"bad_inputs: neither a DEF nor a LEF with a SIZE: {source}")
+        width, height, scale = float(size.group(1)), float(size.group(2)), 1
+        pins = re.finditer(r"^\s*PIN (\S+)\n((?:(?!^\s*END ).*\n)*?\s*RECT\s+)(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ;",
+                           text, re.M)
+        offset = 0
+    for match in pins:
+        if re.search(r"USE (POWER|GROUND)", match.group(2)) or (port and match.group(1) != port):
+            continue
+        # A DEF pin is placed at its centre, a LEF pin is a rectangle from (3, 4) to (5, 6)
+        x, y = float(match.group(3)), float(match.group(4))
+        right, top = (float(match.group(5)), float(match.group(6))) if match.lastindex == 6 else (x, y)
+        edge = min([(x, "west"), (width - right, "east"), (y, "south"), (height - top, "north")])[1]
+        step = by * scale
+        groups = ((3, 5) if edge in ("south", "north") else (4, 6))[: match.lastindex // 2 - 1]
+        moved = text
+        for group in sorted(groups, reverse=True):
+            value = float(match.group(group)) + step
+            if not 0 <= value <= (width if group in (3, 5) else height):
+                sys.exit(f"bad_inputs: {match.group(1)} would leave the {edge} edge of {source}")
+            new = str(round(value)) if scale != 1 else f"{value:.3f}".rstrip("0").rstrip(".")
+            moved = moved[: offset + match.start(group)] + new + moved[offset + match.end(group):]
+        open(output, "w").write(moved)
+        axis, old = ("x", x) if edge in ("south", "north") else ("y", y)
+        print(f"bad_inputs: {output}: moved pin {match.group(1)} by {by:+.3f} um along the {edge} edge, "
+              f"{axis} from {old / scale:.3f} to {(old + step) / scale:.3f} um")
+        return
+    sys.exit(f"bad_inputs: no signal pin {port or ''} with a placement or a rectangle in {source}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip", "intruder", "wire", "hold", "context"])
+    parser.add_argument("kind", choices=["reset", "gate", "chain", "unreset", "strip", "intruder", "wire", "hold", "context", "pin"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chain-in", default="scan_in[3]")
     parser.add_argument("--port", help="output port (default: hist_valid for gate, tok_last for unreset); "
-                        "input port for strip (default: the first stream input with such a register)")
+                        "input port for strip (default: the first stream input with such a register); "
+                        "signal pin for pin (default: the first signal pin of the file)")
+    parser.add_argument("--by", type=float, default=0.48, help="um that pin moves the pin along its edge")
     parser.add_argument("--rows", type=int, default=40, help="rows that strip moves the register north, rounded down to even")
     args = parser.parse_args()
     if args.kind == "reset":
@@ -334,6 +380,8 @@ def main():
         hold_row_mangled(args.source, args.output)
     elif args.kind == "context":
         patch_context(args.source, args.output)
+    elif args.kind == "pin":
+        pin_moved(args.source, args.output, args.port, args.by)
     else:
         chain_cut(args.source, args.output, args.chain_in)
 

@@ -338,7 +338,25 @@ $(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views.sum
 	    > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }; \
 	done
 
-views: $(VIEWS_DIR)/$(TOP).lef
+# A speed grade hands over its netlist and parasitics too, compressed without a time stamp, and with
+# the writer's name and release left out of the parasitics' header
+VIEWS_PACKED := $(if $(GRADE_PERIOD),$(VIEWS_DIR)/$(TOP).v.gz $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef.gz))
+
+$(VIEWS_DIR)/%.spef.gz: $(VIEWS_DIR)/$(TOP).lef
+	sed -e '1,8s/^\*PROGRAM .*/*PROGRAM "flow\/common\/views.tcl"/' -e '1,8s/^\*VERSION .*/*VERSION ""/' $(VIEWS_DIR)/$*.spef | gzip -n -9 > $@
+
+$(VIEWS_DIR)/%.v.gz: $(VIEWS_DIR)/$(TOP).lef
+	gzip -n -9 -c $(VIEWS_DIR)/$*.v > $@
+
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_PACKED)
+
+# The committed views of a speed grade (HANDOFF_VIEWS_DIR), copied from the build
+.PHONY: views-commit
+views-commit: views
+	@test -n "$(GRADE_PERIOD)" || { echo "views-commit: psel's views are copied by hand; this is for a speed grade"; exit 1; }
+	mkdir -p $(HANDOFF_VIEWS_DIR)
+	cp $(VIEWS_DIR)/$(TOP).lef $(foreach session,$(VIEW_SESSIONS),$(VIEWS_DIR)/$(TOP)_$(if $(filter func,$(firstword $(subst :, ,$(session)))),,scan_shift_)$(lastword $(subst :, ,$(session))).lib) \
+	    $(VIEWS_PACKED) $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc $(HANDOFF_VIEWS_DIR)/
 
 # Floorplan and scan targets on the placed design
 CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow
@@ -780,7 +798,9 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     rc-estimates rc-estimates-bad strip-census strip-census-bad \
     handoff-check handoff-check-bad handoff-abstract-bad \
     $(if $(ECO_MODE),final-def final-def-bad frozen-except frozen-except-bad feco-nets feco-nets-bad drc-windows drc-windows-bad \
-    feco-router feco-router-bad)
+    feco-router feco-router-bad) \
+    $(if $(GRADE_PERIOD),grade-design grade-design-bad grade-sdc grade-sdc-bad check-outline check-outline-bad path-groups path-groups-bad \
+    hold-trace hold-trace-bad)
 
 signoff: gds views
 	@status=0; \

@@ -2,7 +2,11 @@
 # (doc/integration.rst, section Hand-off check)
 
 HANDOFF_TOP := psel_handoff
-HANDOFF_DIR := $(BUILD)/handoff
+# psel's views and level, or a speed grade's (HANDOFF_VIEWS_DIR from its block.mk), each level in a
+# build folder of its own
+HANDOFF_VIEWS_DIR ?= views
+HANDOFF_DIR := $(BUILD)/handoff$(if $(filter-out views,$(HANDOFF_VIEWS_DIR)),_$(BLOCK))
+HANDOFF_BUILD := $(BUILD)$(if $(filter-out views,$(HANDOFF_VIEWS_DIR)),/handoff_$(BLOCK)_level)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCAN_CORNERS := SS FF
 HANDOFF_TOLERANCE := 25
@@ -10,16 +14,16 @@ HANDOFF_TOLERANCE := 25
 # scan shift mode under handoff_scan_shift_GROUP
 HANDOFF_PENDING ?= signoff/pending
 # The block's routed database and the parasitics that its views were written from
-HANDOFF_BLOCK_DB := $(BUILD)/psel/12_eco/psel.odb
-HANDOFF_SPEF_DIR := $(BUILD)/psel/14_views
-HANDOFF_VIEWS := views/psel.lef $(foreach corner,SS TT FF,views/psel_$(corner).lib)
+HANDOFF_BLOCK_DB := $(OUT)/12_eco/$(TOP).odb
+HANDOFF_SPEF_DIR := $(OUT)/14_views
+HANDOFF_VIEWS := $(HANDOFF_VIEWS_DIR)/psel.lef $(foreach corner,SS TT FF,$(HANDOFF_VIEWS_DIR)/psel_$(corner).lib)
 # The level is laid out with the functional views only, and the scan shift models are timed on
 # that layout
-HANDOFF_SCAN_VIEWS := $(foreach corner,$(HANDOFF_SCAN_CORNERS),views/psel_scan_shift_$(corner).lib)
-HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_TOP)/11_route/$(HANDOFF_TOP)
+HANDOFF_SCAN_VIEWS := $(foreach corner,$(HANDOFF_SCAN_CORNERS),$(HANDOFF_VIEWS_DIR)/psel_scan_shift_$(corner).lib)
+HANDOFF_LAYOUT := $(HANDOFF_BUILD)/$(HANDOFF_TOP)/11_route/$(HANDOFF_TOP)
 
 # The level's layout, by the flow library with its own settings; the netlist is committed
-HANDOFF_MAKE = $(MAKE) --no-print-directory BLOCK=$(HANDOFF_TOP) BUILD=$(BUILD) THREADS=$(THREADS) \
+HANDOFF_MAKE = HANDOFF_VIEWS_DIR=$(HANDOFF_VIEWS_DIR) $(MAKE) --no-print-directory BLOCK=$(HANDOFF_TOP) BUILD=$(HANDOFF_BUILD) THREADS=$(THREADS) \
     NETLIST=handoff/$(HANDOFF_TOP).v -o handoff/$(HANDOFF_TOP).v \
     CONSTRAINTS="handoff/$(HANDOFF_TOP).sdc $(HANDOFF_VIEWS)"
 
@@ -29,28 +33,28 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory BLOCK=$(HANDOFF_TOP) BUILD=$(BUILD) 
 # The committed netlist must be the one that the abstract gives
 handoff-netlist:
 	@mkdir -p $(HANDOFF_DIR)
-	@python3 handoff/top_netlist.py views/psel.lef -o $(HANDOFF_DIR)/$(HANDOFF_TOP).v
+	@python3 handoff/top_netlist.py $(HANDOFF_VIEWS_DIR)/psel.lef -o $(HANDOFF_DIR)/$(HANDOFF_TOP).v
 	@cmp -s $(HANDOFF_DIR)/$(HANDOFF_TOP).v handoff/$(HANDOFF_TOP).v \
-	    || { echo "handoff-netlist: FAIL handoff/$(HANDOFF_TOP).v differs from the one views/psel.lef gives"; exit 1; }
+	    || { echo "handoff-netlist: FAIL handoff/$(HANDOFF_TOP).v differs from the one $(HANDOFF_VIEWS_DIR)/psel.lef gives"; exit 1; }
 	@echo "handoff-netlist: PASS"
 
 handoff-layout: handoff-netlist
 	@$(HANDOFF_MAKE) route
 
 # Pins, obstructions and supply pins of the abstract, and the level's routes to every pin
-$(HANDOFF_DIR)/pin_map.txt: flow/psel/setup.tcl handoff/pin_map.tcl
+$(HANDOFF_DIR)/pin_map.txt: $(BLOCK_SETUP) handoff/pin_map.tcl
 	@mkdir -p $(@D)
-	FLOW_DIR=flow BLOCK_DIR=flow/psel tclsh handoff/pin_map.tcl > $@
+	FLOW_DIR=flow BLOCK_DIR=$(BLOCK_DIR) tclsh handoff/pin_map.tcl > $@
 
 handoff-abstract: handoff-layout $(HANDOFF_DIR)/pin_map.txt
-	@python3 handoff/check_abstract.py --lef views/psel.lef --pin-map $(HANDOFF_DIR)/pin_map.txt \
+	@python3 handoff/check_abstract.py --lef $(HANDOFF_VIEWS_DIR)/psel.lef --pin-map $(HANDOFF_DIR)/pin_map.txt \
 	    --def $(HANDOFF_LAYOUT).def --instance u_psel > $(HANDOFF_DIR)/abstract.txt; \
 	    status=$$?; cat $(HANDOFF_DIR)/abstract.txt; exit $$status
 
 # An abstract with a ring pin on the wrong layer and M6 open must fail
 handoff-abstract-bad: $(HANDOFF_DIR)/pin_map.txt
 	@mkdir -p $(HANDOFF_DIR)/bad
-	@python3 handoff/bad_views.py lef views/psel.lef $(HANDOFF_DIR)/bad/psel.lef
+	@python3 handoff/bad_views.py lef $(HANDOFF_VIEWS_DIR)/psel.lef $(HANDOFF_DIR)/bad/psel.lef
 	@if python3 handoff/check_abstract.py --lef $(HANDOFF_DIR)/bad/psel.lef --pin-map $(HANDOFF_DIR)/pin_map.txt \
 	    > $(HANDOFF_DIR)/abstract_bad.txt 2>&1; then echo "handoff-abstract-bad: the check passed a bad abstract"; exit 1; fi
 	@grep -q "^FAIL pin ring_in_valid on M5" $(HANDOFF_DIR)/abstract_bad.txt && grep -q "^FAIL M6 is open" $(HANDOFF_DIR)/abstract_bad.txt \
@@ -67,11 +71,11 @@ define handoff_timing
 	@mkdir -p $(1)
 	@for corner in $(call handoff_corners,$(3)); do \
 	    test -f $(HANDOFF_SPEF_DIR)/psel_$$corner.spef || { echo "handoff: no $(HANDOFF_SPEF_DIR)/psel_$$corner.spef (make views)"; exit 1; }; \
-	    $(HANDOFF_TIME_ENV) BLOCK_DIR=flow/psel MODE=$(3) CORNER=$$corner BLOCK_DB=$(HANDOFF_BLOCK_DB) \
+	    $(HANDOFF_TIME_ENV) BLOCK_DIR=$(BLOCK_DIR) MODE=$(3) CORNER=$$corner BLOCK_DB=$(HANDOFF_BLOCK_DB) \
 	        BLOCK_SPEF=$(HANDOFF_SPEF_DIR)/psel_$$corner.spef REPORT=$(1)/block_$(call handoff_infix,$(3))$$corner.txt \
 	        $(ROUTER_RUN) handoff/time_block.tcl > $(1)/block_$(call handoff_infix,$(3))$$corner.log 2>&1 \
 	        || { tail -5 $(1)/block_$(call handoff_infix,$(3))$$corner.log; exit 1; }; \
-	    $(HANDOFF_TIME_ENV) BLOCK_DIR=flow/$(HANDOFF_TOP) MODE=$(3) CORNER=$$corner \
+	    $(HANDOFF_TIME_ENV) HANDOFF_VIEWS_DIR=$(HANDOFF_VIEWS_DIR) BLOCK_DIR=flow/$(HANDOFF_TOP) MODE=$(3) CORNER=$$corner \
 	        MODEL_LIB=$(2)/psel_$(call handoff_infix,$(3))$$corner.lib LEVEL_SDC=$(call handoff_level_sdc,$(3)) \
 	        TOP_DB=$(HANDOFF_LAYOUT).odb REPORT=$(1)/top_$(call handoff_infix,$(3))$$corner.txt \
 	        BLOCK_REPORT=$(1)/block_$(call handoff_infix,$(3))$$corner.txt \
@@ -97,13 +101,13 @@ handoff-check: handoff-abstract handoff-timing
 	exit $$status
 
 # The other corners' models go into each bad set unchanged
-HANDOFF_GOOD_LIBS = $(foreach corner,$(filter-out SS,$(HANDOFF_CORNERS)),views/psel_$(corner).lib)
+HANDOFF_GOOD_LIBS = $(foreach corner,$(filter-out SS,$(HANDOFF_CORNERS)),$(HANDOFF_VIEWS_DIR)/psel_$(corner).lib)
 
 # An SS model with one setup arc taken out must fail, for a data port, for a reset and, in the
 # scan shift model, for a scan input
 handoff-check-bad: handoff-layout
 	@mkdir -p $(HANDOFF_DIR)/bad
-	@python3 handoff/bad_views.py lib views/psel_SS.lib $(HANDOFF_DIR)/bad/psel_SS.lib
+	@python3 handoff/bad_views.py lib $(HANDOFF_VIEWS_DIR)/psel_SS.lib $(HANDOFF_DIR)/bad/psel_SS.lib
 	@cp $(HANDOFF_GOOD_LIBS) $(HANDOFF_DIR)/bad/
 	$(call handoff_timing,$(HANDOFF_DIR)/bad,$(HANDOFF_DIR)/bad,func)
 	@if $(call handoff_compare,$(HANDOFF_DIR)/bad,func) \
@@ -114,7 +118,7 @@ handoff-check-bad: handoff-layout
 	@mkdir -p $(HANDOFF_DIR)/bad_reset
 	@python3 -c 'import sys; sys.path.insert(0, "handoff"); from bad_views import drop_arc; \
 	    open(sys.argv[2], "w").write(drop_arc(open(sys.argv[1]).read(), "rst_n", "setup_rising"))' \
-	    views/psel_SS.lib $(HANDOFF_DIR)/bad_reset/psel_SS.lib
+	    $(HANDOFF_VIEWS_DIR)/psel_SS.lib $(HANDOFF_DIR)/bad_reset/psel_SS.lib
 	@cp $(HANDOFF_GOOD_LIBS) $(HANDOFF_DIR)/bad_reset/
 	$(call handoff_timing,$(HANDOFF_DIR)/bad_reset,$(HANDOFF_DIR)/bad_reset,func)
 	@if $(call handoff_compare,$(HANDOFF_DIR)/bad_reset,func) \
@@ -125,7 +129,7 @@ handoff-check-bad: handoff-layout
 	@mkdir -p $(HANDOFF_DIR)/bad_scan
 	@python3 -c 'import sys; sys.path.insert(0, "handoff"); from bad_views import drop_arc; \
 	    open(sys.argv[2], "w").write(drop_arc(open(sys.argv[1]).read(), "scan_in[0]", "setup_rising"))' \
-	    views/psel_scan_shift_SS.lib $(HANDOFF_DIR)/bad_scan/psel_scan_shift_SS.lib
+	    $(HANDOFF_VIEWS_DIR)/psel_scan_shift_SS.lib $(HANDOFF_DIR)/bad_scan/psel_scan_shift_SS.lib
 	@cp $(filter-out %_SS.lib,$(HANDOFF_SCAN_VIEWS)) $(HANDOFF_DIR)/bad_scan/
 	$(call handoff_timing,$(HANDOFF_DIR)/bad_scan,$(HANDOFF_DIR)/bad_scan,scan_shift)
 	@if $(call handoff_compare,$(HANDOFF_DIR)/bad_scan,scan_shift) \

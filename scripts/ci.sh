@@ -27,6 +27,7 @@ step() {
 }
 
 # signoff exits 0 on PARTIAL and OPEN, and 1 on FAIL
+step lock signoff lock
 step tools make tools-check
 step eco-copy make eco-copy
 step eco-copy-bad make eco-copy-bad
@@ -50,6 +51,17 @@ step flow make ci-flow THREADS=4
 step checks make checks THREADS=4
 step checks-bad make checks-bad THREADS=4
 step early signoff run signoff/psel_control.toml --early build/psel/8_place/psel.def --out build/signoff/ci-early -j "$THREADS"
+
+# The speed grade psel_937: its design JSON and constraints against their sources, its bench at
+# 1.0666 ns, and its flow through the scan stitch after global placement
+step grade-design make grade-design grade-design-bad BLOCK=psel_937
+step grade-sdc make grade-sdc grade-sdc-bad BLOCK=psel_937
+step grade-bench signoff run signoff/psel_937.toml --only lock,design,bench --out build/signoff/ci-grade -j "$THREADS"
+step grade-sampling make control-sampling SAMPLING_PERIOD=1.0666 SAMPLING_DIR=build/control_sampling/grade
+step grade-flow make stitch BLOCK=psel_937 THREADS=4
+step grade-outline make check-outline check-outline-bad BLOCK=psel_937 CHECK_OUTLINE_CANDIDATE=build/psel_937/7_stitch/psel.def
+step grade-early signoff run signoff/psel_937.toml --early build/psel_937/7_stitch/psel.def --out build/signoff/ci-grade-early -j "$THREADS"
+step grade-equivalence make equivalence BLOCK=psel_937 CHECK_STAGE=7_stitch THREADS=4
 
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"

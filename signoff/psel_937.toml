@@ -19,3 +19,52 @@ sdc = ["constraints/psel_937_func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/psel_937_scan_shift.sdc"]
+
+# Hand-off views, committed in views/psel_937 (make views-commit) and written again by make views
+[[rebuilt]]
+committed = "views/psel_937/psel.lef"
+built = "build/psel_937/14_views/psel.lef"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_SS.lib"
+built = "build/psel_937/14_views/psel_SS.lib"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_TT.lib"
+built = "build/psel_937/14_views/psel_TT.lib"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_FF.lib"
+built = "build/psel_937/14_views/psel_FF.lib"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_scan_shift_SS.lib"
+built = "build/psel_937/14_views/psel_scan_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_scan_shift_FF.lib"
+built = "build/psel_937/14_views/psel_scan_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/psel_937/psel.v.gz"
+built = "build/psel_937/14_views/psel.v.gz"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_SS.spef.gz"
+built = "build/psel_937/14_views/psel_SS.spef.gz"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_TT.spef.gz"
+built = "build/psel_937/14_views/psel_TT.spef.gz"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_FF.spef.gz"
+built = "build/psel_937/14_views/psel_FF.spef.gz"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_func.sdc"
+built = "build/psel_937/14_views/psel_func.sdc"
+
+[[rebuilt]]
+committed = "views/psel_937/psel_scan_shift.sdc"
+built = "build/psel_937/14_views/psel_scan_shift.sdc"

@@ -7,3 +7,5 @@ SIGNOFF_NAME := psel_937
 CONSTRAINTS := constraints/psel_937_func.sdc constraints/psel_937_scan_shift.sdc
 # psel's own settings and floorplan, which this block's files source
 BLOCK_BASE_FILES := $(wildcard flow/psel/*.tcl)
+# Hand-off views, committed in a folder of their own (make views-commit)
+HANDOFF_VIEWS_DIR := views/psel_937

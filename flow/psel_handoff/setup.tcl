@@ -18,8 +18,10 @@ set block(hold_corners) {SS FF}
 
 # The block under test, from its committed views
 set block(macros) {psel}
-set block(macro_lef,psel) views/psel.lef
-foreach corner {SS TT FF} { set block(macro_lib,psel,$corner) views/psel_$corner.lib }
+# The views of psel, or of a speed grade of it whose folder HANDOFF_VIEWS_DIR names
+set views [expr {[info exists ::env(HANDOFF_VIEWS_DIR)] ? $::env(HANDOFF_VIEWS_DIR) : "views"}]
+set block(macro_lef,psel) $views/psel.lef
+foreach corner {SS TT FF} { set block(macro_lib,psel,$corner) $views/psel_$corner.lib }
 
 # Floorplan: a ring of rows around the block for the port registers
 set block(die_margin) 2.16

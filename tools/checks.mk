@@ -13,7 +13,7 @@ ESTIMATE_RULES_HOOK := tools/estimate_rules.tcl
 
 # The stage whose layout the checks read: the placed one in CI, the routed one at sign-off
 CHECK_STAGE ?= 8_place
-CHECK_DIR = $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_DIR = $(BUILD)/checks$(if $(filter-out psel,$(BLOCK)),/$(BLOCK))/$(CHECK_STAGE)
 CHECK_NETLIST = $(CHECK_DIR)/$(TOP).v
 CHECK_PLACED = $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(TOP).odb
 CHECK_SETTINGS_ENV = TECH_DIR=$(BUILD)/tech/$(KIT) BLOCK_DIR=flow/$(BLOCK)

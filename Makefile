@@ -827,9 +827,12 @@ mutant-proofs-bad: $(DESIGN_JSON)
 .PHONY: grade-design grade-design-bad grade-sdc grade-sdc-bad grade-sdc-write
 ifneq ($(GRADE_PERIOD),)
 GRADE_PS := $(shell python3 -c 'print("%g" % round($(GRADE_PERIOD) * 1000, 4))')
-# mode, clk period of the mode in ps, and the counts of each rule (clock, one-period bounds,
-# quarter-period budgets) that psel's SDC of the mode must give
-GRADE_SDCS := func:$(GRADE_PS):1,3,2 scan_shift:10000:1,2,2
+# psel's SDC, the grade's, the clk period of the mode in ps, and the counts of each rule (clock,
+# one-period bounds, quarter-period budgets) that psel's SDC must give; the last is the functional
+# SDC of the hand-off check's level
+GRADE_SDCS := constraints/psel_func.sdc:constraints/$(BLOCK)_func.sdc:$(GRADE_PS):1,3,2 \
+    constraints/psel_scan_shift.sdc:constraints/$(BLOCK)_scan_shift.sdc:10000:1,2,2 \
+    handoff/psel_handoff.sdc:handoff/$(BLOCK)_handoff.sdc:$(GRADE_PS):1,3,0
 GRADE_BAD := $(BUILD)/records/grade_bad
 
 grade-design: $(DESIGN_JSON)
@@ -847,15 +850,15 @@ grade-design-bad: $(DESIGN_JSON)
 	@echo "grade-design-bad: $$(grep -m1 '^FAIL grade-design' $(GRADE_BAD)/design.log), as it must"
 
 define grade_sdc_call
-python3 scripts/grade_sdc.py --source constraints/psel_$(word 1,$(subst :, ,$(1))).sdc --grade $(BLOCK) \
-    --period $(word 2,$(subst :, ,$(1))) --expect $(word 3,$(subst :, ,$(1)))
+python3 scripts/grade_sdc.py --source $(word 1,$(subst :, ,$(1))) --grade $(BLOCK) \
+    --period $(word 3,$(subst :, ,$(1))) --expect $(word 4,$(subst :, ,$(1)))
 endef
 
 grade-sdc-write:
-	$(foreach entry,$(GRADE_SDCS),$(call grade_sdc_call,$(entry)) --out constraints/$(BLOCK)_$(word 1,$(subst :, ,$(entry))).sdc &&) true
+	$(foreach entry,$(GRADE_SDCS),$(call grade_sdc_call,$(entry)) --out $(word 2,$(subst :, ,$(entry))) &&) true
 
 grade-sdc:
-	@$(foreach entry,$(GRADE_SDCS),$(call grade_sdc_call,$(entry)) --check constraints/$(BLOCK)_$(word 1,$(subst :, ,$(entry))).sdc &&) true
+	@$(foreach entry,$(GRADE_SDCS),$(call grade_sdc_call,$(entry)) --check $(word 2,$(subst :, ,$(entry))) &&) true
 
 # The functional SDC with the clk period edited by hand must fail
 grade-sdc-bad:

@@ -21,11 +21,13 @@ HANDOFF_VIEWS := $(HANDOFF_VIEWS_DIR)/psel.lef $(foreach corner,SS TT FF,$(HANDO
 # that layout
 HANDOFF_SCAN_VIEWS := $(foreach corner,$(HANDOFF_SCAN_CORNERS),$(HANDOFF_VIEWS_DIR)/psel_scan_shift_$(corner).lib)
 HANDOFF_LAYOUT := $(HANDOFF_BUILD)/$(HANDOFF_TOP)/11_route/$(HANDOFF_TOP)
+# The level's functional SDC; a speed grade's is written from psel's by scripts/grade_sdc.py
+HANDOFF_LEVEL_SDC := handoff/$(if $(GRADE_PERIOD),$(BLOCK)_handoff,$(HANDOFF_TOP)).sdc
 
 # The level's layout, by the flow library with its own settings; the netlist is committed
-HANDOFF_MAKE = HANDOFF_VIEWS_DIR=$(HANDOFF_VIEWS_DIR) $(MAKE) --no-print-directory BLOCK=$(HANDOFF_TOP) BUILD=$(HANDOFF_BUILD) THREADS=$(THREADS) \
+HANDOFF_MAKE = HANDOFF_VIEWS_DIR=$(HANDOFF_VIEWS_DIR) HANDOFF_LEVEL_SDC=$(HANDOFF_LEVEL_SDC) $(MAKE) --no-print-directory BLOCK=$(HANDOFF_TOP) BUILD=$(HANDOFF_BUILD) THREADS=$(THREADS) \
     NETLIST=handoff/$(HANDOFF_TOP).v -o handoff/$(HANDOFF_TOP).v \
-    CONSTRAINTS="handoff/$(HANDOFF_TOP).sdc $(HANDOFF_VIEWS)"
+    CONSTRAINTS="$(HANDOFF_LEVEL_SDC) $(HANDOFF_VIEWS)"
 
 .PHONY: handoff-netlist handoff-layout handoff-abstract handoff-timing handoff-check handoff-check-bad \
         handoff-abstract-bad
@@ -66,7 +68,7 @@ handoff-abstract-bad: $(HANDOFF_DIR)/pin_map.txt
 HANDOFF_TIME_ENV = TECH_DIR=$(TECH_DIR)
 handoff_corners = $(if $(filter func,$(1)),$(HANDOFF_CORNERS),$(HANDOFF_SCAN_CORNERS))
 handoff_infix = $(if $(filter func,$(1)),,$(1)_)
-handoff_level_sdc = handoff/$(HANDOFF_TOP)$(if $(filter func,$(1)),,_$(1)).sdc
+handoff_level_sdc = $(if $(filter func,$(1)),$(HANDOFF_LEVEL_SDC),handoff/$(HANDOFF_TOP)_$(1).sdc)
 define handoff_timing
 	@mkdir -p $(1)
 	@for corner in $(call handoff_corners,$(3)); do \
@@ -85,8 +87,8 @@ define handoff_timing
 endef
 
 handoff-timing: handoff-layout
-	$(call handoff_timing,$(HANDOFF_DIR),views,func)
-	$(call handoff_timing,$(HANDOFF_DIR),views,scan_shift)
+	$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_VIEWS_DIR),func)
+	$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_VIEWS_DIR),scan_shift)
 
 # Comparison of one mode's reports: report folder, mode
 handoff_compare = python3 handoff/compare.py --mode $(2) --tolerance $(HANDOFF_TOLERANCE) --pending $(HANDOFF_PENDING) \

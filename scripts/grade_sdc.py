@@ -72,8 +72,8 @@ def main():
     if len(periods) != 1:
         sys.exit(f"FAIL grade-sdc: {args.source}: {len(periods)} clk clocks, expected one")
     period_from = periods[0]
-    if lines and lines[0].startswith("# psel "):
-        lines[0] = lines[0].replace("# psel ", f"# {args.grade} ", 1)
+    if lines and re.match(r"^# psel[ _]", lines[0]):
+        lines[0] = lines[0].replace("# psel", f"# {args.grade}", 1)
     else:
         sys.exit(f"FAIL grade-sdc: {args.source}: the first line does not name psel's mode")
     out, counts = rewrite(lines, period_from, args.period)

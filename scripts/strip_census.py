@@ -46,12 +46,17 @@ def tcl_words(text, where):
     return words
 
 
-# Raw values of the one-line settings of an array; a value is read only when asked for
-def read_settings(paths, array):
-    values = {}
+# Raw values of the one-line settings of an array; a value is read only when asked for. A file
+# that sources another block's settings by its own place (psel_937 sources psel's) reads those too.
+def read_settings(paths, array, values=None):
+    values = {} if values is None else values
     for path in paths:
         with open(path) as file:
             for line in file:
+                sourced = re.match(r"source \[file join \[file dirname \[info script\]\] (.*)\]$", line.strip())
+                if sourced:
+                    read_settings([os.path.join(os.path.dirname(path), *sourced.group(1).split())], array, values)
+                    continue
                 match = re.match(r"set " + array + r"\(([^)]+)\) (.*)$", line.rstrip("\n"))
                 if match:
                     values.setdefault(match.group(1), []).append((match.group(2).strip(), path))

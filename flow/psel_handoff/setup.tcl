@@ -13,6 +13,8 @@ set block(buffer_flavours) {LVT RVT}
 # Modes and corners
 set block(modes) {func}
 set block(sdc,func) handoff/psel_handoff.sdc
+# A speed grade's level is timed at the grade's clock, from its own SDC
+if {[info exists ::env(HANDOFF_LEVEL_SDC)]} { set block(sdc,func) $::env(HANDOFF_LEVEL_SDC) }
 set block(setup_corner) SS
 set block(hold_corners) {SS FF}
 

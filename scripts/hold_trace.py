@@ -78,6 +78,10 @@ HEADER = re.compile(r"(Startpoint|Endpoint|Path Group|Path Type|Mode|Corner|Scen
 CONTINUATION = re.compile(r"\s+\((?:rising|falling|input|output|internal|clock|positive|negative|level).*\)")
 ROW = re.compile(r"\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(?:[v^]\s+)?(\S.*)")
 TOTAL = re.compile(r"\s*(-?\d+\.\d+)\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))")
+# The timer's note on two clocks of no common period (clk at 1.0666 ns against ring_clk at 5 ns);
+# their paths carry a bound and no hold check, so it is counted and printed, not read as a path
+NO_COMMON_PERIOD = re.compile(r"\[WARNING STA-1010\] No common period was found between clocks (\S+) and (\S+)\.")
+timer_notes = {}
 
 
 # Report of one session: worst hold slack per mode and corner, and the path of each endpoint
@@ -100,6 +104,9 @@ def read_session(path):
                     raise InputError(f"{where}: cannot read {text}")
                 current = {"rows": [], "totals": []}
                 paths[fields[1], fields[2], fields[3]] = current
+            elif NO_COMMON_PERIOD.fullmatch(text):
+                clocks = NO_COMMON_PERIOD.fullmatch(text).groups()
+                timer_notes[clocks] = timer_notes.get(clocks, 0) + 1
             elif current is None:
                 raise InputError(f"{where}: line before the first path: {text[:80]}")
             elif not text.strip() or set(text.strip()) == {"-"} or HEADER.fullmatch(text) \
@@ -363,6 +370,9 @@ def tables(arguments):
 
     for failure in failures:
         print(f"FAIL {failure}")
+    for (first, second), count in sorted(timer_notes.items()):
+        print(f"note: the timer found no common period between {first} and {second} ({count} times in the reports); "
+              "their paths are bounded by set_max_delay and take no hold check")
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0
 

@@ -13,6 +13,21 @@ psel,setup_slack_ns,0.226077
 psel,synth_cells,26121
 psel,timed_endpoints,28056
 psel,wire_length_um,295545
+psel_937,bench_page_cycles,14979
+psel_937,bench_page_cycles_fixed,14979
+psel_937,cell_area_um2,4571.53
+psel_937,core_area_um2,28911
+psel_937,die_area_um2,30488.2
+psel_937,excepted_endpoints,188
+psel_937,exceptions,14
+psel_937,hold_slack_ns,0.013567
+psel_937,max_delays_ns,16.0666
+psel_937,period_ns,1.0666
+psel_937,power_mw,65.4271
+psel_937,setup_slack_ns,0.124145
+psel_937,synth_cells,26190
+psel_937,timed_endpoints,28060
+psel_937,wire_length_um,297681
 psel_eco,bench_page_cycles,14979
 psel_eco,bench_page_cycles_fixed,14979
 psel_eco,cell_area_um2,4575.31

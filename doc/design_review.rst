@@ -9,8 +9,10 @@ run named here. Rows R1 to R10 come from the first review and S1 to S6
 from the second. Rows P1 to P19 are faults that were found later, in the
 runs and the integration work, with no review behind them. Rows E1 to E17
 come from the review of the ``CONTROL`` register and its ECO (section
-Review of the CONTROL register and its ECO), and F1 to F4 from the review
-of release 1.4 (section Review of release 1.4).
+Review of the CONTROL register and its ECO), F1 to F4 from the review
+of release 1.4 (section Review of release 1.4), and G1 to G4 from the
+review of the speed grade psel_937 (section Review of the speed grade
+psel_937).
 
 The covers are these:
 
@@ -724,6 +726,78 @@ release 1.4.1. These are the others.
      - ``make control-sampling`` in CI; ``control_ring_reset_clears_control``,
        ``control_caught_answered`` and ``control_bridge_not_reset`` in
        ``make control-mutants``.
+
+Review of the speed grade psel_937
+==================================
+
+psel_937 is the changed design of release 1.4.1 built for a ``clk`` of
+1.0666 ns (937.5 MHz) in release 1.4.1's outline and pins
+(``doc/plan.rst``, section Speed grade psel_937). Its plan was reviewed
+before the work with these findings. Run 15 (``runs/15_psel_937.rst``)
+is the grade's signing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The floorplan derives the outline from the synthesized area, and
+       about 7 um2 more of cells takes a site of width off the core while
+       every such outline still meets the die goal, so pins and macros
+       would move unnoticed. The grade's netlist has 11.9 um2 more cells
+       than psel's, and its own floorplan gave up one site.
+     - high
+     - The grade's settings give release 1.4.1's core (240.624 x 120.150
+       um, ``block(core_size)``), and the die, rows, macros and pins
+       follow from it by psel's own queries. Timing closed without
+       growth beyond repair's own: the routed layout stays at 53.01%.
+     - ``make check-outline``, which compares the outline, every signal
+       pin's layer and shape, the pin order on each edge and the M9
+       supply rectangles with ``views/psel.lef``, and fails on a pin moved
+       by 0.48 um (``check-outline-bad``); the grade's abstract is release
+       1.4.1's byte for byte; the floorplan check's utilization band in
+       run 15 (53.01% routed).
+   * - G2
+     - Power scaled to 937.5 MHz gives a drop of 1.83% x 1.172 = 2.14%
+       (15.0 mV against 14.0 mV), and new M9 straps would change the
+       supply pins that the chip's grid continues.
+     - medium
+     - M9 stays as released. The memories' M6 straps lie midway between
+       the mesh's M8 lines at half psel's pitch (2.7 um), each memory in a
+       grid of its own, so that no stack to M9 is left out next to an M8
+       strap. ``u_seg_hist`` went from 5 of 6 stacks on VDD and 5 of 7 on
+       VSS to 10 of 10 and 11 of 11.
+     - The sign-off ir check with 2.35 mW a macro: 2.14% on the first
+       build, 1.27% (VDD) and 0.97% (VSS) in run 15; the abstract check
+       covers the M9 pins.
+   * - G3
+     - psel_937 is built with the same layer capacitance model as psel,
+       whose M7 misses by 21 to 25% and M3 by 5.0 to 5.2% whatever the
+       clock, so it cannot sign off with both flow figures.
+     - medium
+     - Its rows in ``signoff/pending`` carry its own figures, and the
+       README says that it is not signed off in the project's sense while
+       they stand.
+     - ``make rc-correlation`` and ``make margin-record`` on run 15.
+   * - G4
+     - The CONTROL sampling bench fixed its clock at 1.25 ns and placed
+       its three ``ring_rst_n`` cases by the 4:1 ratio of the clocks; at
+       1.0666 ns the ratio is 4.6875, and the old bench at that period
+       missed every planned execute edge (11 errors).
+     - low
+     - The bench takes ``+period_ns`` and plans its ring slots and resets
+       from the measured edges. At 1.25 ns its trial lines are those of
+       before, line for line. The outcome of each caught write is now
+       derived from the edges and checked.
+     - ``make control-sampling`` at 1.25 ns and with
+       ``SAMPLING_PERIOD=1.0666`` (both in CI), and
+       ``control-sampling-bad``, whose two bad inputs fail at both
+       periods.
 
 R8 and R9 on the outline of run 09
 ==================================

@@ -771,3 +771,78 @@ to it. The layers that miss stay open. Flow library 1.3 judged the
 router's own forecast from the kit's extraction rules as a sixth attempt,
 and did not take it, because it missed on M2, M4 and M7
 (``runs/correlation.rst``, sixth attempt).
+
+Speed grade psel_937
+--------------------
+
+The chip's next version pairs the engines with an LPDDR5X-7500
+controller, whose own clock is 937.5 MHz, and pages still cross no clock
+domain, so the engine's ``clk`` follows the controller's. psel_937 is the
+same block, release 1.4.1's RTL with ``CONTROL``, built for that clock in
+release 1.4.1's outline, pins and pin order, so that the chip's floorplan
+takes either grade. Its limits are ``signoff/psel_937.limits.toml``, and
+``make BLOCK=psel_937`` builds it from ``flow/psel_937``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - psel
+     - psel_937
+   * - ``clk`` in ``func``
+     - 1.25 ns
+     - 1.0666 ns, a little under 1/937.5 MHz
+   * - ``ring_clk``, scan shift
+     - 5 ns, 10 ns
+     - the same
+   * - uncertainty, derates, corners
+     - 40 ps setup, 8 ps hold, 5%, SS/TT/FF
+     - the same
+   * - port budgets
+     - 500, 500, 625 and 2,250 ps
+     - the same, in absolute time
+   * - budget of the idle scan ports in ``func``
+     - 312.5 ps (a quarter of the period)
+     - 266.65 ps
+   * - bound of the ``clk``/``ring_clk`` crossings and of ``rst_n``
+     - 1,250 ps
+     - 1,066.6 ps
+   * - macro power for the drop
+     - 2 mW each
+     - 2.35 mW each
+   * - page time at the bound of 17,500 cycles
+     - 21.9 us
+     - 18.7 us
+
+The grade's constraints are written from psel's by ``scripts/grade_sdc.py``,
+which rewrites only the figures that follow the ``clk`` period (the clock,
+the three bounds of one period and the two quarter-period budgets) and
+stops on any other use of the period. The port budgets stay in absolute
+time, because the page buffer's and the entropy coder's own delays do not
+shrink with the period. At 1,066.6 ps the 625 ps budget of ``hist_ready``
+leaves 441.6 ps for the block's side, less the 40 ps of uncertainty and
+the clock's insertion, so the ports hold the grade's worst paths after the
+clock tree (``runs/15_psel_937.rst``). The two-flop synchronizers of the
+ring crossing still get a whole ``clk`` period, about 1 ns, to resolve.
+
+Timing was planned from release 1.4's RTL built from scratch at 800 MHz,
+which kept +169.0 ps at SS, so the grade was expected to start about
+14 ps short. Synthesis for the faster clock closed that gap by itself: the
+grade's netlist has 11.9 um2 more cells than psel's and its first
+placement read +163.1 ps against 98 ps of stage margin. The cost pass's
+minimum tree (22 to 24 stages of complex gates) and the ports hold the
+worst paths, and the literal recurrence through ``cost_latest`` keeps
+about 60 ps more than the tree. The flow library's fast flavour step runs
+after each stage's setup repair, within the 28% share, and found no path
+below its target. Run ahead of repair, so that swaps would come before
+upsizing, it took 458 cells to SLVT at placement, the resizer's own
+flavour swaps took most of them back, and global route read 98.1 ps
+against 120.0, so it stays after repair (``runs/15_psel_937.rst``).
+
+The drop scales with the clock: 1.83% x 937.5 / 800 = 2.14%, or 15.0 mV
+against 14.0 mV, and the first build read exactly 2.14% at ``u_seg_hist``.
+The M9 straps are the block's supply pins and stay as released. The
+memories' M6 straps lie midway between the mesh's M8 lines, at 2.7 um, so
+that no memory loses a stack to the top straps, and every memory keeps
+all its stacks (``u_seg_hist`` 10 on VDD and 11 on VSS, against 5 and 5).
+That brings the drop to 1.27% on VDD and 0.97% on VSS (run 15).

@@ -150,9 +150,11 @@ with the model's tokens and histogram:
      - the next page ``text_fixed1``
    * - ring reset A, B, C
      - ``ring_rst_n`` alone, low for 25 ns with both clocks running,
-       falling 0.3, 1.0 and 6.0 ns after the ``ring_clk`` edge that took
-       the write (A and B before it executes on ``clk``, C after it
-       executed, with the response still held)
+       placed from the measured edges around the ``ring_clk`` edge that
+       took the write (A before the first ``clk`` edge after it, B just
+       after that edge, C 1.0 ns after the first ring edge after the
+       write executed, with the response still held). At 1.25 ns they
+       fall 0.3, 1.0 and 6.0 ns after the taking edge
      - no response and no word forwarded in the reset, ``SCRATCH`` kept,
        and the write, done or not, applying from the next sampling cycle:
        seen not done at A (``text``) and done at B and C (``text_fixed3``)
@@ -164,16 +166,27 @@ with the model's tokens and histogram:
        written value plus one (done once): seen not done at A, done at B
        and C
 
+The bench takes the ``clk`` period as ``+period_ns`` (1.25 ns by default,
+as ``psel_tb``), with ``ring_clk`` at 5 ns. It measures the edges of both
+clocks as it runs and plans every ring slot and ring reset from them, so
+it assumes no ratio between the clocks. The outcome expected at each ring
+reset follows from the edges seen (done if a ``clk`` edge came between
+the taking edge and the fall) and is checked, not only printed. At
+1.0666 ns, the clock of the speed grade psel_937, the placements of the
+caught ``PAGES`` write are A 0.158, B 0.726 and C 6.0 ns after the taking
+edge, one slot later for B so that A has room on both sides.
+``make control-sampling SAMPLING_PERIOD=1.0666`` runs it there.
+
 At every ``clk`` edge the bench also checks that ``CONTROL`` changes only
 at the edge that ends the execute cycle of a write to it. The 16 trials
 take about 3 s in the simulator. ``make control-sampling`` runs the bench,
-and ``make control-sampling-bad`` runs it twice with a bad input, each of
-which must fail on its trial: ``+swap`` swaps the expectations of the
+and ``make control-sampling-bad`` runs it with each bad input at 1.25 and
+at 1.0666 ns, and each run must fail on its trial: ``+swap`` swaps the expectations of the
 first two trials, and ``+bad_next_page`` expects the page after trial 0 at
 the end of segment 7 without the bit.
 
-Placements A and B lie 0.7 ns apart, on either side of the first ``clk``
-edge after the ring edge that took the write. In this zero-delay RTL
+Placements A and B lie on either side of the first ``clk`` edge after the
+ring edge that took the write (0.7 ns apart at 1.25 ns). In this zero-delay RTL
 simulation that edge decides the outcome; in silicon the synchronizers
 decide it, which the specification allows.
 

@@ -640,3 +640,54 @@ pin, the opening in M4 that the moved pin leaves, and M6).
 
 The check covers the functional mode at SS, TT and FF and the scan shift
 mode at SS and FF.
+
+Speed grade psel_937
+====================
+
+psel_937 is the same block at 937.5 MHz (``doc/plan.rst``, section Speed
+grade psel_937). The chip places either grade in the same footprint:
+outline, pins, pin order and the M9 supply pins are release 1.4.1's, and
+``views/psel_937/psel.lef`` equals ``views/psel.lef`` byte for byte. What
+differs is listed here, from run 15 (``runs/15_psel_937.rst``).
+
+==================================== ==================== ====================
+item                                 psel (release 1.4.1) psel_937
+==================================== ==================== ====================
+``clk``                              800 MHz (1.25 ns)    937.5 MHz (1.0666 ns)
+``ring_clk``, scan shift             200 MHz, 100 MHz     the same
+port budgets                         500, 500, 625 and    the same, in ps
+                                     2,250 ps
+setup slack at SS                    +225.9 ps            +124.1 ps
+hold slack at FF                     +13.4 ps             +13.6 ps
+``clk`` mean arrival, SS / TT / FF   see above            198.0 / 148.6 /
+                                                          121.4 ps
+``ring_clk`` mean arrival            see above            125.2 / 93.5 /
+                                                          76.4 ps
+port-register skew                   13.6 ps              7.1 ps
+power on the workload at TT          55.99 mW             65.43 mW
+energy a page (workload of ten)      891 nJ               888 nJ
+static drop, VDD / VSS               1.83% / 1.56%        1.27% / 0.97%
+                                     (2 mW a macro)       (2.35 mW a macro)
+timing models                        ``views/``           ``views/psel_937/``
+==================================== ==================== ====================
+
+Each rail carries about 93 mA at 0.70 V on the workload. Power rises with
+the clock (1.169 times for 1.172), and the energy of a page stays the
+same, because the work does not change. The drop is lower than psel's
+although the power is higher, because the grade's memories keep every via
+stack from their M6 straps to M9 (``doc/plan.rst``). The chip's grid
+continues the same M9 straps in either case.
+
+The grade hands over more than psel: beside the LEF and the five Liberty
+models, ``views/psel_937`` holds the routed netlist (``psel.v.gz``), the
+SPEF of each corner (``psel_SS.spef.gz`` and so on, compressed) and both
+modes' SDCs. The GDS comes from ``make gds BLOCK=psel_937``. The models
+carry the grade's clock latencies, so a chip that takes psel_937 must
+balance its tree against them and not against psel's.
+
+``make handoff-check BLOCK=psel_937`` runs the hand-off check on the
+grade's views, with the level's SDC at the grade's clock
+(``handoff/psel_937_handoff.sdc``, written from the level's own by
+``scripts/grade_sdc.py``). In run 15's build every port group, pin and
+reset synchronizer was within the 25 ps tolerance in both modes, the
+largest difference being 4.2 ps (hold of ``scan_in[2]`` at SS).

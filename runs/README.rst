@@ -198,6 +198,27 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,305 (52.94%), die 30,488
+   * - `15, first build <15_psel_937.rst>`_
+     - 75d0ed3
+     - the speed grade psel_937 from the changed RTL in release 1.4.1's
+       core: routed, GDS, sign-off timing and drop only (``--only
+       ir,timing``): drop 2.14% over the 2% limit
+     - +113.3
+     - 0
+     - +14.9 (FF)
+     - 0
+     - not run
+     - 53.0% (flow)
+   * - `15 <15_psel_937.rst>`_
+     - 25985b8
+     - psel_937 with its memories' M6 straps between the M8 lines: routed,
+       GDS, whole sign-off of ``psel_937``: SIGNOFF PASS, drop 1.27%
+     - +124.1
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,326 (53.01%), die 30,488
 
 Releases
 ========

@@ -190,7 +190,27 @@ Three failed in run 15:
   pass, every port group within 25 ps (largest 3.7 ps, ``scan_in[2]``
   at SS).
 
-The release run repeats all of them from a clean clone.
+The release run repeats all of them from a clean clone. The checks that
+the two grades share, side by side:
+
+================== ============================== ==============================
+check              psel, run 14                   psel_937, run 15
+================== ============================== ==============================
+``vt-share``       148 of 30,233 cells (0.5%)     383 of 30,218 (1.3%)
+``check-final``    53.02% routed                  53.01% routed
+``check-outline``  the reference                  outline, 320 pins, order and
+                                                  60 M9 rectangles equal
+``strip-census``   1,449 cells, all in the group  1,506 cells, all in the group
+                   (rebuilt release 1.4.1)
+``xcheck``         0 unknown of 16,856 samples    0 unknown of 16,856
+``xcheck-netlist`` 0 unknown of 54,361 samples    0 unknown of 54,361
+``scan-sim``       8 chains, 6,183 flops, 1,068   8 chains, 6,183 flops, 1,067
+                   shifts at 100 MHz              shifts at 100 MHz
+``hold-trace``     9.6 ps lost at global route    8.5 ps at global route; the
+                   (library's 9 ps short by 0.6)  check itself fails (below)
+``handoff-check``  both modes within 25 ps        both modes within 25 ps
+                                                  (after the fix above)
+================== ============================== ==============================
 
 Margins and layer RC
 ====================

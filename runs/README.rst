@@ -219,6 +219,18 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,326 (53.01%), die 30,488
+   * - `16 <16_release.rst>`_
+     - 1923991
+     - release 1.5 from a ``git clone --depth 1``: ``make signoff`` of
+       psel (SIGNOFF PASS, release 1.4.1's routed DEF byte for byte) and of
+       psel_937 (SIGNOFF PASS, views equal to run 15's), then
+       ``--release`` of both: SIGNOFF PASS, 31 and 30 checks
+     - +225.9 and +124.1
+     - 0
+     - +13.4 and +13.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,330 (53.02%) and 15,326 (53.01%), die 30,488
 
 Releases
 ========
@@ -247,6 +259,11 @@ release commit  figures from     flow library  open at release
                                                on the frozen design, and five
                                                mutant survivors' proofs
                                                undecided
+1.5     1923991 runs 14 (psel),  1.5 (1923991) as release 1.4.1; psel_937 added,
+                15 (psel_937),                 with the same layer C misses on
+                16 (1923991)                   M3 and M7 and the hold trace's
+                                               sessions off its steps by 0.25
+                                               and 0.17 ps
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
@@ -276,6 +293,19 @@ Release 1.4.1 is named by 9956446, the commit of run 14. The commits
 after it add run 14's records and documents, the formal proofs of mutant
 survivors with their make targets and CI steps;
 none changes the design, the flow or the layout.
+
+Release 1.5 is named by 1923991, the commit of run 16, the release run of
+both grades. It holds psel as release 1.4.1, whose layout run 16 rebuilt
+byte for byte, and the speed grade psel_937 (``runs/15_psel_937.rst``),
+whose committed views run 16 rebuilt equal. psel_937's signing run, run 15,
+ran on 25985b8. The commits from there to 1923991 add the fixes of two
+project checks that failed in run 15 and passed in run 16 (the hand-off
+check's level timed with the grade's own models and SDC, and the strip
+census reading settings that a block sources), the hold trace's parse of
+the timer's common-period note, and run 15's records and documents; none
+changes either layout. The commits after 1923991 add run
+16's records and documents and the found part of the hold trace's cause
+(``signoff/pending``, ``hold_trace_sessions``).
 
 Every release still builds from its commit, and ``runs/14_release.rst``
 (Earlier releases) gives the routed DEF's SHA-256 of each, from rebuilds

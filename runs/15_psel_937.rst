@@ -231,11 +231,27 @@ and the block's 20 ps, and 52.9 ps at the clock tree on ``scan_in[2]``
 a worst hold at FF of 18.95 ps on the clock tree's database and 19.83 ps
 on the global route's, where the steps reported 19.2 and 20.0 ps. A
 rebuild of the clock tree step without the fast flavour step gives the
-same figures, so the step is not the cause. The worst endpoint is a port
-path, whose input delay counts from a reference register that the
-constraints choose when they are read, and the trace's sessions read them
-before they estimate parasitics. This was not settled and stands in
-``signoff/pending`` as ``hold_trace_sessions``.
+same figures, so the step is not the cause.
+
+Release run 16 repeated all of this (``runs/16_release.rst``). After it, a
+session with the trace's own set-up on the clock tree's database reported
+the worst hold path at FF in full, and that settles the clock tree's part.
+The worst path is ``page_data[36]`` to ``u_ingress/odd_beat_q[36]``, a
+port path whose input delay counts from the register that the
+constraints' helper finds nearest the mean clock arrival when they are
+read. The step reads them once, after the tree and before its repairs,
+and counted from ``u_tokout/main_data[0]`` (122.78 ps at FF); the
+session reads them on the step's final database and counts from
+``u_cost/priced_distance0[0]`` (122.43 ps). The step's report thus gives
+that path 19.31 ps and the session 18.95 ps. The sign-off reads the
+constraints on the final layout, as the session does. A path with no
+port agrees to 0.01 ps (``u_cost/choice_wdata[38]`` to ``u_choice``'s
+``wd_in[38]``, 19.15 ps, the step's worst). On the global route's
+database the session's worst is a register path,
+``u_cost/level[3].node[3].stage.held[5]`` to
+``u_cost/cost_history[232]/SI`` (19.83 ps), which the step's report puts
+at 20.0 ps or more; that difference was not explained. The row
+``hold_trace_sessions`` in ``signoff/pending`` holds both.
 
 ``make rc-correlation`` gives the layer figures below, with psel's run 14
 beside them. Layer C does not depend on the clock, and the grade misses on

@@ -250,8 +250,16 @@ port agrees to 0.01 ps (``u_cost/choice_wdata[38]`` to ``u_choice``'s
 database the session's worst is a register path,
 ``u_cost/level[3].node[3].stage.held[5]`` to
 ``u_cost/cost_history[232]/SI`` (19.83 ps), which the step's report puts
-at 20.0 ps or more; that difference was not explained. The row
-``hold_trace_sessions`` in ``signoff/pending`` holds both.
+at 20.0 ps or more. A copy of the global route step with three lines
+added to report that path, run on run 16's clock tree database, wrote the
+step's DEF byte for byte and timed the path at 20.58 ps, with the same
+cells and clock buffers but other delays (``QN`` 49.05 against 48.48 ps,
+hold time 5.41 against 5.57 ps). The session's parasitics, estimated from
+the routes saved in the database, are therefore not those of the step's
+routes in memory. Why the saved routes estimate differently was not
+found; a fresh global route in the session gives other routes again and
+reads 18.75 ps. The row ``hold_trace_sessions`` in ``signoff/pending``
+holds both parts.
 
 ``make rc-correlation`` gives the layer figures below, with psel's run 14
 beside them. Layer C does not depend on the clock, and the grade misses on

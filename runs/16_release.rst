@@ -126,8 +126,11 @@ every bad input failed as it must. Two checks failed, both standing in
   of 18.95 and 19.83 ps where the clock tree and global route steps
   reported 19.2 and 20.0 ps (row ``hold_trace_sessions``). After the run,
   a session on the clock tree's database found the clock tree's part of
-  the cause; it is written in ``runs/15_psel_937.rst`` (Margins and layer
-  RC). The global route's part stays unexplained.
+  the cause, and a copy of the global route step, run again with a path
+  report added, placed the global route's part in the parasitics that a
+  session estimates from the saved routes; both are written in
+  ``runs/15_psel_937.rst`` (Margins and layer RC). Why the saved routes
+  estimate differently was not found.
 
 ``make hold-trace THREADS=4`` on psel's build in the same clone, after
 the run, passed its own check and gave run 14's figures: 9.6 ps lost at

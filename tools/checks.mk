@@ -13,10 +13,10 @@ ESTIMATE_RULES_HOOK := tools/estimate_rules.tcl
 
 # The stage whose layout the checks read: the placed one in CI, the routed one at sign-off
 CHECK_STAGE ?= 8_place
-CHECK_DIR = $(BUILD)/checks$(if $(filter-out psel,$(BLOCK)),/$(BLOCK))/$(CHECK_STAGE)
+CHECK_DIR = $(OUT)/checks/$(CHECK_STAGE)
 CHECK_NETLIST = $(CHECK_DIR)/$(TOP).v
 CHECK_PLACED = $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(TOP).odb
-CHECK_SETTINGS_ENV = TECH_DIR=$(BUILD)/tech/$(KIT) BLOCK_DIR=flow/$(BLOCK)
+CHECK_SETTINGS_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=flow/$(BLOCK)
 KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 KIT_CLOCK_GATE_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(wildcard models/*.v)
@@ -31,11 +31,11 @@ tools-check:
 	echo "tools-check: PASS $(words $(TOOLS_USED)) of $(words $(TOOLS_USED)) tools on PATH"
 
 tools-check-bad:
-	@if $(MAKE) --no-print-directory tools-check TOOLS_USED="$(TOOLS_USED) psel-absent-tool" > $(BUILD)/tools_check_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory tools-check TOOLS_USED="$(TOOLS_USED) psel-absent-tool" > $(OUT)/tools_check_bad.log 2>&1; then \
 	    echo "tools-check-bad: the check passed with a tool missing"; exit 1; fi
-	@grep -q "^tools-check: FAIL not on PATH: psel-absent-tool$$" $(BUILD)/tools_check_bad.log \
-	    || { echo "tools-check-bad: the check failed, but did not name the missing tool"; cat $(BUILD)/tools_check_bad.log; exit 1; }
-	@echo "tools-check-bad: $$(grep '^tools-check: FAIL' $(BUILD)/tools_check_bad.log), as it must"
+	@grep -q "^tools-check: FAIL not on PATH: psel-absent-tool$$" $(OUT)/tools_check_bad.log \
+	    || { echo "tools-check-bad: the check failed, but did not name the missing tool"; cat $(OUT)/tools_check_bad.log; exit 1; }
+	@echo "tools-check-bad: $$(grep '^tools-check: FAIL' $(OUT)/tools_check_bad.log), as it must"
 
 # Netlist of the placed DEF, for equivalence and the scan simulation
 $(CHECK_NETLIST): $(CHECK_PLACED)
@@ -169,11 +169,11 @@ vt-share: $(CHECK_PLACED)
 	@python3 scripts/vt_share.py $(BUILD)/$(BLOCK)/$(CHECK_STAGE)/$(TOP).def --limit "$(VT_LIMIT)"
 
 vt-share-bad:
-	@if python3 scripts/vt_share.py tests/cases/vt_share_bad/psel_slvt.def --limit "$(VT_LIMIT)" > $(BUILD)/vt_share_bad.log 2>&1; then \
+	@if python3 scripts/vt_share.py tests/cases/vt_share_bad/psel_slvt.def --limit "$(VT_LIMIT)" > $(OUT)/vt_share_bad.log 2>&1; then \
 	    echo "vt-share-bad: the check passed a design over the limit"; exit 1; fi
-	@grep -q "^vt-share: FAIL SL cells 3 of 8 " $(BUILD)/vt_share_bad.log \
-	    || { echo "vt-share-bad: the check failed for another reason"; cat $(BUILD)/vt_share_bad.log; exit 1; }
-	@echo "vt-share-bad: $$(cat $(BUILD)/vt_share_bad.log), as it must"
+	@grep -q "^vt-share: FAIL SL cells 3 of 8 " $(OUT)/vt_share_bad.log \
+	    || { echo "vt-share-bad: the check failed for another reason"; cat $(OUT)/vt_share_bad.log; exit 1; }
+	@echo "vt-share-bad: $$(cat $(OUT)/vt_share_bad.log), as it must"
 
 checks: tools-check vt-share xcheck xcheck-netlist scan-sim equivalence
 checks-bad: tools-check-bad vt-share-bad xcheck-bad xcheck-netlist-bad xcheck-netlist-scan-bad scan-sim-bad equivalence-bad
@@ -182,7 +182,7 @@ checks-bad: tools-check-bad vt-share-bad xcheck-bad xcheck-netlist-bad xcheck-ne
 # of the flow; update_layout, then detailed_route) on the build's start and new netlist, beside the
 # library's stage (tools README, "Functional ECO by the router's own command"). The start, the
 # netlist and the library's stage are not built here, so make feco comes first.
-FECO_ROUTER_DIR = $(BUILD)/records/feco_router
+FECO_ROUTER_DIR = $(RECORDS)/feco_router
 FECO_LIBRARY_REPORT = $(OUT)/11_feco/reports/functional_eco.txt
 FECO_ROUTER_RUN = FLOW_DIR=flow TECH_DIR=$(ROUTE_TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) \
     INPUT_DB=$(START_DB) NETLIST_UPDATE_HOOK=tools/netlist_update.tcl $(ROUTER_RUN) scripts/feco_router.tcl
@@ -224,7 +224,7 @@ feco-router-bad:
 # inputs (the expectations of its first two trials swapped, and the next page after segment 7
 # expected without the bit), and the hand-made mutants of the new logic and the ring reset
 # against the new runs of the bench and the sampling bench
-SAMPLING_DIR = $(BUILD)/control_sampling
+SAMPLING_DIR = $(OUT)/control_sampling
 SAMPLING_RTL = $(RTL_FILES)
 SAMPLING_ARGS =
 SAMPLING_PERIOD = 1.25
@@ -233,7 +233,7 @@ SAMPLING_RUN = $(SIM_TOOL) sim --top psel_control_sampling_tb --seed 1
 CONTROL_BENCH_RUN = $(SIM_TOOL) sim --top psel_tb --seed 1
 CONTROL_RUNS = control control_resets
 CONTROL_MUTANTS = $(sort $(wildcard tests/mutants/control_*.patch))
-MUTANT_DIR = $(BUILD)/control_mutants
+MUTANT_DIR = $(OUT)/control_mutants
 BENCH_PERIOD = +period_ns=1.25
 
 .PHONY: control-sampling control-sampling-bad control-mutants control-mutants-bad
@@ -301,8 +301,8 @@ control-mutants: $(DESIGN_JSON)
 # An equivalent mutant, a comment changed, survives every run, so the check must fail on it
 control-mutants-bad:
 	@if $(MAKE) --no-print-directory control-mutants CONTROL_MUTANTS=tests/mutants_bad/control_comment.patch \
-	    MUTANT_DIR=$(BUILD)/control_mutants_bad > $(BUILD)/control_mutants_bad.log 2>&1; then \
+	    MUTANT_DIR=$(OUT)/control_mutants_bad > $(OUT)/control_mutants_bad.log 2>&1; then \
 	    echo "control-mutants-bad: the check passed with a mutant that no run can catch"; exit 1; fi
-	@grep -q "^control-mutants: FAIL survivors: control_comment$$" $(BUILD)/control_mutants_bad.log \
-	    || { echo "control-mutants-bad: the check failed, but not on the survivor"; tail -5 $(BUILD)/control_mutants_bad.log; exit 1; }
-	@echo "control-mutants-bad: $$(grep '^control-mutants: FAIL' $(BUILD)/control_mutants_bad.log), as it must"
+	@grep -q "^control-mutants: FAIL survivors: control_comment$$" $(OUT)/control_mutants_bad.log \
+	    || { echo "control-mutants-bad: the check failed, but not on the survivor"; tail -5 $(OUT)/control_mutants_bad.log; exit 1; }
+	@echo "control-mutants-bad: $$(grep '^control-mutants: FAIL' $(OUT)/control_mutants_bad.log), as it must"

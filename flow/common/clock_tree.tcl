@@ -33,25 +33,80 @@ proc buffered_port {net buffers} {
     return ""
 }
 
-# Memory clock pins that come straight from a clock port come off their net: {iterm port}.
+# The clock gate in front of memory clock pins: a sequential cell without a data pin that drives
+# memory clock pins alone and whose clock pin comes from a port through buffers. Gives
+# {gate clock_iterm port}, else nothing.
+proc memory_clock_gate {net buffers} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
+    set master [$driver getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$driver findITerm $::tech(pin,data)] ne "NULL"} { return "" }
+    set clock [$driver findITerm $::tech(pin,clock)]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "OUTPUT"} continue
+        if {![[$iterm getInst] getMaster] isBlock]} { return "" }
+        set pin [sta_pin $iterm]
+        if {![llength $pin] || ![sta::is_clock [lindex $pin 0]]} { return "" }
+    }
+    set port [buffered_port [$clock getNet] $buffers]
+    if {$port eq ""} { return "" }
+    list $driver $clock $port
+}
+
+# Memory clock pins that come straight from a clock port come off their net: {iterm port}. A gate
+# that drives memory clock pins alone stands for those memories' own buffer, so its clock pin comes
+# off instead: {clock_iterm port gate}.
 # Macros named in the block's clock_tree_macros, such as a hardened block whose model gives the
 # latency of its own tree, stay on their net for the tree builder to balance.
 proc detach_memory_clocks {} {
     set all_buffers {}
     foreach flavour $::block(flavours) { lappend all_buffers {*}$::tech(buffers,$flavour) }
     set detached {}
+    set gates {}
     set on_tree [expr {[info exists ::block(clock_tree_macros)] ? $::block(clock_tree_macros) : {}}]
     foreach iterm [memory_clock_pins] {
         if {[[[$iterm getInst] getMaster] getName] in $on_tree} continue
         set port [buffered_port [$iterm getNet] $all_buffers]
         if {$port eq ""} {
+            set gate [memory_clock_gate [$iterm getNet] $all_buffers]
+            if {$gate ne ""} {
+                dict set gates [[lindex $gate 0] getName] $gate
+                continue
+            }
             puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is gated and stays on its net"
             continue
         }
         lappend detached [list $iterm $port]
         $iterm disconnect
     }
+    dict for {name gate} $gates {
+        lassign $gate inst clock port
+        puts "clock: $name gates memory clock pins alone and comes off its net"
+        lappend detached [list $clock $port $inst]
+        $clock disconnect
+    }
     return $detached
+}
+
+# Memory clock pins behind a gate, and their mean position
+proc gated_memory_pins {gate} {
+    set net [[lindex [signal_pins $gate OUTPUT] 0] getNet]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend pins $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list $pins [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
 # Each memory gets a buffer of its own beside its clock pins, on the net above the leaf buffer
@@ -79,11 +134,41 @@ proc attach_memory_clocks {detached tree_buffers} {
         dict lappend leaves $port [list $driver $x $y]
     }
     set by_memory {}
+    set gated {}
     foreach entry $detached {
-        lassign $entry iterm port
+        lassign $entry iterm port gate
+        if {$gate ne ""} {
+            lappend gated $entry
+            continue
+        }
         dict lappend by_memory [[$iterm getInst] getName] $entry
     }
     set attached {}
+    # A gate takes the place of the memory's own buffer: its clock pin goes on the net above the
+    # nearest leaf, and the gate beside the memory's clock pin
+    foreach entry $gated {
+        lassign $entry clock port gate
+        lassign [gated_memory_pins $gate] pins pin_x pin_y
+        set memory [[lindex $pins 0] getInst]
+        set best ""
+        foreach leaf [expr {[dict exists $leaves $port] ? [dict get $leaves $port] : {}}] {
+            lassign $leaf driver x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $driver; set best_distance $distance }
+        }
+        if {$best eq ""} { error "clock: no leaf buffer of $port for [$gate getName]" }
+        set parent [[lindex [signal_pins $best INPUT] 0] getNet]
+        $clock connect $parent
+        set box [$memory getBBox]
+        set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+        set edge [expr {$side < 0 ? [$box xMin] - [[$gate getMaster] getWidth] : [$box xMax]}]
+        $gate setLocation [expr {round($edge + $side * ($::block(halo) + 1.0) * $dbu)}] $pin_y
+        $gate setPlacementStatus PLACED
+        foreach iterm $pins {
+            lappend attached [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$parent getName] \
+                "gate [$gate getName] ([[$gate getMaster] getName])"]
+        }
+    }
     dict for {name entries} $by_memory {
         lassign [lindex $entries 0] iterm port
         set memory [$iterm getInst]

@@ -7,7 +7,10 @@ BUILD ?= build
 OPENROAD ?= openroad
 
 OUT := $(BUILD)/$(BLOCK)
-TECH_DIR := $(BUILD)/tech/$(KIT)
+# Everything a block builds, records and checks stays in its own folder, so that two blocks can
+# build side by side
+RECORDS := $(OUT)/records
+TECH_DIR := $(OUT)/tech/$(KIT)
 STAMPS := $(OUT)/stamps
 BLOCK_DIR := flow/$(BLOCK)
 
@@ -30,8 +33,8 @@ endif
 
 ifneq ($(ECO_DIR),)
 ECO_NAME := $(notdir $(ECO_DIR))
-ECO_COPY := $(BUILD)/eco/$(ECO_NAME)
-ECO_JSON := $(BUILD)/eco/$(ECO_NAME).json
+ECO_COPY := $(OUT)/eco/$(ECO_NAME)
+ECO_JSON := $(OUT)/eco/$(ECO_NAME).json
 DESIGN_JSON := $(ECO_JSON)
 DESIGN_PREFIX := $(ECO_COPY)/
 else
@@ -39,13 +42,21 @@ DESIGN_JSON := design.json
 DESIGN_PREFIX :=
 endif
 
-# A speed grade (GRADE_PERIOD, from its block.mk) is the changed design at another clk period, with
-# a design JSON of its own written from the changed design's (scripts/grade_design.py)
-ifneq ($(GRADE_PERIOD),)
+# A speed grade (GRADE_PERIOD, from its block.mk) is the changed design at another clk period, and a
+# revision (REVISION_DIR) is the changed design with an RTL patch of its own, applied after the
+# change's in a copy of its own. Each has a design JSON written from the changed design's
+# (scripts/grade_design.py).
+ifneq ($(GRADE_PERIOD)$(REVISION_DIR),)
 ifeq ($(ECO_DIR),)
-$(error $(BLOCK) is a speed grade of the changed design and needs ECO_DIR; FROZEN=1 does not apply)
+$(error $(BLOCK) is built from the changed design and needs ECO_DIR; FROZEN=1 does not apply)
 endif
 DESIGN_JSON := $(OUT)/design.json
+endif
+ifneq ($(REVISION_DIR),)
+REVISION_NAME := $(notdir $(REVISION_DIR))
+REVISION_COPY := $(OUT)/eco/$(REVISION_NAME)
+REVISION_PATCH := $(REVISION_DIR)/rtl.patch
+DESIGN_PREFIX := $(REVISION_COPY)/
 endif
 
 # RTL sources and include folders from the design JSON, unless given on the command line
@@ -181,14 +192,27 @@ $(ECO_JSON): $(STAMPS)/eco_copy.sum
 
 eco-copy: $(ECO_JSON)
 
-ifneq ($(GRADE_PERIOD),)
-$(DESIGN_JSON): $(ECO_JSON) scripts/grade_design.py
+ifneq ($(REVISION_DIR),)
+$(STAMPS)/revision_copy.sum: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(REVISION_PATCH) scripts/eco_copy.py,$(REVISION_COPY) $(ECO_PATCHES) $(REVISION_PATCH))
+
+$(REVISION_COPY).json: $(STAMPS)/revision_copy.sum
+	python3 scripts/eco_copy.py --copy $(REVISION_COPY) --design $@ $(addprefix --patch ,$(ECO_PATCHES) $(REVISION_PATCH)) $(ECO_SOURCES) \
+	    || { rm -f $@; exit 1; }
+endif
+
+# The block's own functional constraints are named in its JSON
+GRADE_DESIGN_ARGS = --design $(ECO_JSON) $(if $(GRADE_PERIOD),--period $(GRADE_PERIOD)) --sdc $(firstword $(CONSTRAINTS)) \
+    $(if $(REVISION_DIR),--rebase $(ECO_COPY) $(REVISION_COPY) --patch $(REVISION_PATCH))
+
+ifneq ($(GRADE_PERIOD)$(REVISION_DIR),)
+$(DESIGN_JSON): $(ECO_JSON) $(if $(REVISION_DIR),$(REVISION_COPY).json) scripts/grade_design.py
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py write --design $(ECO_JSON) --period $(GRADE_PERIOD) --out $@ || { rm -f $@; exit 1; }
+	python3 scripts/grade_design.py write $(GRADE_DESIGN_ARGS) --out $@ || { rm -f $@; exit 1; }
 endif
 
 # The RTL patch with one context line changed, as after an edit of the frozen RTL, must stop the copy
-ECO_COPY_BAD := $(BUILD)/eco/bad
+ECO_COPY_BAD := $(OUT)/eco/bad
 eco-copy-bad:
 	@mkdir -p $(ECO_COPY_BAD)
 	@python3 scripts/bad_inputs.py context $(ECO_DIR)/rtl.patch $(ECO_COPY_BAD)/rtl.patch > $(ECO_COPY_BAD)/log.txt
@@ -211,7 +235,7 @@ ECO_START_FILE := $(ECO_DIR)/start.txt
 START_THREADS := $(shell sed -n 's/^threads //p' $(ECO_START_FILE))
 START_DEF_SHA := $(shell sed -n 's/^start_def_sha256 //p' $(ECO_START_FILE))
 FINAL_DEF_SHA := $(shell sed -n 's/^final_def_sha256 //p' $(ECO_START_FILE))
-START_BUILD := $(BUILD)/start
+START_BUILD := $(OUT)/start
 START_OUT := $(START_BUILD)/$(BLOCK)
 START_DB := $(START_OUT)/12_eco/$(TOP).odb
 START_DEF := $(START_OUT)/12_eco/$(TOP).def
@@ -265,14 +289,14 @@ final-def:
 
 # The final DEF with one wire moved must fail
 final-def-bad:
-	@mkdir -p $(BUILD)/records
-	@python3 scripts/bad_inputs.py wire $(FINAL_DEF) $(BUILD)/records/final_def_bad.def > $(BUILD)/records/final_def_bad.log
-	@if $(MAKE) --no-print-directory final-def FINAL_DEF=$(BUILD)/records/final_def_bad.def >> $(BUILD)/records/final_def_bad.log 2>&1; then \
+	@mkdir -p $(RECORDS)
+	@python3 scripts/bad_inputs.py wire $(FINAL_DEF) $(RECORDS)/final_def_bad.def > $(RECORDS)/final_def_bad.log
+	@if $(MAKE) --no-print-directory final-def FINAL_DEF=$(RECORDS)/final_def_bad.def >> $(RECORDS)/final_def_bad.log 2>&1; then \
 	    echo "final-def-bad: the check passed a changed DEF"; exit 1; fi
-	@grep -q "^final-def: FAIL $(BUILD)/records/final_def_bad.def differs" $(BUILD)/records/final_def_bad.log \
-	    || { echo "final-def-bad: failed, but not on the checksum"; tail -3 $(BUILD)/records/final_def_bad.log; exit 1; }
-	@rm -f $(BUILD)/records/final_def_bad.def
-	@echo "final-def-bad: $$(grep '^final-def: FAIL' $(BUILD)/records/final_def_bad.log), as it must"
+	@grep -q "^final-def: FAIL $(RECORDS)/final_def_bad.def differs" $(RECORDS)/final_def_bad.log \
+	    || { echo "final-def-bad: failed, but not on the checksum"; tail -3 $(RECORDS)/final_def_bad.log; exit 1; }
+	@rm -f $(RECORDS)/final_def_bad.def
+	@echo "final-def-bad: $$(grep '^final-def: FAIL' $(RECORDS)/final_def_bad.log), as it must"
 endif
 
 # ECO and the final layout
@@ -283,7 +307,7 @@ $(eval $(call layout_stage,eco,12_eco,eco,$(ROUTED_DB),$(CLOCK_FILES) $(BLOCK_DI
 # The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before
 # routing, in a scratch copy of the block settings. Its report must list new cells, and its route
 # must stay clean.
-ECO_DEMO_DIR := $(BUILD)/eco_demo
+ECO_DEMO_DIR := $(OUT)/eco_demo
 ECO_DEMO_HOLD_MARGIN ?= 20
 
 eco-demo: $(OUT)/11_route/$(TOP).odb $(TECH_FILES) $(BLOCK_TECH_FILES)
@@ -338,9 +362,9 @@ $(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views.sum
 	    > $$log 2>&1 || { tail -20 $$log; rm -f $@; exit 1; }; \
 	done
 
-# A speed grade hands over its netlist and parasitics too, compressed without a time stamp, and with
-# the writer's name and release left out of the parasitics' header
-VIEWS_PACKED := $(if $(GRADE_PERIOD),$(VIEWS_DIR)/$(TOP).v.gz $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef.gz))
+# A speed grade or a revision hands over its netlist and parasitics too, compressed without a time
+# stamp, and with the writer's name and release left out of the parasitics' header
+VIEWS_PACKED := $(if $(GRADE_PERIOD)$(REVISION_DIR),$(VIEWS_DIR)/$(TOP).v.gz $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef.gz))
 
 $(VIEWS_DIR)/%.spef.gz: $(VIEWS_DIR)/$(TOP).lef
 	sed -e '1,8s/^\*PROGRAM .*/*PROGRAM "flow\/common\/views.tcl"/' -e '1,8s/^\*VERSION .*/*VERSION ""/' $(VIEWS_DIR)/$*.spef | gzip -n -9 > $@
@@ -350,10 +374,10 @@ $(VIEWS_DIR)/%.v.gz: $(VIEWS_DIR)/$(TOP).lef
 
 views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_PACKED)
 
-# The committed views of a speed grade (HANDOFF_VIEWS_DIR), copied from the build
+# The committed views of a speed grade or a revision (HANDOFF_VIEWS_DIR), copied from the build
 .PHONY: views-commit
 views-commit: views
-	@test -n "$(GRADE_PERIOD)" || { echo "views-commit: psel's views are copied by hand; this is for a speed grade"; exit 1; }
+	@test -n "$(GRADE_PERIOD)$(REVISION_DIR)" || { echo "views-commit: psel's views are copied by hand; this is for a speed grade or a revision"; exit 1; }
 	mkdir -p $(HANDOFF_VIEWS_DIR)
 	cp $(VIEWS_DIR)/$(TOP).lef $(foreach session,$(VIEW_SESSIONS),$(VIEWS_DIR)/$(TOP)_$(if $(filter func,$(firstword $(subst :, ,$(session)))),,scan_shift_)$(lastword $(subst :, ,$(session))).lib) \
 	    $(VIEWS_PACKED) $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc $(HANDOFF_VIEWS_DIR)/
@@ -388,7 +412,7 @@ rc-correlation: $(ROUTE_TECH_FILES)
 
 # Candidate causes of the layer C misses (runs/correlation.rst): the splits with via columns and
 # of ground and coupling, the layout extracted again without its supply wiring, and single probes
-RC_CAUSES_DIR := $(BUILD)/records/rc_causes
+RC_CAUSES_DIR := $(RECORDS)/rc_causes
 # The layer RC of the global route: the block's density where the build has it (flow library 1.2 on)
 RC_CAUSES_RC = $(if $(wildcard $(ROUTE_TECH_DIR)/rc.tcl),$(ROUTE_TECH_DIR)/rc.tcl,$(TECH_DIR)/rc.tcl)
 rc-causes:
@@ -407,7 +431,7 @@ rc-causes:
 
 # Single probe wires extracted with the kit's rules: what the extraction reads around a wire, and
 # how far it reads a crossing wire as cover (the kit's rc_cover settings)
-RC_PROBE_DIR ?= $(BUILD)/records/rc_probe
+RC_PROBE_DIR ?= $(RECORDS)/rc_probe
 rc-probe: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(RC_PROBE_DIR)
 	python3 scripts/rc_probe.py --tech-lef $$(sed -n 's/^set tech(tech_lef) //p' $(TECH_DIR)/tech.tcl) \
@@ -417,11 +441,11 @@ rc-probe: $(TECH_DIR)/tech.tcl
 
 # M4 and M6 capacitance raised by a fifth must fail; M4 passes on the good input
 rc-correlation-bad:
-	@mkdir -p $(BUILD)/records
+	@mkdir -p $(RECORDS)
 	@if python3 scripts/rc_correlation.py --rc $(ROUTE_TECH_DIR)/rc.tcl --rc tests/cases/rc_bad/rc.tcl --def $(FINAL_DEF) \
-	    --spef $(SIGNING)/parasitics/SS.spef > $(BUILD)/records/rc_correlation_bad.log 2>&1; then \
+	    --spef $(SIGNING)/parasitics/SS.spef > $(RECORDS)/rc_correlation_bad.log 2>&1; then \
 	    echo "rc-correlation-bad: the check passed a bad rc file"; exit 1; fi
-	@grep -q "^M4 .* FAIL C error" $(BUILD)/records/rc_correlation_bad.log \
+	@grep -q "^M4 .* FAIL C error" $(RECORDS)/rc_correlation_bad.log \
 	    || { echo "rc-correlation-bad: failed, but not on the M4 capacitance"; exit 1; }
 	@echo "rc-correlation-bad: failed on the M4 capacitance, as it must"
 
@@ -432,14 +456,14 @@ margin-record:
 # A signing run with -0.2 ns of setup and -0.05 ns of hold slack must fail every stage, and hold
 # on the library's margin as well as the block's
 margin-record-bad:
-	@mkdir -p $(BUILD)/records
+	@mkdir -p $(RECORDS)
 	@if python3 scripts/margin_record.py tests/cases/margin_bad/report.json --margins $(TECH_DIR)/margins.tcl \
 	    --grt-margins $(ROUTE_TECH_DIR)/margins.tcl \
-	    $(STAGE_TIMING) > $(BUILD)/records/margin_record_bad.log 2>&1; then \
+	    $(STAGE_TIMING) > $(RECORDS)/margin_record_bad.log 2>&1; then \
 	    echo "margin-record-bad: the check passed a bad signing run"; exit 1; fi
-	@grep -q "^placement .* FAIL optimistic" $(BUILD)/records/margin_record_bad.log \
+	@grep -q "^placement .* FAIL optimistic" $(RECORDS)/margin_record_bad.log \
 	    || { echo "margin-record-bad: failed, but not on placement"; exit 1; }
-	@grep -q "^global route  hold  library .* FAIL optimistic" $(BUILD)/records/margin_record_bad.log \
+	@grep -q "^global route  hold  library .* FAIL optimistic" $(RECORDS)/margin_record_bad.log \
 	    || { echo "margin-record-bad: failed, but not on the library's hold margin"; exit 1; }
 	@echo "margin-record-bad: failed on placement and on the library's hold margin, as it must"
 
@@ -449,9 +473,12 @@ margin-record-bad:
 # timed them at its end, with the layer RC that the step took; HOLD_TRACE_ROUTES=fresh routes the
 # database again first.
 .PHONY: hold-trace hold-trace-bad neighbour-census neighbour-census-bad
-HOLD_TRACE_DIR := $(BUILD)/records/hold_trace
+HOLD_TRACE_DIR := $(RECORDS)/hold_trace
 HOLD_TRACE_COUNT ?= 20
 HOLD_TRACE_ROUTES ?= saved
+# Gated register banks (NAME=PATTERN on the endpoint pins, from the block's block.mk): their
+# endpoints are traced too, and must lose no more than the library's global route margin
+HOLD_TRACE_BANKS ?=
 HOLD_TRACE_MODES := $(shell echo 'source $(BLOCK_SETUP); puts $$block(modes)' | tclsh)
 HOLD_TRACE_BLOCK_MARGIN := $(shell echo 'source $(BLOCK_DIR)/clock.tcl; if {[info exists block(hold_margin)]} { puts $$block(hold_margin) }' | tclsh)
 
@@ -459,7 +486,7 @@ hold-trace:
 	@test -n "$(HOLD_TRACE_MODES)" || { echo "FAIL hold-trace: $(BLOCK_SETUP) lists no modes"; exit 1; }
 	rm -rf $(HOLD_TRACE_DIR) && mkdir -p $(HOLD_TRACE_DIR)
 	python3 scripts/hold_trace.py select --signing $(SIGNING) --modes $(HOLD_TRACE_MODES) --count $(HOLD_TRACE_COUNT) \
-	    --out $(HOLD_TRACE_DIR)/endpoints.tsv
+	    $(addprefix --bank ,$(HOLD_TRACE_BANKS)) --out $(HOLD_TRACE_DIR)/endpoints.tsv
 	for mode in $(HOLD_TRACE_MODES); do \
 	    TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) SIGNING_DIR=$(SIGNING) TRACE_MODE=$$mode \
 	    TRACE_ENDPOINTS=$(HOLD_TRACE_DIR)/endpoints.tsv TRACE_OUT=$(HOLD_TRACE_DIR)/signing_$$mode.rpt \
@@ -480,7 +507,7 @@ hold-trace:
 	    status=$$?; cat $(HOLD_TRACE_DIR)/trace.txt; exit $$status
 
 # The signing run's table with the slack of its worst hold row mangled must stop the trace
-HOLD_TRACE_BAD := $(BUILD)/records/hold_trace_bad
+HOLD_TRACE_BAD := $(RECORDS)/hold_trace_bad
 
 hold-trace-bad:
 	@rm -rf $(HOLD_TRACE_BAD) && mkdir -p $(HOLD_TRACE_BAD)/timing/func/FF
@@ -497,7 +524,7 @@ hold-trace-bad:
 
 # Neighbour census (runs/correlation.rst): the nearest metal on the same layer beside every signal
 # wire of the routed DEF
-NEIGHBOUR_CENSUS := $(BUILD)/records/neighbour_census.txt
+NEIGHBOUR_CENSUS := $(RECORDS)/neighbour_census.txt
 TECH_LEF = $$(sed -n 's/^set tech(tech_lef) //p' $(TECH_DIR)/tech.tcl)
 
 neighbour-census:
@@ -506,7 +533,7 @@ neighbour-census:
 	    status=$$?; cat $(NEIGHBOUR_CENSUS); exit $$status
 
 # A wire of the routed DEF bent off its line must stop the census
-NEIGHBOUR_CENSUS_BAD := $(BUILD)/records/neighbour_census_bad
+NEIGHBOUR_CENSUS_BAD := $(RECORDS)/neighbour_census_bad
 
 neighbour-census-bad:
 	@mkdir -p $(dir $(NEIGHBOUR_CENSUS_BAD))
@@ -542,7 +569,7 @@ rc-census-model-bad:
 # Global-route estimates against extraction (runs/correlation.rst, sixth attempt): the library's
 # layer values and the kit's extraction rules on the global route's database, with the clock
 # arrival at every register under each and in the signing run
-RC_ESTIMATES_DIR := $(BUILD)/records/rc_estimates
+RC_ESTIMATES_DIR := $(RECORDS)/rc_estimates
 RC_ESTIMATES_ARGS = --estimates $(RC_ESTIMATES_DIR) --def $(FINAL_DEF) --spef $(SIGNING)/parasitics/SS.spef \
     --signing-arrivals SS $(RC_ESTIMATES_DIR)/signing_SS.raw --signing-arrivals FF $(RC_ESTIMATES_DIR)/signing_FF.raw \
     --signing-slack $(RC_ESTIMATES_DIR)/signing_SS.slack --signing-slack $(RC_ESTIMATES_DIR)/signing_FF.slack
@@ -575,7 +602,7 @@ rc-estimates-bad:
 # Port strip census (doc/design_review.rst, R8 and R9 on the outline of run 09): the cells inside
 # the strip of the routed DEF by kind, and whether each belongs to the strip's group or is a tap
 STRIP_CENSUS_DEF ?= $(FINAL_DEF)
-STRIP_CENSUS ?= $(BUILD)/records/strip_census.txt
+STRIP_CENSUS ?= $(RECORDS)/strip_census.txt
 STRIP_CENSUS_ARGS = --tech-dir $(TECH_DIR) --block-dir $(BLOCK_DIR)
 
 .PHONY: strip-census strip-census-bad
@@ -585,7 +612,7 @@ strip-census:
 	    status=$$?; cat $(STRIP_CENSUS); exit $$status
 
 # A gate from outside the strip's group, moved into the strip, must stop the census
-STRIP_CENSUS_BAD ?= $(BUILD)/records/strip_census_bad
+STRIP_CENSUS_BAD ?= $(RECORDS)/strip_census_bad
 
 strip-census-bad:
 	@mkdir -p $(dir $(STRIP_CENSUS_BAD))
@@ -604,7 +631,7 @@ strip-census-bad:
 # configuration.
 FROZEN_EXCEPT_ARGS = --report $(OUT)/11_feco/reports/functional_eco.txt --cones $(OUT)/11_feco/cones.tcl \
     --toml $(SIGNOFF_CONFIG)
-FROZEN_EXCEPT_BAD := $(BUILD)/records/frozen_except_bad
+FROZEN_EXCEPT_BAD := $(RECORDS)/frozen_except_bad
 
 .PHONY: frozen-except frozen-except-bad frozen-except-write
 frozen-except:
@@ -628,17 +655,17 @@ frozen-except-bad:
 # Nets whose wiring differs from the start, by cause, against the functional ECO's report (the
 # sign-off's frozen figure nets_rerouted counts them all)
 FECO_NETS_ARGS = $(START_DEF) $(OUT)/11_feco/$(TOP).def $(FINAL_DEF)
-FECO_NETS_BAD := $(BUILD)/records/feco_nets_bad
+FECO_NETS_BAD := $(RECORDS)/feco_nets_bad
 
 .PHONY: feco-nets feco-nets-bad
 feco-nets:
-	@mkdir -p $(BUILD)/records
-	@python3 scripts/feco_nets.py $(FECO_NETS_ARGS) $(OUT)/11_feco/reports/functional_eco.txt > $(BUILD)/records/feco_nets.txt; \
-	    status=$$?; head -14 $(BUILD)/records/feco_nets.txt; exit $$status
+	@mkdir -p $(RECORDS)
+	@python3 scripts/feco_nets.py $(FECO_NETS_ARGS) $(OUT)/11_feco/reports/functional_eco.txt > $(RECORDS)/feco_nets.txt; \
+	    status=$$?; head -14 $(RECORDS)/feco_nets.txt; exit $$status
 
 # A report that lists a rerouted net which no DEF holds must stop the record
 feco-nets-bad:
-	@mkdir -p $(BUILD)/records
+	@mkdir -p $(RECORDS)
 	@{ cat $(OUT)/11_feco/reports/functional_eco.txt; echo "rerouted psel_absent_net"; } > $(FECO_NETS_BAD).txt
 	@if python3 scripts/feco_nets.py $(FECO_NETS_ARGS) $(FECO_NETS_BAD).txt > $(FECO_NETS_BAD).log 2>&1; then \
 	    echo "feco-nets-bad: the record read a net that no layout has"; exit 1; fi
@@ -653,29 +680,29 @@ CELL_LEFS = $$(sed -n 's/^set tech(cell_lef,[A-Z]*) //p' $(TECH_DIR)/tech.tcl | 
 
 .PHONY: drc-windows
 drc-windows:
-	@mkdir -p $(BUILD)/records
+	@mkdir -p $(RECORDS)
 	@$(PYTHON) scripts/drc_windows.py --report $(OUT)/11_feco/reports/functional_eco.txt --def $(FINAL_DEF) \
-	    $(CELL_LEFS) $(addprefix --drc ,$(DRC_DRAWS)) > $(BUILD)/records/drc_windows.txt; \
-	    status=$$?; tail -3 $(BUILD)/records/drc_windows.txt; exit $$status
+	    $(CELL_LEFS) $(addprefix --drc ,$(DRC_DRAWS)) > $(RECORDS)/drc_windows.txt; \
+	    status=$$?; tail -3 $(RECORDS)/drc_windows.txt; exit $$status
 
 # A report that names an added cell which the DEF lacks must stop the record
 .PHONY: drc-windows-bad
 drc-windows-bad:
-	@mkdir -p $(BUILD)/records
+	@mkdir -p $(RECORDS)
 	@{ cat $(OUT)/11_feco/reports/functional_eco.txt; echo "added psel_absent_cell BUFx2_ASAP7_75t_R"; } \
-	    > $(BUILD)/records/drc_windows_bad.txt
-	@if $(PYTHON) scripts/drc_windows.py --report $(BUILD)/records/drc_windows_bad.txt --def $(FINAL_DEF) \
-	    $(CELL_LEFS) $(addprefix --drc ,$(DRC_DRAWS)) > $(BUILD)/records/drc_windows_bad.log 2>&1; then \
+	    > $(RECORDS)/drc_windows_bad.txt
+	@if $(PYTHON) scripts/drc_windows.py --report $(RECORDS)/drc_windows_bad.txt --def $(FINAL_DEF) \
+	    $(CELL_LEFS) $(addprefix --drc ,$(DRC_DRAWS)) > $(RECORDS)/drc_windows_bad.log 2>&1; then \
 	    echo "drc-windows-bad: the record read a cell that the layout lacks"; exit 1; fi
-	@grep -q "^FAIL drc-windows: .* 1 added cells not placed, psel_absent_cell first" $(BUILD)/records/drc_windows_bad.log \
-	    || { echo "drc-windows-bad: failed, but not on the absent cell"; cat $(BUILD)/records/drc_windows_bad.log; exit 1; }
+	@grep -q "^FAIL drc-windows: .* 1 added cells not placed, psel_absent_cell first" $(RECORDS)/drc_windows_bad.log \
+	    || { echo "drc-windows-bad: failed, but not on the absent cell"; cat $(RECORDS)/drc_windows_bad.log; exit 1; }
 	@echo "drc-windows-bad: failed on the absent cell, as it must"
 
 # Outline, signal pins, pin order on each edge and M9 supply straps of the layout against release
 # 1.4.1's committed abstract (doc/design_review.rst, G1)
 CHECK_OUTLINE_CANDIDATE ?= $(FINAL_DEF)
 CHECK_OUTLINE_REFERENCE ?= views/psel.lef
-CHECK_OUTLINE_BAD ?= $(BUILD)/records/check_outline_bad
+CHECK_OUTLINE_BAD ?= $(RECORDS)/check_outline_bad
 
 .PHONY: check-outline check-outline-bad
 check-outline:
@@ -698,7 +725,7 @@ check-outline-bad:
 # Fast flavour assignment (flow/common/vt_assign.tcl) on the placed design in a scratch folder. A
 # raised target must swap cells within the block's share limit, and a limit below the present share
 # must stop the step.
-VT_ASSIGN_DIR := $(BUILD)/vt_assign_demo
+VT_ASSIGN_DIR := $(OUT)/vt_assign_demo
 VT_ASSIGN_TARGET ?= 250
 VT_ASSIGN_INPUTS := $(OUT)/8_place/$(TOP).odb $(LOAD_FILES) flow/common/scan.tcl flow/common/vt_assign.tcl scripts/vt_assign_demo.tcl
 VT_ASSIGN_RUN = $(LAYOUT_ENV) INPUT_DB=$(OUT)/8_place/$(TOP).odb TARGET_PS=$(VT_ASSIGN_TARGET) $(ROUTER_RUN) scripts/vt_assign_demo.tcl
@@ -725,7 +752,7 @@ vt-assign-demo-bad: $(VT_ASSIGN_INPUTS)
 
 # Worst setup paths at the setup corner by group (scripts/path_groups.py), at placement, global
 # route and the signing run
-PATH_GROUPS_DIR := $(BUILD)/records/path_groups
+PATH_GROUPS_DIR := $(RECORDS)/path_groups
 PATH_GROUPS_COUNT ?= 100
 PATH_GROUPS_STAGES ?= 8_place 10_groute
 
@@ -749,7 +776,7 @@ path-groups:
 	done; exit $$status
 
 # The placement report with the slack line of its first path removed must stop the grouping
-PATH_GROUPS_BAD := $(BUILD)/records/path_groups_bad
+PATH_GROUPS_BAD := $(RECORDS)/path_groups_bad
 
 path-groups-bad:
 	@test -f $(PATH_GROUPS_DIR)/8_place.rpt || { echo "path-groups-bad: no placement report, make path-groups first"; exit 1; }
@@ -761,6 +788,36 @@ path-groups-bad:
 	@grep -q "^FAIL path-groups: path 1 (.*): the path has no slack line$$" $(PATH_GROUPS_BAD)/log.txt \
 	    || { echo "path-groups-bad: failed, but not on the path without slack"; exit 1; }
 	@echo "path-groups-bad: failed on the path without slack, as it must"
+
+# Clock arrival at each memory clock pin against its nearest registers in the signing run, at SS
+# and FF (doc/design_review.rst, L1)
+MEMORY_CLOCKS_DIR := $(RECORDS)/memory_clocks
+
+.PHONY: memory-clocks memory-clocks-bad
+memory-clocks:
+	@rm -rf $(MEMORY_CLOCKS_DIR) && mkdir -p $(MEMORY_CLOCKS_DIR)
+	@for corner in SS FF; do \
+	    TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) SIGNING_DIR=$(SIGNING) ARRIVAL_CORNER=$$corner ARRIVAL_OUT=$(MEMORY_CLOCKS_DIR)/$$corner.txt \
+	        $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/memory_clocks.tcl > $(MEMORY_CLOCKS_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(MEMORY_CLOCKS_DIR)/$$corner.log; echo "FAIL memory-clocks: the session at $$corner stopped"; exit 1; }; \
+	done
+	@python3 scripts/memory_clocks.py $(MEMORY_CLOCKS_DIR)/SS.txt $(MEMORY_CLOCKS_DIR)/FF.txt > $(MEMORY_CLOCKS_DIR)/table.txt; \
+	    status=$$?; cat $(MEMORY_CLOCKS_DIR)/table.txt; exit $$status
+
+# The FF report with one pin line dropped must fail
+memory-clocks-bad:
+	@awk '/^PIN / && !done { done = 1; next } { print }' $(MEMORY_CLOCKS_DIR)/FF.txt > $(MEMORY_CLOCKS_DIR)/FF_bad.txt
+	@if python3 scripts/memory_clocks.py $(MEMORY_CLOCKS_DIR)/SS.txt $(MEMORY_CLOCKS_DIR)/FF_bad.txt > $(MEMORY_CLOCKS_DIR)/bad.log 2>&1; then \
+	    echo "memory-clocks-bad: the record read a report with a pin missing"; exit 1; fi
+	@grep -q "^FAIL memory-clocks: .*FF_bad.txt: END counts" $(MEMORY_CLOCKS_DIR)/bad.log \
+	    || { echo "memory-clocks-bad: failed, but not on the missing pin"; cat $(MEMORY_CLOCKS_DIR)/bad.log; exit 1; }
+	@echo "memory-clocks-bad: $$(cat $(MEMORY_CLOCKS_DIR)/bad.log), as it must"
+
+# The layout picture of the README, drawn from the final routed DEF by the step that draws every
+# stage's picture
+.PHONY: picture
+picture: $(ECO_DB)
+	cp $(OUT)/12_eco/$(TOP).png doc/images/$(BLOCK)_routed.png
 
 # Floorplan targets on the final layout
 check-final:
@@ -799,8 +856,8 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     handoff-check handoff-check-bad handoff-abstract-bad \
     $(if $(ECO_MODE),final-def final-def-bad frozen-except frozen-except-bad feco-nets feco-nets-bad drc-windows drc-windows-bad \
     feco-router feco-router-bad) \
-    $(if $(GRADE_PERIOD),grade-design grade-design-bad grade-sdc grade-sdc-bad check-outline check-outline-bad path-groups path-groups-bad \
-    hold-trace hold-trace-bad)
+    $(if $(GRADE_PERIOD)$(REVISION_DIR),grade-design grade-design-bad check-outline check-outline-bad path-groups path-groups-bad \
+    hold-trace hold-trace-bad) $(if $(GRADE_PERIOD),grade-sdc grade-sdc-bad) $(REVISION_SCRIPTS)
 
 signoff: gds views
 	@status=0; \
@@ -817,14 +874,33 @@ signoff: gds views
 PROOF_RTL = $(DESIGN_PREFIX)rtl
 .PHONY: mutant-proofs mutant-proofs-bad
 mutant-proofs: $(DESIGN_JSON)
-	bash tests/proofs/run.sh $(PROOF_RTL) $(BUILD)/proofs
+	bash tests/proofs/run.sh $(PROOF_RTL) $(OUT)/proofs
 
 mutant-proofs-bad: $(DESIGN_JSON)
-	bash tests/proofs/run.sh --bad $(PROOF_RTL) $(BUILD)/proofs_bad
+	bash tests/proofs/run.sh --bad $(PROOF_RTL) $(OUT)/proofs_bad
 
-# A speed grade's design JSON and constraints against their sources (scripts/grade_design.py,
+# The design JSON of a speed grade or a revision, and a grade's constraints, against their sources
+# (scripts/grade_design.py,
 # scripts/grade_sdc.py). The SDCs are committed; make grade-sdc-write writes them again.
 .PHONY: grade-design grade-design-bad grade-sdc grade-sdc-bad grade-sdc-write
+GRADE_BAD := $(RECORDS)/grade_bad
+
+ifneq ($(GRADE_PERIOD)$(REVISION_DIR),)
+grade-design: $(DESIGN_JSON)
+	@python3 scripts/grade_design.py check $(GRADE_DESIGN_ARGS) --grade $(DESIGN_JSON)
+
+# The JSON with one bench run dropped must fail
+grade-design-bad: $(DESIGN_JSON)
+	@mkdir -p $(GRADE_BAD)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); r = d["bench"]["plusargs"].pop(); json.dump(d, open(sys.argv[2], "w")); print("grade-design-bad: dropped the bench run", r)' \
+	    $(DESIGN_JSON) $(GRADE_BAD)/design.json
+	@if python3 scripts/grade_design.py check $(GRADE_DESIGN_ARGS) --grade $(GRADE_BAD)/design.json \
+	    > $(GRADE_BAD)/design.log 2>&1; then echo "grade-design-bad: the check passed a JSON with a bench run dropped"; exit 1; fi
+	@grep -q "^FAIL grade-design: .*bench.plusargs: [0-9]* entries, expected" $(GRADE_BAD)/design.log \
+	    || { echo "grade-design-bad: failed, but not on the bench runs"; cat $(GRADE_BAD)/design.log; exit 1; }
+	@echo "grade-design-bad: $$(grep -m1 '^FAIL grade-design' $(GRADE_BAD)/design.log), as it must"
+endif
+
 ifneq ($(GRADE_PERIOD),)
 GRADE_PS := $(shell python3 -c 'print("%g" % round($(GRADE_PERIOD) * 1000, 4))')
 # psel's SDC, the grade's, the clk period of the mode in ps, and the counts of each rule (clock,
@@ -833,22 +909,6 @@ GRADE_PS := $(shell python3 -c 'print("%g" % round($(GRADE_PERIOD) * 1000, 4))')
 GRADE_SDCS := constraints/psel_func.sdc:constraints/$(BLOCK)_func.sdc:$(GRADE_PS):1,3,2 \
     constraints/psel_scan_shift.sdc:constraints/$(BLOCK)_scan_shift.sdc:10000:1,2,2 \
     handoff/psel_handoff.sdc:handoff/$(BLOCK)_handoff.sdc:$(GRADE_PS):1,3,0
-GRADE_BAD := $(BUILD)/records/grade_bad
-
-grade-design: $(DESIGN_JSON)
-	@python3 scripts/grade_design.py check --design $(ECO_JSON) --period $(GRADE_PERIOD) --grade $(DESIGN_JSON)
-
-# The grade's JSON with one bench run dropped must fail
-grade-design-bad: $(DESIGN_JSON)
-	@mkdir -p $(GRADE_BAD)
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); r = d["bench"]["plusargs"].pop(); json.dump(d, open(sys.argv[2], "w")); print("grade-design-bad: dropped the bench run", r)' \
-	    $(DESIGN_JSON) $(GRADE_BAD)/design.json
-	@if python3 scripts/grade_design.py check --design $(ECO_JSON) --period $(GRADE_PERIOD) --grade $(GRADE_BAD)/design.json \
-	    > $(GRADE_BAD)/design.log 2>&1; then echo "grade-design-bad: the check passed a JSON with a bench run dropped"; exit 1; fi
-	@grep -q "^FAIL grade-design: .*bench.plusargs: [0-9]* entries, expected" $(GRADE_BAD)/design.log \
-	    || { echo "grade-design-bad: failed, but not on the bench runs"; cat $(GRADE_BAD)/design.log; exit 1; }
-	@echo "grade-design-bad: $$(grep -m1 '^FAIL grade-design' $(GRADE_BAD)/design.log), as it must"
-
 define grade_sdc_call
 python3 scripts/grade_sdc.py --source $(word 1,$(subst :, ,$(1))) --grade $(BLOCK) \
     --period $(word 3,$(subst :, ,$(1))) --expect $(word 4,$(subst :, ,$(1)))

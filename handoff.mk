@@ -2,11 +2,11 @@
 # (doc/integration.rst, section Hand-off check)
 
 HANDOFF_TOP := psel_handoff
-# psel's views and level, or a speed grade's (HANDOFF_VIEWS_DIR from its block.mk), each level in a
-# build folder of its own
+# psel's views and level, or another block's (HANDOFF_VIEWS_DIR from its block.mk), each level in
+# the block's own build folder
 HANDOFF_VIEWS_DIR ?= views
-HANDOFF_DIR := $(BUILD)/handoff$(if $(filter-out views,$(HANDOFF_VIEWS_DIR)),_$(BLOCK))
-HANDOFF_BUILD := $(BUILD)$(if $(filter-out views,$(HANDOFF_VIEWS_DIR)),/handoff_$(BLOCK)_level)
+HANDOFF_DIR := $(OUT)/handoff
+HANDOFF_BUILD := $(OUT)/handoff_level
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCAN_CORNERS := SS FF
 HANDOFF_TOLERANCE := 25

@@ -157,7 +157,7 @@ Sign-off of the ECO layout
   design's, and ``signoff/psel_control.toml``, the changed design's built
   from its RTL (all three include ``signoff/psel_common.toml``), and a
   ``[frozen]`` table. ``make signoff`` runs it.
-- Its ``design`` is the copy's (``build/eco/control.json``).
+- Its ``design`` is the copy's (``build/psel/eco/control.json``).
 - ``[frozen]``, with the rebuilt start's DEF as its start, keeps
   ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
   ``clock_tree``. Its ``except`` list holds only the cells that the change

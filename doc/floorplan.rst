@@ -115,7 +115,7 @@ into it. It is run as follows.
 
 .. code-block:: text
 
-   TECH_DIR=build/tech/asap7 BLOCK_DIR=flow/psel FLOW_DIR=flow \
+   TECH_DIR=build/psel/tech/asap7 BLOCK_DIR=flow/psel FLOW_DIR=flow \
        CHANNEL_DEF=build/psel/11_route/psel.def \
        openroad -no_splash -exit scripts/channel_usage.tcl
 

@@ -358,7 +358,7 @@ stands. Its stage margins and layer RC are given beside run 10's. Run 12
 (release 1.3, commit 89431c1, flow library 1.3) rebuilt run 11's layout
 byte for byte, so run 11's figures are also run 12's. A run's
 figures come from the
-flow's reports under ``build/psel/*/reports/`` and ``build/tech/asap7/``,
+flow's reports under ``build/psel/*/reports/`` and ``build/psel/tech/asap7/``,
 from its sign-off run (``build/signoff/psel/report.json``) and from the
 project's checks that ``make signoff`` ran after it. Run 08, on commit
 e8b23a8, built the same layout but for one port buffer that the ECO stage

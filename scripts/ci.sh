@@ -38,8 +38,8 @@ step cases python3 tests/cases/gen_cases.py --check
 step frozen-bench signoff run signoff/psel.toml --only lock,design,bench --out build/signoff/ci-frozen -j "$THREADS"
 
 # The CONTROL change, in the patched copy
-step control-model python3 build/eco/control/tests/model_selftest.py
-step control-cases python3 build/eco/control/tests/cases/gen_cases.py --check
+step control-model python3 build/psel/eco/control/tests/model_selftest.py
+step control-cases python3 build/psel/eco/control/tests/cases/gen_cases.py --check
 step function signoff run signoff/psel_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
 step control-sampling make control-sampling
 step control-sampling-bad make control-sampling-bad
@@ -57,7 +57,7 @@ step early signoff run signoff/psel_control.toml --early build/psel/8_place/psel
 step grade-design make grade-design grade-design-bad BLOCK=psel_937
 step grade-sdc make grade-sdc grade-sdc-bad BLOCK=psel_937
 step grade-bench signoff run signoff/psel_937.toml --only lock,design,bench --out build/signoff/ci-grade -j "$THREADS"
-step grade-sampling make control-sampling SAMPLING_PERIOD=1.0666 SAMPLING_DIR=build/control_sampling/grade
+step grade-sampling make control-sampling SAMPLING_PERIOD=1.0666 SAMPLING_DIR=build/psel/control_sampling/grade
 step grade-flow make stitch BLOCK=psel_937 THREADS=4
 step grade-outline make check-outline check-outline-bad BLOCK=psel_937 CHECK_OUTLINE_CANDIDATE=build/psel_937/7_stitch/psel.def
 step grade-early signoff run signoff/psel_937.toml --early build/psel_937/7_stitch/psel.def --out build/signoff/ci-grade-early -j "$THREADS"

@@ -2,6 +2,7 @@
 """Where routing takes the hold slack: the worst hold endpoints of a signing run, split by term against the steps."""
 
 import argparse
+import fnmatch
 import os
 import re
 import statistics
@@ -47,18 +48,43 @@ def read_endpoint_slacks(path):
     return found
 
 
+# A gated bank's endpoints (--bank NAME=PATTERN, the pattern on the endpoint pin): the worst few of
+# each mode are traced beside the worst of the block, and listed by bank
 def select(arguments):
     rows = []
+    bank_rows = []
+    banks = []
+    for entry in arguments.bank:
+        name, _, pattern = entry.partition("=")
+        if not name or not pattern:
+            raise InputError(f"--bank {entry}: expected NAME=PATTERN")
+        banks.append((name, pattern))
     for mode in arguments.modes:
         path = signing_table(arguments.signing, mode)
-        slacks = sorted(read_endpoint_slacks(path))[:arguments.count]
+        table = sorted(read_endpoint_slacks(path))
+        slacks = table[:arguments.count]
         if len(slacks) < arguments.count:
             raise InputError(f"{path}: {len(slacks)} hold endpoints, fewer than {arguments.count}")
+        chosen = set()
         for slack, end, start in slacks:
             rows.append(f"{mode}\t{slack / 1e3:.6f}\t{start}\t{end}")
+            chosen.add((end, start))
+        for name, pattern in banks:
+            matching = [row for row in table if fnmatch.fnmatchcase(row[1], pattern)][:arguments.bank_count]
+            if not matching:
+                raise InputError(f"{path}: no hold endpoint of bank {name} ({pattern})")
+            for slack, end, start in matching:
+                if (end, start) not in chosen:
+                    rows.append(f"{mode}\t{slack / 1e3:.6f}\t{start}\t{end}")
+                    chosen.add((end, start))
+                bank_rows.append(f"{name}\t{mode}\t{start}\t{end}")
     with open(arguments.out, "w") as file:
         file.write("\n".join(rows) + "\n")
-    print(f"hold trace: {arguments.count} worst hold endpoints at FF of {', '.join(arguments.modes)} in {arguments.out}")
+    if banks:
+        with open(arguments.out + ".banks", "w") as file:
+            file.write("\n".join(bank_rows) + "\n")
+    print(f"hold trace: {arguments.count} worst hold endpoints at FF of {', '.join(arguments.modes)} in {arguments.out}"
+          + (f", and the worst {arguments.bank_count} of each of {len(banks)} gated banks" if banks else ""))
 
 
 def read_endpoints(path):
@@ -336,6 +362,34 @@ def tables(arguments):
                 parts.append(f"the {kind}'s {margin:g} ps {verdict}")
             print(f"{name}: worst traced loss {loss:.1f} ps ({label(start, end)}, {mode}); " + ", ".join(parts) + " (not judged)")
 
+    # Gated banks: their endpoints' loss at global route, judged against the library's margin there
+    banks_file = arguments.endpoints + ".banks"
+    if os.path.exists(banks_file):
+        print()
+        margin = margins.get("grt")
+        if margin is None:
+            failures.append("gated banks: no global route hold margin to judge them by")
+        with open(banks_file) as file:
+            entries = [line.rstrip("\n").split("\t") for line in file if line.strip()]
+        by_bank = {}
+        for fields in entries:
+            if len(fields) != 4:
+                raise InputError(f"{banks_file}: cannot read {fields}")
+            bank, mode, start, end = fields
+            figures = results.get(("10_groute", (mode, start, end)))
+            if figures is None:
+                failures.append(f"gated bank {bank}: {mode} {start} -> {end} was not traced at global route")
+                continue
+            by_bank.setdefault(bank, []).append((figures[2]["loss"], mode, end, figures[0], figures[1]))
+        for bank, traced in by_bank.items():
+            for loss, mode, end, step_slack, signed_slack in sorted(traced, reverse=True):
+                verdict = "" if margin is None else ("within" if loss <= margin else f"FAIL over by {loss - margin:.1f} ps")
+                print(f"gated bank {bank}: {end} ({mode}) global route {step_slack:.1f} ps, signing {signed_slack:.1f} ps, "
+                      f"loss {loss:.1f} ps against the library's {margin} ps: {verdict}")
+                if margin is not None and loss > margin:
+                    failures.append(f"gated bank {bank}: {end} ({mode}) loses {loss:.1f} ps between global route and sign-off, "
+                                    f"more than the library's {margin:g} ps")
+
     # Modes against each other on the endpoints that both list
     if len(modes) > 1:
         for other in modes[1:]:
@@ -385,6 +439,8 @@ def main():
     picking.add_argument("--modes", nargs="+", required=True)
     picking.add_argument("--count", type=int, default=20)
     picking.add_argument("--out", required=True)
+    picking.add_argument("--bank", action="append", default=[], help="a gated bank's endpoints, NAME=PATTERN")
+    picking.add_argument("--bank-count", type=int, default=3, help="endpoints of each gated bank and mode")
     tabling = commands.add_parser("tables", help="split each traced path by term")
     tabling.add_argument("--signing", required=True)
     tabling.add_argument("--endpoints", required=True)

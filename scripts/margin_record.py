@@ -78,7 +78,7 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="report.json of the signing run")
-    parser.add_argument("--margins", default="build/tech/asap7/margins.tcl")
+    parser.add_argument("--margins", default="build/psel/tech/asap7/margins.tcl")
     parser.add_argument("--grt-margins", help="margins of the set-up at the block's routed density, for the global route")
     parser.add_argument("--routed-def", help="fail unless the signing run read this DEF")
     for key, name, default in STAGES:

@@ -7,10 +7,11 @@ import statistics
 import sys
 from collections import Counter
 
-GROUPS = ("tree", "loop", "window", "ports", "memories", "other")
+GROUPS = ("tree", "loop", "window", "ports", "memories", "gates", "other")
 
 # Group rules, in order, the first that matches wins:
 #   ports     starts at an input port or ends at an output port
+#   gates     ends on a clock gate's enable (a clock gating check)
 #   memories  starts or ends on a macro (u_*/u_macro)
 #   loop      ends on u_cost/cost_latest, whose one-cycle loop holds the literal add, the compare
 #             with best_cost and the select
@@ -45,6 +46,8 @@ def classify(path):
     start, end = path["start"], path["end"]
     if path["start_kind"].startswith("input port") or path["end_kind"].startswith("output port"):
         return "ports"
+    if "clock gating" in path["end_kind"]:
+        return "gates"
     if MACRO.match(start) or MACRO.match(end):
         return "memories"
     if LOOP.match(end):

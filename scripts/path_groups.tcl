@@ -130,6 +130,19 @@ set loop_registers [get_cells u_cost/cost_latest*]
 set tree_registers [get_cells {u_cost/level*.stage.held* u_cost/merge_key3* u_cost/best_cost* u_cost/best_second* u_cost/best_length*}]
 set search_registers [get_cells u_search/*]
 set macros [get_cells u_*/u_macro]
+# Clock gates: sequential cells without a data pin, such as the integrated clock gates
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm $tech(pin,data)] ne "NULL"} continue
+    if {[$inst findITerm $tech(pin,clock)] eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne $tech(pin,clock) && [$iterm getNet] ne "NULL"} {
+            lappend gate_enables [get_pins "[$inst getName]/[$mterm getName]"]
+        }
+    }
+}
 probe $report loop {} $loop_registers
 probe $report tree {} $tree_registers
 probe $report window $search_registers $search_registers
@@ -137,6 +150,7 @@ probe $report "ports from" [all_inputs -no_clocks] {}
 probe $report "ports to" {} [all_outputs]
 probe $report "memories from" $macros {}
 probe $report "memories to" {} $macros
+probe $report "gates" {} $gate_enables
 puts $report "END probes"
 close $report
 puts "path groups: $index of $count endpoints written to $::env(PATHS_OUT)"

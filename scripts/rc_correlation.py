@@ -348,12 +348,12 @@ def correlate(rc, via_resistance, wiring, extracted):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rc", action="append", help="layer RC script; repeat to override (default build/tech/asap7/rc.tcl)")
+    parser.add_argument("--rc", action="append", help="layer RC script; repeat to override (default build/psel/tech/asap7/rc.tcl)")
     parser.add_argument("--def", dest="def_file", default="build/psel/12_eco/psel.def")
     parser.add_argument("--spef", default="build/signoff/records/parasitics/SS.spef")
     arguments = parser.parse_args()
 
-    arguments.rc = arguments.rc or ["build/tech/asap7/rc.tcl"]
+    arguments.rc = arguments.rc or ["build/psel/tech/asap7/rc.tcl"]
     try:
         rc, via_resistance = read_rc(arguments.rc)
         wiring = read_def(arguments.def_file)

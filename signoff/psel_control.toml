@@ -3,4 +3,4 @@
 include = ["signoff/psel.limits.toml", "signoff/psel_common.toml", "signoff/psel_build.toml"]
 
 # The changed design's sources, as make eco-copy writes them from eco/control
-design = "build/eco/control.json"
+design = "build/psel/eco/control.json"

@@ -3,12 +3,12 @@
 include = ["signoff/psel.limits.toml", "signoff/psel_common.toml", "signoff/psel_build.toml"]
 
 # The changed design's sources, as make eco-copy writes them from eco/control
-design = "build/eco/control.json"
+design = "build/psel/eco/control.json"
 
 # The start is release 1.3's routed DEF, the frozen design rebuilt by make. The except list is
 # written by 'make frozen-except-write' from the ECO's report, and 'make frozen-except' checks it.
 [frozen]
-start = "build/start/psel/12_eco/psel.def"
+start = "build/psel/start/psel/12_eco/psel.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the functional ECO removes the gates that only the changed registers' old fan-in cones used (placement counts a removed cell) and adds the CONTROL register u_regs.control_fixed_pass_a as a new clock sink (clock_tree)"
 except = [

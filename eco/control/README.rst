@@ -42,10 +42,10 @@ The copy
 
 ``make eco-copy`` copies the design's sources (``design.json``, ``rtl/``,
 ``tb/``, ``model/``, the cases and their generator, and the model's
-self-test) into ``build/eco/control`` and applies both patches with
+self-test) into ``build/psel/eco/control`` and applies both patches with
 ``patch -p1``. A hunk that needs an offset or fuzz, or does not apply,
 stops it (``scripts/eco_copy.py``). It then writes
-``build/eco/control.json``, the copy's ``design.json`` with the RTL, bench
+``build/psel/eco/control.json``, the copy's ``design.json`` with the RTL, bench
 and model paths pointing into the copy. Every target of the changed design
 reads that file: synthesis, the sign-off configurations
 ``signoff/psel_eco.toml`` and ``signoff/psel_control.toml``, the project's
@@ -54,7 +54,7 @@ made again whenever a source or a patch changes.
 
 To change the patch, edit the files in the copy and write the patch again
 from the checkout's files, for example
-``diff -u rtl/psel_seq.v build/eco/control/rtl/psel_seq.v`` with the
+``diff -u rtl/psel_seq.v build/psel/eco/control/rtl/psel_seq.v`` with the
 ``a/`` and ``b/`` prefixes that ``patch -p1`` expects. ``make
 eco-copy-bad`` alters one context line of ``rtl.patch``, as an edit of the
 frozen RTL would, and the copy must fail on it.

@@ -10,7 +10,7 @@ if [ "${1:-}" = "--bad" ]; then
   shift
 fi
 
-rtl=${1:-build/eco/control/rtl}
+rtl=${1:-build/psel/eco/control/rtl}
 work=${2:-build/proofs}
 limit=${PROOF_TIME_LIMIT:-600}
 

@@ -1,0 +1,13 @@
+# psel_lp block settings: psel's, with the fixed outline and the memory grid of psel_937
+
+source [file join [file dirname [info script]] .. psel setup.tcl]
+
+# The core of release 1.4.1, so that die, rows, macros and pins land where that release has them
+# (doc/design_review.rst, G1 and L1)
+set block(core_size) {240.624 120.150}
+set block(core_size,source) "release 1.4.1, views/psel.lef less the die margin"
+
+# Memory straps on M6 midway between the mesh's M8 lines, at half psel's pitch, as psel_937 has them
+# (doc/design_review.rst, G2)
+set block(strap,M6) {width 0.288 pitch 2.7}
+set block(memory_m6_between_m8) 1

@@ -351,7 +351,7 @@ SCAN_VIEW_CORNERS := SS FF
 VIEW_SESSIONS := $(addprefix func:,$(VIEW_CORNERS)) $(addprefix scan_shift:,$(SCAN_VIEW_CORNERS))
 
 $(STAMPS)/views.sum: $(ECO_DB) $(TECH_FILES) FORCE
-	$(call stamp,$(ECO_DB) flow/common/views.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_SESSIONS))
+	$(call stamp,$(ECO_DB) flow/common/views.tcl $(BLOCK_SETUP) $(wildcard $(BLOCK_DIR)/power.tcl) $(CONSTRAINTS) $(TECH_FILES) tools/tools.mk,$(VIEW_SESSIONS))
 
 $(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views.sum
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)

@@ -49,7 +49,7 @@ proc memory_clock_gate {net buffers} {
     foreach iterm [$net getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getIoType] eq "OUTPUT"} continue
-        if {![[$iterm getInst] getMaster] isBlock]} { return "" }
+        if {![[[$iterm getInst] getMaster] isBlock]} { return "" }
         set pin [sta_pin $iterm]
         if {![llength $pin] || ![sta::is_clock [lindex $pin 0]]} { return "" }
     }
@@ -164,10 +164,7 @@ proc attach_memory_clocks {detached tree_buffers} {
         set edge [expr {$side < 0 ? [$box xMin] - [[$gate getMaster] getWidth] : [$box xMax]}]
         $gate setLocation [expr {round($edge + $side * ($::block(halo) + 1.0) * $dbu)}] $pin_y
         $gate setPlacementStatus PLACED
-        foreach iterm $pins {
-            lappend attached [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$parent getName] \
-                "gate [$gate getName] ([[$gate getMaster] getName])"]
-        }
+        lappend ::memory_gates [list $gate $best $pins [$parent getName]]
     }
     dict for {name entries} $by_memory {
         lassign [lindex $entries 0] iterm port
@@ -198,6 +195,57 @@ proc attach_memory_clocks {detached tree_buffers} {
         foreach entry $entries {
             set pin_iterm [lindex $entry 0]
             lappend attached [list $name/[[$pin_iterm getMTerm] getName] [$parent getName] [[$best getMaster] getName]]
+        }
+    }
+    return $attached
+}
+
+# A gate in a memory buffer's place takes the master of its own pins in the clock flavour that brings
+# the memory's clock nearest the registers of the leaf beside it, over the main mode's corners.
+# Gives the attached list with the gates' pins added.
+proc size_memory_gates {attached} {
+    if {![info exists ::memory_gates]} { return $attached }
+    set suffix $::tech(suffix,$::block(clock_flavour))
+    set scenes [lmap entry $::timing_scenes { expr {[lindex $entry 0] eq $::main_mode ? [lindex $entry 2] : [continue]} }]
+    foreach entry $::memory_gates {
+        lassign $entry gate leaf pins parent
+        set terms [lsort [lmap mterm [[$gate getMaster] getMTerms] { expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]} }]]
+        set candidates {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if {![string match *_$suffix [$master getName]] || ![$master isSequential]} continue
+                set names [lsort [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]} }]]
+                if {$names eq $terms} { lappend candidates $master }
+            }
+        }
+        set sinks {}
+        foreach iterm [[[lindex [signal_pins $leaf OUTPUT] 0] getNet] getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} { lappend sinks [sta_pin $iterm] }
+        }
+        set memory_pins [lmap iterm $pins { sta_pin $iterm }]
+        set best ""
+        foreach master $candidates {
+            $gate swapMaster $master
+            set score 0.0
+            foreach scene $scenes {
+                foreach clock [all_clocks] {
+                    set own [lmap pin $memory_pins { lindex [clock_arrival $pin $scene $clock] 1 }]
+                    set near [lmap pin $sinks { lindex [clock_arrival $pin $scene $clock] 1 }]
+                    set own [lsearch -all -inline -not -exact $own {}]
+                    set near [lsearch -all -inline -not -exact $near {}]
+                    if {![llength $own] || ![llength $near]} continue
+                    set gap [expr {abs([tcl::mathop::+ {*}$own] / [llength $own] - [tcl::mathop::+ {*}$near] / [llength $near])}]
+                    if {$gap > $score} { set score $gap }
+                }
+            }
+            if {$best eq "" || $score < $best_score - 0.05} { set best $master; set best_score $score }
+        }
+        if {$best eq ""} { error "clock: no master of [$gate getName]'s pins in the clock flavour" }
+        $gate swapMaster $best
+        puts [format "clock: %s takes %s, memory clock within %.1f ps of the leaf's registers" [$gate getName] [$best getName] $best_score]
+        foreach iterm $pins {
+            lappend attached [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $parent \
+                "gate [$gate getName] ([$best getName])"]
         }
     }
     return $attached

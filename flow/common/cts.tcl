@@ -27,6 +27,7 @@ set attached [attach_memory_clocks $memory_pins $tech(buffers,$flavour)]
 
 # Port budgets follow the tree
 source $::env(FLOW_DIR)/common/propagate.tcl
+set attached [size_memory_gates $attached]
 report_clock_arrivals $stage_dir/reports/clock_before_repair.txt $attached
 
 # Setup, then hold at every corner

@@ -4,6 +4,7 @@ set_thread_count $::env(THREADS)
 source $::env(TECH_DIR)/tech.tcl
 source $::env(TECH_DIR)/cells.tcl
 source $::env(BLOCK_DIR)/setup.tcl
+if {[file exists $::env(BLOCK_DIR)/power.tcl]} { source $::env(BLOCK_DIR)/power.tcl }
 set stage_dir $::env(STAGE_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
@@ -64,6 +65,31 @@ read_spef $stage_dir/${top}_$corner.spef
 # a level reads one mode's library in place of another's, and the library names differ.
 write_timing_model -library_name $name $stage_dir/$name.lib
 set mode_text [dict get {func "functional mode" scan_shift "scan shift mode"} $mode]
+
+# Power on the workload, where the block states it (block(view_power,MODE,CORNER) from its power.tcl):
+# the leakage as the cell's, and the rest as energy on each rising edge of the main clock
+if {[info exists block(view_power,$mode,$corner)]} {
+    set power $block(view_power,$mode,$corner)
+    set source [open $stage_dir/$name.lib]
+    set text [read $source]
+    close $source
+    set leakage_pw [expr {[dict get $power leakage_mw] * 1e9}]
+    set energy_fj [expr {[dict get $power dynamic_mw] * [dict get $power period_ns] * 1e3}]
+    set cell_line "  cell (\"$top\") \{\n"
+    set pin_line "    pin(\"[dict get $power clock]\") \{\n"
+    if {[string first $cell_line $text] < 0 || [string first $pin_line $text] < 0} {
+        error "views: no cell $top or pin [dict get $power clock] in $stage_dir/$name.lib"
+    }
+    set leakage [format "    cell_leakage_power : %.1f;\n" $leakage_pw]
+    set internal [format "      internal_power () \{\n        rise_power (scalar) \{ values (\"%.1f\"); \}\n        fall_power (scalar) \{ values (\"0.0\"); \}\n      \}\n" $energy_fj]
+    set text [string map [list $cell_line "$cell_line$leakage"] $text]
+    set at [expr {[string first $pin_line $text] + [string length $pin_line]}]
+    set text "[string range $text 0 [expr {$at - 1}]]$internal[string range $text $at end]"
+    set target [open $stage_dir/$name.lib w]
+    puts -nonewline $target $text
+    close $target
+    puts "views: $name.lib carries [format %.3f [dict get $power leakage_mw]] mW of leakage and [format %.1f $energy_fj] fJ a rising edge of [dict get $power clock] ([dict get $power source])"
+}
 replace_header $stage_dir/$name.lib "timing model of the routed $top at $corner,\
     $mode_text, extracted parasitics, no driving cell on the inputs." "/*" " */"
 

@@ -306,3 +306,14 @@ control-mutants-bad:
 	@grep -q "^control-mutants: FAIL survivors: control_comment$$" $(OUT)/control_mutants_bad.log \
 	    || { echo "control-mutants-bad: the check failed, but not on the survivor"; tail -5 $(OUT)/control_mutants_bad.log; exit 1; }
 	@echo "control-mutants-bad: $$(grep '^control-mutants: FAIL' $(OUT)/control_mutants_bad.log), as it must"
+
+# Resets of a revision beside the released RTL in lock-step (tests/lowpower/run_resets.sh); the bad
+# input drops the reset forcing of one gated bank
+LP_RESETS_RUN = SIM_RUN="$(SIM_TOOL) sim --top psel_lp_resets_tb --seed 1" bash tests/lowpower/run_resets.sh
+
+.PHONY: lp-resets lp-resets-bad
+lp-resets:
+	@WORK=$(OUT)/lowpower_resets $(LP_RESETS_RUN)
+
+lp-resets-bad:
+	@WORK=$(OUT)/lowpower_resets_bad $(LP_RESETS_RUN) --bad

@@ -813,6 +813,24 @@ memory-clocks-bad:
 	    || { echo "memory-clocks-bad: failed, but not on the missing pin"; cat $(MEMORY_CLOCKS_DIR)/bad.log; exit 1; }
 	@echo "memory-clocks-bad: $$(cat $(MEMORY_CLOCKS_DIR)/bad.log), as it must"
 
+# The power that the timing model at TT carries against the signing run's (a block with power.tcl)
+VIEW_POWER_ARGS = --report $(SIGNING)/report.json --period $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+.PHONY: view-power view-power-bad
+view-power:
+	@python3 scripts/view_power.py --lib $(VIEWS_DIR)/$(TOP)_TT.lib $(VIEW_POWER_ARGS)
+
+# The model with its clock energy doubled must fail
+view-power-bad:
+	@mkdir -p $(RECORDS)
+	@python3 -c 'import re, sys; t = open(sys.argv[1]).read(); m = re.search(r"rise_power \(scalar\) \{ values \(\"([\d.]+)\"\)", t); open(sys.argv[2], "w").write(t[:m.start(1)] + "%.1f" % (2 * float(m.group(1))) + t[m.end(1):])' \
+	    $(VIEWS_DIR)/$(TOP)_TT.lib $(RECORDS)/view_power_bad.lib
+	@if python3 scripts/view_power.py --lib $(RECORDS)/view_power_bad.lib $(VIEW_POWER_ARGS) > $(RECORDS)/view_power_bad.log 2>&1; then \
+	    echo "view-power-bad: the check passed a model with its clock energy doubled"; exit 1; fi
+	@grep -q "^view-power: FAIL dynamic" $(RECORDS)/view_power_bad.log \
+	    || { echo "view-power-bad: failed, but not on the dynamic power"; cat $(RECORDS)/view_power_bad.log; exit 1; }
+	@echo "view-power-bad: $$(grep '^view-power: FAIL' $(RECORDS)/view_power_bad.log), as it must"
+
 # The layout picture of the README, drawn from the final routed DEF by the step that draws every
 # stage's picture
 .PHONY: picture
@@ -857,7 +875,9 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     $(if $(ECO_MODE),final-def final-def-bad frozen-except frozen-except-bad feco-nets feco-nets-bad drc-windows drc-windows-bad \
     feco-router feco-router-bad) \
     $(if $(GRADE_PERIOD)$(REVISION_DIR),grade-design grade-design-bad check-outline check-outline-bad path-groups path-groups-bad \
-    hold-trace hold-trace-bad) $(if $(GRADE_PERIOD),grade-sdc grade-sdc-bad) $(REVISION_SCRIPTS)
+    hold-trace hold-trace-bad) $(if $(GRADE_PERIOD),grade-sdc grade-sdc-bad) \
+    $(if $(REVISION_DIR),memory-clocks memory-clocks-bad view-power view-power-bad gate-count gate-count-bad gate-count-netlist \
+    gate-count-mutants lp-resets lp-resets-bad control-sampling)
 
 signoff: gds views
 	@status=0; \

@@ -10,3 +10,6 @@ CONSTRAINTS := constraints/psel_func.sdc constraints/psel_scan_shift.sdc
 BLOCK_BASE_FILES := $(wildcard flow/psel/*.tcl)
 # Hand-off views, committed in a folder of their own (make views-commit)
 HANDOFF_VIEWS_DIR := views/psel_lp
+# Scan inputs of the gated register banks, traced by make hold-trace (doc/design_review.rst, L4)
+HOLD_TRACE_BANKS := prices=u_cost/length_price*/SI history=u_cost/cost_history*/SI spans=u_search/span*_q*/SI \
+    rotates=u_search/rotate*_q*/SI candidate_bytes=u_search/cand*_bytes_q*/SI prefetch=u_trace/choice_buffer*/SI

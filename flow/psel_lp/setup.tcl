@@ -11,3 +11,7 @@ set block(core_size,source) "release 1.4.1, views/psel.lef less the die margin"
 # (doc/design_review.rst, G2)
 set block(strap,M6) {width 0.288 pitch 2.7}
 set block(memory_m6_between_m8) 1
+
+# The core is release 1.4.1's, and the gated banks' flops need no hold mux, so the cells take about
+# 250 um2 less than psel's: the routed layout is held to 52.5% within psel's half point
+set block(utilization) 0.525

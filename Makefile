@@ -65,6 +65,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/gate_count.mk
 
 CONSTRAINTS ?= $(wildcard constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_scan_shift.sdc)
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl

@@ -814,6 +814,46 @@ memory-clocks-bad:
 	    || { echo "memory-clocks-bad: failed, but not on the missing pin"; cat $(MEMORY_CLOCKS_DIR)/bad.log; exit 1; }
 	@echo "memory-clocks-bad: $$(cat $(MEMORY_CLOCKS_DIR)/bad.log), as it must"
 
+# Hold buffers of the final layout, what they drive, and the room left below the floorplan check's
+# ceiling (doc/design_review.rst, L1)
+UTILIZATION_CEILING = $(shell echo 'source $(BLOCK_SETUP); puts [expr {100 * ($$block(utilization) + $$block(utilization_tolerance))}]' | tclsh)
+HOLD_BUFFERS_ARGS = --def $(FINAL_DEF) $(CELL_LEFS) --ceiling $(UTILIZATION_CEILING) --report $(SIGNING)/report.json
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers:
+	@mkdir -p $(RECORDS)
+	@python3 scripts/hold_buffers.py $(HOLD_BUFFERS_ARGS) > $(RECORDS)/hold_buffers.txt; status=$$?; cat $(RECORDS)/hold_buffers.txt; exit $$status
+
+# A prefix that names no buffer must fail
+hold-buffers-bad:
+	@mkdir -p $(RECORDS)
+	@if python3 scripts/hold_buffers.py $(HOLD_BUFFERS_ARGS) --prefix psel_absent > $(RECORDS)/hold_buffers_bad.log 2>&1; then \
+	    echo "hold-buffers-bad: the record counted buffers of a prefix that names none"; exit 1; fi
+	@grep -q "^FAIL hold-buffers: .*no instance named psel_absent" $(RECORDS)/hold_buffers_bad.log \
+	    || { echo "hold-buffers-bad: failed, but not on the prefix"; cat $(RECORDS)/hold_buffers_bad.log; exit 1; }
+	@echo "hold-buffers-bad: $$(cat $(RECORDS)/hold_buffers_bad.log), as it must"
+
+# Memory clock power predicted from the clock-pulse count of the RTL workload (scripts/power_prediction.py)
+POWER_PREDICTION_ARGS = --def $(FINAL_DEF) --lib-dir $$(sed -n 's/^set tech(macro_lib_dir) //p' $(TECH_DIR)/tech.tcl) \
+    --period $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+.PHONY: power-prediction power-prediction-bad
+power-prediction: $(GATE_COUNT_DIR)/rtl/counts.tsv
+	@python3 scripts/power_prediction.py --counts $(GATE_COUNT_DIR)/rtl/counts.tsv $(POWER_PREDICTION_ARGS) \
+	    > $(RECORDS)/power_prediction.txt; status=$$?; cat $(RECORDS)/power_prediction.txt; exit $$status
+
+$(GATE_COUNT_DIR)/rtl/counts.tsv:
+	$(MAKE) --no-print-directory gate-count
+
+# Counts without the workload run must fail
+power-prediction-bad: $(GATE_COUNT_DIR)/rtl/counts.tsv
+	@grep -v "	workload	" $(GATE_COUNT_DIR)/rtl/counts.tsv > $(RECORDS)/power_prediction_bad.tsv
+	@if python3 scripts/power_prediction.py --counts $(RECORDS)/power_prediction_bad.tsv $(POWER_PREDICTION_ARGS) \
+	    > $(RECORDS)/power_prediction_bad.log 2>&1; then echo "power-prediction-bad: the prediction read counts without the workload"; exit 1; fi
+	@grep -q "^FAIL power-prediction: .*no row of the run workload" $(RECORDS)/power_prediction_bad.log \
+	    || { echo "power-prediction-bad: failed, but not on the missing run"; cat $(RECORDS)/power_prediction_bad.log; exit 1; }
+	@echo "power-prediction-bad: $$(cat $(RECORDS)/power_prediction_bad.log), as it must"
+
 # The power that the timing model at TT carries against the signing run's (a block with power.tcl)
 VIEW_POWER_ARGS = --report $(SIGNING)/report.json --period $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
@@ -878,7 +918,8 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     $(if $(GRADE_PERIOD)$(REVISION_DIR),grade-design grade-design-bad check-outline check-outline-bad path-groups path-groups-bad \
     hold-trace hold-trace-bad) $(if $(GRADE_PERIOD),grade-sdc grade-sdc-bad) \
     $(if $(REVISION_DIR),memory-clocks memory-clocks-bad view-power view-power-bad gate-count gate-count-bad gate-count-netlist \
-    gate-count-mutants lp-resets lp-resets-bad control-sampling)
+    gate-count-mutants lp-resets lp-resets-bad control-sampling power-prediction power-prediction-bad \
+    hold-buffers hold-buffers-bad)
 
 signoff: gds views
 	@status=0; \

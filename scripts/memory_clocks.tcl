@@ -80,8 +80,15 @@ foreach inst [$block_db getInsts] {
             lassign $entry x y register
             lappend near [list [expr {hypot($x - $pin_x, $y - $pin_y) / $dbu}] $register]
         }
-        set near [lrange [lsort -real -index 0 $near] 0 [expr {$neighbours - 1}]]
-        set values [lmap entry $near { arrival [lindex $entry 1] }]
+        # The nearest registers of the memory's own clock
+        set values {}
+        foreach entry [lsort -real -index 0 $near] {
+            set value [arrival [lindex $entry 1]]
+            if {$value eq ""} continue
+            lappend values $value
+            if {[llength $values] == $neighbours} break
+        }
+        if {[llength $values] < $neighbours} { error "memory clocks: fewer than $neighbours clk registers near [get_full_name $pin]" }
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         set driver ""
         foreach other [[$iterm getNet] getITerms] {

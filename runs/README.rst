@@ -231,6 +231,28 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,330 (53.02%) and 15,326 (53.01%), die 30,488
+   * - `17, first build <17_psel_lp.rst>`_
+     - 88a0098
+     - the low-power revision psel_lp from its RTL in release 1.4.1's
+       core: routed, GDS, whole sign-off of ``psel_lp`` (every check
+       passed but ``record``, which takes ``--record``): 37.24 mW
+     - +239.6
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,157 (52.43%), die 30,488
+   * - `17 <17_psel_lp.rst>`_
+     - 9a4eb91
+     - psel_lp's signing run on the first build's layout, with the views
+       carrying its power: whole sign-off SIGNOFF PASS, 29 checks, and
+       its row of ``runs/signoff.csv``
+     - +239.6
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,157 (52.43%), die 30,488
 
 Releases
 ========

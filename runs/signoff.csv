@@ -43,3 +43,18 @@ psel_eco,setup_slack_ns,0.225901
 psel_eco,synth_cells,26156
 psel_eco,timed_endpoints,28060
 psel_eco,wire_length_um,296565
+psel_lp,bench_page_cycles,14979
+psel_lp,bench_page_cycles_fixed,14979
+psel_lp,cell_area_um2,4402.9
+psel_lp,core_area_um2,28911
+psel_lp,die_area_um2,30488.2
+psel_lp,excepted_endpoints,188
+psel_lp,exceptions,14
+psel_lp,hold_slack_ns,0.015584
+psel_lp,max_delays_ns,16.25
+psel_lp,period_ns,1.25
+psel_lp,power_mw,37.2397
+psel_lp,setup_slack_ns,0.239556
+psel_lp,synth_cells,23397
+psel_lp,timed_endpoints,28086
+psel_lp,wire_length_um,281150

@@ -63,6 +63,14 @@ step grade-outline make check-outline check-outline-bad BLOCK=psel_937 CHECK_OUT
 step grade-early signoff run signoff/psel_937.toml --early build/psel_937/7_stitch/psel.def --out build/signoff/ci-grade-early -j "$THREADS"
 step grade-equivalence make equivalence BLOCK=psel_937 CHECK_STAGE=7_stitch THREADS=4
 
+# The low-power revision psel_lp: its design JSON against the changed design's, the RTL bench with
+# the clock-pulse count and the count's bad input, the reset bench, and its flow through global
+# placement
+step lp-design make grade-design grade-design-bad BLOCK=psel_lp
+step lp-count make gate-count gate-count-bad BLOCK=psel_lp
+step lp-resets make lp-resets lp-resets-bad BLOCK=psel_lp
+step lp-flow make global-place BLOCK=psel_lp THREADS=4
+
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"
 fi

@@ -10,9 +10,10 @@ from the second. Rows P1 to P19 are faults that were found later, in the
 runs and the integration work, with no review behind them. Rows E1 to E17
 come from the review of the ``CONTROL`` register and its ECO (section
 Review of the CONTROL register and its ECO), F1 to F4 from the review
-of release 1.4 (section Review of release 1.4), and G1 to G4 from the
+of release 1.4 (section Review of release 1.4), G1 to G4 from the
 review of the speed grade psel_937 (section Review of the speed grade
-psel_937).
+psel_937), and L1 to L4 from the review of the low-power revision psel_lp
+(section Review of the low-power revision psel_lp).
 
 The covers are these:
 
@@ -798,6 +799,88 @@ is the grade's signing run.
        ``SAMPLING_PERIOD=1.0666`` (both in CI), and
        ``control-sampling-bad``, whose two bad inputs fail at both
        periods.
+
+Review of the low-power revision psel_lp
+========================================
+
+psel_lp is release 1.4's function at 800 MHz with the memory clocks and
+the idle register banks gated, in release 1.4.1's outline and pins
+(``doc/plan.rst``, section Power recovery psel_lp). Its plan was reviewed
+before the work with these findings. Run 17 (``runs/17_psel_lp.rst``) is
+its first build and signing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - The clock step gives each ungated memory a buffer of its own on the
+       net above the nearest leaf and leaves a gated memory clock on its
+       net, so with a gate at the leaf every memory clock arrives one gate
+       delay late (about 31 to 35 ps at FF, 59 to 66 ps at SS), and the
+       memories' 50 ps input hold would need buffers on some 1,640 inputs
+       in a fixed die.
+     - high
+     - A gate that drives only memory clock pins stands for the memory's
+       own buffer: its clock pin comes off before the tree build and goes
+       on the net above the nearest leaf, beside the memory's pin, and it
+       takes the clock flavour's drive that brings the memory nearest the
+       leaf's registers. The arrival report names each such gate. A block
+       without such gates builds as before.
+     - ``make memory-clocks`` in run 17: memory minus its 20 nearest
+       registers +1.6 to +26.4 ps at SS and -1.0 to +15.1 ps at FF (psel
+       +4.8 and +2.2 ps on average); ``make hold-buffers``: 2,505 hold
+       buffers (198.2 um2), 383 of them on memory inputs, against psel's
+       1,531 (122.8 um2) and 189, with the routed layout at 52.43%, 0.57
+       point below psel_lp's ceiling of 53.0% and 1.07 below psel's
+       53.5%; the floorplan check on the routed DEF; psel's and psel_937's
+       DEFs rebuilt byte for byte after the change.
+   * - L2
+     - A count of the gated clock's pulses against accesses matches by
+       construction where the enable is the net that drives ``ce``, and
+       the workload alone never exercises the states where a request moved
+       a cycle ahead could be wrong.
+     - medium
+     - The count is taken at each macro's own pins (``clk``, ``rclk``,
+       ``wclk`` against ``ce_in``, ``ren_in``, ``wen_in``) in every bench
+       run, on the RTL and the final netlist; the enable's timing is the
+       clock gating check.
+     - ``make gate-count`` (nine runs on the RTL, the sampling bench
+       among them) and ``gate-count-netlist`` (eight runs on the final
+       netlist, counts equal to the RTL's); ``gate-count-bad`` (``u_head``'s
+       enable a cycle late) fails; ``gate-count-mutants`` catches 40 of 40
+       mutants of the new enables.
+   * - L3
+     - The one request built from logic is the trace's read of the
+       candidate buffers (``issue``, through ``stage1_free`` and
+       ``tok_ready``), and registering it a cycle ahead would need the
+       port's ready beyond the port registers or move the access.
+     - medium
+     - The trace side of the candidate gates is enabled from the trace's
+       running state (``active`` and its buffer bit), with one extra pulse
+       at most in each stalled trace cycle.
+     - The count's allowance, checked cycle by cycle on the RTL (workload
+       1,518 and 1,428 extra pulses, backpressure seed 2 74,540 and 8,470,
+       each equal to the stalled cycles); the gates' group of
+       ``make path-groups`` (worst enable +422.7 ps at SS); the port strip
+       census and the floorplan check (``tok_ready`` reaches the same
+       cells as in psel).
+   * - L4
+     - A gated bank stitched into the scan chains adds scan-input hold
+       endpoints of the kind that already lose most between global route
+       and sign-off, and the plan admitted a bank on power alone.
+     - medium
+     - A bank is kept only if the hold trace keeps its endpoints within
+       the library's margin at global route.
+     - ``make hold-trace BLOCK=psel_lp`` with the three worst scan inputs
+       of each of the six bank groups in both modes: the largest loss is
+       4.6 ps (``u_cost/length_price[56]``) against the library's 9.0 ps,
+       so every bank is kept.
 
 R8 and R9 on the outline of run 09
 ==================================

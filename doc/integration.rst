@@ -691,3 +691,57 @@ grade's views, with the level's SDC at the grade's clock
 ``scripts/grade_sdc.py``). In run 15's build every port group, pin and
 reset synchronizer was within the 25 ps tolerance in both modes, the
 largest difference being 4.2 ps (hold of ``scan_in[2]`` at SS).
+
+Low-power revision psel_lp
+==========================
+
+psel_lp is psel with its memory clocks and idle register banks gated
+(``doc/plan.rst``, section Power recovery psel_lp). The chip places it in
+the same footprint: ``views/psel_lp/psel.lef`` equals ``views/psel.lef``
+byte for byte, and the ports, pins and cycles are those of psel
+(``doc/interface.rst``). What differs is listed here, from run 17
+(``runs/17_psel_lp.rst``).
+
+==================================== ==================== ====================
+item                                 psel (release 1.4.1) psel_lp
+==================================== ==================== ====================
+``clk``, ``ring_clk``, scan shift    800, 200 and 100 MHz the same
+setup slack at SS                    +225.9 ps            +239.6 ps
+hold slack at FF                     +13.4 ps             +15.6 ps
+``clk`` mean arrival, SS / TT / FF   see above            218 / 159 / 126 ps
+``ring_clk`` mean arrival            see above            115 / 88 / 73 ps
+port-register skew                   13.6 ps              15.5 ps
+power on the workload at TT          55.99 mW             37.24 mW
+energy a page (workload of ten)      891 nJ               593 nJ
+static drop, VDD / VSS               1.83% / 1.56%        0.83% / 0.53%
+                                     (2 mW a macro)       (2 mW a macro)
+power in the TT timing model         none                 1.297 mW leakage,
+                                                          44,929 fJ a rising
+                                                          ``clk`` edge
+timing models                        ``views/``           ``views/psel_lp/``
+==================================== ==================== ====================
+
+Each rail carries about 53 mA at 0.70 V on the workload. The drop is less
+than half of psel's because the memories' clocks stop and their M6
+straps keep every stack to M9, as on psel_937. The chip's grid continues
+the same M9 straps.
+
+psel_lp's functional model at TT carries the block's power on the
+workload: the leakage as ``cell_leakage_power`` and the rest as the energy
+of each rising edge of ``clk`` (``internal_power`` on pin ``clk``), so that
+a chip's power tool that reads the model at 800 MHz gets 37.24 mW. It is
+the average of the workload of ten pages, not a function of the block's
+activity, and the models at SS and FF carry no power. ``make view-power``
+checks the model against the signing run. The models also carry psel_lp's
+own clock latencies. Its ``clk`` arrives about 29 ps later at SS and 15 ps
+later at FF than psel's, because 3,620 of its 6,183 registers sit behind
+bank gates (1,280 in psel), so a chip that takes psel_lp must balance its tree
+against these models and not against psel's.
+
+Like psel_937, psel_lp hands over its routed netlist, the SPEF of each
+corner and both modes' SDCs beside the LEF and the five models, and
+``make handoff-check BLOCK=psel_lp`` checks them at the level with psel's
+constraints. In run 17 every port group, pin and reset synchronizer was
+within the 25 ps tolerance in both modes. Scan patterns must be made
+again for psel_lp's netlist, whose chains hold 866, 866, 867, 866, 867,
+866, 867 and 118 flops.

@@ -8,6 +8,15 @@ asynchronous to ``clk``). Each domain has its own active-low reset input.
 This document gives what a neighbour sees at the ports, and is the basis
 of the testbench.
 
+It holds for every build of the block. The speed grade psel_937 runs
+``clk`` at 937.5 MHz with the same ports and cycles, and the low-power
+revision psel_lp changes nothing at the ports: the same pins, the same
+tokens, histograms and register reads in the same cycles. Its clock
+gates are inside the block and pass every clock while ``scan_en`` is
+high, so the eight scan chains shift as in psel, although their order
+follows psel_lp's own placement and the tester's patterns are made for
+its netlist.
+
 Ports
 =====
 

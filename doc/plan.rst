@@ -846,3 +846,127 @@ memories' M6 straps lie midway between the mesh's M8 lines, at 2.7 um, so
 that no memory loses a stack to the top straps, and every memory keeps
 all its stacks (``u_seg_hist`` 10 on VDD and 11 on VSS, against 5 and 5).
 That brings the drop to 1.27% on VDD and 0.97% on VSS (run 15).
+
+Power recovery psel_lp
+----------------------
+
+The chip carries sixteen engines, so every milliwatt of psel counts
+sixteen times on the die. psel_lp is the next revision of psel at the
+same 800 MHz, with release 1.4's function, ports, outline and pins, and
+with the clocks of idle memories and idle register banks stopped. Its
+limits are ``signoff/psel_lp.limits.toml`` (psel's, with a goal of at
+most 46.0 mW on the workload), and ``make BLOCK=psel_lp`` builds it from
+``flow/psel_lp``. The change is ``eco/lowpower/rtl.patch``, applied
+after the ``CONTROL`` change's patches in a copy of its own
+(``eco/lowpower/README.rst``), so psel and psel_937 build as released.
+
+Where the power went in psel (run 14's layout, TT, the workload of ten
+pages) is the starting point. The ten macros took 47.24 mW, of which
+20.0 mW is the 2 mW that the limits add to each. Of the other 27.24 mW,
+25.86 mW was internal power at the macros' clock pins: the kit's memory
+views charge 1.345 pJ for each clock edge with no condition, 2.15 mW a
+pin at 800 MHz, whether the memory is accessed or not. The registers took
+4.94 mW, the clock tree 2.08 mW and the other logic 1.73 mW. Leakage of
+the standard cells is under 0.01 mW, so the flow library's flavour step
+has no low-leakage counterpart; there is nothing to recover.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Every memory wrapper gates its macro's clock with a ``psel_icg``, a
+register file one gate on each of its clocks, and each gate is enabled by
+the request that already drives ``ce`` (``rd_en``, ``wr_en``), with
+``scan_en`` on its test enable. The wrapper keeps ``ce`` on the macro, so
+a wrong enable can drop an access but never add one. The trace's read of
+the candidate buffers (``issue``) is the one request built from logic
+late in the cycle, and it depends on ``tok_ready``. The trace side of the
+two candidate gates is therefore enabled from the trace's running state,
+``active`` with its buffer bit, which covers every read and adds one
+pulse in each cycle where the trace is active and does not issue. The
+count of clock pulses at the macros' own pins
+(``tests/gate_count/README.rst``) gives the shares of the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory clock pin
+     - pulses (of 127,347 cycles)
+     - clock power predicted (mW)
+   * - ``u_win0_even``, ``u_win0_odd``
+     - 78,478 each
+     - 1.33 each
+   * - ``u_win1_even``, ``u_win1_odd``
+     - 33,536 each
+     - 0.57 each
+   * - ``u_head``
+     - 84,652
+     - 1.43
+   * - ``u_cand0``, ``u_cand1``
+     - 51,168 and 51,285
+     - 0.86 and 0.87
+   * - ``u_choice``
+     - 20,480
+     - 0.35
+   * - ``u_seg_hist``, read and write
+     - 24,157 and 24,861
+     - 0.41 and 0.42
+   * - ``u_page_hist``, read and write
+     - 19,830 and 20,710
+     - 0.34 and 0.35
+   * - all twelve pins
+     -
+     - 8.81
+
+So the memories' clock pins fall from 25.82 to 8.81 mW, a saving of
+17.0 mW (``make power-prediction``). The estimate of the first plan
+(about 13 mW) assumed a window read in every search cycle; the search
+reads each window copy in about 60% and 26% of the cycles.
+
+Register banks
+~~~~~~~~~~~~~~
+
+A flop that holds still takes about 0.9 uW at its clock pin. Banks that
+hold for most of a page get a gate of their own, enabled by the load
+condition that their RTL already has and forced on while ``rst`` is high,
+so that a synchronous reset still reaches them. They are the length
+prices (80 flops), the cost history outside the cost passes (392), the
+search's span and rotate registers (1,036), its candidate byte registers
+(512) and the trace's five prefetch slots (64 each). The code lengths were
+gated already. Together they were estimated to save about 1.1 mW, and
+the sign-off's register power fell from 4.94 to 3.88 mW (run 17).
+
+Clocking
+~~~~~~~~
+
+A gate's own delay would make every memory clock late against the
+registers: about 31 to 35 ps at FF and 59 to 66 ps at SS with the kit's
+smallest gate on the leaf net, which the memories' 50 ps input hold would
+answer with hold buffers in a die that has little room for them. The
+flow library's clock step therefore treats a gate that drives only memory
+clock pins as that memory's own buffer: its clock pin comes off before
+the tree is built and goes on the net above the nearest leaf, and the
+gate takes the drive of the clock flavour that brings the memory's clock
+nearest the registers of that leaf (``flow/README.rst``, Clock tree).
+In the signing run the memory clocks stand +1.6 to +26.4 ps (mean
++12.6 ps) from their 20 nearest registers at SS and -1.0 to +15.1 ps
+(mean +6.5 ps) at FF; psel's own memory buffers stand at +4.8 and
++2.2 ps on average. The banks' gates are clock cells of the tree like the
+code lengths' gate.
+
+The gates' enables are timed by the clock gating checks at SS and FF like
+any path. Most requests come from flops, so the worst enable path keeps
++422.7 ps at SS. The ports, ``tok_ready`` among them, reach the same
+registers as in psel.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+psel_lp takes release 1.4.1's core as a fixed input, as psel_937 does, so
+its die, rows, macros and pins are release 1.4.1's and its abstract is
+release 1.4.1's byte for byte. Without the banks' hold muxes the cells
+take about 250 um2 less, and the routed layout stands at 52.43%, so
+psel_lp's settings centre the floorplan check's band on 52.5%. It takes
+psel_937's memory grid, the memories' M6 straps midway between the mesh's
+M8 lines, so every memory keeps all its stacks. The drop limit keeps 2 mW
+for each macro, so the drop falls only with the standard cells' share and
+the grid: 0.83% (run 17).

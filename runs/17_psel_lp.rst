@@ -329,6 +329,56 @@ outside the worst 100. Every gate enable keeps more than 420 ps, because
 the requests come from flops (review row L3). The other groups stand in
 psel's order, the worst 13.7 ps above psel's +225.9 ps.
 
+Project checks beside the other builds
+======================================
+
+psel's and psel_937's figures are release run 16's
+(``runs/excerpts/16_signoff.txt``), psel_lp's run 17's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - psel
+     - psel_937
+     - psel_lp
+   * - ``vt-share`` (SLVT cells)
+     - 148 of 30,233 (0.5%)
+     - 383 of 30,218 (1.3%)
+     - 202 of 28,238 (0.7%)
+   * - ``check-outline`` against ``views/psel.lef``
+     - the reference
+     - PASS
+     - PASS, and the LEF abstract equal byte for byte
+   * - ``strip-census`` (cells in the port strip)
+     - 232.2 um2, 9.7%
+     - 232.9 um2, 9.7%
+     - 228.5 um2, 9.5%, every cell in the group or a tap
+   * - ``xcheck`` (four-state RTL)
+     - PASS, 16,856 samples
+     - PASS, 16,856 samples
+     - PASS, 16,856 samples
+   * - ``xcheck-netlist`` (four-state final netlist)
+     - PASS, 54,361 samples
+     - PASS, 54,361 samples
+     - PASS, 54,361 samples
+   * - ``scan-sim`` (eight chains at 100 MHz)
+     - PASS, 1,068 shifts
+     - PASS, 1,067 shifts
+     - PASS, 1,067 shifts
+   * - ``hold-trace``
+     - not in psel's make signoff
+     - FAIL, its own session check (pending)
+     - FAIL, its own session check (pending)
+   * - ``path-groups``, worst at SS in the signing run
+     - not in psel's make signoff
+     - +124.1 ps (tree)
+     - +239.6 ps (tree)
+
+The memory grid's stack report (``4_pdn/reports/memory_stacks.txt``) is
+psel_937's line for line: every memory keeps all its stacks, ``u_seg_hist``
+10 of 10 on VDD and 11 of 11 on VSS.
+
 Flow figures
 ============
 

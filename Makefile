@@ -523,6 +523,23 @@ hold-trace-bad:
 	@rm -f $(HOLD_TRACE_BAD)/timing/func/FF/sta.tsv
 	@echo "hold-trace-bad: failed on the mangled hold row, as it must"
 
+# The trace's tables again with the library's global-route hold margin at 1 ps must fail on a gated
+# bank's endpoint (a block with HOLD_TRACE_BANKS, after make hold-trace)
+HOLD_TRACE_BANKS_BAD := $(RECORDS)/hold_trace_banks_bad
+
+.PHONY: hold-trace-banks-bad
+hold-trace-banks-bad:
+	@test -f $(HOLD_TRACE_DIR)/endpoints.tsv.banks || { echo "hold-trace-banks-bad: no gated bank was traced; make hold-trace first"; exit 1; }
+	@rm -rf $(HOLD_TRACE_BANKS_BAD) && mkdir -p $(HOLD_TRACE_BANKS_BAD)
+	@echo 'set tech(margin,grt,hold) 1' > $(HOLD_TRACE_BANKS_BAD)/margins.tcl
+	@if python3 scripts/hold_trace.py tables --signing $(SIGNING) --endpoints $(HOLD_TRACE_DIR)/endpoints.tsv \
+	    --folder $(HOLD_TRACE_DIR) --build-out $(STAGES_OUT) --routes $(HOLD_TRACE_ROUTES) \
+	    --grt-margins $(HOLD_TRACE_BANKS_BAD)/margins.tcl > $(HOLD_TRACE_BANKS_BAD)/log.txt 2>&1; then \
+	    echo "hold-trace-banks-bad: the trace passed with a margin of 1 ps"; exit 1; fi
+	@grep -q "^FAIL gated bank .* more than the library's 1 ps" $(HOLD_TRACE_BANKS_BAD)/log.txt \
+	    || { echo "hold-trace-banks-bad: failed, but not on a gated bank"; grep '^FAIL' $(HOLD_TRACE_BANKS_BAD)/log.txt | head -3; exit 1; }
+	@echo "hold-trace-banks-bad: $$(grep -m1 '^FAIL gated bank' $(HOLD_TRACE_BANKS_BAD)/log.txt), as it must"
+
 # Neighbour census (runs/correlation.rst): the nearest metal on the same layer beside every signal
 # wire of the routed DEF
 NEIGHBOUR_CENSUS := $(RECORDS)/neighbour_census.txt
@@ -918,8 +935,8 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     $(if $(GRADE_PERIOD)$(REVISION_DIR),grade-design grade-design-bad check-outline check-outline-bad path-groups path-groups-bad \
     hold-trace hold-trace-bad) $(if $(GRADE_PERIOD),grade-sdc grade-sdc-bad) \
     $(if $(REVISION_DIR),memory-clocks memory-clocks-bad view-power view-power-bad gate-count gate-count-bad gate-count-netlist \
-    gate-count-mutants lp-resets lp-resets-bad control-sampling power-prediction power-prediction-bad \
-    hold-buffers hold-buffers-bad)
+    gate-count-mutants gate-count-mutants-bad lp-resets lp-resets-bad control-sampling power-prediction power-prediction-bad \
+    hold-buffers hold-buffers-bad hold-trace-banks-bad)
 
 signoff: gds views
 	@status=0; \

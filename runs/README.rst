@@ -253,6 +253,18 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,157 (52.43%), die 30,488
+   * - `18 <18_release.rst>`_
+     - 1884b5e
+     - release 1.6 from a ``git clone --depth 1``: ``make signoff`` of
+       psel, psel_937 and psel_lp side by side (SIGNOFF PASS each; psel's
+       and psel_937's routed DEFs as released, psel_lp's as run 17's),
+       then ``--release`` of all three: SIGNOFF PASS, 31, 30 and 30 checks
+     - +225.9, +124.1 and +239.6
+     - 0
+     - +13.4, +13.6 and +15.6 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.02%, 53.01% and 52.43%, die 30,488
 
 Releases
 ========
@@ -286,6 +298,12 @@ release commit  figures from     flow library  open at release
                 16 (1923991)                   M3 and M7 and the hold trace's
                                                sessions off its steps by 0.25
                                                and 0.17 ps
+1.6     1884b5e runs 14 (psel),  1.6 (1884b5e) as release 1.5; psel_lp added,
+                15 (psel_937),                 with M3 -5.2% and M7 -18.2%, a
+                17 (psel_lp),                  port path's hold loss of 10.2 ps
+                18 (1884b5e)                   at global route against the
+                                               library's 9 ps, and the hold
+                                               trace's sessions off its steps
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
@@ -328,6 +346,16 @@ the timer's common-period note, and run 15's records and documents; none
 changes either layout. The commits after 1923991 add run
 16's records and documents and the found part of the hold trace's cause
 (``signoff/pending``, ``hold_trace_sessions``).
+
+Release 1.6 is named by 1884b5e, the commit of run 18, the release run of
+all three builds. It holds psel as release 1.4.1 and psel_937 as release
+1.5, whose layouts run 18 rebuilt byte for byte, and the low-power
+revision psel_lp (``runs/17_psel_lp.rst``), whose committed views run 18
+rebuilt equal. psel_lp's signing run, run 17, ran on 9a4eb91. The commits
+from there to 1884b5e add run 17's records and documents, the CI steps of
+psel_lp and the bad input of the hold trace's bank judgement
+(``hold-trace-banks-bad``); none changes a layout. The commits after
+1884b5e add run 18's records and documents.
 
 Every release still builds from its commit, and ``runs/14_release.rst``
 (Earlier releases) gives the routed DEF's SHA-256 of each, from rebuilds

@@ -835,7 +835,7 @@ its first build and signing run.
      - ``make memory-clocks`` in run 17: memory minus its 20 nearest
        registers +1.6 to +26.4 ps at SS and -1.0 to +15.1 ps at FF (psel
        +4.8 and +2.2 ps on average); ``make hold-buffers``: 2,505 hold
-       buffers (198.2 um2), 383 of them on memory inputs, against psel's
+       buffers (198.2 um2), which drive 383 memory inputs, against psel's
        1,531 (122.8 um2) and 189, with the routed layout at 52.43%, 0.57
        point below psel_lp's ceiling of 53.0% and 1.07 below psel's
        53.5%; the floorplan check on the routed DEF; psel's and psel_937's

@@ -278,8 +278,8 @@ holds at FF with the repair's buffers counted below.
    * - build
      - hold buffers
      - area
-     - on memory inputs
-     - on scan inputs
+     - memory inputs they drive
+     - scan inputs they drive
      - utilization, and room to the check's ceiling
    * - psel (release 1.4.1)
      - 1,531
@@ -295,11 +295,11 @@ holds at FF with the repair's buffers counted below.
      - 52.43%, 165.6 um2 below its 53.0% and 310.2 um2 below psel's
        53.5%
 
-Most of the new hold buffers sit on scan inputs: the chains are stitched
+Most of the new hold buffers drive scan inputs: the chains are stitched
 by location and run through the gated banks and the ungated registers
 beside them, whose clocks differ by the gates' delays. They take 0.10 mW
-on the workload. Memory inputs took 194 more than in psel, far from the
-1,640 that review row L1 feared.
+on the workload. They drive 194 more memory inputs than in psel, far from
+the 1,640 that review row L1 feared.
 
 Timing
 ======

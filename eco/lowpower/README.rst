@@ -336,7 +336,8 @@ Gated banks and memories are checked as follows:
 The runner takes the simulator's compile-and-run command, with the top
 ``psel_lp_resets_tb``, from ``SIM_RUN`` (tools/ holds the simulator's
 commands), builds both copies with ``scripts/eco_copy.py`` in ``WORK``
-(``build/lowpower/resets`` by default) and prints one line. The run takes
+(``build/psel_lp/lowpower_resets`` by default, as ``make lp-resets
+BLOCK=psel_lp`` gives it) and prints one line. The run takes
 about 5 s. Its bad input, ``tests/lowpower/bad_price_forcing.patch``,
 removes ``rst`` from the price gate's enable, and ``--bad`` must see the
 bench fail on that bank (``bank u_cost price clocked at 0 of 20 clk edges

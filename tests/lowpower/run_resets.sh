@@ -6,7 +6,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-work=${WORK:-build/lowpower/resets}
+work=${WORK:-build/psel_lp/lowpower_resets}
 bad=0
 [ "${1:-}" = --bad ] && bad=1
 name=run_resets

@@ -135,6 +135,61 @@ of the limits):
      - 10.21
      -
 
+The largest register banks (the flops' power in ``power/instances.tsv``,
+gated banks in the second half):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - psel (mW)
+     - psel_lp (mW)
+   * - ``u_cost/level`` (the cost tree's pipeline)
+     - 399
+     - 0.386
+     - 0.387
+   * - ``u_search/own_q``
+     - 256
+     - 0.272
+     - 0.267
+   * - ``u_cost/offer_price``
+     - 180
+     - 0.175
+     - 0.175
+   * - ``u_histout/skid_data``
+     - 128
+     - 0.124
+     - 0.124
+   * - ``u_ingress/odd_beat_q``, ``even_beat_q``
+     - 128 each
+     - 0.115 each
+     - 0.115 each
+   * - ``u_search/span0_q``, ``span1_q`` (gated)
+     - 512 each
+     - 0.574, 0.507
+     - 0.439, 0.365
+   * - ``u_cost/cost_history`` (gated)
+     - 392
+     - 0.411
+     - 0.292
+   * - ``u_trace/choice_buffer``, five slots (gated)
+     - 320
+     - 0.297
+     - 0.008
+   * - ``u_search/cand0_bytes_q``, ``cand1_bytes_q`` (gated)
+     - 256 each
+     - 0.268, 0.275
+     - 0.126, 0.128
+   * - ``u_cost/length_price`` (gated)
+     - 80
+     - 0.072
+     - 0.000
+
+The spans and the cost history saved 25% and 29% of their power, less
+than their idle shares (0.35 and 0.347 of the cycles) would give; the
+difference was not examined.
+
 The gates
 =========
 

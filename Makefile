@@ -52,10 +52,11 @@ $(error $(BLOCK) is built from the changed design and needs ECO_DIR; FROZEN=1 do
 endif
 DESIGN_JSON := $(OUT)/design.json
 endif
+# A revision may build on earlier ones (REVISION_BASE, in order), whose patches go in first
 ifneq ($(REVISION_DIR),)
 REVISION_NAME := $(notdir $(REVISION_DIR))
 REVISION_COPY := $(OUT)/eco/$(REVISION_NAME)
-REVISION_PATCH := $(REVISION_DIR)/rtl.patch
+REVISION_PATCH := $(foreach dir,$(REVISION_BASE) $(REVISION_DIR),$(sort $(wildcard $(dir)/*.patch)))
 DESIGN_PREFIX := $(REVISION_COPY)/
 endif
 
@@ -102,15 +103,27 @@ tech: $(TECH_DIR)/tech.tcl
 SYNTH_DIR := $(OUT)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
+# A block with tie bits (block(tie_bit_module)) has them linked as tie cells after synthesis, and
+# the linked netlist is the synthesized netlist of every later step and of the equivalence check
+TIE_BIT_MODULE := $(shell echo 'source $(BLOCK_SETUP); if {[info exists block(tie_bit_module)]} { puts $$block(tie_bit_module) }' | tclsh 2>/dev/null)
+TIE_BIT_COUNT ?= 16
+TIE_CELLS = $(shell echo 'source $(TECH_DIR)/cells.tcl; source $(BLOCK_SETUP); set flavour $$block(main_flavour); puts "--tie-high [lindex $$tech(tie_high,$$flavour) 0] --tie-low [lindex $$tech(tie_low,$$flavour) 0]"' | tclsh)
+
 $(STAMPS)/synth.sum: $(TECH_FILES) $(DESIGN_JSON) FORCE
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL sources ($(DESIGN_JSON) lists none; give RTL_FILES=...)"; exit 1; }
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES),$(RTL_FILES) $(RTL_INCLUDES) $(THREADS) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) $(if $(TIE_BIT_MODULE),scripts/link_tiebits.py),$(RTL_FILES) $(RTL_INCLUDES) $(THREADS) $(TOOL_VERSIONS))
 
 $(NETLIST): $(STAMPS)/synth.sum
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 	    $(SYNTH_RUN) > $(SYNTH_DIR)/log.txt 2>&1 || { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
+ifneq ($(TIE_BIT_MODULE),)
+	mv $@ $(SYNTH_DIR)/$(TOP)_boxes.v
+	python3 scripts/link_tiebits.py --module $(TIE_BIT_MODULE) $(TIE_CELLS) --expect $(TIE_BIT_COUNT) \
+	    $(SYNTH_DIR)/$(TOP)_boxes.v $@ > $(SYNTH_DIR)/link.txt || { cat $(SYNTH_DIR)/link.txt; rm -f $@; exit 1; }
+	@tail -1 $(SYNTH_DIR)/link.txt
+endif
 	@cat $(SYNTH_DIR)/flavours.txt
 
 synth: $(NETLIST)
@@ -204,7 +217,8 @@ endif
 
 # The block's own functional constraints are named in its JSON
 GRADE_DESIGN_ARGS = --design $(ECO_JSON) $(if $(GRADE_PERIOD),--period $(GRADE_PERIOD)) --sdc $(firstword $(CONSTRAINTS)) \
-    $(if $(REVISION_DIR),--rebase $(ECO_COPY) $(REVISION_COPY) --patch $(REVISION_PATCH))
+    $(if $(REVISION_DIR),--rebase $(ECO_COPY) $(REVISION_COPY) $(addprefix --patch ,$(REVISION_PATCH)) \
+    $(addprefix --add-file ,$(REVISION_FILES)) $(addprefix --add-run ,$(REVISION_RUNS)))
 
 ifneq ($(GRADE_PERIOD)$(REVISION_DIR),)
 $(DESIGN_JSON): $(ECO_JSON) $(if $(REVISION_DIR),$(REVISION_COPY).json) scripts/grade_design.py

@@ -5,7 +5,8 @@ A speed grade differs from the changed design in the clk period and target and i
 argument, which every bench run gets, so that the gate-level runs clock at the grade's period. A
 revision (psel_lp) takes its sources from a copy of its own, with its RTL patch applied after the
 changed design's, so every path into the changed design's copy points into the revision's instead.
-Either may name its own functional constraints under flow.sdc.
+Either may name its own functional constraints under flow.sdc. A revision whose patches add RTL
+files or bench runs (psel_a0's REVISION register) names them, and they are appended to the lists.
 
     grade_design.py write --design build/psel_937/eco/control.json --period 1.0666 \\
         --sdc constraints/psel_937_func.sdc --out build/psel_937/design.json
@@ -39,7 +40,7 @@ def path_entries(design):
     return entries
 
 
-def derive(design, period, sdc, rebase):
+def derive(design, period, sdc, rebase, added_files=(), added_runs=()):
     grade = copy.deepcopy(design)
     if period is not None:
         clocks = [clock for clock in grade["clocks"] if clock["port"] == "clk"]
@@ -68,6 +69,11 @@ def derive(design, period, sdc, rebase):
             grade["model"] = moved(grade["model"], rebase)
         if not count:
             raise ValueError(f"no path lies in {rebase[0]}")
+    if added_files:
+        if not rebase:
+            raise ValueError("added files need --rebase")
+        grade["files"].extend(os.path.join(rebase[1], name) for name in added_files)
+    grade["bench"]["plusargs"].extend(added_runs)
     return grade
 
 
@@ -104,12 +110,24 @@ def patched_files(patch):
     return files
 
 
-def copy_misses(design, rebase, patch):
-    """The revision's copy against the changed design's: only the RTL files of the patch differ."""
+# What each kind of patch may change: an RTL patch the RTL, a bench patch the benches and cases
+PATCH_FOLDERS = {"rtl.patch": ("rtl/",), "tests.patch": ("tb/", "tests/cases/", "model/")}
+
+
+def copy_misses(design, rebase, patches, added_files=()):
+    """The revision's copy against the changed design's: only the files of the patches differ."""
     misses = []
-    allowed = set(patched_files(patch)) if patch else set()
-    if patch and not allowed:
-        misses.append(f"{patch} changes no file")
+    allowed = set()
+    for patch in patches:
+        names = patched_files(patch)
+        if not names:
+            misses.append(f"{patch} changes no file")
+        folders = PATCH_FOLDERS.get(os.path.basename(patch), ("rtl/",))
+        for name in names:
+            if not name.startswith(folders):
+                misses.append(f"{patch} changes {name}, outside {' '.join(folders)}")
+        allowed.update(names)
+    patch = " ".join(patches)
     old, new = rebase
     entries = [values[index] for values, index in path_entries(design)]
     if design.get("model"):
@@ -124,9 +142,13 @@ def copy_misses(design, rebase, patch):
         elif filecmp.cmp(path, target, shallow=False) != (name not in allowed):
             state = "differs from" if name not in allowed else "equals"
             misses.append(f"{target} {state} {path}, and {patch} {'does not change' if name not in allowed else 'changes'} it")
-    for name in sorted(allowed):
-        if not name.startswith("rtl/"):
-            misses.append(f"{patch} changes {name}, outside rtl/")
+    for name in added_files:
+        if name not in allowed:
+            misses.append(f"{name} is added to the file list, and no patch creates it")
+        if os.path.exists(os.path.join(old, name)):
+            misses.append(f"{name} is added to the file list, and the changed design's copy has it already")
+        if not os.path.isfile(os.path.join(new, name)):
+            misses.append(f"{os.path.join(new, name)}: missing from the revision's copy")
     return misses
 
 
@@ -137,7 +159,9 @@ def main():
     parser.add_argument("--period", type=float, help="a speed grade's clk period in ns")
     parser.add_argument("--sdc", action="append", default=[], help="the block's own functional constraints")
     parser.add_argument("--rebase", nargs=2, metavar=("OLD", "NEW"), help="a revision's copy in place of the changed design's")
-    parser.add_argument("--patch", help="the revision's RTL patch, for the check of its copy")
+    parser.add_argument("--patch", action="append", default=[], help="the revision's patches, in order, for the check of its copy")
+    parser.add_argument("--add-file", action="append", default=[], help="an RTL file that the revision's patches create")
+    parser.add_argument("--add-run", action="append", default=[], help="a bench run that the revision's bench patch adds")
     parser.add_argument("--out")
     parser.add_argument("--grade", help="the grade's or revision's JSON to check")
     args = parser.parse_args()
@@ -146,7 +170,7 @@ def main():
 
     design = json.load(open(args.design))
     try:
-        grade = derive(design, args.period, args.sdc, args.rebase)
+        grade = derive(design, args.period, args.sdc, args.rebase, args.add_file, args.add_run)
     except (KeyError, ValueError) as error:
         sys.exit(f"FAIL grade-design: {args.design}: {error}")
     what = []
@@ -156,6 +180,10 @@ def main():
         what.append(f"flow.sdc {' '.join(args.sdc)}")
     if args.rebase:
         what.append(f"sources in {args.rebase[1]}")
+    if args.add_file:
+        what.append(f"added files {' '.join(args.add_file)}")
+    if args.add_run:
+        what.append(f"added bench runs {' '.join(args.add_run)}")
     if args.action == "write":
         with open(args.out, "w") as handle:
             json.dump(grade, handle, indent=1)
@@ -190,6 +218,19 @@ def main():
             misses.append(f"flow.sdc: {json.dumps(stripped.get('flow', {}).get('sdc'))}, expected {json.dumps(args.sdc)}")
         else:
             stripped["flow"]["sdc"] = design["flow"]["sdc"]
+    if args.add_file:
+        names = [os.path.join(args.rebase[1], name) for name in args.add_file] if args.rebase else []
+        files = stripped.get("files", [])
+        if files[-len(names):] != names:
+            misses.append(f"files: the list does not end with the added files {' '.join(names)}")
+        else:
+            del files[-len(names):]
+    if args.add_run:
+        runs = stripped.get("bench", {}).get("plusargs", [])
+        if runs[-len(args.add_run):] != args.add_run:
+            misses.append(f"bench.plusargs: the list does not end with the added runs {' '.join(args.add_run)}")
+        else:
+            del runs[-len(args.add_run):]
     if args.rebase:
         back = (args.rebase[1], args.rebase[0])
         try:
@@ -201,7 +242,7 @@ def main():
                 stripped["model"] = moved(stripped["model"], back)
         except (KeyError, TypeError) as error:
             misses.append(f"cannot read the source paths: {error}")
-        misses.extend(copy_misses(design, args.rebase, args.patch))
+        misses.extend(copy_misses(design, args.rebase, args.patch, args.add_file))
     misses.extend(differences(design, stripped))
     for miss in misses:
         print(f"FAIL grade-design: {args.grade}: {miss}")

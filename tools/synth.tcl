@@ -24,7 +24,11 @@ set_keep_registers
 
 set includes {}
 foreach folder $::env(RTL_INCLUDES) { lappend includes -include $folder }
-read_rtl -top $block(top) {*}$includes {*}$::env(RTL_FILES)
+# A tie bit stays an instance, so that no constant reaches the logic that reads it; the flow links
+# its cells into the netlist afterwards
+set boxes {}
+if {[info exists block(tie_bit_module)]} { lappend boxes -blackbox $block(tie_bit_module) }
+read_rtl -top $block(top) {*}$includes {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $block(sdc,func)
 
 # The fast flavour is held to its share of the cells by pricing its leakage above the default (0.04)

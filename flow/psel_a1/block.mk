@@ -1,0 +1,13 @@
+# psel_a1: the first metal-only revision of psel_a0 (make BLOCK=psel_a1 ...). Its design is psel_a0's
+# with the change of eco/a1 (FRAME_ERRORS saturates, REVISION reads 0x00A1), and its layout is
+# psel_a0's final routed layout, rebuilt by make and changed by a scripted ECO stage on spare cells.
+TOP := psel
+FROM_RTL := 1
+REVISION_BASE := eco/lowpower eco/a0
+REVISION_DIR := eco/a1
+REVISION_FILES := rtl/psel_revision.v rtl/psel_tiebit.v
+REVISION_RUNS := +test=revision +test=saturation
+SIGNOFF_NAME := psel_a1
+CONSTRAINTS := constraints/psel_func.sdc constraints/psel_scan_shift.sdc
+BLOCK_BASE_FILES := $(wildcard flow/psel/*.tcl flow/psel_lp/*.tcl flow/psel_a0/*.tcl)
+HANDOFF_VIEWS_DIR := views/psel_a1

@@ -154,7 +154,7 @@ $(eval $(call layout_stage,pdn,4_pdn,pdn,$(OUT)/3_taps/$(TOP).odb,))
 $(eval $(call layout_stage,scan,5_scan,scan_swap,$(OUT)/4_pdn/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
 $(eval $(call layout_stage,global-place,6_global_place,global_place,$(OUT)/5_scan/$(TOP).odb,))
 $(eval $(call layout_stage,stitch,7_stitch,scan_stitch,$(OUT)/6_global_place/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
-$(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(TOP).odb,flow/common/ports.tcl flow/common/scan.tcl flow/common/vt_assign.tcl))
+$(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(TOP).odb,flow/common/ports.tcl flow/common/scan.tcl flow/common/vt_assign.tcl flow/common/tie_bits.tcl))
 
 PLACED_DEF := $(OUT)/8_place/$(TOP).def
 

@@ -4,11 +4,16 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
 set synchronizers [synchronizer_stages [flip_flops] $block(async_inputs)]
+if {[info exists block(tie_bit_cells)]} {
+    source $::env(FLOW_DIR)/common/tie_bits.tcl
+    hold_tie_bits
+}
 
 estimate_parasitics -placement
 repair_design
 strip_adopt $block(strip_ports) $synchronizers
 detailed_placement
+if {[info exists block(tie_bit_cells)]} { pair_tie_bits }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tech(margin,place,setup)
 
@@ -23,6 +28,7 @@ strip_adopt $block(strip_ports) $synchronizers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[info exists block(tie_bit_cells)]} { check_tie_bits $stage_dir/reports/tie_bits.txt }
 
 estimate_parasitics -placement
 set report [open $stage_dir/reports/timing.txt w]

@@ -4,3 +4,4 @@ source [file join [file dirname [info script]] .. psel_lp setup.tcl]
 
 # Each REVISION bit is a black box to synthesis, linked after it as a tie-high and a tie-low cell
 set block(tie_bit_module) psel_tiebit
+set block(tie_bit_cells) u_regs/u_revision/bit_*

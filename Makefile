@@ -129,7 +129,8 @@ endif
 synth: $(NETLIST)
 
 # Layout stages: name, folder, script, input database, further inputs
-LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) $(if $(ECO_DIR),ECO_DIR=$(ECO_DIR))
+LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) $(if $(ECO_DIR),ECO_DIR=$(ECO_DIR)) \
+    $(if $(SPARE_ECO_BASE),SPARE_ECO_PLAN=$(SPARE_ECO_PLAN))
 
 # A stage after the global route names the block's own technology files as the sixth argument.
 define layout_stage
@@ -267,6 +268,19 @@ ROUTED_DB := $(OUT)/11_route/$(TOP).odb
 STAGES_OUT := $(OUT)
 SIGNOFF_CONFIG := signoff/$(or $(SIGNOFF_NAME),$(BLOCK)$(if $(ECO_DIR),_$(ECO_NAME))).toml
 endif
+# A metal-only revision (SPARE_ECO_BASE, from its block.mk) starts from the base block's final
+# routed layout, which make rebuilds in the revision's own build folder and checks against the
+# base's release DEF (SPARE_ECO_START)
+ifneq ($(SPARE_ECO_BASE),)
+START_THREADS := $(shell sed -n 's/^threads //p' $(SPARE_ECO_START))
+START_DEF_SHA := $(shell sed -n 's/^start_def_sha256 //p' $(SPARE_ECO_START))
+START_BUILD := $(OUT)/start
+START_OUT := $(START_BUILD)/$(SPARE_ECO_BASE)
+START_DB := $(START_OUT)/12_eco/$(TOP).odb
+START_DEF := $(START_OUT)/12_eco/$(TOP).def
+ROUTE_TECH_DIR := $(START_OUT)/9_density/tech
+STAGES_OUT := $(START_OUT)
+endif
 ROUTE_TECH_FILES := $(foreach name,tech cells rc margins,$(ROUTE_TECH_DIR)/$(name).tcl)
 
 ifneq ($(ECO_MODE),)
@@ -317,7 +331,57 @@ endif
 # ECO and the final layout
 ECO_DB := $(OUT)/12_eco/$(TOP).odb
 FINAL_DEF := $(OUT)/12_eco/$(TOP).def
+ifeq ($(SPARE_ECO_BASE),)
 $(eval $(call layout_stage,eco,12_eco,eco,$(ROUTED_DB),$(CLOCK_FILES) $(BLOCK_DIR)/eco.tcl flow/common/eco_procs.tcl,$(ROUTE_TECH_FILES)))
+else
+# The base's make runs every time and redoes only what changed; the DEF is checked each time
+.PHONY: start spare-eco-plan spare-eco-plan-bad
+$(START_DB): FORCE
+	@mkdir -p $(START_BUILD)
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory eco BLOCK=$(SPARE_ECO_BASE) BUILD=$(START_BUILD) THREADS=$(START_THREADS) \
+	    > $(START_BUILD)/log.txt 2>&1 || { tail -20 $(START_BUILD)/log.txt; exit 1; }
+	@echo "$(START_DEF_SHA)  $(START_DEF)" | sha256sum --check --quiet \
+	    || { echo "start: FAIL $(SPARE_ECO_BASE)'s routed DEF differs from its release's ($(SPARE_ECO_START))"; exit 1; }
+	@echo "start: $(SPARE_ECO_BASE)'s routed DEF rebuilt, SHA-256 $(START_DEF_SHA)"
+
+$(ROUTE_TECH_FILES) $(START_DEF): $(START_DB)
+start: $(START_DB)
+
+# The plan: the change's recipe mapped onto the start's free spares (scripts/spare_eco.py)
+SPARE_ECO_DIR := $(OUT)/11_plan
+SPARE_ECO_PLAN := $(SPARE_ECO_DIR)/plan.tcl
+SPARE_ECO_LIBS = $$(echo 'source $(TECH_DIR)/tech.tcl; source $(BLOCK_SETUP); foreach flavour $$block(flavours) { puts [join $$tech(libs,$$flavour,$$block(setup_corner))] }' | tclsh)
+SPARE_ECO_NETLIST := $(SPARE_ECO_DIR)/start.v
+
+$(STAMPS)/plan.sum: $(START_DB) FORCE
+	$(call stamp,$(START_DEF) $(SPARE_ECO_RECIPE) scripts/spare_eco.py scripts/write_netlist.tcl,)
+
+$(SPARE_ECO_PLAN): $(STAMPS)/plan.sum $(TECH_FILES)
+	rm -rf $(SPARE_ECO_DIR) && mkdir -p $(SPARE_ECO_DIR)
+	$(CHECK_SETTINGS_ENV) NETLIST_DEF=$(START_DEF) NETLIST_OUT=$(SPARE_ECO_NETLIST) \
+	    $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(SPARE_ECO_DIR)/write_netlist.log 2>&1 \
+	    || { tail -5 $(SPARE_ECO_DIR)/write_netlist.log; exit 1; }
+	python3 scripts/spare_eco.py --netlist $(SPARE_ECO_NETLIST) --def $(START_DEF) --liberty $(SPARE_ECO_LIBS) \
+	    --recipe $(SPARE_ECO_RECIPE) --tcl $@.new --report $(SPARE_ECO_DIR)/plan.txt > $(SPARE_ECO_DIR)/log.txt 2>&1 \
+	    || { cat $(SPARE_ECO_DIR)/log.txt; exit 1; }
+	mv $@.new $@
+	@tail -3 $(SPARE_ECO_DIR)/plan.txt
+spare-eco-plan: $(SPARE_ECO_PLAN)
+
+# A recipe whose change needs a cell that no cluster holds must be refused
+SPARE_ECO_BAD := $(RECORDS)/spare_eco_bad
+spare-eco-plan-bad: $(SPARE_ECO_PLAN)
+	@mkdir -p $(SPARE_ECO_BAD)
+	@sed 's/"function": "NOR4"/"function": "AO333"/' $(SPARE_ECO_RECIPE) > $(SPARE_ECO_BAD)/recipe.py
+	@if python3 scripts/spare_eco.py --netlist $(SPARE_ECO_NETLIST) --def $(START_DEF) --liberty $(SPARE_ECO_LIBS) \
+	    --recipe $(SPARE_ECO_BAD)/recipe.py --tcl $(SPARE_ECO_BAD)/plan.tcl --report $(SPARE_ECO_BAD)/plan.txt > $(SPARE_ECO_BAD)/log.txt 2>&1; then \
+	    echo "spare-eco-plan-bad: the plan took a change that needs a cell which no spare is"; exit 1; fi
+	@grep -q "^FAIL spare-eco: gate full needs a AO333, and no free spare has that function: a metal-only change adds no cell$$" $(SPARE_ECO_BAD)/log.txt \
+	    || { echo "spare-eco-plan-bad: the plan failed, but not on the missing spare"; tail -3 $(SPARE_ECO_BAD)/log.txt; exit 1; }
+	@echo "spare-eco-plan-bad: $$(grep '^FAIL spare-eco' $(SPARE_ECO_BAD)/log.txt), as it must"
+
+$(eval $(call layout_stage,eco,12_eco,spare_eco,$(START_DB),$(SPARE_ECO_PLAN) $(CLOCK_FILES) flow/common/eco_procs.tcl,$(ROUTE_TECH_FILES)))
+endif
 
 # The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before
 # routing, in a scratch copy of the block settings. Its report must list new cells, and its route

@@ -11,3 +11,8 @@ SIGNOFF_NAME := psel_a1
 CONSTRAINTS := constraints/psel_func.sdc constraints/psel_scan_shift.sdc
 BLOCK_BASE_FILES := $(wildcard flow/psel/*.tcl flow/psel_lp/*.tcl flow/psel_a0/*.tcl)
 HANDOFF_VIEWS_DIR := views/psel_a1
+# The layout: psel_a0's final routed layout (SPARE_ECO_BASE), rebuilt and checked against
+# SPARE_ECO_START, changed by the recipe's metal-only ECO on its spares
+SPARE_ECO_BASE := psel_a0
+SPARE_ECO_START := eco/a1/start.txt
+SPARE_ECO_RECIPE := eco/a1/spare_eco.py

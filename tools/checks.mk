@@ -317,3 +317,129 @@ lp-resets:
 
 lp-resets-bad:
 	@WORK=$(OUT)/lowpower_resets_bad $(LP_RESETS_RUN) --bad
+
+# The runs that a revision's bench patch adds (REVISION_RUNS), on the revision's RTL. The
+# saturation run also takes a monitor inside psel_regs, since the bench finds the counting cycle
+# from the race rule alone: exactly one write of the bench's sweep and its writes of 0xFFFE and
+# 0xFFFF aimed at that cycle must meet the count, and no other. The bad inputs
+# run psel_a1's bench on psel_a0's RTL, where REVISION must read 0x00A0 against 0x00A1 and
+# FRAME_ERRORS wrap against saturating, and on a copy in which the write wins the race.
+REVISION_BENCH_DIR = $(OUT)/revision_bench
+REVISION_BENCH_RTL = $(RTL_FILES)
+REVISION_BENCH_RUN = $(SIM_TOOL) sim --top psel_tb --seed 1
+RACE_RUN = +test=saturation
+RACE_MONITOR = tests/revision/psel_race_monitor.sv
+RACE_VALUES = fffe ffff
+RACE_COUNT = 3
+RACE_BAD_PATCH = tests/revision/write_wins.patch
+CASES_BAD_BLOCK = psel_a0
+CASES_BAD_DIR = $(OUT)/revision_bench_bad
+
+.PHONY: revision-bench a1-cases-bad saturation-race-bad
+
+revision-bench: $(DESIGN_JSON)
+	@test -n "$(REVISION_RUNS)" || { echo "revision-bench: FAIL $(BLOCK) names no revision runs"; exit 1; }
+	@rm -rf $(REVISION_BENCH_DIR) && mkdir -p $(REVISION_BENCH_DIR)
+	@failed=""; \
+	for run in $(REVISION_RUNS); do \
+	    name=$${run#+test=}; monitor=; [ "$$run" = "$(RACE_RUN)" ] && monitor=$(RACE_MONITOR); \
+	    $(REVISION_BENCH_RUN) $(REVISION_BENCH_RTL) $(MACRO_MODELS) $(KIT_CLOCK_GATE_MODEL) $(DESIGN_PREFIX)tb/psel_tb.sv $$monitor $$run \
+	        > $(REVISION_BENCH_DIR)/$$name.log 2>&1; status=$$?; \
+	    line=$$(grep -E '^BENCH (PASS|FAIL)' $(REVISION_BENCH_DIR)/$$name.log | tail -1); \
+	    missed=; if [ -n "$$monitor" ]; then \
+	        seen=$$(sed -n 's/^RACE write of \([0-9a-f]*\) in a counting cycle$$/\1/p' $(REVISION_BENCH_DIR)/$$name.log | tr '\n' ' '); \
+	        for value in $(RACE_VALUES); do case " $$seen" in *" $$value "*) ;; *) missed=1;; esac; done; \
+	        [ $$(echo $$seen | wc -w) -eq $(RACE_COUNT) ] || missed=1; fi; \
+	    if [ $$status -ne 0 ] || [ "$$line" != "BENCH PASS" ]; then \
+	        echo "revision-bench: $$run FAIL exit $$status: $${line:-no result line}"; \
+	        grep -m3 '^ERROR' $(REVISION_BENCH_DIR)/$$name.log; failed="$$failed $$run"; \
+	    elif [ -n "$$missed" ]; then \
+	        echo "revision-bench: $$run FAIL the monitor saw writes of $${seen:-none }in a counting cycle, expected $(RACE_COUNT) with $(RACE_VALUES)"; \
+	        failed="$$failed $$run"; \
+	    else echo "revision-bench: $$run PASS$${monitor:+, $$(grep '^RACE [0-9]' $(REVISION_BENCH_DIR)/$$name.log | sed 's/^RACE //')}"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "revision-bench: FAIL$$failed"; exit 1; fi; \
+	echo "revision-bench: PASS $(REVISION_RUNS) on $(BLOCK)"
+
+a1-cases-bad: $(DESIGN_JSON)
+	@test "$(BLOCK)" = psel_a1 || { echo "a1-cases-bad: FAIL for BLOCK=psel_a1 only"; exit 1; }
+	@mkdir -p $(CASES_BAD_DIR)
+	@$(MAKE) --no-print-directory BLOCK=$(CASES_BAD_BLOCK) $(BUILD)/$(CASES_BAD_BLOCK)/design.json > $(CASES_BAD_DIR)/base.log 2>&1 \
+	    || { echo "a1-cases-bad: FAIL no design of $(CASES_BAD_BLOCK)"; tail -3 $(CASES_BAD_DIR)/base.log; exit 1; }
+	@rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/$(CASES_BAD_BLOCK)/design.json); \
+	case "$$rtl" in *$(BUILD)/$(CASES_BAD_BLOCK)/eco/*) ;; *) echo "a1-cases-bad: FAIL $(CASES_BAD_BLOCK)'s RTL is not its copy"; exit 1;; esac; \
+	if $(MAKE) --no-print-directory revision-bench REVISION_BENCH_RTL="$$rtl" REVISION_BENCH_DIR=$(CASES_BAD_DIR)/runs \
+	    > $(CASES_BAD_DIR)/log.txt 2>&1; then echo "a1-cases-bad: psel_a1's cases passed on $(CASES_BAD_BLOCK)'s RTL"; exit 1; fi
+	@for run in $(REVISION_RUNS); do grep -q "^revision-bench: $$run FAIL" $(CASES_BAD_DIR)/log.txt \
+	    || { echo "a1-cases-bad: $$run did not fail on $(CASES_BAD_BLOCK)'s RTL"; cat $(CASES_BAD_DIR)/log.txt; exit 1; }; done
+	@grep -m1 '^ERROR' $(CASES_BAD_DIR)/runs/revision.log | grep -q ': response 000800a0 to address 08, expected data 00a1 (mask ffff)$$' \
+	    || { echo "a1-cases-bad: the revision run failed, but not first on REVISION"; grep -m3 '^ERROR' $(CASES_BAD_DIR)/runs/revision.log; exit 1; }
+	@grep -m1 '^ERROR' $(CASES_BAD_DIR)/runs/saturation.log | grep -q ': response 00030000 to address 03, expected data ffff (mask ffff)$$' \
+	    && grep -q '^ERROR .*: FRAME_ERRORS 0000 after 0xFFFF written in the counting cycle, expected ffff$$' $(CASES_BAD_DIR)/runs/saturation.log \
+	    || { echo "a1-cases-bad: the saturation run failed, but not on the saturation"; grep -m5 '^ERROR' $(CASES_BAD_DIR)/runs/saturation.log; exit 1; }
+	@echo "a1-cases-bad: revision failed on $(CASES_BAD_BLOCK)'s RTL with $$(grep -m1 '^ERROR' $(CASES_BAD_DIR)/runs/revision.log | sed 's/^ERROR [0-9.]* ns: //'), as it must"
+	@echo "a1-cases-bad: saturation failed on $(CASES_BAD_BLOCK)'s RTL with $$(grep -m1 '^ERROR' $(CASES_BAD_DIR)/runs/saturation.log | sed 's/^ERROR [0-9.]* ns: //') and $$(grep -m1 '^ERROR .*counting cycle' $(CASES_BAD_DIR)/runs/saturation.log | sed 's/^ERROR [0-9.]* ns: //'), as it must"
+
+# A copy of the revision's RTL in which the write wins the race passes the bench, and the monitor
+# must see the writes of 0xFFFE and 0xFFFF miss the counting cycle
+saturation-race-bad: $(DESIGN_JSON)
+	@rm -rf $(CASES_BAD_DIR)/race && mkdir -p $(CASES_BAD_DIR)/race
+	@cp -r $(DESIGN_PREFIX)rtl $(CASES_BAD_DIR)/race/rtl
+	@patch -s -p1 --fuzz=0 -d $(CASES_BAD_DIR)/race < $(RACE_BAD_PATCH) > $(CASES_BAD_DIR)/race/patch.log 2>&1 \
+	    || { echo "saturation-race-bad: FAIL $(RACE_BAD_PATCH) does not apply"; cat $(CASES_BAD_DIR)/race/patch.log; exit 1; }
+	@if $(MAKE) --no-print-directory revision-bench REVISION_RUNS=$(RACE_RUN) REVISION_BENCH_DIR=$(CASES_BAD_DIR)/race/runs \
+	    REVISION_BENCH_RTL="$(addprefix $(CASES_BAD_DIR)/race/,$(patsubst $(DESIGN_PREFIX)%,%,$(RTL_FILES)))" \
+	    > $(CASES_BAD_DIR)/race/log.txt 2>&1; then echo "saturation-race-bad: the run passed with the write winning the race"; exit 1; fi
+	@grep -q "^revision-bench: $(RACE_RUN) FAIL the monitor saw writes of [0-9a-f ]*in a counting cycle" $(CASES_BAD_DIR)/race/log.txt \
+	    || { echo "saturation-race-bad: the run failed, but not on the counting cycle"; cat $(CASES_BAD_DIR)/race/log.txt; exit 1; }
+	@echo "saturation-race-bad: $$(grep '^revision-bench: $(RACE_RUN) FAIL' $(CASES_BAD_DIR)/race/log.txt), as it must"
+
+# REVISION on a netlist: as it is, it must read the block's METAL_REVISION, and a copy with the
+# net of bit 0 moved from its tie-low to its tie-high cell that value with bit 0 set, which shows
+# that the value is still in the tie cells after synthesis and repair. The bad input ties the read
+# logic's input from bit 0 to 0 in place of the tie net, so that the moved copy reads the old value.
+REVISION_NETLIST_INPUT = $(CHECK_NETLIST)
+REVISION_NETLIST_DIR = $(CHECK_DIR)/revision
+REVISION_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --top psel_revision_netlist_tb --seed 1
+REVISION_NETLIST_BENCH = tests/revision/psel_revision_netlist_tb.sv
+REVISION_BIT = u_regs/u_revision/bit_0
+REVISION_TIE_PINS = --tie-high $(word 3,$(TIE_CELLS)) --tie-low $(word 6,$(TIE_CELLS))
+REVISION_NETLIST_VALUE = $(shell sed -n "s/.*METAL_REVISION = 16'h\([0-9A-Fa-f]*\);.*/\1/p" $(DESIGN_PREFIX)rtl/psel_regs.v | tr A-F a-f)
+REVISION_MOVED_VALUE = $(shell printf '%04x' $$((0x$(REVISION_NETLIST_VALUE) | 1)))
+
+define revision_netlist
+	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(REVISION_NETLIST_DIR)/$(2).v
+	@$(REVISION_NETLIST_RUN) $(REVISION_NETLIST_DIR)/$(2).v $(KIT_CELL_MODELS) $(MACRO_MODELS) $(REVISION_NETLIST_BENCH) \
+	    +expect=$(3) +label=$(2) > $(REVISION_NETLIST_DIR)/$(2).log 2>&1; status=$$?; \
+	line=$$(grep -E '^REVISION (PASS|FAIL)' $(REVISION_NETLIST_DIR)/$(2).log | tail -1); \
+	test -n "$$line" || line="REVISION FAIL $(2): no result line, exit $$status"; \
+	if [ "$${line#REVISION PASS}" = "$$line" ]; then echo "revision-netlist: FAIL $${line#REVISION FAIL }"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "revision-netlist: FAIL $(2): exit $$status after $$line"; exit 1; fi; \
+	echo "revision-netlist: $${line#REVISION }"
+endef
+
+.PHONY: revision-netlist revision-netlist-bad
+
+revision-netlist: $(REVISION_NETLIST_INPUT) $(DESIGN_JSON)
+	@test -n "$(REVISION_NETLIST_VALUE)" || { echo "revision-netlist: FAIL no METAL_REVISION in $(DESIGN_PREFIX)rtl/psel_regs.v"; exit 1; }
+	@rm -rf $(REVISION_NETLIST_DIR) && mkdir -p $(REVISION_NETLIST_DIR)
+	@python3 scripts/move_tiebit.py move --bit $(REVISION_BIT) $(REVISION_TIE_PINS) $(REVISION_NETLIST_INPUT) \
+	    $(REVISION_NETLIST_DIR)/moved_source.v > $(REVISION_NETLIST_DIR)/move.log 2>&1 \
+	    || { echo "revision-netlist: FAIL no moved copy"; cat $(REVISION_NETLIST_DIR)/move.log; exit 1; }
+	@echo "revision-netlist: $(REVISION_NETLIST_INPUT), $$(sed 's/^move-tiebit: //; s/, written to .*//' $(REVISION_NETLIST_DIR)/move.log) in the copy"
+	$(call revision_netlist,$(REVISION_NETLIST_INPUT),unmoved,$(REVISION_NETLIST_VALUE))
+	$(call revision_netlist,$(REVISION_NETLIST_DIR)/moved_source.v,moved,$(REVISION_MOVED_VALUE))
+
+revision-netlist-bad: $(REVISION_NETLIST_INPUT) $(DESIGN_JSON)
+	@rm -rf $(REVISION_NETLIST_DIR)_bad && mkdir -p $(REVISION_NETLIST_DIR)_bad
+	@python3 scripts/move_tiebit.py constant --bit $(REVISION_BIT) $(REVISION_TIE_PINS) $(REVISION_NETLIST_INPUT) \
+	    $(REVISION_NETLIST_DIR)_bad/$(TOP)_constant.v > $(REVISION_NETLIST_DIR)_bad/constant.log 2>&1 \
+	    || { echo "revision-netlist-bad: FAIL no bad input"; cat $(REVISION_NETLIST_DIR)_bad/constant.log; exit 1; }
+	@if $(MAKE) --no-print-directory revision-netlist REVISION_NETLIST_INPUT=$(REVISION_NETLIST_DIR)_bad/$(TOP)_constant.v \
+	    REVISION_NETLIST_DIR=$(REVISION_NETLIST_DIR)_bad/runs > $(REVISION_NETLIST_DIR)_bad/log.txt 2>&1; then \
+	    echo "revision-netlist-bad: the check passed with bit 0's load tied to 0"; exit 1; fi
+	@grep -q "^revision-netlist: PASS unmoved: REVISION read $(REVISION_NETLIST_VALUE)$$" $(REVISION_NETLIST_DIR)_bad/log.txt \
+	    && grep -q "^revision-netlist: FAIL moved: REVISION read 0008$(REVISION_NETLIST_VALUE), expected 0008$(REVISION_MOVED_VALUE)$$" \
+	        $(REVISION_NETLIST_DIR)_bad/log.txt \
+	    || { echo "revision-netlist-bad: the check failed, but not on the moved copy"; cat $(REVISION_NETLIST_DIR)_bad/log.txt; exit 1; }
+	@echo "revision-netlist-bad: $$(sed 's/^move-tiebit: //; s/, written to .*//' $(REVISION_NETLIST_DIR)_bad/constant.log), then $$(grep '^revision-netlist: FAIL' $(REVISION_NETLIST_DIR)_bad/log.txt | sed 's/^revision-netlist: //'), as it must"

@@ -15,7 +15,9 @@ tokens, histograms and register reads in the same cycles. Its clock
 gates are inside the block and pass every clock while ``scan_en`` is
 high, so the eight scan chains shift as in psel, although their order
 follows psel_lp's own placement and the tester's patterns are made for
-its netlist.
+its netlist. The tape-out base psel_a0 is psel_lp with the read-only
+register ``REVISION``, and its metal-only revision psel_a1 also lets
+``FRAME_ERRORS`` saturate (see "Registers"). Both keep psel_lp's pins.
 
 Ports
 =====
@@ -299,7 +301,8 @@ nothing.
      - ``FRAME_ERRORS``
      - RW
      - 0
-     - pages dropped by the framing check, wraps
+     - pages dropped by the framing check, wraps (psel_a1: saturates at
+       0xFFFF)
    * - 0x04
      - ``PAGE_CYCLES``
      - RO
@@ -322,9 +325,20 @@ nothing.
      - 0
      - bit 0 ``FIXED_PASS_A``; bits 15:1 read 0, and a write to them is
        ignored without an error
+   * - 0x08
+     - ``REVISION``
+     - RO
+     - fixed
+     - metal revision: 0x00A0 on psel_a0, 0x00A1 on psel_a1. psel,
+       psel_937 and psel_lp have no ``REVISION`` and answer 0x08 with an
+       error
 
 A ring write to ``PAGES`` or ``FRAME_ERRORS`` in the cycle in which the
-engine counts up leaves the written value plus one.
+engine counts up leaves the written value plus one. On psel_a1
+``FRAME_ERRORS`` stops at 0xFFFF, so that a count seen by software that
+polls seldom never wraps back to a small value. A framing error then
+leaves it at 0xFFFF, and a write of 0xFFFF in the cycle in which it
+counts up leaves 0xFFFF too.
 
 A write is answered with the data it carried, ``CONTROL`` included, and
 a later read of ``CONTROL`` gives bit 0 alone.
@@ -453,7 +467,8 @@ Contention
        two never touch the same half, and no word is read and written in
        one cycle
    * - ring write to a counter in the cycle the engine counts it
-     - the written value plus one
+     - the written value plus one, except a write of 0xFFFF to
+       ``FRAME_ERRORS`` on psel_a1, which stays 0xFFFF
    * - ring write to ``CONTROL`` executed in the cycle in which the engine
        samples ``FIXED_PASS_A`` for segment ``s``
      - the sample takes the value from before the write; the written

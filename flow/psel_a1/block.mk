@@ -14,5 +14,5 @@ HANDOFF_VIEWS_DIR := views/psel_a1
 # The layout: psel_a0's final routed layout (SPARE_ECO_BASE), rebuilt and checked against
 # SPARE_ECO_START, changed by the recipe's metal-only ECO on its spares
 SPARE_ECO_BASE := psel_a0
-SPARE_ECO_START := eco/a1/start.txt
+SPARE_ECO_START := eco/a1/base.txt
 SPARE_ECO_RECIPE := eco/a1/spare_eco.py

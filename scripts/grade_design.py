@@ -222,13 +222,14 @@ def main():
         names = [os.path.join(args.rebase[1], name) for name in args.add_file] if args.rebase else []
         files = stripped.get("files", [])
         if files[-len(names):] != names:
-            misses.append(f"files: the list does not end with the added files {' '.join(names)}")
+            misses.append(f"files: {len(files)} entries, expected {len(design['files']) + len(names)} ending with the added files {' '.join(names)}")
         else:
             del files[-len(names):]
     if args.add_run:
         runs = stripped.get("bench", {}).get("plusargs", [])
         if runs[-len(args.add_run):] != args.add_run:
-            misses.append(f"bench.plusargs: the list does not end with the added runs {' '.join(args.add_run)}")
+            expected = len(design["bench"]["plusargs"]) + len(args.add_run)
+            misses.append(f"bench.plusargs: {len(runs)} entries, expected {expected} ending with the added runs {' '.join(args.add_run)}")
         else:
             del runs[-len(args.add_run):]
     if args.rebase:

@@ -12,6 +12,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 MONITOR = os.path.join(HERE, "psel_gate_count.sv")
+SCAN_MONITOR = os.path.join(HERE, "psel_gate_scan.sv")
 
 # Macro instances of psel with their model and clock pins
 MACROS = [
@@ -41,10 +42,16 @@ CANDIDATE_BUFFER = {"u_cand0": "~{dut}.trace_buffer", "u_cand1": "{dut}.trace_bu
 TRACE_IDLE = "{dut}.u_trace.active & ~{dut}.u_trace.issue"
 
 SAMPLING_TOP = "psel_control_sampling_tb"
+SCAN_TOP = "psel_gate_scan_tb"
 
 LINE = re.compile(r"^COUNT pin (\S+) (\w+) cycles (\d+) accesses (\d+) pulses (\d+) missed (\d+) extra (\d+) "
                   r"allowance (\d+)( given)? unknown (\d+) late (\d+) digest ([0-9a-f]{8}) (ok|FAIL)$")
 FIELDS = ("cycles", "accesses", "pulses", "missed", "extra", "unknown", "late", "digest")
+
+SCAN_LINE = re.compile(r"^SHIFT pin (\S+) (\w+) edges (\d+) pulses (\d+) missed (\d+) doubled (\d+) unknown (\d+) "
+                       r"digest ([0-9a-f]{8}) (ok|FAIL)$")
+SCAN_BENCH_LINE = re.compile(r"^SHIFT BENCH DONE (\d+) windows (\d+) edges$")
+SCAN_FIELDS = ("edges", "pulses", "missed", "doubled", "unknown", "digest")
 
 
 def bind_file(path, dut, netlist):
@@ -62,6 +69,17 @@ def bind_file(path, dut, netlist):
             else:
                 lines.append(f"bind {model} psel_gate_count #(.PIN(\"{pin}\")) u_count_{pin} "
                              f"({connection}, .allowed(1'b0));")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# In the scan-shift run every gated macro clock pin must pulse once at each clk edge with scan_en high
+def scan_bind_file(path, dut):
+    lines = [f"// Written by {os.path.basename(__file__)}: scan-shift monitors on the macro models of {dut}"]
+    for model, pins in PINS.items():
+        for pin, _ in pins:
+            lines.append(f"bind {model} psel_gate_scan #(.PIN(\"{pin}\")) u_scan_{pin} "
+                         f"(.port_clock({dut}.clk), .pin_clock({pin}), .shift({dut}.scan_en));")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -130,6 +148,69 @@ def judge(log_path, status, dut, sampling):
     return problems, pins
 
 
+def judge_scan(log_path, status, dut):
+    """Problems of the scan-shift run, and its pin lines keyed by (macro, pin)."""
+    problems = []
+    pins = {}
+    summary = None
+    bench_edges = None
+    lines = open(log_path, errors="replace").read().splitlines() if os.path.exists(log_path) else []
+    for line in lines:
+        if line.startswith("SHIFT pin "):
+            match = SCAN_LINE.match(line)
+            if not match:
+                problems.append(f"unparsed line: {line}")
+                continue
+            key = (match.group(1), match.group(2))
+            if key in pins:
+                problems.append(f"pin reported twice: {key[0]} {key[1]}")
+            values = dict(zip(("edges", "pulses", "missed", "doubled", "unknown"),
+                              (int(match.group(n)) for n in range(3, 8))))
+            values.update(digest=match.group(8), verdict=match.group(9), line=line)
+            pins[key] = values
+        elif line.startswith("SHIFT PASS") or line.startswith("SHIFT FAIL"):
+            summary = line
+        elif line.startswith("SHIFT BENCH DONE"):
+            match = SCAN_BENCH_LINE.match(line)
+            if not match or bench_edges is not None:
+                problems.append(f"unparsed or doubled bench line: {line}")
+            else:
+                bench_edges = int(match.group(2))
+        elif line.startswith("SHIFT") or line.startswith("COUNT"):
+            problems.append(f"unparsed line: {line}")
+    if status != 0:
+        problems.append(f"the simulator exited {status}")
+    if bench_edges is None:
+        problems.append("the scan-shift bench did not finish")
+    elif bench_edges == 0:
+        problems.append("the scan-shift bench held scan_en high at no edge")
+    if summary is None:
+        problems.append("no SHIFT summary line")
+    elif summary.startswith("SHIFT FAIL"):
+        problems.append(summary)
+    missing = expected_pins(dut) - set(pins)
+    unknown = set(pins) - expected_pins(dut)
+    if missing:
+        problems.append("no scan-shift count of " + " ".join(f"{macro}.{pin}" for macro, pin in sorted(missing)))
+    if unknown:
+        problems.append("scan-shift count of an unknown pin " + " ".join(f"{macro}.{pin}" for macro, pin in sorted(unknown)))
+    for (macro, pin), values in sorted(pins.items()):
+        edges = values["edges"]
+        if values["missed"]:
+            problems.append(f"scan shift: {macro} {pin} missed {values['missed']} of {edges} shift edges")
+        if values["doubled"]:
+            problems.append(f"scan shift: {macro} {pin} pulsed more than once at {values['doubled']} of {edges} shift edges")
+        if values["unknown"]:
+            problems.append(f"scan shift: {macro} {pin} unknown at {values['unknown']} of {edges} shift edges")
+        if bench_edges is not None and edges != bench_edges:
+            problems.append(f"scan shift: {macro} {pin} saw {edges} shift edges against the bench's {bench_edges}")
+        if values["verdict"] != "ok" and not (values["missed"] or values["doubled"] or values["unknown"]):
+            problems.append(values["line"])
+        if values["verdict"] == "ok" and (values["missed"] or values["doubled"] or values["unknown"] or edges == 0):
+            problems.append(f"the monitor passed a failing pin: {values['line']}")
+    return problems, pins
+
+
 def simulate(command, top, files, plusargs, log_path):
     argv = shlex.split(command) + [top] + files + shlex.split(plusargs)
     with open(log_path + ".cmd", "w") as handle:
@@ -164,6 +245,7 @@ def main():
     parser.add_argument("--netlist-simulator", help="the same for a netlist")
     parser.add_argument("--netlist", help="netlist to count after the RTL")
     parser.add_argument("--sampling-bench", help="the CONTROL sampling bench, run on the RTL alone")
+    parser.add_argument("--scan-bench", help="the scan-shift bench, run on the RTL and the netlist")
     parser.add_argument("--period", default="1.25", help="clk period of every run (ns)")
     parser.add_argument("--out", required=True, help="folder of the logs")
     parser.add_argument("--jobs", type=int, default=8)
@@ -183,7 +265,8 @@ def main():
         return 1
     models = args.models.split()
     for path in rtl + models + bench_files + [args.clock_gate_model, MONITOR] + (
-            [args.sampling_bench] if args.sampling_bench else []) + ([args.netlist] if args.netlist else []):
+            [args.sampling_bench] if args.sampling_bench else []) + ([args.netlist] if args.netlist else []) + (
+            [args.scan_bench, SCAN_MONITOR] if args.scan_bench else []):
         if not os.path.isfile(path):
             print(f"{label}: FAIL no file {path}")
             return 1
@@ -194,7 +277,8 @@ def main():
         print(f"{label}: FAIL a netlist run needs the netlist simulator command and the kit's cell models")
         return 1
 
-    # Jobs: every bench run on the RTL, the sampling bench, then the bench runs on the netlist
+    # Jobs: every bench run on the RTL, the sampling bench, the scan-shift bench, then the bench runs and the
+    # scan-shift bench on the netlist
     os.makedirs(args.out, exist_ok=True)
     period = f"+period_ns={args.period}"
     jobs = []
@@ -210,6 +294,12 @@ def main():
         bind_file(sampling_bind, sampling_dut, netlist=False)
         jobs.append(("rtl", "sampling", SAMPLING_TOP, sampling_dut, True,
                      rtl + models + [args.clock_gate_model, args.sampling_bench, MONITOR, sampling_bind], period))
+    scan_dut = f"{SCAN_TOP}.dut"
+    if args.scan_bench:
+        scan_bind = os.path.join(args.out, "bind_scan.sv")
+        scan_bind_file(scan_bind, scan_dut)
+        jobs.append(("rtl", "scan", SCAN_TOP, scan_dut, "scan",
+                     rtl + models + [args.clock_gate_model, args.scan_bench, SCAN_MONITOR, scan_bind], period))
 
     results = {}
 
@@ -218,6 +308,8 @@ def main():
         os.makedirs(os.path.join(args.out, mode), exist_ok=True)
         log_path = os.path.join(args.out, mode, f"{name}.log")
         status = simulate(command, top, files, f"{plusargs} {extra_plusargs}".strip(), log_path)
+        if sampling == "scan":
+            return job, judge_scan(log_path, status, dut)
         return job, judge(log_path, status, dut, sampling)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -242,12 +334,19 @@ def main():
             netlist_jobs.append((("netlist", name, bench_top, rtl_dut, False,
                                   [netlist_copy] + args.cell_models.split() + models + bench_files + [MONITOR, netlist_bind],
                                   f"{plusargs} {period}"), allowances))
+        if args.scan_bench:
+            netlist_jobs.append((("netlist", "scan", SCAN_TOP, scan_dut, "scan",
+                                  [netlist_copy] + args.cell_models.split() + models
+                                  + [args.scan_bench, SCAN_MONITOR, scan_bind], period), ""))
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for job, (problems, pins) in pool.map(lambda item: execute(item[0], args.netlist_simulator, item[1]),
                                                   netlist_jobs):
                 rtl_pins = results[("rtl", job[1])][1]
+                fields = SCAN_FIELDS if job[1] == "scan" else FIELDS
+                if job[1] == "scan" and not rtl_pins:
+                    problems.append("no RTL scan-shift counts to compare (RTL run scan reported none)")
                 for key in sorted(set(pins) & set(rtl_pins)):
-                    differ = [field for field in FIELDS if pins[key][field] != rtl_pins[key][field]]
+                    differ = [field for field in fields if pins[key][field] != rtl_pins[key][field]]
                     if differ:
                         problems.append(f"{key[0]}.{key[1]} differs from the RTL run in " + ", ".join(
                             f"{field} {pins[key][field]} against {rtl_pins[key][field]}" for field in differ))
@@ -263,6 +362,9 @@ def main():
                 print(f"{label}:   {problem}")
             if len(problems) > 20:
                 print(f"{label}:   and {len(problems) - 20} more")
+        elif name == "scan":
+            edges = max(values["edges"] for values in pins.values())
+            print(f"{label}: {mode} {name}: PASS {len(pins)} pins, each pulsed once at every one of {edges} shift edges")
         else:
             extra = sum(values["extra"] for values in pins.values())
             cycles = max(values["cycles"] for values in pins.values())
@@ -270,10 +372,22 @@ def main():
     with open(os.path.join(args.out, "counts.tsv"), "w") as table:
         table.write("mode\trun\tmacro\tpin\tcycles\taccesses\tpulses\tmissed\textra\tallowance\tunknown\tlate\tdigest\tverdict\n")
         for (mode, name), (problems, pins) in results.items():
+            if name == "scan":
+                continue
             for (macro, pin), values in sorted(pins.items()):
                 table.write("\t".join([mode, name, macro, pin] + [str(values[field]) for field in
                                       ("cycles", "accesses", "pulses", "missed", "extra", "allowance", "unknown",
                                        "late", "digest", "verdict")]) + "\n")
+    # The scan-shift run has columns of its own, so it keeps out of counts.tsv, which the power prediction reads
+    if args.scan_bench:
+        with open(os.path.join(args.out, "shift.tsv"), "w") as table:
+            table.write("mode\trun\tmacro\tpin\tedges\tpulses\tmissed\tdoubled\tunknown\tdigest\tverdict\n")
+            for (mode, name), (problems, pins) in results.items():
+                if name != "scan":
+                    continue
+                for (macro, pin), values in sorted(pins.items()):
+                    table.write("\t".join([mode, name, macro, pin] + [str(values[field]) for field in
+                                          SCAN_FIELDS + ("verdict",)]) + "\n")
     total = len(results)
     if failed:
         print(f"{label}: FAIL {len(failed)} of {total} runs: {', '.join(failed)}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the clock count's mutants, bad input and equivalent mutant as patches against psel_lp's copy."""
+"""Writes the clock count's mutants, bad inputs and equivalent mutant as patches against psel_lp's copy."""
 
 import argparse
 import difflib
@@ -36,6 +36,18 @@ def mutants():
             yield (f"lowpower_{name}_{kind}", f"Mutant of psel_lp: the enable of the clock gate of {macro} {words}",
                    path, [(line, line.replace(f"({enable})", f"({value})"))])
 
+    # The test enable stuck at 0, which only a run with scan_en high can see. A RAM gate takes it
+    # from its instance in psel.v, a register file's two gates from their wrapper.
+    for name, path, line, enable, macro in GATES:
+        if path == "rtl/psel.v":
+            old = f"{line}\n    .test_enable  (scan_en),"
+            new = f"{line}\n    .test_enable  (1'b0),"
+        else:
+            old = f"{line}\n    .test_enable (test_enable),"
+            new = f"{line}\n    .test_enable (1'b0),"
+        yield (f"lowpower_{name}_test_stuck0", f"Mutant of psel_lp: the test enable of the clock gate of {macro} stuck at 0",
+               path, [(old, new)])
+
     # The trace term of a candidate gate widened: any buffer, or the buffer bit alone
     for buffer, term in (("cand0", "trace_active & ~trace_buffer"), ("cand1", "trace_active & trace_buffer")):
         line = f"  wire         {buffer}_trace_run = {term};"
@@ -52,6 +64,12 @@ def others():
            [("  wire macro_clk;\n", "  wire macro_clk;\n  reg  enable_late;\n\n"
                                    "  always @(posedge clk) enable_late <= clock_enable;\n"),
             ("    .enable      (clock_enable),", "    .enable      (enable_late),")])
+    yield ("late_test_enable", os.path.join(HERE, "late_test_enable.patch"),
+           "Bad input of the scan-shift run on psel_lp: the clock gate of u_choice takes its test enable registered, a cycle late",
+           "rtl/psel_ram_128x64.v",
+           [("  wire macro_clk;\n", "  wire macro_clk;\n  reg  test_enable_late;\n\n"
+                                   "  always @(posedge clk) test_enable_late <= test_enable;\n"),
+            ("    .test_enable (test_enable),", "    .test_enable (test_enable_late),")])
     yield ("equivalent_mutant", os.path.join(HERE, "equivalent_mutant.patch"),
            "Equivalent mutant of psel_lp: a comment of u_head's wrapper changed, which no run can see",
            "rtl/psel_ram_256x64.v", [("  // Macro clock gate. The macro keeps ce", "  // Clock gate of the macro. It keeps ce")])
@@ -84,7 +102,7 @@ def main():
         count += 1
     for name, target, title, path, edits in others():
         write(target, title, args.copy, path, edits)
-    print(f"make_mutants: {count} mutants in {os.path.relpath(MUTANT_DIR, ROOT)}, the bad input and the equivalent mutant")
+    print(f"make_mutants: {count} mutants in {os.path.relpath(MUTANT_DIR, ROOT)}, the bad inputs and the equivalent mutant")
 
 
 if __name__ == "__main__":

@@ -96,7 +96,7 @@ def trial(patch, name, prefix, relative, out, count):
     owners = list(runs_of(lines, name))
     bench = sorted({run for run, line in zip(owners, lines)
                     if run and ("the bench did not pass" in line or "the simulator exited" in line)})
-    counted = sorted({run for run, line in zip(owners, lines) if run and "COUNT pin " in line})
+    counted = sorted({run for run, line in zip(owners, lines) if run and ("COUNT pin " in line or "scan shift: " in line)})
     summary = lines[-1].removeprefix(name + ": ") if lines else f"no output, see {log_path}"
     return status, failing, bench, counted, summary
 

@@ -205,6 +205,52 @@ proc snake {registers band} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Clock gate or port that a register's clock pin reaches through buffers and inverters
+proc clock_branch {inst} {
+    set net [[scan_pin $inst $::tech(pin,clock)] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        if {![is_repeater [$driver getMaster]]} { return [$driver getName] }
+        set net [[lindex [signal_pins $driver INPUT] 0] getNet]
+    }
+    return ""
+}
+
+# Order one chain by clock branch: the registers behind one gate follow each other in the snake's
+# order, and the branches come in the order in which the snake meets them. Every other branch runs
+# backwards, so that it starts near where the one before it ends. A shift from one branch to
+# another sees the skew between them, which the hold repair then has to buffer.
+proc snake_by_branch {registers band} {
+    set branches {}
+    foreach inst [snake $registers $band] { dict lappend branches [clock_branch $inst] $inst }
+    set chain {}
+    set backwards 0
+    dict for {branch members} $branches {
+        lappend chain {*}[expr {$backwards ? [lreverse $members] : $members}]
+        set backwards [expr {!$backwards}]
+    }
+    return $chain
+}
+
+# Shifts of a chain from one clock branch to another
+proc branch_changes {chain} {
+    set changes 0
+    set last [clock_branch [lindex $chain 0]]
+    foreach inst [lrange $chain 1 end] {
+        set branch [clock_branch $inst]
+        if {$branch ne $last} { incr changes }
+        set last $branch
+    }
+    return $changes
+}
+
 # Split registers into so many chains of near equal length, by columns from west to east
 proc columns {registers count} {
     set sorted [lmap entry [lsort -integer -index 0 [lmap inst $registers { list [lindex [location $inst] 0] $inst }]] { lindex $entry 1 }]

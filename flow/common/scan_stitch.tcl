@@ -14,9 +14,13 @@ if {$block(scan_chains)} {
         if {$clock eq $block(scan_own_chain)} { lappend own $inst } else { lappend shared $inst }
     }
 
+    # Chains by columns, each a snake of its registers, or of each clock branch's in turn where the
+    # block sets scan_order_by_gate
     set band [expr {20 * $tech(row_height)}]
-    set chains [lmap chain [columns $shared [expr {$block(scan_chains) - 1}]] { snake $chain $band }]
-    lappend chains [snake $own $band]
+    set by_gate [expr {[info exists block(scan_order_by_gate)] && $block(scan_order_by_gate)}]
+    set order [expr {$by_gate ? "snake_by_branch" : "snake"}]
+    set chains [lmap chain [columns $shared [expr {$block(scan_chains) - 1}]] { $order $chain $band }]
+    lappend chains [$order $own $band]
 
     set report [open $stage_dir/reports/scan.txt w]
     puts $report "first synchronizer stages: [llength $firsts]"
@@ -25,8 +29,10 @@ if {$block(scan_chains)} {
         set chain [fix_chain_end $chain $firsts]
         stitch $chain "$block(scan_in)\[$index\]" "$block(scan_out)\[$index\]"
         puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+        if {$by_gate} { lappend changes [branch_changes $chain] }
         incr index
     }
+    if {$by_gate} { puts $report "ordered by clock gate, branch changes by chain: [join $changes {, }]" }
     close $report
 } else {
     set report [open $stage_dir/reports/scan.txt w]

@@ -49,45 +49,50 @@ diff -ruN a/rtl/psel_regs.v b/rtl/psel_regs.v
 diff -ruN a/rtl/psel_revision.v b/rtl/psel_revision.v
 --- /dev/null
 +++ b/rtl/psel_revision.v
-@@ -0,0 +1,25 @@
-+// Metal revision number, one tie pair a bit
+@@ -0,0 +1,30 @@
++// Metal revision number, one tie pair a bit. VALUE picks the cell that drives each bit.
 +module psel_revision #(
 +  parameter [15:0] VALUE = 16'h0000
 +) (
 +  output wire [15:0] revision
 +);
 +
-+  psel_tiebit #(.VALUE(VALUE[0])) bit_0 (.bit_value(revision[0]));
-+  psel_tiebit #(.VALUE(VALUE[1])) bit_1 (.bit_value(revision[1]));
-+  psel_tiebit #(.VALUE(VALUE[2])) bit_2 (.bit_value(revision[2]));
-+  psel_tiebit #(.VALUE(VALUE[3])) bit_3 (.bit_value(revision[3]));
-+  psel_tiebit #(.VALUE(VALUE[4])) bit_4 (.bit_value(revision[4]));
-+  psel_tiebit #(.VALUE(VALUE[5])) bit_5 (.bit_value(revision[5]));
-+  psel_tiebit #(.VALUE(VALUE[6])) bit_6 (.bit_value(revision[6]));
-+  psel_tiebit #(.VALUE(VALUE[7])) bit_7 (.bit_value(revision[7]));
-+  psel_tiebit #(.VALUE(VALUE[8])) bit_8 (.bit_value(revision[8]));
-+  psel_tiebit #(.VALUE(VALUE[9])) bit_9 (.bit_value(revision[9]));
-+  psel_tiebit #(.VALUE(VALUE[10])) bit_10 (.bit_value(revision[10]));
-+  psel_tiebit #(.VALUE(VALUE[11])) bit_11 (.bit_value(revision[11]));
-+  psel_tiebit #(.VALUE(VALUE[12])) bit_12 (.bit_value(revision[12]));
-+  psel_tiebit #(.VALUE(VALUE[13])) bit_13 (.bit_value(revision[13]));
-+  psel_tiebit #(.VALUE(VALUE[14])) bit_14 (.bit_value(revision[14]));
-+  psel_tiebit #(.VALUE(VALUE[15])) bit_15 (.bit_value(revision[15]));
++  wire [15:0] high;
++  wire [15:0] low;
++
++  psel_tiebit bit_0 (.high(high[0]), .low(low[0]));
++  psel_tiebit bit_1 (.high(high[1]), .low(low[1]));
++  psel_tiebit bit_2 (.high(high[2]), .low(low[2]));
++  psel_tiebit bit_3 (.high(high[3]), .low(low[3]));
++  psel_tiebit bit_4 (.high(high[4]), .low(low[4]));
++  psel_tiebit bit_5 (.high(high[5]), .low(low[5]));
++  psel_tiebit bit_6 (.high(high[6]), .low(low[6]));
++  psel_tiebit bit_7 (.high(high[7]), .low(low[7]));
++  psel_tiebit bit_8 (.high(high[8]), .low(low[8]));
++  psel_tiebit bit_9 (.high(high[9]), .low(low[9]));
++  psel_tiebit bit_10 (.high(high[10]), .low(low[10]));
++  psel_tiebit bit_11 (.high(high[11]), .low(low[11]));
++  psel_tiebit bit_12 (.high(high[12]), .low(low[12]));
++  psel_tiebit bit_13 (.high(high[13]), .low(low[13]));
++  psel_tiebit bit_14 (.high(high[14]), .low(low[14]));
++  psel_tiebit bit_15 (.high(high[15]), .low(low[15]));
++
++  assign revision = (VALUE & high) | (~VALUE & low);
 +
 +endmodule
 diff -ruN a/rtl/psel_tiebit.v b/rtl/psel_tiebit.v
 --- /dev/null
 +++ b/rtl/psel_tiebit.v
 @@ -0,0 +1,12 @@
-+// One bit set in metal: a tie-high and a tie-low cell side by side, with the bit's net on one of
-+// them. Synthesis takes this module as a black box and the two cells are linked in after it, so
-+// that no constant reaches the read logic and a later metal change can move the net.
-+module psel_tiebit #(
-+  parameter VALUE = 1'b0
-+) (
-+  output wire bit_value
++// One bit set in metal: a tie-high and a tie-low cell side by side. Synthesis takes this module as
++// a black box and the two cells are linked in after it, so that no constant reaches the logic that
++// reads the bit, and a later metal change can move the bit's net from one cell to the other.
++module psel_tiebit (
++  output wire high,
++  output wire low
 +);
 +
-+  assign bit_value = VALUE;
++  assign high = 1'b1;
++  assign low = 1'b0;
 +
 +endmodule

@@ -122,6 +122,11 @@ ifneq ($(TIE_BIT_MODULE),)
 	mv $@ $(SYNTH_DIR)/$(TOP)_boxes.v
 	python3 scripts/link_tiebits.py --module $(TIE_BIT_MODULE) $(TIE_CELLS) --expect $(TIE_BIT_COUNT) \
 	    $(SYNTH_DIR)/$(TOP)_boxes.v $@ > $(SYNTH_DIR)/link.txt || { cat $(SYNTH_DIR)/link.txt; rm -f $@; exit 1; }
+	for stage in $(SYNTH_DIR)/stages/*.v; do \
+	    mv $$stage $$stage.boxes && python3 scripts/link_tiebits.py --stage --module $(TIE_BIT_MODULE) $(TIE_CELLS) --expect $(TIE_BIT_COUNT) \
+	        $$stage.boxes $$stage > $$stage.link.txt && rm $$stage.boxes $$stage.link.txt \
+	        || { cat $$stage.link.txt; rm -f $@; exit 1; }; \
+	done
 	@tail -1 $(SYNTH_DIR)/link.txt
 endif
 	@cat $(SYNTH_DIR)/flavours.txt

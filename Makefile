@@ -73,7 +73,7 @@ BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
 TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/margins.tcl
 LOAD_FILES := flow/common/load.tcl flow/common/checks.tcl flow/common/save.tcl $(BLOCK_SETUP) $(CONSTRAINTS) $(TECH_FILES) $(BLOCK_BASE_FILES)
 
-.PHONY: all ci tech synth floorplan taps pdn scan global-place stitch place ci-flow check-floorplan \
+.PHONY: all ci tech synth floorplan taps pdn scan spares global-place stitch place ci-flow check-floorplan \
         check-floorplan-bad summary clean-flow cts density groute route eco eco-demo gds FORCE \
         rc-correlation rc-correlation-bad rc-causes rc-probe margin-record margin-record-bad check-final check-final-bad check-final-strip-bad signoff views
 .DELETE_ON_ERROR:
@@ -137,6 +137,13 @@ synth: $(NETLIST)
 LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) $(if $(ECO_DIR),ECO_DIR=$(ECO_DIR)) \
     $(if $(SPARE_ECO_BASE),SPARE_ECO_PLAN=$(SPARE_ECO_PLAN))
 
+# A block with spare cells (block(spare_share)) gets the spare step between the scan swap and global
+# placement. Every later stage checks the spares against the step's record, and the final picture
+# picks them out.
+SPARES := $(shell echo 'source $(BLOCK_SETUP); if {[info exists block(spare_share)]} { puts 1 }' | tclsh 2>/dev/null)
+SPARE_RECORD := $(OUT)/5_spares/spares.tcl
+SPARE_CHECKED_STAGES := global-place stitch place cts groute route eco feco
+
 # A stage after the global route names the block's own technology files as the sixth argument.
 define layout_stage
 $(STAMPS)/$(1).sum: $(4) $(TECH_FILES) $(6) FORCE
@@ -145,10 +152,12 @@ $(STAMPS)/$(1).sum: $(4) $(TECH_FILES) $(6) FORCE
 $(OUT)/$(2)/$(TOP).odb: $(STAMPS)/$(1).sum
 	rm -rf $(OUT)/$(2) && mkdir -p $(OUT)/$(2)
 	$(LAYOUT_ENV) $(if $(6),TECH_DIR=$(patsubst %/,%,$(dir $(firstword $(6))))) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
+	    $(if $(and $(SPARES),$(filter $(1),$(SPARE_CHECKED_STAGES))),SPARE_RECORD=$(SPARE_RECORD)) \
 	    $(ROUTER_RUN) flow/common/$(3).tcl > $(OUT)/$(2)/log.txt 2>&1 \
 	    || { tail -20 $(OUT)/$(2)/log.txt; rm -f $(OUT)/$(2)/$(TOP).odb; exit 1; }
 	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/$(2)/$(TOP).def \
-	    PICTURE=$(OUT)/$(2)/$(TOP).png $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(OUT)/$(2)/picture.log 2>&1 \
+	    PICTURE=$(OUT)/$(2)/$(TOP).png $(if $(and $(SPARES),$(filter eco,$(1))),PICTURE_HIGHLIGHT='spare_*' $(OPENROAD) -gui -no_splash,$(OPENROAD) -no_splash -exit) \
+	    flow/common/picture.tcl > $(OUT)/$(2)/picture.log 2>&1 \
 	    || { tail -5 $(OUT)/$(2)/picture.log; rm -f $(OUT)/$(2)/$(TOP).odb; exit 1; }
 
 $(1): $(OUT)/$(2)/$(TOP).odb
@@ -158,7 +167,12 @@ $(eval $(call layout_stage,floorplan,2_floorplan,floorplan,$(NETLIST),flow/commo
 $(eval $(call layout_stage,taps,3_taps,taps,$(OUT)/2_floorplan/$(TOP).odb,))
 $(eval $(call layout_stage,pdn,4_pdn,pdn,$(OUT)/3_taps/$(TOP).odb,))
 $(eval $(call layout_stage,scan,5_scan,scan_swap,$(OUT)/4_pdn/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
+ifneq ($(SPARES),)
+$(eval $(call layout_stage,spares,5_spares,spares,$(OUT)/5_scan/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl flow/common/clock_tree.tcl))
+$(eval $(call layout_stage,global-place,6_global_place,global_place,$(OUT)/5_spares/$(TOP).odb,))
+else
 $(eval $(call layout_stage,global-place,6_global_place,global_place,$(OUT)/5_scan/$(TOP).odb,))
+endif
 $(eval $(call layout_stage,stitch,7_stitch,scan_stitch,$(OUT)/6_global_place/$(TOP).odb,flow/common/scan.tcl flow/common/ports.tcl))
 $(eval $(call layout_stage,place,8_place,place,$(OUT)/7_stitch/$(TOP).odb,flow/common/ports.tcl flow/common/scan.tcl flow/common/vt_assign.tcl flow/common/tie_bits.tcl))
 

@@ -51,6 +51,9 @@ report_timing_summary $stage_dir/reports/timing.txt $tech(margin,cts,setup) $hol
 report_clock_arrivals $stage_dir/reports/clock.txt $attached
 report_paths $stage_dir/reports/paths.txt $stage_dir/reports/hold_paths.txt
 
+# Spare flops: the leaf that drives each clock pin, and the clock gates between it and its port
+if {[info exists ::env(SPARE_RECORD)]} { check_spare_clocks $::env(SPARE_RECORD) $stage_dir/reports/spare_clocks.txt }
+
 # Flow checks
 check_constraints
 check_macros $tech(manufacturing_grid)

@@ -21,13 +21,20 @@ if {$placed} {
 }
 
 # A region (x0 y0 x1 y1 in um) is drawn at a finer scale. Cells to pick out (PICTURE_HIGHLIGHT)
-# need the GUI's selection, so that picture runs under -gui and ends the session itself.
+# need the GUI's selection, so that picture runs under -gui and ends the session itself; the
+# signal layers are left out so that the cells show.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    foreach layer {M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6 V7} { lappend options -display_option [list Layers/$layer false] }
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
-    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-        foreach layer {M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6 V7} { lappend options -display_option [list Layers/$layer false] }
-        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
-    }
     save_image -area $::env(PICTURE_AREA) -resolution 0.08 {*}$options $::env(PICTURE)
+} elseif {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    # Under -gui the whole layout is drawn only when given as an area
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }] \
+        -resolution 0.25 {*}$options $::env(PICTURE)
 } else {
     save_image -resolution 0.25 {*}$options $::env(PICTURE)
 }

@@ -3,6 +3,41 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 
+# Spare flops: each clock pin goes on the clock net of the nearest register whose clock comes
+# from a port through buffers alone, so that the tree puts the flop on an ungated leaf
+if {[info exists ::env(SPARE_RECORD)]} {
+    source $::env(FLOW_DIR)/common/clock_tree.tcl
+    set buffers [concat {*}[lmap name $block(flavours) { set tech(buffers,$name) }]]
+    set spare_flops [spare_flops $::env(SPARE_RECORD)]
+    set root_of {}
+    set ungated {}
+    foreach inst [flip_flops] {
+        if {$inst in $spare_flops} continue
+        set net [[$inst findITerm $tech(pin,clock)] getNet]
+        if {$net eq "NULL"} continue
+        if {![dict exists $root_of $net]} { dict set root_of $net [buffered_port $net $buffers] }
+        if {[dict get $root_of $net] ne ""} { lappend ungated [list $inst $net {*}[location $inst]] }
+    }
+    set report [open $stage_dir/reports/spare_clocks.txt w]
+    foreach flop $spare_flops {
+        lassign [location $flop] x y
+        set best ""
+        foreach entry $ungated {
+            lassign $entry inst net register_x register_y
+            set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $entry; set best_distance $distance }
+        }
+        if {$best eq ""} { error "spares: no register on an ungated clock net" }
+        lassign $best inst net
+        set clock [$flop findITerm $tech(pin,clock)]
+        $clock disconnect
+        $clock connect $net
+        puts $report [format "%s: clock net %s (port %s), beside %s at %.3f um" [$flop getName] [$net getName] \
+            [dict get $root_of $net] [$inst getName] [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+    }
+    close $report
+}
+
 if {$block(scan_chains)} {
     set registers [scan_registers]
     set firsts [first_stages $registers $block(async_inputs)]

@@ -1,7 +1,11 @@
-# psel_a0 block settings: psel_lp's, with the revision's tie bits
+# psel_a0 block settings: psel_lp's, with the revision's tie bits and spare cells
 
 source [file join [file dirname [info script]] .. psel_lp setup.tcl]
 
 # Each REVISION bit is a black box to synthesis, linked after it as a tie-high and a tie-low cell
 set block(tie_bit_module) psel_tiebit
 set block(tie_bit_cells) u_regs/u_revision/bit_*
+
+# Spare cells for changes in metal alone: clusters for 2% of the cells in the rows, fixed before
+# global placement (flow/common/spares.tcl)
+set block(spare_share) 0.02

@@ -480,6 +480,22 @@ views-commit: views
 	cp $(VIEWS_DIR)/$(TOP).lef $(foreach session,$(VIEW_SESSIONS),$(VIEWS_DIR)/$(TOP)_$(if $(filter func,$(firstword $(subst :, ,$(session)))),,scan_shift_)$(lastword $(subst :, ,$(session))).lib) \
 	    $(VIEWS_PACKED) $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_scan_shift.sdc $(HANDOFF_VIEWS_DIR)/
 
+# The spare checks on the routed database with four spares spoilt must report each of them
+SPARES_BAD_DIR := $(OUT)/spares_bad
+.PHONY: spares-bad
+spares-bad: $(OUT)/11_route/$(TOP).odb
+	@test -n "$(SPARES)" || { echo "spares-bad: $(BLOCK) has no spare cells"; exit 1; }
+	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)
+	@if $(LAYOUT_ENV) TECH_DIR=$(BLOCK_TECH_DIR) STAGE_DIR=$(SPARES_BAD_DIR) INPUT_DB=$(OUT)/11_route/$(TOP).odb SPARE_RECORD=$(SPARE_RECORD) \
+	    $(ROUTER_RUN) scripts/spares_bad.tcl > $(SPARES_BAD_DIR)/log.txt 2>&1; then \
+	    echo "spares-bad: the checks passed four spoilt spares"; exit 1; fi
+	@for line in "spare spare_0_inv stands at" "spare spare_1_nand2 is .*, recorded as" "spare spare_2_nor2/[A-Z0-9]* is no longer on spare_net_2_" \
+	    "spare spare_3_flop: 1 clock gates between its clock pin and"; do \
+	    grep -q "^FLOW CHECK FAILED: $$line" $(SPARES_BAD_DIR)/log.txt || { echo "spares-bad: no failure '$$line'"; tail -5 $(SPARES_BAD_DIR)/log.txt; exit 1; }; \
+	done
+	@grep "^FLOW CHECK FAILED" $(SPARES_BAD_DIR)/log.txt
+	@echo "spares-bad: the four spoilt spares failed the checks, as they must"
+
 # Floorplan and scan targets on the placed design
 CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow
 

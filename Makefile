@@ -152,7 +152,7 @@ $(STAMPS)/$(1).sum: $(4) $(TECH_FILES) $(6) FORCE
 $(OUT)/$(2)/$(TOP).odb: $(STAMPS)/$(1).sum
 	rm -rf $(OUT)/$(2) && mkdir -p $(OUT)/$(2)
 	$(LAYOUT_ENV) $(if $(6),TECH_DIR=$(patsubst %/,%,$(dir $(firstword $(6))))) STAGE_DIR=$(OUT)/$(2) $(if $(filter %.odb,$(4)),INPUT_DB=$(4)) \
-	    $(if $(and $(SPARES),$(filter $(1),$(SPARE_CHECKED_STAGES))),SPARE_RECORD=$(SPARE_RECORD)) \
+	    $(if $(and $(SPARES),$(filter $(1),$(SPARE_CHECKED_STAGES)),$(if $(SPARE_ECO_BASE),,1)),SPARE_RECORD=$(SPARE_RECORD)) \
 	    $(ROUTER_RUN) flow/common/$(3).tcl > $(OUT)/$(2)/log.txt 2>&1 \
 	    || { tail -20 $(OUT)/$(2)/log.txt; rm -f $(OUT)/$(2)/$(TOP).odb; exit 1; }
 	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/$(2)/$(TOP).def \

@@ -1049,7 +1049,10 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     hold-trace hold-trace-bad) $(if $(GRADE_PERIOD),grade-sdc grade-sdc-bad) \
     $(if $(REVISION_DIR),memory-clocks memory-clocks-bad view-power view-power-bad gate-count gate-count-bad gate-count-netlist \
     gate-count-mutants gate-count-mutants-bad lp-resets lp-resets-bad control-sampling power-prediction power-prediction-bad \
-    hold-buffers hold-buffers-bad hold-trace-banks-bad)
+    hold-buffers hold-buffers-bad hold-trace-banks-bad gate-count-scan-bad) \
+    $(if $(TIE_BIT_MODULE),revision-bench revision-netlist revision-netlist-bad) \
+    $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) \
+    $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad)
 
 signoff: gds views
 	@status=0; \

@@ -9,3 +9,7 @@ set block(tie_bit_cells) u_regs/u_revision/bit_*
 # Spare cells for changes in metal alone: clusters for 2% of the cells in the rows, fixed before
 # global placement (flow/common/spares.tcl)
 set block(spare_share) 0.02
+
+# Scan chains ordered by clock gate within the stitch by location: at the clock tree it took the hold
+# buffers from 1,933 to 1,517 (runs/19_psel_a0.rst)
+set block(scan_order_by_gate) 1

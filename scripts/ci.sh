@@ -64,12 +64,22 @@ step grade-early signoff run signoff/psel_937.toml --early build/psel_937/7_stit
 step grade-equivalence make equivalence BLOCK=psel_937 CHECK_STAGE=7_stitch THREADS=4
 
 # The low-power revision psel_lp: its design JSON against the changed design's, the RTL bench with
-# the clock-pulse count and the count's bad input, the reset bench, and its flow through global
-# placement
+# the clock-pulse count, its scan-shift run and their bad inputs, the test-enable mutants that only
+# the scan-shift run catches, the reset bench, and its flow through global placement
 step lp-design make grade-design grade-design-bad BLOCK=psel_lp
-step lp-count make gate-count gate-count-bad BLOCK=psel_lp
+step lp-count make gate-count gate-count-bad gate-count-scan-bad BLOCK=psel_lp
+step lp-scan-mutants make gate-count-mutants BLOCK=psel_lp "GATE_COUNT_MUTANTS=$(echo tests/mutants/lowpower_*_test_stuck0.patch)"
 step lp-resets make lp-resets lp-resets-bad BLOCK=psel_lp
 step lp-flow make global-place BLOCK=psel_lp THREADS=4
+
+# The tape-out base psel_a0 and its metal-only revision psel_a1: their design JSONs, the REVISION and
+# saturation runs on the RTL, psel_a1's runs on psel_a0's RTL as the bad input, the race monitor's
+# bad input, and psel_a0's flow through global placement with its spare cells
+step a0-design make grade-design grade-design-bad BLOCK=psel_a0
+step a1-design make grade-design grade-design-bad BLOCK=psel_a1
+step a0-bench make revision-bench BLOCK=psel_a0
+step a1-bench make revision-bench a1-cases-bad saturation-race-bad BLOCK=psel_a1
+step a0-flow make global-place BLOCK=psel_a0 THREADS=4
 
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"

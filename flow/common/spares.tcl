@@ -124,13 +124,15 @@ foreach {function master} $members {
 }
 set cluster_cells [expr {[llength $members] / 2}]
 
-# Cluster count: the block's share of the cells in the rows at this step (netlist, tie and tap
-# cells), count = share * cells / cells per cluster
+# Cluster count: the block's share of the placed cells of the routed layout, which repair, the
+# clock tree and hold buffers grow from the cells in the rows at this step (netlist, tie and tap
+# cells) by block(spare_cell_growth), count = share * cells * (1 + growth) / cells per cluster
 set cells 0
 foreach inst [$design getInsts] {
     if {![[$inst getMaster] isBlock]} { incr cells }
 }
-set count [expr {max(1, round($block(spare_share) * $cells / double($cluster_cells)))}]
+set growth [expr {[info exists block(spare_cell_growth)] ? $block(spare_cell_growth) : 0.0}]
+set count [expr {max(1, round($block(spare_share) * $cells * (1.0 + $growth) / $cluster_cells))}]
 set row_area 0.0
 foreach row [$design getRows] {
     set site [$row getSite]
@@ -440,7 +442,8 @@ puts $report [format "cluster: %d cells, %.3f um wide, %.3f um2" $cluster_cells 
 foreach {function master} $members {
     puts $report [format "  %-6s %-24s %.4f um2" $function [$master getName] [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]]
 }
-puts $report [format "count: %d cells in the rows, share %g, %d cells a cluster: %d clusters" $cells $block(spare_share) $cluster_cells $count]
+puts $report [format "count: %d cells in the rows, growth to the routed layout %g, share %g, %d cells a cluster: %d clusters" \
+    $cells $growth $block(spare_share) $cluster_cells $count]
 puts $report [format "pitch: row area %.1f um2, %.1f um2 a cluster (square root %.2f um): %d rows (%.3f um) by %d sites (%.3f um), grid %d by %d cells" \
     $row_area $share_area [expr {sqrt($share_area)}] $pitch_rows $pitch_y $pitch_sites $pitch_x $columns $lines]
 puts $report "clock: spare flops on [$clock_net getName] ($clock_loads registers) until the stitch"

@@ -188,9 +188,10 @@ foreach row [$design getRows] {
 # Grid pitch. Each cluster serves an equal part of the row area A: the north-south pitch is the
 # nearest whole number of rows to sqrt(A / count), and the east-west pitch, in whole sites, makes
 # up that part. The grid spans the core, centred on it. Each grid cell holds the share of a
-# cluster that the rows cover of it, and walking each grid column from south to north, a cluster is
-# placed where the shares reach one half (the rest carried on), so that cells which rows cover only
-# in part, such as a ring column beside the macros, still get clusters, and about count in all.
+# cluster that the rows cover of it. Walking the grid as a snake, up the first column and down the
+# next, a cluster is placed where the shares reach one half, and the rest is carried on to the next
+# cell, so that cells which rows cover only in part, such as a ring column beside the macros, still
+# get clusters, and the count comes out whole.
 set share_area [expr {$row_area / $count}]
 set pitch_rows [expr {max(1, round(sqrt($share_area) / $tech(row_height)))}]
 set pitch_y [expr {$pitch_rows * $tech(row_height)}]
@@ -208,19 +209,15 @@ set y_start [expr {[$core yMin] + (([$core dy] - $lines * $step_y) / (2 * $row_d
 
 # Each cluster takes the free stretch of its width nearest its cell's centre, within the cell and
 # starting on a site. A centre inside a region moves to the first row north of it first.
-set dropped {}
-set moved {}
-set clusters {}
+set cells_in_order {}
+set total_cover 0.0
 for {set column 0} {$column < $columns} {incr column} {
-    set carried 0.0
-    for {set line 0} {$line < $lines} {incr line} {
+    for {set step 0} {$step < $lines} {incr step} {
+        set line [expr {$column % 2 ? $lines - 1 - $step : $step}]
         set cell_x0 [expr {$x_start + $column * $step_x}]
         set cell_y0 [expr {$y_start + $line * $step_y}]
         set cell_x1 [expr {$cell_x0 + $step_x}]
         set cell_y1 [expr {$cell_y0 + $step_y}]
-        set x [expr {($cell_x0 + $cell_x1) / 2}]
-        set y [expr {($cell_y0 + $cell_y1) / 2}]
-        set point [format "(%.3f, %.3f)" [microns $x] [microns $y]]
         set covered 0.0
         foreach row [$design getRows] {
             set box [$row getBBox]
@@ -229,9 +226,26 @@ for {set column 0} {$column < $columns} {incr column} {
             if {$width > 0 && $height > 0} { set covered [expr {$covered + double($width) * $height}] }
         }
         set cover [expr {$covered / (double($step_x) * $step_y)}]
+        set total_cover [expr {$total_cover + $cover}]
+        lappend cells_in_order [list $cell_x0 $cell_y0 $cell_x1 $cell_y1 $cover]
+    }
+}
+
+# The grid holds whole cells only, so the shares are scaled to give the count exactly
+set scale [expr {$total_cover > 0 ? $count / $total_cover : 0}]
+set dropped {}
+set moved {}
+set clusters {}
+set carried 0.0
+foreach cell $cells_in_order {
+        lassign $cell cell_x0 cell_y0 cell_x1 cell_y1 cover
+        set cover [expr {$cover * $scale}]
+        set x [expr {($cell_x0 + $cell_x1) / 2}]
+        set y [expr {($cell_y0 + $cell_y1) / 2}]
+        set point [format "(%.3f, %.3f)" [microns $x] [microns $y]]
         set carried [expr {$carried + $cover}]
         if {$carried < 0.5} {
-            if {$cover > 0} { lappend dropped [format "%s, rows over %.0f%% of its cell, %.2f carried north" $point [expr {100 * $cover}] $carried] }
+            if {$cover > 0} { lappend dropped [format "%s, rows over %.0f%% of its cell, %.2f carried on" $point [expr {100 * $cover}] $carried] }
             continue
         }
         set carried [expr {$carried - 1}]
@@ -284,7 +298,6 @@ for {set column 0} {$column < $columns} {incr column} {
         }
         lset rows $index 3 $kept
         lappend clusters [list $row $start $row_y $x $y $best_distance]
-    }
 }
 # Clusters numbered from south to north, west to east
 set clusters [lsort -integer -index 4 [lsort -integer -index 1 $clusters]]

@@ -1,2 +1,2 @@
 threads 4
-start_def_sha256 32e00489dc28f6e96064cb0682e6908a043f13aeae2a3da89f84bc471a49695b
+start_def_sha256 2cc80c95dfdad6b0436a8c34ac887e997964ad2d2bf30a1930af3d1d5e3ef816

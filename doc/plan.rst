@@ -970,3 +970,143 @@ psel_937's memory grid, the memories' M6 straps midway between the mesh's
 M8 lines, so every memory keeps all its stacks. The drop limit keeps 2 mW
 for each macro, so the drop falls only with the standard cells' share and
 the grid: 0.83% (run 17).
+
+Metal-only ECO readiness psel_a0 and psel_a1
+--------------------------------------------
+
+A block that has taped out is changed afterwards in metal alone, because
+the masks below the first metal are the costly ones. psel_a0 is the next
+tape-out base: psel_lp's function, clocks, outline and pins at 800 MHz,
+with spare cells and a read-only ``REVISION`` register whose bits are set
+in metal. psel_a1 is its first metal-only revision. Their limits are
+``signoff/psel_a0.limits.toml`` and ``signoff/psel_a1.limits.toml``,
+psel_lp's with a power goal of at most 38.5 mW, which leaves the spares
+and the revision cells about 1.25 mW over psel_lp's 37.24 mW.
+``make BLOCK=psel_a0`` and ``make BLOCK=psel_a1`` build them from
+``flow/psel_a0`` and ``flow/psel_a1``.
+
+The REVISION register
+~~~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` sits at ring address 0x08 and reads 0x00A0 on psel_a0
+(``doc/interface.rst``). Each of its 16 bits is a ``psel_tiebit``, a
+tie-high and a tie-low cell side by side with the bit's net on one of
+them, so that any bit can be flipped later by moving one net. Synthesis
+folds a constant through any module that it can see into, kept modules
+included, so the read logic would take the value itself and the tie nets
+would go unread. We therefore give synthesis ``psel_tiebit`` as a black
+box with two outputs, ``high`` and ``low``, and ``psel_revision``'s
+``VALUE`` parameter picks which of them drives each bit. After synthesis
+``scripts/link_tiebits.py`` turns every box into the cells
+``u_regs/u_revision/bit_N_hi`` (TIEHIx1) and ``bit_N_lo`` (TIELOx1), each
+driving the net of its own output, so exactly one of them carries the bit.
+The linked netlist is the synthesized netlist of the layout and of both
+equivalence checks, and the synthesis stages that guide the project's own
+check are linked the same way. The RTL model of ``psel_tiebit`` drives its
+outputs with 1 and 0.
+
+Placement keeps each pair fixed side by side from its first legalization
+on, and repair may neither merge nor buffer them
+(``flow/common/tie_bits.tcl``). Without that hold, placement's tie repair
+removed two of the tie-low cells and served their loads from a
+neighbour's, which would have joined two bits into one net.
+
+The change is ``eco/a0/rtl.patch`` with its bench patch, applied after
+the ``CONTROL`` and low-power patches (``eco/a0/README.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+The flow library's spare step (``flow/README.rst``, Spare cells) puts
+clusters of the kit's small gates on a grid over the standard-cell rows
+before global placement. A cluster holds the smallest main-flavour master
+of INV, BUF, NAND2, NOR2, AND2, OR2, XOR2, NAND4, NOR4, AOI22 and OAI22,
+one scan flop (SDFHx1) and a tie-high and a tie-low cell: 14 cells,
+4.914 um of row and 1.327 um2.
+
+The count is 2% of the routed layout's placed cells. At the step only
+the netlist's cells and the taps stand in the rows (28,305 on psel_a0),
+and psel_lp's run 17 grew from 28,287 cells after the scan swap to 33,128
+routed, so we take a growth of 0.171:
+
+    clusters = 0.02 x 28,305 x 1.171 / 14 = 47, that is 658 cells and 62.4 um2
+
+The pitch gives each cluster an equal part of the row area. The rows
+cover 15,635.4 um2, so a cluster serves 332.7 um2 (18.24 um square). The
+north-south pitch is the nearest whole number of rows, 68 rows or
+18.360 um, and the east-west pitch the sites that make up the area, 336
+sites or 18.144 um. That gives a grid of 13 by 6 cells over the core. The
+macros cover much of it, so each grid cell carries the share of a cluster
+that rows cover of it, the shares are scaled to 47 in all, and a cluster
+goes where the running sum of the shares reaches one half, walking the
+grid up one column and down the next. The farthest standard-cell site
+from a cluster's centre is then 32.9 um away (run 19).
+
+The port strip holds port registers alone, and the floorplan check and
+the strip census fail on anything else in it, so a grid cell whose centre
+falls into the strip (found by query, as the check finds it) puts its
+cluster in the first rows north of it. On psel_a0 no centre falls there,
+and the southmost clusters sit just north of the strip.
+
+Spares are fixed before global placement, gates and tie cells with
+dont_touch, and every later stage fails if a spare is missing, moved,
+resized, untied or driving anything. Every input is tied to its
+cluster's tie cells and every output is open. The spare flop's data input
+is tied low, and it is stitched into the chains by location like any
+register, so the scan check and ``make scan-sim`` cover it. Its clock pin
+goes, at the stitch, to the clock net of the nearest register that a
+port drives through buffers alone, and the tree builder then hangs it on
+an ungated leaf. 3,620 of the 6,183 registers sit behind bank gates,
+whose clocks run in a small share of the cycles, so a spare flop on a
+gated leaf would clock only when its bank loads. On psel_a0, 41 spare
+flops are on ``clk`` and 6 on ``ring_clk`` (that clock's chain), and the
+clock tree's report lists each one's leaf with no clock gate above it.
+
+The routed layout of psel_lp stands at 52.43% of the fixed core, so
+psel_a0 has about 166 um2 below the 53.0% ceiling for the spares, the
+revision cells and any change in hold buffers. The chains are ordered by
+clock gate within the stitch by location (``block(scan_order_by_gate)``):
+in psel_lp a chain ran back and forth between gated banks and ungated
+registers, and those shifts carried most of its hold buffers. Run 19
+gives the split of the area.
+
+The ECO method
+~~~~~~~~~~~~~~
+
+psel_a1's layout is psel_a0's final routed layout, which ``make
+BLOCK=psel_a1`` first rebuilds in its own build folder and checks against
+psel_a0's DEF checksum (``eco/a1/base.txt``). The change then goes in by
+a scripted ECO stage that adds, removes, moves and resizes no cell:
+
+1. ``scripts/spare_eco.py`` reads the start's netlist and places and the
+   change's recipe (``eco/a1/spare_eco.py``). The recipe names its
+   signals as functions of register states, for example the counter's
+   value after the ring write. The planner simulates the fan-in cone of
+   the changed registers with random register states (the ring write to
+   ``FRAME_ERRORS`` held in half of them) and finds the nets that carry
+   each signal, so it does not depend on the names that synthesis gave.
+   It checks first that the recipe's model of the old next state equals
+   the netlist's.
+2. Each gate of the recipe takes the nearest free spare of its function,
+   aimed at the middle of the logic that it joins. A gate that no free
+   spare can take stops the plan, since a metal-only change adds no cell.
+3. The planner simulates the changed cone again against the recipe's new
+   next state, and writes the connections as a plan.
+4. ``flow/common/spare_eco.tcl`` connects the plan on the routed
+   database, moves the tie bits' nets, fails on any added, removed, moved
+   or resized cell, destroys the wires of the touched nets alone and
+   routes them again in the router's incremental mode.
+
+The saturation needs an all-ones detect on the value after the ring write
+and one gate on the increment. We take four NAND4 over the 16 bits, a
+NOR4 over those, and a NOR2 of the inverted frame error and the NOR4's
+output as the new increment, which replaces the frame error at every pin
+of the counter's cone that reads it. The new logic only lengthens paths,
+so it needs no hold buffer. ``REVISION`` bit 0 moves from its tie-low to
+its tie-high cell. A path that misses would be closed by another spare or
+another route, never by a new buffer or an upsizing.
+
+The sign-off's ``frozen`` check keeps ``base_layers``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree`` against psel_a0's final
+layout, and the layers above the signal layers (M8, V8, M9), which carry
+supply alone.

@@ -400,6 +400,7 @@ spare-eco-plan-bad: $(SPARE_ECO_PLAN)
 	@echo "spare-eco-plan-bad: $$(grep '^FAIL spare-eco' $(SPARE_ECO_BAD)/log.txt), as it must"
 
 $(eval $(call layout_stage,eco,12_eco,spare_eco,$(START_DB),$(SPARE_ECO_PLAN) $(CLOCK_FILES) flow/common/eco_procs.tcl,$(ROUTE_TECH_FILES)))
+$(STAMPS)/eco.sum: $(SPARE_ECO_PLAN)
 endif
 
 # The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before

@@ -5,10 +5,9 @@ The tape-out base psel_a0
 psel_a0 is psel_lp's function at 800 MHz with one register more:
 ``REVISION`` at ring address 0x08, read-only, which gives the metal
 revision (0x00A0 on psel_a0). Its layout carries spare cells, so that a
-later revision can be made in metal alone. The plan is in the
-Babirusa-PSEL architecture, section Metal-only ECO readiness: psel_a0 and
-psel_a1, and its review in the Design review of the architecture, rows M1
-to M5.
+later revision can be made in metal alone. The plan is in
+``doc/plan.rst``, section Metal-only ECO readiness psel_a0 and psel_a1,
+and its review in ``doc/design_review.rst``, rows M1 to M5.
 
 The change is two patches in this folder, applied by make to the copy
 ``build/psel_a0/eco/a0`` after the CONTROL patches and
@@ -32,9 +31,11 @@ The register
 
 Each bit of ``REVISION`` comes from its own ``psel_tiebit``, which stands
 for a tie-high and a tie-low cell side by side with the bit's net on one
-of them. Synthesis takes ``psel_tiebit`` as a black box, and make links
-each instance as the cells ``u_regs/u_revision/bit_N_hi`` and
-``bit_N_lo`` after synthesis (``scripts/link_tiebits.py``). The read
+of them. Synthesis takes ``psel_tiebit`` as a black box with the outputs
+``high`` and ``low``, and ``psel_revision``'s ``VALUE`` picks one of them
+for each bit. make links each instance as the cells
+``u_regs/u_revision/bit_N_hi`` and ``bit_N_lo`` after synthesis
+(``scripts/link_tiebits.py``), each driving its own output's net. The read
 logic therefore takes the tie cells' nets and no constant, and moving a
 net from one cell to the other changes the value read. A write to 0x08 is
 answered with an error, as for every read-only register.

@@ -7,8 +7,8 @@ saturates at 0xFFFF instead of wrapping, because a wrapped count hides
 dropped pages from software that polls seldom. A ring write in the cycle
 in which the engine counts up leaves the written value plus one, or
 0xFFFF if it wrote 0xFFFF. ``REVISION`` reads 0x00A1. The layout is
-psel_a0's, changed in metal alone on its spare cells (Babirusa-PSEL
-architecture, section Metal-only ECO readiness: psel_a0 and psel_a1).
+psel_a0's, changed in metal alone on its spare cells (``doc/plan.rst``, section
+Metal-only ECO readiness psel_a0 and psel_a1).
 
 The change is two patches in this folder, applied by make to the copy
 ``build/psel_a1/eco/a1`` after psel_a0's patches (``eco/a0``), with
@@ -42,6 +42,24 @@ That is a 16-input AND and one gate on the increment, about 16 two-input
 gates or their four-input equivalents, so the metal ECO maps it onto a
 few spare clusters near ``u_regs``. Bit 0 of ``REVISION`` is moved from
 ``u_regs/u_revision/bit_0_lo`` to ``bit_0_hi``, which needs no logic.
+
+The layout
+==========
+
+Two more files in this folder belong to the layout, not to the copy.
+``base.txt`` holds the SHA-256 of psel_a0's final routed DEF and the
+thread count of its build, which ``make BLOCK=psel_a1`` rebuilds first in
+its own build folder and checks. ``spare_eco.py`` is the recipe of the
+metal-only ECO: the counter's value after the ring write as a function of
+the registers, four NAND4 over its bits, a NOR4 over those and a NOR2 of
+the inverted frame error and the NOR4's output, which replaces the frame
+error at every pin of the counter's cone that reads it, and the move of
+bit 0. ``scripts/spare_eco.py`` finds the nets, takes the nearest free
+spares and checks the changed cone against the recipe, and the stage
+``flow/common/spare_eco.tcl`` connects them and routes the touched nets
+again. ``make BLOCK=psel_a1 spare-eco-plan-bad`` gives the planner a
+recipe that asks for an AO333, which no cluster holds, and passes only if
+the plan is refused.
 
 Bench runs
 ==========

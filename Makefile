@@ -299,6 +299,8 @@ START_DB := $(START_OUT)/12_eco/$(TOP).odb
 START_DEF := $(START_OUT)/12_eco/$(TOP).def
 ROUTE_TECH_DIR := $(START_OUT)/9_density/tech
 STAGES_OUT := $(START_OUT)
+# The ECO keeps the base's chains
+SCAN_REPORT = $(START_OUT)/7_stitch/reports/scan.txt
 endif
 ROUTE_TECH_FILES := $(foreach name,tech cells rc margins,$(ROUTE_TECH_DIR)/$(name).tcl)
 
@@ -357,7 +359,7 @@ else
 .PHONY: start spare-eco-plan spare-eco-plan-bad
 $(START_DB): FORCE
 	@mkdir -p $(START_BUILD)
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory eco BLOCK=$(SPARE_ECO_BASE) BUILD=$(START_BUILD) THREADS=$(START_THREADS) \
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory eco gds BLOCK=$(SPARE_ECO_BASE) BUILD=$(START_BUILD) THREADS=$(START_THREADS) \
 	    > $(START_BUILD)/log.txt 2>&1 || { tail -20 $(START_BUILD)/log.txt; exit 1; }
 	@echo "$(START_DEF_SHA)  $(START_DEF)" | sha256sum --check --quiet \
 	    || { echo "start: FAIL $(SPARE_ECO_BASE)'s routed DEF differs from its release's ($(SPARE_ECO_START))"; exit 1; }
@@ -401,6 +403,48 @@ spare-eco-plan-bad: $(SPARE_ECO_PLAN)
 
 $(eval $(call layout_stage,eco,12_eco,spare_eco,$(START_DB),$(SPARE_ECO_PLAN) $(CLOCK_FILES) flow/common/eco_procs.tcl,$(ROUTE_TECH_FILES)))
 $(STAMPS)/eco.sum: $(SPARE_ECO_PLAN)
+
+# Setup and hold through every net that the ECO created, at SS and FF in the signing run
+ECO_PATHS_DIR := $(RECORDS)/eco_paths
+ECO_NET_PATTERN ?= eco_*
+.PHONY: eco-paths eco-paths-bad
+eco-paths:
+	@rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	@for corner in SS FF; do \
+	    TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) SIGNING_DIR=$(SIGNING) SPARE_ECO_PLAN=$(SPARE_ECO_PLAN) ECO_CORNER=$$corner \
+	    ECO_NET_PATTERN='$(ECO_NET_PATTERN)' ECO_OUT=$(ECO_PATHS_DIR)/$$corner.rpt $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl \
+	        > $(ECO_PATHS_DIR)/$$corner.log 2>&1 || { tail -3 $(ECO_PATHS_DIR)/$$corner.log; echo "FAIL eco-paths: the session at $$corner stopped"; exit 1; }; \
+	done
+	@grep -h "^$(firstword $(subst *, ,$(ECO_NET_PATTERN)))" $(ECO_PATHS_DIR)/SS.rpt $(ECO_PATHS_DIR)/FF.rpt | tee $(ECO_PATHS_DIR)/table.txt
+	@if grep -q " -[0-9.]* ps " $(ECO_PATHS_DIR)/table.txt; then echo "FAIL eco-paths: a path through the ECO misses"; exit 1; fi
+
+# The GDS layers in which the revision differs from its base, for the mask order; a cell below the
+# first metal that differs stops it
+GDS_LAYERS_ARGS = --top $(TOP) --layer-properties $(FLOW_HOME)/platforms/$(KIT)/KLayout/$(KIT).lyp
+.PHONY: gds-layers gds-layers-bad
+gds-layers: $(GDS_DIR)/$(TOP).gds
+	@mkdir -p $(RECORDS)
+	@$(PYTHON) scripts/gds_layers.py $(START_OUT)/13_gds/$(TOP).gds $(GDS_DIR)/$(TOP).gds $(GDS_LAYERS_ARGS) > $(RECORDS)/gds_layers.txt; \
+	    status=$$?; grep '^gds-layers\|^FAIL' $(RECORDS)/gds_layers.txt; exit $$status
+
+# The low-power revision's GDS against the base's, whose cells differ, must fail
+GDS_LAYERS_BAD_BLOCK = psel_lp
+gds-layers-bad:
+	@$(MAKE) --no-print-directory BLOCK=$(GDS_LAYERS_BAD_BLOCK) gds > $(RECORDS)/gds_layers_bad_build.log 2>&1 \
+	    || { echo "gds-layers-bad: no GDS of $(GDS_LAYERS_BAD_BLOCK)"; tail -3 $(RECORDS)/gds_layers_bad_build.log; exit 1; }
+	@if $(PYTHON) scripts/gds_layers.py $(START_OUT)/13_gds/$(TOP).gds $(BUILD)/$(GDS_LAYERS_BAD_BLOCK)/13_gds/$(TOP).gds $(GDS_LAYERS_ARGS) \
+	    > $(RECORDS)/gds_layers_bad.txt 2>&1; then echo "gds-layers-bad: $(GDS_LAYERS_BAD_BLOCK)'s GDS passed as metal alone"; exit 1; fi
+	@grep -q "^FAIL gds-layers: [0-9]* cell references below the first metal differ" $(RECORDS)/gds_layers_bad.txt \
+	    || { echo "gds-layers-bad: failed, but not on the cells"; tail -3 $(RECORDS)/gds_layers_bad.txt; exit 1; }
+	@echo "gds-layers-bad: $$(grep '^FAIL' $(RECORDS)/gds_layers_bad.txt), as it must"
+
+# A pattern that names no net of the plan must stop the record
+eco-paths-bad:
+	@if $(MAKE) --no-print-directory eco-paths ECO_NET_PATTERN='psel_absent_*' ECO_PATHS_DIR=$(ECO_PATHS_DIR)_bad > $(RECORDS)/eco_paths_bad.log 2>&1; then \
+	    echo "eco-paths-bad: the record passed with no net to time"; exit 1; fi
+	@grep -q "eco-paths: the plan names no net matching psel_absent_\*" $(ECO_PATHS_DIR)_bad/SS.log \
+	    || { echo "eco-paths-bad: failed, but not on the missing nets"; tail -3 $(RECORDS)/eco_paths_bad.log; exit 1; }
+	@echo "eco-paths-bad: the session stopped on a pattern that names no net of the plan, as it must"
 endif
 
 # The ECO step once more on the routed design, with the hold target raised to the 20 ps kept before
@@ -1053,7 +1097,7 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     hold-buffers hold-buffers-bad hold-trace-banks-bad gate-count-scan-bad) \
     $(if $(TIE_BIT_MODULE),revision-bench revision-netlist revision-netlist-bad) \
     $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) \
-    $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad)
+    $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad eco-paths eco-paths-bad gds-layers gds-layers-bad)
 
 signoff: gds views
 	@status=0; \

@@ -396,17 +396,19 @@ saturation-race-bad: $(DESIGN_JSON)
 	@echo "saturation-race-bad: $$(grep '^revision-bench: $(RACE_RUN) FAIL' $(CASES_BAD_DIR)/race/log.txt), as it must"
 
 # REVISION on a netlist: as it is, it must read the block's METAL_REVISION, and a copy with the
-# net of bit 0 moved from its tie-low to its tie-high cell that value with bit 0 set, which shows
-# that the value is still in the tie cells after synthesis and repair. The bad input ties the read
-# logic's input from bit 0 to 0 in place of the tie net, so that the moved copy reads the old value.
+# net of its lowest clear bit (bit 0 on psel_a0, bit 1 on psel_a1) moved from its tie-low to its
+# tie-high cell that value with the bit set, which shows that the value is still in the tie cells
+# after synthesis and repair. The bad input ties the read logic's input from that bit to 0 in place
+# of the tie net, so that the moved copy reads the old value.
 REVISION_NETLIST_INPUT = $(CHECK_NETLIST)
 REVISION_NETLIST_DIR = $(CHECK_DIR)/revision
 REVISION_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --top psel_revision_netlist_tb --seed 1
 REVISION_NETLIST_BENCH = tests/revision/psel_revision_netlist_tb.sv
-REVISION_BIT = u_regs/u_revision/bit_0
+REVISION_BIT_INDEX = $(shell python3 -c 'import sys; value = int(sys.argv[1], 16); print(min(bit for bit in range(16) if not value >> bit & 1))' $(REVISION_NETLIST_VALUE) 2>/dev/null)
+REVISION_BIT = u_regs/u_revision/bit_$(REVISION_BIT_INDEX)
 REVISION_TIE_PINS = --tie-high $(word 3,$(TIE_CELLS)) --tie-low $(word 6,$(TIE_CELLS))
 REVISION_NETLIST_VALUE = $(shell sed -n "s/.*METAL_REVISION = 16'h\([0-9A-Fa-f]*\);.*/\1/p" $(DESIGN_PREFIX)rtl/psel_regs.v | tr A-F a-f)
-REVISION_MOVED_VALUE = $(shell printf '%04x' $$((0x$(REVISION_NETLIST_VALUE) | 1)))
+REVISION_MOVED_VALUE = $(shell printf '%04x' $$((0x$(REVISION_NETLIST_VALUE) | 1 << $(REVISION_BIT_INDEX))))
 
 define revision_netlist
 	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(REVISION_NETLIST_DIR)/$(2).v
@@ -438,7 +440,7 @@ revision-netlist-bad: $(REVISION_NETLIST_INPUT) $(DESIGN_JSON)
 	    || { echo "revision-netlist-bad: FAIL no bad input"; cat $(REVISION_NETLIST_DIR)_bad/constant.log; exit 1; }
 	@if $(MAKE) --no-print-directory revision-netlist REVISION_NETLIST_INPUT=$(REVISION_NETLIST_DIR)_bad/$(TOP)_constant.v \
 	    REVISION_NETLIST_DIR=$(REVISION_NETLIST_DIR)_bad/runs > $(REVISION_NETLIST_DIR)_bad/log.txt 2>&1; then \
-	    echo "revision-netlist-bad: the check passed with bit 0's load tied to 0"; exit 1; fi
+	    echo "revision-netlist-bad: the check passed with the bit's load tied to 0"; exit 1; fi
 	@grep -q "^revision-netlist: PASS unmoved: REVISION read $(REVISION_NETLIST_VALUE)$$" $(REVISION_NETLIST_DIR)_bad/log.txt \
 	    && grep -q "^revision-netlist: FAIL moved: REVISION read 0008$(REVISION_NETLIST_VALUE), expected 0008$(REVISION_MOVED_VALUE)$$" \
 	        $(REVISION_NETLIST_DIR)_bad/log.txt \

@@ -12,8 +12,10 @@ come from the review of the ``CONTROL`` register and its ECO (section
 Review of the CONTROL register and its ECO), F1 to F4 from the review
 of release 1.4 (section Review of release 1.4), G1 to G4 from the
 review of the speed grade psel_937 (section Review of the speed grade
-psel_937), and L1 to L4 from the review of the low-power revision psel_lp
-(section Review of the low-power revision psel_lp).
+psel_937), L1 to L4 from the review of the low-power revision psel_lp
+(section Review of the low-power revision psel_lp), and M1 to M5 from the
+review of the tape-out base psel_a0 and its metal-only revision psel_a1
+(section Review of psel_a0 and psel_a1).
 
 The covers are these:
 
@@ -881,6 +883,86 @@ its first build and signing run.
        of each of the six bank groups in both modes: the largest loss is
        4.6 ps (``u_cost/length_price[56]``) against the library's 9.0 ps,
        so every bank is kept.
+
+Review of psel_a0 and psel_a1
+=============================
+
+psel_a0 is psel_lp's function with the ``REVISION`` register and spare
+cells, and psel_a1 its first change in metal alone (``doc/plan.rst``,
+section Metal-only ECO readiness psel_a0 and psel_a1). The plan was
+reviewed before the work with these findings. Run 19
+(``runs/19_psel_a0.rst``) is psel_a0's signing run and run 20
+(``runs/20_psel_a1.rst``) psel_a1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - psel_a1 moves bit 0 of ``REVISION`` from its tie-low to its
+       tie-high cell and the register still reads 0x00A0, because
+       synthesis passes a constant through any module that it can see
+       into, kept modules too, and the read logic takes the value while
+       the tie nets go unread. The bench passes on psel_a0 either way.
+     - high
+     - ``psel_tiebit`` is a black box to synthesis with a tie-high and a
+       tie-low output, linked as two cells after synthesis; the linked
+       netlist is the synthesized netlist of the layout and of both
+       equivalence checks. Placement holds each pair side by side and
+       keeps repair from merging them.
+     - ``make revision-netlist`` on psel_a0's final netlist in run 19:
+       0x00A0 as built, 0x00A1 with bit 0's net moved to its tie-high
+       cell; ``revision-netlist-bad`` (the read logic's input tied to a
+       constant) reads 0x00A0 with the move and fails. psel_a1's final
+       netlist equal to its resynthesized RTL in the sign-off's equiv
+       check and in ``make equivalence`` (run 20).
+   * - M2
+     - 3,620 of psel_lp's 6,183 registers sit behind bank gates, so over
+       the search, cost and code-length areas the nearest clock leaf is a
+       gated one, and a spare flop hung there clocks only when that bank
+       loads. Moving its clock pin later would change the clock tree,
+       which psel_a1's frozen check keeps.
+     - high
+     - A spare flop's clock pin goes to the clock net of the nearest
+       register that a port drives through buffers alone, so that the
+       tree builder hangs it on an ungated leaf, and the clock tree step
+       lists that leaf.
+     - ``9_cts/reports/spare_clocks.txt`` of run 19: 47 spare flops, each
+       with its leaf and no clock gate above it (41 on ``clk``, 6 on
+       ``ring_clk``); the spare check of every later stage; the frozen
+       check's ``clock_tree`` on psel_a1 (run 20).
+   * - M3
+     - Spare flops left out of the chains fail the project's scan check,
+       which counts every cell with scan pins on the placed design.
+     - medium
+     - The spare flops are stitched by location like any register, with
+       their data input tied, a ``ring_clk`` spare on that clock's chain.
+     - The floorplan and scan check on psel_a0's placed and final layout;
+       ``make scan-sim`` through all 8 chains and 6,230 flops (run 19).
+   * - M4
+     - A grid over every standard-cell row puts clusters in the port
+       strip, which the floorplan check and the strip census keep for
+       port registers alone.
+     - medium
+     - The spare step finds the strip by query, as the check does, and a
+       grid point inside it puts its cluster in the first rows north of
+       it.
+     - ``make check-final`` and ``make strip-census`` on psel_a0 (run 19).
+       No grid point fell into the strip on psel_a0, so the move was seen
+       only in a trial at a share of 8% (24 points moved, checks passed).
+   * - M5
+     - The plan listed the spares under the structure check's
+       constant-output and unread-input findings, but those findings are
+       top-level ports, and a listed name that matches nothing fails.
+     - low
+     - The spares get no sign-off list; every spare input stays tied, so
+       no net is undriven.
+     - psel_a0's sign-off structure check with no spare entries (run 19).
 
 R8 and R9 on the outline of run 09
 ==================================

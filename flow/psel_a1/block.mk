@@ -16,3 +16,6 @@ HANDOFF_VIEWS_DIR := views/psel_a1
 SPARE_ECO_BASE := psel_a0
 SPARE_ECO_START := eco/a1/base.txt
 SPARE_ECO_RECIPE := eco/a1/spare_eco.py
+# Scan inputs of the gated register banks, as psel_a0's
+HOLD_TRACE_BANKS := prices=u_cost/length_price*/SI history=u_cost/cost_history*/SI spans=u_search/span*_q*/SI \
+    rotates=u_search/rotate*_q*/SI candidate_bytes=u_search/cand*_bytes_q*/SI prefetch=u_trace/choice_buffer*/SI

@@ -1099,7 +1099,9 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) \
     $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad eco-paths eco-paths-bad gds-layers gds-layers-bad)
 
-signoff: gds views
+# A metal-only revision's layout is its base's, so its own synthesis, the netlist that the
+# equivalence checks read, is a prerequisite of its own
+signoff: gds views $(if $(SPARE_ECO_BASE),$(NETLIST))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \

@@ -45,8 +45,7 @@ $(CHECK_NETLIST): $(CHECK_PLACED)
 	    || { tail -5 $(CHECK_DIR)/write_netlist.log; rm -f $@; exit 1; }
 
 # Equivalence of the placed netlist with the RTL, guided by the synthesis stages
-# A metal-only revision's netlist is its base's, so the base's stages guide the proof
-EQUIV_RUN = $(CHECK_SETTINGS_ENV) RTL_FILES="$(RTL_FILES)" STAGES=$(if $(SPARE_ECO_BASE),$(START_OUT),$(BUILD)/$(BLOCK))/1_synth/stages \
+EQUIV_RUN = $(CHECK_SETTINGS_ENV) RTL_FILES="$(RTL_FILES)" STAGES=$(BUILD)/$(BLOCK)/1_synth/stages \
     THREADS=$(THREADS) EQUIV_BUDGET_S=600 bash tools/eqcheck.sh
 
 equivalence: $(CHECK_NETLIST) $(DESIGN_JSON)

@@ -745,3 +745,71 @@ constraints. In run 17 every port group, pin and reset synchronizer was
 within the 25 ps tolerance in both modes. Scan patterns must be made
 again for psel_lp's netlist, whose chains hold 866, 866, 867, 866, 867,
 866, 867 and 118 flops.
+
+Tape-out base psel_a0 and metal-only revision psel_a1
+=====================================================
+
+psel_a0 is psel_lp with the ``REVISION`` register and 47 clusters of spare
+cells, and psel_a1 is psel_a0 changed in metal alone (``doc/plan.rst``,
+section Metal-only ECO readiness psel_a0 and psel_a1). Both take the same
+footprint as psel: ``views/psel_a0/psel.lef`` and ``views/psel_a1/psel.lef``
+equal ``views/psel.lef`` byte for byte. What differs from psel_lp is
+listed here, from runs 19 and 20.
+
+==================================== ==================== ==================== ====================
+item                                 psel_lp              psel_a0              psel_a1
+==================================== ==================== ==================== ====================
+``REVISION`` (0x08)                  refused              0x00A0, read-only    0x00A1, read-only
+``FRAME_ERRORS`` at 0xFFFF           wraps to 0x0000      wraps to 0x0000      stays at 0xFFFF
+setup slack at SS                    +239.6 ps            +156.4 ps            +156.4 ps
+hold slack at FF                     +15.6 ps             +12.4 ps             +12.4 ps
+``clk`` mean arrival, SS / TT / FF   218 / 159 / 126 ps   208 / 156 / 127 ps   208 / 156 / 127 ps
+``ring_clk`` mean arrival            115 / 88 / 73 ps     123 / 91 / 74 ps     123 / 91 / 74 ps
+port-register skew                   15.5 ps              11.3 ps              11.2 ps
+power on the workload at TT          37.24 mW             37.25 mW             37.25 mW
+static drop, VDD / VSS               0.83% / 0.53%        0.50% / 0.44%        0.50% / 0.44%
+scan chains (flops)                  866 to 867, 118      872 to 873, 124      as psel_a0
+timing models                        ``views/psel_lp/``   ``views/psel_a0/``   ``views/psel_a1/``
+==================================== ==================== ==================== ====================
+
+Software reads ``REVISION`` to tell the metal revision of a part. A write
+to it is answered with an error, as for every read-only register, and it
+reads the same after either reset. On psel_a1 a framing error that finds
+the written or counted value at 0xFFFF leaves it there, so a count that
+software sees at 0xFFFF means that many or more dropped pages.
+
+The chains now hold the spare flops (41 on ``clk`` chains, 6 on the
+``ring_clk`` chain) and are ordered by clock gate, so scan patterns must be
+made again for psel_a0's netlist. psel_a1 keeps psel_a0's chains. The TT
+model of each carries 1.297 mW of leakage and 44,945 fJ a rising ``clk``
+edge. ``make handoff-check`` passed in both modes for psel_a0 in run 19.
+
+The masks of psel_a1
+--------------------
+
+psel_a1 differs from psel_a0 only above the base layers, so a mask order
+for it replaces the metal and via masks alone. ``make gds-layers
+BLOCK=psel_a1`` reads both GDS files: the 418,389 cell references below
+the first metal are the same, and the top cell's own shapes and via
+references differ on these layers (run 20):
+
+======= ====== ================================================
+layer   GDS    why it changes
+======= ====== ================================================
+M1      19/0   via landing pads on the spare cells' pins
+V1      21/0   vias onto the spare cells' pins and the tie cell
+M2      20/0   wires of the 30 rerouted nets
+V2      25/0   vias of those nets
+M3      30/0   wires
+V3      35/0   vias
+M4      40/0   wires
+V4      45/0   vias
+M5      50/0   wires
+V5      55/0   vias
+M6      60/0   wires
+V6      65/0   vias
+M7      70/0   wires
+======= ====== ================================================
+
+M8, V7, V8 and M9, the supply layers above the signals, and every layer
+below M1 are the same.

@@ -265,6 +265,28 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 53.02%, 53.01% and 52.43%, die 30,488
+   * - `19 <19_psel_a0.rst>`_
+     - dc2eac3
+     - psel_a0's signing run on the first build's layout (ad61c7a), with
+       47 spare clusters and the REVISION tie bits: whole sign-off SIGNOFF
+       PASS, 29 checks, and its row of ``runs/signoff.csv``
+     - +156.4
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,173 (52.48%), die 30,488
+   * - `20 <20_psel_a1.rst>`_
+     - 3102317
+     - psel_a1's signing run: psel_a0's layout rebuilt, the metal-only ECO
+       on six spares, whole sign-off with the frozen table SIGNOFF PASS,
+       30 checks, and its row of ``runs/signoff.csv``
+     - +156.4
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,173 (52.48%), die 30,488
 
 Releases
 ========

@@ -422,9 +422,9 @@ eco-paths:
 # first metal that differs stops it
 GDS_LAYERS_ARGS = --top $(TOP) --layer-properties $(FLOW_HOME)/platforms/$(KIT)/KLayout/$(KIT).lyp
 .PHONY: gds-layers gds-layers-bad
-gds-layers: $(GDS_DIR)/$(TOP).gds
+gds-layers: $(OUT)/13_gds/$(TOP).gds
 	@mkdir -p $(RECORDS)
-	@$(PYTHON) scripts/gds_layers.py $(START_OUT)/13_gds/$(TOP).gds $(GDS_DIR)/$(TOP).gds $(GDS_LAYERS_ARGS) > $(RECORDS)/gds_layers.txt; \
+	@$(PYTHON) scripts/gds_layers.py $(START_OUT)/13_gds/$(TOP).gds $(OUT)/13_gds/$(TOP).gds $(GDS_LAYERS_ARGS) > $(RECORDS)/gds_layers.txt; \
 	    status=$$?; grep '^gds-layers\|^FAIL' $(RECORDS)/gds_layers.txt; exit $$status
 
 # The low-power revision's GDS against the base's, whose cells differ, must fail

@@ -127,9 +127,9 @@ Checks
 
 psel_a1's final netlist was proved equal to its resynthesized RTL by the
 sign-off's ``equiv`` (6,223 registers, 134 outputs, 1,777 macro inputs)
-and by ``make equivalence``, which proved it equal to the RTL in 10 s with
-psel_a1's own synthesis stages as guides (with psel_a0's it was undecided
-after 441 s). The bench's ten runs passed on the RTL and both netlists;
+and by ``make equivalence``, which proved it equal to the RTL in 6 s with
+psel_a1's own synthesis stages as guides (with psel_a0's, in the first
+signing run, it was undecided after 441 s). The bench's ten runs passed on the RTL and both netlists;
 ``make a1-cases-bad`` ran psel_a1's revision and saturation runs on
 psel_a0's RTL, which failed on ``REVISION`` reading 0x00A0 and on
 ``FRAME_ERRORS`` reading 0x0000 after the second framing error, and
@@ -146,6 +146,10 @@ What failed or went unchecked
 - ``make rc-correlation`` and ``make hold-trace``, as in run 19, whose
   stages psel_a1 takes (pending ``rc_correlation_M7``,
   ``hold_margin_endpoints``, ``hold_trace_sessions``).
+- ``make gds-layers`` failed in the signing run on its own make rule,
+  which named the GDS folder before the Makefile defined it. With the
+  rule fixed it ran on the same build and gave the layers above; the
+  release run (run 21) runs it in full.
 - The planner finds its signals by simulation of 4,096 states, not by
   proof; the proofs of the result are the two equivalence checks.
 - The recipe moves every pin of the cone that reads the positive frame

@@ -28,6 +28,36 @@ psel_937,setup_slack_ns,0.124145
 psel_937,synth_cells,26190
 psel_937,timed_endpoints,28060
 psel_937,wire_length_um,297681
+psel_a0,bench_page_cycles,14979
+psel_a0,bench_page_cycles_fixed,14979
+psel_a0,cell_area_um2,4418.56
+psel_a0,core_area_um2,28911
+psel_a0,die_area_um2,30488.2
+psel_a0,excepted_endpoints,188
+psel_a0,exceptions,14
+psel_a0,hold_slack_ns,0.012441
+psel_a0,max_delays_ns,16.25
+psel_a0,period_ns,1.25
+psel_a0,power_mw,37.2529
+psel_a0,setup_slack_ns,0.156388
+psel_a0,synth_cells,23399
+psel_a0,timed_endpoints,28180
+psel_a0,wire_length_um,269127
+psel_a1,bench_page_cycles,14979
+psel_a1,bench_page_cycles_fixed,14979
+psel_a1,cell_area_um2,4418.56
+psel_a1,core_area_um2,28911
+psel_a1,die_area_um2,30488.2
+psel_a1,excepted_endpoints,188
+psel_a1,exceptions,14
+psel_a1,hold_slack_ns,0.012441
+psel_a1,max_delays_ns,16.25
+psel_a1,period_ns,1.25
+psel_a1,power_mw,37.253
+psel_a1,setup_slack_ns,0.156385
+psel_a1,synth_cells,23475
+psel_a1,timed_endpoints,28180
+psel_a1,wire_length_um,269522
 psel_eco,bench_page_cycles,14979
 psel_eco,bench_page_cycles_fixed,14979
 psel_eco,cell_area_um2,4575.31

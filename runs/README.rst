@@ -287,6 +287,19 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,173 (52.48%), die 30,488
+   * - `21 <21_release.rst>`_
+     - 3ad86da
+     - release 1.7 from a ``git clone --depth 1``: ``make signoff`` of
+       psel, psel_937, psel_lp, psel_a0 and psel_a1 side by side (SIGNOFF
+       PASS each; every routed DEF as its release's or signing run's),
+       then ``--release`` of all five: SIGNOFF PASS, 31, 30, 30, 30 and 31
+       checks
+     - +225.9, +124.1, +239.6, +156.4 and +156.4
+     - 0
+     - +13.4, +13.6, +15.6, +12.4 and +12.4 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.02%, 53.01%, 52.43%, 52.48% and 52.48%, die 30,488
 
 Releases
 ========
@@ -325,6 +338,13 @@ release commit  figures from     flow library  open at release
                 17 (psel_lp),                  port path's hold loss of 10.2 ps
                 18 (1884b5e)                   at global route against the
                                                library's 9 ps, and the hold
+                                               trace's sessions off its steps
+1.7     3ad86da runs 14 (psel),  1.7 (3ad86da) as release 1.6; psel_a0 and
+                15 (psel_937),                 psel_a1 added, with M7 -16.2%
+                17 (psel_lp),                  (M3 within the bar), a port
+                19 (psel_a0),                  path's hold loss of 16.3 ps at
+                20 (psel_a1),                  global route against the
+                21 (3ad86da)                   library's 9 ps, and the hold
                                                trace's sessions off its steps
 ======= ======= ================ ============= ===================================
 
@@ -378,6 +398,17 @@ from there to 1884b5e add run 17's records and documents, the CI steps of
 psel_lp and the bad input of the hold trace's bank judgement
 (``hold-trace-banks-bad``); none changes a layout. The commits after
 1884b5e add run 18's records and documents.
+
+Release 1.7 is named by 3ad86da, the commit of run 21, the release run of
+all five builds. It holds psel, psel_937 and psel_lp as releases 1.4.1,
+1.5 and 1.6, whose layouts run 21 rebuilt byte for byte, the tape-out base
+psel_a0 (``runs/19_psel_a0.rst``) and its metal-only revision psel_a1
+(``runs/20_psel_a1.rst``), whose layouts and committed views run 21
+rebuilt equal. psel_a0's signing run ran on dc2eac3 and psel_a1's on
+3102317. The commits from there to 3ad86da add their records and
+documents, the fix of ``gds-layers``' make rule and the README's CI
+figures; none changes a layout. The commits after 3ad86da add run 21's
+records and documents.
 
 Every release still builds from its commit, and ``runs/14_release.rst``
 (Earlier releases) gives the routed DEF's SHA-256 of each, from rebuilds

@@ -856,7 +856,12 @@ its first build and signing run.
        among them) and ``gate-count-netlist`` (eight runs on the final
        netlist, counts equal to the RTL's); ``gate-count-bad`` (``u_head``'s
        enable a cycle late) fails; ``gate-count-mutants`` catches 40 of 40
-       mutants of the new enables.
+       mutants of the new enables. The sign-off's own draw of run 17 set
+       aside a memory gate's test enable stuck at 0, since no run held
+       ``scan_en`` high; the count's scan-shift run, added since, requires
+       every gated memory clock pin to pulse at each of its 630 shift
+       edges, catches all twelve test-enable mutants that survive without
+       it, and fails on its bad input (``gate-count-scan-bad``).
    * - L3
      - The one request built from logic is the trace's read of the
        candidate buffers (``issue``, through ``stage1_free`` and

@@ -300,6 +300,16 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 53.02%, 53.01%, 52.43%, 52.48% and 52.48%, die 30,488
+   * - `22 <22_psel_b0_start.rst>`_
+     - 0669d10 to 48e4f04
+     - psel_b0 not laid out: its REVISION bench runs, psel_a0 rebuilt to
+       run 19's routed DEF and its channels read for the floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Releases
 ========

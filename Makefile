@@ -556,6 +556,21 @@ check-floorplan-bad: $(OUT)/8_place/$(TOP).odb
 	    || { echo "check-floorplan-bad: the check failed, but not on the ring pins"; tail -5 $(OUT)/check_floorplan_bad.log; exit 1; }
 	@echo "check-floorplan-bad: failed on the ring pins, as it must"
 
+# psel_b0's settings with the rows ending at the halos leave only the joint strap moves to clear the
+# top straps: the floorplan step must stop, with the channel that falls short and its figure
+# (doc/design_review.rst, B1)
+FLOORPLAN_MOVES_BAD := $(OUT)/floorplan_moves_bad
+.PHONY: floorplan-moves-bad
+floorplan-moves-bad: $(NETLIST) $(TECH_FILES)
+	@rm -rf $(FLOORPLAN_MOVES_BAD) && mkdir -p $(FLOORPLAN_MOVES_BAD)
+	@if $(LAYOUT_ENV) BLOCK_DIR=tests/cases/floorplan_moves_bad STAGE_DIR=$(FLOORPLAN_MOVES_BAD) \
+	    $(ROUTER_RUN) flow/common/floorplan.tcl > $(FLOORPLAN_MOVES_BAD)/log.txt 2>&1; then \
+	    echo "floorplan-moves-bad: the floorplan step took moves that leave a channel short"; exit 1; fi
+	@grep "floorplan: no joint choice of moves holds every channel at its depth; the best leaves the .* channel" \
+	    $(FLOORPLAN_MOVES_BAD)/log.txt | sed 's/^.*floorplan: /floorplan-moves-bad: /' | grep . \
+	    || { echo "floorplan-moves-bad: the step stopped, but not on a channel's depth"; tail -5 $(FLOORPLAN_MOVES_BAD)/log.txt; exit 1; }
+	@echo "floorplan-moves-bad: stopped with the figure, as it must"
+
 summary: $(OUT)/8_place/$(TOP).odb
 	@cat $(OUT)/8_place/reports/timing.txt $(OUT)/8_place/reports/utilization.txt $(OUT)/8_place/reports/flavours.txt
 

@@ -135,6 +135,140 @@ proc clear_of_straps {x core_x0} {
     expr {$offset > $reach && $offset < $pitch - $reach}
 }
 
+# How far the row end beside a halo edge must step back from the macro, away from it, to lie clear
+# of the top straps: side -1 for rows to the west of the edge, 1 for rows to the east
+proc strap_trim {x side core_x0} {
+    global top_strap
+    set pitch [expr {[dict get $top_strap pitch] / 2.0}]
+    set centre [expr {$core_x0 + [dict get $top_strap pitch] / 4.0}]
+    set reach [expr {[dict get $top_strap width] / 2.0 + 0.3}]
+    set offset [expr {fmod($x - $centre, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    if {$offset > $reach && $offset < $pitch - $reach} { return 0.0 }
+    set strap [expr {$offset <= $reach ? $x - $offset : $x - $offset + $pitch}]
+    expr {$side < 0 ? $x - ($strap - $reach) + 0.001 : ($strap + $reach) - $x + 0.001}
+}
+
+# Halo edges of a group with rows beside them, as {x side}, the same edges as the moves one group at
+# a time look at
+proc group_edges {group core_x0 core_x1} {
+    global halo
+    set edges {}
+    foreach box $group {
+        lassign $box key orient x0 y0 x1 y1
+        foreach {edge side} [list [expr {$x0 - $halo}] -1 [expr {$x1 + $halo}] 1] {
+            set inner 0
+            foreach other $group {
+                lassign $other other_key other_orient other_x0 other_y0 other_x1 other_y1
+                set other_edge [expr {$side < 0 ? $other_x1 + $halo : $other_x0 - $halo}]
+                if {abs($other_edge - $edge) < 0.01 && $other_y0 <= $y0 + 0.01} { set inner 1 }
+            }
+            if {!$inner && $edge > $core_x0 + 0.01 && $edge < $core_x1 - 0.01} { lappend edges [list $edge $side] }
+        }
+    }
+    return $edges
+}
+
+# All group moves chosen together (block(strap_moves) joint): each group moves by up to 2 um on the
+# track pitch, the last one west only and the first one never into the ring band, and the choice keeps the smallest channel slack (its depth
+# clear of the halos and of the rows cut back from the straps, less the derived depth) as large as
+# it can, then cuts back the fewest rows, then moves the least. With block(row_trim) a halo edge may
+# stand under a strap and the rows beside it end clear of the strap; without it every edge must be
+# clear. The step stops with the figure if no choice holds every channel at its depth.
+proc joint_moves {groups gaps core_x0 core_x1} {
+    global block halo
+    set trims_allowed [expr {[info exists block(row_trim)] && $block(row_trim)}]
+    set count [llength $groups]
+    for {set g 0} {$g < $count} {incr g} {
+        set group [lindex $groups $g]
+        set last 0
+        foreach box $group { if {[lindex $box 4] >= $core_x1 - 0.01} { set last 1 } }
+        set west [tcl::mathfunc::min {*}[lmap box $group { expr {[lindex $box 2] - $halo} }]]
+        set east [tcl::mathfunc::max {*}[lmap box $group { expr {[lindex $box 4] + $halo} }]]
+        set edges [group_edges $group $core_x0 $core_x1]
+        set options($g) {}
+        for {set step -42} {$step <= 42} {incr step} {
+            set shift [expr {0.048 * $step}]
+            if {$last && $shift > 0} continue
+            set total 0.0
+            set west_trim 0.0
+            set east_trim 0.0
+            set usable 1
+            foreach edge $edges {
+                lassign $edge x side
+                set trim [strap_trim [expr {$x + $shift}] $side $core_x0]
+                if {$trim > 0 && !$trims_allowed} { set usable 0; break }
+                set total [expr {$total + $trim}]
+                if {$side < 0 && abs($x - $west) < 0.01} { set west_trim [expr {max($west_trim, $trim)}] }
+                if {$side > 0 && abs($x - $east) < 0.01} { set east_trim [expr {max($east_trim, $trim)}] }
+            }
+            # The first group keeps the ring band's width
+            if {$g == 0 && $west + $shift - $west_trim < $core_x0 + $block(ring_width) - 1e-6} { set usable 0 }
+            if {$usable} {
+                lappend options($g) [list $shift $total [expr {$west + $shift - $west_trim}] [expr {$east + $shift + $east_trim}]]
+            }
+        }
+        if {![llength $options($g)]} {
+            error "floorplan: no move within 2 um keeps the halo edges of [lmap box $group {lindex $box 0}] clear of the top straps"
+        }
+    }
+    # Best choice up to each option of a group: {smallest slack, rows cut back, moves, choices}
+    set best {}
+    foreach option $options(0) {
+        lappend best [list 1e9 [lindex $option 1] [expr {abs([lindex $option 0])}] [list $option]]
+    }
+    for {set g 1} {$g < $count} {incr g} {
+        set depth [dict get $block(channels) [lindex $gaps [expr {$g - 1}]] depth]
+        set next {}
+        foreach option $options($g) {
+            set chosen ""
+            foreach path $best {
+                lassign $path slack trims moves choices
+                set channel [expr {[lindex $option 2] - [lindex $choices end 3]}]
+                set candidate [list [expr {min($slack, $channel - $depth)}] [expr {$trims + [lindex $option 1]}] \
+                    [expr {$moves + abs([lindex $option 0])}] [concat $choices [list $option]]]
+                if {$chosen eq "" || [better $candidate $chosen]} { set chosen $candidate }
+            }
+            lappend next $chosen
+        }
+        set best $next
+    }
+    set chosen [lindex $best 0]
+    foreach path $best { if {[better $path $chosen]} { set chosen $path } }
+    lassign $chosen slack trims moves choices
+    set ::channel_result {}
+    set worst ""
+    for {set g 1} {$g < $count} {incr g} {
+        set name [lindex $gaps [expr {$g - 1}]]
+        set channel [expr {[lindex $choices $g 2] - [lindex $choices [expr {$g - 1}] 3]}]
+        set depth [dict get $block(channels) $name depth]
+        dict set ::channel_result $name $channel
+        if {$worst eq "" || $channel - $depth < [lindex $worst 1] - [lindex $worst 2]} { set worst [list $name $channel $depth] }
+    }
+    set ::strap_moves {}
+    set boxes {}
+    foreach group $groups option $choices {
+        set shift [expr {[lindex $option 0] == 0 ? 0.0 : [lindex $option 0]}]
+        dict set ::strap_moves [lindex $group 0 0] $shift
+        foreach box $group {
+            lassign $box key orient x0 y0 x1 y1
+            lappend boxes [list $key $orient [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
+        }
+    }
+    # While the outline is sized (tap count only), a narrower trial core may not hold the channels
+    if {$slack < -1e-6 && !$::outline_sizing} {
+        error [format "floorplan: no joint choice of moves holds every channel at its depth; the best leaves the %s channel %.2f um deep against %.2f (moves %s)" \
+            {*}$worst [join [lmap {key shift} $::strap_moves { format "%s %+.3f" $key $shift }] {, }]]
+    }
+    return $boxes
+}
+
+proc better {a b} {
+    if {abs([lindex $a 0] - [lindex $b 0]) > 1e-6} { return [expr {[lindex $a 0] > [lindex $b 0]}] }
+    if {abs([lindex $a 1] - [lindex $b 1]) > 1e-6} { return [expr {[lindex $a 1] < [lindex $b 1]}] }
+    expr {[lindex $a 2] < [lindex $b 2] - 1e-9}
+}
+
 # Macro boxes for a core of the given width: columns from the west edge, channels grown in
 # proportion to their depth until the last column stands at the east edge
 proc macro_boxes {core_x0 core_x1 core_y1} {
@@ -142,6 +276,7 @@ proc macro_boxes {core_x0 core_x1 core_y1} {
     set spread [expr {1.0 + ($core_x1 - $core_x0 - $need_width) / $channel_total}]
     set boxes {}
     set groups {}
+    set gaps {}
     set x [expr {$core_x0 + $block(ring_width) + $halo}]
     set previous {}
     foreach column $columns {
@@ -152,6 +287,7 @@ proc macro_boxes {core_x0 core_x1 core_y1} {
             if {$channel ne ""} {
                 set x [expr {$x + $spread * [dict get $block(channels) $channel depth]}]
                 lappend groups {}
+                lappend gaps $channel
             }
         } else {
             lappend groups {}
@@ -167,6 +303,10 @@ proc macro_boxes {core_x0 core_x1 core_y1} {
         }
         set x [expr {$x + $column_width}]
         set previous $column
+    }
+
+    if {[info exists block(strap_moves)] && $block(strap_moves) eq "joint"} {
+        return [joint_moves $groups $gaps $core_x0 $core_x1]
     }
 
     # Rows end at the halos, and where a row's rail ends under a top strap, the grid cuts the
@@ -249,6 +389,7 @@ proc tap_count {core_x0 core_y0 core_x1 core_y1 boxes} {
 # The outline snaps down to rows and sites, which keeps the die within its goal.
 set rows_area [expr {($cell_area + $scan_growth) * (1 + $block(growth)) + $macro_area}]
 set taps 0
+set outline_sizing 1
 for {set pass 0} {$pass < 4} {incr pass} {
     set core_area [expr {($rows_area + $taps * $tap_area) / $block(utilization)}]
     set height [expr {max(sqrt($core_area / $block(aspect)), $need_height)}]
@@ -257,6 +398,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set core_height [expr {max([snap_down $height $row_height], [snap_up $need_height $row_height])}]
     set taps [tap_count 0 0 $core_width $core_height [macro_boxes 0 $core_width $core_height]]
 }
+
+set outline_sizing 0
 
 # A few um2 more cells would tip the snapped outline over the die goal, so the core then gives up
 # sites of width. Utilization rises by the same share, and the floorplan check holds it to its
@@ -293,6 +436,9 @@ set spread [expr {1.0 + ($core_width - $need_width) / $channel_total}]
 puts $report [format "channels clear of the halos, derived and spread: %s (spread %.2f)" \
     [join [lmap {name channel} $block(channels) { format "%s %.1f %.1f um" $name [dict get $channel depth] [expr {$spread * [dict get $channel depth]}] }] {, }] $spread]
 puts $report "column groups moved off the top straps: [join [lmap {key shift} $strap_moves { format "%s %+.3f um" $key $shift }] {, }]"
+if {[info exists ::channel_result]} {
+    puts $report "moves chosen together; channels clear of the halos and the rows cut back from the straps, against their depths: [join [lmap {name channel} $::channel_result { format "%s %.3f um (%.1f)" $name $channel [dict get $block(channels) $name depth] }] {, }]"
+}
 puts $report "sites given up for the die goal of $block(die_goal) um2: $goal_sites"
 if {[info exists block(core_size)]} {
     puts $report [format "core given by the settings: %.3f x %.3f um (%s)" $core_width $core_height $block(core_size,source)]
@@ -311,6 +457,49 @@ foreach box [macro_boxes $core_x0 $core_x1 $core_y1] {
     place_macro -macro_name [$memory($key) getName] -location [list [snap_down $x0 $track_step] [snap_down $y0 $track_step]] \
         -orientation $orient -exact
     $memory($key) setPlacementStatus FIRM
+}
+
+# With block(row_trim), the rows are cut back around the macros here, and a row that would end
+# under a top strap ends clear of it instead, whole sites further from the macro. The tap step then
+# finds nothing more to cut.
+if {[info exists block(row_trim)] && $block(row_trim)} {
+    cut_rows -halo_width_x $halo -halo_width_y $halo
+    set trimmed 0
+    set trimmed_sites 0
+    foreach row [$design getRows] {
+        set box [$row getBBox]
+        set row_x0 [microns [$box xMin]]
+        set row_x1 [microns [$box xMax]]
+        set from 0
+        set to 0
+        if {$row_x0 > $core_x0 + 0.01} { set from [expr {int(ceil([strap_trim $row_x0 1 $core_x0] / $site_width - 1e-6))}] }
+        if {$row_x1 < $core_x1 - 0.01} { set to [expr {int(ceil([strap_trim $row_x1 -1 $core_x0] / $site_width - 1e-6))}] }
+        if {$from + $to == 0} continue
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        set spacing [$row getSpacing]
+        set sites [expr {[$row getSiteCount] - $from - $to}]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $design $name $site [expr {$origin_x + $from * $spacing}] $origin_y $orient $direction $sites $spacing
+        }
+        incr trimmed
+        incr trimmed_sites [expr {$from + $to}]
+    }
+    foreach row [$design getRows] {
+        set box [$row getBBox]
+        foreach {x side} [list [microns [$box xMin]] 1 [microns [$box xMax]] -1] {
+            if {$x > $core_x0 + 0.01 && $x < $core_x1 - 0.01 && [strap_trim $x $side $core_x0] > 0} {
+                error [format "floorplan: row [$row getName] still ends under a top strap at %.3f um" $x]
+            }
+        }
+    }
+    set report [open $stage_dir/reports/floorplan.txt a]
+    puts $report "rows cut back clear of the top straps: $trimmed row pieces, $trimmed_sites sites ([format %.2f [expr {$trimmed_sites * $site_width}]] um of row)"
+    close $report
 }
 
 # Macro edges, for the pins and zones below

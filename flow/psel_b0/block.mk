@@ -1,6 +1,5 @@
 # psel_b0: the second die's base (make BLOCK=psel_b0 ...), psel_a1's function with the saturation in
-# the RTL and REVISION 0x00B0 (eco/b0). Only its design and bench runs stand so far: its layout
-# settings (the 215.0 um tile) are not written yet, and README.rst lists it as open.
+# the RTL and REVISION 0x00B0 (eco/b0), built from its RTL with spare cells in a 215.0 um tile.
 TOP := psel
 FROM_RTL := 1
 REVISION_BASE := eco/lowpower eco/a0 eco/a1
@@ -9,3 +8,10 @@ REVISION_FILES := rtl/psel_revision.v rtl/psel_tiebit.v
 REVISION_RUNS := +test=revision +test=saturation
 SIGNOFF_NAME := psel_b0
 CONSTRAINTS := constraints/psel_func.sdc constraints/psel_scan_shift.sdc
+# psel's, psel_lp's and psel_a0's settings, which this block's files source
+BLOCK_BASE_FILES := $(wildcard flow/psel/*.tcl flow/psel_lp/*.tcl flow/psel_a0/*.tcl)
+# Hand-off views, committed in a folder of their own (make views-commit)
+HANDOFF_VIEWS_DIR := views/psel_b0
+# Scan inputs of the gated register banks, as psel_a0's
+HOLD_TRACE_BANKS := prices=u_cost/length_price*/SI history=u_cost/cost_history*/SI spans=u_search/span*_q*/SI \
+    rotates=u_search/rotate*_q*/SI candidate_bytes=u_search/cand*_bytes_q*/SI prefetch=u_trace/choice_buffer*/SI

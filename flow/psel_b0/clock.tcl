@@ -1,0 +1,2 @@
+# psel_b0 clock settings: psel_a0's
+source [file join [file dirname [info script]] .. psel_a0 clock.tcl]

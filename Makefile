@@ -875,22 +875,26 @@ drc-windows-bad:
 	@echo "drc-windows-bad: failed on the absent cell, as it must"
 
 # Outline, signal pins, pin order on each edge and M9 supply straps of the layout against release
-# 1.4.1's committed abstract (doc/design_review.rst, G1)
+# 1.4.1's committed abstract (doc/design_review.rst, G1). A block that sets CHECK_OUTLINE_MAX_WIDTH
+# is compared as a narrower tile against its base's abstract instead (psel_b0, doc/design_review.rst, B2).
 CHECK_OUTLINE_CANDIDATE ?= $(FINAL_DEF)
 CHECK_OUTLINE_REFERENCE ?= views/psel.lef
 CHECK_OUTLINE_BAD ?= $(RECORDS)/check_outline_bad
+CHECK_OUTLINE_RUN = python3 scripts/check_outline.py --reference $(CHECK_OUTLINE_REFERENCE) \
+    $(if $(CHECK_OUTLINE_MAX_WIDTH),--max-width $(CHECK_OUTLINE_MAX_WIDTH))
 
 .PHONY: check-outline check-outline-bad
 check-outline:
-	@python3 scripts/check_outline.py --reference $(CHECK_OUTLINE_REFERENCE) $(CHECK_OUTLINE_CANDIDATE)
+	@$(CHECK_OUTLINE_RUN) $(CHECK_OUTLINE_CANDIDATE)
 
-# One signal pin moved by 0.48 um along its edge must stop the check, on that pin
+# One signal pin (CHECK_OUTLINE_BAD_PORT, or the file's first) moved by 0.48 um along its edge must
+# stop the check, on that pin
 check-outline-bad:
 	@mkdir -p $(dir $(CHECK_OUTLINE_BAD))
-	@python3 scripts/bad_inputs.py pin $(CHECK_OUTLINE_CANDIDATE) $(CHECK_OUTLINE_BAD)$(suffix $(CHECK_OUTLINE_CANDIDATE)) \
-	    > $(CHECK_OUTLINE_BAD).log
+	@python3 scripts/bad_inputs.py pin $(if $(CHECK_OUTLINE_BAD_PORT),--port '$(CHECK_OUTLINE_BAD_PORT)') \
+	    $(CHECK_OUTLINE_CANDIDATE) $(CHECK_OUTLINE_BAD)$(suffix $(CHECK_OUTLINE_CANDIDATE)) > $(CHECK_OUTLINE_BAD).log
 	@cat $(CHECK_OUTLINE_BAD).log
-	@if python3 scripts/check_outline.py --reference $(CHECK_OUTLINE_REFERENCE) $(CHECK_OUTLINE_BAD)$(suffix $(CHECK_OUTLINE_CANDIDATE)) \
+	@if $(CHECK_OUTLINE_RUN) $(CHECK_OUTLINE_BAD)$(suffix $(CHECK_OUTLINE_CANDIDATE)) \
 	    >> $(CHECK_OUTLINE_BAD).log 2>&1; then echo "check-outline-bad: the check passed a moved pin"; exit 1; fi
 	@pin=$$(sed -n 's/^bad_inputs: .*: moved pin \(.*\) by .*/\1/p' $(CHECK_OUTLINE_BAD).log); \
 	grep -F "FAIL check-outline: pin $$pin shape" $(CHECK_OUTLINE_BAD).log \

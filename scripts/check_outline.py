@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Outline, signal pins, pin order per edge and M9 supply straps of a LEF abstract or a DEF against a
-release's LEF abstract (design review G1): a speed grade must take the floorplan of the release."""
+release's LEF abstract (design review G1): a speed grade must take the floorplan of the release.
+With --max-width, a narrower tile against its base's abstract instead (design review B2)."""
 
 import argparse
 import re
@@ -264,6 +265,30 @@ def edges(block):
     return {edge: [name for _, name in sorted(pins)] for edge, pins in result.items()}
 
 
+def shape_fails(name, shapes, released, where=""):
+    a, b = sorted(shapes), sorted(released)
+    if len(a) == len(b) and all(p[0] == q[0] and same(p[1], q[1]) for p, q in zip(a, b)):
+        return []
+    moved, shift = "", [p - q for p, q in zip(a[0][1], b[0][1])] if a and b else []
+    if len(a) == len(b) == 1 and a[0][0] == b[0][0] and same(shift[:2], shift[2:]):
+        moved = ", moved by {:+.3f} {:+.3f} um".format(*shift[:2])
+    return [f"pin {name} shape {text(a)}, reference {text(b)}{where}{moved}"]
+
+
+def order_fails(theirs, ours):
+    # Order along each edge of the pins that both have there
+    fails = []
+    for edge in theirs:
+        a = [name for name in ours[edge] if name in theirs[edge]]
+        b = [name for name in theirs[edge] if name in ours[edge]]
+        for index, name in ((index, name) for index, name in enumerate(a) if name != b[index]):
+            where = b.index(name)
+            fails.append(f"pin {name} order on the {edge} edge: number {index + 1} of {len(a)}, after "
+                         f"{a[index - 1] if index else 'none'}; reference number {where + 1}, after "
+                         f"{b[where - 1] if where else 'none'}")
+    return fails
+
+
 def compare(reference, candidate):
     fails = {kind: [] for kind in ("outline", "missing", "added", "direction", "shape", "order", "supply")}
     if not same(reference["size"], candidate["size"]):
@@ -275,21 +300,8 @@ def compare(reference, candidate):
         pin, released = candidate["pins"][name], reference["pins"][name]
         if pin["direction"] != released["direction"]:
             fails["direction"].append(f"pin {name} direction {pin['direction']}, reference {released['direction']}")
-        a, b = sorted(pin["shapes"]), sorted(released["shapes"])
-        if len(a) != len(b) or any(p[0] != q[0] or not same(p[1], q[1]) for p, q in zip(a, b)):
-            moved, shift = "", [p - q for p, q in zip(a[0][1], b[0][1])] if a and b else []
-            if len(a) == len(b) == 1 and a[0][0] == b[0][0] and same(shift[:2], shift[2:]):
-                moved = ", moved by {:+.3f} {:+.3f} um".format(*shift[:2])
-            fails["shape"].append(f"pin {name} shape {text(a)}, reference {text(b)}{moved}")
-    ours, theirs = edges(candidate), edges(reference)
-    for edge in theirs:
-        a = [name for name in ours[edge] if name in theirs[edge]]
-        b = [name for name in theirs[edge] if name in ours[edge]]
-        for index, name in ((index, name) for index, name in enumerate(a) if name != b[index]):
-            where = b.index(name)
-            fails["order"].append(f"pin {name} order on the {edge} edge: number {index + 1} of {len(a)}, after "
-                                  f"{a[index - 1] if index else 'none'}; reference number {where + 1}, after "
-                                  f"{b[where - 1] if where else 'none'}")
+        fails["shape"] += shape_fails(name, pin["shapes"], released["shapes"])
+    fails["order"] = order_fails(edges(reference), edges(candidate))
     released, pins = reference["supplies"]["pins"], candidate["supplies"]["pins"]
     fails["supply"] += [f"supply pin {name} {'added' if name in pins else 'missing'}" for name in sorted(set(released) ^ set(pins))]
     for source, supplies in candidate["supplies"].items():
@@ -301,6 +313,43 @@ def compare(reference, candidate):
             fails["supply"] += [f"{where} {box(rect)} not in the reference"
                                 for rect in a if not any(same(rect, other) for other in b)]
             fails["supply"] += [f"supply {name}: no {SUPPLY_LAYER} rect in the reference"] if not b else []
+    return fails
+
+
+def compare_tile(reference, candidate, max_width):
+    # The base's height and ring pins (west, and east at the new edge), the base's pin order on every
+    # edge, the width at most max_width. South and north pins move in the shorter span, so only their
+    # edge and order are compared, and the M9 straps are the tile's own.
+    fails = {kind: [] for kind in ("outline", "missing", "added", "direction", "edge", "shape", "order", "supply")}
+    (width, height), (released_width, released_height) = candidate["size"], reference["size"]
+    if abs(height - released_height) > TOL:
+        fails["outline"].append(f"outline height {height:.3f} um, reference {released_height:.3f} um")
+    if width > max_width + TOL:
+        fails["outline"].append(f"outline width {width:.3f} um, above the limit of {max_width:.3f} um")
+    ours, theirs = ({name for name, pin in block["pins"].items() if pin["use"] not in SUPPLY} for block in (candidate, reference))
+    fails["missing"] = [f"pin {name} missing" for name in sorted(theirs - ours)]
+    fails["added"] = [f"pin {name} added, not in the reference" for name in sorted(ours - theirs)]
+    sides, released_sides = edges(candidate), edges(reference)
+    side = {name: edge for edge, names in sides.items() for name in names}
+    released_side = {name: edge for edge, names in released_sides.items() for name in names}
+    for name in sorted(ours & theirs):
+        pin, released = candidate["pins"][name], reference["pins"][name]
+        if pin["direction"] != released["direction"]:
+            fails["direction"].append(f"pin {name} direction {pin['direction']}, reference {released['direction']}")
+        if name not in released_side:
+            fails["edge"].append(f"pin {name} touches no single edge of the reference, so it cannot be compared")
+        elif side.get(name) != released_side[name]:
+            fails["edge"].append(f"pin {name} on {'the ' + side[name] if name in side else 'no single'} edge, "
+                                 f"reference on the {released_side[name]} edge")
+        elif side[name] == "west":
+            fails["shape"] += shape_fails(name, pin["shapes"], released["shapes"])
+        elif side[name] == "east":
+            shift = width - released_width
+            moved = [(layer, (round(x0 + shift, 6), y0, round(x1 + shift, 6), y1)) for layer, (x0, y0, x1, y1) in released["shapes"]]
+            fails["shape"] += shape_fails(name, pin["shapes"], moved, f" shifted to the east edge at {width:.3f} um")
+    fails["order"] = order_fails(released_sides, sides)
+    released, pins = reference["supplies"]["pins"], candidate["supplies"]["pins"]
+    fails["supply"] = [f"supply pin {name} {'added' if name in pins else 'missing'}" for name in sorted(set(released) ^ set(pins))]
     return fails
 
 
@@ -321,6 +370,9 @@ def main():
     group = parser.add_mutually_exclusive_group()
     group.add_argument("--lef", dest="kind", action="store_const", const="lef", help="the candidate is a LEF")
     group.add_argument("--def", dest="kind", action="store_const", const="def", help="the candidate is a DEF")
+    parser.add_argument("--max-width", type=float, metavar="UM",
+                        help="compare as a narrower tile: the reference's height, west and east pins and pin order, "
+                             "the width at most UM, no M9 straps")
     parser.add_argument("candidate", help="LEF abstract, or placed or routed DEF")
     args = parser.parse_args()
     try:
@@ -329,7 +381,7 @@ def main():
         print(f"FAIL check-outline: {error}")
         print(f"check-outline: FAIL {args.candidate} against {args.reference}: cannot read the input")
         sys.exit(1)
-    fails = compare(reference, candidate)
+    fails = compare(reference, candidate) if args.max_width is None else compare_tile(reference, candidate, args.max_width)
     for line in (line for lines in fails.values() for line in lines):
         print(f"FAIL check-outline: {line}")
     if any(fails.values()):
@@ -337,6 +389,14 @@ def main():
         print(f"check-outline: FAIL {args.candidate} differs from {args.reference}: {counts}")
         sys.exit(1)
     signals = sum(pin["use"] not in SUPPLY for pin in candidate["pins"].values())
+    if args.max_width is not None:
+        counts = ", ".join(f"{len(names)} {edge}" for edge, names in edges(candidate).items())
+        print(f"check-outline: PASS {args.candidate} against {args.reference} as a narrower tile: the height "
+              f"{candidate['size'][1]:.3f} um, the width {candidate['size'][0]:.3f} um (at most {args.max_width:.3f} um), "
+              f"{signals} signal pins ({counts}) on the reference's edges in its order, the west and east pins with "
+              f"its layers and shapes (the east ones at the new edge), and the supply pins "
+              f"{', '.join(sorted(candidate['supplies']['pins']))}, whose {SUPPLY_LAYER} straps are not compared")
+        return
     supplies = " and ".join(f"{sum(len(merged(rects)) for rects in supplies.values())} "
                             f"{'straps in SPECIALNETS' if source == 'SPECIALNETS' else 'pin rectangles'}"
                             for source, supplies in candidate["supplies"].items())

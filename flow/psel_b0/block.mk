@@ -9,3 +9,10 @@ REVISION_FILES := rtl/psel_revision.v rtl/psel_tiebit.v
 REVISION_RUNS := +test=revision +test=saturation
 SIGNOFF_NAME := psel_b0
 CONSTRAINTS := constraints/psel_func.sdc constraints/psel_scan_shift.sdc
+
+# Outline comparison as the narrower tile (doc/design_review.rst, B2): psel_a0's abstract for the
+# height, the ring pins and the pin order on each edge, the die at most 215.0 um wide
+CHECK_OUTLINE_REFERENCE := views/psel_a0/psel.lef
+CHECK_OUTLINE_MAX_WIDTH := 215.0
+# B2's bad input moves this east ring pin by one track (0.48 um)
+CHECK_OUTLINE_BAD_PORT := ring_out_valid

@@ -15,3 +15,10 @@ HANDOFF_VIEWS_DIR := views/psel_b0
 # Scan inputs of the gated register banks, as psel_a0's
 HOLD_TRACE_BANKS := prices=u_cost/length_price*/SI history=u_cost/cost_history*/SI spans=u_search/span*_q*/SI \
     rotates=u_search/rotate*_q*/SI candidate_bytes=u_search/cand*_bytes_q*/SI prefetch=u_trace/choice_buffer*/SI
+
+# Outline comparison as the narrower tile (doc/design_review.rst, B2): psel_a0's abstract for the
+# height, the ring pins and the pin order on each edge, the die at most 215.0 um wide
+CHECK_OUTLINE_REFERENCE := views/psel_a0/psel.lef
+CHECK_OUTLINE_MAX_WIDTH := 215.0
+# B2's bad input moves this east ring pin by one track (0.48 um)
+CHECK_OUTLINE_BAD_PORT := ring_out_valid

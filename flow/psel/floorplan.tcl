@@ -172,7 +172,8 @@ proc group_edges {group core_x0 core_x1} {
 # All group moves chosen together (block(strap_moves) joint): each group moves by up to 2 um on the
 # track pitch, the last one west only and the first one never into the ring band, and the choice keeps the smallest channel slack (its depth
 # clear of the halos and of the rows cut back from the straps, less the derived depth) as large as
-# it can, then cuts back the fewest rows, then moves the least. With block(row_trim) a halo edge may
+# it can, then cuts back the fewest rows, then moves the least. The rows of every channel must lie
+# under a top strap of each net, or their rails would be cut off from the grid. With block(row_trim) a halo edge may
 # stand under a strap and the rows beside it end clear of the strap; without it every edge must be
 # clear. The step stops with the figure if no choice holds every channel at its depth.
 proc joint_moves {groups gaps core_x0 core_x1} {
@@ -225,11 +226,16 @@ proc joint_moves {groups gaps core_x0 core_x1} {
             foreach path $best {
                 lassign $path slack trims moves choices
                 set channel [expr {[lindex $option 2] - [lindex $choices end 3]}]
+                # The rails of the channel's rows reach the top straps only through straps over them
+                if {!$::outline_sizing && [straps_within [lindex $choices end 3] [lindex $option 2] $core_x0] < 2} continue
                 set candidate [list [expr {min($slack, $channel - $depth)}] [expr {$trims + [lindex $option 1]}] \
                     [expr {$moves + abs([lindex $option 0])}] [concat $choices [list $option]]]
                 if {$chosen eq "" || [better $candidate $chosen]} { set chosen $candidate }
             }
-            lappend next $chosen
+            if {$chosen ne ""} { lappend next $chosen }
+        }
+        if {![llength $next]} {
+            error "floorplan: no joint choice of moves puts the rows of the [lindex $gaps [expr {$g - 1}]] channel under a top strap of each net"
         }
         set best $next
     }
@@ -263,6 +269,17 @@ proc joint_moves {groups gaps core_x0 core_x1} {
     return $boxes
 }
 
+# Top straps that stand wholly between two x, as the row pieces of a channel need one of each net
+proc straps_within {from to core_x0} {
+    global top_strap
+    set pitch [expr {[dict get $top_strap pitch] / 2.0}]
+    set centre [expr {$core_x0 + [dict get $top_strap pitch] / 4.0}]
+    set half [expr {[dict get $top_strap width] / 2.0}]
+    set first [expr {int(ceil(($from + $half - $centre) / $pitch))}]
+    set last [expr {int(floor(($to - $half - $centre) / $pitch))}]
+    expr {max(0, $last - $first + 1)}
+}
+
 proc better {a b} {
     if {abs([lindex $a 0] - [lindex $b 0]) > 1e-6} { return [expr {[lindex $a 0] > [lindex $b 0]}] }
     if {abs([lindex $a 1] - [lindex $b 1]) > 1e-6} { return [expr {[lindex $a 1] < [lindex $b 1]}] }
@@ -284,7 +301,9 @@ proc macro_boxes {core_x0 core_x1 core_y1} {
         if {$previous ne ""} {
             set x [expr {$x + 2 * $halo}]
             set channel [facing_channel $previous $column]
-            if {$channel ne ""} {
+            # A pin face with a channel of no depth looks across the two halos only, and its column
+            # stands with the one before it as if back to back
+            if {$channel ne "" && [dict get $block(channels) $channel depth] > 0} {
                 set x [expr {$x + $spread * [dict get $block(channels) $channel depth]}]
                 lappend groups {}
                 lappend gaps $channel

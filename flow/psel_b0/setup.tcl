@@ -12,15 +12,18 @@ set block(utilization) 0.60
 set block(aspect) 1.75
 
 # Channel depths derived again from psel_a0's routed layout; the search channel's from the mouth
-# rule on run 04's 823 wires (doc/floorplan.rst, "psel_b0")
+# rule on run 04's 823 wires. u_head looks at the back of the odd window column across the two
+# halos alone, with its logic in the rows below it, since the six columns with a head channel of
+# their own cannot hold the tile (doc/floorplan.rst, "psel_b0")
 set block(channels) {
     search {depth 22.0 macros {u_win0_even u_win0_odd u_win1_even u_win1_odd}}
-    head {depth 4.5 macros u_head}
+    head {depth 0.0 macros u_head}
     parse {depth 13.0 macros {u_cand0 u_cand1}}
     trace {depth 6.0 macros {u_choice u_seg_hist u_page_hist}}
 }
 
 # The strap moves of all column groups are chosen together, and rows that would end under a top
-# strap are cut back clear of it (doc/design_review.rst, B1)
+# strap are cut back clear of it; moves alone cannot clear the edges of the group that u_head joins
+# (doc/design_review.rst, B1)
 set block(strap_moves) joint
 set block(row_trim) 1

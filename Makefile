@@ -181,7 +181,7 @@ PLACED_DEF := $(OUT)/8_place/$(TOP).def
 # Clock tree, routing, ECO and GDS
 CLOCK_FILES := flow/common/ports.tcl flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/reports.tcl \
     flow/common/propagate.tcl flow/common/port_buffers.tcl flow/common/vt_assign.tcl $(BLOCK_DIR)/clock.tcl
-$(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(TOP).odb,$(CLOCK_FILES)))
+$(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(TOP).odb,$(CLOCK_FILES) flow/common/spare_leaves.tcl))
 
 # Layer C at the block's own routed density: a trial global route of the clock tree's database,
 # then the technology set-up again with that density. The global route and every later stage take

@@ -25,6 +25,16 @@ clock_tree_synthesis -buf_list $tech(clock_buffers,$flavour) -root_buf [lindex $
     -no_inverters -max_skew $block(clock_max_skew) -max_slew $block(clock_max_slew)
 set attached [attach_memory_clocks $memory_pins $tech(buffers,$flavour)]
 
+# Spare flops onto the nearest ungated leaf of their clock, where the block asks for it. The tree
+# builder clusters the fixed spares with whatever registers lie about, so a spare can end up on a
+# leaf tens of microns away with a nearer ungated one beside it.
+if {[info exists block(spare_leaf)]} {
+    if {$block(spare_leaf) ne "nearest_ungated"} { error "clock: block(spare_leaf) $block(spare_leaf) is not known (nearest_ungated)" }
+    if {![info exists ::env(SPARE_RECORD)]} { error "clock: block(spare_leaf) is set, but the block has no spare cells" }
+    source $::env(FLOW_DIR)/common/spare_leaves.tcl
+    hang_spare_flops $::env(SPARE_RECORD)
+}
+
 # Port budgets follow the tree
 source $::env(FLOW_DIR)/common/propagate.tcl
 set attached [size_memory_gates $attached]
@@ -53,6 +63,7 @@ report_paths $stage_dir/reports/paths.txt $stage_dir/reports/hold_paths.txt
 
 # Spare flops: the leaf that drives each clock pin, and the clock gates between it and its port
 if {[info exists ::env(SPARE_RECORD)]} { check_spare_clocks $::env(SPARE_RECORD) $stage_dir/reports/spare_clocks.txt }
+if {[info exists block(spare_leaf)]} { check_spare_leaves $::env(SPARE_RECORD) $stage_dir/reports/spare_leaves.txt }
 
 # Flow checks
 check_constraints

@@ -541,6 +541,24 @@ spares-bad: $(OUT)/11_route/$(TOP).odb
 	@grep "^FLOW CHECK FAILED" $(SPARES_BAD_DIR)/log.txt
 	@echo "spares-bad: the four spoilt spares failed the checks, as they must"
 
+# The spare leaf check on the clock tree's database: it must pass with every spare flop on its
+# nearest ungated leaf and fail on spare_0_flop alone once that flop hangs on the farthest one
+SPARE_LEAVES_BAD_DIR := $(OUT)/spare_leaves_bad
+.PHONY: spare-leaves-bad
+spare-leaves-bad: $(OUT)/9_cts/$(TOP).odb
+	@test -n "$(SPARES)" || { echo "spare-leaves-bad: $(BLOCK) has no spare cells"; exit 1; }
+	@rm -rf $(SPARE_LEAVES_BAD_DIR) && mkdir -p $(SPARE_LEAVES_BAD_DIR)
+	@if $(LAYOUT_ENV) STAGE_DIR=$(SPARE_LEAVES_BAD_DIR) INPUT_DB=$(OUT)/9_cts/$(TOP).odb SPARE_RECORD=$(SPARE_RECORD) \
+	    $(ROUTER_RUN) tests/cases/spare_leaves_bad/spoil.tcl > $(SPARE_LEAVES_BAD_DIR)/log.txt 2>&1; then \
+	    echo "spare-leaves-bad: the check passed a spare flop on a far leaf"; exit 1; fi
+	@grep -q "^spare-leaves-bad: every spare flop on its nearest ungated leaf passes$$" $(SPARE_LEAVES_BAD_DIR)/log.txt \
+	    || { echo "spare-leaves-bad: the check failed before the flop was moved"; tail -5 $(SPARE_LEAVES_BAD_DIR)/log.txt; exit 1; }
+	@test "$$(grep -c '^FLOW CHECK FAILED' $(SPARE_LEAVES_BAD_DIR)/log.txt)" = 1 \
+	    && grep -q "^FLOW CHECK FAILED: spare spare_0_flop: leaf .* um, nearest ungated leaf of .* um$$" $(SPARE_LEAVES_BAD_DIR)/log.txt \
+	    || { echo "spare-leaves-bad: the check did not fail on spare_0_flop alone"; tail -5 $(SPARE_LEAVES_BAD_DIR)/log.txt; exit 1; }
+	@grep "^spare-leaves-bad: moved\|^FLOW CHECK FAILED" $(SPARE_LEAVES_BAD_DIR)/log.txt
+	@echo "spare-leaves-bad: spare_0_flop on a far leaf failed the check, as it must"
+
 # Floorplan and scan targets on the placed design
 CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow
 

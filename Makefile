@@ -142,6 +142,9 @@ LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$
 # picks them out.
 SPARES := $(shell echo 'source $(BLOCK_SETUP); if {[info exists block(spare_share)]} { puts 1 }' | tclsh 2>/dev/null)
 SPARE_RECORD := $(OUT)/5_spares/spares.tcl
+# A block that sets block(spare_leaf) has its spare flops moved to their nearest ungated leaf at the
+# clock tree, and its sign-off shows that check failing on a bad input
+SPARE_LEAF := $(shell echo 'source $(BLOCK_SETUP); if {[info exists block(spare_leaf)]} { puts $$block(spare_leaf) }' | tclsh 2>/dev/null)
 SPARE_CHECKED_STAGES := global-place stitch place cts groute route eco feco
 
 # A stage after the global route names the block's own technology files as the sixth argument.
@@ -1114,7 +1117,7 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     gate-count-mutants gate-count-mutants-bad lp-resets lp-resets-bad control-sampling power-prediction power-prediction-bad \
     hold-buffers hold-buffers-bad hold-trace-banks-bad gate-count-scan-bad) \
     $(if $(TIE_BIT_MODULE),revision-bench revision-netlist revision-netlist-bad) \
-    $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) \
+    $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) $(if $(SPARE_LEAF),spare-leaves-bad) \
     $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad eco-paths eco-paths-bad gds-layers gds-layers-bad)
 
 # A metal-only revision's layout is its base's, so its own synthesis, the netlist that the

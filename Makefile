@@ -142,6 +142,9 @@ LAYOUT_ENV = FLOW_DIR=flow TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$
 # picks them out.
 SPARES := $(shell echo 'source $(BLOCK_SETUP); if {[info exists block(spare_share)]} { puts 1 }' | tclsh 2>/dev/null)
 SPARE_RECORD := $(OUT)/5_spares/spares.tcl
+# A block that sets block(spare_leaf) has its spare flops moved to their nearest ungated leaf at the
+# clock tree, and its sign-off shows that check failing on a bad input
+SPARE_LEAF := $(shell echo 'source $(BLOCK_SETUP); if {[info exists block(spare_leaf)]} { puts $$block(spare_leaf) }' | tclsh 2>/dev/null)
 SPARE_CHECKED_STAGES := global-place stitch place cts groute route eco feco
 
 # A stage after the global route names the block's own technology files as the sixth argument.
@@ -181,7 +184,7 @@ PLACED_DEF := $(OUT)/8_place/$(TOP).def
 # Clock tree, routing, ECO and GDS
 CLOCK_FILES := flow/common/ports.tcl flow/common/scan.tcl flow/common/clock_tree.tcl flow/common/reports.tcl \
     flow/common/propagate.tcl flow/common/port_buffers.tcl flow/common/vt_assign.tcl $(BLOCK_DIR)/clock.tcl
-$(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(TOP).odb,$(CLOCK_FILES)))
+$(eval $(call layout_stage,cts,9_cts,cts,$(OUT)/8_place/$(TOP).odb,$(CLOCK_FILES) flow/common/spare_leaves.tcl))
 
 # Layer C at the block's own routed density: a trial global route of the clock tree's database,
 # then the technology set-up again with that density. The global route and every later stage take
@@ -540,6 +543,24 @@ spares-bad: $(OUT)/11_route/$(TOP).odb
 	done
 	@grep "^FLOW CHECK FAILED" $(SPARES_BAD_DIR)/log.txt
 	@echo "spares-bad: the four spoilt spares failed the checks, as they must"
+
+# The spare leaf check on the clock tree's database: it must pass with every spare flop on its
+# nearest ungated leaf and fail on spare_0_flop alone once that flop hangs on the farthest one
+SPARE_LEAVES_BAD_DIR := $(OUT)/spare_leaves_bad
+.PHONY: spare-leaves-bad
+spare-leaves-bad: $(OUT)/9_cts/$(TOP).odb
+	@test -n "$(SPARES)" || { echo "spare-leaves-bad: $(BLOCK) has no spare cells"; exit 1; }
+	@rm -rf $(SPARE_LEAVES_BAD_DIR) && mkdir -p $(SPARE_LEAVES_BAD_DIR)
+	@if $(LAYOUT_ENV) STAGE_DIR=$(SPARE_LEAVES_BAD_DIR) INPUT_DB=$(OUT)/9_cts/$(TOP).odb SPARE_RECORD=$(SPARE_RECORD) \
+	    $(ROUTER_RUN) tests/cases/spare_leaves_bad/spoil.tcl > $(SPARE_LEAVES_BAD_DIR)/log.txt 2>&1; then \
+	    echo "spare-leaves-bad: the check passed a spare flop on a far leaf"; exit 1; fi
+	@grep -q "^spare-leaves-bad: every spare flop on its nearest ungated leaf passes$$" $(SPARE_LEAVES_BAD_DIR)/log.txt \
+	    || { echo "spare-leaves-bad: the check failed before the flop was moved"; tail -5 $(SPARE_LEAVES_BAD_DIR)/log.txt; exit 1; }
+	@test "$$(grep -c '^FLOW CHECK FAILED' $(SPARE_LEAVES_BAD_DIR)/log.txt)" = 1 \
+	    && grep -q "^FLOW CHECK FAILED: spare spare_0_flop: leaf .* um, nearest ungated leaf of .* um$$" $(SPARE_LEAVES_BAD_DIR)/log.txt \
+	    || { echo "spare-leaves-bad: the check did not fail on spare_0_flop alone"; tail -5 $(SPARE_LEAVES_BAD_DIR)/log.txt; exit 1; }
+	@grep "^spare-leaves-bad: moved\|^FLOW CHECK FAILED" $(SPARE_LEAVES_BAD_DIR)/log.txt
+	@echo "spare-leaves-bad: spare_0_flop on a far leaf failed the check, as it must"
 
 # Floorplan and scan targets on the placed design
 CHECK_ENV = TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) FLOW_DIR=flow
@@ -1115,7 +1136,7 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     gate-count-mutants gate-count-mutants-bad lp-resets lp-resets-bad control-sampling power-prediction power-prediction-bad \
     hold-buffers hold-buffers-bad hold-trace-banks-bad gate-count-scan-bad) \
     $(if $(TIE_BIT_MODULE),revision-bench revision-netlist revision-netlist-bad) \
-    $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) \
+    $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) $(if $(SPARE_LEAF),spare-leaves-bad) \
     $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad eco-paths eco-paths-bad gds-layers gds-layers-bad)
 
 # A metal-only revision's layout is its base's, so its own synthesis, the netlist that the

@@ -394,11 +394,36 @@ saturation-race-bad: $(DESIGN_JSON)
 	    || { echo "saturation-race-bad: the run failed, but not on the counting cycle"; cat $(CASES_BAD_DIR)/race/log.txt; exit 1; }
 	@echo "saturation-race-bad: $$(grep '^revision-bench: $(RACE_RUN) FAIL' $(CASES_BAD_DIR)/race/log.txt), as it must"
 
+# psel_b0's REVISION run on psel_a1's RTL, which reads 0x00A1 where the bench expects 0x00B0
+B0_REVISION_BAD_BLOCK = psel_a1
+B0_REVISION_BAD_RUN = +test=revision
+B0_REVISION_BAD_ERROR = response 000800a1 to address 08, expected data 00b0 (mask ffff)
+B0_REVISION_BAD_DIR = $(OUT)/revision_bad
+B0_REVISION_BAD_LOG = $(B0_REVISION_BAD_DIR)/runs/$(patsubst +test=%,%,$(B0_REVISION_BAD_RUN)).log
+
+.PHONY: b0-revision-bad
+b0-revision-bad: $(DESIGN_JSON)
+	@test "$(BLOCK)" = psel_b0 || { echo "b0-revision-bad: FAIL for BLOCK=psel_b0 only"; exit 1; }
+	@rm -rf $(B0_REVISION_BAD_DIR) && mkdir -p $(B0_REVISION_BAD_DIR)
+	@$(MAKE) --no-print-directory BLOCK=$(B0_REVISION_BAD_BLOCK) $(BUILD)/$(B0_REVISION_BAD_BLOCK)/design.json > $(B0_REVISION_BAD_DIR)/base.log 2>&1 \
+	    || { echo "b0-revision-bad: FAIL no design of $(B0_REVISION_BAD_BLOCK)"; tail -3 $(B0_REVISION_BAD_DIR)/base.log; exit 1; }
+	@rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/$(B0_REVISION_BAD_BLOCK)/design.json); \
+	case "$$rtl" in *$(BUILD)/$(B0_REVISION_BAD_BLOCK)/eco/*) ;; *) echo "b0-revision-bad: FAIL $(B0_REVISION_BAD_BLOCK)'s RTL is not its copy"; exit 1;; esac; \
+	if $(MAKE) --no-print-directory revision-bench REVISION_RUNS=$(B0_REVISION_BAD_RUN) REVISION_BENCH_RTL="$$rtl" \
+	    REVISION_BENCH_DIR=$(B0_REVISION_BAD_DIR)/runs > $(B0_REVISION_BAD_DIR)/log.txt 2>&1; then \
+	    echo "b0-revision-bad: the revision run passed on $(B0_REVISION_BAD_BLOCK)'s RTL"; exit 1; fi
+	@grep -q "^revision-bench: $(B0_REVISION_BAD_RUN) FAIL exit [0-9]*: BENCH FAIL" $(B0_REVISION_BAD_DIR)/log.txt \
+	    || { echo "b0-revision-bad: the revision run did not end in a bench failure"; cat $(B0_REVISION_BAD_DIR)/log.txt; exit 1; }
+	@grep -m1 '^ERROR' $(B0_REVISION_BAD_LOG) | grep -qx 'ERROR [0-9.]* ns: $(B0_REVISION_BAD_ERROR)' \
+	    || { echo "b0-revision-bad: the revision run failed, but not first on REVISION"; grep -m3 '^ERROR' $(B0_REVISION_BAD_LOG); exit 1; }
+	@echo "b0-revision-bad: revision failed on $(B0_REVISION_BAD_BLOCK)'s RTL with $$(grep -m1 '^ERROR' $(B0_REVISION_BAD_LOG) | sed 's/^ERROR [0-9.]* ns: //'), as it must"
+
 # REVISION on a netlist: as it is, it must read the block's METAL_REVISION, and a copy with the
 # net of its lowest clear bit (bit 0 on psel_a0, bit 1 on psel_a1) moved from its tie-low to its
 # tie-high cell that value with the bit set, which shows that the value is still in the tie cells
 # after synthesis and repair. The bad input ties the read logic's input from that bit to 0 in place
-# of the tie net, so that the moved copy reads the old value.
+# of the tie net, so that the moved copy reads the old value. A block.mk may set both values
+# (REVISION_NETLIST_VALUE, REVISION_MOVED_VALUE), so that a wrong METAL_REVISION fails here too.
 REVISION_NETLIST_INPUT = $(CHECK_NETLIST)
 REVISION_NETLIST_DIR = $(CHECK_DIR)/revision
 REVISION_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --top psel_revision_netlist_tb --seed 1
@@ -406,8 +431,8 @@ REVISION_NETLIST_BENCH = tests/revision/psel_revision_netlist_tb.sv
 REVISION_BIT_INDEX = $(shell python3 -c 'import sys; value = int(sys.argv[1], 16); print(min(bit for bit in range(16) if not value >> bit & 1))' $(REVISION_NETLIST_VALUE) 2>/dev/null)
 REVISION_BIT = u_regs/u_revision/bit_$(REVISION_BIT_INDEX)
 REVISION_TIE_PINS = --tie-high $(word 3,$(TIE_CELLS)) --tie-low $(word 6,$(TIE_CELLS))
-REVISION_NETLIST_VALUE = $(shell sed -n "s/.*METAL_REVISION = 16'h\([0-9A-Fa-f]*\);.*/\1/p" $(DESIGN_PREFIX)rtl/psel_regs.v | tr A-F a-f)
-REVISION_MOVED_VALUE = $(shell printf '%04x' $$((0x$(REVISION_NETLIST_VALUE) | 1 << $(REVISION_BIT_INDEX))))
+REVISION_NETLIST_VALUE ?= $(shell sed -n "s/.*METAL_REVISION = 16'h\([0-9A-Fa-f]*\);.*/\1/p" $(DESIGN_PREFIX)rtl/psel_regs.v | tr A-F a-f)
+REVISION_MOVED_VALUE ?= $(shell printf '%04x' $$((0x$(REVISION_NETLIST_VALUE) | 1 << $(REVISION_BIT_INDEX))))
 
 define revision_netlist
 	@sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(REVISION_NETLIST_DIR)/$(2).v

@@ -81,6 +81,12 @@ step a0-bench make revision-bench BLOCK=psel_a0
 step a1-bench make revision-bench a1-cases-bad saturation-race-bad BLOCK=psel_a1
 step a0-flow make global-place BLOCK=psel_a0 THREADS=4
 
+# The second die's base psel_b0: its design JSON, the REVISION and saturation runs on its RTL with the
+# race monitor's bad input, and its REVISION run on psel_a1's RTL as the bad input
+step b0-design make grade-design grade-design-bad BLOCK=psel_b0
+step b0-bench make revision-bench saturation-race-bad BLOCK=psel_b0
+step b0-revision-bad make b0-revision-bad BLOCK=psel_b0
+
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"
 fi

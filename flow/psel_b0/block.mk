@@ -22,3 +22,8 @@ CHECK_OUTLINE_REFERENCE := views/psel_a0/psel.lef
 CHECK_OUTLINE_MAX_WIDTH := 215.0
 # B2's bad input moves this east ring pin by one track (0.48 um)
 CHECK_OUTLINE_BAD_PORT := ring_out_valid
+
+# REVISION on the final netlist (make revision-netlist), against values set here rather than read
+# from the RTL: 0x00B0 as built, and 0x00B1 with bit 0 moved to its tie-high cell
+REVISION_NETLIST_VALUE := 00b0
+REVISION_MOVED_VALUE := 00b1

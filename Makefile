@@ -1137,7 +1137,8 @@ SIGNOFF_SCRIPTS := checks checks-bad check-final check-final-bad check-final-str
     hold-buffers hold-buffers-bad hold-trace-banks-bad gate-count-scan-bad) \
     $(if $(TIE_BIT_MODULE),revision-bench revision-netlist revision-netlist-bad) \
     $(if $(and $(SPARES),$(if $(SPARE_ECO_BASE),,1)),spares-bad) $(if $(SPARE_LEAF),spare-leaves-bad) \
-    $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad eco-paths eco-paths-bad gds-layers gds-layers-bad)
+    $(if $(SPARE_ECO_BASE),a1-cases-bad saturation-race-bad spare-eco-plan-bad eco-paths eco-paths-bad gds-layers gds-layers-bad) \
+    $(SIGNOFF_BLOCK_SCRIPTS)
 
 # A metal-only revision's layout is its base's, so its own synthesis, the netlist that the
 # equivalence checks read, is a prerequisite of its own

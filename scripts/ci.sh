@@ -82,10 +82,15 @@ step a1-bench make revision-bench a1-cases-bad saturation-race-bad BLOCK=psel_a1
 step a0-flow make global-place BLOCK=psel_a0 THREADS=4
 
 # The second die's base psel_b0: its design JSON, the REVISION and saturation runs on its RTL with the
-# race monitor's bad input, and its REVISION run on psel_a1's RTL as the bad input
+# race monitor's bad input, its REVISION run on psel_a1's RTL as the bad input, the floorplan's
+# moves alone as the bad input of the joint moves, its flow through placement with the floorplan
+# check, and its outline against psel_a0's abstract with a ring pin moved as the bad input
 step b0-design make grade-design grade-design-bad BLOCK=psel_b0
 step b0-bench make revision-bench saturation-race-bad BLOCK=psel_b0
 step b0-revision-bad make b0-revision-bad BLOCK=psel_b0
+step b0-floorplan-bad make floorplan-moves-bad BLOCK=psel_b0 THREADS=4
+step b0-flow make place check-floorplan BLOCK=psel_b0 THREADS=4
+step b0-outline make check-outline check-outline-bad BLOCK=psel_b0 CHECK_OUTLINE_CANDIDATE=build/psel_b0/8_place/psel.def
 
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"

@@ -27,3 +27,7 @@ CHECK_OUTLINE_BAD_PORT := ring_out_valid
 # from the RTL: 0x00B0 as built, and 0x00B1 with bit 0 moved to its tie-high cell
 REVISION_NETLIST_VALUE := 00b0
 REVISION_MOVED_VALUE := 00b1
+
+# The block's own bad inputs in its signing run: the REVISION run on psel_a1's RTL, the race
+# monitor's, the floorplan's moves alone (B1) and psel_b0's outline check
+SIGNOFF_BLOCK_SCRIPTS := b0-revision-bad saturation-race-bad floorplan-moves-bad

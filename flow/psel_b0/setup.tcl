@@ -27,3 +27,8 @@ set block(channels) {
 # (doc/design_review.rst, B1)
 set block(strap_moves) joint
 set block(row_trim) 1
+
+# Each spare flop hangs on the nearest ungated leaf of its clock, placed at the clock tree, and
+# reports/spare_leaves.txt gives its distance to its leaf and to the nearest ungated one
+# (flow/common/spare_leaves.tcl)
+set block(spare_leaf) nearest_ungated

@@ -592,6 +592,14 @@ floorplan-moves-bad: $(NETLIST) $(TECH_FILES)
 	    || { echo "floorplan-moves-bad: the step stopped, but not on a channel's depth"; tail -5 $(FLOORPLAN_MOVES_BAD)/log.txt; exit 1; }
 	@echo "floorplan-moves-bad: stopped with the figure, as it must"
 
+# Congestion picture at global route (scripts/congestion_picture.tcl)
+.PHONY: congestion-picture
+congestion-picture: $(OUT)/10_groute/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(BLOCK_DIR) PICTURE_DEF=$(OUT)/10_groute/$(TOP).def \
+	    PICTURE=$(OUT)/10_groute/congestion.png $(OPENROAD) -no_splash -exit scripts/congestion_picture.tcl \
+	    > $(OUT)/10_groute/congestion.log 2>&1 || { tail -5 $(OUT)/10_groute/congestion.log; exit 1; }
+	@grep "^congestion picture:" $(OUT)/10_groute/congestion.log
+
 summary: $(OUT)/8_place/$(TOP).odb
 	@cat $(OUT)/8_place/reports/timing.txt $(OUT)/8_place/reports/utilization.txt $(OUT)/8_place/reports/flavours.txt
 

@@ -54,8 +54,9 @@ def gate_changed(source, output, port):
 
 
 def chain_cut(source, output, chain_in):
-    # Walk one chain from its scan input, through buffers, for a hundred flops,
-    # then tie the scan input of the last one low
+    # Walk one chain from its scan input, through buffers, inverters and delay cells (repair puts
+    # them between a flop's output and the next scan input), for a hundred flops, then tie the
+    # scan input of the last one low
     text = open(source).read()
     readers = {}
     for match in instances(text, r"\w+_ASAP7_75t_[A-Z]+"):
@@ -74,7 +75,7 @@ def chain_cut(source, output, chain_in):
                 target = (match, pins)
                 break
         for match, pin, pins in readers.get(net, []) if following is None else []:
-            if pin == "A" and match.group(1).startswith("BUF"):
+            if pin == "A" and match.group(1).startswith(("BUF", "INV", "HB")):
                 following = pins["Y"]
                 break
         if following is None or flops == 100:

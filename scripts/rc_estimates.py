@@ -33,6 +33,9 @@ def read_probes(folder, layers, cuts):
     lengths = defaultdict(dict)
     resistive = defaultdict(dict)
     vias = defaultdict(dict)
+    # A route with a loop puts vias in parallel, and the probe then reads no whole count: such nets
+    # are listed and left out of the splits
+    parallel = defaultdict(set)
     for name in layers + cuts:
         path = os.path.join(folder, f"probe_{name}.spef")
         for net, values in rcc.read_spef(path).items():
@@ -44,10 +47,11 @@ def read_probes(folder, layers, cuts):
             else:
                 count = values["res"] / 1e3
                 if abs(count - round(count)) > 1e-3:
-                    raise rcc.InputError(f"{path}: net {net} reads {count} vias on {name}")
+                    parallel[net].add(name)
+                    continue
                 if round(count):
                     vias[net][name] = round(count)
-    return lengths, resistive, vias
+    return lengths, resistive, vias, parallel
 
 
 # Clock arrival per register pin, the mean of early and late, by corner and clock: the router's table
@@ -109,7 +113,7 @@ def main():
         extracted = rcc.read_spef(arguments.spef)
         layers = list(rcc.LAYERS)
         cuts = [f"V{level}" for level in range(1, len(layers) + 1)]
-        lengths, resistive, vias = read_probes(arguments.estimates, layers, cuts)
+        lengths, resistive, vias, parallel = read_probes(arguments.estimates, layers, cuts)
         spefs = {name: rcc.read_spef(os.path.join(arguments.estimates, f"{name}_SS.spef")) for name, _ in ESTIMATES}
         arrivals = {name: read_arrivals(os.path.join(arguments.estimates, f"{name}.arrivals")) for name, _ in ESTIMATES}
         signing = {}
@@ -129,12 +133,15 @@ def main():
     print(f"def   {arguments.def_file}\nspef  {arguments.spef}\nestimates {arguments.estimates}")
     print("Layer C in fF/um and R in ohm/um: each estimate split over the estimator's length per layer, the extraction")
     print("over the routed length, on the same nets; 'vias' adds a column per cut layer to both splits")
+    if parallel:
+        print(f"nets left out: {len(parallel)}, whose probe reads a via count that is not whole (vias in parallel), first "
+              + ", ".join(f"{net} on {' '.join(sorted(parallel[net]))}" for net in sorted(parallel)[:3]))
     for name, title in ESTIMATES:
         estimate = spefs[name]
         pairs = []
         for net in signal:
             routed = {layer: length for layer, length in wiring[net]["length"].items() if length > 0}
-            if net not in estimate or net not in extracted or not lengths.get(net) or not routed:
+            if net not in estimate or net not in extracted or not lengths.get(net) or not routed or net in parallel:
                 continue
             pairs.append(({"lengths": lengths[net], "resistive": resistive.get(net, lengths[net]), "vias": vias.get(net, {}),
                            "cap": estimate[net]["total"], "res": estimate[net]["res"]},

@@ -460,6 +460,7 @@ puts $report [format "count: %d cells in the rows, growth to the routed layout %
 puts $report [format "pitch: row area %.1f um2, %.1f um2 a cluster (square root %.2f um): %d rows (%.3f um) by %d sites (%.3f um), grid %d by %d cells" \
     $row_area $share_area [expr {sqrt($share_area)}] $pitch_rows $pitch_y $pitch_sites $pitch_x $columns $lines]
 puts $report "clock: spare flops on [$clock_net getName] ($clock_loads registers) until the stitch"
+puts $report "grid points inside a region (the port strip): [llength $moved], each moved to the first row north of it"
 foreach text $moved { puts $report "moved $text" }
 foreach text $dropped { puts $report "no cluster at $text" }
 foreach entry $report_clusters {

@@ -969,6 +969,85 @@ reviewed before the work with these findings. Run 19
        no net is undriven.
      - psel_a0's sign-off structure check with no spare entries (run 19).
 
+Review of psel_b0
+=================
+
+psel_b0 is the second die's base: psel_a1's function with the saturation
+in the RTL, ``REVISION`` 0x00B0, spare cells, and a floorplan in a tile
+at most 215.0 um wide (the plan, section Derivative psel_b0). The plan
+was reviewed before the work with these findings. Run 23
+(``runs/23_psel_b0.rst``) is psel_b0's signing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - The core of 3,901 sites holds the six columns at their derived
+       depths with the search channel at 22.0 um and 1.8 um to spare, but
+       the strap moves, chosen one group at a time, leave the parse
+       channel 12.4 um deep against 13.0, and the floorplan check fails
+       on ``u_cand0``'s face.
+     - high
+     - The width budget in ``doc/floorplan.rst`` (section psel_b0) counts
+       the moves; ``block(strap_moves) joint`` chooses all group moves
+       together and stops with the channel and its figure if none holds
+       every channel. No choice held the plan's six columns, and a second
+       floorplan that cut rows back from the straps left the head
+       channel's rows without a VDD strap, so the layout has ``u_head``
+       facing the odd window column across the two halos, its logic below
+       it.
+     - ``make floorplan-moves-bad`` (the plan's columns with moves alone)
+       stops on the parse channel at 12.40 um against 13.00; psel_b0's
+       floorplan step lists its moves and the channels (search 24.05,
+       parse 15.09, trace 8.07 um); the floorplan check on the placed and
+       the routed layout passes with a clear channel at all 10 pin faces
+       (run 23, and CI on the placed layout).
+   * - B2
+     - ``make check-outline`` compares each revision's abstract with
+       release 1.4.1's exactly, so psel_b0 would fail on its outline, on
+       every south, north and east pin and on its M9 straps.
+     - high
+     - ``CHECK_OUTLINE_MAX_WIDTH`` selects psel_b0's own comparison
+       against psel_a0's abstract: the height exactly, the width at most
+       215.0 um, the west pins' heights, layers and shapes, the east pins'
+       the same at the new edge, each edge's pin order, no M9. The other
+       builds keep release 1.4.1's comparison.
+     - ``make check-outline BLOCK=psel_b0`` passes on the final DEF and on
+       the placed DEF in CI; ``check-outline-bad`` moves ``ring_out_valid``
+       by 0.48 um and fails on that pin (run 23 and CI).
+   * - B3
+     - The floorplan check held the core to an aspect of 2.0 and the
+       routed utilization to 52.5%, which psel_b0 fails.
+     - medium
+     - psel_b0's own targets, 60% and 1.75:1, in its block settings; the
+       check holds it to them with psel's bands.
+     - The floorplan check: 59.19% placed (58.5 to 60.5%), 59.93% routed
+       (59.5 to 60.5%), aspect 1.75:1 (run 23; the placed check in CI).
+   * - B4
+     - The plan said the ring pins line up between neighbouring tiles,
+       but they don't (``ring_in_valid`` at 29.148 um, ``ring_out_valid``
+       at 23.628 um).
+     - medium
+     - The claim is dropped: the ring pins keep psel_a0's heights, layers
+       and shapes, and the chip routes the ring between tiles as for
+       psel_a0 (``doc/integration.rst``, section psel_b0).
+     - The outline comparison of B2 on the west and east pins; the pin
+       table of ``doc/integration.rst``.
+   * - B5
+     - The plan said the narrower die has fewer M8 straps; M8 runs along
+       the rows and keeps 11 a net, and M9 falls to 27 VSS and 26 VDD.
+     - low
+     - The plan names M9, and the M8 settings are kept.
+     - ``4_pdn/reports/straps.txt`` of run 23: M8 11 and 11, M9 27 VSS and
+       26 VDD, all built; sign-off's ir check within 2% per rail with
+       2 mW a macro; ``handoff-check`` on the new LEF (run 23).
+
 R8 and R9 on the outline of run 09
 ==================================
 

@@ -496,3 +496,157 @@ their whole length, so in its analysis the M8 straps carry almost no
 current, and the drop comes from the stacks and rails below M9. The rise
 sits at the memories that lost stacks to the M8 straps: ``u_seg_hist``
 went from 6 to 5 stacks on VDD and from 7 to 5 on VSS.
+
+psel_b0: the narrower tile
+==========================
+
+psel_b0 is the second die's base in a tile at most 215.0 um wide and
+exactly 124.47 um high (the plan, section Derivative psel_b0). Its core
+keeps psel_a0's 120.15 um height and rows and is 3,901 sites wide
+(210.654 um): die 214.974 by 124.47 um, 26,757.8 um2 against the limit
+of 26,762. Its own outline targets are 60% utilization and a core aspect
+of 1.75:1 (``flow/psel_b0/setup.tcl``), which the floorplan check holds
+with psel's bands.
+
+Channel depths
+--------------
+
+The depths were read again from psel_a0's routed layout (run 19's DEF,
+rebuilt in run 22; ``runs/excerpts/22_channels.txt``) with the three
+needs of section Channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - cells (um)
+     - pin access (um)
+     - mouth (um)
+     - depth taken (um)
+   * - search
+     - 20.4
+     - 10.8
+     - 20.4 (784 wires); 21.6 on run 04's 823
+     - 22.0
+   * - head
+     - 4.9
+     - 3.1
+     - -1.0
+     - 4.5 in the first plan, 0 in the layout (below)
+   * - parse
+     - 17.3
+     - 8.7
+     - 2.6
+     - 13.0
+   * - trace
+     - 7.5
+     - 4.4
+     - -1.7
+     - 6.0
+
+The mouth comes first: run 04's 823 wires at no more than half of the
+tracks need 22.0 um. The cells term reads the room that psel_a0's
+channels, spread to about twice their depth, gave the placer; it is not
+a need of a narrower channel, whose logic sits beside and below it, so
+parse and trace keep 13.0 and 6.0 um (their pin access is below both).
+
+Width budget
+------------
+
+Six columns, their halos and the ring band take 163.38 um, which leaves
+47.27 um for the channels. With the plan's depths (22.0, 4.5, 13.0 and
+6.0 um) that is 1.77 um to spare before the strap moves. The moves cost
+width: every halo edge with rows beside it must stand 0.3 um clear of
+the M9 straps (section Channels), which are 0.8 um wide every 4.0 um
+with both nets. An edge therefore lies in a clear span of 2.6 um in every
+4.0 um, a back-to-back group in a narrower one, and every channel loses
+the difference between the clear spans of its two faces.
+
+``block(strap_moves) joint`` makes the floorplan script choose all group
+moves together: each group moves by up to 2 um on the 48 nm pitch (the
+east column west only, the first never into the ring band), and the
+choice keeps the smallest slack of any channel against its depth as
+large as it can. The script stops with the channel and its figure when
+no choice holds every channel at its depth.
+
+Three floorplans were tried, at the floorplan and grid steps:
+
+1. The plan's six columns with their four channels and moves alone. No
+   choice holds the channels: the best leaves the parse channel 12.40 um
+   deep against 13.00 (``u_head`` and ``u_cand0`` +0.672 um, ``u_cand1``
+   -0.432 um), the figure of the review's B1. This is the bad input of
+   ``make floorplan-moves-bad``.
+2. The same with ``block(row_trim)``: a row that would end under a strap
+   is cut back, whole sites away from the macro, until its end is clear,
+   so that an edge need not move. The choice held every channel (search
+   22.14, head 4.66, parse 13.80, trace 6.67 um), but the grid step
+   stopped (``Unable to repair all channels``): the head channel's rows,
+   106.81 to 111.46 um, lay under a VSS strap and no VDD strap, so their
+   VDD rails had no way to the mesh. A channel's rows must lie under a
+   strap of each net, which a 4.5 um channel can do only by luck of its
+   place. The script now keeps every channel's rows under two straps.
+3. ``u_head`` faces the back of the odd window column across the two
+   halos alone (a head channel of no depth, ``block(channels)`` head 0),
+   and its column joins that group, with the rows cut back as in 2. This
+   is the layout. The head's logic (141 um2 in psel_a0's channel) sits in
+   the rows below ``u_head``. The 4 um between the two macros holds the
+   head's mouth: psel_a0's 96 wires need 3.0 um of tracks by the mouth
+   rule, and 90% of its M4 stubs end within 3.05 um of the face.
+
+In the layout (run 23, ``2_floorplan/reports/floorplan.txt``) the moves
+are ``u_win0_odd`` group (the odd window column, ``u_head`` and
+``u_cand0``) -1.248 um and ``u_cand1`` -1.152 um, the others 0, and the
+channels clear of the halos and of the cut rows are search 24.05, parse
+15.09 and trace 8.07 um against 22.0, 13.0 and 6.0 um. 207 row pieces
+lost 414 sites (22.4 um of row) to the straps.
+
+On the routed layout
+--------------------
+
+``scripts/channel_usage.tcl`` on psel_b0's final DEF (run 23,
+``runs/excerpts/23_channels.txt``) against psel_a0's (run 22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - psel_a0 clear, density
+     - psel_b0 clear, density
+     - mouth, psel_a0 and psel_b0
+     - M4 stubs, 90% within
+   * - search
+     - 30.09 um, 44.0%
+     - 24.09 um, 51.1%
+     - 784 wires on 36% of the tracks; 741 on 41%
+     - 5.41 and 4.72 um
+   * - head
+     - 10.13 um, 31.7%
+     - 0 (the halos alone)
+     - 96 wires on 11%; 57 on 22% of the 4 um gap
+     - 3.05 and 0.61 um
+   * - parse
+     - 24.40 um, 46.2%
+     - 15.09 um, 45.4%
+     - 211 wires; 190 on 16%
+     - 4.36 and 7.52 um
+   * - trace
+     - 11.58 um, 41.8%
+     - 8.08 um, 57.4%
+     - 74 wires; 104 on 13%
+     - 4.37 and 2.93 um
+
+Global route (run 23) ended with no overflow; its tightest area, 116% of
+what detailed routing can fill, is at (41.0, 34.2) um over the lower
+even window macro, where the search mouth's wires climb over the
+macro, with 1.7% of the die above 100% (psel_a0 0.0%). The congestion
+map at global route (``make congestion-picture``, the open router's map
+of the same placement) is ``doc/images/psel_b0_congestion.png``; the
+routed layout with the spare cells marked is
+``doc/images/psel_b0_routed.png``.
+
+Supply grid
+-----------
+
+The same library step: M8 keeps 11 straps a net at 10.8 um, and M9
+falls from 30 a net to 27 VSS and 26 VDD (``4_pdn/reports/straps.txt``,
+run 23), all built in full.

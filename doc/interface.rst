@@ -18,6 +18,9 @@ follows psel_lp's own placement and the tester's patterns are made for
 its netlist. The tape-out base psel_a0 is psel_lp with the read-only
 register ``REVISION``, and its metal-only revision psel_a1 also lets
 ``FRAME_ERRORS`` saturate (see "Registers"). Both keep psel_lp's pins.
+psel_b0, the second die's base, has psel_a1's function with ``REVISION``
+at 0x00B0 and the same pins in a narrower outline (``doc/integration.rst``,
+section psel_b0).
 
 Ports
 =====
@@ -329,13 +332,14 @@ nothing.
      - ``REVISION``
      - RO
      - fixed
-     - metal revision: 0x00A0 on psel_a0, 0x00A1 on psel_a1. psel,
+     - metal revision: 0x00A0 on psel_a0, 0x00A1 on psel_a1, 0x00B0 on
+       psel_b0. psel,
        psel_937 and psel_lp have no ``REVISION`` and answer 0x08 with an
        error
 
 A ring write to ``PAGES`` or ``FRAME_ERRORS`` in the cycle in which the
 engine counts up leaves the written value plus one. On psel_a1
-``FRAME_ERRORS`` stops at 0xFFFF, so that a count seen by software that
+``FRAME_ERRORS`` stops at 0xFFFF (and on psel_b0), so that a count seen by software that
 polls seldom never wraps back to a small value. A framing error then
 leaves it at 0xFFFF, and a write of 0xFFFF in the cycle in which it
 counts up leaves 0xFFFF too.

@@ -1110,3 +1110,52 @@ The sign-off's ``frozen`` check keeps ``base_layers``, ``pins``,
 ``pin_order``, ``outline`` and ``clock_tree`` against psel_a0's final
 layout, and the layers above the signal layers (M8, V8, M9), which carry
 supply alone.
+
+Derivative psel_b0
+==================
+
+psel_b0 is the second die's base: psel_a1's function with the saturation
+in the RTL (``eco/b0``, applied after ``eco/a1``), ``REVISION`` 0x00B0 on
+the same ``psel_tiebit`` cells, spare cells by the same step, and a
+floorplan in a tile at most 215.0 um wide and 124.47 um high. Its limits
+are ``signoff/psel_b0.limits.toml``; ``make BLOCK=psel_b0`` builds it
+from ``flow/psel_b0``, whose settings source psel_a0's.
+
+Outline
+   Core 210.654 by 120.15 um (3,901 sites and psel_a0's rows), die
+   214.974 by 124.47 um (26,757.8 um2). Its own targets are 60%
+   utilization and a core aspect of 1.75:1, held by the floorplan check
+   with psel's bands.
+
+Channels and strap moves
+   The search channel takes 22.0 um by the mouth rule on run 04's 823
+   wires, parse 13.0 and trace 6.0 um, derived again from psel_a0's routed
+   layout (``doc/floorplan.rst``, section psel_b0). The floorplan script
+   chooses all group moves together (``block(strap_moves) joint``) and
+   stops with the channel and its figure if no choice holds every channel
+   at its depth; rows that would end under a top strap are cut back clear
+   of it (``block(row_trim)``), and each channel's rows lie under a top
+   strap of each net. The plan's six columns with a head channel of their
+   own did not fit, so ``u_head`` faces the back of the odd window column
+   across the two halos, and its logic sits in the rows below it. In the
+   layout the moves are -1.248 um for the odd window column with
+   ``u_head`` and ``u_cand0``, and -1.152 um for ``u_cand1``; the channels
+   are 24.05, 15.09 and 8.07 um deep.
+
+Pins
+   The stream pins keep their order on the south edge in a shorter span,
+   the north pins their order over the parse channel, and the ring pins
+   psel_a0's heights, layers and shapes on the west and east edges. The
+   ring pins are not paired for abutment; the chip routes the ring between
+   tiles as for psel_a0. ``make check-outline`` compares psel_b0 with
+   psel_a0's abstract on these terms (``CHECK_OUTLINE_MAX_WIDTH``).
+
+Supply grid
+   The same library step: M8 keeps 11 straps a net, and M9 falls to 27
+   VSS and 26 VDD straps.
+
+Spares
+   The same step on the new grid, 46 clusters. Each spare flop hangs on
+   the nearest ungated leaf of its clock, moved there after the clock tree
+   (``block(spare_leaf)``), and ``reports/spare_leaves.txt`` gives its
+   distance to its leaf and to the nearest ungated leaf.

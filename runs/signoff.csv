@@ -58,6 +58,21 @@ psel_a1,setup_slack_ns,0.156385
 psel_a1,synth_cells,23475
 psel_a1,timed_endpoints,28180
 psel_a1,wire_length_um,269522
+psel_b0,bench_page_cycles,14979
+psel_b0,bench_page_cycles_fixed,14979
+psel_b0,cell_area_um2,4434.11
+psel_b0,core_area_um2,25310.1
+psel_b0,die_area_um2,26757.8
+psel_b0,excepted_endpoints,188
+psel_b0,exceptions,14
+psel_b0,hold_slack_ns,0.014169
+psel_b0,max_delays_ns,16.25
+psel_b0,period_ns,1.25
+psel_b0,power_mw,37.407
+psel_b0,setup_slack_ns,0.139715
+psel_b0,synth_cells,23475
+psel_b0,timed_endpoints,28178
+psel_b0,wire_length_um,300580
 psel_eco,bench_page_cycles,14979
 psel_eco,bench_page_cycles_fixed,14979
 psel_eco,cell_area_um2,4575.31

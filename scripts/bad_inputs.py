@@ -63,24 +63,34 @@ def chain_cut(source, output, chain_in):
         pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)))
         for pin, net in pins.items():
             readers.setdefault(net, []).append((match, pin, pins))
+    # The next scan input is searched breadth first through buffers, inverters and delay cells, as a
+    # flop's output also feeds its logic
+    def next_flop(net):
+        frontier, seen = [net], {net}
+        for depth in range(6):
+            for each in frontier:
+                for match, pin, pins in readers.get(each, []):
+                    if pin == "SI" and match.group(1).startswith("SDF"):
+                        return match, pins
+            following = []
+            for each in frontier:
+                for match, pin, pins in readers.get(each, []):
+                    if pin == "A" and match.group(1).startswith(("BUF", "INV", "HB")) and pins["Y"] not in seen:
+                        seen.add(pins["Y"])
+                        following.append(pins["Y"])
+            frontier = following
+        return None
+
     net = chain_in
     flops = 0
     target = None
-    for step in range(10000):
-        following = None
-        for match, pin, pins in readers.get(net, []):
-            if pin == "SI" and match.group(1).startswith("SDF"):
-                following = pins["QN"]
-                flops += 1
-                target = (match, pins)
-                break
-        for match, pin, pins in readers.get(net, []) if following is None else []:
-            if pin == "A" and match.group(1).startswith(("BUF", "INV", "HB")):
-                following = pins["Y"]
-                break
-        if following is None or flops == 100:
+    while flops < 100:
+        found = next_flop(net)
+        if found is None:
             break
-        net = following
+        target = found
+        flops += 1
+        net = found[1]["QN"]
     if flops < 100:
         sys.exit(f"bad_inputs: the chain from {chain_in} holds only {flops} flops")
     match, pins = target

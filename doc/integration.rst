@@ -813,3 +813,56 @@ M7      70/0   wires
 
 M8, V7, V8 and M9, the supply layers above the signals, and every layer
 below M1 are the same.
+
+
+Second die's base psel_b0
+=========================
+
+psel_b0 is psel_a1's function with the saturation in the RTL and
+``REVISION`` reading 0x00B0, in the second die's narrower tile
+(``doc/plan.rst``, section Derivative psel_b0). Its abstract is
+``views/psel_b0/psel.lef``, 214.974 by 124.47 um against psel_a0's
+244.944 by 124.47 um, with the same 320 signal pins on the same edges, in
+the same order and on the same layers (run 23):
+
+========== ======== =========================================== ===========================================
+edge       layer    psel_a0 (``views/psel_a0/psel.lef``)        psel_b0 (``views/psel_b0/psel.lef``)
+========== ======== =========================================== ===========================================
+south      M5       233 pins, 10.668 to 240.588 um: page        233 pins, 10.620 to 210.636 um: page
+                    10.668 to 143.052, tokens 146.508 to        10.620 to 127.020, tokens 130.236 to
+                    208.524, histograms 211.644 to 240.588      183.228, histograms 186.204 to 210.636
+north      M5       19 pins, 169.500 to 187.500 um, 1.000 um    19 pins, 150.588 to 164.892 um, 0.795 um
+                    apart                                       apart
+west       M4       35 pins, 23.580 to 118.908 um               the same heights, shapes and layer
+east       M4       33 pins at x 244.902, 23.628 to 118.812 um  the same heights and shapes at x 214.932
+========== ======== =========================================== ===========================================
+
+The ring pins are not paired for abutment on either build:
+``ring_in_valid`` stands at 29.148 um and ``ring_out_valid`` at 23.628 um,
+the data pins at 2.804 and 2.974 um pitches, and ``ring_clk`` and
+``ring_rst_n`` come from the chip on the west edge. The chip therefore
+routes the ring between neighbouring tiles as it does for psel_a0; only
+the routes' lengths change with the narrower tile. ``make check-outline
+BLOCK=psel_b0`` holds the west and east pins to psel_a0's heights, layers
+and shapes and every edge to its order.
+
+==================================== ==================== ====================
+item                                 psel_a0              psel_b0
+==================================== ==================== ====================
+``REVISION`` (0x08)                  0x00A0, read-only    0x00B0, read-only
+``FRAME_ERRORS`` at 0xFFFF           wraps to 0x0000      stays at 0xFFFF
+setup slack at SS                    +156.4 ps            +139.7 ps
+hold slack at FF                     +12.4 ps             +14.2 ps
+``clk`` mean arrival, SS / TT / FF   208 / 156 / 127 ps   219 / 164 / 133 ps
+``ring_clk`` mean arrival            123 / 91 / 74 ps     139 / 106 / 87 ps
+port-register skew                   11.3 ps              8.9 ps
+power on the workload at TT          37.25 mW             37.41 mW
+static drop, VDD / VSS               0.50% / 0.44%        0.89% / 0.41%
+M9 supply pins, VSS / VDD            30 / 30 straps       27 / 26 straps
+scan chains (flops)                  872 to 873, 124      872 to 873, 123
+timing models                        ``views/psel_a0/``   ``views/psel_b0/``
+==================================== ==================== ====================
+
+Scan patterns must be made again for psel_b0's netlist. The TT model
+carries 1.295 mW of leakage and 45,140 fJ a rising ``clk`` edge. ``make
+handoff-check BLOCK=psel_b0`` passed in run 23.

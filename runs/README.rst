@@ -310,6 +310,17 @@ typical-only views are estimates.
      - not run
      - not run
      - not run
+   * - `23 <23_psel_b0.rst>`_
+     - 87d7bbc to 0986012
+     - psel_b0's layout in the 215.0 um tile (the third floorplan tried)
+       and its signing run: whole sign-off SIGNOFF PASS, 29 checks, and its
+       rows of ``runs/signoff.csv``
+     - +139.7
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 15,169 (59.93%), die 26,758
 
 Releases
 ========

@@ -1,5 +1,5 @@
 =========================================
-The second die's base psel_b0 (open)
+The second die's base psel_b0
 =========================================
 
 psel_b0 is psel_a1's function, with the saturation of ``FRAME_ERRORS``
@@ -26,21 +26,17 @@ The change is two patches in this folder, applied by make to the copy
 What was run
 ============
 
-On the commit that added this folder, by hand (not yet in CI):
+Before its layout, by hand on the commit that added this folder: ``make
+BLOCK=psel_b0 revision-bench`` passed the runs ``revision`` and
+``saturation`` on psel_b0's RTL, the race monitor seeing 3 writes of
+``FRAME_ERRORS`` in a counting cycle, and the ``revision`` run on psel_a1's
+RTL failed as it must (response 0x000800a1 to address 08, expected data
+00b0).
 
-* ``make BLOCK=psel_b0 revision-bench``: the runs ``revision`` and
-  ``saturation`` pass on psel_b0's RTL, the race monitor seeing 3 writes
-  of ``FRAME_ERRORS`` in a counting cycle.
-* The same bench's ``revision`` run on psel_a1's RTL (``make
-  BLOCK=psel_b0 revision-bench REVISION_RUNS=+test=revision
-  REVISION_BENCH_RTL=<psel_a1's files>``) fails as it must: response
-  0x000800a1 to address 08, expected data 00b0.
-
-What is open
-============
-
-psel_b0 has no layout yet: no block settings (the 215.0 um tile, its
-channels and strap moves), no ``signoff/psel_b0.toml``, no
-``revision-netlist`` run on a final netlist, no saturation run on a
-netlist, no outline comparison of its own, and no CI step. The README's
-section on open work lists them.
+Both are now make targets in CI and in psel_b0's signing run:
+``revision-bench`` and ``b0-revision-bad``. In run 23
+(``runs/23_psel_b0.rst``) the sign-off's gatesim passed all ten bench runs,
+revision and saturation included, on both netlists, and ``make
+revision-netlist`` on the final netlist read 0x00B0 as built and 0x00B1
+with bit 0 moved to its tie-high cell (``REVISION_NETLIST_VALUE`` and
+``REVISION_MOVED_VALUE`` in ``flow/psel_b0/block.mk``).

@@ -321,6 +321,20 @@ typical-only views are estimates.
      - 0
      - 0 beyond stock
      - 15,169 (59.93%), die 26,758
+   * - `24 <24_release.rst>`_
+     - 3450651
+     - release 1.8 from a ``git clone --depth 1``: ``make signoff`` of
+       psel, psel_937, psel_lp, psel_a0, psel_a1 and psel_b0 side by side
+       (SIGNOFF PASS each; every routed DEF as its release's or signing
+       run's), then ``--release`` of all six: SIGNOFF PASS, 31, 30, 30, 30,
+       31 and 30 checks
+     - +225.9, +124.1, +239.6, +156.4, +156.4 and +139.7
+     - 0
+     - +13.4, +13.6, +15.6, +12.4, +12.4 and +14.2 (FF)
+     - 0
+     - 0 beyond stock
+     - 53.02%, 53.01%, 52.43%, 52.48%, 52.48% and 59.93%; die 30,488 and,
+       for psel_b0, 26,758
 
 Releases
 ========
@@ -367,6 +381,13 @@ release commit  figures from     flow library  open at release
                 20 (psel_a1),                  global route against the
                 21 (3ad86da)                   library's 9 ps, and the hold
                                                trace's sessions off its steps
+1.8     3450651 runs 14 (psel),  1.8 (3450651) as release 1.7; psel_b0 added,
+                15 (psel_937),                 with M7 -17.0% (M3 within the
+                17 (psel_lp),                  bar), a port path's hold loss
+                19 (psel_a0),                  of 12.4 ps at global route
+                20 (psel_a1),                  against the library's 10 ps,
+                23 (psel_b0),                  and the hold trace's sessions
+                24 (3450651)                   off its steps
 ======= ======= ================ ============= ===================================
 
 The commits between a release's run and the release itself change only
@@ -430,6 +451,14 @@ rebuilt equal. psel_a0's signing run ran on dc2eac3 and psel_a1's on
 documents, the fix of ``gds-layers``' make rule and the README's CI
 figures; none changes a layout. The commits after 3ad86da add run 21's
 records and documents.
+
+Release 1.8 is named by 3450651, the commit of run 24. It holds the five
+builds of release 1.7, whose layouts run 24 rebuilt byte for byte, and the
+second die's base psel_b0 (``runs/23_psel_b0.rst``), whose layout and
+committed views run 24 rebuilt equal. psel_b0's signing run ran on
+0986012; the commits from there to 3450651 add its records and documents
+and the chain-cut bad input's walk; none changes a layout. The commits
+after 3450651 add run 24's records and documents.
 
 Every release still builds from its commit, and ``runs/14_release.rst``
 (Earlier releases) gives the routed DEF's SHA-256 of each, from rebuilds

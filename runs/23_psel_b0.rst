@@ -10,7 +10,9 @@ layout and its signing run.
 What was run
 ============
 
-On 87d7bbc, ``make BLOCK=psel_b0 gds THREADS=4`` from RTL to GDS (after
+On the files of bc3e9b5 (87d7bbc with the spare leaf setting and the
+CI steps, committed as the build ran), ``make BLOCK=psel_b0 gds
+THREADS=4`` from RTL to GDS (after
 the floorplan trials below, judged at the floorplan, grid and global-route
 steps), then ``make BLOCK=psel_b0 signoff THREADS=4 SIGNOFF_JOBS=8``: the
 sign-off's checks all passed but ``rebuilt`` (no committed views yet) and

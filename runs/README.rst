@@ -311,7 +311,7 @@ typical-only views are estimates.
      - not run
      - not run
    * - `23 <23_psel_b0.rst>`_
-     - 87d7bbc to 0986012
+     - bc3e9b5 to 0986012
      - psel_b0's layout in the 215.0 um tile (the third floorplan tried)
        and its signing run: whole sign-off SIGNOFF PASS, 29 checks, and its
        rows of ``runs/signoff.csv``

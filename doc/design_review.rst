@@ -770,9 +770,10 @@ is the grade's signing run.
        (15.0 mV against 14.0 mV), and new M9 straps would change the
        supply pins that the chip's grid continues.
      - medium
-     - M9 stays as released. The memories' M6 straps lie midway between
-       the mesh's M8 lines at half psel's pitch (2.7 um), each memory in a
-       grid of its own, so that no stack to M9 is left out next to an M8
+     - M9 stays as released. The memories' M6 straps lie 2.7 um apart, a
+       quarter of the M8 pitch, so that each of the mesh's M8 lines falls
+       midway between two of them, each memory in a grid of its own, and
+       no stack to M9 is left out next to an M8
        strap. ``u_seg_hist`` went from 5 of 6 stacks on VDD and 5 of 7 on
        VSS to 10 of 10 and 11 of 11.
      - The sign-off ir check with 2.35 mW a macro: 2.14% on the first

@@ -5,6 +5,8 @@ psel interface
 psel has two clock domains. Everything of the engine runs on ``clk``
 (800 MHz), and the register ring node runs on ``ring_clk`` (200 MHz,
 asynchronous to ``clk``). Each domain has its own active-low reset input.
+``ring_clk`` may stop while no request for this engine is pending; the
+engine does not need it.
 This document gives what a neighbour sees at the ports, and is the basis
 of the testbench.
 
@@ -152,8 +154,9 @@ Ports
 Streams
 =======
 
-All three streams use valid and ready. A transfer happens at a rising
-edge of ``clk`` where both are high. Once ``valid`` is high it stays high,
+All three streams use valid and ready. A signal is high at an edge when
+that edge samples it high, and a transfer happens at a rising edge of
+``clk`` at which both are high. Once ``valid`` is high it stays high,
 with the data unchanged, until the transfer, unless the engine is reset.
 ``valid`` never depends on ``ready`` in the same cycle.
 
@@ -177,9 +180,10 @@ Framing is checked on every beat.
   dropped. The beat after it starts a new page.
 
 A dropped page gives no tokens and no histogram, and counts once in
-``FRAME_ERRORS``. The first beat after a reset of ``rst_n`` starts a page.
-So when a reset cuts a page short and the page buffer sends the rest of
-it, that rest ends with an early ``page_last`` and is dropped.
+``FRAME_ERRORS``, at the beat that drops it. The first beat after a reset
+of ``rst_n`` starts a page. So when a reset cuts a page short and the page
+buffer sends the rest of it, that rest ends with an early ``page_last``
+and is dropped.
 
 Token stream
 ------------
@@ -262,7 +266,8 @@ A word sampled at ``ring_clk`` edge ``k`` leaves on ``ring_out`` from edge
 - A request with hop count 0 is for this engine. It is taken off the
   ring, and its slot leaves idle unless a response goes into it.
 - A response of this engine goes into the first idle slot once it is
-  ready, that slot included.
+  ready, that slot included. With ``clk`` running, a response is ready
+  within 8 ``ring_clk`` cycles of the edge that samples its request.
 
 The ring master must keep at most one request outstanding on the whole
 ring, so that a slot is always free for the response. If a second request
@@ -293,8 +298,11 @@ nothing.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 a page is in the engine, bit 1 loading, bits 4:2 the segment
-       being parsed
+     - bit 0 from a page's first beat to its ``hist_last`` transfer, bit 1
+       from its first beat to its last; both clear at the beat that drops
+       a page. Bits 4:2 the segment whose trace B runs or comes next: ``s``
+       from the end of trace B of ``s-1`` to the end of its own, 7 until
+       the ``hist_last`` transfer, 0 with no page in the engine
    * - 0x02
      - ``PAGES``
      - RW
@@ -367,16 +375,18 @@ With the bit 0 they keep pass B's lengths. Segment 0 samples nothing, and the sa
 cost pass B of segment 7 ends serves no segment. A write to ``CONTROL``
 takes effect at the edge that ends the cycle in which it executes on
 ``clk``. So a write executed before the sampling cycle of ``s`` applies to
-segment ``s``, and one executed in that cycle or later applies from
-segment ``s+1`` on (see "Contention").
+segment ``s``, and one executed in that cycle or later applies to no
+segment before ``s+1`` (see "Contention").
 
 The execute cycle and the sampling cycle can't be seen at the ports, so a
 ring master relies on these rules:
 
-- A write whose response has left the ring before the last token of
-  segment ``s-2`` is transferred applies to segment ``s``.
+- A write whose response has left the ring before the third-last token
+  of segment ``s-2`` is transferred applies to segment ``s``. The engine
+  holds up to two tokens in its output registers, and trace B of ``s-2``
+  ends once its last token is in them.
 - A write whose request enters the ring after the first token of segment
-  ``s-1`` is offered applies from segment ``s+1`` on.
+  ``s-1`` is offered applies to no segment before ``s+1``.
 - Between the two, either outcome is correct.
 - A write executed while ``STATUS`` reads segment ``s`` applies to no
   segment up to ``s``, because the sampling cycle of ``s`` lies before
@@ -408,22 +418,27 @@ engine is used, or pass A may price with the fixed code without a write.
 ``rst_n`` alone
 ---------------
 
-The engine drops the page in flight. ``page_ready``, ``tok_valid`` and
-``hist_valid`` are low from the second ``clk`` edge that samples
-``rst_n`` low, and no transfer completes on any of the three streams
-while the engine is in reset. All engine registers and the register map
-return to their reset values, ``CONTROL`` to 0. The ring node goes on forwarding words, and
-answers a request for this engine with an error while the engine is in
-reset. A request that was taken before the reset and not yet answered
-is answered exactly once, with an error. A write caught so may or may
-not have been done, but the registers are reset in any case.
+The engine drops the page in flight. A transfer can still complete at
+the first two ``clk`` edges that sample ``rst_n`` low, and none from the
+third: ``page_ready``, ``tok_valid`` and ``hist_valid`` are low from that
+edge while the engine is in reset. All engine registers and the register
+map return to their reset values, ``CONTROL`` to 0. The ring node goes on
+forwarding words, and answers a request for this engine with an error
+while the engine is in reset. A request that was taken before the reset and not yet answered
+is answered exactly once, and a response that leaves from ``ring_clk``
+edge 4 on (edge 1 the first that samples ``rst_n`` low) is an error. A
+write caught so may or may not have been done, but the registers are
+reset in any case.
 
 ``ring_rst_n`` alone
 --------------------
 
-The ring node forwards nothing, ``ring_out_valid`` is low, and words
-arriving are dropped. A request that was pending is dropped without a
-response, and a write caught so may or may not have been done. The engine goes on with the page in flight, and the register
+With ``ring_clk`` edge 1 the first that samples ``ring_rst_n`` low, a
+word sampled at edge 1 still leaves at edge 2. Words sampled from edge 2
+on are dropped, and nothing leaves from edge 3 on: the ring node forwards
+nothing and ``ring_out_valid`` is low. A request whose response has not
+left by edge 2 gets none, and a write caught so may or may not have been
+done. The engine goes on with the page in flight, and the register
 values are kept, ``CONTROL`` too, so the page in flight goes on with the
 value of ``FIXED_PASS_A`` that it had. A write to ``CONTROL`` caught by the
 reset may or may not have been done. If it was done, it applies from the
@@ -443,7 +458,7 @@ high (with ``rst_n`` or ``ring_rst_n`` meeting the synchronizer's setup).
      - first edge that takes a transfer
    * - ``rst_n``
      - page stream
-     - ``clk`` edge 4 (``page_ready`` is high from edge 3)
+     - ``clk`` edge 4, the first at which ``page_ready`` is high
    * - ``rst_n``
      - ring request for this engine, executed
      - ``ring_clk`` edge 3; requests sampled at edge 2 or earlier get an

@@ -588,7 +588,8 @@ clock source's jitter and what the timing models leave out. The 40 ps is
 
 psel's layout steps repair hold with a margin of 20 ps of their own
 (``block(hold_margin)`` in ``flow/psel/clock.tcl``) on top of the 8 ps,
-above the library's 12 and 10 ps (section Stage margins), because
+above the library's 12 ps at the clock tree and 9 ps at global route
+(section Stage margins), because
 detailed routing took 6 to 7 ps of hold at FF from the global route's
 estimate in runs 09 and 10, and a block timed inside its top loses another
 4 to 6 ps (``flow/README.rst``, section Clock tree and hold). On the extracted routes

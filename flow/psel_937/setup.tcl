@@ -15,7 +15,8 @@ set block(core_size,source) "release 1.4.1, views/psel.lef less the die margin"
 # paths below the stage's own setup margin plus this (ps) are taken to SLVT
 set block(fast_assign_margin) 0
 
-# Memory straps on M6 midway between the mesh's M8 lines, at half psel's pitch, so that no memory
-# loses a via stack to the top straps to an M8 strap (doc/design_review.rst, G2). M9 stays as released.
+# Memory straps on M6 at 2.7 um, a quarter of the M8 pitch, so that a strap lies every 1.35 um and each
+# of the mesh's M8 lines falls midway between two of them: no memory loses a via stack to the top straps
+# to an M8 strap (doc/design_review.rst, G2). M9 stays as released.
 set block(strap,M6) {width 0.288 pitch 2.7}
 set block(memory_m6_between_m8) 1

@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] .. psel setup.tcl]
 set block(core_size) {240.624 120.150}
 set block(core_size,source) "release 1.4.1, views/psel.lef less the die margin"
 
-# Memory straps on M6 midway between the mesh's M8 lines, at half psel's pitch, as psel_937 has them
+# Memory straps on M6 at 2.7 um, a quarter of the M8 pitch, each M8 line midway between two of them,
+# as psel_937 has them
 # (doc/design_review.rst, G2)
 set block(strap,M6) {width 0.288 pitch 2.7}
 set block(memory_m6_between_m8) 1
